@@ -1,0 +1,254 @@
+Bodrog-ACL implementation plan
+==============================
+
+Bodrog-ACL is the multi-pass ACL and longest-prefix classifier of a router
+chip. It takes one key beat of up to 512 bits per cycle, looks each 64-bit
+lane up in a table bank of eight SRAMs, folds the bank results into a
+per-context carry entry, and sends the winning rule east after the last pass
+of a packet. The chip has four such engines, one per forwarding pipeline.
+The block is built in ASAP7 at 1.0625 GHz (941 ps) as eight hardened bank
+partitions around a central top region, about 169,000 cells and 64 SRAM
+macros in all.
+
+The behaviour at the ports is specified in the interface document
+(doc/interface.rst). This document gives the structure, the pipeline, the
+floorplan, clocks, power and test.
+
+Levels
+------
+
+=============== =================== ============================ ==========
+Level           Module              Sign-off name                Copies
+=============== =================== ============================ ==========
+top             ``bodrog_acl``      ``bodrog_acl``               1
+bank partition  ``acl_bank``        ``acl_bank``                 8, ``u_bank0`` to ``u_bank7``
+SRAM            ``fakeram_256x128`` behind ``acl_sram``          8 a bank
+=============== =================== ============================ ==========
+
+``NUM_BANKS`` is the top's sizing parameter (6 to 8). The bank count is
+chosen after the first synthesis as the one whose total cell count comes
+nearest 169,000 (see `Bank count`_). A pass covers ``NUM_BANKS`` x 64 key
+bits: 512 bits with 8 banks, 448 with 7 and 384 with 6. Keys of up to two
+passes are supported, so 1024 bits with 8 banks.
+
+Units
+-----
+
+All RTL is in ``rtl/``, one module a file, with the package ``acl_pkg``.
+
+====================== =====================================================
+Unit                   Function
+====================== =====================================================
+``acl_ingress``        West input register and the live map read for the beat
+``acl_xbar``           Per-bank 8:1 lane mux into the request register
+``acl_bank``           Partition: eight ``acl_sram``, eight ``acl_ecc_dec``,
+                       vector AND, error counters, maintenance port
+``acl_fold``           Return registers, AND of the returns, rule range and
+                       window, carry register file
+``acl_combiner``       Priority encoder, result and east registers
+``acl_regs``           Register map, staged and live maps, maintenance
+                       engine with ``acl_ecc_enc``, counter reads
+``acl_apb_bridge``     APB slave in ``pclk`` and the ``clk``-side endpoint
+``acl_sync``           Two-flop synchronizer
+``acl_reset_sync``     Reset synchronizer (asynchronous assert, synchronous
+                       release, test-mode bypass)
+``acl_clock_gate``     Integrated clock gate cell
+====================== =====================================================
+
+Pipeline
+--------
+
+Edges count from E0, the edge that captures a beat at the west port. Every
+bank has the same latency, so the fold matches returns by cycle and needs no
+tags.
+
+===== ========================================================= ============
+Edge  Stage                                                     Where
+===== ========================================================= ============
+E0    West input register, with the live map read for the beat  top, west
+E1    Crossbar: 8:1 lane mux per bank into its request register top, centre
+E2    Bank input register                                       bank
+E3    SRAM read of the eight key bytes                          bank SRAMs
+E4    Syndrome and correction, eight corrected vectors          bank
+E5    AND of the eight vectors, error flags, output register    bank
+E6    Return register for each bank                             top, centre
+E7    AND of the enabled banks, rule range, window              top, centre
+E8    Fold: carry entry read, AND and write                     top, centre
+E9    Combiner: priority encoder                                top, centre
+E10   East output register                                      top, east
+===== ========================================================= ============
+
+The bank vector reaches the carry register file at E8, against a limit of
+9 cycles, and the result leaves at E10, against 11. The spare cycle on each
+side is a reserve for a stage that placement may need. Any stage added must
+keep both limits and the equal count for every bank.
+
+The carry loop holds only the 16:1 read mux, the AND and the write. The AND
+of the returns, the rule range and the window are done a stage earlier, in
+E7. Each carry entry's 120 vector bits have their own clock gate, enabled by
+the write decode, so there is no enable mux in the loop. The entry's open and
+err bits are ungated flops with a synchronous reset, because a gated entry
+sees no clock edge during reset. A beat in the next cycle to the same context
+reads the entry just written, with no bypass.
+
+The rule range (``rule_lo`` to ``rule_hi``) keeps profiles that share a bank
+from matching each other's rules. The profile's fields travel with the beat
+from E0, so a commit never changes a beat in flight.
+
+Clocks and resets
+-----------------
+
+=========== =========== ================================================
+Clock       Period      Domain
+=========== =========== ================================================
+``clk``     941 ps      Classifier, both levels, and the APB endpoint
+``pclk``    5 ns        APB slave, asynchronous to ``clk``
+=========== =========== ================================================
+
+Both clocks are 10 ns in the ``shift`` mode. Uncertainty is 28 ps for setup
+and 8 ps for hold. Setup is checked at SS (0.63 V, 100 C) and hold at FF,
+both with 5% on-chip variation.
+
+``rst_n`` and ``presetn`` are asynchronous active-low inputs. Each passes
+through an ``acl_reset_sync`` (asynchronous assert, synchronous release) in
+every clock domain it clears, followed by an ``acl_sync`` of two plain
+flops, so that both edges of the reset that reaches ordinary flops are
+synchronous. Every other flop uses a synchronous reset or none, because ASAP7
+has no scan flop with an asynchronous reset.
+
+The core reset then passes two pipeline stages. Stage S1, at the top
+centre, drives each bank's ``rst_n`` and the top's stage S2. Each bank
+registers its ``rst_n`` once. So every core flop of both levels leaves reset
+on the same edge, R+6, where R is the first edge that samples ``rst_n``
+high, and the west port accepts no beat while a stage behind it is still in
+reset.
+
+Minimum reset lengths follow from what each reset must clear:
+
+* ``rst_n``: one active edge at every core flop clears the pipeline, since
+  every flop is reset at the same edge. The synchronizer stretches a short
+  pulse to at least two cycles. We require 4 ``clk`` cycles (3.8 ns), which
+  leaves margin for the asynchronous assert and the stages.
+* ``presetn``: the handshake between the clocks must be empty when both
+  sides leave reset. The ``pclk`` side clears its request within 3 ``pclk``
+  edges of the assert, and the ``clk`` side stays in reset until 4 ``clk``
+  edges after the release. With 4 ``pclk`` cycles (20 ns) of low time the
+  request synchronizer in ``clk`` has seen the cleared request for more than
+  two cycles before the endpoint leaves reset, and likewise the
+  acknowledge synchronizer in ``pclk``. The synchronizers therefore need no
+  reset of their own.
+
+Skew plan
+~~~~~~~~~
+
+Each bank builds its own tree, with the SRAM clock pins hung on the register
+tree. The top builds its tree from the centre and balances its registers
+against the banks' clock pins, using the latency in the bank timing views.
+Port budgets count from the mean clock arrival at the port registers, so the
+west input registers and the east output registers are balanced among
+themselves (within 30 ps of their mean) and their mean latency is given to
+chip integration.
+
+Port budgets
+------------
+
+================ ======== ==================================================
+Ports            Budget   Reason
+================ ======== ==================================================
+``west_*``       380 ps   Input delay from the parser (specification)
+``east_*``       470 ps   Output delay, the action stage is a channel away
+``apb_*``        2.2 ns   Each way, on ``pclk``
+all, ``shift``   3.0 ns   Scan shift at 100 MHz
+================ ======== ==================================================
+
+Bank ports are budgeted at 45% of the period from the top side: a request
+arrives at a bank pin at most 423 ps after the clock, and a return must
+leave a bank pin by 423 ps, so the top keeps 518 ps for each wire between
+the centre and a bank (up to about 350 um on M6 and M7) and the bank keeps
+more than half a cycle for its own port paths. The same budget holds for
+every placement, which the flat timing run checks bank by bank.
+
+Floorplan
+---------
+
+Bank
+~~~~
+
+One row of eight SRAMs (16.72 x 84 um each) in four facing pairs. The pair
+partners are mirrored so that their pin edges face a shared logic column.
+The SRAMs block M1 to M4, so M2 and M4 cannot cross the SRAM row and every
+wire from a column leaves at its foot. Each column therefore holds its
+pair's ECC decoders, E4 registers and the pair's AND, and is about 11 um
+wide. A strip along the long south edge holds the port registers, the AND
+chain across the four pairs and the counters. The bank's signal pins are on
+that edge.
+
+The outline comes from 53% starting utilization: the cell area of the
+full-size scan netlist over the core area left after the SRAMs and their
+keep-outs. With about 19,000 cells this is near 178 x 94 um. The floorplan
+script computes it from the netlist and prints the figures. The outline is
+fixed at RTL freeze.
+
+Top
+~~~
+
+The top is arranged 3-2-3: three banks in the north row, three in the south
+row, and one bank west and one east of the central region in the middle
+row. Channels between partitions are 12 um at most. With banks of about
+1.9:1 the plain 3-2-3 would be about 1.8:1, so the middle row is made taller
+than a bank, and the top's ingress (west input register) and egress (east
+output register) logic sits beside the west and east banks, next to the die
+edges. The die is about 1.6:1, long side west to east:
+
+* width: 3 x 178 um + 2 x 12 um + edge margins, about 570 um;
+* height: 2 x 94 um + a middle row of about 137 um + 2 x 12 um + edge
+  margins, about 356 um.
+
+The eight placements use R0, MX, MY and R180 so that each bank's pin edge
+faces the centre or a region that leads to it: the north row has its pins
+on the south side, the south row is mirrored to face north, and the middle
+row's banks face the free part of the middle row that leads to the centre.
+
+Top signals route on M1 to M7. Banks use M1 to M5, so the top crosses them on
+M6 and M7 without repeaters. A 300 um M6 wire is about 3.6 kohm and 53 fF,
+well inside a cycle. West inputs reach the ingress logic at the west edge,
+results leave from the egress logic at the east edge, and APB and test come
+in on the south edge over the south middle bank.
+
+Power
+-----
+
+* Top grid: M8 and M9 carry power only, fed at flip-chip bumps, VDD and VSS
+  each on a 50 um grid. M6 and M7 straps carry it down to the banks' M5
+  power pins and to the centre's rows.
+* Bank grid: M1 rails, M5 straps over the SRAMs to their M4 stripes, power
+  pins on M5.
+* IR budget of 3% a rail: bank 0.5%, top 2.5%. Each SRAM is counted at 5 mW
+  at one read per cycle. The SRAMs alone draw about 2.7 W/mm2 over a bank,
+  so the top takes the larger share. The bumps are modelled as pads on the
+  M9 straps. A denser bump pitch or wider M8 and M9 straps are the remedies
+  if the top is over. Our own IR script adds each bank's worst drop to the
+  top's drop under it, per rail, and fails unless the power analysed at the
+  top includes every bank's.
+
+Threshold voltages
+------------------
+
+RVT first, LVT where timing needs it, SLVT at most 35% of cells, counted by
+our own script on each level's final netlist.
+
+Test
+----
+
+Full scan, with chains of at most about 700 flops, each in one clock domain
+and one level. Each bank has four chains that leave through its own ports;
+the top has eleven ``clk`` chains and one ``pclk`` chain. The reset
+synchronizers' flops are left out and bypassed in test mode. No chain ends
+on a synchronizer's first stage. Clock gates use the ICG test enable, driven
+by ``scan_en``. The ``shift`` mode holds ``scan_en`` and ``test_mode`` at 1.
+
+Bank count
+----------
+
+The bank count is set from the first synthesis of both levels with scan
+flops (see runs/). The figures and the choice are recorded there.
