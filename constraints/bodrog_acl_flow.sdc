@@ -1,0 +1,12 @@
+set clk_period 941
+set pclk_period 5000
+source [file join [file dirname [info script]] bodrog_acl_clocks.sdc]
+
+# scan_en and test_mode stay free, so that placement and repair see the shift paths at the
+# functional clocks, hold included, along with the functional paths.
+set west_budget 380
+set east_budget 470
+set apb_budget 2200
+set test_budget 0                       ;# the test ports carry no functional data
+set reset_budget 0
+source [file join [file dirname [info script]] bodrog_acl_ports.sdc]
