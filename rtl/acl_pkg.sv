@@ -43,4 +43,14 @@ package acl_pkg;
   localparam int BANK_CHAINS  = 4;
   localparam int TOP_CHAINS   = 12;   // the last one is the pclk chain
 
+  // PROFILE MAP
+  typedef struct packed {
+    logic [LANES-1:0][LANE_SEL_BITS-1:0] lane;    // lane looked up by each bank
+    logic [LANES-1:0]                    enable;
+    logic [1:0]                          window;
+    logic                                order;   // 1: highest rule index wins
+    logic [RULE_BITS-1:0]                rule_lo;
+    logic [RULE_BITS-1:0]                rule_hi;
+  } map_t;
+
 endpackage
