@@ -35,4 +35,201 @@ module acl_bank
   output logic [BANK_CHAINS-1:0]  scan_out
 );
 
+  // RESET REGISTER
+  logic bank_rst_n;
+
+  always_ff @(posedge clk) begin
+    bank_rst_n <= rst_n;
+  end
+
+  // E2 INPUT REGISTERS
+  logic                   req_valid_e2;
+  logic [LANE_BITS-1:0]   req_key_e2;
+  logic                   mnt_valid_e2;
+  logic [1:0]             mnt_op_e2;
+  logic [2:0]             mnt_sram_e2;
+  logic [ROW_BITS-1:0]    mnt_row_e2;
+  logic [WORD_BITS-1:0]   mnt_wdata_e2;
+  logic                   cnt_take_e2;
+
+  always_ff @(posedge clk) begin
+    if (!bank_rst_n) begin
+      req_valid_e2 <= 1'b0;
+      mnt_valid_e2 <= 1'b0;
+      cnt_take_e2  <= 1'b0;
+    end else begin
+      req_valid_e2 <= req_valid;
+      mnt_valid_e2 <= mnt_valid;
+      cnt_take_e2  <= cnt_take;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    req_key_e2   <= req_key;
+    mnt_op_e2    <= mnt_op;
+    mnt_sram_e2  <= mnt_sram;
+    mnt_row_e2   <= mnt_row;
+    mnt_wdata_e2 <= mnt_wdata;
+  end
+
+  // SRAM SELECTION
+  // A lookup uses every SRAM, so a table operation that meets one is dropped.
+  logic                            table_e2;
+  logic [SRAMS-1:0]                target_e2;
+  logic [SRAMS-1:0]                sram_ce;
+  logic [SRAMS-1:0]                sram_we;
+  logic [SRAMS-1:0][ROW_BITS-1:0]  sram_addr;
+
+  assign table_e2 = mnt_valid_e2 & !req_valid_e2;
+
+  always_comb begin
+    for (int sram = 0; sram < SRAMS; sram++) begin
+      target_e2[sram] = table_e2 & (mnt_sram_e2 == 3'(sram));
+      sram_ce[sram]   = req_valid_e2 | target_e2[sram];
+      sram_we[sram]   = target_e2[sram] & mnt_op_e2[1];
+      sram_addr[sram] = req_valid_e2 ? req_key_e2[sram*ROW_BITS +: ROW_BITS] : mnt_row_e2;
+    end
+  end
+
+  // E3 SRAM READ
+  logic [SRAMS-1:0][WORD_BITS-1:0] word_e3;
+  logic                            lookup_e3;
+  logic [SRAMS-1:0]                read_select_e3;
+  logic                            raw_e3;
+
+  for (genvar sram = 0; sram < SRAMS; sram++) begin : g_sram
+    acl_sram u_sram (
+      .clk  (clk),
+      .ce   (sram_ce[sram]),
+      .we   (sram_we[sram]),
+      .addr (sram_addr[sram]),
+      .wdata(mnt_wdata_e2),
+      .rdata(word_e3[sram])
+    );
+  end
+
+  always_ff @(posedge clk) begin
+    if (!bank_rst_n) begin
+      lookup_e3      <= 1'b0;
+      read_select_e3 <= '0;
+    end else begin
+      lookup_e3      <= req_valid_e2;
+      read_select_e3 <= target_e2 & {SRAMS{!mnt_op_e2[1]}};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    raw_e3 <= table_e2 & mnt_op_e2[0];
+  end
+
+  // E4 DECODE AND CORRECTION
+  logic [SRAMS-1:0][RULES-1:0]      corrected_e3;
+  logic [SRAMS-1:0]                 sec_e3;
+  logic [SRAMS-1:0]                 ded_e3;
+  logic [CHECK_BITS-1:0]            check_e3;
+  logic [SRAMS-1:0][RULES-1:0]      data_e4;
+  logic [SRAMS-1:0]                 sec_e4;
+  logic [SRAMS-1:0]                 ded_e4;
+  logic [CHECK_BITS-1:0]            check_e4;
+  logic                             lookup_e4;
+  logic [SRAMS-1:0]                 read_select_e4;
+
+  for (genvar sram = 0; sram < SRAMS; sram++) begin : g_decode
+    acl_ecc_dec u_dec (
+      .word   (word_e3[sram]),
+      .correct(!raw_e3),
+      .data   (corrected_e3[sram]),
+      .sec    (sec_e3[sram]),
+      .ded    (ded_e3[sram])
+    );
+  end
+
+  always_comb begin
+    check_e3 = '0;
+    for (int sram = 0; sram < SRAMS; sram++) begin
+      check_e3 = check_e3 | (word_e3[sram][WORD_BITS-1:RULES] & {CHECK_BITS{read_select_e3[sram]}});
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    data_e4  <= corrected_e3;
+    sec_e4   <= sec_e3;
+    ded_e4   <= ded_e3;
+    check_e4 <= check_e3;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!bank_rst_n) begin
+      lookup_e4      <= 1'b0;
+      read_select_e4 <= '0;
+    end else begin
+      lookup_e4      <= lookup_e3;
+      read_select_e4 <= read_select_e3;
+    end
+  end
+
+  // E5 VECTOR AND READ DATA
+  logic [RULES-1:0] match_e4;
+  logic [RULES-1:0] read_data_e4;
+  logic             any_sec_e4;
+  logic             any_ded_e4;
+  logic             hit_valid_e4;
+
+  always_comb begin
+    match_e4     = '1;
+    read_data_e4 = '0;
+    for (int sram = 0; sram < SRAMS; sram++) begin
+      match_e4     = match_e4 & data_e4[sram];
+      read_data_e4 = read_data_e4 | (data_e4[sram] & {RULES{read_select_e4[sram]}});
+    end
+  end
+
+  assign any_sec_e4   = |sec_e4;
+  assign any_ded_e4   = |ded_e4;
+  assign hit_valid_e4 = lookup_e4 & !any_ded_e4;
+
+  always_ff @(posedge clk) begin
+    ret_vec <= (match_e4 & {RULES{hit_valid_e4}}) | read_data_e4;
+    ret_chk <= check_e4;
+    ret_sec <= (lookup_e4 & any_sec_e4) | (|(sec_e4 & read_select_e4));
+    ret_ded <= (lookup_e4 & any_ded_e4) | (|(ded_e4 & read_select_e4));
+    ret_rdb <= |read_select_e4;
+  end
+
+  // ERROR COUNTERS
+  // A count stops at all ones. The snapshot takes the count with the increment of its own cycle, and
+  // the counter restarts from zero.
+  logic [COUNT_BITS-1:0] sec_count;
+  logic [COUNT_BITS-1:0] ded_count;
+  logic [COUNT_BITS-1:0] sec_total;
+  logic [COUNT_BITS-1:0] ded_total;
+  logic                  sec_step;
+  logic                  ded_step;
+
+  assign sec_step  = lookup_e4 & any_sec_e4 & !(&sec_count);
+  assign ded_step  = lookup_e4 & any_ded_e4 & !(&ded_count);
+  assign sec_total = sec_count + COUNT_BITS'(sec_step);
+  assign ded_total = ded_count + COUNT_BITS'(ded_step);
+
+  always_ff @(posedge clk) begin
+    if (!bank_rst_n) begin
+      sec_count <= '0;
+      ded_count <= '0;
+      cnt_sec   <= '0;
+      cnt_ded   <= '0;
+    end else if (cnt_take_e2) begin
+      sec_count <= '0;
+      ded_count <= '0;
+      cnt_sec   <= sec_total;
+      cnt_ded   <= ded_total;
+    end else begin
+      sec_count <= sec_total;
+      ded_count <= ded_total;
+    end
+  end
+
+  // SCAN
+  // Chains are stitched in the layout.
+  assign scan_out = '0;
+
 endmodule

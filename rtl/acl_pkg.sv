@@ -53,4 +53,42 @@ package acl_pkg;
     logic [RULE_BITS-1:0]                rule_hi;
   } map_t;
 
+  // HSIAO (128,120) CODE
+  // Data columns of weight three, then five, then seven, each group in rising order.
+  function automatic logic [RULES-1:0][CHECK_BITS-1:0] hsiao_columns();
+    logic [RULES-1:0][CHECK_BITS-1:0] columns;
+    int index;
+    int ones;
+    columns = '0;
+    index = 0;
+    for (int weight = 3; weight <= 7; weight += 2) begin
+      for (int value = 0; value < 2 ** CHECK_BITS; value++) begin
+        ones = 0;
+        for (int position = 0; position < CHECK_BITS; position++) begin
+          ones += (value >> position) & 1;
+        end
+        if (ones == weight) begin
+          columns[index] = CHECK_BITS'(value);
+          index++;
+        end
+      end
+    end
+    return columns;
+  endfunction
+
+  function automatic logic [CHECK_BITS-1:0][RULES-1:0] hsiao_rows();
+    logic [RULES-1:0][CHECK_BITS-1:0] columns;
+    logic [CHECK_BITS-1:0][RULES-1:0] rows;
+    columns = hsiao_columns();
+    for (int check = 0; check < CHECK_BITS; check++) begin
+      for (int data = 0; data < RULES; data++) begin
+        rows[check][data] = columns[data][check];
+      end
+    end
+    return rows;
+  endfunction
+
+  localparam logic [RULES-1:0][CHECK_BITS-1:0] HSIAO_COLUMNS = hsiao_columns();
+  localparam logic [CHECK_BITS-1:0][RULES-1:0] HSIAO_ROWS    = hsiao_rows();
+
 endpackage
