@@ -1,0 +1,34 @@
+# CLOCK
+create_clock -name clk -period $clock_period [get_ports clk]
+set_clock_uncertainty -setup 28 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# ON-CHIP VARIATION
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# The SRAM has a typical view only, so its arcs get twice the cells' derate.
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram_256x128]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_256x128]
+
+# PORT ENVIRONMENT
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# PORT BUDGETS
+# Requests leave the top's crossbar registers and returns go to its return registers, both at the top's
+# centre, over up to 350 um of M6 and M7. The top keeps 45% of the cycle on each side for that wire and
+# its clock-to-output or setup, so the bank's inputs arrive at 45% and its outputs are due by 55%.
+# No early arrival is credited (min 0), which holds for any placement of the bank.
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+set input_budget [expr {0.45 * $clock_period}]
+set output_budget [expr {0.45 * $clock_period}]
+
+set bank_inputs [get_ports {rst_n req_* mnt_* cnt_take scan_en test_mode scan_in*}]
+set_input_delay {*}$outside -max $input_budget $bank_inputs
+set_input_delay {*}$outside -min 0 $bank_inputs
+
+set bank_outputs [get_ports {ret_* cnt_sec* cnt_ded* scan_out*}]
+set_output_delay {*}$outside -max $output_budget $bank_outputs
+set_output_delay {*}$outside -min 0 $bank_outputs

@@ -1,0 +1,10 @@
+set clock_period 941
+source [file join [file dirname [info script]] acl_bank_common.sdc]
+
+# TEST PORTS
+# Scan is off in functional operation.
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+
+# scan_out is read only in scan shift, and the shift mode times it.
+set_false_path -to [get_ports scan_out*]
