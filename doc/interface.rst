@@ -390,8 +390,11 @@ either reset.
 Core reset
 ~~~~~~~~~~
 
-While the core is in reset no beat is accepted, no result is sent
-(``east_valid`` is 0), and beats in flight are dropped without a result.
+The core enters reset at the fifth rising ``clk`` edge after ``rst_n``
+falls. Until that edge the classifier works on, and results of beats in
+flight may still leave. From that edge on, while the core is in reset, no
+beat is accepted, no result is sent (``east_valid`` is 0), and beats still in
+flight are dropped without a result.
 Let R be the first rising ``clk`` edge at which ``rst_n`` is sampled high
 (when ``rst_n`` rises within a setup or hold window of an edge, R is that
 edge or the next). The first beat that is accepted is the one captured at
@@ -400,7 +403,8 @@ carry entry is closed and every map enables no bank, so a beat in the first
 accepted cycle is a protocol error unless software has written and
 committed a map.
 
-APB accesses during a core reset are refused: they complete with
+APB accesses executed while the core is in reset (from the same fifth
+edge) are refused: they complete with
 ``apb_pslverr`` = 1 and have no effect. An access completes with OKAY only if
 it took effect exactly once. ``rst_n`` alone does not disturb the APB slave,
 so an access that spans the core reset completes, either refused or done.
