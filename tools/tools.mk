@@ -1,0 +1,28 @@
+# Commands of the synthesis, place-and-route, equivalence and picture tools, for flow/flow.mk.
+
+THREADS ?= 8
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+TOOLS_DIR := $(dir $(lastword $(MAKEFILE_LIST)))
+
+# SYNTHESIS
+# SYNTH_TOP, SYNTH_SOURCES, SYNTH_SDC and SYNTH_OUT come from the caller's environment.
+SYNTHESIZE = PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) gatesyn $(TOOLS_DIR)synth.tcl
+
+# Reference for the equivalence check: $(call EQUIVALENCE_REFERENCE,top,output,sources)
+EQUIVALENCE_LIBRARIES = $(sort $(foreach family,AO INVBUF OA SIMPLE SEQ,$(foreach vt,RVT LVT SLVT, \
+  $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(family)_$(vt)_SS_nldm_*.lib*)))) \
+  $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+EQUIVALENCE_REFERENCE = gatesyn ref --top $(1) $(addprefix --lib ,$(EQUIVALENCE_LIBRARIES)) \
+  --remove-port scan_out -o $(2) $(3)
+
+# PLACE AND ROUTE
+# A stage is one Tcl script of OpenROAD commands; the caller's environment names the level.
+RUN_STAGE = PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) laypnr -exit
+
+# PICTURES
+DRAW_LAYOUT = QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) openroad -exit
+
+# EQUIVALENCE
+# Run in the job's own folder, with the inputs one folder below it.
+CHECK_EQUIVALENCE = eqcheck --config
+EQUIVALENCE_JOB = $(TOOLS_DIR)eqcheck.yaml
