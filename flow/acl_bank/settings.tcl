@@ -1,0 +1,52 @@
+# DESIGN
+set design acl_bank
+set flow_sdc constraints/acl_bank_flow.sdc
+set slow_libraries {RVT LVT SLVT}
+set macro_masters {fakeram_256x128}
+set site asap7sc7p5t
+
+# FLOORPLAN
+set target_utilization 0.53
+set column_width 11.0                   ;# logic column between the pin edges of a pair
+set halo_pin_edge 1.0                   ;# rows kept this far from an SRAM's pin edge
+set halo_south 1.0                      ;# and from its south edge
+set pin_edge bottom
+set pin_layer_vertical M5
+set pin_layer_horizontal M4
+set macro_track_step_y 0.048            ;# M4 pitch, so that the SRAM pins sit on tracks
+set core_margin 0.27                    ;# one row north and south, so that the edge rails get their vias
+
+# TAPS
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set tap_rule_distance 30                ;# greatest distance from a cell to its tap
+
+# ROUTING
+set min_routing_layer M2
+set max_routing_layer M5
+set min_clock_routing_layer M4
+set routing_adjustment 0.25
+
+# POWER GRID
+set strap_layer M5
+set strap_width 0.12
+set strap_spacing 0.072
+set straps_per_pair 8                   ;# strap pitch is the pair pitch over this
+set strap_offset 2.0                    ;# from the pair's west edge, clear of the SRAM edges
+
+# SCAN
+set scan_swap {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set scan_enable scan_en
+set scan_inputs {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}
+set scan_outputs {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}
+set scan_clocks {clk clk clk clk}       ;# clock domain of each chain
+set scan_chain_limit 700
+set scan_excluded {}                    ;# synchronizer flops, left out of the chains
+set scan_not_last {}                    ;# first synchronizer stages, which no chain may end on
+set scan_band 2.16                      ;# height of the bands in which a chain runs across
+
+# PLACEMENT
+set place_density 0.62
+set slew_margin 10
+set cap_margin 10
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DFFASR* SDFL* DHL* DLL* ICG*}

@@ -1,0 +1,85 @@
+set build $::env(FLOW_BUILD)
+set platform $::env(PLATFORM_DIR)
+source $::env(FLOW_SETTINGS)
+set_thread_count $::env(THREADS)
+
+# LIBRARIES
+proc read_libraries {} {
+  global platform slow_libraries macro_masters
+  read_lef $platform/lef/asap7_tech_1x_201209.lef
+  foreach vt {R L SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  }
+  foreach macro $macro_masters {
+    read_lef $platform/lef/$macro.lef
+  }
+  foreach vt $slow_libraries {
+    foreach file [lsort [glob $platform/lib/NLDM/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE,SEQ}_${vt}_SS_nldm_*.lib*]] {
+      read_liberty $file
+    }
+  }
+  foreach macro $macro_masters {
+    read_liberty $platform/lib/NLDM/$macro.lib
+  }
+}
+
+# STAGES
+proc load_stage {name} {
+  global build flow_sdc platform
+  read_libraries
+  read_db $build/$name.odb
+  read_constraints $flow_sdc
+  source $platform/setRC.tcl
+}
+
+proc save_stage {name} {
+  global build
+  write_db $build/$name.odb
+  write_def $build/$name.def
+}
+
+# Reads constraints and stops the run on any warning, such as a name that matches nothing.
+proc read_constraints {file} {
+  with_output_to_variable text {read_sdc $file}
+  puts -nonewline $text
+  if {[regexp -nocase {warning|error} $text]} {
+    error "$file: the constraints do not read clean"
+  }
+}
+
+# Stops the run where the constraints leave an endpoint untimed or a register unclocked.
+proc require_constrained {} {
+  with_output_to_variable text {report_wns}
+  with_output_to_variable text {check_setup -verbose -no_clock -unconstrained_endpoints -loops}
+  puts -nonewline $text
+  if {[regexp -nocase {warning} $text]} {
+    error "the constraints leave paths untimed"
+  }
+}
+
+proc set_layers {} {
+  global min_routing_layer max_routing_layer min_clock_routing_layer routing_adjustment
+  set_routing_layers -signal $min_routing_layer-$max_routing_layer
+  set_routing_layers -clock $min_clock_routing_layer-$max_routing_layer
+  set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
+}
+
+proc macro_instances {} {
+  global macro_masters
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] in $macro_masters} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+# The scan twin of a flop master, or the master itself.
+proc scan_twin {master} {
+  global scan_swap
+  if {[regexp {^([^_]+)(_.*)$} [$master getName] -> kind corner] && [dict exists $scan_swap $kind]} {
+    return [[ord::get_db] findMaster [dict get $scan_swap $kind]$corner]
+  }
+  return $master
+}

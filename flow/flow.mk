@@ -1,0 +1,92 @@
+# Bank flow from RTL through global placement, with its checks. Included by the top Makefile,
+# after tools/tools.mk, with ACL_BANK_RTL set to the bank's sources.
+
+ACL_BANK_BUILD ?= build/acl_bank
+ACL_BANK_SETTINGS = flow/acl_bank/settings.tcl
+ACL_BANK_SDC = constraints/acl_bank_common.sdc constraints/acl_bank_flow.sdc
+ACL_BANK_SIGNOFF ?= signoff/acl_bank.toml
+B := $(ACL_BANK_BUILD)
+comma := ,
+empty :=
+space := $(empty) $(empty)
+
+STAGE_ENV = FLOW_BUILD=$(B) FLOW_SETTINGS=$(ACL_BANK_SETTINGS) FLOW_NETLIST=$(B)/synth/acl_bank.v
+FLOW_COMMON = flow/common.tcl $(ACL_BANK_SETTINGS) $(ACL_BANK_SDC)
+
+.PHONY: FORCE bank-synth bank-floorplan bank-place bank-report bank-image bank-groute \
+        bank-check bank-early bank-eqcheck bank-ci
+
+# A stage reruns only when the content of its inputs changes: each .sum file is rewritten only
+# when the checksums of the files named after it differ from those it holds.
+define content_sum
+	@mkdir -p $(@D)
+	@sha256sum $(1) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# SYNTHESIS
+$(B)/synth.sum: $(ACL_BANK_RTL) tools/synth.tcl $(ACL_BANK_SDC) FORCE
+	$(call content_sum,$(filter-out FORCE,$^))
+
+$(B)/synth/acl_bank.v: $(B)/synth.sum
+	@mkdir -p $(@D)
+	SYNTH_TOP=acl_bank SYNTH_SOURCES="$(ACL_BANK_RTL)" SYNTH_SDC=constraints/acl_bank_flow.sdc \
+	  SYNTH_OUT=$(B)/synth $(SYNTHESIZE) > $(B)/synth/synth.log 2>&1 || (tail -20 $(B)/synth/synth.log; exit 1)
+	@grep -E "FLOW-040" $(B)/synth/synth.log
+
+# LAYOUT STAGES
+# $(call bank_stage,name,script,input)
+define bank_stage
+$(B)/$(1).sum: $(3) $(2) $(FLOW_COMMON) FORCE
+	$$(call content_sum,$$(filter-out FORCE,$$^))
+
+$(B)/$(1).odb: $(B)/$(1).sum
+	$(STAGE_ENV) $(RUN_STAGE) $(2) > $(B)/$(1).log 2>&1 || (tail -30 $(B)/$(1).log; exit 1)
+endef
+
+$(eval $(call bank_stage,1_floorplan,flow/acl_bank/floorplan.tcl,$(B)/synth/acl_bank.v))
+$(eval $(call bank_stage,2_pdn,flow/acl_bank/pdn.tcl,$(B)/1_floorplan.odb))
+$(eval $(call bank_stage,3_scan,flow/scan_swap.tcl,$(B)/2_pdn.odb))
+$(eval $(call bank_stage,4_gplace,flow/global_place.tcl,$(B)/3_scan.odb))
+$(eval $(call bank_stage,5_stitch,flow/scan_stitch.tcl,$(B)/4_gplace.odb))
+$(eval $(call bank_stage,6_place,flow/place.tcl,$(B)/5_stitch.odb))
+$(eval $(call bank_stage,7_groute,flow/global_route.tcl,$(B)/6_place.odb))
+
+# REPORTS
+$(B)/6_place_timing.rpt: $(B)/6_place.odb flow/report_place.tcl
+	$(STAGE_ENV) $(RUN_STAGE) flow/report_place.tcl > $(B)/6_report.log 2>&1 || (tail -30 $(B)/6_report.log; exit 1)
+	@grep -E "^Placed" $(B)/6_report.log
+
+$(B)/6_place.png: $(B)/6_place.odb flow/image.tcl
+	IMAGE_DEF=$(B)/6_place.def IMAGE_FILE=$@ FLOW_SETTINGS=$(ACL_BANK_SETTINGS) \
+	  $(DRAW_LAYOUT) flow/image.tcl > $(B)/6_image.log 2>&1 || (tail -20 $(B)/6_image.log; exit 1)
+
+# TARGETS
+bank-synth: $(B)/synth/acl_bank.v
+bank-floorplan: $(B)/2_pdn.odb
+bank-place: $(B)/6_place.odb
+bank-report: $(B)/6_place_timing.rpt
+bank-image: $(B)/6_place.png
+
+bank-groute: $(B)/7_groute.odb
+	@grep -E -A8 "^Layer +Resource" $(B)/7_groute.log
+	@grep -E "^Global route" $(B)/7_groute.log
+
+# Floorplan and scan targets, held against the scan netlist and the placed design.
+bank-check: $(B)/6_place.odb scripts/check_floorplan.tcl
+	$(STAGE_ENV) $(RUN_STAGE) scripts/check_floorplan.tcl
+
+bank-early: $(B)/6_place.odb
+	signoff run $(ACL_BANK_SIGNOFF) --early $(B)/6_place.def
+
+# The placed netlist, less its scan outputs, against the RTL with scan held off.
+bank-eqcheck: $(B)/6_place.odb
+	rm -rf $(B)/eqcheck && mkdir -p $(B)/eqcheck/in
+	$(call EQUIVALENCE_REFERENCE,acl_bank,$(B)/eqcheck/in/reference.v,$(ACL_BANK_RTL)) > $(B)/eqcheck/reference.log 2>&1 \
+	  || (tail -20 $(B)/eqcheck/reference.log; exit 1)
+	cp $(B)/6_place_equivalence.v $(B)/eqcheck/in/netlist.v
+	sed -e 's|TOP|acl_bank|' -e 's|LIBRARIES|[$(subst $(space),$(comma)$(space),$(strip $(EQUIVALENCE_LIBRARIES)))]|' \
+	  $(EQUIVALENCE_JOB) > $(B)/eqcheck/job.yaml
+	cd $$(realpath $(B)/eqcheck) && $(CHECK_EQUIVALENCE) job.yaml
+
+bank-ci: bank-report bank-check bank-early bank-eqcheck

@@ -1,0 +1,13 @@
+set platform $::env(PLATFORM_DIR)
+source $::env(FLOW_SETTINGS)
+
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach macro $macro_masters {
+  read_lef $platform/lef/$macro.lef
+}
+read_def $::env(IMAGE_DEF)
+
+save_image -resolution 0.1 $::env(IMAGE_FILE)
