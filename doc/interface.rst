@@ -356,7 +356,11 @@ the staged registers.
 
 A write to ``MNT_CMD`` while ``STATUS.busy`` is 1 is refused with
 ``apb_pslverr`` and has no effect. A command whose bank is at or above
-``NUM_BANKS`` is refused the same way.
+``NUM_BANKS`` is refused the same way. The command takes its address and
+data from ``MNT_ADDR`` and ``MNT_WDATA`` when it is accepted, so writes to
+those registers while ``busy`` is set are accepted and do not change the
+pending operation. ``PMAP_CTRL_p`` keeps a window value of 3 as written and
+reads it back as 3, and a beat under it uses the ``full`` window.
 
 Commit
 ~~~~~~
@@ -418,7 +422,13 @@ are not disturbed, but a table operation issued by an access that was cut by
 the reset takes effect at most once. While the slave is in reset
 ``apb_pready`` and ``apb_pslverr`` are 0 and ``apb_prdata`` is 0. An access
 that starts while the slave is still leaving reset is held with
-``apb_pready`` low until the slave is ready, and is then executed.
+``apb_pready`` low until the slave is ready, and is then executed. The APB
+master is reset by ``presetn`` too and abandons an access that the reset
+cuts; a master that held such an access through the reset would have it
+executed again after the release.
+
+The slave starts an access in its setup phase, so ``apb_penable`` and
+``apb_paddr[1:0]`` are not used.
 
 Ordering of requests on one resource
 ------------------------------------
