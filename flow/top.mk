@@ -1,0 +1,88 @@
+# Top flow from RTL through global placement, with its reports. Included by the top Makefile after
+# tools/tools.mk. The banks enter as black boxes on the bank's abstract and slow timing view.
+
+TOP_BUILD ?= build/bodrog_acl
+TOP_SETTINGS = flow/top/settings.tcl
+TOP_SIGNOFF ?= signoff/bodrog_acl.toml
+TOP_THREADS ?= 4
+TOP_CPUS ?= 0-3
+BANK_LEF ?= build/acl_bank/final/acl_bank.lef
+BANK_LIB ?= build/acl_bank/final/acl_bank_slow.lib
+TOP_RTL ?= $(addprefix rtl/,acl_pkg.sv acl_sync.sv acl_reset_sync.sv acl_clock_gate.sv acl_ecc_enc.sv \
+  acl_ingress.sv acl_xbar.sv acl_fold.sv acl_combiner.sv acl_regs.sv acl_apb_bridge.sv bodrog_acl.sv)
+TOP_SDC = constraints/bodrog_acl_clocks.sdc constraints/bodrog_acl_ports.sdc
+T := $(TOP_BUILD)
+TOP_PLATFORM := $(T)/platform
+
+# Every step of the top runs on its own platform copy, with its thread count, on pinned cores.
+$(T)/%: PLATFORM_DIR = $(abspath $(TOP_PLATFORM))
+$(T)/%: THREADS = $(TOP_THREADS)
+TOP_ENV = FLOW_BUILD=$(T) FLOW_SETTINGS=$(TOP_SETTINGS) FLOW_NETLIST=$(T)/synth/bodrog_acl.v
+TOP_STAGE = $(TOP_ENV) taskset -c $(TOP_CPUS) env $(RUN_STAGE)
+TOP_COMMON = flow/common.tcl $(TOP_SETTINGS) $(TOP_SDC) constraints/bodrog_acl_flow.sdc
+
+.PHONY: top-synth top-floorplan top-place top-report top-image top-early
+
+# RUN-TIME PLATFORM
+# The ASAP7 platform with the bank's abstract and slow view beside its macros, so that the stage
+# scripts read the bank like any other macro.
+$(T)/platform.stamp: $(BANK_LEF) $(BANK_LIB)
+	rm -rf $(TOP_PLATFORM)
+	mkdir -p $(TOP_PLATFORM)/lef $(TOP_PLATFORM)/lib/NLDM
+	for entry in $(FLOW_HOME)/platforms/asap7/*; do \
+	  case $${entry##*/} in lef|lib) ;; *) ln -s $$entry $(TOP_PLATFORM)/ ;; esac; \
+	done
+	ln -s $(FLOW_HOME)/platforms/asap7/lef/* $(TOP_PLATFORM)/lef/
+	ln -s $(FLOW_HOME)/platforms/asap7/lib/NLDM/* $(TOP_PLATFORM)/lib/NLDM/
+	cp $(BANK_LEF) $(TOP_PLATFORM)/lef/acl_bank.lef
+	cp $(BANK_LIB) $(TOP_PLATFORM)/lib/NLDM/acl_bank.lib
+	touch $@
+
+# SYNTHESIS
+$(T)/synth/bodrog_acl.v: $(TOP_RTL) tools/synth_top.tcl $(TOP_SDC) constraints/bodrog_acl_flow.sdc $(T)/platform.stamp
+	@mkdir -p $(@D)
+	SYNTH_TOP=bodrog_acl SYNTH_SOURCES="$(TOP_RTL)" SYNTH_SDC=constraints/bodrog_acl_flow.sdc \
+	  SYNTH_MACRO_LIBS=$(TOP_PLATFORM)/lib/NLDM/acl_bank.lib SYNTH_BLACKBOXES=acl_bank SYNTH_OUT=$(T)/synth \
+	  taskset -c $(TOP_CPUS) env $(subst synth.tcl,synth_top.tcl,$(SYNTHESIZE)) > $(T)/synth/synth.log 2>&1 \
+	  || (tail -20 $(T)/synth/synth.log; exit 1)
+	@grep -E "FLOW-040" $(T)/synth/synth.log
+
+# LAYOUT STAGES
+# $(call top_stage,name,script,input)
+define top_stage
+$(T)/$(1).odb: $(3) $(2) $(TOP_COMMON)
+	$$(TOP_STAGE) $(2) > $(T)/$(1).log 2>&1 || (tail -30 $(T)/$(1).log; exit 1)
+endef
+
+$(eval $(call top_stage,1_floorplan,flow/top/floorplan.tcl,$(T)/synth/bodrog_acl.v))
+$(eval $(call top_stage,2_pdn,flow/top/pdn.tcl,$(T)/1_floorplan.odb))
+$(eval $(call top_stage,3_scan,flow/scan_swap.tcl,$(T)/2_pdn.odb))
+$(eval $(call top_stage,4_gplace,flow/global_place.tcl,$(T)/3_scan.odb))
+$(eval $(call top_stage,5_stitch,flow/scan_stitch.tcl,$(T)/4_gplace.odb))
+$(eval $(call top_stage,6_place,flow/place.tcl,$(T)/5_stitch.odb))
+
+# REPORTS
+# Slow-corner timing of the placed top in each mode, and its chains traced port to port.
+$(T)/6_place_%.rpt: $(T)/6_place.odb flow/top/report_timing.tcl
+	REPORT_MODE=$* $(TOP_STAGE) flow/top/report_timing.tcl > $(T)/6_report_$*.log 2>&1 \
+	  || (tail -30 $(T)/6_report_$*.log; exit 1)
+	@grep -E "^Placed" $(T)/6_report_$*.log
+
+$(T)/6_place_chains.rpt: $(T)/6_place.odb flow/top/report_chains.tcl
+	$(TOP_STAGE) flow/top/report_chains.tcl > $(T)/6_report_chains.log 2>&1 \
+	  || (tail -30 $(T)/6_report_chains.log; exit 1)
+	@cat $@
+
+$(T)/6_place.png: $(T)/6_place.odb flow/image.tcl
+	IMAGE_DEF=$(T)/6_place.def IMAGE_FILE=$@ FLOW_SETTINGS=$(TOP_SETTINGS) \
+	  $(DRAW_LAYOUT) flow/image.tcl > $(T)/6_image.log 2>&1 || (tail -20 $(T)/6_image.log; exit 1)
+
+# TARGETS
+top-synth: $(T)/synth/bodrog_acl.v
+top-floorplan: $(T)/2_pdn.odb
+top-place: $(T)/6_place.odb
+top-report: $(T)/6_place_func.rpt $(T)/6_place_shift.rpt $(T)/6_place_chains.rpt
+top-image: $(T)/6_place.png
+
+top-early: $(T)/6_place.odb
+	signoff run $(TOP_SIGNOFF) --early $(T)/6_place.def

@@ -1,0 +1,94 @@
+# DESIGN
+set design bodrog_acl
+set flow_sdc constraints/bodrog_acl_flow.sdc
+set slow_libraries {RVT LVT SLVT}
+set macro_masters {acl_bank}
+set site asap7sc7p5t
+
+# FLOORPLAN
+set die_aspect 1.6                      ;# width over height
+set channel_sites 222                   ;# 11.988 um between columns of banks
+set channel_rows 44                     ;# 11.880 um between rows of banks
+set margin_sites 111                    ;# from the die edge to the outer banks
+set margin_rows 22
+set bank_halo 1.0
+
+# Bank placements by index: column (0 west to 2 east), row (0 south to 2 north), orientation.
+# The bank's pins are on its south edge in R0. The north row faces south, the south row north,
+# and the east column is mirrored so that the bank's own pin order runs the same way towards
+# the centre on both sides. The west bank sits at the top of the middle row and the east bank
+# at its foot, each facing the strip that leads from its die edge to the centre.
+set bank_places {
+  0 {0 2 R0}   1 {1 2 R0}   2 {2 2 MY}
+  3 {0 1 R0}                4 {2 1 R180}
+  5 {0 0 MX}   6 {1 0 MX}   7 {2 0 R180}
+}
+
+# REGIONS
+# The west input registers sit in the strip beside the west bank at the die edge, the east output
+# registers in the strip beside the east bank, and all other logic in the centre of the middle row.
+set edge_region_width 54.0
+set ingress_cells {u_ingress.*}
+set egress_cells {u_combiner.east_*}
+
+# PINS
+set pin_layers_horizontal {M4 M6}
+set pin_layers_vertical {M5 M7}
+set west_pins {west_*}
+set east_pins {east_*}
+set south_pins {clk rst_n pclk presetn apb_* scan_en test_mode scan_in* scan_out*}
+
+# TAPS
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# ROUTING
+set min_routing_layer M2
+set max_routing_layer M7
+set min_clock_routing_layer M4
+set routing_adjustment 0.25
+
+# POWER GRID
+# Cell rails on M1 and M2, M5 straps in the top's rows, M6 and M7 straps over the whole die to the
+# banks' M5 pins, and M8 and M9 straps for the bumps with VDD and VSS each on a 50 um pitch.
+set rail_pitch 0.54
+set m5_strap {0.12 0.072 10.8 0.3}     ;# width, spacing, pitch, offset
+set m6_strap {0.288 0.096 10.8 2.0}
+set m7_strap {0.544 0.192 10.8 3.0}
+set m8_strap {1.6 23.4 50.0 12.5}
+set m9_strap {1.6 23.4 50.0 12.5}
+
+# SCAN
+# The banks' chains take ports 0 to 31. The top has eleven clk chains and one pclk chain.
+set scan_swap {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set scan_enable scan_en
+set scan_inputs {}
+set scan_outputs {}
+set scan_clocks {}                      ;# clock domain of each chain
+for {set chain 32} {$chain < 44} {incr chain} {
+  lappend scan_inputs "scan_in\[$chain\]"
+  lappend scan_outputs "scan_out\[$chain\]"
+  lappend scan_clocks [expr {$chain < 43 ? "clk" : "pclk"}]
+}
+set scan_chain_limit 700
+set scan_band 2.16                      ;# height of the bands in which a chain runs across
+
+# Reset synchronizer flops stay out of the chains, and no chain ends on a synchronizer's first
+# stage. Both lists hold the flops' names as synthesis writes them.
+set scan_excluded {}
+foreach sync {u_core_reset_sync u_apb_bridge.u_preset_pclk u_apb_bridge.u_preset_clk} {
+  foreach stage {first_stage second_stage} {
+    lappend scan_excluded "$sync.$stage\$_DFF_PN0_"
+  }
+}
+set scan_not_last {}
+foreach sync {u_core_reset_pipe u_apb_bridge.u_preset_pclk_sync u_apb_bridge.u_preset_clk_sync
+              u_apb_bridge.u_request_sync u_apb_bridge.u_acknowledge_sync} {
+  lappend scan_not_last "$sync.first_stage\$_DFF_P_"
+}
+
+# PLACEMENT
+set place_density 0.60
+set slew_margin 10
+set cap_margin 10
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* SDFL* DHL* DLL* ICG*}
