@@ -45,8 +45,10 @@ set sram_height [um [$sram_master getHeight]]
 
 # OUTLINE
 # Width: four pairs of SRAMs with their columns. Height: the SRAM row on the north edge over a
-# strip of rows on the south edge, as many rows as bring the utilization nearest its target.
-# Utilization is the scan netlist's cell area over the rows left beside the SRAMs and keep-outs.
+# strip of rows on the south edge. Utilization is the scan netlist's cell area over the rows left
+# beside the SRAMs and keep-outs. The strip gets as many rows as bring it nearest its target. Where
+# even the shortest strip leaves too many rows, the keep-out along the pin edges widens, which
+# leaves the SRAM pins a wider routing channel.
 foreach library [$db getLibs] {
   if {[set found [$library findSite $site]] ne "NULL"} {
     set site_master $found
@@ -55,24 +57,27 @@ foreach library [$db getLibs] {
 set site_width [um [$site_master getWidth]]
 set row_height [um [$site_master getHeight]]
 set column [snap_down $column_width $site_width]
-set column_sites [expr {int(floor(($column - 2 * $halo_pin_edge) / $site_width + 1e-9))}]
 set pair_pitch [expr {2 * $sram_width + $column}]
 set die_width [snap_up [expr {4 * $pair_pitch}] $site_width]
 
 set best {}
-for {set strip_rows 1} {$strip_rows < 100} {incr strip_rows} {
-  set sram_y [snap_up [expr {$core_margin + $strip_rows * $row_height + $halo_south}] $macro_track_step_y]
-  set core_height [snap_up [expr {$sram_y + $sram_height - $core_margin}] $row_height]
-  set die_height [expr {$core_height + 2 * $core_margin}]
-  set column_rows [expr {int(round($core_height / $row_height)) - $strip_rows}]
-  set free_area [expr {$strip_rows * $row_height * $die_width
-                       + 4 * $column_rows * $row_height * $column_sites * $site_width}]
-  set utilization [expr {$cell_area / $free_area}]
-  if {$best eq "" || abs($utilization - $target_utilization) < abs([lindex $best 0] - $target_utilization)} {
-    set best [list $utilization $strip_rows $sram_y $core_height $die_height $free_area]
+for {set halo $halo_pin_edge} {$halo < $column / 2 - 1} {set halo [expr {$halo + $site_width}]} {
+  set column_sites [expr {int(floor(($column - 2 * $halo) / $site_width + 1e-9))}]
+  for {set strip_rows $strip_min_rows} {$strip_rows < 100} {incr strip_rows} {
+    set sram_y [snap_up [expr {$core_margin + $strip_rows * $row_height + $halo_south}] $macro_track_step_y]
+    set core_height [snap_up [expr {$sram_y + $sram_height - $core_margin}] $row_height]
+    set die_height [expr {$core_height + 2 * $core_margin}]
+    set column_rows [expr {int(round($core_height / $row_height)) - $strip_rows}]
+    set free_area [expr {$strip_rows * $row_height * $die_width
+                         + 4 * $column_rows * $row_height * $column_sites * $site_width}]
+    set utilization [expr {$cell_area / $free_area}]
+    if {$best eq "" || abs($utilization - $target_utilization) < abs([lindex $best 0] - $target_utilization)} {
+      set best [list $utilization $halo $strip_rows $sram_y $core_height $die_height $free_area]
+    }
   }
+  if {abs([lindex $best 0] - $target_utilization) < 0.005} break
 }
-lassign $best utilization strip_rows sram_y core_height die_height free_area
+lassign $best utilization halo_pin_edge strip_rows sram_y core_height die_height free_area
 set sram_area [expr {8 * $sram_width * $sram_height}]
 set core_area [expr {$die_width * $core_height}]
 puts [format "Outline: %.3f x %.3f um, core %.1f um2" $die_width $die_height $core_area]
@@ -80,7 +85,8 @@ puts [format "SRAMs: %.1f um2; keep-outs and slivers: %.1f um2; free rows: %.1f 
         $sram_area [expr {$core_area - $sram_area - $free_area}] $free_area]
 puts [format "Scan netlist: %d cells, %.1f um2; utilization %.1f%% (target %.1f%%)" \
         $cell_count $cell_area [expr {100 * $utilization}] [expr {100 * $target_utilization}]]
-puts [format "Strip: %d rows (%.2f um); logic columns %.3f um" $strip_rows [expr {$strip_rows * $row_height}] $column]
+puts [format "Strip: %d rows (%.2f um); logic columns %.3f um, keep-out %.3f um at the pin edges" \
+        $strip_rows [expr {$strip_rows * $row_height}] $column $halo_pin_edge]
 
 initialize_floorplan -site $site -die_area [list 0 0 $die_width $die_height] \
   -core_area [list 0 $core_margin $die_width [expr {$core_margin + $core_height}]]
