@@ -122,78 +122,71 @@ module acl_bank
     raw_e3 <= table_e2 & mnt_op_e2[0];
   end
 
-  // E4 DECODE AND CORRECTION
-  logic [SRAMS-1:0][RULES-1:0]      corrected_e3;
-  logic [SRAMS-1:0]                 sec_e3;
-  logic [SRAMS-1:0]                 ded_e3;
-  logic [CHECK_BITS-1:0]            check_e3;
-  logic [SRAMS-1:0][RULES-1:0]      data_e4;
-  logic [SRAMS-1:0]                 sec_e4;
-  logic [SRAMS-1:0]                 ded_e4;
-  logic [CHECK_BITS-1:0]            check_e4;
+  // E4 PAIR COLUMNS
+  // Pair p holds SRAMs 2p and 2p+1 and sits in the logic column between them.
+  localparam int PAIRS = SRAMS / 2;
+
+  logic [PAIRS-1:0][RULES-1:0]      pair_vec_e4;
+  logic [PAIRS-1:0][CHECK_BITS-1:0] pair_check_e4;
+  logic [PAIRS-1:0]                 pair_sec_e4;
+  logic [PAIRS-1:0]                 pair_ded_e4;
   logic                             lookup_e4;
-  logic [SRAMS-1:0]                 read_select_e4;
+  logic                             read_e4;
 
-  for (genvar sram = 0; sram < SRAMS; sram++) begin : g_decode
-    acl_ecc_dec u_dec (
-      .word   (word_e3[sram]),
-      .correct(!raw_e3),
-      .data   (corrected_e3[sram]),
-      .sec    (sec_e3[sram]),
-      .ded    (ded_e3[sram])
+  for (genvar pair = 0; pair < PAIRS; pair++) begin : g_pair
+    acl_bank_pair u_pair (
+      .clk           (clk),
+      .rst_n         (bank_rst_n),
+      .word_a        (word_e3[2*pair]),
+      .word_b        (word_e3[2*pair+1]),
+      .lookup_e3     (lookup_e3),
+      .raw_e3        (raw_e3),
+      .read_select_e3(read_select_e3[2*pair +: 2]),
+      .pair_vec      (pair_vec_e4[pair]),
+      .pair_check    (pair_check_e4[pair]),
+      .pair_sec      (pair_sec_e4[pair]),
+      .pair_ded      (pair_ded_e4[pair])
     );
-  end
-
-  always_comb begin
-    check_e3 = '0;
-    for (int sram = 0; sram < SRAMS; sram++) begin
-      check_e3 = check_e3 | (word_e3[sram][WORD_BITS-1:RULES] & {CHECK_BITS{read_select_e3[sram]}});
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    data_e4  <= corrected_e3;
-    sec_e4   <= sec_e3;
-    ded_e4   <= ded_e3;
-    check_e4 <= check_e3;
   end
 
   always_ff @(posedge clk) begin
     if (!bank_rst_n) begin
-      lookup_e4      <= 1'b0;
-      read_select_e4 <= '0;
+      lookup_e4 <= 1'b0;
+      read_e4   <= 1'b0;
     end else begin
-      lookup_e4      <= lookup_e3;
-      read_select_e4 <= read_select_e3;
+      lookup_e4 <= lookup_e3;
+      read_e4   <= |read_select_e3;
     end
   end
 
   // E5 VECTOR AND READ DATA
-  logic [RULES-1:0] match_e4;
-  logic [RULES-1:0] read_data_e4;
-  logic             any_sec_e4;
-  logic             any_ded_e4;
-  logic             hit_valid_e4;
+  // Only the pair holding the word read drives its bus on a read, so the buses are ORed.
+  logic [RULES-1:0]      match_e4;
+  logic [RULES-1:0]      read_data_e4;
+  logic [CHECK_BITS-1:0] check_e4;
+  logic                  any_sec_e4;
+  logic                  any_ded_e4;
 
   always_comb begin
     match_e4     = '1;
     read_data_e4 = '0;
-    for (int sram = 0; sram < SRAMS; sram++) begin
-      match_e4     = match_e4 & data_e4[sram];
-      read_data_e4 = read_data_e4 | (data_e4[sram] & {RULES{read_select_e4[sram]}});
+    check_e4     = '0;
+    for (int pair = 0; pair < PAIRS; pair++) begin
+      match_e4     = match_e4 & pair_vec_e4[pair];
+      read_data_e4 = read_data_e4 | pair_vec_e4[pair];
+      check_e4     = check_e4 | pair_check_e4[pair];
     end
   end
 
-  assign any_sec_e4   = |sec_e4;
-  assign any_ded_e4   = |ded_e4;
-  assign hit_valid_e4 = lookup_e4 & !any_ded_e4;
+  assign any_sec_e4 = |pair_sec_e4;
+  assign any_ded_e4 = |pair_ded_e4;
 
   always_ff @(posedge clk) begin
-    ret_vec <= (match_e4 & {RULES{hit_valid_e4}}) | read_data_e4;
+    ret_vec <= lookup_e4 ? (match_e4 & {RULES{!any_ded_e4}}) : read_data_e4;
     ret_chk <= check_e4;
-    ret_sec <= (lookup_e4 & any_sec_e4) | (|(sec_e4 & read_select_e4));
-    ret_ded <= (lookup_e4 & any_ded_e4) | (|(ded_e4 & read_select_e4));
-    ret_rdb <= |read_select_e4;
+    ret_sec <= any_sec_e4;
+    ret_ded <= any_ded_e4;
+    ret_rdb <= read_e4;
   end
 
   // ERROR COUNTERS
