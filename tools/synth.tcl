@@ -18,6 +18,13 @@ read_liberty $lib_dir/fakeram_256x128.lib
 # Every flop must have a scan twin (DFFHQN to SDFH), and clock gates come only from the RTL's wrapper.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DFFASR* SDF* DHL* DLL* ICG*}
 
+# HIERARCHY
+# SYNTH_KEEP names modules whose borders the layout needs, for example a logic column whose result
+# bus must stay as written. Each instance is built in place, with the ports of the text.
+if {[info exists ::env(SYNTH_KEEP)] && $::env(SYNTH_KEEP) ne ""} {
+  set_keep_hierarchy -in_place {*}$::env(SYNTH_KEEP)
+}
+
 # SOURCES
 read_rtl -top $top {*}$::env(SYNTH_SOURCES)
 
