@@ -30,7 +30,7 @@ $(B)/synth.sum: $(ACL_BANK_RTL) tools/synth.tcl $(ACL_BANK_SDC) FORCE
 
 $(B)/synth/acl_bank.v: $(B)/synth.sum
 	@mkdir -p $(@D)
-	SYNTH_TOP=acl_bank SYNTH_SOURCES="$(ACL_BANK_RTL)" SYNTH_SDC=constraints/acl_bank_flow.sdc \
+	SYNTH_TOP=acl_bank SYNTH_KEEP=acl_bank_pair SYNTH_SOURCES="$(ACL_BANK_RTL)" SYNTH_SDC=constraints/acl_bank_flow.sdc \
 	  SYNTH_OUT=$(B)/synth $(SYNTHESIZE) > $(B)/synth/synth.log 2>&1 || (tail -20 $(B)/synth/synth.log; exit 1)
 	@grep -E "FLOW-040" $(B)/synth/synth.log
 

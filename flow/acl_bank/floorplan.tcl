@@ -46,9 +46,9 @@ set sram_height [um [$sram_master getHeight]]
 # OUTLINE
 # Width: four pairs of SRAMs with their columns. Height: the SRAM row on the north edge over a
 # strip of rows on the south edge. Utilization is the scan netlist's cell area over the rows left
-# beside the SRAMs and keep-outs. The strip gets as many rows as bring it nearest its target. Where
-# even the shortest strip leaves too many rows, the keep-out along the pin edges widens, which
-# leaves the SRAM pins a wider routing channel.
+# beside the SRAMs and keep-outs. The strip gets as many rows as bring it nearest its target. The
+# columns keep the width that their wires need at the foot, so a netlist too small for them leaves
+# the bank under its target, and the check reports it.
 foreach library [$db getLibs] {
   if {[set found [$library findSite $site]] ne "NULL"} {
     set site_master $found
@@ -61,7 +61,7 @@ set pair_pitch [expr {2 * $sram_width + $column}]
 set die_width [snap_up [expr {4 * $pair_pitch}] $site_width]
 
 set best {}
-for {set halo $halo_pin_edge} {$halo < $column / 2 - 1} {set halo [expr {$halo + $site_width}]} {
+foreach halo [list $halo_pin_edge] {
   set column_sites [expr {int(floor(($column - 2 * $halo) / $site_width + 1e-9))}]
   for {set strip_rows $strip_min_rows} {$strip_rows < 100} {incr strip_rows} {
     set sram_y [snap_up [expr {$core_margin + $strip_rows * $row_height + $halo_south}] $macro_track_step_y]
@@ -104,6 +104,30 @@ dict for {index inst} $srams {
   }
   place_macro -macro_name [$inst getName] -location [list $x $sram_y] -orientation $orientation -exact
   $inst setPlacementStatus FIRM
+}
+
+# PAIR COLUMNS
+# Each pair's decoders and E4 registers are held to the rows of its own column, next to the pins
+# of its two SRAMs, so that only the pair's result bus leaves the column.
+for {set pair 0} {$pair < 4} {incr pair} {
+  set x_low [expr {$pair * $pair_pitch + $sram_width + $halo_pin_edge}]
+  set x_high [expr {$pair * $pair_pitch + $sram_width + $column - $halo_pin_edge}]
+  set region [odb::dbRegion_create $block "column_$pair"]
+  $region setRegionType EXCLUSIVE
+  odb::dbBox_create $region [expr {round($x_low * $micron)}] [expr {round(($sram_y - $halo_south) * $micron)}] \
+    [expr {round($x_high * $micron)}] [expr {round(($sram_y + $sram_height) * $micron)}]
+  set group [odb::dbGroup_create $region "column_$pair"]
+  set members 0
+  foreach inst [$block getInsts] {
+    if {[regexp "^g_pair\\\\?\\\[$pair\\\\?\\\]\\.u_pair/" [$inst getName]]} {
+      $group addInst $inst
+      incr members
+    }
+  }
+  if {$members == 0} {
+    error "no cells of pair $pair found for its column"
+  }
+  puts "Column $pair: $members cells"
 }
 
 # Every SRAM inside the die, on the grid and clear of the others.

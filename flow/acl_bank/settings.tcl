@@ -7,10 +7,10 @@ set site asap7sc7p5t
 
 # FLOORPLAN
 set target_utilization 0.53
-set column_width 11.0                   ;# logic column between the pin edges of a pair
+set column_width 15.0                   ;# logic column between the pin edges of a pair
 set halo_pin_edge 1.0                   ;# rows kept at least this far from an SRAM's pin edge
-set halo_south 13.0                     ;# and from its south edge: a routing channel along the SRAM row
-set strip_min_rows 16                   ;# routing room for the AND chain and readback across the pairs
+set halo_south 2.0                    ;# rows stop this far below the SRAM row
+set strip_min_rows 64                   ;# port registers, the AND across the pairs and the counters, with room for the wires across
 set pin_edge bottom
 set pin_layer_vertical M5
 set pin_layer_horizontal M4
