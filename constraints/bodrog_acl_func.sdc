@@ -16,5 +16,7 @@ set reset_budget 0
 source [file join [file dirname [info script]] bodrog_acl_ports.sdc]
 
 # SCAN PORTS
-# The chains are read and loaded only in scan shift, which the shift mode times.
+# The chains are loaded only in scan shift, which the shift mode times.
+set_false_path -from [get_ports scan_in*]
+# The chains are read only in scan shift, which the shift mode times.
 set_false_path -to [get_ports scan_out*]
