@@ -26,3 +26,7 @@ DRAW_LAYOUT = QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) openroad -e
 # Run in the job's own folder, with the inputs one folder below it.
 CHECK_EQUIVALENCE = eqcheck --config
 EQUIVALENCE_JOB = $(TOOLS_DIR)eqcheck.yaml
+
+# SIMULATION
+# Four-state run of a bench: $(call FOUR_STATE_RUN,top,sources,plusargs). Registers start unknown.
+FOUR_STATE_RUN = poppy sim --top $(1) $(2) $(3) --seed 1
