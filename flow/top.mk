@@ -56,7 +56,12 @@ endef
 
 $(eval $(call top_stage,1_floorplan,flow/top/floorplan.tcl,$(T)/synth/bodrog_acl.v))
 $(eval $(call top_stage,2_pdn,flow/top/pdn.tcl,$(T)/1_floorplan.odb))
-$(eval $(call top_stage,3_scan,flow/scan_swap.tcl,$(T)/2_pdn.odb))
+
+# The scan swap rebuilds every flop outside its group, so the cells join their regions after it.
+$(T)/3_scan.odb: $(T)/2_pdn.odb flow/scan_swap.tcl flow/top/regions.tcl $(TOP_COMMON)
+	$(TOP_STAGE) flow/scan_swap.tcl > $(T)/3_scan.log 2>&1 || (tail -30 $(T)/3_scan.log; exit 1)
+	$(TOP_STAGE) flow/top/regions.tcl > $(T)/3_regions.log 2>&1 || (tail -30 $(T)/3_regions.log; exit 1)
+
 $(eval $(call top_stage,4_gplace,flow/global_place.tcl,$(T)/3_scan.odb))
 $(eval $(call top_stage,5_stitch,flow/scan_stitch.tcl,$(T)/4_gplace.odb))
 $(eval $(call top_stage,6_place,flow/place.tcl,$(T)/5_stitch.odb))

@@ -105,37 +105,16 @@ tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_
   -halo_width_x $bank_halo -halo_width_y $bank_halo -row_min_width 0
 
 # REGIONS
-# Each region holds its own cells only, and others may share it, so repair and clock buffers
-# stay free.
-proc free_cells {patterns} {
-  set found {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] isBlock] || [$inst isFixed] || [$inst getGroup] ne "NULL"} continue
-    set name [$inst getName]
-    foreach pattern $patterns {
-      if {[string match $pattern $name]} {
-        lappend found $inst
-        break
-      }
-    }
-  }
-  return $found
-}
-
-proc make_region {name box cells} {
+# The west input registers go to the strip beside the west bank at the die edge, the east output
+# registers to the strip beside the east bank, and all other logic to the centre of the middle
+# row. Cells join their regions after the scan swap, which rebuilds every flop.
+proc make_region {name box} {
   global block micron
-  if {![llength $cells]} {
-    error "region $name has no cells"
-  }
   set region [odb::dbRegion_create $block $name]
   $region setRegionType INCLUSIVE
   lassign [lmap value $box { expr {round($value * $micron)} }] x0 y0 x1 y1
   odb::dbBox_create $region $x0 $y0 $x1 $y1
-  set group [odb::dbGroup_create $region $name]
-  foreach inst $cells {
-    $group addInst $inst
-  }
-  puts [format "Region %-8s %8.3f %8.3f %8.3f %8.3f  %d cells" $name {*}$box [llength $cells]]
+  puts [format "Region %-8s %8.3f %8.3f %8.3f %8.3f" $name {*}$box]
 }
 
 set west_strip [list $margin_x $middle_y [expr {$margin_x + $edge_region_width}] [expr {$middle_y + $strip_height}]]
@@ -145,9 +124,9 @@ set east_strip [list [expr {$east_edge - $edge_region_width}] $east_strip_y $eas
 set centre_x [lindex $column_x 1]
 set centre [list $centre_x $middle_y [expr {$centre_x + $bank_width}] [expr {$middle_y + $middle_height}]]
 
-make_region ingress $west_strip [free_cells $ingress_cells]
-make_region egress $east_strip [free_cells $egress_cells]
-make_region centre $centre [free_cells *]
+make_region ingress $west_strip
+make_region egress $east_strip
+make_region centre $centre
 
 # PINS
 # West inputs face the ingress strip, east outputs the egress strip, and APB, clocks, resets and
