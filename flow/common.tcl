@@ -1,5 +1,6 @@
 set build $::env(FLOW_BUILD)
 set platform $::env(PLATFORM_DIR)
+set layer_adjustments {}
 source $::env(FLOW_SETTINGS)
 set_thread_count $::env(THREADS)
 
@@ -58,10 +59,13 @@ proc require_constrained {} {
 }
 
 proc set_layers {} {
-  global min_routing_layer max_routing_layer min_clock_routing_layer routing_adjustment
+  global min_routing_layer max_routing_layer min_clock_routing_layer routing_adjustment layer_adjustments
   set_routing_layers -signal $min_routing_layer-$max_routing_layer
   set_routing_layers -clock $min_clock_routing_layer-$max_routing_layer
   set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
+  foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
 }
 
 proc macro_instances {} {
@@ -82,4 +86,31 @@ proc scan_twin {master} {
     return [[ord::get_db] findMaster [dict get $scan_swap $kind]$corner]
   }
   return $master
+}
+
+# Buffers that repair adds inside a fenced module join no group. Each joins the group of the
+# module whose name it carries, so that legalization keeps it in that module's fence.
+proc join_module_groups {} {
+  set block [ord::get_db_block]
+  set groups {}
+  foreach group [$block getGroups] {
+    foreach inst [$group getInsts] {
+      set name [$inst getName]
+      set cut [string last / $name]
+      if {$cut > 0} {
+        dict set groups [string range $name 0 $cut-1] $group
+      }
+    }
+  }
+  set joined 0
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL" || [$inst isFixed]} continue
+    set name [$inst getName]
+    set cut [string last / $name]
+    if {$cut > 0 && [dict exists $groups [string range $name 0 $cut-1]]} {
+      [dict get $groups [string range $name 0 $cut-1]] addInst $inst
+      incr joined
+    }
+  }
+  puts "Cells joined to their module's group: $joined"
 }

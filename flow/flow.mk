@@ -10,7 +10,9 @@ comma := ,
 empty :=
 space := $(empty) $(empty)
 
+BANK_CPUS ?= 7-14
 STAGE_ENV = FLOW_BUILD=$(B) FLOW_SETTINGS=$(ACL_BANK_SETTINGS) FLOW_NETLIST=$(B)/synth/acl_bank.v
+BANK_STAGE = $(STAGE_ENV) taskset -c $(BANK_CPUS) env $(RUN_STAGE)
 FLOW_COMMON = flow/common.tcl $(ACL_BANK_SETTINGS) $(ACL_BANK_SDC)
 
 .PHONY: FORCE bank-synth bank-floorplan bank-place bank-report bank-image bank-groute \
@@ -41,7 +43,7 @@ $(B)/$(1).sum: $(3) $(2) $(FLOW_COMMON) FORCE
 	$$(call content_sum,$$(filter-out FORCE,$$^))
 
 $(B)/$(1).odb: $(B)/$(1).sum
-	$(STAGE_ENV) $(RUN_STAGE) $(2) > $(B)/$(1).log 2>&1 || (tail -30 $(B)/$(1).log; exit 1)
+	$(BANK_STAGE) $(2) > $(B)/$(1).log 2>&1 || (tail -30 $(B)/$(1).log; exit 1)
 endef
 
 $(eval $(call bank_stage,1_floorplan,flow/acl_bank/floorplan.tcl,$(B)/synth/acl_bank.v))

@@ -7,6 +7,7 @@ set block [ord::get_db_block]
 # SCAN FLOPS
 # Each flop is rebuilt as its scan twin under the same name, with D, CLK and QN on their nets and
 # SE on the scan enable. SI stays open until the chains are stitched by location after placement.
+# The twin joins the flop's group, since a new instance belongs to no fence.
 set enable [[$block findBTerm $scan_enable] getNet]
 set swapped 0
 foreach inst [$block getInsts] {
@@ -21,10 +22,14 @@ foreach inst [$block getInsts] {
       dict set nets [[$term getMTerm] getName] [$term getNet]
     }
   }
+  set group [$inst getGroup]
   odb::dbInst_destroy $inst
   set inst [odb::dbInst_create $block $twin $name]
   dict for {pin net} $nets {
     [$inst findITerm $pin] connect $net
+  }
+  if {$group ne "NULL"} {
+    $group addInst $inst
   }
   [$inst findITerm SE] connect $enable
   incr swapped

@@ -74,6 +74,27 @@ foreach entry $srams {
 }
 result keep-outs [expr {$intruders == 0}] "$intruders rows inside a halo of $halo_pin_edge um (pin edge) and $halo_south um (south)"
 
+# COLUMN FENCES
+# Every cell of a pair, flops and repair buffers included, lies in its own column.
+set strays {}
+set fenced 0
+for {set pair 0} {$pair < 4} {incr pair} {
+  set region [$block findRegion "column_$pair"]
+  set fence [lindex [$region getBoundaries] 0]
+  foreach inst [$block getInsts] {
+    if {![regexp "^g_pair\\\\?\\\[$pair\\\\?\\\]\\." [$inst getName]]} continue
+    set box [$inst getBBox]
+    if {[$box xMin] < [$fence xMin] || [$box xMax] > [$fence xMax] || [$box yMin] < [$fence yMin]
+        || [$box yMax] > [$fence yMax]} {
+      lappend strays [$inst getName]
+    } else {
+      incr fenced
+    }
+  }
+}
+result fences [expr {[llength $strays] == 0 && $fenced > 0}] \
+  "$fenced pair cells in their columns, [llength $strays] outside [lrange $strays 0 2]"
+
 # PINS
 set misplaced {}
 foreach term [$block getBTerms] {

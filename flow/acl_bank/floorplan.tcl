@@ -106,6 +106,19 @@ dict for {index inst} $srams {
   $inst setPlacementStatus FIRM
 }
 
+# NORTH SLIVER
+# The sliver between the SRAMs' top edge and the die edge is closed to horizontal wires. It holds
+# a few tracks only, and the router otherwise sends the top write-data bits over it from column to
+# column, where the detailed router cannot follow.
+set tech [$db getTech]
+foreach inst [macro_instances] {
+  set box [$inst getBBox]
+  foreach layer {M2 M4} {
+    odb::dbObstruction_create $block [$tech findLayer $layer] [$box xMin] [$box yMax] [$box xMax] \
+      [expr {round($die_height * $micron)}]
+  }
+}
+
 # PAIR COLUMNS
 # Each pair's decoders and E4 registers are held to the rows of its own column, next to the pins
 # of its two SRAMs, so that only the pair's result bus leaves the column.

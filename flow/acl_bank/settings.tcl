@@ -27,6 +27,9 @@ set min_routing_layer M2
 set max_routing_layer M5
 set min_clock_routing_layer M4
 set routing_adjustment 0.25
+# M5 carries no cell or SRAM pins in the bank, only wires running up the columns and the straps,
+# which the router counts already, so it keeps less in reserve.
+set layer_adjustments {M5 0.10}
 
 # POWER GRID
 set strap_layer M5
