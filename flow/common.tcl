@@ -5,8 +5,8 @@ source $::env(FLOW_SETTINGS)
 set_thread_count $::env(THREADS)
 
 # LIBRARIES
-proc read_libraries {} {
-  global platform slow_libraries macro_masters
+proc read_cell_lefs {} {
+  global platform macro_masters
   read_lef $platform/lef/asap7_tech_1x_201209.lef
   foreach vt {R L SL} {
     read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
@@ -14,6 +14,11 @@ proc read_libraries {} {
   foreach macro $macro_masters {
     read_lef $platform/lef/$macro.lef
   }
+}
+
+proc read_libraries {} {
+  global platform slow_libraries macro_masters
+  read_cell_lefs
   foreach vt $slow_libraries {
     foreach file [lsort [glob $platform/lib/NLDM/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE,SEQ}_${vt}_SS_nldm_*.lib*]] {
       read_liberty $file
@@ -24,10 +29,37 @@ proc read_libraries {} {
   }
 }
 
+# Setup is repaired at the slow corner and hold at the fast one, in one session. The macros have
+# one view, which serves both corners. Where a library has been issued twice, the first issue is read.
+proc read_corner_libraries {} {
+  global platform slow_libraries macro_masters
+  read_cell_lefs
+  define_corners slow fast
+
+  # The fast RVT library splits the XOR and XNOR arcs by sense where the slow one does not. The
+  # timer then keeps the slow arcs and says so for every such cell, which is harmless here.
+  suppress_message STA 1122
+  foreach {corner tag} {slow SS fast FF} {
+    foreach vt $slow_libraries {
+      foreach family {AO INVBUF OA SIMPLE SEQ} {
+        read_liberty -corner $corner \
+          [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${family}_${vt}_${tag}_nldm_*.lib*]] 0]
+      }
+    }
+    foreach macro $macro_masters {
+      read_liberty -corner $corner $platform/lib/NLDM/$macro.lib
+    }
+  }
+}
+
 # STAGES
-proc load_stage {name} {
+proc load_stage {name {corners slow}} {
   global build flow_sdc platform
-  read_libraries
+  if {$corners eq "slow"} {
+    read_libraries
+  } else {
+    read_corner_libraries
+  }
   read_db $build/$name.odb
   read_constraints $flow_sdc
   source $platform/setRC.tcl
@@ -60,11 +92,15 @@ proc require_constrained {} {
 
 proc set_layers {} {
   global min_routing_layer max_routing_layer min_clock_routing_layer routing_adjustment layer_adjustments
+  global clock_wire_layer
   set_routing_layers -signal $min_routing_layer-$max_routing_layer
   set_routing_layers -clock $min_clock_routing_layer-$max_routing_layer
   set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
   foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
+  }
+  if {[info exists clock_wire_layer]} {
+    set_wire_rc -clock -layer $clock_wire_layer
   }
 }
 

@@ -15,7 +15,7 @@ STAGE_ENV = FLOW_BUILD=$(B) FLOW_SETTINGS=$(ACL_BANK_SETTINGS) FLOW_NETLIST=$(B)
 BANK_STAGE = $(STAGE_ENV) taskset -c $(BANK_CPUS) env $(RUN_STAGE)
 FLOW_COMMON = flow/common.tcl $(ACL_BANK_SETTINGS) $(ACL_BANK_SDC)
 
-.PHONY: FORCE bank-synth bank-floorplan bank-place bank-report bank-image bank-groute \
+.PHONY: FORCE bank-synth bank-floorplan bank-place bank-report bank-image bank-groute bank-cts \
         bank-check bank-early bank-eqcheck bank-ci
 
 # A stage reruns only when the content of its inputs changes: each .sum file is rewritten only
@@ -53,6 +53,7 @@ $(eval $(call bank_stage,4_gplace,flow/global_place.tcl,$(B)/3_scan.odb))
 $(eval $(call bank_stage,5_stitch,flow/scan_stitch.tcl,$(B)/4_gplace.odb))
 $(eval $(call bank_stage,6_place,flow/place.tcl,$(B)/5_stitch.odb))
 $(eval $(call bank_stage,7_groute,flow/global_route.tcl,$(B)/6_place.odb))
+$(eval $(call bank_stage,8_cts,flow/cts.tcl,$(B)/6_place.odb))
 
 # REPORTS
 $(B)/6_place_timing.rpt: $(B)/6_place.odb flow/report_place.tcl
@@ -69,6 +70,9 @@ bank-floorplan: $(B)/2_pdn.odb
 bank-place: $(B)/6_place.odb
 bank-report: $(B)/6_place_timing.rpt
 bank-image: $(B)/6_place.png
+
+bank-cts: $(B)/8_cts.odb
+	@grep -E "^Clock tree" $(B)/8_cts.log
 
 bank-groute: $(B)/7_groute.odb
 	@grep -E -A8 "^Layer +Resource" $(B)/7_groute.log

@@ -54,3 +54,24 @@ set place_density 0.62
 set slew_margin 10
 set cap_margin 10
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DFFASR* SDFL* DHL* DLL* ICG*}
+
+# CLOCK TREE
+# The tree is routed on M5, far below the platform's average clock wire, and its buffers are
+# strong enough for the clock slew limit at the slow corner. Each pair's two SRAM clock pins get
+# a branch of two buffers up the column, tapped from the register tree after it is built.
+set clock_wire_layer M5
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
+set clock_root_buffer BUFx16f_ASAP7_75t_R
+set clock_max_slew 50
+set clock_max_skew 25
+set hung_clock_pins {fakeram_256x128 clk}
+set hung_cluster_span 20.0              ;# the two clock pins of a pair share a buffer
+set macro_head_buffer BUFx12f_ASAP7_75t_R  ;# beside the two SRAM clock pins
+set macro_tap_buffer BUFx12f_ASAP7_75t_R   ;# at the column's foot, on the register tree
+set macro_tap_depth 1.0                 ;# below the SRAM row
+set macro_tap_reach 100.0               ;# tree nets driven this near the column are tried
+set macro_clock_lead 20                 ;# SRAM clock ahead of the registers' mean
+
+# TIMING REPAIR
+set setup_margin 10
+set hold_margin 10

@@ -1,0 +1,178 @@
+source [file join [file dirname [info script]] common.tcl]
+
+load_stage 6_place {slow fast}
+set_layers
+set_dont_use $dont_use
+set block [ord::get_db_block]
+
+# MACRO CLOCK PINS
+# Each macro clock pin listed in the settings leaves its net, so that the tree builder puts no
+# macro tree beside the register tree.
+set micron [$block getDbUnitsPerMicron]
+set clusters {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![dict exists $hung_clock_pins $master]} continue
+  set term [$inst findITerm [dict get $hung_clock_pins $master]]
+  $term disconnect
+  set box [$term getBBox]
+  set placed 0
+  for {set index 0} {$index < [llength $clusters]} {incr index} {
+    set first [[lindex $clusters $index 0] getBBox]
+    if {abs([$first xCenter] - [$box xCenter]) + abs([$first yCenter] - [$box yCenter]) < $hung_cluster_span * $micron} {
+      lset clusters $index [concat [lindex $clusters $index] $term]
+      set placed 1
+      break
+    }
+  }
+  if {!$placed} {
+    lappend clusters [list $term]
+  }
+}
+
+# CLOCK TREE
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
+  -max_slew $clock_max_slew -max_skew $clock_max_skew
+
+# MACRO CLOCK BRANCHES
+# The SRAM clock pins of a pair stand together at the far end of its column, far from every leaf.
+# Each such cluster gets a branch of two buffers: one beside the pins, and one at the foot of the
+# column that taps the register tree. The tap is the tree net, near the column, that brings the
+# macros nearest a set lead on the registers' mean, so that the SRAM inputs need little padding.
+set ::clock_tree_built 1
+read_constraints $flow_sdc
+estimate_parasitics -placement
+
+set register_pins {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  if {[[sta::sta_to_db_pin $pin] getNet] ne "NULL" && ![[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+    lappend register_pins $pin
+  }
+}
+set arrivals [lmap pin $register_pins { get_property $pin arrival_max_rise }]
+set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+set target [expr {$mean - $macro_clock_lead}]
+puts [format "Register clock arrival: mean %.1f ps over %d pins" $mean [llength $register_pins]]
+
+set tree_nets {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni [concat $clock_buffers $clock_root_buffer]} continue
+  foreach term [$inst getITerms] {
+    if {[$term isOutputSignal] && [$term getNet] ne "NULL"} {
+      dict set tree_nets [$term getNet] $term
+    }
+  }
+}
+
+proc place_in_fence {inst x y} {
+  set master [$inst getMaster]
+  $inst setLocation [expr {$x - [$master getWidth] / 2}] $y
+  $inst setPlacementStatus PLACED
+  foreach region [[ord::get_db_block] getRegions] {
+    foreach boundary [$region getBoundaries] {
+      if {[$boundary xMin] <= $x && $x <= [$boundary xMax] && [$boundary yMin] <= $y && $y <= [$boundary yMax]} {
+        [lindex [$region getGroups] 0] addInst $inst
+      }
+    }
+  }
+}
+
+proc cluster_arrival {cluster} {
+  estimate_parasitics -placement
+  set worst 0
+  foreach term $cluster {
+    set name [[$term getInst] getName]/[[$term getMTerm] getName]
+    set worst [expr {max($worst, [get_property [get_pins $name] arrival_max_rise])}]
+  }
+  return $worst
+}
+
+set head_master [[ord::get_db] findMaster $macro_head_buffer]
+set tap_master [[ord::get_db] findMaster $macro_tap_buffer]
+set index 0
+foreach cluster $clusters {
+  set x 0
+  set y_top 0
+  set y_foot ""
+  foreach term $cluster {
+    set box [[$term getInst] getBBox]
+    incr x [[$term getBBox] xCenter]
+    incr y_top [[$term getBBox] yCenter]
+    if {$y_foot eq "" || [$box yMin] < $y_foot} {
+      set y_foot [$box yMin]
+    }
+  }
+  set x [expr {$x / [llength $cluster]}]
+  set y_top [expr {$y_top / [llength $cluster] - [$head_master getHeight]}]
+
+  # The head buffer joins the column's fence, since other cells may not enter a column.
+  set head [odb::dbInst_create $block $head_master "clkbuf_macro_head_$index"]
+  place_in_fence $head $x $y_top
+  set tap [odb::dbInst_create $block $tap_master "clkbuf_macro_tap_$index"]
+  place_in_fence $tap $x [expr {$y_foot - int($macro_tap_depth * $micron)}]
+  set output [odb::dbNet_create $block "clknet_macro_$index"]
+  set between [odb::dbNet_create $block "clknet_macro_tap_$index"]
+  [$tap findITerm Y] connect $between
+  [$head findITerm A] connect $between
+  [$head findITerm Y] connect $output
+  foreach term $cluster {
+    $term connect $output
+  }
+
+  set input [$tap findITerm A]
+  set best ""
+  foreach {net driver} $tree_nets {
+    set box [[$driver getInst] getBBox]
+    if {abs([$box xCenter] - $x) > $macro_tap_reach * $micron} continue
+    $input connect $net
+    set arrival [cluster_arrival $cluster]
+    $input disconnect
+    if {$best eq "" || abs($arrival - $target) < abs($best_arrival - $target)} {
+      set best $net
+      set best_arrival $arrival
+    }
+  }
+  $input connect $best
+  puts [format "Macro branch %d on %s: arrival %.1f ps, %.1f ps ahead of the registers' mean" $index \
+          [$best getName] $best_arrival [expr {$mean - $best_arrival}]]
+  incr index
+}
+global_connect
+detailed_placement
+estimate_parasitics -placement
+set arrivals [lmap pin $register_pins { get_property $pin arrival_max_rise }]
+puts [format "Register clock arrival with the macro branches: mean %.1f ps, %.1f to %.1f ps" \
+        [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] [tcl::mathfunc::min {*}$arrivals] \
+        [tcl::mathfunc::max {*}$arrivals]]
+
+# CONSTRAINTS AFTER THE TREE
+# Port budgets count from the registers' mean clock arrival, now with the macros on the tree.
+read_constraints $flow_sdc
+estimate_parasitics -placement
+report_clock_skew -digits 1
+
+# SETUP AND HOLD REPAIR
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+join_module_groups
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  puts [format "Clock tree, %s corner: worst setup slack %.1f ps, TNS %.1f ps, worst hold slack %.1f ps" $corner \
+          [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] [worst_slack -min -corner $corner]]
+}
+
+foreach inst [$block getInsts] {
+  if {[string match clkbuf_macro_head_* [$inst getName]]} {
+    foreach term [[[$inst findITerm Y] getNet] getITerms] {
+      if {[$term getInst] eq $inst} continue
+      set name [[$term getInst] getName]/[[$term getMTerm] getName]
+      puts [format "%s: clock arrival %.1f ps, slew %.1f ps at the slow corner" $name \
+              [get_property [get_pins $name] arrival_max_rise] [get_property [get_pins $name] slew_max_rise]]
+    }
+  }
+}
+
+save_stage 8_cts
