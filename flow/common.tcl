@@ -16,12 +16,12 @@ proc read_cell_lefs {} {
   }
 }
 
-proc read_libraries {} {
+proc read_libraries {{corner SS}} {
   global platform slow_libraries macro_masters
   read_cell_lefs
   foreach vt $slow_libraries {
-    foreach file [lsort [glob $platform/lib/NLDM/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE,SEQ}_${vt}_SS_nldm_*.lib*]] {
-      read_liberty $file
+    foreach family {AO INVBUF OA SIMPLE SEQ} {
+      read_liberty [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${family}_${vt}_${corner}_nldm_*.lib*]] 0]
     }
   }
   foreach macro $macro_masters {

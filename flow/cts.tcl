@@ -90,6 +90,7 @@ proc cluster_arrival {cluster} {
 set head_master [[ord::get_db] findMaster $macro_head_buffer]
 set tap_master [[ord::get_db] findMaster $macro_tap_buffer]
 set index 0
+set branches {}
 foreach cluster $clusters {
   set x 0
   set y_top 0
@@ -119,23 +120,43 @@ foreach cluster $clusters {
     $term connect $output
   }
 
-  set input [$tap findITerm A]
-  set best ""
-  foreach {net driver} $tree_nets {
-    set box [[$driver getInst] getBBox]
-    if {abs([$box xCenter] - $x) > $macro_tap_reach * $micron} continue
-    $input connect $net
-    set arrival [cluster_arrival $cluster]
-    $input disconnect
-    if {$best eq "" || abs($arrival - $target) < abs($best_arrival - $target)} {
-      set best $net
-      set best_arrival $arrival
-    }
-  }
-  $input connect $best
-  puts [format "Macro branch %d on %s: arrival %.1f ps, %.1f ps ahead of the registers' mean" $index \
-          [$best getName] $best_arrival [expr {$mean - $best_arrival}]]
+  lappend branches [list $cluster $tap $x]
   incr index
+}
+
+# The taps load the tree, so the registers' mean moves: the choice is made twice, the second
+# time against the mean with every branch in place.
+foreach pass {1 2} {
+  if {$pass == 2} {
+    estimate_parasitics -placement
+    set arrivals [lmap pin $register_pins { get_property $pin arrival_max_rise }]
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    set target [expr {$mean - $macro_clock_lead}]
+  }
+  set index 0
+  foreach branch $branches {
+    lassign $branch cluster tap x
+    set input [$tap findITerm A]
+    if {[$input getNet] ne "NULL"} {
+      $input disconnect
+    }
+    set best ""
+    foreach {net driver} $tree_nets {
+      set box [[$driver getInst] getBBox]
+      if {abs([$box xCenter] - $x) > $macro_tap_reach * $micron} continue
+      $input connect $net
+      set arrival [cluster_arrival $cluster]
+      $input disconnect
+      if {$best eq "" || abs($arrival - $target) < abs($best_arrival - $target)} {
+        set best $net
+        set best_arrival $arrival
+      }
+    }
+    $input connect $best
+    puts [format "Macro branch %d, pass %d, on %s: arrival %.1f ps, %.1f ps ahead of the registers' mean" $index \
+            $pass [$best getName] $best_arrival [expr {$mean - $best_arrival}]]
+    incr index
+  }
 }
 global_connect
 detailed_placement

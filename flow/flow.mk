@@ -15,7 +15,7 @@ STAGE_ENV = FLOW_BUILD=$(B) FLOW_SETTINGS=$(ACL_BANK_SETTINGS) FLOW_NETLIST=$(B)
 BANK_STAGE = $(STAGE_ENV) taskset -c $(BANK_CPUS) env $(RUN_STAGE)
 FLOW_COMMON = flow/common.tcl $(ACL_BANK_SETTINGS) $(ACL_BANK_SDC)
 
-.PHONY: FORCE bank-synth bank-floorplan bank-place bank-report bank-image bank-groute bank-cts \
+.PHONY: FORCE bank-synth bank-floorplan bank-place bank-report bank-image bank-groute bank-cts bank-route bank-final bank-views \
         bank-check bank-early bank-eqcheck bank-ci
 
 # A stage reruns only when the content of its inputs changes: each .sum file is rewritten only
@@ -54,6 +54,41 @@ $(eval $(call bank_stage,5_stitch,flow/scan_stitch.tcl,$(B)/4_gplace.odb))
 $(eval $(call bank_stage,6_place,flow/place.tcl,$(B)/5_stitch.odb))
 $(eval $(call bank_stage,7_groute,flow/global_route.tcl,$(B)/6_place.odb))
 $(eval $(call bank_stage,8_cts,flow/cts.tcl,$(B)/6_place.odb))
+$(eval $(call bank_stage,9_groute,flow/route_global.tcl,$(B)/8_cts.odb))
+$(eval $(call bank_stage,10_route,flow/route_detail.tcl,$(B)/9_groute.odb))
+$(eval $(call bank_stage,11_final,flow/finish.tcl,$(B)/10_route.odb))
+
+# HAND-OFF VIEWS
+ACL_BANK_FINAL = $(B)/final
+VIEW_CORNERS = slow typical fast
+
+$(ACL_BANK_FINAL)/acl_bank_%.lib: $(B)/11_final.odb flow/views.tcl constraints/acl_bank_views.sdc
+	VIEW_CORNER=$* $(BANK_STAGE) flow/views.tcl > $(B)/12_view_$*.log 2>&1 || (tail -30 $(B)/12_view_$*.log; exit 1)
+	@grep -E "^View" $(B)/12_view_$*.log
+
+$(ACL_BANK_FINAL)/acl_bank.lef: $(ACL_BANK_FINAL)/acl_bank_slow.lib
+
+# The layout streamed with the platform's layer map: the technology file names the LEF files
+# relative to the DEF's folder, so it is written there. The SRAMs have no layout and stay empty.
+ACL_BANK_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+ACL_BANK_CELL_GDS = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(ACL_BANK_FINAL)/acl_bank.gds: $(B)/11_final.odb
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(ACL_BANK_FINAL)/klayout.lyt --lef-files $(ACL_BANK_LEFS) --reference-dir $(ACL_BANK_FINAL) \
+	  > $(B)/13_gds.log 2>&1
+	cd $(ACL_BANK_FINAL) && GDS_ALLOW_EMPTY='fakeram.*' QT_QPA_PLATFORM=offscreen klayout -zz -rd design_name=acl_bank \
+	  -rd in_def=acl_bank.def -rd in_files="$(ACL_BANK_CELL_GDS)" -rd seal_file="" -rd out_file=acl_bank.gds \
+	  -rd tech_file=klayout.lyt -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py >> $(abspath $(B))/13_gds.log 2>&1 \
+	  || (tail -20 $(B)/13_gds.log; exit 1)
+
+$(B)/11_final.png: $(B)/11_final.odb flow/image.tcl
+	IMAGE_DEF=$(ACL_BANK_FINAL)/acl_bank.def IMAGE_FILE=$@ FLOW_SETTINGS=$(ACL_BANK_SETTINGS) \
+	  $(DRAW_LAYOUT) flow/image.tcl > $(B)/11_image.log 2>&1 || (tail -20 $(B)/11_image.log; exit 1)
+
+bank-views: $(foreach corner,$(VIEW_CORNERS),$(ACL_BANK_FINAL)/acl_bank_$(corner).lib) $(ACL_BANK_FINAL)/acl_bank.lef \
+  $(ACL_BANK_FINAL)/acl_bank.gds
 
 # REPORTS
 $(B)/6_place_timing.rpt: $(B)/6_place.odb flow/report_place.tcl
@@ -73,6 +108,12 @@ bank-image: $(B)/6_place.png
 
 bank-cts: $(B)/8_cts.odb
 	@grep -E "^Clock tree" $(B)/8_cts.log
+
+bank-route: $(B)/10_route.odb
+	@grep -E "^Global route" $(B)/9_groute.log
+
+bank-final: $(B)/11_final.odb
+	@grep -E "^Extracted" $(B)/11_final.log
 
 bank-groute: $(B)/7_groute.odb
 	@grep -E -A8 "^Layer +Resource" $(B)/7_groute.log

@@ -204,23 +204,4 @@ foreach row [$block getRows] {
 }
 puts [format "Rows after the cut: %.1f um2, utilization %.1f%%" $row_area [expr {100 * $cell_area / $row_area}]]
 
-# PINS
-# Each pair's key bytes and its scan chain enter under its column; the shared maintenance data,
-# the return vector, the counters, the clock and the controls sit in the middle of the south edge.
-set edge_pins {}
-for {set pair 0} {$pair < 4} {incr pair} {
-  set centre [expr {$pair * $pair_pitch + $sram_width + $column / 2}]
-  set names {}
-  for {set bit [expr {16 * $pair}]} {$bit < 16 * $pair + 16} {incr bit} {
-    lappend names "req_key\[$bit\]"
-  }
-  lappend names [lindex $scan_inputs $pair] [lindex $scan_outputs $pair]
-  set_io_pin_constraint -pin_names $names -region [format "%s:%.2f-%.2f" $pin_edge [expr {$centre - 12}] [expr {$centre + 12}]]
-}
-set middle [expr {$die_width / 2}]
-set_io_pin_constraint -pin_names [get_ports {clk rst_n req_valid mnt_* ret_* cnt_* scan_en test_mode}] \
-  -region [format "%s:%.2f-%.2f" $pin_edge [expr {$middle - 50}] [expr {$middle + 50}]]
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
-  -exclude left:* -exclude right:* -exclude top:*
-
 save_stage 1_floorplan

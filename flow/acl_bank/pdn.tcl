@@ -46,4 +46,42 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 
+# PINS
+# Each pair's key bytes and its scan chain enter under its column; the shared maintenance data,
+# the return vector, the counters, the clock and the controls sit in the middle of the south edge.
+# The pins are placed once the straps stand, and keep clear of them, since the straps run to the
+# south edge on the pins' own layer.
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+set srams [lsort -integer -index 1 [lmap inst [macro_instances] { list $inst [[$inst getBBox] xMin] }]]
+set pair 0
+foreach {west east} $srams {
+  set centre [expr {([[[lindex $west 0] getBBox] xMax] + [[[lindex $east 0] getBBox] xMin]) / 2.0 / $micron}]
+  set names {}
+  for {set bit [expr {16 * $pair}]} {$bit < 16 * $pair + 16} {incr bit} {
+    lappend names "req_key\[$bit\]"
+  }
+  lappend names [lindex $scan_inputs $pair] [lindex $scan_outputs $pair]
+  set_io_pin_constraint -pin_names $names -region [format "%s:%.2f-%.2f" $pin_edge [expr {$centre - 12}] [expr {$centre + 12}]]
+  incr pair
+}
+set die [$block getDieArea]
+set middle [expr {([$die xMin] + [$die xMax]) / 2.0 / $micron}]
+set_io_pin_constraint -pin_names [get_ports {clk rst_n req_valid mnt_* ret_* cnt_* scan_en test_mode}] \
+  -region [format "%s:%.2f-%.2f" $pin_edge [expr {$middle - 50}] [expr {$middle + 50}]]
+
+set excluded {-exclude left:* -exclude right:* -exclude top:*}
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire getTechLayer] ne "NULL" && [[$wire getTechLayer] getName] eq $pin_layer_vertical
+          && [$wire yMin] == [$die yMin]} {
+        lappend excluded -exclude [format "%s:%.3f-%.3f" $pin_edge \
+          [expr {double([$wire xMin]) / $micron - $pin_strap_clearance}] [expr {double([$wire xMax]) / $micron + $pin_strap_clearance}]]
+      }
+    }
+  }
+}
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical {*}$excluded
+
 save_stage 2_pdn

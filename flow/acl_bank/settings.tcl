@@ -14,6 +14,7 @@ set strip_min_rows 64                   ;# port registers, the AND across the pa
 set pin_edge bottom
 set pin_layer_vertical M5
 set pin_layer_horizontal M4
+set pin_strap_clearance 0.25            ;# pins keep this far from the M5 straps at the south edge
 set macro_track_step_y 0.048            ;# M4 pitch, so that the SRAM pins sit on tracks
 set core_margin 0.27                    ;# one row north and south, so that the edge rails get their vias
 
@@ -28,8 +29,10 @@ set max_routing_layer M5
 set min_clock_routing_layer M4
 set routing_adjustment 0.25
 # M5 carries no cell or SRAM pins in the bank, only wires running up the columns and the straps,
-# which the router counts already, so it keeps less in reserve.
-set layer_adjustments {M5 0.10}
+# which the router counts already, so it keeps less in reserve. M3 keeps less too: with 0.25 the
+# columns' decoders showed 225 tracks of overflow after the clock tree, and the detailed router
+# still closed every column without a violation.
+set layer_adjustments {M3 0.10 M5 0.10}
 
 # POWER GRID
 set strap_layer M5
@@ -75,3 +78,15 @@ set macro_clock_lead 20                 ;# SRAM clock ahead of the registers' me
 # TIMING REPAIR
 set setup_margin 10
 set hold_margin 10
+
+# FILL
+# Each threshold voltage's rows need its own fillers, so that the implant layers stay unbroken.
+set fill_cells {}
+foreach vt {R L SL} {
+  foreach kind {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fill_cells ${kind}_ASAP7_75t_$vt
+  }
+}
+
+# HAND-OFF VIEWS
+set views_sdc constraints/acl_bank_views.sdc
