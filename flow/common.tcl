@@ -124,29 +124,28 @@ proc scan_twin {master} {
   return $master
 }
 
-# Buffers that repair adds inside a fenced module join no group. Each joins the group of the
-# module whose name it carries, so that legalization keeps it in that module's fence.
+# Cells that repair adds join no group. Each one that stands inside a fence joins that fence's
+# group, so that legalization keeps it beside the loads it was placed for; the rest stay free.
 proc join_module_groups {} {
   set block [ord::get_db_block]
-  set groups {}
-  foreach group [$block getGroups] {
-    foreach inst [$group getInsts] {
-      set name [$inst getName]
-      set cut [string last / $name]
-      if {$cut > 0} {
-        dict set groups [string range $name 0 $cut-1] $group
-      }
+  set fences {}
+  foreach region [$block getRegions] {
+    foreach boundary [$region getBoundaries] {
+      lappend fences $boundary [lindex [$region getGroups] 0]
     }
   }
   set joined 0
   foreach inst [$block getInsts] {
     if {[$inst getGroup] ne "NULL" || [$inst isFixed]} continue
-    set name [$inst getName]
-    set cut [string last / $name]
-    if {$cut > 0 && [dict exists $groups [string range $name 0 $cut-1]]} {
-      [dict get $groups [string range $name 0 $cut-1]] addInst $inst
-      incr joined
+    set box [$inst getBBox]
+    foreach {fence group} $fences {
+      if {[$box xCenter] >= [$fence xMin] && [$box xCenter] <= [$fence xMax]
+          && [$box yCenter] >= [$fence yMin] && [$box yCenter] <= [$fence yMax]} {
+        $group addInst $inst
+        incr joined
+        break
+      }
     }
   }
-  puts "Cells joined to their module's group: $joined"
+  puts "Cells joined to the fence they stand in: $joined"
 }

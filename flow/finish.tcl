@@ -14,6 +14,8 @@ foreach net {VDD VSS} {
   check_power_grid -net $net -error_file $build/11_final_$net.rpt
 }
 
+save_stage 11_final
+
 # FINAL VIEWS
 write_db $final/$design.odb
 write_def $final/$design.def

@@ -15,7 +15,7 @@ STAGE_ENV = FLOW_BUILD=$(B) FLOW_SETTINGS=$(ACL_BANK_SETTINGS) FLOW_NETLIST=$(B)
 BANK_STAGE = $(STAGE_ENV) taskset -c $(BANK_CPUS) env $(RUN_STAGE)
 FLOW_COMMON = flow/common.tcl $(ACL_BANK_SETTINGS) $(ACL_BANK_SDC)
 
-.PHONY: FORCE bank-synth bank-floorplan bank-place bank-report bank-image bank-groute bank-cts bank-route bank-final bank-views \
+.PHONY: FORCE bank-synth bank-floorplan bank-place bank-report bank-image bank-groute bank-cts bank-route bank-final bank-views bank-picture \
         bank-check bank-early bank-eqcheck bank-ci
 
 # A stage reruns only when the content of its inputs changes: each .sum file is rewritten only
@@ -84,8 +84,10 @@ $(ACL_BANK_FINAL)/acl_bank.gds: $(B)/11_final.odb
 	  || (tail -20 $(B)/13_gds.log; exit 1)
 
 $(B)/11_final.png: $(B)/11_final.odb flow/image.tcl
-	IMAGE_DEF=$(ACL_BANK_FINAL)/acl_bank.def IMAGE_FILE=$@ FLOW_SETTINGS=$(ACL_BANK_SETTINGS) \
+	IMAGE_DEF=$(ACL_BANK_FINAL)/acl_bank.def IMAGE_FILE=$@ IMAGE_RESOLUTION=0.25 FLOW_SETTINGS=$(ACL_BANK_SETTINGS) \
 	  $(DRAW_LAYOUT) flow/image.tcl > $(B)/11_image.log 2>&1 || (tail -20 $(B)/11_image.log; exit 1)
+
+bank-picture: $(B)/11_final.png
 
 bank-views: $(foreach corner,$(VIEW_CORNERS),$(ACL_BANK_FINAL)/acl_bank_$(corner).lib) $(ACL_BANK_FINAL)/acl_bank.lef \
   $(ACL_BANK_FINAL)/acl_bank.gds

@@ -10,4 +10,5 @@ foreach macro $macro_masters {
 }
 read_def $::env(IMAGE_DEF)
 
-save_image -resolution 0.1 $::env(IMAGE_FILE)
+set resolution [expr {[info exists ::env(IMAGE_RESOLUTION)] ? $::env(IMAGE_RESOLUTION) : 0.1}]
+save_image -resolution $resolution $::env(IMAGE_FILE)

@@ -10,6 +10,7 @@ global_placement -incremental -timing_driven -density $place_density
 
 # REPAIR AND LEGALIZATION
 estimate_parasitics -placement
+buffer_ports
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 join_module_groups
 detailed_placement

@@ -1,0 +1,40 @@
+include = "signoff/acl_bank.limits.toml"
+design = "designs/acl_bank.json"
+
+[files]
+synth = "build/acl_bank/synth/acl_bank.v"
+def = "build/acl_bank/final/acl_bank.def"
+gds = "build/acl_bank/final/acl_bank.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/acl_bank_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/acl_bank_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["model/fakeram_256x128.sv"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the bank has no reset synchronizer or clock mux for test mode to bypass; the port keeps the bank's test interface the same as the top's"
+
+# PORT BUDGETS
+# The top keeps 55% of the cycle on each side for its wire across to the centre, so a request
+# reaches a bank pin at 45% of the period and a return must leave by 45% before the edge.
+[[timing.port]]
+name = "*"
+input_pct = [0.0, 45.0]
+output_pct = [0.0, 45.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
