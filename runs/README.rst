@@ -13,4 +13,13 @@ b02   acl_bank     groute     a pair bus   n/a       n/a       n/a     16,719   
 b03   acl_bank     groute     fences       n/a       n/a       n/a     10,218    n/a   1,367 scan   bank_columns.rst
 b04   acl_bank     groute     15 um cols   -54.2     -117.2    n/a     4,208     n/a   1,367 scan   bank_columns.rst
 b05   acl_bank     groute     taller strip -218.8    -562.4    n/a     3,486     n/a   1,367 scan   bank_columns.rst
+b06   acl_bank     groute     fence keep   +10.1     0.0       n/a     1,077     n/a   1,367 scan   bank_closure.rst
+b07   acl_bank     groute     sliver       -118.7    -9,761.6  n/a     202       n/a   1,367 scan   bank_closure.rst
+b08   acl_bank     groute     routability  -54.0     -2,427.6  n/a     1,435     n/a   1,367 scan   bank_closure.rst
+b09   acl_bank     groute     M5 reserve   -163.6    -15,656.1 n/a     6         n/a   1,367 scan   bank_closure.rst
+b10   acl_bank     cts        leaf hang    +37.4     0.0       +10.1   n/a       n/a   2,214 hold   bank_closure.rst
+b11   acl_bank     cts        branches     +51.4     0.0       +10.1   n/a       n/a   629 hold     bank_closure.rst
+b12   acl_bank     droute     pins, straps +28.8     0.0       +10.8   225       53    n/a          bank_closure.rst
+b13   acl_bank     signoff    3fce9eb      +36.4     0.0       +11.3   25        23    1,575        bank_closure.rst
+b14   acl_bank     signoff    ed8c727      +105.1    0.0       +12.7   15        36    1,579        bank_closure.rst
 ===== ============ ========== ============ ========= ========= ======= ========= ===== ============ ======================
