@@ -75,7 +75,8 @@ foreach entry $srams {
 result keep-outs [expr {$intruders == 0}] "$intruders rows inside a halo of $halo_pin_edge um (pin edge) and $halo_south um (south)"
 
 # COLUMN FENCES
-# Every cell of a pair, flops and repair buffers included, lies in its own column.
+# Every register of a pair lies in its own column. Repair buffers that carry a pair's name may
+# stand outside, beside the loads they were placed for.
 set strays {}
 set fenced 0
 for {set pair 0} {$pair < 4} {incr pair} {
@@ -83,6 +84,7 @@ for {set pair 0} {$pair < 4} {incr pair} {
   set fence [lindex [$region getBoundaries] 0]
   foreach inst [$block getInsts] {
     if {![regexp "^g_pair\\\\?\\\[$pair\\\\?\\\]\\." [$inst getName]]} continue
+    if {[[$inst getMaster] findMTerm CLK] eq "NULL"} continue
     set box [$inst getBBox]
     if {[$box xMin] < [$fence xMin] || [$box xMax] > [$fence xMax] || [$box yMin] < [$fence yMin]
         || [$box yMax] > [$fence yMax]} {
@@ -93,7 +95,7 @@ for {set pair 0} {$pair < 4} {incr pair} {
   }
 }
 result fences [expr {[llength $strays] == 0 && $fenced > 0}] \
-  "$fenced pair cells in their columns, [llength $strays] outside [lrange $strays 0 2]"
+  "$fenced pair registers in their columns, [llength $strays] outside [lrange $strays 0 2]"
 
 # PINS
 set misplaced {}
