@@ -368,4 +368,14 @@ module acl_regs
     end
   end
 
+  // The issue fields change only when a command is accepted, and mnt_valid
+  // follows at least one edge later. The layout's constraints give the banks
+  // two cycles to see these fields and rely on this property.
+  property issue_fields_settled;
+    @(posedge clk) disable iff (!rst_n) (|mnt_valid) |-> $stable({mnt_op, mnt_sram, mnt_row, mnt_wdata});
+  endproperty
+
+  assert property (issue_fields_settled)
+    else $error("table operation fields changed in the cycle before mnt_valid");
+
 endmodule

@@ -46,11 +46,13 @@ module bodrog_acl
   // CORE RESET
   // The synchronized reset passes two more stages: S1 drives every bank,
   // which registers it once more, and S2 drives the top's own registers, so
-  // the flops of both levels leave reset on the same edge.
-  logic core_rst_n_sync;
-  logic core_rst_n_pipe;
-  logic core_rst_n_s1;
-  logic core_rst_n_s2;
+  // the flops of both levels leave reset on the same edge. Each bank has its
+  // own S1 copy, so no single flop drives all eight across the die.
+  logic                 core_rst_n_sync;
+  logic                 core_rst_n_pipe;
+  logic                 core_rst_n_s1;
+  logic                 core_rst_n_s2;
+  logic [NUM_BANKS-1:0] bank_rst_n_s1;
 
   acl_reset_sync u_core_reset_sync (
     .clk       (clk),
@@ -68,6 +70,7 @@ module bodrog_acl
   always_ff @(posedge clk) begin
     core_rst_n_s1 <= core_rst_n_pipe;
     core_rst_n_s2 <= core_rst_n_s1;
+    bank_rst_n_s1 <= {NUM_BANKS{core_rst_n_pipe}};
   end
 
   // APB BRIDGE AND REGISTERS
@@ -287,7 +290,7 @@ module bodrog_acl
 
   acl_bank u_bank0 (
     .clk       (clk),
-    .rst_n     (core_rst_n_s1),
+    .rst_n     (bank_rst_n_s1[0]),
     .req_valid (req_valid_e1[0]),
     .req_key   (req_key_e1[0]),
     .mnt_valid (mnt_valid_e1[0]),
@@ -311,7 +314,7 @@ module bodrog_acl
 
   acl_bank u_bank1 (
     .clk       (clk),
-    .rst_n     (core_rst_n_s1),
+    .rst_n     (bank_rst_n_s1[1]),
     .req_valid (req_valid_e1[1]),
     .req_key   (req_key_e1[1]),
     .mnt_valid (mnt_valid_e1[1]),
@@ -335,7 +338,7 @@ module bodrog_acl
 
   acl_bank u_bank2 (
     .clk       (clk),
-    .rst_n     (core_rst_n_s1),
+    .rst_n     (bank_rst_n_s1[2]),
     .req_valid (req_valid_e1[2]),
     .req_key   (req_key_e1[2]),
     .mnt_valid (mnt_valid_e1[2]),
@@ -359,7 +362,7 @@ module bodrog_acl
 
   acl_bank u_bank3 (
     .clk       (clk),
-    .rst_n     (core_rst_n_s1),
+    .rst_n     (bank_rst_n_s1[3]),
     .req_valid (req_valid_e1[3]),
     .req_key   (req_key_e1[3]),
     .mnt_valid (mnt_valid_e1[3]),
@@ -383,7 +386,7 @@ module bodrog_acl
 
   acl_bank u_bank4 (
     .clk       (clk),
-    .rst_n     (core_rst_n_s1),
+    .rst_n     (bank_rst_n_s1[4]),
     .req_valid (req_valid_e1[4]),
     .req_key   (req_key_e1[4]),
     .mnt_valid (mnt_valid_e1[4]),
@@ -407,7 +410,7 @@ module bodrog_acl
 
   acl_bank u_bank5 (
     .clk       (clk),
-    .rst_n     (core_rst_n_s1),
+    .rst_n     (bank_rst_n_s1[5]),
     .req_valid (req_valid_e1[5]),
     .req_key   (req_key_e1[5]),
     .mnt_valid (mnt_valid_e1[5]),
@@ -432,7 +435,7 @@ module bodrog_acl
   if (NUM_BANKS > 6) begin : g_bank6
     acl_bank u_bank6 (
       .clk       (clk),
-      .rst_n     (core_rst_n_s1),
+      .rst_n     (bank_rst_n_s1[6]),
       .req_valid (req_valid_e1[6]),
       .req_key   (req_key_e1[6]),
       .mnt_valid (mnt_valid_e1[6]),
@@ -458,7 +461,7 @@ module bodrog_acl
   if (NUM_BANKS > 7) begin : g_bank7
     acl_bank u_bank7 (
       .clk       (clk),
-      .rst_n     (core_rst_n_s1),
+      .rst_n     (bank_rst_n_s1[7]),
       .req_valid (req_valid_e1[7]),
       .req_key   (req_key_e1[7]),
       .mnt_valid (mnt_valid_e1[7]),
