@@ -18,14 +18,15 @@ if {![info exists port_drivers] || $port_drivers} {
 set_load 10 [all_outputs]
 
 # PORT BUDGETS
-# Requests leave the top's crossbar registers and returns go to its return registers, both at the top's
-# centre, over up to 350 um of M6 and M7. The top keeps 45% of the cycle on each side for that wire and
-# its clock-to-output or setup, so the bank's inputs arrive at 45% and its outputs are due by 55%.
-# No early arrival is credited (min 0), which holds for any placement of the bank.
+# Each bank port has one register just inside the south edge (E2 on the way in, E5 and the counter
+# snapshots on the way out), so the bank needs about 150 ps of the cycle at its pins. The rest goes to
+# the top, whose wires run up to 350 um from the centre on M6 and M7: inputs arrive at 65% of the
+# period and outputs are due by 35%. No early arrival is credited (min 0), which holds for any
+# placement of the bank.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
-set input_budget [expr {0.45 * $clock_period}]
-set output_budget [expr {0.45 * $clock_period}]
+set input_budget [expr {0.65 * $clock_period}]
+set output_budget [expr {0.65 * $clock_period}]
 
 set bank_inputs [get_ports {rst_n req_* mnt_* cnt_take scan_en test_mode scan_in*}]
 set_input_delay {*}$outside -max $input_budget $bank_inputs

@@ -161,12 +161,18 @@ Ports            Budget   Reason
 all, ``shift``   3.0 ns   Scan shift at 100 MHz
 ================ ======== ==================================================
 
-Bank ports are budgeted at 45% of the period from the top side: a request
-arrives at a bank pin at most 423 ps after the clock, and a return must
-leave a bank pin by 423 ps, so the top keeps 518 ps for each wire between
-the centre and a bank (up to about 350 um on M6 and M7) and the bank keeps
-more than half a cycle for its own port paths. The same budget holds for
-every placement, which the flat timing run checks bank by bank.
+Bank ports are budgeted at 65% of the period from the top side: a request
+arrives at a bank pin at most 612 ps after the clock, and a return must leave
+a bank pin by 329 ps. Each bank port has a single register just inside the
+south edge (E2 on the way in, E5 and the counter snapshots on the way out),
+which needs about 150 ps, so the top keeps 584 ps (after uncertainty) for
+each wire between the centre and a bank, up to about 350 um on M6 and M7.
+The first placement of the top, with 45% budgets, missed by 234 ps on the
+broadcast table write data, which is why the split moved toward the top.
+The table operation fields are loaded at least one edge before
+``mnt_valid`` (an assertion in ``acl_regs`` checks it), so the top times them
+over two cycles. The same budget holds for every placement, which the flat
+timing run checks bank by bank.
 
 Floorplan
 ---------

@@ -30,11 +30,11 @@ names = ["test_mode"]
 reason = "the bank has no reset synchronizer or clock mux for test mode to bypass; the port keeps the bank's test interface the same as the top's"
 
 # PORT BUDGETS
-# The top keeps 55% of the cycle on each side for its wire across to the centre, so a request
-# reaches a bank pin at 45% of the period and a return must leave by 45% before the edge.
+# The top keeps 65% of the cycle on each side for its wire across to the centre, so a request
+# reaches a bank pin at 65% of the period and a return must leave the bank by 35%.
 [[timing.port]]
 name = "*"
-input_pct = [0.0, 45.0]
-output_pct = [0.0, 45.0]
+input_pct = [0.0, 65.0]
+output_pct = [0.0, 65.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
