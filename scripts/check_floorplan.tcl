@@ -7,12 +7,36 @@ set micron [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set failures 0
 
-proc result {name passed detail} {
-  global failures
-  puts [format "%-14s %-4s %s" $name [expr {$passed ? "pass" : "FAIL"}] $detail]
-  if {!$passed} {
-    incr failures
+# LISTED MISSES
+# A target missed on purpose stands in signoff/pending as DESIGN-floorplan-CHECK with its reason. It is
+# then reported open, not failed; a listed target that is met fails, so the row gets removed.
+set listed {}
+if {[file exists signoff/pending]} {
+  set pending [open signoff/pending]
+  while {[gets $pending line] >= 0} {
+    if {[regexp "^${design}-floorplan-(\\S+)\\s" $line -> check]} {
+      lappend listed $check
+    }
   }
+  close $pending
+}
+
+proc result {name passed detail} {
+  global failures listed
+  set key [string map {" " "-"} $name]
+  if {$key in $listed} {
+    set word [expr {$passed ? "FAIL" : "open"}]
+    if {$passed} {
+      set detail "$detail; met, but listed as a miss in signoff/pending"
+      incr failures
+    }
+  } else {
+    set word [expr {$passed ? "pass" : "FAIL"}]
+    if {!$passed} {
+      incr failures
+    }
+  }
+  puts [format "%-14s %-4s %s" $name $word $detail]
 }
 
 # UTILIZATION
