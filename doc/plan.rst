@@ -189,11 +189,15 @@ wide. A strip along the long south edge holds the port registers, the AND
 chain across the four pairs and the counters. The bank's signal pins are on
 that edge.
 
-The outline comes from 53% starting utilization: the cell area of the
-full-size scan netlist over the core area left after the SRAMs and their
-keep-outs. With about 19,000 cells this is near 178 x 94 um. The floorplan
-script computes it from the netlist and prints the figures. The outline is
-fixed at RTL freeze.
+The planned outline came from 53% starting utilization: the cell area of
+the full-size scan netlist over the core area left after the SRAMs and their
+keep-outs, which with about 19,000 cells gave about 178 x 94 um. The real
+netlist has 8,600 cells (1,360 um2 with scan flops). Global routing showed
+that an 11 um column cannot hold two decoders and the wires through it, so
+the columns are 15 um and the strip 64 rows, and the outline is 193.6 x
+104.0 um. The floorplan script still computes the utilization from the
+netlist and prints it, and the floorplan check reports the miss against 53%.
+The outline is fixed at RTL freeze.
 
 Top
 ~~~
@@ -256,5 +260,11 @@ by ``scan_en``. The ``shift`` mode holds ``scan_en`` and ``test_mode`` at 1.
 Bank count
 ----------
 
-The bank count is set from the first synthesis of both levels with scan
-flops (see runs/). The figures and the choice are recorded there.
+The first synthesis gave 8,530 cells for the bank (plus its eight SRAMs)
+and 16,400 for the top's own logic, so 6, 7 and 8 banks total about 67,600,
+76,100 and 84,600 cells. Eight banks come nearest the planned 169,000, so
+``NUM_BANKS`` is 8, with 64 SRAMs and 512 key bits a pass (runs/bank_count.rst).
+The bank is less than half its 19,000-cell estimate. Its outline is
+therefore set by the SRAM row and the routing room of its columns and strip,
+not by cell area, and its starting utilization is about 17% of the free
+rows against the 53% target (runs/bank_columns.rst).
