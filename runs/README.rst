@@ -22,4 +22,5 @@ b11   acl_bank     cts        branches     +51.4     0.0       +10.1   n/a      
 b12   acl_bank     droute     pins, straps +28.8     0.0       +10.8   225       53    n/a          bank_closure.rst
 b13   acl_bank     signoff    3fce9eb      +36.4     0.0       +11.3   25        23    1,575        bank_closure.rst
 b14   acl_bank     signoff    ed8c727      +105.1    0.0       +12.7   15        36    1,579        bank_closure.rst
+b15   acl_bank     final      65% budgets  +60.4     0.0       -4.3 f  n/a       0     n/a          bank_budgets.rst
 ===== ============ ========== ============ ========= ========= ======= ========= ===== ============ ======================
