@@ -1,0 +1,50 @@
+# Bodrog-ACL: RTL, testbench, layout of both levels and sign-off.
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+
+# SOURCES
+ACL_BANK_RTL := rtl/acl_pkg.sv rtl/acl_ecc_dec.sv rtl/acl_bank_pair.sv rtl/acl_sram.sv rtl/acl_bank.sv
+TOP_RTL := rtl/acl_pkg.sv rtl/acl_sync.sv rtl/acl_reset_sync.sv rtl/acl_clock_gate.sv \
+  rtl/acl_ecc_enc.sv rtl/acl_ecc_dec.sv rtl/acl_bank_pair.sv rtl/acl_sram.sv rtl/acl_bank.sv rtl/acl_ingress.sv \
+  rtl/acl_xbar.sv rtl/acl_fold.sv rtl/acl_combiner.sv rtl/acl_regs.sv rtl/acl_apb_bridge.sv \
+  rtl/bodrog_acl.sv
+SIM_MODELS := model/fakeram_256x128.sv model/asap7_cells.sv
+
+include tools/tools.mk
+include flow/flow.mk
+include flow/top.mk
+include tb/tb.mk
+
+# SIGN-OFF
+# Each partial run gets its own folder, since a run empties the folder it writes.
+SIGNOFF_OUT := build/signoff
+
+.PHONY: help ci signoff-function-bank signoff-function-top signoff-bank signoff-top signoff
+
+signoff-function-bank:
+	signoff run signoff/acl_bank.toml --only lock,design,bench --out $(SIGNOFF_OUT)/acl_bank.function
+
+signoff-function-top:
+	signoff run signoff/bodrog_acl.toml --only lock,design,bench --out $(SIGNOFF_OUT)/bodrog_acl.function
+
+signoff-bank:
+	signoff run signoff/acl_bank.toml
+
+signoff-top:
+	signoff run signoff/bodrog_acl.toml
+
+signoff: signoff-bank signoff-top
+
+# CONTINUOUS INTEGRATION
+CI_CHECKS := signoff-function-bank signoff-function-top bank-report bank-check bank-early bank-eqcheck
+
+ci:
+	scripts/run_checks.sh $(CI_CHECKS)
+
+help:
+	@echo "make ci                 the checks that CI runs (the README's test command)"
+	@echo "make sim TEST=name      one testbench run in the simulator"
+	@echo "make bank-place         bank from RTL through placement"
+	@echo "make top-place          top through placement"
+	@echo "make signoff            sign-off of both levels"
