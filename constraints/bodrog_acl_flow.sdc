@@ -10,3 +10,4 @@ set apb_budget 2200
 set test_budget 0                       ;# the test ports carry no functional data
 set reset_budget 0
 source [file join [file dirname [info script]] bodrog_acl_ports.sdc]
+source [file join [file dirname [info script]] bodrog_acl_banks.sdc]

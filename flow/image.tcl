@@ -10,5 +10,12 @@ foreach macro $macro_masters {
 }
 read_def $::env(IMAGE_DEF)
 
+# Display settings that a level may give, such as the supply nets left out so that the cells show.
+set options {}
+if {[info exists image_display]} {
+  foreach {control value} $image_display {
+    lappend options -display_option [list $control $value]
+  }
+}
 set resolution [expr {[info exists ::env(IMAGE_RESOLUTION)] ? $::env(IMAGE_RESOLUTION) : 0.1}]
-save_image -resolution $resolution $::env(IMAGE_FILE)
+save_image -resolution $resolution {*}$options $::env(IMAGE_FILE)

@@ -12,6 +12,12 @@ global_placement -incremental -timing_driven -density $place_density
 estimate_parasitics -placement
 buffer_ports
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+
+# Setup repair here is for a level whose paths cross the die, where the tree and routing leave
+# too little room to catch up. The bank repairs after its tree only.
+if {[info exists place_repair_setup] && $place_repair_setup} {
+  repair_timing -setup -setup_margin $setup_margin
+}
 join_module_groups
 detailed_placement
 check_placement -verbose
@@ -25,9 +31,13 @@ foreach net {VDD VSS} {
 save_stage 6_place
 write_verilog $build/6_place.v
 
-# The equivalence check compares with scan held off, so its copy goes without the scan outputs.
+# The equivalence check compares with scan held off, so its copy goes without the scan outputs,
+# or without the ports that the settings name, where a bus of them is only partly stitched here.
+if {![info exists equivalence_removed_ports]} {
+  set equivalence_removed_ports $scan_outputs
+}
 set block [ord::get_db_block]
-foreach name $scan_outputs {
+foreach name $equivalence_removed_ports {
   odb::dbBTerm_destroy [$block findBTerm $name]
 }
 write_verilog $build/6_place_equivalence.v

@@ -10,7 +10,7 @@ BANK_LEF ?= build/acl_bank/final/acl_bank.lef
 BANK_LIB ?= build/acl_bank/final/acl_bank_slow.lib
 TOP_RTL ?= $(addprefix rtl/,acl_pkg.sv acl_sync.sv acl_reset_sync.sv acl_clock_gate.sv acl_ecc_enc.sv \
   acl_ingress.sv acl_xbar.sv acl_fold.sv acl_combiner.sv acl_regs.sv acl_apb_bridge.sv bodrog_acl.sv)
-TOP_SDC = constraints/bodrog_acl_clocks.sdc constraints/bodrog_acl_ports.sdc
+TOP_SDC = constraints/bodrog_acl_clocks.sdc constraints/bodrog_acl_ports.sdc constraints/bodrog_acl_banks.sdc
 T := $(TOP_BUILD)
 TOP_PLATFORM := $(T)/platform
 
@@ -21,7 +21,7 @@ TOP_ENV = FLOW_BUILD=$(T) FLOW_SETTINGS=$(TOP_SETTINGS) FLOW_NETLIST=$(T)/synth/
 TOP_STAGE = $(TOP_ENV) taskset -c $(TOP_CPUS) env $(RUN_STAGE)
 TOP_COMMON = flow/common.tcl $(TOP_SETTINGS) $(TOP_SDC) constraints/bodrog_acl_flow.sdc
 
-.PHONY: top-synth top-floorplan top-place top-report top-image top-early
+.PHONY: top-synth top-floorplan top-place top-report top-image top-groute top-early
 
 # RUN-TIME PLATFORM
 # The ASAP7 platform with the bank's abstract and slow view beside its macros, so that the stage
@@ -65,6 +65,7 @@ $(T)/3_scan.odb: $(T)/2_pdn.odb flow/scan_swap.tcl flow/top/regions.tcl $(TOP_CO
 $(eval $(call top_stage,4_gplace,flow/global_place.tcl,$(T)/3_scan.odb))
 $(eval $(call top_stage,5_stitch,flow/scan_stitch.tcl,$(T)/4_gplace.odb))
 $(eval $(call top_stage,6_place,flow/place.tcl,$(T)/5_stitch.odb))
+$(eval $(call top_stage,7_groute,flow/global_route.tcl,$(T)/6_place.odb))
 
 # REPORTS
 # Slow-corner timing of the placed top in each mode, and its chains traced port to port.
@@ -88,6 +89,10 @@ top-floorplan: $(T)/2_pdn.odb
 top-place: $(T)/6_place.odb
 top-report: $(T)/6_place_func.rpt $(T)/6_place_shift.rpt $(T)/6_place_chains.rpt
 top-image: $(T)/6_place.png
+
+top-groute: $(T)/7_groute.odb
+	@grep -E -A8 "^Layer +Resource" $(T)/7_groute.log
+	@grep -E "^Global route" $(T)/7_groute.log
 
 top-early: $(T)/6_place.odb
 	signoff run $(TOP_SIGNOFF) --early $(T)/6_place.def

@@ -128,6 +128,21 @@ make_region ingress $west_strip
 make_region egress $east_strip
 make_region centre $centre
 
+# ROUTING STRIPS
+# The rest of each strip carries the buses between an edge region and the centre, and the pins of
+# the bank above or below it. Without a keep-out the placer parks the crossbar's gates there,
+# halfway between the west input registers and the request registers. The keep-outs are soft, so
+# that repair can still put buffers there.
+proc keep_placement_out {box} {
+  global block micron
+  lassign [lmap value $box { expr {round($value * $micron)} }] x0 y0 x1 y1
+  [odb::dbBlockage_create $block $x0 $y0 $x1 $y1] setSoft
+  puts [format "Soft placement keep-out %8.3f %8.3f %8.3f %8.3f" {*}$box]
+}
+set column_east_edge [expr {[lindex $column_x 0] + $bank_width}]
+keep_placement_out [list [lindex $west_strip 2] [lindex $west_strip 1] $column_east_edge [lindex $west_strip 3]]
+keep_placement_out [list [lindex $column_x 2] [lindex $east_strip 1] [lindex $east_strip 0] [lindex $east_strip 3]]
+
 # PINS
 # West inputs face the ingress strip, east outputs the egress strip, and APB, clocks, resets and
 # test ports come in on the south edge over the south middle bank.

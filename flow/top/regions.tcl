@@ -5,8 +5,8 @@ set block [ord::get_db_block]
 
 # REGION MEMBERS
 # Each region holds its own cells only, and others may share it, so repair and clock buffers stay
-# free. The centre takes every cell that the edge regions leave.
-foreach {name patterns} [list ingress $ingress_cells egress $egress_cells centre *] {
+# free. The centre takes the named cells that the edge regions leave.
+foreach {name patterns} [list ingress $ingress_cells egress $egress_cells centre $centre_cells] {
   set region [$block findRegion $name]
   if {$region eq "NULL"} {
     error "the floorplan has no region $name"

@@ -26,10 +26,13 @@ set bank_places {
 
 # REGIONS
 # The west input registers sit in the strip beside the west bank at the die edge, the east output
-# registers in the strip beside the east bank, and all other logic in the centre of the middle row.
+# registers in the strip beside the east bank, and the other named cells in the centre of the
+# middle row. Synthesis names no gate by its module, so gates
+# stay free and go where their registers draw them, as do the banks' reset copies.
 set edge_region_width 54.0
 set ingress_cells {u_ingress.*}
 set egress_cells {u_combiner.east_*}
+set centre_cells {u_* beat_* core_*}
 
 # PINS
 set pin_layers_horizontal {M4 M6}
@@ -47,6 +50,9 @@ set min_routing_layer M2
 set max_routing_layer M7
 set min_clock_routing_layer M4
 set routing_adjustment 0.25
+# M6 and M7 hold no cell pins at the top, only the long buses and the straps, which the router
+# counts already, so they keep less in reserve.
+set layer_adjustments {M6 0.10 M7 0.10}
 
 # POWER GRID
 # Cell rails on M1 and M2, M5 straps in the top's rows, M6 and M7 straps over the whole die to the
@@ -71,6 +77,10 @@ for {set chain 32} {$chain < 44} {incr chain} {
   lappend scan_clocks [expr {$chain < 43 ? "clk" : "pclk"}]
 }
 set scan_chain_limit 700
+set equivalence_removed_ports {}        ;# the bank chains' outputs leave too, as the whole bus
+for {set chain 0} {$chain < 44} {incr chain} {
+  lappend equivalence_removed_ports "scan_out\[$chain\]"
+}
 set scan_band 2.16                      ;# height of the bands in which a chain runs across
 
 # Reset synchronizer flops stay out of the chains, and no chain ends on a synchronizer's first
@@ -92,3 +102,12 @@ set place_density 0.60
 set slew_margin 10
 set cap_margin 10
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* SDFL* DHL* DLL* ICG*}
+set place_repair_setup 1                ;# the crossings to far banks need repair before the tree
+
+# TIMING REPAIR
+set setup_margin 10
+set hold_margin 10
+
+# PICTURES
+# The supply straps cover the whole die, so they stay out of the pictures.
+set image_display {Nets/Power false Nets/Ground false Instances/Physical/* false}
