@@ -1,0 +1,95 @@
+CHECK_BUILD ?= build/checks
+CHECK_CPUS ?= 4-6
+CHECK_THREADS ?= 3
+CHECK_BANKS ?= 8
+BANK_FINAL_DIR ?= build/acl_bank/final
+TOP_FINAL_DIR ?= build/bodrog_acl/final
+BANK_SIGNOFF_DIR ?= $(SIGNOFF_OUT)/acl_bank
+TOP_SIGNOFF_DIR ?= $(SIGNOFF_OUT)/bodrog_acl
+
+.PHONY: flat-timing scan-shift scan-shift-bank scan-shift-top target-check ir-check project-checks
+
+# FLAT TIMING
+# Both levels as the sign-off exported them, with its parasitics of each corner, so that the
+# netlist and the SPEF come from one layout. One session for each mode and corner.
+FLAT_BANK_NETLIST ?= $(BANK_SIGNOFF_DIR)/layout/final.v
+FLAT_TOP_NETLIST ?= $(TOP_SIGNOFF_DIR)/layout/final.v
+FLAT_BANK_SPEF ?= $(BANK_SIGNOFF_DIR)/parasitics/CORNER.spef
+FLAT_TOP_SPEF ?= $(TOP_SIGNOFF_DIR)/parasitics/CORNER.spef
+FLAT_BANK_LAYOUT ?= $(BANK_FINAL_DIR)/acl_bank.def
+FLAT_TOP_LAYOUT ?= $(TOP_FINAL_DIR)/bodrog_acl.def
+FLAT_SESSIONS := $(foreach mode,func shift,$(foreach corner,slow fast,$(CHECK_BUILD)/flat/$(mode)_$(corner).txt))
+FLAT_SPEFS := $(foreach corner,SS FF,$(subst CORNER,$(corner),$(FLAT_BANK_SPEF) $(FLAT_TOP_SPEF)))
+
+$(CHECK_BUILD)/flat/%.txt: scripts/flat_timing.tcl $(FLAT_BANK_NETLIST) $(FLAT_TOP_NETLIST) $(FLAT_SPEFS) \
+  constraints/bodrog_acl_func.sdc constraints/bodrog_acl_shift.sdc constraints/bodrog_acl_clocks.sdc \
+  constraints/bodrog_acl_ports.sdc constraints/bodrog_acl_banks.sdc
+	@mkdir -p $(@D)
+	@for pair in "$(FLAT_BANK_NETLIST) $(FLAT_BANK_LAYOUT)" "$(FLAT_TOP_NETLIST) $(FLAT_TOP_LAYOUT)"; do \
+	  set -- $$pair; test -f "$$2" || { echo "missing layout $$2"; exit 1; }; \
+	  test ! "$$1" -ot "$$2" || { echo "$$1 is older than $$2: run the sign-off on the final layout first"; exit 1; }; \
+	done
+	FLAT_MODE=$(word 1,$(subst _, ,$*)) FLAT_CORNER=$(word 2,$(subst _, ,$*)) FLAT_OUTPUT=$@ FLAT_BANKS=$(CHECK_BANKS) \
+	  FLAT_BANK_NETLIST=$(FLAT_BANK_NETLIST) FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) \
+	  FLAT_BANK_SPEF=$(FLAT_BANK_SPEF) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
+	  FLAT_SDC=constraints/bodrog_acl_$(word 1,$(subst _, ,$*)).sdc PLATFORM_DIR=$(PLATFORM_DIR) \
+	  taskset -c $(CHECK_CPUS) sta -threads $(CHECK_THREADS) -no_splash -exit scripts/flat_timing.tcl \
+	  > $(@:.txt=.log) 2>&1 || (grep -v "^Warning 1212" $(@:.txt=.log) | tail -20; rm -f $@; exit 1)
+
+flat-timing: $(FLAT_SESSIONS) scripts/flat_table.py
+	python3 scripts/flat_table.py --sessions $(FLAT_SESSIONS) --banks $(CHECK_BANKS) \
+	  --table $(CHECK_BUILD)/flat/slack_table.txt
+
+# SCAN SHIFT
+# Cell models come from the kit's Liberty functions. The clock gate has no function there, so its
+# model is the project's own.
+SCAN_LIBRARIES = $(foreach vt,RVT LVT SLVT,$(foreach family,AO INVBUF OA SIMPLE SEQ, \
+  $(firstword $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(family)_$(vt)_TT_nldm_*.lib*))))
+SCAN_BANK_NETLIST ?= $(BANK_FINAL_DIR)/acl_bank.v
+SCAN_TOP_NETLIST ?= $(TOP_FINAL_DIR)/bodrog_acl.v
+
+$(CHECK_BUILD)/scan/cells.v:
+	@mkdir -p $(@D)
+	@test $(words $(SCAN_LIBRARIES)) -eq 15 || { echo "expected 15 cell libraries, found $(words $(SCAN_LIBRARIES))"; exit 1; }
+	yosys -q -p "$(foreach library,$(SCAN_LIBRARIES),read_liberty -ignore_miss_func $(library);) write_verilog -noattr $@" \
+	  > $(@D)/cells.log 2>&1 || (tail -20 $(@D)/cells.log; exit 1)
+
+# $(call scan_level,name,netlist arguments,netlists)
+define scan_level
+$(CHECK_BUILD)/scan/$(1)/scan_shift_tb: $(3) scripts/scan_chains.py tests/scan/scan_shift_tb.sv $(CHECK_BUILD)/scan/cells.v \
+  model/asap7_cells.sv model/fakeram_256x128.sv
+	@rm -rf $(CHECK_BUILD)/scan/$(1) && mkdir -p $(CHECK_BUILD)/scan/$(1)
+	python3 scripts/scan_chains.py $(2) --output $(CHECK_BUILD)/scan/$(1)
+	taskset -c $(CHECK_CPUS) verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(CHECK_THREADS) \
+	  --top-module scan_shift_tb --Mdir $(CHECK_BUILD)/scan/$(1)/verilator -o ../scan_shift_tb \
+	  +incdir+$(CHECK_BUILD)/scan/$(1) $(CHECK_BUILD)/scan/cells.v model/asap7_cells.sv model/fakeram_256x128.sv \
+	  -f $(CHECK_BUILD)/scan/$(1)/netlists.f tests/scan/scan_shift_tb.sv \
+	  > $(CHECK_BUILD)/scan/$(1)/build.log 2>&1 || (tail -20 $(CHECK_BUILD)/scan/$(1)/build.log; exit 1)
+
+scan-shift-$(1): $(CHECK_BUILD)/scan/$(1)/scan_shift_tb
+	$(CHECK_BUILD)/scan/$(1)/scan_shift_tb > $(CHECK_BUILD)/scan/$(1)/shift.log 2>&1; status=$$$$?; \
+	  grep -E "^(chain|SCAN)" $(CHECK_BUILD)/scan/$(1)/shift.log; \
+	  test $$$$status -eq 0 && grep -q "^SCAN PASS" $(CHECK_BUILD)/scan/$(1)/shift.log
+endef
+
+$(eval $(call scan_level,bank,--bank-netlist $(SCAN_BANK_NETLIST),$(SCAN_BANK_NETLIST)))
+$(eval $(call scan_level,top,--bank-netlist $(SCAN_BANK_NETLIST) --top-netlist $(SCAN_TOP_NETLIST),$(SCAN_BANK_NETLIST) $(SCAN_TOP_NETLIST)))
+
+scan-shift: scan-shift-bank scan-shift-top
+
+# TARGETS
+# SLVT share at each level, the top's aspect ratio and channels, and the testbench's latency and
+# throughput figures from the logs of make tb.
+target-check: scripts/check_targets.py scripts/layout_def.py
+	python3 scripts/check_targets.py --bank-netlist $(BANK_FINAL_DIR)/acl_bank.v \
+	  --top-netlist $(TOP_FINAL_DIR)/bodrog_acl.v --top-def $(TOP_FINAL_DIR)/bodrog_acl.def \
+	  --bank-lef $(BANK_FINAL_DIR)/acl_bank.lef --banks $(CHECK_BANKS) --bench-dir $(TB_DIR) --bench-runs $(TB_RUNS)
+
+# IR DROP
+# Each bank's own drop added to the top's drop over it, per rail, from the two sign-off runs.
+ir-check: scripts/check_ir.py scripts/layout_def.py
+	python3 scripts/check_ir.py --bank-signoff $(BANK_SIGNOFF_DIR) --top-signoff $(TOP_SIGNOFF_DIR) \
+	  --top-def $(TOP_FINAL_DIR)/bodrog_acl.def --bank-lef $(BANK_FINAL_DIR)/acl_bank.lef --banks $(CHECK_BANKS)
+
+project-checks:
+	scripts/run_checks.sh flat-timing scan-shift-bank scan-shift-top target-check ir-check
