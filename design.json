@@ -31,7 +31,7 @@
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=smoke"]
+    "plusargs": ["+test=smoke", "+test=banks", "+test=multipass", "+test=ecc", "+test=maint", "+test=apb", "+test=rules", "+test=resets", "+test=resets_apb", "+test=workload"]
   },
   "spec": "doc/interface.rst",
   "model": "model/acl_model.sv",

@@ -1,0 +1,48 @@
+# TESTBENCH
+TB_TOP := acl_tb
+TB_FILES := model/acl_model.sv tb/acl_tb.sv
+TB_RUNS := smoke banks multipass ecc maint apb rules resets resets_apb workload
+TB_FOUR_STATE_RUNS := resets resets_apb smoke
+TB_THREADS ?= 4
+TB_PERIOD_NS := 0.941
+TB_DIR := build/tb
+TB_BINARY := $(TB_DIR)/verilator/$(TB_TOP)
+TB_SOURCES := $(TOP_RTL) $(SIM_MODELS) $(TB_FILES)
+
+.PHONY: tb-build tb tb-four-state
+
+# The sign-off builds with the simulator's default options, so only warnings are kept from stopping it here.
+$(TB_BINARY): $(TB_SOURCES)
+	@mkdir -p $(TB_DIR)
+	@start=$$(date +%s); \
+	verilator --binary --timing -Wno-fatal -j $(TB_THREADS) \
+	  --top-module $(TB_TOP) --Mdir $(TB_DIR)/verilator -o $(TB_TOP) $(TB_SOURCES) > $(TB_DIR)/build.log 2>&1 \
+	  || { tail -n 20 $(TB_DIR)/build.log; exit 1; }; \
+	echo "testbench built in $$(( $$(date +%s) - start )) s"
+
+tb-build: $(TB_BINARY)
+
+# One run: make tb-smoke. Its log is build/tb/NAME.log, and its last line, the simulator's own
+# report lines aside, must be BENCH PASS.
+TB_LAST_LINE = grep -v '^- ' $(TB_DIR)/$(1).log | tail -n 1
+
+tb-%: $(TB_BINARY)
+	@start=$$(date +%s.%N); \
+	$(TB_BINARY) +test=$* +period_ns=$(TB_PERIOD_NS) > $(TB_DIR)/$*.log 2>&1; \
+	end=$$(date +%s.%N); \
+	printf "%-12s %6.2f s  %s\n" $* $$(echo "$$end - $$start" | bc) "$$($(call TB_LAST_LINE,$*))"; \
+	test "$$($(call TB_LAST_LINE,$*))" = "BENCH PASS"
+
+# every run; the sum of the run times is what the sign-off repeats for each mutant
+tb: $(TB_BINARY)
+	@status=0; for run in $(TB_RUNS); do $(MAKE) --no-print-directory tb-$$run || status=1; done; exit $$status
+
+# Four-state runs from an unknown start, with the simulator named in tools/tools.mk.
+tb-four-state-%: $(TB_SOURCES)
+	@mkdir -p $(TB_DIR)
+	@test -n "$(call FOUR_STATE_RUN,x,y,z)" || { echo "FOUR_STATE_RUN is not defined in tools/tools.mk"; exit 1; }
+	$(call FOUR_STATE_RUN,$(TB_TOP),$(TB_SOURCES),+test=$* +period_ns=$(TB_PERIOD_NS)) > $(TB_DIR)/$*.four_state.log 2>&1; \
+	status=$$?; tail -n 1 $(TB_DIR)/$*.four_state.log; \
+	test $$status -eq 0 && test "$$(tail -n 1 $(TB_DIR)/$*.four_state.log)" = "BENCH PASS"
+
+tb-four-state: $(addprefix tb-four-state-,$(TB_FOUR_STATE_RUNS))
