@@ -18,6 +18,8 @@ EQUIVALENCE_REFERENCE = gatesyn ref --top $(1) $(addprefix --lib ,$(EQUIVALENCE_
 # PLACE AND ROUTE
 # A stage is one Tcl script of OpenROAD commands; the caller's environment names the level.
 RUN_STAGE = PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) laypnr -exit
+# Tool settings of the top's stages, sourced as each stage loads its design.
+TOP_TOOL_SETTINGS = $(TOOLS_DIR)layout_top.tcl
 
 # PICTURES
 DRAW_LAYOUT = QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) openroad -exit
