@@ -417,7 +417,10 @@ APB reset
 ~~~~~~~~~
 
 ``presetn`` alone resets the APB slave and its endpoint and leaves the
-classifier running. Lookups, maps, counters and a pending table operation
+classifier running. The reset passes a synchronizer and two plain flops, so
+the slave enters reset at the third rising ``pclk`` edge after ``presetn``
+falls (the endpoint at the third ``clk`` edge). Until then an access in
+flight may still complete, with ``apb_pready`` high for one cycle. Lookups, maps, counters and a pending table operation
 are not disturbed, but a table operation issued by an access that was cut by
 the reset takes effect at most once. While the slave is in reset
 ``apb_pready`` and ``apb_pslverr`` are 0 and ``apb_prdata`` is 0. An access
