@@ -2,10 +2,12 @@ CHECK_BUILD ?= build/checks
 CHECK_CPUS ?= 4-6
 CHECK_THREADS ?= 3
 CHECK_BANKS ?= 8
+# Seconds for one timer session, simulator build or run
+CHECK_TIMEOUT ?= 3600
 BANK_FINAL_DIR ?= build/acl_bank/final
 TOP_FINAL_DIR ?= build/bodrog_acl/final
-BANK_SIGNOFF_DIR ?= $(SIGNOFF_OUT)/acl_bank
-TOP_SIGNOFF_DIR ?= $(SIGNOFF_OUT)/bodrog_acl
+BANK_SIGNOFF_DIR ?= build/signoff/acl_bank
+TOP_SIGNOFF_DIR ?= build/signoff/bodrog_acl
 
 .PHONY: flat-timing scan-shift scan-shift-bank scan-shift-top target-check ir-check project-checks
 
@@ -33,7 +35,7 @@ $(CHECK_BUILD)/flat/%.txt: scripts/flat_timing.tcl $(FLAT_BANK_NETLIST) $(FLAT_T
 	  FLAT_BANK_NETLIST=$(FLAT_BANK_NETLIST) FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) \
 	  FLAT_BANK_SPEF=$(FLAT_BANK_SPEF) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
 	  FLAT_SDC=constraints/bodrog_acl_$(word 1,$(subst _, ,$*)).sdc PLATFORM_DIR=$(PLATFORM_DIR) \
-	  taskset -c $(CHECK_CPUS) sta -threads $(CHECK_THREADS) -no_splash -exit scripts/flat_timing.tcl \
+	  timeout $(CHECK_TIMEOUT) taskset -c $(CHECK_CPUS) sta -threads $(CHECK_THREADS) -no_splash -exit scripts/flat_timing.tcl \
 	  > $(@:.txt=.log) 2>&1 || (grep -v "^Warning 1212" $(@:.txt=.log) | tail -20; rm -f $@; exit 1)
 
 flat-timing: $(FLAT_SESSIONS) scripts/flat_table.py
@@ -60,14 +62,14 @@ $(CHECK_BUILD)/scan/$(1)/scan_shift_tb: $(3) scripts/scan_chains.py tests/scan/s
   model/asap7_cells.sv model/fakeram_256x128.sv
 	@rm -rf $(CHECK_BUILD)/scan/$(1) && mkdir -p $(CHECK_BUILD)/scan/$(1)
 	python3 scripts/scan_chains.py $(2) --output $(CHECK_BUILD)/scan/$(1)
-	taskset -c $(CHECK_CPUS) verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(CHECK_THREADS) \
+	timeout $(CHECK_TIMEOUT) taskset -c $(CHECK_CPUS) verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(CHECK_THREADS) \
 	  --top-module scan_shift_tb --Mdir $(CHECK_BUILD)/scan/$(1)/verilator -o ../scan_shift_tb \
 	  +incdir+$(CHECK_BUILD)/scan/$(1) $(CHECK_BUILD)/scan/cells.v model/asap7_cells.sv model/fakeram_256x128.sv \
 	  -f $(CHECK_BUILD)/scan/$(1)/netlists.f tests/scan/scan_shift_tb.sv \
 	  > $(CHECK_BUILD)/scan/$(1)/build.log 2>&1 || (tail -20 $(CHECK_BUILD)/scan/$(1)/build.log; exit 1)
 
 scan-shift-$(1): $(CHECK_BUILD)/scan/$(1)/scan_shift_tb
-	$(CHECK_BUILD)/scan/$(1)/scan_shift_tb > $(CHECK_BUILD)/scan/$(1)/shift.log 2>&1; status=$$$$?; \
+	timeout $(CHECK_TIMEOUT) $(CHECK_BUILD)/scan/$(1)/scan_shift_tb > $(CHECK_BUILD)/scan/$(1)/shift.log 2>&1; status=$$$$?; \
 	  grep -E "^(chain|SCAN)" $(CHECK_BUILD)/scan/$(1)/shift.log; \
 	  test $$$$status -eq 0 && grep -q "^SCAN PASS" $(CHECK_BUILD)/scan/$(1)/shift.log
 endef
