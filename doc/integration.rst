@@ -11,18 +11,18 @@ Hand-off views
 ``make handoff`` builds every view from the committed sources into
 ``build/handoff/``:
 
-========================== ================================================
-View                       Contents
-========================== ================================================
-``bodrog_acl.gds``         Top GDS with the eight banks merged
-``bodrog_acl.lef``         Abstract of the top: outline, pins, obstructions
-``bodrog_acl_<corner>.lib`` Timing views at SS, TT and FF, one run each
-``bodrog_acl.v``           Final netlist with the banks as instances
-``bodrog_acl_<corner>.spef`` Parasitics of the top
-``bodrog_acl_func.sdc``    Functional constraints
-``bodrog_acl_shift.sdc``   Scan shift constraints
-``acl_bank.*``             The same views of the bank partition
-========================== ================================================
+============================== ================================================
+View                           Contents
+============================== ================================================
+``bodrog_acl.gds``             Top GDS with the eight banks merged
+``bodrog_acl.lef``             Abstract of the top: outline, pins, obstructions
+``bodrog_acl_<corner>.lib``    Timing views at SS, TT and FF, one run each
+``bodrog_acl.v``               Final netlist with the banks as instances
+``bodrog_acl_<corner>.spef``   Parasitics of the top
+``bodrog_acl_func.sdc``        Functional constraints
+``bodrog_acl_shift.sdc``       Scan shift constraints
+``acl_bank.*``                 The same views of the bank partition
+============================== ================================================
 
 Placement and pins
 ------------------

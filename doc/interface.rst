@@ -86,14 +86,14 @@ present: every write writes the whole register.
 Test
 ~~~~
 
-============================ ===== ==========================================
-Port                         Dir   Description
-============================ ===== ==========================================
-``scan_en``                  in    Scan shift enable, 0 in functional mode
-``test_mode``                in    Test mode, 0 in functional mode
-``scan_in[NUM_BANKS*4+11:0]``  in    Scan chain inputs
-``scan_out[NUM_BANKS*4+11:0]`` out   Scan chain outputs
-============================ ===== ==========================================
+================================ ===== ==========================================
+Port                             Dir   Description
+================================ ===== ==========================================
+``scan_en``                      in    Scan shift enable, 0 in functional mode
+``test_mode``                    in    Test mode, 0 in functional mode
+``scan_in[NUM_BANKS*4+11:0]``    in    Scan chain inputs
+``scan_out[NUM_BANKS*4+11:0]``   out   Scan chain outputs
+================================ ===== ==========================================
 
 Chains 4b to 4b+3 run through bank b. Chains ``NUM_BANKS*4`` to
 ``NUM_BANKS*4+10`` run through the top's ``clk`` registers and chain
