@@ -95,7 +95,7 @@ def channels(boxes, regions):
                 if overlap < side / 2:
                     continue
                 low, high = (a, b) if a[axis] < b[axis] else (b, a)
-                gap = high[axis] - low[axis + 2]
+                gap = round(high[axis] - low[axis + 2], 3)
                 if gap < 0:
                     continue
                 span_low = max(a[other], b[other])
@@ -121,7 +121,9 @@ def bench_figures(directory, runs):
     for run in runs:
         log = pathlib.Path(directory) / f"{run}.log"
         lines = read(log).splitlines()
-        if not lines or lines[-1].strip() != "BENCH PASS":
+        # The simulator's own summary lines, which begin with "- ", follow the verdict.
+        verdict = [line.strip() for line in lines if not line.startswith("- ")]
+        if not verdict or verdict[-1] != "BENCH PASS":
             raise ValueError(f"{log}: the run did not end with BENCH PASS, so its figures do not count")
         for line in lines:
             if not line.startswith("FIGURE"):
@@ -210,8 +212,8 @@ def main():
         else:
             worst, run = max(latency)
             checks.result("bodrog_acl", "latency", worst <= arguments.latency_limit,
-                          f"at most {worst:.0f} cycles from the last beat to the result (run {run}, "
-                          f"{len(latency)} runs), limit {arguments.latency_limit:.0f}")
+                          f"at most {worst:.0f} cycles from the last beat to the result, over "
+                          f"{len(latency)} runs (worst in {run}), limit {arguments.latency_limit:.0f}")
         throughput = figures.get("lookups_per_cycle")
         if not throughput:
             checks.error("bodrog_acl", "throughput", "no lookups_per_cycle figure in the bench logs")
