@@ -63,6 +63,12 @@ proc load_stage {name {corners slow}} {
   read_db $build/$name.odb
   read_constraints $flow_sdc
   source $platform/setRC.tcl
+
+  # Settings of the place-and-route tool that a level asks for, from the file that its make
+  # include names.
+  if {[info exists ::env(FLOW_TOOL_SETTINGS)]} {
+    source $::env(FLOW_TOOL_SETTINGS)
+  }
 }
 
 proc save_stage {name} {

@@ -10,6 +10,9 @@ set block [ord::get_db_block]
 # macro tree beside the register tree.
 set micron [$block getDbUnitsPerMicron]
 set clusters {}
+if {![info exists hung_clock_pins]} {
+  set hung_clock_pins {}
+}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {![dict exists $hung_clock_pins $master]} continue
@@ -51,7 +54,6 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
 }
 set arrivals [lmap pin $register_pins { get_property $pin arrival_max_rise }]
 set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-set target [expr {$mean - $macro_clock_lead}]
 puts [format "Register clock arrival: mean %.1f ps over %d pins" $mean [llength $register_pins]]
 
 set tree_nets {}
@@ -87,75 +89,78 @@ proc cluster_arrival {cluster} {
   return $worst
 }
 
-set head_master [[ord::get_db] findMaster $macro_head_buffer]
-set tap_master [[ord::get_db] findMaster $macro_tap_buffer]
-set index 0
-set branches {}
-foreach cluster $clusters {
-  set x 0
-  set y_top 0
-  set y_foot ""
-  foreach term $cluster {
-    set box [[$term getInst] getBBox]
-    incr x [[$term getBBox] xCenter]
-    incr y_top [[$term getBBox] yCenter]
-    if {$y_foot eq "" || [$box yMin] < $y_foot} {
-      set y_foot [$box yMin]
-    }
-  }
-  set x [expr {$x / [llength $cluster]}]
-  set y_top [expr {$y_top / [llength $cluster] - [$head_master getHeight]}]
-
-  # The head buffer joins the column's fence, since other cells may not enter a column.
-  set head [odb::dbInst_create $block $head_master "clkbuf_macro_head_$index"]
-  place_in_fence $head $x $y_top
-  set tap [odb::dbInst_create $block $tap_master "clkbuf_macro_tap_$index"]
-  place_in_fence $tap $x [expr {$y_foot - int($macro_tap_depth * $micron)}]
-  set output [odb::dbNet_create $block "clknet_macro_$index"]
-  set between [odb::dbNet_create $block "clknet_macro_tap_$index"]
-  [$tap findITerm Y] connect $between
-  [$head findITerm A] connect $between
-  [$head findITerm Y] connect $output
-  foreach term $cluster {
-    $term connect $output
-  }
-
-  lappend branches [list $cluster $tap $x]
-  incr index
-}
-
-# The taps load the tree, so the registers' mean moves: the choice is made twice, the second
-# time against the mean with every branch in place.
-foreach pass {1 2} {
-  if {$pass == 2} {
-    estimate_parasitics -placement
-    set arrivals [lmap pin $register_pins { get_property $pin arrival_max_rise }]
-    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-    set target [expr {$mean - $macro_clock_lead}]
-  }
+if {[llength $clusters]} {
+  set target [expr {$mean - $macro_clock_lead}]
+  set head_master [[ord::get_db] findMaster $macro_head_buffer]
+  set tap_master [[ord::get_db] findMaster $macro_tap_buffer]
   set index 0
-  foreach branch $branches {
-    lassign $branch cluster tap x
-    set input [$tap findITerm A]
-    if {[$input getNet] ne "NULL"} {
-      $input disconnect
-    }
-    set best ""
-    foreach {net driver} $tree_nets {
-      set box [[$driver getInst] getBBox]
-      if {abs([$box xCenter] - $x) > $macro_tap_reach * $micron} continue
-      $input connect $net
-      set arrival [cluster_arrival $cluster]
-      $input disconnect
-      if {$best eq "" || abs($arrival - $target) < abs($best_arrival - $target)} {
-        set best $net
-        set best_arrival $arrival
+  set branches {}
+  foreach cluster $clusters {
+    set x 0
+    set y_top 0
+    set y_foot ""
+    foreach term $cluster {
+      set box [[$term getInst] getBBox]
+      incr x [[$term getBBox] xCenter]
+      incr y_top [[$term getBBox] yCenter]
+      if {$y_foot eq "" || [$box yMin] < $y_foot} {
+        set y_foot [$box yMin]
       }
     }
-    $input connect $best
-    puts [format "Macro branch %d, pass %d, on %s: arrival %.1f ps, %.1f ps ahead of the registers' mean" $index \
-            $pass [$best getName] $best_arrival [expr {$mean - $best_arrival}]]
+    set x [expr {$x / [llength $cluster]}]
+    set y_top [expr {$y_top / [llength $cluster] - [$head_master getHeight]}]
+
+    # The head buffer joins the column's fence, since other cells may not enter a column.
+    set head [odb::dbInst_create $block $head_master "clkbuf_macro_head_$index"]
+    place_in_fence $head $x $y_top
+    set tap [odb::dbInst_create $block $tap_master "clkbuf_macro_tap_$index"]
+    place_in_fence $tap $x [expr {$y_foot - int($macro_tap_depth * $micron)}]
+    set output [odb::dbNet_create $block "clknet_macro_$index"]
+    set between [odb::dbNet_create $block "clknet_macro_tap_$index"]
+    [$tap findITerm Y] connect $between
+    [$head findITerm A] connect $between
+    [$head findITerm Y] connect $output
+    foreach term $cluster {
+      $term connect $output
+    }
+
+    lappend branches [list $cluster $tap $x]
     incr index
+  }
+
+  # The taps load the tree, so the registers' mean moves: the choice is made twice, the second
+  # time against the mean with every branch in place.
+  foreach pass {1 2} {
+    if {$pass == 2} {
+      estimate_parasitics -placement
+      set arrivals [lmap pin $register_pins { get_property $pin arrival_max_rise }]
+      set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+      set target [expr {$mean - $macro_clock_lead}]
+    }
+    set index 0
+    foreach branch $branches {
+      lassign $branch cluster tap x
+      set input [$tap findITerm A]
+      if {[$input getNet] ne "NULL"} {
+        $input disconnect
+      }
+      set best ""
+      foreach {net driver} $tree_nets {
+        set box [[$driver getInst] getBBox]
+        if {abs([$box xCenter] - $x) > $macro_tap_reach * $micron} continue
+        $input connect $net
+        set arrival [cluster_arrival $cluster]
+        $input disconnect
+        if {$best eq "" || abs($arrival - $target) < abs($best_arrival - $target)} {
+          set best $net
+          set best_arrival $arrival
+        }
+      }
+      $input connect $best
+      puts [format "Macro branch %d, pass %d, on %s: arrival %.1f ps, %.1f ps ahead of the registers' mean" $index \
+              $pass [$best getName] $best_arrival [expr {$mean - $best_arrival}]]
+      incr index
+    }
   }
 }
 global_connect
@@ -165,6 +170,14 @@ set arrivals [lmap pin $register_pins { get_property $pin arrival_max_rise }]
 puts [format "Register clock arrival with the macro branches: mean %.1f ps, %.1f to %.1f ps" \
         [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] [tcl::mathfunc::min {*}$arrivals] \
         [tcl::mathfunc::max {*}$arrivals]]
+
+# Macro clock pins on the tree, whose own latency comes on top of this arrival.
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  set term [sta::sta_to_db_pin $pin]
+  if {[$term getNet] ne "NULL" && [[[$term getInst] getMaster] isBlock]} {
+    puts [format "Macro clock pin %s: arrival %.1f ps" [get_full_name $pin] [get_property $pin arrival_max_rise]]
+  }
+}
 
 # CONSTRAINTS AFTER THE TREE
 # Port budgets count from the registers' mean clock arrival, now with the macros on the tree.

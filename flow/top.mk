@@ -17,11 +17,12 @@ TOP_PLATFORM := $(T)/platform
 # Every step of the top runs on its own platform copy, with its thread count, on pinned cores.
 $(T)/%: PLATFORM_DIR = $(abspath $(TOP_PLATFORM))
 $(T)/%: THREADS = $(TOP_THREADS)
-TOP_ENV = FLOW_BUILD=$(T) FLOW_SETTINGS=$(TOP_SETTINGS) FLOW_NETLIST=$(T)/synth/bodrog_acl.v
+TOP_ENV = FLOW_BUILD=$(T) FLOW_SETTINGS=$(TOP_SETTINGS) FLOW_NETLIST=$(T)/synth/bodrog_acl.v \
+  FLOW_TOOL_SETTINGS=$(TOP_TOOL_SETTINGS)
 TOP_STAGE = $(TOP_ENV) taskset -c $(TOP_CPUS) env $(RUN_STAGE)
-TOP_COMMON = flow/common.tcl $(TOP_SETTINGS) $(TOP_SDC) constraints/bodrog_acl_flow.sdc
+TOP_COMMON = flow/common.tcl $(TOP_SETTINGS) $(TOP_SDC) constraints/bodrog_acl_flow.sdc $(TOP_TOOL_SETTINGS)
 
-.PHONY: top-synth top-floorplan top-place top-report top-image top-groute top-early
+.PHONY: top-synth top-floorplan top-place top-report top-image top-groute top-cts top-route top-final top-gds top-picture top-early
 
 # RUN-TIME PLATFORM
 # The ASAP7 platform with the bank's abstract and slow view beside its macros, so that the stage
@@ -66,6 +67,29 @@ $(eval $(call top_stage,4_gplace,flow/global_place.tcl,$(T)/3_scan.odb))
 $(eval $(call top_stage,5_stitch,flow/scan_stitch.tcl,$(T)/4_gplace.odb))
 $(eval $(call top_stage,6_place,flow/place.tcl,$(T)/5_stitch.odb))
 $(eval $(call top_stage,7_groute,flow/global_route.tcl,$(T)/6_place.odb))
+$(eval $(call top_stage,8_cts,flow/cts.tcl,$(T)/6_place.odb))
+$(eval $(call top_stage,9_groute,flow/route_global.tcl,$(T)/8_cts.odb))
+$(eval $(call top_stage,10_route,flow/route_detail.tcl,$(T)/9_groute.odb))
+$(eval $(call top_stage,11_final,flow/finish.tcl,$(T)/10_route.odb))
+
+# LAYOUT STREAM
+# The top streamed with the platform's layer map and the eight banks merged from the bank's own
+# stream, which brings its cells along. The technology file names the LEF files relative to the
+# DEF's folder, so it is written there. The banks' SRAMs have no layout and stay empty.
+TOP_FINAL = $(T)/final
+BANK_GDS ?= build/acl_bank/final/acl_bank.gds
+TOP_LEFS = $(TOP_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(TOP_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(TOP_PLATFORM)/lef/acl_bank.lef
+TOP_CELL_GDS = $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(abspath $(BANK_GDS))
+
+$(TOP_FINAL)/bodrog_acl.gds: $(T)/11_final.odb $(BANK_GDS)
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+	  --output $(TOP_FINAL)/klayout.lyt --lef-files $(abspath $(TOP_LEFS)) --reference-dir $(TOP_FINAL) \
+	  > $(T)/12_gds.log 2>&1
+	cd $(TOP_FINAL) && GDS_ALLOW_EMPTY='fakeram.*' QT_QPA_PLATFORM=offscreen taskset -c $(TOP_CPUS) klayout -zz \
+	  -rd design_name=bodrog_acl -rd in_def=bodrog_acl.def -rd in_files="$(TOP_CELL_GDS)" -rd seal_file="" \
+	  -rd out_file=bodrog_acl.gds -rd tech_file=klayout.lyt -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py \
+	  >> $(abspath $(T))/12_gds.log 2>&1 || (tail -20 $(T)/12_gds.log; exit 1)
 
 # REPORTS
 # Slow-corner timing of the placed top in each mode, and its chains traced port to port.
@@ -89,6 +113,23 @@ top-floorplan: $(T)/2_pdn.odb
 top-place: $(T)/6_place.odb
 top-report: $(T)/6_place_func.rpt $(T)/6_place_shift.rpt $(T)/6_place_chains.rpt
 top-image: $(T)/6_place.png
+
+top-cts: $(T)/8_cts.odb
+	@grep -E "^Clock tree|^Register clock|^Macro clock" $(T)/8_cts.log
+
+top-route: $(T)/10_route.odb
+	@grep -E "^Global route" $(T)/9_groute.log
+
+top-final: $(T)/11_final.odb
+	@grep -E "^Extracted" $(T)/11_final.log
+
+top-gds: $(TOP_FINAL)/bodrog_acl.gds
+
+$(T)/11_final.png: $(T)/11_final.odb flow/image.tcl
+	IMAGE_DEF=$(TOP_FINAL)/bodrog_acl.def IMAGE_FILE=$@ IMAGE_RESOLUTION=0.25 FLOW_SETTINGS=$(TOP_SETTINGS) \
+	  $(DRAW_LAYOUT) flow/image.tcl > $(T)/11_image.log 2>&1 || (tail -20 $(T)/11_image.log; exit 1)
+
+top-picture: $(T)/6_place.png $(T)/11_final.png
 
 top-groute: $(T)/7_groute.odb
 	@grep -E -A8 "^Layer +Resource" $(T)/7_groute.log

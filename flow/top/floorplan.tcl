@@ -65,7 +65,8 @@ initialize_floorplan -site $site -die_area "0 0 $die_width $die_height" -core_ar
 source $platform/openRoad/make_tracks.tcl
 
 # BANK PLACEMENT
-# The west bank sits at the top of the middle row and the east bank at its foot.
+# The west bank sits at the top of the middle row and the east bank at its foot. Each bank is
+# moved by a fraction of a track pitch so that its M5 pins stand on the top's M5 tracks.
 dict for {index place} $bank_places {
   lassign $place column row orientation
   set inst [dict get $banks $index]
@@ -74,9 +75,10 @@ dict for {index place} $bank_places {
   if {$row == 1 && $column == 0} {
     set y [expr {$middle_y + $strip_height}]
   }
-  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
   $inst setPlacementStatus FIRM
-  puts [format "%-16s %-4s at %8.3f %8.3f" [$inst getName] $orientation $x $y]
+  set box [$inst getBBox]
+  puts [format "%-16s %-4s at %8.3f %8.3f" [$inst getName] $orientation [um [$box xMin]] [um [$box yMin]]]
 }
 
 # Every bank inside the die, on the grid and clear of the others.
@@ -142,16 +144,5 @@ proc keep_placement_out {box} {
 set column_east_edge [expr {[lindex $column_x 0] + $bank_width}]
 keep_placement_out [list [lindex $west_strip 2] [lindex $west_strip 1] $column_east_edge [lindex $west_strip 3]]
 keep_placement_out [list [lindex $column_x 2] [lindex $east_strip 1] [lindex $east_strip 0] [lindex $east_strip 3]]
-
-# PINS
-# West inputs face the ingress strip, east outputs the egress strip, and APB, clocks, resets and
-# test ports come in on the south edge over the south middle bank.
-set_io_pin_constraint -pin_names [get_ports $west_pins] \
-  -region [format "left:%.3f-%.3f" [lindex $west_strip 1] [lindex $west_strip 3]]
-set_io_pin_constraint -pin_names [get_ports $east_pins] \
-  -region [format "right:%.3f-%.3f" [lindex $east_strip 1] [lindex $east_strip 3]]
-set_io_pin_constraint -pin_names [get_ports $south_pins] \
-  -region [format "bottom:%.3f-%.3f" $centre_x [expr {$centre_x + $bank_width}]]
-place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical -min_distance 1 -min_distance_in_tracks
 
 save_stage 1_floorplan

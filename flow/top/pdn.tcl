@@ -14,6 +14,46 @@ proc add_straps {layer strap args} {
   add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset {*}$args
 }
 
+# M6 OFFSET
+# The M6 straps run across the banks' pin edges, where the router reaches the M5 pins from M6.
+# Their offset is the one on the M6 track grid that keeps each pair of straps furthest from every
+# bank edge that holds pins.
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+set pin_edges {}
+foreach inst [macro_instances] {
+  set box [$inst getBBox]
+  foreach term [$inst getITerms] {
+    if {[[$term getMTerm] getSigType] ne "SIGNAL"} continue
+    set pin [$term getBBox]
+    foreach edge [list [$box yMin] [$box yMax]] {
+      if {abs([$pin yCenter] - $edge) < $micron} {
+        lappend pin_edges [expr {double($edge) / $micron}]
+      }
+    }
+  }
+}
+set pin_edges [lsort -unique -real $pin_edges]
+lassign $m6_strap width spacing pitch
+set band [expr {2 * $width + $spacing}]
+set best_clearance -1
+for {set offset 0.0} {$offset < $pitch} {set offset [expr {$offset + $m6_track_pitch}]} {
+  set clearance $pitch
+  foreach edge $pin_edges {
+    set phase [expr {fmod($edge - $offset, $pitch)}]
+    if {$phase < 0} {
+      set phase [expr {$phase + $pitch}]
+    }
+    set clearance [expr {min($clearance, $phase < $band ? 0 : min($phase - $band, $pitch - $phase))}]
+  }
+  if {$clearance > $best_clearance} {
+    set best_clearance $clearance
+    set best_offset $offset
+  }
+}
+lset m6_strap 3 $best_offset
+puts [format "M6 strap offset %.3f um, %.3f um clear of the bank pin edges at %s" $best_offset $best_clearance $pin_edges]
+
 # CORE GRID
 # Rails on M1 and M2 under the top's rows, M5 straps in the rows between the banks, M6 and M7 over
 # the whole die, and M8 and M9 for the bumps. The M9 straps are the top's supply pins.
@@ -29,9 +69,9 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# The default V6 and V8 arrays stand closer than the deck's cut spacing, so their pitch is set.
+# The default V6, V7 and V8 arrays stand closer than the deck's cut spacing, so their pitch is set.
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
-add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # BANK GRID
@@ -52,5 +92,60 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
   }
 }
+
+# PINS
+# West inputs face the ingress strip and the channel below it, east outputs the egress strip, and
+# APB, clocks, resets and test ports come in on the south edge under the south middle bank. The
+# pins are placed once the straps stand, clear of those that reach the die's edge on a pin layer,
+# and a track apart, so that the vias beside them keep their spacing.
+proc region_box {name} {
+  global block micron
+  set box [lindex [[$block findRegion $name] getBoundaries] 0]
+  lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { expr {double($value) / $micron} }
+}
+lassign [region_box ingress] - west_low - west_high
+lassign [region_box egress] - east_low - east_high
+lassign [region_box centre] south_low - south_high -
+set floor 0.0
+foreach inst [macro_instances] {
+  set top [expr {double([[$inst getBBox] yMax]) / $micron}]
+  if {$top <= $west_low} {
+    set floor [expr {max($floor, $top)}]
+  }
+}
+set west_low $floor
+set_io_pin_constraint -pin_names [get_ports $west_pins] -region [format "left:%.3f-%.3f" $west_low $west_high]
+set_io_pin_constraint -pin_names [get_ports $east_pins] -region [format "right:%.3f-%.3f" $east_low $east_high]
+set_io_pin_constraint -pin_names [get_ports $south_pins] -region [format "bottom:%.3f-%.3f" $south_low $south_high]
+
+set die [$block getDieArea]
+set excluded {}
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire getTechLayer] eq "NULL"} continue
+      set layer [[$wire getTechLayer] getName]
+      set low_x [expr {double([$wire xMin]) / $micron - $pin_strap_clearance}]
+      set high_x [expr {double([$wire xMax]) / $micron + $pin_strap_clearance}]
+      set low_y [expr {double([$wire yMin]) / $micron - $pin_strap_clearance}]
+      set high_y [expr {double([$wire yMax]) / $micron + $pin_strap_clearance}]
+      if {$layer in $pin_layers_horizontal && [$wire xMin] == [$die xMin]} {
+        lappend excluded [format "left:%.3f-%.3f" $low_y $high_y]
+      }
+      if {$layer in $pin_layers_horizontal && [$wire xMax] == [$die xMax]} {
+        lappend excluded [format "right:%.3f-%.3f" $low_y $high_y]
+      }
+      if {$layer in $pin_layers_vertical && [$wire yMin] == [$die yMin]} {
+        lappend excluded [format "bottom:%.3f-%.3f" $low_x $high_x]
+      }
+    }
+  }
+}
+set exclusions {}
+foreach interval [lsort -unique $excluded] {
+  lappend exclusions -exclude $interval
+}
+place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical -min_distance 2 -min_distance_in_tracks \
+  {*}$exclusions
 
 save_stage 2_pdn

@@ -40,6 +40,7 @@ set pin_layers_vertical {M5 M7}
 set west_pins {west_*}
 set east_pins {east_*}
 set south_pins {clk rst_n pclk presetn apb_* scan_en test_mode scan_in* scan_out*}
+set pin_strap_clearance 0.25            ;# pins keep this far from straps that reach the die's edge
 
 # TAPS
 set tap_master TAPCELL_ASAP7_75t_R
@@ -59,7 +60,8 @@ set layer_adjustments {M6 0.10 M7 0.10}
 # banks' M5 pins, and M8 and M9 straps for the bumps with VDD and VSS each on a 50 um pitch.
 set rail_pitch 0.54
 set m5_strap {0.12 0.072 10.8 0.3}     ;# width, spacing, pitch, offset
-set m6_strap {0.288 0.096 10.8 2.0}
+set m6_strap {0.288 0.096 10.8 2.0}    ;# the offset is chosen clear of the bank pin edges
+set m6_track_pitch 0.064
 set m7_strap {0.544 0.192 10.8 3.0}
 set m8_strap {1.6 23.4 50.0 12.5}
 set m9_strap {1.6 23.4 50.0 12.5}
@@ -104,9 +106,28 @@ set cap_margin 10
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* SDFL* DHL* DLL* ICG*}
 set place_repair_setup 1                ;# the crossings to far banks need repair before the tree
 
+# CLOCK TREE
+# One tree from the centre over the top's registers and the banks' clock pins. The tree builder
+# counts each bank's pin with the latency of the bank's own tree from its timing view, so the
+# bank's registers come with the top's. Its long wires run over the banks on M6 and M7.
+set clock_wire_layer M6
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
+set clock_root_buffer BUFx16f_ASAP7_75t_R
+set clock_max_slew 50
+set clock_max_skew 25
+
 # TIMING REPAIR
 set setup_margin 10
 set hold_margin 10
+
+# FILL
+# Each threshold voltage's rows need its own fillers, so that the implant layers stay unbroken.
+set fill_cells {}
+foreach vt {R L SL} {
+  foreach kind {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fill_cells ${kind}_ASAP7_75t_$vt
+  }
+}
 
 # PICTURES
 # The supply straps cover the whole die, so they stay out of the pictures.
