@@ -409,7 +409,7 @@ committed a map.
 
 APB accesses executed while the core is in reset (from the same fifth
 edge) are refused: they complete with
-``apb_pslverr`` = 1 and have no effect. An access completes with OKAY only if
+``apb_pslverr`` = 1 and have no effect, and a refused read returns 0. An access completes with OKAY only if
 it took effect exactly once. ``rst_n`` alone does not disturb the APB slave,
 so an access that spans the core reset completes, either refused or done.
 
