@@ -22,11 +22,14 @@ SIGNOFF_OUT := build/signoff
 
 .PHONY: help ci signoff-function-bank signoff-function-top signoff-bank signoff-top signoff
 
+SIGNOFF_FUNCTION := lock,design,bench,coverage,mutants
+SIGNOFF_CORES ?= 6
+
 signoff-function-bank:
-	signoff run signoff/acl_bank.toml --only lock,design,bench --out $(SIGNOFF_OUT)/acl_bank.function
+	signoff run signoff/acl_bank.toml --only $(SIGNOFF_FUNCTION) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/acl_bank.function
 
 signoff-function-top:
-	signoff run signoff/bodrog_acl.toml --only lock,design,bench --out $(SIGNOFF_OUT)/bodrog_acl.function
+	signoff run signoff/bodrog_acl.toml --only $(SIGNOFF_FUNCTION) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/bodrog_acl.function
 
 signoff-bank:
 	signoff run signoff/acl_bank.toml
@@ -37,7 +40,8 @@ signoff-top:
 signoff: signoff-bank signoff-top
 
 # CONTINUOUS INTEGRATION
-CI_CHECKS := signoff-function-bank signoff-function-top bank-report bank-check bank-early bank-eqcheck
+# Two groups side by side: the function checks of both levels, and the layout checks.
+CI_CHECKS := signoff-function-bank signoff-function-top -- bank-report bank-check bank-early bank-eqcheck top-early
 
 ci:
 	scripts/run_checks.sh $(CI_CHECKS)
