@@ -67,16 +67,17 @@ def main():
         problems.append(f"{len(banks)} bank placements in the sessions, expected {arguments.banks}")
 
     # TABLE
-    # Worst slack in ps at each bank's boundary, in both directions, for each mode and corner.
-    columns = [(session["name"], direction, kind) for session in sessions for direction in DIRECTIONS for kind in KINDS]
-    header = ["placement"] + [f"{mode}/{corner} {direction} {kind}" for (mode, corner), direction, kind in columns]
+    # Worst slack in ps at each bank's boundary, a row for each direction, a column for each mode,
+    # corner and check.
+    header = ["placement", "paths"] + [f"{mode}/{corner} {kind}" for session in sessions
+                                       for (mode, corner) in [session["name"]] for kind in KINDS]
     rows = []
     negative = []
     missing = []
     for bank in banks:
-        row = [bank]
-        for session in sessions:
-            for direction in DIRECTIONS:
+        for direction in DIRECTIONS:
+            row = [bank, direction]
+            for session in sessions:
                 for kind in KINDS:
                     slack = session["banks"].get(bank, {}).get((direction, kind))
                     label = f"{bank} {direction} {kind} in {'/'.join(session['name'])}"
@@ -87,9 +88,9 @@ def main():
                         if slack < 0:
                             negative.append(f"{label}: {slack:.1f} ps")
                         row.append(f"{slack:.1f}")
-        rows.append(row)
+            rows.append(row)
     widths = [max(len(str(line[index])) for line in [header] + rows) for index in range(len(header))]
-    lines = ["  ".join(str(cell).rjust(width) if index else str(cell).ljust(width)
+    lines = ["  ".join(str(cell).rjust(width) if index > 1 else str(cell).ljust(width)
                        for index, (cell, width) in enumerate(zip(line, widths))) for line in [header] + rows]
 
     # WHOLE DESIGN
