@@ -9,7 +9,7 @@ TOP_FINAL_DIR ?= build/bodrog_acl/final
 BANK_SIGNOFF_DIR ?= build/signoff/acl_bank
 TOP_SIGNOFF_DIR ?= build/signoff/bodrog_acl
 
-.PHONY: flat-timing scan-shift scan-shift-bank scan-shift-top target-check ir-check project-checks
+.PHONY: FORCE flat-timing scan-shift scan-shift-bank scan-shift-top target-check ir-check project-checks
 
 # FLAT TIMING
 # Both levels as the sign-off exported them, with its parasitics of each corner, so that the
@@ -23,13 +23,14 @@ FLAT_TOP_LAYOUT ?= $(TOP_FINAL_DIR)/bodrog_acl.def
 FLAT_SESSIONS := $(foreach mode,func shift,$(foreach corner,slow fast,$(CHECK_BUILD)/flat/$(mode)_$(corner).txt))
 FLAT_SPEFS := $(foreach corner,SS FF,$(subst CORNER,$(corner),$(FLAT_BANK_SPEF) $(FLAT_TOP_SPEF)))
 
-$(CHECK_BUILD)/flat/%.txt: scripts/flat_timing.tcl $(FLAT_BANK_NETLIST) $(FLAT_TOP_NETLIST) $(FLAT_SPEFS) \
-  constraints/bodrog_acl_func.sdc constraints/bodrog_acl_shift.sdc constraints/bodrog_acl_clocks.sdc \
-  constraints/bodrog_acl_ports.sdc constraints/bodrog_acl_banks.sdc
+# The sessions run on every call, so that the table never stands on an older layout.
+$(CHECK_BUILD)/flat/%.txt: FORCE
 	@mkdir -p $(@D)
+	@for file in $(FLAT_BANK_NETLIST) $(FLAT_TOP_NETLIST) $(FLAT_SPEFS) $(FLAT_BANK_LAYOUT) $(FLAT_TOP_LAYOUT); do \
+	  test -f $$file || { echo "missing input: $$file"; exit 1; }; \
+	done
 	@for pair in "$(FLAT_BANK_NETLIST) $(FLAT_BANK_LAYOUT)" "$(FLAT_TOP_NETLIST) $(FLAT_TOP_LAYOUT)"; do \
-	  set -- $$pair; test -f "$$2" || { echo "missing layout $$2"; exit 1; }; \
-	  test ! "$$1" -ot "$$2" || { echo "$$1 is older than $$2: run the sign-off on the final layout first"; exit 1; }; \
+	  set -- $$pair; test ! "$$1" -ot "$$2" || { echo "$$1 is older than $$2: run the sign-off on the final layout first"; exit 1; }; \
 	done
 	FLAT_MODE=$(word 1,$(subst _, ,$*)) FLAT_CORNER=$(word 2,$(subst _, ,$*)) FLAT_OUTPUT=$@ FLAT_BANKS=$(CHECK_BANKS) \
 	  FLAT_BANK_NETLIST=$(FLAT_BANK_NETLIST) FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) \

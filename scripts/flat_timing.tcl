@@ -16,13 +16,16 @@ proc spef_for {pattern} {
   need_file [string map [list CORNER $tag] $pattern]
 }
 
+# MESSAGES
+# The kit's libraries split some XOR arcs by sense and give some output pins a timing group of
+# their own, which the timer reports for every such cell and handles. clk and pclk have no common
+# period, which it repeats for every crossing, and the crossings are bounded by set_max_delay.
+suppress_msg 1122
+suppress_msg 1212
+suppress_msg 1010
+
 # LIBRARIES
 # One corner a session: with several loaded, generated latencies and views mix the corners.
-suppress_msg 1122
-
-# clk and pclk have no common period, which the timer repeats for every crossing. The crossings
-# are bounded by set_max_delay in the constraints, so the message is silenced.
-suppress_msg 1010
 foreach vt {RVT LVT SLVT} {
   foreach family {AO INVBUF OA SIMPLE SEQ} {
     set found [lsort [glob -nocomplain $platform/lib/NLDM/asap7sc7p5t_${family}_${vt}_${tag}_nldm_*.lib*]]
@@ -152,6 +155,15 @@ foreach bank $banks {
   foreach kind {setup hold} {
     puts $report [format "%s request %s %s" $bank $kind [worst $kind -through $request]]
     puts $report [format "%s return %s %s" $bank $kind [worst $kind -through $return]]
+  }
+}
+
+# Worst boundary paths
+set ports_report $output.ports.rpt
+file delete $ports_report
+foreach bank $banks {
+  foreach pins [list "$bank/req_* $bank/mnt_*" "$bank/ret_* $bank/cnt_sec* $bank/cnt_ded*"] {
+    report_checks -through [get_pins $pins] -path_delay min_max -digits 1 >> $ports_report
   }
 }
 
