@@ -6,5 +6,5 @@ set table_pins [get_pins {*u_bank*/mnt_op[*] *u_bank*/mnt_sram[*] *u_bank*/mnt_r
 # raises mnt_valid, and holds them while mnt_valid is high (an assertion in acl_regs checks it), so
 # a bank samples them two edges after they change. Setup is checked at the second edge and hold at
 # the launch edge, as for a single-cycle path.
-set_multicycle_path -setup 2 -from $table_fields -to $table_pins
-set_multicycle_path -hold 1 -from $table_fields -to $table_pins
+set_multicycle_path -setup 2 -from $table_fields -through $table_pins
+set_multicycle_path -hold 1 -from $table_fields -through $table_pins
