@@ -15,6 +15,7 @@ include tools/tools.mk
 include flow/flow.mk
 include flow/top.mk
 include tb/tb.mk
+include scripts/checks.mk
 
 # SIGN-OFF
 # Each partial run gets its own folder, since a run empties the folder it writes.
@@ -37,7 +38,9 @@ signoff-bank:
 signoff-top:
 	signoff run signoff/bodrog_acl.toml
 
+# The project's own checks of what sign-off does not measure run after both levels.
 signoff: signoff-bank signoff-top
+	$(MAKE) --no-print-directory project-checks
 
 # CONTINUOUS INTEGRATION
 # Two groups side by side: the function checks of both levels, and the layout checks.
