@@ -32,10 +32,10 @@ signoff-function-bank:
 signoff-function-top:
 	signoff run signoff/bodrog_acl.toml --only $(SIGNOFF_FUNCTION) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/bodrog_acl.function
 
-signoff-bank:
+signoff-bank: bank-views
 	signoff run signoff/acl_bank.toml
 
-signoff-top:
+signoff-top: top-gds signoff-bank
 	signoff run signoff/bodrog_acl.toml
 
 # The project's own checks of what sign-off does not measure run after both levels.
