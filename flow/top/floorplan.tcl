@@ -102,6 +102,29 @@ foreach inst [macro_instances] {
   lappend placed $box
 }
 
+# PIN APPROACH
+# A via dropped onto a bank pin from M6 lands beside the bank's own metal just above its pin row.
+# A V5 keep-out over each bank's pin edge has the router reach the pins along M5 from the channel.
+foreach inst [macro_instances] {
+  set box [$inst getBBox]
+  set edges {}
+  foreach term [$inst getITerms] {
+    if {[[$term getMTerm] getSigType] ne "SIGNAL"} continue
+    set pin [$term getBBox]
+    foreach edge [list [$box yMin] [$box yMax]] {
+      if {abs([$pin yCenter] - $edge) < $micron} {
+        dict set edges $edge 1
+      }
+    }
+  }
+  set depth [expr {round($pin_approach_depth * $micron)}]
+  foreach edge [dict keys $edges] {
+    set inner [expr {$edge == [$box yMin] ? $edge + $depth : $edge - $depth}]
+    odb::dbObstruction_create $block [[$db getTech] findLayer V5] [$box xMin] [expr {min($edge, $inner)}] \
+      [$box xMax] [expr {max($edge, $inner)}]
+  }
+}
+
 # KEEP-OUTS AND TAPS
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
   -halo_width_x $bank_halo -halo_width_y $bank_halo -row_min_width 0

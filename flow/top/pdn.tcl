@@ -63,8 +63,15 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch $rail_pitch -offset 0 -f
 add_straps M5 $m5_strap
 add_straps M6 $m6_strap
 add_straps M7 $m7_strap
-add_straps M8 $m8_strap -extend_to_boundary
-add_straps M9 $m9_strap -extend_to_boundary
+foreach layer {M8 M9} {
+  foreach {net centre} [list VSS $bump_offset VDD [expr {$bump_offset + $bump_pitch / 2}]] {
+    for {set finger 0} {$finger < $top_fingers} {incr finger} {
+      set offset [expr {$centre + ($finger - ($top_fingers - 1) / 2.0) * $top_finger_pitch}]
+      add_pdn_stripe -grid core -layer $layer -nets $net -width $top_finger_width -pitch $bump_pitch -offset $offset \
+        -extend_to_boundary
+    }
+  }
+}
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

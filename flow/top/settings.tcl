@@ -12,6 +12,7 @@ set channel_rows 44                     ;# 11.880 um between rows of banks
 set margin_sites 111                    ;# from the die edge to the outer banks
 set margin_rows 22
 set bank_halo 1.0
+set pin_approach_depth 0.5              ;# V5 keep-out inside each bank's pin edge
 
 # Bank placements by index: column (0 west to 2 east), row (0 south to 2 north), orientation.
 # The bank's pins are on its south edge in R0. The north row faces south, the south row north,
@@ -57,14 +58,19 @@ set layer_adjustments {M6 0.10 M7 0.10}
 
 # POWER GRID
 # Cell rails on M1 and M2, M5 straps in the top's rows, M6 and M7 straps over the whole die to the
-# banks' M5 pins, and M8 and M9 straps for the bumps with VDD and VSS each on a 50 um pitch.
+# banks' M5 pins, and M8 and M9 straps for the bumps with VDD and VSS each on a 50 um pitch. Each
+# M8 and M9 strap is a group of fingers of the deck's widest metal (2 um), since one 1.6 um strap
+# a rail dropped 4.9% at the banks. The groups are centred on the bump rows.
 set rail_pitch 0.54
 set m5_strap {0.12 0.072 10.8 0.3}     ;# width, spacing, pitch, offset
 set m6_strap {0.288 0.096 10.8 2.0}    ;# the offset is chosen clear of the bank pin edges
 set m6_track_pitch 0.064
 set m7_strap {0.544 0.192 10.8 3.0}
-set m8_strap {1.6 23.4 50.0 12.5}
-set m9_strap {1.6 23.4 50.0 12.5}
+set bump_pitch 50.0
+set bump_offset 12.5                    ;# centre of the first VSS group; VDD lies half a pitch on
+set top_finger_width 2.0
+set top_finger_pitch 5.0                ;# closer fingers are dropped by the grid generator
+set top_fingers 4
 
 # SCAN
 # The banks' chains take ports 0 to 31. The top has eleven clk chains and one pclk chain.

@@ -1,0 +1,67 @@
+# The bank's abstract covers its row of signal pins with M5 obstructions, merged from the pins
+# themselves, so every wire that reaches a pin touches an obstruction of another net. This copy
+# for the top clears the M5 obstructions out of the pin row, except over the bank's supply straps
+# that reach its edge. Everything above the pin row stays obstructed.
+lassign $argv source target
+set channel [open $source]
+set lines [split [read $channel] \n]
+close $channel
+
+# PINS ON THE EDGE
+set signal_pins {}
+set supply_pins {}
+set pin ""
+set layer ""
+foreach line $lines {
+  if {[regexp {^  PIN (\S+)} $line -> pin]} continue
+  if {[regexp {^  END } $line] || [regexp {^  OBS} $line]} {
+    set pin ""
+  }
+  regexp {LAYER (\S+) ;} $line -> layer
+  if {$pin ne "" && $layer eq "M5" && [regexp {RECT\s+(\S+) (\S+) (\S+) (\S+) ;} $line -> x0 y0 x1 y1] && $y0 == 0} {
+    if {$pin in {VDD VSS}} {
+      lappend supply_pins [list $x0 $x1]
+    } else {
+      lappend signal_pins $y1
+    }
+  }
+}
+set row_top [tcl::mathfunc::max {*}$signal_pins]
+set supply_pins [lsort -unique $supply_pins]
+
+# OBSTRUCTIONS
+# In the pin row only the parts over the bank's supply straps stay, with a margin; the part of an
+# obstruction above the row stays whole.
+set margin 0.05
+set output {}
+set in_obstructions 0
+set cut 0
+foreach line $lines {
+  if {[regexp {^  OBS} $line]} {
+    set in_obstructions 1
+  } elseif {[regexp {^  END} $line]} {
+    set in_obstructions 0
+  }
+  regexp {LAYER (\S+) ;} $line -> layer
+  if {!$in_obstructions || $layer ne "M5" || ![regexp {^(\s*)RECT\s+(\S+) (\S+) (\S+) (\S+) ;} $line -> indent x0 y0 x1 y1]
+      || $y0 >= $row_top} {
+    lappend output $line
+    continue
+  }
+  incr cut
+  if {$y1 > $row_top} {
+    lappend output "${indent}RECT  $x0 $row_top $x1 $y1 ;"
+  }
+  foreach span $supply_pins {
+    set low [expr {max($x0, [lindex $span 0] - $margin)}]
+    set high [expr {min($x1, [lindex $span 1] + $margin)}]
+    if {$low < $high} {
+      lappend output [format "%sRECT  %.3f %s %.3f %s ;" $indent $low $y0 $high [expr {min($y1, $row_top)}]]
+    }
+  }
+}
+
+set channel [open $target w]
+puts -nonewline $channel [join $output \n]
+close $channel
+puts "Bank abstract: $cut M5 obstructions cut back to the pin row's top at $row_top um"
