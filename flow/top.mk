@@ -15,8 +15,10 @@ T := $(TOP_BUILD)
 TOP_PLATFORM := $(T)/platform
 
 # Every step of the top runs on its own platform copy, with its thread count, on pinned cores.
-$(T)/%: PLATFORM_DIR = $(abspath $(TOP_PLATFORM))
-$(T)/%: THREADS = $(TOP_THREADS)
+# Private, so the bank views that the top needs are still built on the stock platform and at
+# the bank's own thread count.
+$(T)/%: private PLATFORM_DIR = $(abspath $(TOP_PLATFORM))
+$(T)/%: private THREADS = $(TOP_THREADS)
 TOP_ENV = FLOW_BUILD=$(T) FLOW_SETTINGS=$(TOP_SETTINGS) FLOW_NETLIST=$(T)/synth/bodrog_acl.v \
   FLOW_TOOL_SETTINGS=$(TOP_TOOL_SETTINGS)
 TOP_STAGE = $(TOP_ENV) taskset -c $(TOP_CPUS) env $(RUN_STAGE)
