@@ -1,7 +1,8 @@
 # The bank's abstract covers its row of signal pins with M5 obstructions, merged from the pins
 # themselves, so every wire that reaches a pin touches an obstruction of another net. This copy
 # for the top clears the M5 obstructions out of the pin row, except over the bank's supply straps
-# that reach its edge. Everything above the pin row stays obstructed.
+# that reach its edge, and frees the stub of each pin's own wire that leaves the row's top.
+# Everything else above the pin row stays obstructed.
 lassign $argv source target
 set channel [open $source]
 set lines [split [read $channel] \n]
@@ -9,6 +10,7 @@ close $channel
 
 # PINS ON THE EDGE
 set signal_pins {}
+set signal_spans {}
 set supply_pins {}
 set pin ""
 set layer ""
@@ -23,6 +25,7 @@ foreach line $lines {
       lappend supply_pins [list $x0 $x1]
     } else {
       lappend signal_pins $y1
+      lappend signal_spans [list $x0 $x1]
     }
   }
 }
@@ -36,6 +39,7 @@ set margin 0.05
 set output {}
 set in_obstructions 0
 set cut 0
+set stubs 0
 foreach line $lines {
   if {[regexp {^  OBS} $line]} {
     set in_obstructions 1
@@ -43,8 +47,17 @@ foreach line $lines {
     set in_obstructions 0
   }
   regexp {LAYER (\S+) ;} $line -> layer
-  if {!$in_obstructions || $layer ne "M5" || ![regexp {^(\s*)RECT\s+(\S+) (\S+) (\S+) (\S+) ;} $line -> indent x0 y0 x1 y1]
-      || $y0 >= $row_top} {
+  if {!$in_obstructions || $layer ne "M5" || ![regexp {^(\s*)RECT\s+(\S+) (\S+) (\S+) (\S+) ;} $line -> indent x0 y0 x1 y1]} {
+    lappend output $line
+    continue
+  }
+
+  # A wire of a pin's own width that runs on from the pin is that pin's net, not an obstruction.
+  if {$y0 <= $row_top && [lsearch -exact $signal_spans [list $x0 $x1]] >= 0} {
+    incr stubs
+    continue
+  }
+  if {$y0 >= $row_top} {
     lappend output $line
     continue
   }
@@ -64,4 +77,4 @@ foreach line $lines {
 set channel [open $target w]
 puts -nonewline $channel [join $output \n]
 close $channel
-puts "Bank abstract: $cut M5 obstructions cut back to the pin row's top at $row_top um"
+puts "Bank abstract: $cut M5 obstructions cut back to the pin row's top at $row_top um, $stubs pin stubs freed"
