@@ -23,4 +23,19 @@ b12   acl_bank     droute     pins, straps +28.8     0.0       +10.8   225      
 b13   acl_bank     signoff    3fce9eb      +36.4     0.0       +11.3   25        23    1,575        bank_closure.rst
 b14   acl_bank     signoff    ed8c727      +105.1    0.0       +12.7   15        36    1,579        bank_closure.rst
 b15   acl_bank     final      65% budgets  +60.4     0.0       -4.3 f  n/a       0     n/a          bank_budgets.rst
+t01   bodrog_acl   groute     65% views    -111.3    -7,897.8  n/a     37        n/a   16,408 cells top_closure.rst
+t02   bodrog_acl   groute     free gates   +36.8     0.0       n/a     113       n/a   n/a          top_closure.rst
+t03   bodrog_acl   groute     strip keep   -70.3     -278.7    n/a     126       n/a   n/a          top_closure.rst
+t04   bodrog_acl   place      channel keep -932.8    n/a       n/a     49,578    n/a   n/a          top_closure.rst
+t05   bodrog_acl   groute     a86f90b      -38.8     -156.7    n/a     40        n/a   n/a          top_closure.rst
+t06   bodrog_acl   groute     one tree     +38.2     0.0       +10.4   351       n/a   n/a          top_closure.rst
+t07   bodrog_acl   cts        branches     -28.7     -1,183.3  +10.1   n/a       n/a   n/a          top_closure.rst
+t08   bodrog_acl   groute     no cures     +28.4     0.0       +10.5   21        n/a   n/a          top_closure.rst
+t09   bodrog_acl   droute     off track    n/a       n/a       n/a     n/a       2,112 n/a          top_closure.rst
+t10   bodrog_acl   droute     on track     +45.1     0.0       +10.3   n/a       169   n/a          top_closure.rst
+t11   bodrog_acl   signoff    c4c222b      +64.6     0.0       +9.1    n/a       92    5,339.5      top_closure.rst
+t12   bodrog_acl   droute     V5 keep      n/a       n/a       n/a     n/a       102   n/a          top_closure.rst
+t13   bodrog_acl   droute     e432632      +48.3     0.0       +10.3   n/a       0     n/a          top_closure.rst
+t14   bodrog_acl   signoff    e432632      pass      0.0       pass    n/a       80    n/a          top_closure.rst
+t15   bodrog_acl   signoff    049cfd2      see rec.  n/a       n/a     n/a       n/a   n/a          top_closure.rst
 ===== ============ ========== ============ ========= ========= ======= ========= ===== ============ ======================
