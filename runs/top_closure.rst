@@ -127,16 +127,41 @@ wire continues above the row; the copy of the abstract now frees those stubs. Ou
 rules, the deck's 55 windows held markers of GCUT.AUX.1, M4.W.5, V1.M2.EN.2, V4.S.1-2-3, V1.S.3,
 M2.S.6, M2.S.2 and M2.A.1; their places were not kept.
 
-t15 is the whole run on 049cfd2, with ``--record``.
+t15 is the whole run on 049cfd2, with ``--record``. Every check but ``drc`` and those that
+follow it had reported when this record was written::
+
+  PASS  structure    7 of 7 items passed
+  PASS  crossings    7 of 7 items passed
+  PASS  slack        42 of 42 items passed
+  PASS  routing      6 of 6 items passed
+  PASS  ir           2 of 2 items passed
+  PASS  lvs          7 of 7 items passed
+  PASS  gatesim      20 of 20 items passed
+  FAIL  clocks       14 of 16 items passed
+          fail slew/func/TT: 63.643 ps (at most 60), u_fold.ret_ded_e6[0]$_DFF_P_/CLK; 3 of 6228 pins over
+
+================================ ================= =================
+Figure (t15)                     func              shift
+================================ ================= =================
+Worst setup slack, SS            +66.4 ps          +6,193 ps
+Worst hold slack, FF             +5.1 ps           +5.1 ps
+Worst setup slack, FF            +245.5 ps         +6,511 ps
+TNS                              0                 0
+================================ ================= =================
+
+The worst setup path runs from the west input registers' lane selects to the crossbar's request
+registers, and the worst hold path from a return register to the fold's context register. IR
+drop is 16.1 mV on VDD (2.30%) and 13.2 mV on VSS (1.89%), at 406 mW (22.6 mW of top cells and
+eight banks at 48 mW). The three clock pins over the slew limit share one leaf of the tree.
 
 ============================== ============== ===================== ======================
-Figure                         Stand-in       t05 (placed, trial)   t11 and t14 (sign-off)
+Figure                         Stand-in       t05 (placed, trial)   t15 (sign-off)
 ============================== ============== ===================== ======================
-Setup slack (ps)               -234 (placed)  +28.4, -38.8 (GR)     +64.6 (t11)
-Hold slack, FF (ps)            n/a            n/a                   +9.1 (t11)
-Global route overflow          n/a            40                    21 (after repair)
-Router markers                 not routed     not routed            0 router, 80 sign-off
-IR drop VDD, VSS               n/a            n/a                   2.30%, not read (t14)
+Setup slack (ps)               -234 (placed)  +28.4, -38.8 (GR)     +66.4
+Hold slack, FF (ps)            n/a            n/a                   +5.1
+Global route overflow          n/a            40                    n/a (0 markers)
+Router markers                 not routed     not routed            0
+IR drop VDD, VSS               n/a            n/a                   2.30%, 1.89%
 Top cells, SLVT                n/a            n/a                   38,711, 7.8%
 ============================== ============== ===================== ======================
 
@@ -144,7 +169,11 @@ Left open
 ---------
 
 * ``drc`` does not finish within a working session at this die size, so the GDS is unchecked
-  beyond 55 windows.
+  beyond 55 windows of t14.
+* Three clock pins on one leaf reach 63.6 ps of slew at TT against 60; an ECO that resizes the
+  leaf's buffer on the routed database is the next step.
+* ``mutants``, ``levels``, ``goals`` and the record of t15 were still to come; ``levels`` cannot
+  pass while the bank has no passing run.
 * The top's register tree is long (about 570 ps at SS), because the banks' own trees come on top
   of a 350 to 390 ps arrival at their pins. The derates on it cost the hold buffers above.
 * The bank's abstract should leave its pin row free; the top works on a corrected copy.
