@@ -23,6 +23,7 @@ b12   acl_bank     droute     pins, straps +28.8     0.0       +10.8   225      
 b13   acl_bank     signoff    3fce9eb      +36.4     0.0       +11.3   25        23    1,575        bank_closure.rst
 b14   acl_bank     signoff    ed8c727      +105.1    0.0       +12.7   15        36    1,579        bank_closure.rst
 b15   acl_bank     final      65% budgets  +60.4     0.0       -4.3 f  n/a       0     n/a          bank_budgets.rst
+b16   acl_bank     signoff    6bccb38      +57.0     0.0       +11.6   n/a       32    1,607.9      bank_signoff_b16.rst
 t01   bodrog_acl   groute     65% views    -111.3    -7,897.8  n/a     37        n/a   16,408 cells top_closure.rst
 t02   bodrog_acl   groute     free gates   +36.8     0.0       n/a     113       n/a   n/a          top_closure.rst
 t03   bodrog_acl   groute     strip keep   -70.3     -278.7    n/a     126       n/a   n/a          top_closure.rst
