@@ -24,7 +24,7 @@ SIGNOFF_OUT := build/signoff
 .PHONY: help ci signoff-function-bank signoff-function-top signoff-bank signoff-top signoff
 
 SIGNOFF_FUNCTION := lock,design,bench,coverage,mutants
-SIGNOFF_CORES ?= 6
+SIGNOFF_CORES ?= 3
 
 signoff-function-bank:
 	signoff run signoff/acl_bank.toml --only $(SIGNOFF_FUNCTION) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/acl_bank.function
