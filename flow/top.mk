@@ -137,5 +137,6 @@ top-groute: $(T)/7_groute.odb
 	@grep -E -A8 "^Layer +Resource" $(T)/7_groute.log
 	@grep -E "^Global route" $(T)/7_groute.log
 
-top-early: $(T)/6_place.odb
+# The early run times every corner, so it needs the bank's typical and fast views as well.
+top-early: $(T)/6_place.odb $(foreach corner,$(VIEW_CORNERS),$(ACL_BANK_FINAL)/acl_bank_$(corner).lib)
 	signoff run $(TOP_SIGNOFF) --early $(T)/6_place.def

@@ -8,39 +8,54 @@ the winning rule east after the last pass of a packet. It is built in ASAP7
 at 1.0625 GHz as eight hardened bank partitions (`acl_bank`) around a top
 (`bodrog_acl`).
 
-![Routed bank partition](runs/acl_bank_routed.png)
+![Routed top with its eight banks](runs/bodrog_acl_routed.png)
 
-**Status: not signed off.** Neither level has reached SIGNOFF PASS yet.
-What is open is listed in `signoff/pending` and below.
+**Status: not signed off.** Neither level has reached SIGNOFF PASS. The bank's
+last whole run (b16) and the top's (t15) pass timing, clocks, routing, LVS,
+equivalence, the bench, coverage and mutants; what stays open is listed in
+`signoff/pending` and below. Figures are from commit 6bccb38 for the bank and
+049cfd2 for the top (runs/README.rst has every run).
 
 ## Targets and results
 
-Figures come from the runs named in the last column (runs/README.rst has
-each run's commit). A dash means not measured yet.
-
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 941 ps | bank: +60 ps setup slack after extraction | b15 |
-| Hold at FF | >= 0 | bank: flow report -4 ps (scan enable, flow mode only) | b15 |
-| Result latency | <= 11 cycles | 10 by design (E10) | - |
-| Lookups per cycle | >= 1.0 | - | - |
-| Bank vector to carry file | <= 9 cycles | 8 by design (E8) | - |
-| Bank starting utilization | 53% | 17.4% (listed miss) | b15 |
-| Die aspect ratio | about 1.6:1 | - | - |
-| Channels between partitions | <= 12 um | - | - |
-| SLVT share | <= 35% of cells | - | - |
-| Static IR drop | bank 0.5%, top 2.5%, sum 3% | - | - |
-| Cells | about 169,000 | about 84,600 synthesized (runs/bank_count.rst) | - |
+| Core clock, setup at SS 0.63 V 100 C, 5% OCV | >= 0 at 941 ps | bank +57.0 ps, top +66.4 ps (func), +6.19 ns (shift) | b16, t15 |
+| Hold at FF | >= 0 | bank +11.6 ps, top +5.1 ps | b16, t15 |
+| Flat timing, both levels, both modes and corners | >= 0 | worst boundary setup +151.4 ps, boundary hold +31.2 ps over the eight placements (runs/flat_timing.rst) | `make flat-timing` on b16 and t15 |
+| Result latency | <= 11 cycles | 10 in every run | bench, b16 |
+| Bank vector to carry file | <= 9 cycles | 8 (E8) | plan |
+| Lookups per cycle, sustained | >= 1.0 | 1.0000 over 12,000 cycles | bench `workload` |
+| Bank starting utilization | 53% | 17.4%, listed miss | b15 |
+| Die aspect ratio | about 1.6:1 | 616.9 x 385.6 um, 1.600:1 | t15 |
+| Channels between partitions | <= 12 um | 12.0 um widest | t15 |
+| SLVT share | <= 35% of cells | bank 8.9%, top 7.8% | `make target-check` |
+| Static IR drop, bank | <= 0.5% | 1.50% VDD, 1.23% VSS, listed miss | b16 |
+| Static IR drop, top | <= 2.5% | see runs/top_ir.rst | t16 |
+| Clock-pin slew at TT | <= 60 ps | bank 44 ps; top 63.6 ps at 3 of 6,228 pins, listed miss | b14, t15 |
+| DRC | no class beyond a stock block's | bank: V1.S.3 (32 markers); top: deck not finished in a session | b16, t14 |
+| Cells | about 169,000 | 84,600 after synthesis; about 125,000 placed (runs/bank_count.rst) | t15 |
 
 ## What is closed and what is open
 
 Closed: the specification (`doc/interface.rst`), the plan (`doc/plan.rst`),
-the design review (`doc/design_review.rst`), the full RTL, the bank's layout
-to GDS with its hand-off views.
+the design review (`doc/design_review.rst`), the full RTL at eight banks, the
+testbench with its ten runs (mutants 29 of 30 and 20 of 20 at both levels),
+both levels routed to GDS with no router violation, the bank's hand-off
+views, and the project's own checks (floorplan and scan targets, flat timing,
+scan shift simulation, target checks, IR sum).
 
-Open: the testbench does not build yet, so every function check of the
-sign-off command is pending; the top's layout; the flat timing run; the
-bank's starting utilization (17.4% against 53%, see runs/bank_columns.rst).
+Open, each listed in `signoff/pending` with its figure:
+- The bank's IR drop is three times its 0.5% share (runs/bank_signoff_b16.rst).
+- The bank's starting utilization is 17.4% against 53%, because the netlist
+  is less than half the planned size and the outline is set by routing
+  (runs/bank_columns.rst).
+- DRC: V1 corner spacing in the bank; the top's DRC does not finish in a
+  session at this die size.
+- Three top clock pins at 63.6 ps of slew against 60 ps; an ECO on the routed
+  database is the next step.
+- The top's levels check, which waits on a passing or open bank run.
+- The RTL is not frozen yet.
 
 ## Building
 
