@@ -39,4 +39,5 @@ t12   bodrog_acl   droute     V5 keep      n/a       n/a       n/a     n/a      
 t13   bodrog_acl   droute     e432632      +48.3     0.0       +10.3   n/a       0     n/a          top_closure.rst
 t14   bodrog_acl   signoff    e432632      pass      0.0       pass    n/a       80    n/a          top_closure.rst
 t15   bodrog_acl   signoff    049cfd2      +66.4     0.0       +5.1    n/a       0     5,457.8      top_closure.rst
+t16   bodrog_acl   power, ir  bank 68.7 mW  n/a       n/a       n/a     n/a       n/a   n/a          top_ir.rst
 ===== ============ ========== ============ ========= ========= ======= ========= ===== ============ ======================

@@ -31,7 +31,7 @@ equivalence, the bench, coverage and mutants; what stays open is listed in
 | Channels between partitions | <= 12 um | 12.0 um widest | t15 |
 | SLVT share | <= 35% of cells | bank 8.9%, top 7.8% | `make target-check` |
 | Static IR drop, bank | <= 0.5% | 1.50% VDD, 1.23% VSS, listed miss | b16 |
-| Static IR drop, top | <= 2.5% | see runs/top_ir.rst | t16 |
+| Static IR drop, top | <= 2.5% | 3.30% VDD, 2.70% VSS with each bank at its measured 68.7 mW, listed miss (runs/top_ir.rst) | t16 |
 | Clock-pin slew at TT | <= 60 ps | bank 44 ps; top 63.6 ps at 3 of 6,228 pins, listed miss | b14, t15 |
 | DRC | no class beyond a stock block's | bank: V1.S.3 (32 markers); top: deck not finished in a session | b16, t14 |
 | Cells | about 169,000 | 84,600 after synthesis; about 125,000 placed (runs/bank_count.rst) | t15 |
@@ -46,7 +46,8 @@ views, and the project's own checks (floorplan and scan targets, flat timing,
 scan shift simulation, target checks, IR sum).
 
 Open, each listed in `signoff/pending` with its figure:
-- The bank's IR drop is three times its 0.5% share (runs/bank_signoff_b16.rst).
+- IR drop: the bank reads 1.50% against its 0.5% share (runs/bank_signoff_b16.rst)
+  and the top 3.30% against 2.5% (runs/top_ir.rst).
 - The bank's starting utilization is 17.4% against 53%, because the netlist
   is less than half the planned size and the outline is set by routing
   (runs/bank_columns.rst).
