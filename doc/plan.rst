@@ -268,3 +268,14 @@ The bank is less than half its 19,000-cell estimate. Its outline is
 therefore set by the SRAM row and the routing room of its columns and strip,
 not by cell area, and its starting utilization is about 17% of the free
 rows against the 53% target (runs/bank_columns.rst).
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 7ef153f. Both levels were laid out from it, the
+testbench passes on it with 90% or more of lines and branches covered, and
+the mutant bars are met at both levels. The outlines are fixed from the
+frozen netlists: the bank at 193.644 x 103.950 um and the top's die at
+616.896 x 385.560 um. After the freeze an RTL change needs a reason from a
+report, a review finding or a failing test, and the reason goes into the
+commit and into runs/.

@@ -56,7 +56,11 @@ Open, each listed in `signoff/pending` with its figure:
 - Three top clock pins at 63.6 ps of slew against 60 ps; an ECO on the routed
   database is the next step.
 - The top's levels check, which waits on a passing or open bank run.
-- The RTL is not frozen yet.
+
+## RTL freeze
+
+The RTL is frozen at commit 7ef153f, with the bank outline (193.644 x
+103.950 um) and the die (616.896 x 385.560 um) fixed from its netlists.
 
 ## Building
 
