@@ -16,7 +16,7 @@ BANK_STAGE = $(STAGE_ENV) taskset -c $(BANK_CPUS) env $(RUN_STAGE)
 FLOW_COMMON = flow/common.tcl $(ACL_BANK_SETTINGS) $(ACL_BANK_SDC)
 
 .PHONY: FORCE bank-synth bank-floorplan bank-place bank-report bank-image bank-groute bank-cts bank-route bank-final bank-views bank-picture \
-        bank-check bank-early bank-eqcheck bank-ci
+        bank-check bank-early bank-equivalence bank-ci
 
 # A stage reruns only when the content of its inputs changes: each .sum file is rewritten only
 # when the checksums of the files named after it differ from those it holds.
@@ -129,13 +129,13 @@ bank-early: $(B)/6_place.odb
 	signoff run $(ACL_BANK_SIGNOFF) --early $(B)/6_place.def
 
 # The placed netlist, less its scan outputs, against the RTL with scan held off.
-bank-eqcheck: $(B)/6_place.odb
-	rm -rf $(B)/eqcheck && mkdir -p $(B)/eqcheck/in
-	$(call EQUIVALENCE_REFERENCE,acl_bank,$(B)/eqcheck/in/reference.v,$(ACL_BANK_RTL)) > $(B)/eqcheck/reference.log 2>&1 \
-	  || (tail -20 $(B)/eqcheck/reference.log; exit 1)
-	cp $(B)/6_place_equivalence.v $(B)/eqcheck/in/netlist.v
+bank-equivalence: $(B)/6_place.odb
+	rm -rf $(B)/equivalence && mkdir -p $(B)/equivalence/in
+	$(call EQUIVALENCE_REFERENCE,acl_bank,$(B)/equivalence/in/reference.v,$(ACL_BANK_RTL)) > $(B)/equivalence/reference.log 2>&1 \
+	  || (tail -20 $(B)/equivalence/reference.log; exit 1)
+	cp $(B)/6_place_equivalence.v $(B)/equivalence/in/netlist.v
 	sed -e 's|TOP|acl_bank|' -e 's|LIBRARIES|[$(subst $(space),$(comma)$(space),$(strip $(EQUIVALENCE_LIBRARIES)))]|' \
-	  $(EQUIVALENCE_JOB) > $(B)/eqcheck/job.yaml
-	cd $$(realpath $(B)/eqcheck) && $(CHECK_EQUIVALENCE) job.yaml
+	  $(EQUIVALENCE_JOB) > $(B)/equivalence/job.yaml
+	cd $$(realpath $(B)/equivalence) && $(CHECK_EQUIVALENCE) job.yaml
 
-bank-ci: bank-report bank-check bank-early bank-eqcheck
+bank-ci: bank-report bank-check bank-early bank-equivalence
