@@ -11,9 +11,11 @@ at 1.0625 GHz as eight hardened bank partitions (`acl_bank`) around a top
 ![Routed top with its eight banks](runs/bodrog_acl_routed.png)
 
 **Status: not signed off.** Neither level has reached SIGNOFF PASS. The bank's
-last whole run (b16) and the top's (t15) pass timing, clocks, routing, LVS,
-equivalence, the bench, coverage and mutants; what stays open is listed in
-`signoff/pending` and below. Figures are from commit 6bccb38 for the bank and
+last whole run (b16) passes every check but IR drop and DRC. The top's run
+(t15) passed timing, routing, LVS, equivalence, gate simulation, the bench
+and coverage, missed clock slew at three pins, and was stopped in DRC before
+mutants, levels and the record reported; the top's mutants pass in CI. What
+stays open is listed in `signoff/pending` and below. Figures are from commit 6bccb38 for the bank and
 049cfd2 for the top (runs/README.rst has every run).
 
 ## Targets and results
@@ -42,8 +44,10 @@ Closed: the specification (`doc/interface.rst`), the plan (`doc/plan.rst`),
 the design review (`doc/design_review.rst`), the full RTL at eight banks, the
 testbench with its ten runs (mutants 29 of 30 and 20 of 20 at both levels),
 both levels routed to GDS with no router violation, the bank's hand-off
-views, and the project's own checks (floorplan and scan targets, flat timing,
-scan shift simulation, target checks, IR sum).
+views, and the project's own checks: floorplan and scan targets, flat timing,
+scan shift simulation and target checks, each run on the routed levels. The
+IR sum script (`make ir-check`) has run only on hand-made reports, because no
+whole top run has finished.
 
 Open, each listed in `signoff/pending` with its figure:
 - IR drop: the bank reads 1.50% against its 0.5% share (runs/bank_signoff_b16.rst)
