@@ -44,7 +44,7 @@ signoff: signoff-bank signoff-top
 
 # CONTINUOUS INTEGRATION
 # Two groups side by side: the function checks of both levels, and the layout checks.
-CI_CHECKS := signoff-function-bank signoff-function-top -- bank-report bank-check bank-early bank-equivalence top-early
+CI_CHECKS := signoff-function-bank signoff-function-top -- bank-report bank-check bank-early bank-equivalence top-early bump-sources-check
 
 ci:
 	scripts/run_checks.sh $(CI_CHECKS)

@@ -28,8 +28,9 @@ TOP_COMMON = flow/common.tcl $(TOP_SETTINGS) $(TOP_SDC) constraints/bodrog_acl_f
 
 # RUN-TIME PLATFORM
 # The ASAP7 platform with the bank's abstract and slow view beside its macros, so that the stage
-# scripts read the bank like any other macro. The abstract's pin row is cleared of obstructions.
-$(T)/platform.stamp: $(BANK_LEF) $(BANK_LIB) flow/top/bank_abstract.tcl
+# scripts read the bank like any other macro. The abstract's pin row is cleared of obstructions,
+# and its supply straps are cut into pieces of the top's M6 strap pitch.
+$(T)/platform.stamp: $(BANK_LEF) $(BANK_LIB) flow/top/bank_abstract.tcl $(TOP_SETTINGS)
 	rm -rf $(TOP_PLATFORM)
 	mkdir -p $(TOP_PLATFORM)/lef $(TOP_PLATFORM)/lib/NLDM
 	for entry in $(FLOW_HOME)/platforms/asap7/*; do \
@@ -37,7 +38,7 @@ $(T)/platform.stamp: $(BANK_LEF) $(BANK_LIB) flow/top/bank_abstract.tcl
 	done
 	ln -s $(FLOW_HOME)/platforms/asap7/lef/* $(TOP_PLATFORM)/lef/
 	ln -s $(FLOW_HOME)/platforms/asap7/lib/NLDM/* $(TOP_PLATFORM)/lib/NLDM/
-	tclsh flow/top/bank_abstract.tcl $(BANK_LEF) $(TOP_PLATFORM)/lef/acl_bank.lef
+	tclsh flow/top/bank_abstract.tcl $(BANK_LEF) $(TOP_PLATFORM)/lef/acl_bank.lef $(TOP_SETTINGS)
 	cp $(BANK_LIB) $(TOP_PLATFORM)/lib/NLDM/acl_bank.lib
 	touch $@
 

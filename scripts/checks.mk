@@ -9,7 +9,7 @@ TOP_FINAL_DIR ?= build/bodrog_acl/final
 BANK_SIGNOFF_DIR ?= build/signoff/acl_bank
 TOP_SIGNOFF_DIR ?= build/signoff/bodrog_acl
 
-.PHONY: FORCE flat-timing scan-shift scan-shift-bank scan-shift-top target-check ir-check project-checks
+.PHONY: FORCE flat-timing scan-shift scan-shift-bank scan-shift-top target-check ir-check bump-sources-check project-checks
 
 # FLAT TIMING
 # Both levels as the sign-off exported them, with its parasitics of each corner, so that the
@@ -95,4 +95,10 @@ ir-check: scripts/check_ir.py scripts/layout_def.py
 	  --top-def $(TOP_FINAL_DIR)/bodrog_acl.def --bank-lef $(BANK_FINAL_DIR)/acl_bank.lef --banks $(CHECK_BANKS)
 
 project-checks:
-	scripts/run_checks.sh flat-timing scan-shift-bank scan-shift-top target-check ir-check
+	scripts/run_checks.sh flat-timing scan-shift-bank scan-shift-top target-check ir-check bump-sources-check
+
+# BUMPS
+# The top's IR sources against the bump grid of its layout settings, on the die fixed at RTL freeze.
+TOP_DIE ?= 616.896 385.56
+bump-sources-check: scripts/bump_sources.py
+	python3 scripts/bump_sources.py --die $(TOP_DIE) --settings flow/top/settings.tcl --check signoff/bodrog_acl.toml

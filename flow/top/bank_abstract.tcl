@@ -3,7 +3,14 @@
 # for the top clears the M5 obstructions out of the pin row, except over the bank's supply straps
 # that reach its edge, and frees the stub of each pin's own wire that leaves the row's top.
 # Everything else above the pin row stays obstructed.
-lassign $argv source target
+#
+# The top's IR analysis draws a macro's current at the middle of each supply pin shape. As whole
+# straps, the bank's straps took its current into the top's grid along the one M6 strap through
+# the bank's middle, so the copy cuts each strap into pieces of the top's M6 strap pitch, one for
+# each place where the top feeds it.
+lassign $argv source target settings
+source $settings
+set segment [lindex $m6_strap 2]
 set channel [open $source]
 set lines [split [read $channel] \n]
 close $channel
@@ -32,6 +39,9 @@ foreach line $lines {
 set row_top [tcl::mathfunc::max {*}$signal_pins]
 set supply_pins [lsort -unique $supply_pins]
 
+set height [lindex [regexp -inline -line {^  SIZE \S+ BY (\S+) ;} [join $lines \n]] 1]
+set pieces [expr {max(1, round($height / $segment))}]
+
 # OBSTRUCTIONS
 # In the pin row only the parts over the bank's supply straps stay, with a margin; the part of an
 # obstruction above the row stays whole.
@@ -40,6 +50,8 @@ set output {}
 set in_obstructions 0
 set cut 0
 set stubs 0
+set split 0
+set pin ""
 foreach line $lines {
   if {[regexp {^  OBS} $line]} {
     set in_obstructions 1
@@ -47,6 +59,19 @@ foreach line $lines {
     set in_obstructions 0
   }
   regexp {LAYER (\S+) ;} $line -> layer
+  regexp {^  PIN (\S+)} $line -> pin
+  if {[regexp {^  END } $line]} {
+    set pin ""
+  }
+  if {!$in_obstructions && $pin in {VDD VSS} && $layer eq "M5"
+      && [regexp {^(\s*)RECT\s+(\S+) (\S+) (\S+) (\S+) ;} $line -> indent x0 y0 x1 y1] && $y0 == 0 && $y1 == $height} {
+    for {set piece 0} {$piece < $pieces} {incr piece} {
+      lappend output [format "%sRECT  %s %.3f %s %.3f ;" $indent $x0 [expr {$height * $piece / $pieces}] $x1 \
+        [expr {$height * ($piece + 1) / $pieces}]]
+    }
+    incr split
+    continue
+  }
   if {!$in_obstructions || $layer ne "M5" || ![regexp {^(\s*)RECT\s+(\S+) (\S+) (\S+) (\S+) ;} $line -> indent x0 y0 x1 y1]} {
     lappend output $line
     continue
@@ -77,4 +102,4 @@ foreach line $lines {
 set channel [open $target w]
 puts -nonewline $channel [join $output \n]
 close $channel
-puts "Bank abstract: $cut M5 obstructions cut back to the pin row's top at $row_top um, $stubs pin stubs freed"
+puts "Bank abstract: $cut M5 obstructions cut back to the pin row's top at $row_top um, $stubs pin stubs freed, $split supply straps in $pieces pieces"
