@@ -19,13 +19,17 @@ set pair_pitch [expr {double([lindex $origins 2] - [lindex $origins 0]) / [[ord:
 set strap_pitch [expr {$pair_pitch / $straps_per_pair}]
 
 # CORE GRID
-# M1 rails under the cells, M5 straps over the whole bank, SRAMs included. The straps are the
-# bank's power pins, so the top reaches them from M6.
+# M1 and M2 rails under the cells, M5 straps over the whole bank, SRAMs included. The straps are
+# the bank's power pins, so the top reaches them from M6. The M2 rail halves the resistance along
+# a row to the next strap, where the leaf clock buffers at the SRAM row's foot draw most, and its
+# V1 cuts lie inside the M2 rail, clear of the corner spacing rule between bare V1 cuts.
 define_pdn_grid -name core -pins $strap_layer
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer $strap_layer -width $strap_width -spacing $strap_spacing \
   -pitch $strap_pitch -offset $strap_offset -extend_to_boundary
-add_pdn_connect -grid core -layers [list M1 $strap_layer]
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers [list M2 $strap_layer]
 
 # SRAM GRID
 # The SRAMs' supply stripes run east to west on M4, under the M5 straps.

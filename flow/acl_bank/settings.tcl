@@ -38,7 +38,7 @@ set layer_adjustments {M3 0.10 M5 0.10}
 set strap_layer M5
 set strap_width 0.12
 set strap_spacing 0.072
-set straps_per_pair 8                   ;# strap pitch is the pair pitch over this
+set straps_per_pair 12                  ;# strap pitch is the pair pitch over this
 set strap_offset 2.0                    ;# from the pair's west edge, clear of the SRAM edges
 
 # SCAN
