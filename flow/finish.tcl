@@ -1,7 +1,10 @@
 source [file join [file dirname [info script]] common.tcl]
 
 set ::clock_tree_built 1
-load_stage 10_route {slow fast}
+if {![info exists routed_stage]} {
+  set routed_stage 10_route
+}
+load_stage $routed_stage {slow fast}
 set final $build/final
 file mkdir $final
 

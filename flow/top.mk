@@ -24,7 +24,7 @@ TOP_ENV = FLOW_BUILD=$(T) FLOW_SETTINGS=$(TOP_SETTINGS) FLOW_NETLIST=$(T)/synth/
 TOP_STAGE = $(TOP_ENV) taskset -c $(TOP_CPUS) env $(RUN_STAGE)
 TOP_COMMON = flow/common.tcl $(TOP_SETTINGS) $(TOP_SDC) constraints/bodrog_acl_flow.sdc $(TOP_TOOL_SETTINGS)
 
-.PHONY: top-synth top-floorplan top-place top-report top-image top-groute top-cts top-route top-final top-gds top-picture top-early
+.PHONY: top-synth top-floorplan top-place top-report top-image top-groute top-cts top-route top-eco top-final top-gds top-picture top-early
 
 # RUN-TIME PLATFORM
 # The ASAP7 platform with the bank's abstract and slow view beside its macros, so that the stage
@@ -73,7 +73,8 @@ $(eval $(call top_stage,7_groute,flow/global_route.tcl,$(T)/6_place.odb))
 $(eval $(call top_stage,8_cts,flow/cts.tcl,$(T)/6_place.odb))
 $(eval $(call top_stage,9_groute,flow/route_global.tcl,$(T)/8_cts.odb))
 $(eval $(call top_stage,10_route,flow/route_detail.tcl,$(T)/9_groute.odb))
-$(eval $(call top_stage,11_final,flow/finish.tcl,$(T)/10_route.odb))
+$(eval $(call top_stage,10_eco,flow/top/eco_clock.tcl,$(T)/10_route.odb))
+$(eval $(call top_stage,11_final,flow/finish.tcl,$(T)/10_eco.odb))
 
 # LAYOUT STREAM
 # The top streamed with the platform's layer map and the eight banks merged from the bank's own
@@ -122,6 +123,9 @@ top-cts: $(T)/8_cts.odb
 
 top-route: $(T)/10_route.odb
 	@grep -E "^Global route" $(T)/9_groute.log
+
+top-eco: $(T)/10_eco.odb
+	@grep -E "^Clock ECO|^Before|^After" $(T)/10_eco.log
 
 top-final: $(T)/11_final.odb
 	@grep -E "^Extracted" $(T)/11_final.log

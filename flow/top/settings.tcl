@@ -72,6 +72,12 @@ set top_finger_width 2.0
 set top_finger_pitch 5.0                ;# closer fingers are dropped by the grid generator
 set top_fingers 4
 
+# CLOCK ECO
+# Clock pins over this slew at typical, on the routed layout's own extraction, get a larger leaf
+# buffer or a twin. It keeps 5 ps under the 60 ps limit for the difference between extractions.
+set clock_slew_target 55
+set routed_stage 10_eco
+
 # SCAN
 # The banks' chains take ports 0 to 31. The top has eleven clk chains and one pclk chain.
 set scan_swap {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
