@@ -38,8 +38,8 @@ set layer_adjustments {M3 0.10 M5 0.10}
 set strap_layer M5
 set strap_width 0.12
 set strap_spacing 0.072
-set straps_per_pair 12                  ;# strap pitch is the pair pitch over this
-set strap_offset 2.0                    ;# from the pair's west edge, clear of the SRAM edges
+set straps_per_pair 16                  ;# strap pitch is the pair pitch over this
+set strap_offset 2.16                   ;# from the pair's west edge, furthest from the SRAM edges
 
 # SCAN
 set scan_swap {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
@@ -77,7 +77,7 @@ set macro_clock_lead 20                 ;# SRAM clock ahead of the registers' me
 
 # TIMING REPAIR
 set setup_margin 10
-set hold_margin 10
+set hold_margin 15
 
 # FILL
 # Each threshold voltage's rows need its own fillers, so that the implant layers stay unbroken.
