@@ -229,10 +229,13 @@ Power
 -----
 
 * Top grid: M8 and M9 carry power only, fed at flip-chip bumps, VDD and VSS
-  each on a 50 um grid. M6 and M7 straps carry it down to the banks' M5
-  power pins and to the centre's rows.
-* Bank grid: M1 rails, M5 straps over the SRAMs to their M4 stripes, power
-  pins on M5.
+  each on a 50 um grid. Each bump stands where its rail's M8 and M9 finger
+  groups cross. M6 and M7 straps carry it down to the banks' M5 power pins
+  and to the centre's rows.
+* Bank grid: M1 and M2 rails, M5 straps over the SRAMs to their M4 stripes,
+  sixteen to a pair of SRAMs (3.0 um pitch), power pins on M5. The strap
+  pitch is set by the leaf clock buffers at the foot of the SRAM row, which
+  dropped 1.5% between straps twice as far apart on M1 rails alone.
 * IR budget of 3% a rail: bank 0.5%, top 2.5%. Each SRAM is counted at 5 mW
   at one read per cycle. The SRAMs alone draw about 2.7 W/mm2 over a bank,
   so the top takes the larger share. The bumps are modelled as pads on the

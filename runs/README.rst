@@ -24,6 +24,8 @@ b13   acl_bank     signoff    3fce9eb      +36.4     0.0       +11.3   25       
 b14   acl_bank     signoff    ed8c727      +105.1    0.0       +12.7   15        36    1,579        bank_closure.rst
 b15   acl_bank     final      65% budgets  +60.4     0.0       -4.3 f  n/a       0     n/a          bank_budgets.rst
 b16   acl_bank     signoff    6bccb38      +57.0     0.0       +11.6   n/a       32    1,607.9      bank_signoff_b16.rst
+b17   acl_bank     signoff    984174d      +83.5     0.0       +2.5    n/a       0     1,608.5      bank_grid.rst
+b18   acl_bank     signoff    14fc5e5      +91.4     0.0       +10.6   n/a       0     1,600.7      bank_grid.rst
 t01   bodrog_acl   groute     65% views    -111.3    -7,897.8  n/a     37        n/a   16,408 cells top_closure.rst
 t02   bodrog_acl   groute     free gates   +36.8     0.0       n/a     113       n/a   n/a          top_closure.rst
 t03   bodrog_acl   groute     strip keep   -70.3     -278.7    n/a     126       n/a   n/a          top_closure.rst
@@ -40,4 +42,5 @@ t13   bodrog_acl   droute     e432632      +48.3     0.0       +10.3   n/a      
 t14   bodrog_acl   signoff    e432632      pass      0.0       pass    n/a       80    n/a          top_closure.rst
 t15   bodrog_acl   signoff    049cfd2      +66.4     0.0       +5.1    n/a       0     5,457.8      top_closure.rst
 t16   bodrog_acl   power, ir  bank 68.7 mW  n/a       n/a       n/a     n/a       n/a   n/a          top_ir.rst
+t17   bodrog_acl   power, ir  d4c3239      n/a       n/a       n/a     n/a       n/a   n/a          top_ir.rst
 ===== ============ ========== ============ ========= ========= ======= ========= ===== ============ ======================
