@@ -2,7 +2,9 @@
 # themselves, so every wire that reaches a pin touches an obstruction of another net. This copy
 # for the top clears the M5 obstructions out of the pin row, except over the bank's supply straps
 # that reach its edge, and frees the stub of each pin's own wire that leaves the row's top.
-# Everything else above the pin row stays obstructed.
+# Everything else above the pin row stays obstructed. The pin row gets a V4 obstruction, since
+# the bank's own V4 cuts lie under its pins, where the top's router does not see them: its V4 cut
+# onto a pin stood 30 nm from the bank's, against 33 nm of spacing.
 #
 # The top's IR analysis draws a macro's current at the middle of each supply pin shape. As whole
 # straps, the bank's straps took its current into the top's grid along the one M6 strap through
@@ -39,7 +41,7 @@ foreach line $lines {
 set row_top [tcl::mathfunc::max {*}$signal_pins]
 set supply_pins [lsort -unique $supply_pins]
 
-set height [lindex [regexp -inline -line {^  SIZE \S+ BY (\S+) ;} [join $lines \n]] 1]
+lassign [regexp -inline -line {^  SIZE (\S+) BY (\S+) ;} [join $lines \n]] -> width height
 set pieces [expr {max(1, round($height / $segment))}]
 
 # OBSTRUCTIONS
@@ -55,6 +57,8 @@ set pin ""
 foreach line $lines {
   if {[regexp {^  OBS} $line]} {
     set in_obstructions 1
+    lappend output $line "    LAYER V4 ;" [format "     RECT  0 0 %s %s ;" $width $row_top]
+    continue
   } elseif {[regexp {^  END} $line]} {
     set in_obstructions 0
   }
