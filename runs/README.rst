@@ -43,4 +43,6 @@ t14   bodrog_acl   signoff    e432632      pass      0.0       pass    n/a      
 t15   bodrog_acl   signoff    049cfd2      +66.4     0.0       +5.1    n/a       0     5,457.8      top_closure.rst
 t16   bodrog_acl   power, ir  bank 68.7 mW  n/a       n/a       n/a     n/a       n/a   n/a          top_ir.rst
 t17   bodrog_acl   power, ir  d4c3239      n/a       n/a       n/a     n/a       n/a   n/a          top_ir.rst
+t18   bodrog_acl   partial    14fc5e5      +56.2     0.0       +8.5    n/a       6     n/a          top_signoff.rst
+t19   bodrog_acl   signoff    25a8140      +62.4     0.0       +7.5    n/a       0     5,265.0      top_signoff.rst
 ===== ============ ========== ============ ========= ========= ======= ========= ===== ============ ======================

@@ -2,8 +2,8 @@ Flat timing of both levels
 ==========================
 
 ``make flat-timing`` (scripts/flat_timing.tcl and scripts/flat_table.py)
-read the sign-off command's own exports of the bank run b16 and the top run
-t15: both final netlists, each corner's SPEF (each bank copy's by its
+read the sign-off command's own exports of the bank run b18 and the top run
+t19: both final netlists, each corner's SPEF (each bank copy's by its
 instance path) and the top's constraints of each mode, one session per mode
 and corner. Every entry is positive, and the check passed. The table below
 is the script's output file build/checks/flat/slack_table.txt, copied as
@@ -11,33 +11,35 @@ written (slack in ps; request: top E1 registers into the bank's E2
 registers; return: the bank's E5 and counter registers into the top)::
 
   placement        paths    func/slow setup  func/slow hold  func/fast setup  func/fast hold  shift/slow setup  shift/slow hold  shift/fast setup  shift/fast hold
-  g_bank6.u_bank6  request            327.4           166.9            651.6            60.6            9254.7            166.9            9643.2             60.6
-  g_bank6.u_bank6  return             347.9            78.2            602.8            38.8            9406.9             78.2            9661.8             38.8
-  g_bank7.u_bank7  request            171.6           239.0            513.7            86.8            8850.3            239.0            9429.1             86.8
-  g_bank7.u_bank7  return             157.9           114.0            473.7            49.2            9216.9            114.0            9532.7             49.2
-  u_bank0          request            340.8           216.1            639.4            78.1            8591.8            216.1            9287.3             78.1
-  u_bank0          return             176.6           129.7            495.2            62.0            9235.6            129.7            9554.2             62.0
-  u_bank1          request            323.8           162.0            630.3            46.2            9097.2            162.0            9561.8             46.2
-  u_bank1          return             302.9            63.9            575.4            31.2            9361.9             63.9            9634.4             31.2
-  u_bank2          request            202.1           275.2            507.9           132.9            8578.1            275.2            9261.2            132.9
-  u_bank2          return             151.4           153.7            484.3            70.1            9210.4            153.7            9543.2             70.1
-  u_bank3          request            262.4           221.5            611.9            88.1            8812.5            221.5            9392.7             88.1
-  u_bank3          return             209.5           133.9            529.2            54.7            9268.5            133.9            9588.2             54.7
-  u_bank4          request            173.2           258.9            522.2           120.2            8578.6            258.9            9262.9            120.2
-  u_bank4          return             155.1           138.0            483.1            58.5            9214.1            138.0            9542.1             58.5
-  u_bank5          request            219.1           221.7            586.1            95.0            8823.7            221.7            9405.1             95.0
-  u_bank5          return             154.4           166.7            509.8            83.0            9213.4            166.7            9568.8             83.0
+  g_bank6.u_bank6  request            301.7           172.7            627.5            63.2            9285.1            172.7            9640.7             63.2
+  g_bank6.u_bank6  return             381.0            60.8            629.8            23.8            9440.0             60.8            9688.8             23.8
+  g_bank7.u_bank7  request            197.0           245.5            557.2           101.0            8851.1            245.5            9460.9            101.0
+  g_bank7.u_bank7  return             165.9           146.6            483.8            74.7            9224.9            146.6            9542.8             74.7
+  u_bank0          request            271.8           200.6            607.2            80.2            8540.3            200.6            9252.7             80.2
+  u_bank0          return             196.4           166.0            510.3            69.5            9255.4            166.0            9569.3             69.5
+  u_bank1          request            344.1           162.1            636.4            59.4            9113.7            162.1            9563.3             59.4
+  u_bank1          return             301.7            76.7            586.7            27.4            9360.7             76.7            9645.7             27.4
+  u_bank2          request            225.5           264.2            538.6           120.3            8727.2            264.2            9336.7            120.3
+  u_bank2          return             170.9           145.7            495.6            68.4            9229.9            145.7            9554.6             68.4
+  u_bank3          request            316.3           175.9            636.6            74.1            8784.1            175.9            9345.9             74.1
+  u_bank3          return             162.5           141.4            519.4            57.9            9221.5            141.4            9578.4             57.9
+  u_bank4          request            194.4           190.5            537.7            69.7            8732.7            190.5            9341.5             69.7
+  u_bank4          return             169.5           125.5            501.5            58.2            9228.5            125.5            9560.5             58.2
+  u_bank5          request            265.9           190.0            597.3            77.1            8806.7            190.0            9367.3             77.1
+  u_bank5          return             170.5           195.7            534.4           103.9            9229.5            195.7            9593.4            103.9
   
-  func/slow worst setup slack: 66.4 ps
-  func/slow worst hold slack: 22.0 ps
-  func/fast worst setup slack: 258.8 ps
-  func/fast worst hold slack: 5.1 ps
-  shift/slow worst setup slack: 6175.4 ps
-  shift/slow worst hold slack: 22.5 ps
-  shift/fast worst setup slack: 6509.4 ps
-  shift/fast worst hold slack: 5.1 ps
+  func/slow worst setup slack: 50.8 ps
+  func/slow worst hold slack: 17.5 ps
+  func/fast worst setup slack: 219.2 ps
+  func/fast worst hold slack: 7.5 ps
+  shift/slow worst setup slack: 6163.0 ps
+  shift/slow worst hold slack: 17.5 ps
+  shift/fast worst setup slack: 6507.4 ps
+  shift/fast worst hold slack: 7.5 ps
 
-Whole design: func setup +66.4 ps at the slow corner, hold +5.1 ps at the
-fast corner; shift setup +6,175 ps, hold +5.1 ps. The worst boundary
-entries are +151.4 ps of setup (u_bank2 return) and +31.2 ps of hold
-(u_bank1 return, fast corner).
+Whole design: func setup +50.8 ps at the slow corner, hold +7.5 ps at the
+fast corner; shift setup +6,163 ps, hold +7.5 ps. The worst boundary
+entries are +162.5 ps of setup (u_bank3 return) and +23.8 ps of hold
+(g_bank6.u_bank6 return, fast corner). On b16 and t15 the same check read
++66.4 ps and +5.1 ps for the whole design, and +151.4 ps and +31.2 ps at the
+boundary.
