@@ -55,8 +55,18 @@ Power
 -----
 
 VDD and VSS are on M8 and M9 straps at a 50 um pitch, for flip-chip bumps
-on the same pitch. The IR-drop budget is 3% a rail, 0.5% in the banks and
-2.5% in the top grid. Each SRAM is counted at 5 mW at one read per cycle.
+on the same pitch. Each bump stands where its rail's M8 and M9 finger
+groups cross, measured from the die's lower left corner:
+
+===== ==================== ==================== =====
+Rail  x (um)               y (um)               Bumps
+===== ==================== ==================== =====
+VDD   37.5 + 50i, i = 0-11 37.5 + 50j, j = 0-6  84
+VSS   12.5 + 50i, i = 0-12 12.5 + 50j, j = 0-7  104
+===== ==================== ==================== =====
+
+The IR-drop budget is 3% a rail, 0.5% in the banks and 2.5% in the top
+grid. Each SRAM is counted at 5 mW at one read per cycle.
 
 Test
 ----
