@@ -50,7 +50,11 @@ The pins' metal is unchanged.
 A second fault was in the bump model: the feed points stood 12.5 um off the
 crossings of their rail's M8 and M9 finger groups, so each bump fed only the
 edge of one M8 finger. The points are now generated from the grid settings
-(scripts/bump_sources.py, checked in CI) at the crossings.
+(scripts/bump_sources.py, checked in CI) at the crossings. The check
+failed, as it should, on a copy of the configuration with one feed point
+moved from (30.00, 30.00) to (30.00, 19.00)::
+
+  FAIL /tmp/bad.toml: its power sources differ from the bump grid's
 
 Trials on the t15 layout, with the sign-off's own IR scripts and inputs
 changed one at a time:
