@@ -82,7 +82,7 @@ scan-shift: scan-shift-bank scan-shift-top
 
 # TARGETS
 # SLVT share at each level, the top's aspect ratio and channels, and the testbench's latency and
-# throughput figures from the logs of make tb.
+# throughput figures from the logs of make tb, which the project checks run first.
 target-check: scripts/check_targets.py scripts/layout_def.py
 	python3 scripts/check_targets.py --bank-netlist $(BANK_FINAL_DIR)/acl_bank.v \
 	  --top-netlist $(TOP_FINAL_DIR)/bodrog_acl.v --top-def $(TOP_FINAL_DIR)/bodrog_acl.def \
@@ -95,7 +95,7 @@ ir-check: scripts/check_ir.py scripts/layout_def.py
 	  --top-def $(TOP_FINAL_DIR)/bodrog_acl.def --bank-lef $(BANK_FINAL_DIR)/acl_bank.lef --banks $(CHECK_BANKS)
 
 project-checks:
-	scripts/run_checks.sh flat-timing scan-shift-bank scan-shift-top target-check ir-check bump-sources-check
+	scripts/run_checks.sh flat-timing scan-shift-bank scan-shift-top tb tb-four-state target-check ir-check bump-sources-check
 
 # BUMPS
 # The top's IR sources against the bump grid of its layout settings, on the die fixed at RTL freeze.
