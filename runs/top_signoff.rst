@@ -90,3 +90,21 @@ The DRC deck ran on the 484 windows that the command draws (a fifth of the
 die); the rest of the GDS was not checked by it. The top's hold margin at
 FF is small (+7.5 ps), on a scan path inside the fold
 (u_fold.ret_vec_e6[367] to ret_vec_e6[369] through SI).
+
+Clean rebuild
+-------------
+
+``make signoff`` was run on a fresh clone of commit b6435cf with an empty
+build folder (39 minutes, about 6.4 CPU-hours). The bank's final netlist,
+DEF, LEF and the three timing views came out identical, byte for byte, to
+those of b18, and both sign-off runs ended in SIGNOFF PASS with their
+record checks matching runs/signoff.csv (19 of 19 items at the bank, 21 of
+21 at the top). The project checks then failed on the target check, which
+found no testbench logs::
+
+  bodrog_acl  latency          FAIL missing input: build/tb/smoke.log
+  bodrog_acl  throughput       FAIL missing input: build/tb/smoke.log
+
+make signoff now runs the testbench and its four-state runs ahead of the
+target check (commit 0872bb6), and on the same clone the eight project
+checks passed.

@@ -82,4 +82,6 @@ the project's sign-off, and only SIGNOFF PASS counts as signed off.
 | `make bank-views` | the bank from RTL to GDS and its hand-off views |
 | `make signoff` | sign-off of both levels |
 
+`make signoff` takes about 45 minutes from an empty build folder on this
+machine's 15 cores (runs/top_signoff.rst).
 `build/` is where everything is built; it may be a link to a larger disk.
