@@ -9,5 +9,7 @@ set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
 # PORT ENVIRONMENT
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+if {![info exists port_drivers] || $port_drivers} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 10 [all_outputs]
