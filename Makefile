@@ -14,6 +14,7 @@ SIM_MODELS := model/fakeram_256x128.sv model/asap7_cells.sv
 include tools/tools.mk
 include flow/flow.mk
 include flow/top.mk
+include flow/handoff.mk
 include tb/tb.mk
 include scripts/checks.mk
 
@@ -55,3 +56,4 @@ help:
 	@echo "make bank-place         bank from RTL through placement"
 	@echo "make top-place          top through placement"
 	@echo "make signoff            sign-off of both levels"
+	@echo "make handoff            hand-off views of both levels in build/handoff"

@@ -1,0 +1,136 @@
+#!/usr/bin/env python3
+"""Pin table of a level from its final DEF: direction, edge, layer, offset along the edge and bus place."""
+
+import argparse
+import pathlib
+import re
+import sys
+
+PIN = re.compile(r"^\s*- (\S+) \+ NET (\S+)(.*)$")
+SHAPE = re.compile(r"\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)")
+PLACED = re.compile(r"\+ (?:PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\S+)")
+BIT = re.compile(r"^(.*)\[(\d+)\]$")
+EDGES = ("south", "west", "north", "east")
+
+
+def orient(x, y, orientation):
+    return {
+        "N": (x, y), "S": (-x, -y), "E": (-y, x), "W": (y, -x),
+        "FN": (-x, y), "FS": (x, -y), "FE": (y, x), "FW": (-y, -x),
+    }[orientation]
+
+
+def read_pins(path):
+    """Die box in DEF units, units per micron, and each signal pin with its shape in die coordinates."""
+    units = None
+    die = None
+    pins = []
+    current = None
+    in_pins = False
+    with open(path) as handle:
+        for line in handle:
+            if units is None and line.startswith("UNITS DISTANCE MICRONS"):
+                units = int(line.split()[3])
+            elif die is None and line.startswith("DIEAREA"):
+                numbers = [int(value) for value in re.findall(r"-?\d+", line)]
+                if len(numbers) != 4:
+                    raise ValueError(f"{path}: the die is not a rectangle: {line.strip()}")
+                die = numbers
+            elif line.startswith("PINS "):
+                in_pins = True
+            elif line.startswith("END PINS"):
+                break
+            elif in_pins:
+                match = PIN.match(line)
+                if match:
+                    current = {"name": match.group(1).replace("\\", ""), "text": match.group(3)}
+                    pins.append(current)
+                elif current is not None:
+                    current["text"] += " " + line.strip()
+    if units is None or die is None or not in_pins:
+        raise ValueError(f"{path}: no UNITS, DIEAREA or PINS section")
+
+    signals = []
+    for pin in pins:
+        text = pin["text"]
+        if "USE POWER" in text or "USE GROUND" in text:
+            continue
+        direction = re.search(r"\+ DIRECTION (\S+)", text)
+        shapes = SHAPE.findall(text)
+        places = PLACED.findall(text)
+        if not direction or len(shapes) != 1 or len(places) != 1:
+            raise ValueError(f"{path}: pin {pin['name']} has {len(shapes)} shapes and {len(places)} placements")
+        layer, *corners = shapes[0]
+        x0, y0, x1, y1 = (int(value) for value in corners)
+        px, py, orientation = places[0]
+        ax, ay = orient(x0, y0, orientation)
+        bx, by = orient(x1, y1, orientation)
+        box = (int(px) + min(ax, bx), int(py) + min(ay, by), int(px) + max(ax, bx), int(py) + max(ay, by))
+        signals.append({"name": pin["name"], "direction": direction.group(1).lower(), "layer": layer, "box": box})
+    return die, units, signals
+
+
+def edge_of(box, die):
+    x0, y0, x1, y1 = box
+    touching = [edge for edge, touches in zip(EDGES, (y0 <= die[1], x0 <= die[0], y1 >= die[3], x1 >= die[2])) if touches]
+    return touching[0] if len(touching) == 1 else None
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--def", dest="layout", required=True, help="final DEF of the level")
+    parser.add_argument("--output", required=True)
+    args = parser.parse_args()
+
+    die, units, pins = read_pins(args.layout)
+    design = pathlib.Path(args.layout).stem
+    widths = {}
+    for pin in pins:
+        bit = BIT.match(pin["name"])
+        if bit:
+            widths.setdefault(bit.group(1), []).append(int(bit.group(2)))
+
+    rows = []
+    errors = []
+    for pin in pins:
+        edge = edge_of(pin["box"], die)
+        if edge is None:
+            errors.append(f"{pin['name']} does not lie on exactly one edge of the die")
+            continue
+        x0, y0, x1, y1 = pin["box"]
+        if edge in ("south", "north"):
+            offset = (x0 + x1) / 2 - die[0]
+        else:
+            offset = (y0 + y1) / 2 - die[1]
+        bit = BIT.match(pin["name"])
+        if bit:
+            bits = widths[bit.group(1)]
+            bus = f"{bit.group(1)}[{max(bits)}:{min(bits)}]"
+            place = bit.group(2)
+        else:
+            bus = "-"
+            place = "-"
+        rows.append((EDGES.index(edge), offset, pin["name"], pin["direction"], edge, pin["layer"], f"{offset / units:.3f}", bus, place))
+    if errors:
+        for error in errors:
+            print(f"{args.layout}: {error}", file=sys.stderr)
+        sys.exit(1)
+
+    rows.sort()
+    header = ("pin", "direction", "edge", "layer", "offset_um", "bus", "bit")
+    table = [header] + [row[2:] for row in rows]
+    sizes = [max(len(row[column]) for row in table) for column in range(len(header))]
+    width = (die[2] - die[0]) / units
+    height = (die[3] - die[1]) / units
+    lines = [
+        f"# Generated by scripts/pin_table.py from the final DEF of {design}; do not edit.",
+        f"# Die {width:.3f} x {height:.3f} um. Offsets run from the die's lower left corner along each edge, to the pin's centre.",
+    ]
+    lines += ["  ".join(cell.ljust(size) for cell, size in zip(row, sizes)).rstrip() for row in table]
+    pathlib.Path(args.output).write_text("\n".join(lines) + "\n")
+    print(f"Pin table of {design}: {len(rows)} signal pins, " + ", ".join(
+        f"{sum(1 for row in rows if row[4] == edge)} {edge}" for edge in EDGES))
+
+
+if __name__ == "__main__":
+    main()
