@@ -43,3 +43,66 @@ entries are +162.5 ps of setup (u_bank3 return) and +23.8 ps of hold
 (g_bank6.u_bank6 return, fast corner). On b16 and t15 the same check read
 +66.4 ps and +5.1 ps for the whole design, and +151.4 ps and +31.2 ps at the
 boundary.
+
+Hand-off reports
+----------------
+
+``make flat-reports`` runs the same four sessions and writes the hand-off
+copy into build/handoff/flat/: the slack table (slack_table.txt) and, for
+each mode and corner, the worst paths of each path group by
+``report_checks -path_delay max`` and ``min`` with
+``-fields {slew cap input_pins} -digits 1``, three paths a group
+(func_SS_max.rpt, func_SS_min.rpt and so on). Each report begins with the
+netlists and parasitics that it was timed on and their dates, so that a
+copy still tells which layout it comes from.
+
+The excerpts below are from b18 and t19, the sign-off's exports of 05:12
+UTC (bank netlist and SPEF) and 06:01 UTC (top netlist, SPEF at 06:02).
+The worst setup path of ``func`` at SS is a west input into the ingress
+lane select::
+
+  Startpoint: west_profile[1] (input port clocked by clk)
+  Endpoint: u_ingress.beat_lane_select_e0[63]$_DFF_P_
+     Cap   Slew  Delay   Time   Description
+                 628.9  628.9   clock network delay (propagated)
+                 380.0 1008.9 v input external delay
+     1.5   16.8    3.1 1012.0 v west_profile[1] (in)
+     0.7   15.1   23.5 1370.3 ^ _21377_/Y (AND3x1_ASAP7_75t_SL)
+                       1370.3   data arrival time
+                       1421.2   data required time
+                         50.8   slack (MET)
+
+The worst hold path at FF is a scan hop in the fold's return registers,
+where the capturing register's clock arrives 40.6 ps after the launching
+one's::
+
+  Startpoint: u_fold.ret_vec_e6[367]$_DFF_P_
+  Endpoint: u_fold.ret_vec_e6[369]$_DFF_P_
+                 326.4  326.4   clock network delay (propagated)
+     1.2   15.8   39.1  365.5 v u_fold.ret_vec_e6[367]$_DFF_P_/QN (SDFHx1_ASAP7_75t_R)
+           15.8    0.1  365.6 v u_fold.ret_vec_e6[369]$_DFF_P_/SI (SDFHx1_ASAP7_75t_R)
+                 367.0  367.0   clock network delay (propagated)
+                 -25.3  349.7   clock reconvergence pessimism
+                   8.4  358.1   library hold time
+                          7.5   slack (MET)
+
+Registers without their clock edge
+----------------------------------
+
+Each session also counts the endpoints without a check and the register
+clock pins that their clock edge does not reach. Only the second fails the
+target, because a false path leaves endpoints without a check too (44 in
+``func``, one for each chain's first scan input). On b18 and t19 the second
+count is 0 in ``func`` and 1,920 in ``shift``, the carry-entry registers
+behind the clock gates, whose rising edge the timer stops at the gate when
+``scan_en`` is 1 (Clock latency across both levels, section Gated
+registers in shift)::
+
+  func/fast endpoints without a check: 44, registers without their clock edge: 0
+  shift/fast endpoints without a check: 1920, registers without their clock edge: 1920
+  flat clocked FAIL registers without their clock edge: 1920 in shift/slow (u_fold.g_entry[0].vector[0]$_DFF_P_/CLK); 1920 in shift/fast (u_fold.g_entry[0].vector[0]$_DFF_P_/CLK)
+
+The setup and hold figures above are unchanged by the new count, and
+``make flat-timing`` fails on it until the shift constraints let the
+rising edge through the gates. A row ``bodrog_acl-flat-clocked`` in the
+pending list reports it open instead.

@@ -9,7 +9,7 @@ TOP_FINAL_DIR ?= build/bodrog_acl/final
 BANK_SIGNOFF_DIR ?= build/signoff/acl_bank
 TOP_SIGNOFF_DIR ?= build/signoff/bodrog_acl
 
-.PHONY: FORCE flat-timing scan-shift scan-shift-bank scan-shift-top target-check ir-check bump-sources-check project-checks
+.PHONY: FORCE flat-timing flat-reports scan-shift scan-shift-bank scan-shift-top target-check ir-check bump-sources-check project-checks
 
 # FLAT TIMING
 # Both levels as the sign-off exported them, with its parasitics of each corner, so that the
@@ -23,8 +23,9 @@ FLAT_TOP_LAYOUT ?= $(TOP_FINAL_DIR)/bodrog_acl.def
 FLAT_SESSIONS := $(foreach mode,func shift,$(foreach corner,slow fast,$(CHECK_BUILD)/flat/$(mode)_$(corner).txt))
 FLAT_SPEFS := $(foreach corner,SS FF,$(subst CORNER,$(corner),$(FLAT_BANK_SPEF) $(FLAT_TOP_SPEF)))
 
-# The sessions run on every call, so that the table never stands on an older layout.
-$(CHECK_BUILD)/flat/%.txt: FORCE
+# One timer session of a flat script, for the mode and corner in the target's name.
+# $(call flat_session,script)
+define flat_session
 	@mkdir -p $(@D)
 	@for file in $(FLAT_BANK_NETLIST) $(FLAT_TOP_NETLIST) $(FLAT_SPEFS) $(FLAT_BANK_LAYOUT) $(FLAT_TOP_LAYOUT); do \
 	  test -f $$file || { echo "missing input: $$file"; exit 1; }; \
@@ -36,12 +37,32 @@ $(CHECK_BUILD)/flat/%.txt: FORCE
 	  FLAT_BANK_NETLIST=$(FLAT_BANK_NETLIST) FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) \
 	  FLAT_BANK_SPEF=$(FLAT_BANK_SPEF) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
 	  FLAT_SDC=constraints/bodrog_acl_$(word 1,$(subst _, ,$*)).sdc PLATFORM_DIR=$(PLATFORM_DIR) \
-	  timeout $(CHECK_TIMEOUT) taskset -c $(CHECK_CPUS) sta -threads $(CHECK_THREADS) -no_splash -exit scripts/flat_timing.tcl \
+	  timeout $(CHECK_TIMEOUT) taskset -c $(CHECK_CPUS) sta -threads $(CHECK_THREADS) -no_splash -exit $(1) \
 	  > $(@:.txt=.log) 2>&1 || (grep -v "^Warning 1212" $(@:.txt=.log) | tail -20; rm -f $@; exit 1)
+endef
+
+# The sessions run on every call, so that the table never stands on an older layout.
+$(CHECK_BUILD)/flat/%.txt: FORCE
+	$(call flat_session,scripts/flat_timing.tcl)
 
 flat-timing: $(FLAT_SESSIONS) scripts/flat_table.py
 	python3 scripts/flat_table.py --sessions $(FLAT_SESSIONS) --banks $(CHECK_BANKS) \
 	  --table $(CHECK_BUILD)/flat/slack_table.txt
+
+# FLAT HAND-OFF REPORTS
+# The slack table and each session's worst paths, copied from the flat timing sessions of this call.
+FLAT_HANDOFF ?= build/handoff/flat
+
+flat-reports: $(FLAT_SESSIONS) scripts/flat_table.py
+	@mkdir -p $(FLAT_HANDOFF)
+	@for session in $(FLAT_SESSIONS); do \
+	  name=$$(basename $$session .txt); name=$${name/slow/SS}; name=$${name/fast/FF}; \
+	  for kind in max min; do \
+	    cp $$session.$$kind.rpt $(FLAT_HANDOFF)/$${name}_$$kind.rpt || exit 1; \
+	  done; \
+	done
+	python3 scripts/flat_table.py --sessions $(FLAT_SESSIONS) --banks $(CHECK_BANKS) \
+	  --table $(FLAT_HANDOFF)/slack_table.txt
 
 # SCAN SHIFT
 # Cell models come from the kit's Liberty functions. The clock gate has no function there, so its

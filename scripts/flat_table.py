@@ -21,6 +21,10 @@ def read_session(path):
             session["spef_warnings"] = int(words[1])
         elif words[0] == "unannotated" and len(words) == 2:
             session["unannotated"] = int(words[1])
+        elif words[0] == "unconstrained_endpoints" and len(words) == 2:
+            session["unconstrained_endpoints"] = int(words[1])
+        elif words[0] == "unclocked_registers" and len(words) in (2, 3):
+            session["unclocked_registers"] = (int(words[1]), words[2] if len(words) == 3 else "")
         elif words[0] == "parasitics":
             session["parasitics"] = words[1:]
         elif words[0] == "design" and len(words) in (2, 3) and words[1] in KINDS:
@@ -30,7 +34,7 @@ def read_session(path):
             session["banks"].setdefault(words[0], {})[(words[1], words[2])] = slack
         else:
             raise ValueError(f"{path}: unparsed line '{line}'")
-    for key in ("name", "spef_warnings", "unannotated"):
+    for key in ("name", "spef_warnings", "unannotated", "unconstrained_endpoints", "unclocked_registers"):
         if key not in session:
             raise ValueError(f"{path}: no {key} line")
     return session
@@ -96,6 +100,7 @@ def main():
     # WHOLE DESIGN
     design_lines = []
     design_negative = []
+    unclocked = []
     for session in sessions:
         mode, corner = session["name"]
         for kind in KINDS:
@@ -106,6 +111,11 @@ def main():
                 problems.append(f"no {kind} path in {mode}/{corner}")
             elif slack < 0:
                 design_negative.append(f"{kind} {slack:.1f} ps in {mode}/{corner}")
+        count, example = session["unclocked_registers"]
+        design_lines.append(f"{mode}/{corner} endpoints without a check: {session['unconstrained_endpoints']}, "
+                            f"registers without their clock edge: {count}")
+        if count:
+            unclocked.append(f"{count} in {mode}/{corner} ({example})")
         if session["spef_warnings"]:
             problems.append(f"{mode}/{corner}: {session['spef_warnings']} warnings while reading the parasitics")
         if session["unannotated"]:
@@ -123,7 +133,8 @@ def main():
     for check, passed, detail in (
             ("ports", not negative and not missing,
              f"{len(negative)} negative and {len(missing)} missing entries: {'; '.join((negative + missing)[:6])}"),
-            ("timing", not design_negative, f"{'; '.join(design_negative) or 'no negative slack'}")):
+            ("timing", not design_negative, f"{'; '.join(design_negative) or 'no negative slack'}"),
+            ("clocked", not unclocked, f"registers without their clock edge: {'; '.join(unclocked) or 'none'}")):
         if check in listed:
             word = "FAIL" if passed else "open"
             failures += passed

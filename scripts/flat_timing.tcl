@@ -1,130 +1,6 @@
 set mode $::env(FLAT_MODE)
-set corner $::env(FLAT_CORNER)
-set platform $::env(PLATFORM_DIR)
 set output $::env(FLAT_OUTPUT)
-set tag [dict get {slow SS fast FF} $corner]
-
-proc need_file {path} {
-  if {![file readable $path]} {
-    error "missing input: $path"
-  }
-  return $path
-}
-
-proc spef_for {pattern} {
-  global tag
-  need_file [string map [list CORNER $tag] $pattern]
-}
-
-# MESSAGES
-# The kit's libraries split some XOR arcs by sense and give some output pins a timing group of
-# their own, which the timer reports for every such cell and handles. clk and pclk have no common
-# period, which it repeats for every crossing, and the crossings are bounded by set_max_delay.
-suppress_msg 1122
-suppress_msg 1212
-suppress_msg 1010
-
-# LIBRARIES
-# One corner a session: with several loaded, generated latencies and views mix the corners.
-foreach vt {RVT LVT SLVT} {
-  foreach family {AO INVBUF OA SIMPLE SEQ} {
-    set found [lsort [glob -nocomplain $platform/lib/NLDM/asap7sc7p5t_${family}_${vt}_${tag}_nldm_*.lib*]]
-    if {![llength $found]} {
-      error "no $family $vt library for $tag under $platform"
-    }
-    read_liberty [lindex $found 0]
-  }
-}
-read_liberty [need_file $platform/lib/NLDM/fakeram_256x128.lib]
-
-# NETLISTS
-# The bank enters as its own gate netlist, never as its timing view, so that its registers and
-# wires are timed in place.
-# Tap, fill and decap cells have no timing view and link as empty black boxes, so the link
-# warning is silenced, and any other cell without a view stops the run below.
-suppress_msg 198
-read_verilog [need_file $::env(FLAT_BANK_NETLIST)]
-read_verilog [need_file $::env(FLAT_TOP_NETLIST)]
-link_design bodrog_acl
-
-set unknown {}
-foreach cell [get_cells -hierarchical *] {
-  if {[get_property $cell is_hierarchical] || [get_property $cell liberty_cell] ne ""} continue
-  if {[llength [get_pins -quiet -of_objects $cell]]} {
-    lappend unknown "[get_full_name $cell] ([get_property $cell ref_name])"
-  }
-}
-if {[llength $unknown]} {
-  error "[llength $unknown] connected cells have no timing view: [lrange $unknown 0 4]"
-}
-
-set banks [lsort [lmap cell [get_cells -hierarchical -filter "ref_name == acl_bank"] { get_full_name $cell }]]
-puts "Bank copies: [llength $banks] ([join $banks {, }])"
-if {[llength $banks] != $::env(FLAT_BANKS)} {
-  error "expected $::env(FLAT_BANKS) bank copies in the top, found [llength $banks]"
-}
-
-# CONSTRAINTS
-# Read before the parasitics, because a load set after read_spef is timed wrongly until the SPEF
-# is read again. The top's port budgets count from the mean arrival, which needs the tree.
-set ::clock_tree_built 1
-sta::redirect_string_begin
-set failed [catch {read_sdc [need_file $::env(FLAT_SDC)]} message]
-set sdc_text [sta::redirect_string_end]
-if {$failed} {
-  error $message
-}
-puts -nonewline $sdc_text
-if {[regexp -nocase {warning|error} $sdc_text]} {
-  error "$::env(FLAT_SDC): the constraints do not read clean in the flat design"
-}
-set_propagated_clock [all_clocks]
-
-# The SRAMs have a typical view only. The bank's own constraints give their arcs twice the cells'
-# derate, and the top's constraints do not name them, so the flat session sets it again.
-set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram_256x128]
-set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_256x128]
-
-# PARASITICS
-# Each copy of the bank gets the bank's own extraction under its instance path.
-set top_spef ""
-if {$::env(FLAT_TOP_SPEF) ne ""} {
-  set top_spef [spef_for $::env(FLAT_TOP_SPEF)]
-}
-set bank_spef [spef_for $::env(FLAT_BANK_SPEF)]
-# The timer's output capture evaluates its body out of reach of local variables, so the SPEF
-# messages are collected with the plain redirect.
-sta::redirect_string_begin
-if {$top_spef ne ""} {
-  read_spef $top_spef
-}
-foreach bank $banks {
-  read_spef -path $bank $bank_spef
-}
-set spef_text [sta::redirect_string_end]
-puts -nonewline $spef_text
-set spef_warnings [regexp -all -nocase -line {^(warning|error)} $spef_text]
-
-# A driver counts as unannotated only where its net has a load, since unloaded outputs (a full
-# adder's unused carry, for one) carry no wire at all.
-sta::redirect_string_begin
-report_parasitic_annotation -report_unannotated
-set annotation [sta::redirect_string_end]
-set unannotated {}
-foreach line [split $annotation "\n"] {
-  if {![regexp {^\s+(\S+)$} $line -> name]} continue
-  if {[set pin [get_pins -quiet $name]] ne ""} {
-    set net [get_nets -quiet -of_objects $pin]
-  } elseif {[get_ports -quiet $name] ne ""} {
-    set net [get_nets -quiet $name]
-  } else {
-    error "unparsed line in the annotation report: $line"
-  }
-  if {$net ne "" && $net ne "NULL" && [llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] > 1} {
-    lappend unannotated $name
-  }
-}
-puts "Unannotated drivers with loads: [llength $unannotated] [lrange $unannotated 0 4]"
+source [file join [file dirname [info script]] flat_design.tcl]
 
 # SLACK
 set report [open $output.new w]
@@ -149,6 +25,37 @@ foreach kind {setup hold} {
   puts $report [format "design %s %s" $kind [worst $kind]]
 }
 
+# Endpoints without a check are counted for the record. A false path leaves one too, such as each
+# chain's first scan input in func, so the count alone passes nothing and fails nothing.
+sta::redirect_string_begin
+check_setup -unconstrained_endpoints
+set setup_text [string trim [sta::redirect_string_end]]
+set unconstrained 0
+if {$setup_text ne "" && ![regexp {There (?:are|is) (\d+) unconstrained endpoints?} $setup_text -> unconstrained]} {
+  error "unparsed unconstrained endpoint report: [string range $setup_text 0 200]"
+}
+puts $report "unconstrained_endpoints $unconstrained"
+
+# A register that its clock edge does not reach is left out of every slack above.
+array set edge_of {}
+foreach edge {rise fall} {
+  foreach pin [all_registers -${edge}_clock [all_clocks] -clock_pins] {
+    set edge_of([get_full_name $pin]) $edge
+  }
+}
+set unclocked {}
+foreach pin [all_registers -clock_pins] {
+  set name [get_full_name $pin]
+  set arrival ""
+  if {[info exists edge_of($name)]} {
+    set arrival [get_property $pin arrival_max_$edge_of($name)]
+  }
+  if {![string is double -strict $arrival] || abs($arrival) > 1e9} {
+    lappend unclocked $name
+  }
+}
+puts $report "unclocked_registers [llength $unclocked] [lindex $unclocked 0]"
+
 foreach bank $banks {
   set request [get_pins [list $bank/req_* $bank/mnt_*]]
   set return [get_pins [list $bank/ret_* $bank/cnt_sec* $bank/cnt_ded*]]
@@ -167,9 +74,20 @@ foreach bank $banks {
   }
 }
 
+# Worst paths
+# Each report names the netlists and parasitics it was timed on, with their dates, so that a copy
+# handed on still tells which layout it comes from.
 foreach kind {max min} {
-  report_checks -path_delay $kind -group_path_count 3 -fields {slew cap fanout} -digits 1 \
-    > $output.[dict get {max setup min hold} $kind].rpt
+  set path_report [open $output.$kind.rpt w]
+  puts $path_report "Flat timing, mode $mode, corner $tag, report_checks -path_delay $kind"
+  foreach file [list $::env(FLAT_BANK_NETLIST) $bank_spef $::env(FLAT_TOP_NETLIST) $top_spef] {
+    if {$file ne ""} {
+      puts $path_report "  $file ([clock format [file mtime $file] -format {%Y-%m-%d %H:%M} -gmt 1] UTC)"
+    }
+  }
+  puts $path_report ""
+  close $path_report
+  report_checks -path_delay $kind -group_path_count 3 -fields {slew cap input_pins} -digits 1 >> $output.$kind.rpt
 }
 puts $report "unannotated [llength $unannotated]"
 close $report
