@@ -9,7 +9,7 @@ TOP_FINAL_DIR ?= build/bodrog_acl/final
 BANK_SIGNOFF_DIR ?= build/signoff/acl_bank
 TOP_SIGNOFF_DIR ?= build/signoff/bodrog_acl
 
-.PHONY: FORCE flat-timing flat-reports scan-shift scan-shift-bank scan-shift-top target-check ir-check bump-sources-check project-checks
+.PHONY: FORCE flat-timing flat-reports clock-latency scan-shift scan-shift-bank scan-shift-top target-check ir-check bump-sources-check project-checks
 
 # FLAT TIMING
 # Both levels as the sign-off exported them, with its parasitics of each corner, so that the
@@ -64,6 +64,19 @@ flat-reports: $(FLAT_SESSIONS) scripts/flat_table.py
 	python3 scripts/flat_table.py --sessions $(FLAT_SESSIONS) --banks $(CHECK_BANKS) \
 	  --table $(FLAT_HANDOFF)/slack_table.txt
 
+# CLOCK LATENCY
+# Insertion delay and skew of each clock at the top's registers, each bank's registers and SRAMs
+# and each bank's clock pin, from the flat timing's inputs. The table also counts the hold buffers
+# and gives the flat hold margin.
+CLOCK_SESSIONS := $(foreach mode,func shift,$(foreach corner,slow fast,$(CHECK_BUILD)/clock/$(mode)_$(corner).txt))
+
+$(CHECK_BUILD)/clock/%.txt: FORCE
+	$(call flat_session,scripts/clock_latency.tcl)
+
+clock-latency: $(CLOCK_SESSIONS) scripts/clock_table.py
+	python3 scripts/clock_table.py --sessions $(CLOCK_SESSIONS) --banks $(CHECK_BANKS) \
+	  --table $(CHECK_BUILD)/clock/latency_table.txt
+
 # SCAN SHIFT
 # Cell models come from the kit's Liberty functions. The clock gate has no function there, so its
 # model is the project's own.
@@ -116,7 +129,7 @@ ir-check: scripts/check_ir.py scripts/layout_def.py
 	  --top-def $(TOP_FINAL_DIR)/bodrog_acl.def --bank-lef $(BANK_FINAL_DIR)/acl_bank.lef --banks $(CHECK_BANKS)
 
 project-checks:
-	scripts/run_checks.sh flat-timing scan-shift-bank scan-shift-top tb tb-four-state target-check ir-check bump-sources-check
+	scripts/run_checks.sh flat-timing clock-latency scan-shift-bank scan-shift-top tb tb-four-state target-check ir-check bump-sources-check
 
 # BUMPS
 # The top's IR sources against the bump grid of its layout settings, on the die fixed at RTL freeze.

@@ -1,0 +1,156 @@
+set mode $::env(FLAT_MODE)
+set output $::env(FLAT_OUTPUT)
+source [file join [file dirname [info script]] flat_design.tcl]
+
+set report [open $output.new w]
+puts $report "session $mode $corner"
+puts $report "parasitics $spef_warnings [llength $unannotated]"
+
+# HOLD MARGIN
+# Taken before the derates are removed below, so that it is the flat timing's own figure.
+set worst ""
+foreach end [find_timing_paths -path_delay min -group_path_count 1 -sort_by_slack] {
+  set slack [get_property $end slack]
+  if {$slack ne "" && ($worst eq "" || $slack < [lindex $worst 0])} {
+    set worst [list $slack [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]]
+  }
+}
+if {$worst eq ""} {
+  error "no hold path in $mode/$corner"
+}
+puts $report "hold [format %.1f [lindex $worst 0]] [join [lrange $worst 1 2]]"
+
+# HOLD BUFFERS
+# The repair names the buffers it inserts for hold hold<N>, at either level.
+proc count_cells {level pattern} {
+  global report
+  set kinds [dict create]
+  foreach cell [get_cells -quiet $pattern] {
+    dict incr kinds [get_property $cell ref_name]
+  }
+  set total [tcl::mathop::+ 0 {*}[dict values $kinds]]
+  set names [lmap {kind count} [lsort -stride 2 -index 0 $kinds] { string cat $kind=$count }]
+  puts $report "hold_buffers $level $total $names"
+  return $total
+}
+count_cells top hold*
+set bank_hold [lmap bank $banks { count_cells $bank $bank/hold* }]
+if {[llength [lsort -unique $bank_hold]] != 1} {
+  error "the bank copies hold different numbers of hold buffers: $bank_hold"
+}
+
+# LATENCY
+# Insertion delays are read with the on-chip variation derates removed, so that each pin has one
+# figure. The late arrival of a setup path is 5% longer.
+unset_timing_derate
+
+# The arrival of the root's rising edge, or nothing where no rising edge reaches the pin.
+proc latency {pin clock} {
+  set rise [get_property $pin arrival_max_rise]
+  set fall [get_property $pin arrival_max_fall]
+  set found {}
+  foreach value [list $rise $fall] {
+    lappend found [expr {[string is double -strict $value] && abs($value) < 1e9}]
+  }
+  if {![lindex $found 0]} {
+    return ""
+  }
+  # A non-inverting tree brings the root's falling edge half a period after its rising edge.
+  if {[lindex $found 1] && $fall < $rise} {
+    error "[get_name $clock] reaches [get_full_name $pin] inverted"
+  }
+  return $rise
+}
+
+proc group_line {clock name values} {
+  global report
+  if {![llength $values]} {
+    error "no clock pins of [get_name $clock] in the group $name"
+  }
+  set low [tcl::mathfunc::min {*}$values]
+  set high [tcl::mathfunc::max {*}$values]
+  set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  puts $report [format "group %s %s %d %.1f %.1f %.1f" [get_name $clock] $name [llength $values] $low $high $mean]
+}
+
+# Each bank's clock pin is read at the cells that it drives inside the bank (its first clock buffer),
+# because the pin itself is a hierarchical pin and carries no arrival of its own.
+set bank_clocks [dict create]
+foreach bank $banks {
+  set loads [get_pins -quiet -of_objects [get_nets -quiet $bank/clk] -filter "direction == input"]
+  set clocks {}
+  foreach load $loads {
+    foreach clock [get_property $load clocks] {
+      lappend clocks [get_name $clock]
+    }
+  }
+  set clocks [lsort -unique $clocks]
+  if {[llength $clocks] != 1} {
+    error "$bank/clk: [llength $loads] loads inside the bank, reached by [llength $clocks] clocks ($clocks)"
+  }
+  dict set bank_clocks $bank [list [lindex $clocks 0] $loads]
+}
+
+array set clocked {}
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  puts $report "clock $name [get_full_name [get_property $clock sources]]"
+  set falling [all_registers -fall_clock $clock -clock_pins]
+  if {[llength $falling]} {
+    error "$name: [llength $falling] registers clocked on the falling edge, which the groups below do not measure"
+  }
+
+  set groups [dict create top {} all {}]
+  set unreached [dict create]
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set pin_name [get_full_name $pin]
+    set clocked($pin_name) 1
+    set group top
+    foreach bank $banks {
+      if {[string first $bank/ $pin_name] == 0} {
+        set kind [expr {[get_property [get_cells -of_objects $pin] ref_name] eq "fakeram_256x128" ? "srams" : "registers"}]
+        set group $bank.$kind
+        break
+      }
+    }
+    set value [latency $pin $clock]
+    if {$value eq ""} {
+      dict lappend unreached $group $pin_name
+      continue
+    }
+    dict lappend groups $group $value
+    dict lappend groups all $value
+  }
+
+  # Registers that the clock reaches with its falling edge alone are listed, not measured.
+  dict for {group pins} $unreached {
+    puts $report "unreached $name $group [llength $pins] [lindex $pins 0]"
+  }
+  group_line $clock all [dict get $groups all]
+  group_line $clock top [dict get $groups top]
+  foreach bank $banks {
+    lassign [dict get $bank_clocks $bank] bank_clock loads
+    if {$bank_clock ne $name} continue
+    set arrivals [lmap load $loads { latency $load $clock }]
+    if {"" in $arrivals} {
+      error "no rising edge of $name at the clock pin of $bank"
+    }
+    puts $report [format "pin %s %s %.1f" $name $bank [tcl::mathfunc::max {*}$arrivals]]
+    foreach kind {registers srams} {
+      group_line $clock $bank.$kind [expr {[dict exists $groups $bank.$kind] ? [dict get $groups $bank.$kind] : {}}]
+    }
+  }
+}
+
+# Every register must be reached by a clock of the mode, or its latency would go uncounted.
+set unclocked [lmap pin [all_registers -clock_pins] {
+  set pin_name [get_full_name $pin]
+  if {[info exists clocked($pin_name)]} continue
+  set pin_name
+}]
+if {[llength $unclocked]} {
+  error "[llength $unclocked] register clock pins reached by no clock, such as [lrange $unclocked 0 2]"
+}
+
+close $report
+file rename -force $output.new $output

@@ -1,0 +1,186 @@
+#!/usr/bin/env python3
+import argparse
+import pathlib
+import sys
+
+CORNERS = {"slow": "SS", "fast": "FF"}
+
+
+def read_session(path):
+    session = {"groups": {}, "pins": {}, "clocks": [], "hold_buffers": {}, "unreached": {}}
+    for line in pathlib.Path(path).read_text().splitlines():
+        words = line.split()
+        if not words:
+            continue
+        try:
+            if words[0] == "session" and len(words) == 3:
+                session["name"] = (words[1], words[2])
+            elif words[0] == "parasitics" and len(words) == 3:
+                session["parasitics"] = (int(words[1]), int(words[2]))
+            elif words[0] == "hold" and len(words) == 4:
+                session["hold"] = (float(words[1]), words[2], words[3])
+            elif words[0] == "hold_buffers" and len(words) >= 3:
+                session["hold_buffers"][words[1]] = (int(words[2]), words[3:])
+            elif words[0] == "clock" and len(words) == 3:
+                session["clocks"].append(words[1])
+            elif words[0] == "group" and len(words) == 7:
+                count, low, high, mean = int(words[3]), float(words[4]), float(words[5]), float(words[6])
+                session["groups"][(words[1], words[2])] = (count, low, high, mean)
+            elif words[0] == "unreached" and len(words) == 5:
+                session["unreached"][(words[1], words[2])] = (int(words[3]), words[4])
+            elif words[0] == "pin" and len(words) == 4:
+                session["pins"][(words[1], words[2])] = float(words[3])
+            else:
+                raise ValueError
+        except ValueError:
+            raise ValueError(f"{path}: unparsed line '{line}'") from None
+    for key in ("name", "parasitics", "hold"):
+        if key not in session:
+            raise ValueError(f"{path}: no {key} line")
+    if not session["clocks"]:
+        raise ValueError(f"{path}: no clock")
+    return session
+
+
+def merge(groups):
+    count = sum(group[0] for group in groups)
+    return (count, min(group[1] for group in groups), max(group[2] for group in groups),
+            sum(group[0] * group[3] for group in groups) / count)
+
+
+def is_number(cell):
+    try:
+        float(cell)
+    except ValueError:
+        return False
+    return True
+
+
+def format_rows(header, rows):
+    widths = [max(len(str(row[index])) for row in [header] + rows) for index in range(len(header))]
+    numeric = [all(is_number(row[index]) for row in rows if row[index] != "") for index in range(len(header))]
+    return ["  " + "  ".join(str(cell).rjust(width) if numeric[index] else str(cell).ljust(width)
+                             for index, (cell, width) in enumerate(zip(row, widths))).rstrip()
+            for row in [header] + rows]
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--sessions", nargs="+", required=True)
+    parser.add_argument("--banks", type=int, default=8)
+    parser.add_argument("--table", required=True)
+    arguments = parser.parse_args()
+
+    sessions = []
+    problems = []
+    for path in arguments.sessions:
+        try:
+            sessions.append(read_session(path))
+        except (OSError, ValueError) as problem:
+            problems.append(str(problem))
+
+    # LATENCY
+    # One block for each clock, mode and corner. A bank's rows also give their mean less the arrival
+    # at that bank's clock pin, which is the part of the latency inside the bank.
+    lines = ["Clock latency from the root port and skew, flat, in ps, without on-chip variation derates", ""]
+    header = ["group", "pins", "min", "max", "mean", "skew", "after pin"]
+    for session in sessions:
+        mode, corner = session["name"]
+        groups = session["groups"]
+        for clock in session["clocks"]:
+            label = f"{clock} in {mode} at {CORNERS.get(corner, corner)}"
+            banks = sorted(bank for (pin_clock, bank) in session["pins"] if pin_clock == clock)
+            if banks and len(banks) != arguments.banks:
+                problems.append(f"{label}: {len(banks)} bank clock pins reached, expected {arguments.banks}")
+            rows = []
+
+            def row(name, group, pin=None):
+                count, low, high, mean = group
+                rows.append([name, count, f"{low:.1f}", f"{high:.1f}", f"{mean:.1f}", f"{high - low:.1f}",
+                             "" if pin is None else f"{mean - pin:.1f}"])
+
+            for key, name in (("all", "all registers and SRAMs"), ("top", "top registers")):
+                if (clock, key) in groups and groups[(clock, key)][0] > 0:
+                    row(name, groups[(clock, key)])
+                else:
+                    problems.append(f"{label}: no {name}")
+            if banks:
+                for kind, name in (("registers", "bank registers"), ("srams", "SRAM clock pins")):
+                    found = [groups[(clock, f"{bank}.{kind}")] for bank in banks if (clock, f"{bank}.{kind}") in groups]
+                    if len(found) != len(banks) or any(group[0] == 0 for group in found):
+                        problems.append(f"{label}: {name} missing in {len(banks) - len(found)} banks or empty")
+                    if found:
+                        row(f"{name}, all banks", merge(found))
+                arrivals = [session["pins"][(clock, bank)] for bank in banks]
+                row("bank clock pins", (len(arrivals), min(arrivals), max(arrivals), sum(arrivals) / len(arrivals)))
+                for bank in banks:
+                    pin = session["pins"][(clock, bank)]
+                    rows.append([f"{bank} clock pin", 1, f"{pin:.1f}", f"{pin:.1f}", f"{pin:.1f}", "0.0", ""])
+                    for kind, name in (("registers", "registers"), ("srams", "SRAMs")):
+                        if (clock, f"{bank}.{kind}") in groups:
+                            row(f"{bank} {name}", groups[(clock, f"{bank}.{kind}")], pin)
+            for (unreached_clock, group), (count, example) in sorted(session["unreached"].items()):
+                if unreached_clock != clock:
+                    continue
+                name = "top registers" if group == "top" else group.replace(".srams", " SRAMs").replace(".", " ")
+                rows.append([f"{name}, no rising edge", count, "", "", "", "", ""])
+                problems.append(f"{label}: {count} clock pins of the {name} see no rising edge, such as {example}")
+            lines += [label] + format_rows(header, rows) + [""]
+
+    # HOLD BUFFERS
+    # Counted once for each level, since every bank copy holds the same netlist.
+    if sessions:
+        first = sessions[0]["hold_buffers"]
+        for session in sessions[1:]:
+            if session["hold_buffers"] != first:
+                problems.append(f"{'/'.join(session['name'])}: hold buffer counts differ from the first session")
+        copies = [level for level in first if level != "top"]
+        if "top" not in first or len(copies) != arguments.banks:
+            problems.append(f"hold buffers counted at the top: {'top' in first}, in {len(copies)} bank copies")
+        else:
+            top_count, top_kinds = first["top"]
+            bank_count, bank_kinds = first[copies[0]]
+            rows = [["bodrog_acl", top_count, 1, top_count, " ".join(top_kinds)],
+                    ["acl_bank", bank_count, len(copies), bank_count * len(copies), " ".join(bank_kinds)],
+                    ["flat", "", "", top_count + bank_count * len(copies), ""]]
+            lines += ["Hold buffers (cells named hold*) in each level's final netlist"]
+            lines += format_rows(["level", "cells", "copies", "flat", "cell types"], rows) + [""]
+            for level, (count, _) in (("bodrog_acl", first["top"]), ("acl_bank", first[copies[0]])):
+                if count == 0:
+                    lines.append(f"note: no cell named hold* in {level}; look for the repair's names in its netlist")
+
+    # HOLD MARGIN
+    rows = []
+    for session in sessions:
+        mode, corner = session["name"]
+        slack, start, end = session["hold"]
+        rows.append([f"{mode}/{CORNERS.get(corner, corner)}", f"{slack:.1f}", start, end])
+    lines += ["Worst flat hold slack (ps, with the derates)"]
+    lines += format_rows(["session", "slack", "start", "end"], rows)
+
+    for session in sessions:
+        warnings, unannotated = session["parasitics"]
+        if warnings or unannotated:
+            problems.append(f"{'/'.join(session['name'])}: {warnings} warnings while reading the parasitics, "
+                            f"{unannotated} loaded nets without them")
+
+    names = [session["name"] for session in sessions]
+    if len(set(names)) != len(names):
+        problems.append(f"sessions repeat a mode and corner: {names}")
+
+    table = pathlib.Path(arguments.table)
+    table.parent.mkdir(parents=True, exist_ok=True)
+    table.write_text("\n".join(lines) + "\n")
+    print("\n".join(lines))
+    print()
+    for problem in problems:
+        print(f"FAIL {problem}")
+    if problems:
+        print(f"clock latency: {len(problems)} failures")
+        return 1
+    print(f"clock latency: measured in {len(sessions)} sessions")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
