@@ -4,9 +4,9 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := help
 
 # SOURCES
-ACL_BANK_RTL := rtl/acl_pkg.sv rtl/acl_ecc_dec.sv rtl/acl_bank_pair.sv rtl/acl_sram.sv rtl/acl_bank.sv
+ACL_BANK_RTL := rtl/acl_pkg.sv rtl/acl_ecc_dec.sv rtl/acl_bank_pair.sv rtl/acl_bank_merge.sv rtl/acl_sram.sv rtl/acl_bank.sv
 TOP_RTL := rtl/acl_pkg.sv rtl/acl_sync.sv rtl/acl_reset_sync.sv rtl/acl_clock_gate.sv \
-  rtl/acl_ecc_enc.sv rtl/acl_ecc_dec.sv rtl/acl_bank_pair.sv rtl/acl_sram.sv rtl/acl_bank.sv rtl/acl_ingress.sv \
+  rtl/acl_ecc_enc.sv rtl/acl_ecc_dec.sv rtl/acl_bank_pair.sv rtl/acl_bank_merge.sv rtl/acl_sram.sv rtl/acl_bank.sv rtl/acl_ingress.sv \
   rtl/acl_xbar.sv rtl/acl_fold.sv rtl/acl_combiner.sv rtl/acl_regs.sv rtl/acl_apb_bridge.sv \
   rtl/bodrog_acl.sv
 SIM_MODELS := model/fakeram_256x128.sv model/asap7_cells.sv
@@ -56,4 +56,4 @@ help:
 	@echo "make bank-place         bank from RTL through placement"
 	@echo "make top-place          top through placement"
 	@echo "make signoff            sign-off of both levels"
-	@echo "make handoff            hand-off views of both levels in build/handoff"
+	@echo "make handoff            hand-off views of both levels in build/handoff (handoff-check, handoff-commit)"

@@ -8,6 +8,7 @@
     "rtl/acl_ecc_enc.sv",
     "rtl/acl_ecc_dec.sv",
     "rtl/acl_bank_pair.sv",
+    "rtl/acl_bank_merge.sv",
     "rtl/acl_sram.sv",
     "rtl/acl_bank.sv",
     "rtl/acl_ingress.sv",

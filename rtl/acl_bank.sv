@@ -160,29 +160,54 @@ module acl_bank
   end
 
   // E5 VECTOR AND READ DATA
-  // Only the pair holding the word read drives its bus on a read, so the buses are ORed.
-  logic [RULES-1:0]      match_e4;
-  logic [RULES-1:0]      read_data_e4;
-  logic [CHECK_BITS-1:0] check_e4;
-  logic                  any_sec_e4;
-  logic                  any_ded_e4;
+  // Only the pair holding the word read drives its bus on a read, so the buses are ORed. The west
+  // pairs and the east pairs are merged apart first, so that one bus of each half crosses the
+  // middle of the bank.
+  logic [1:0][RULES-1:0]      half_vec_e4;
+  logic [1:0][CHECK_BITS-1:0] half_check_e4;
+  logic [1:0]                 half_sec_e4;
+  logic [1:0]                 half_ded_e4;
+  logic [RULES-1:0]           bank_vec_e4;
+  logic [CHECK_BITS-1:0]      check_e4;
+  logic                       any_sec_e4;
+  logic                       any_ded_e4;
 
-  always_comb begin
-    match_e4     = '1;
-    read_data_e4 = '0;
-    check_e4     = '0;
-    for (int pair = 0; pair < PAIRS; pair++) begin
-      match_e4     = match_e4 & pair_vec_e4[pair];
-      read_data_e4 = read_data_e4 | pair_vec_e4[pair];
-      check_e4     = check_e4 | pair_check_e4[pair];
-    end
+  for (genvar half = 0; half < 2; half++) begin : g_half
+    acl_bank_merge u_merge (
+      .lookup (lookup_e4),
+      .vec_a  (pair_vec_e4[2*half]),
+      .vec_b  (pair_vec_e4[2*half+1]),
+      .check_a(pair_check_e4[2*half]),
+      .check_b(pair_check_e4[2*half+1]),
+      .sec_a  (pair_sec_e4[2*half]),
+      .sec_b  (pair_sec_e4[2*half+1]),
+      .ded_a  (pair_ded_e4[2*half]),
+      .ded_b  (pair_ded_e4[2*half+1]),
+      .vec    (half_vec_e4[half]),
+      .check  (half_check_e4[half]),
+      .sec    (half_sec_e4[half]),
+      .ded    (half_ded_e4[half])
+    );
   end
 
-  assign any_sec_e4 = |pair_sec_e4;
-  assign any_ded_e4 = |pair_ded_e4;
+  acl_bank_merge u_merge (
+    .lookup (lookup_e4),
+    .vec_a  (half_vec_e4[0]),
+    .vec_b  (half_vec_e4[1]),
+    .check_a(half_check_e4[0]),
+    .check_b(half_check_e4[1]),
+    .sec_a  (half_sec_e4[0]),
+    .sec_b  (half_sec_e4[1]),
+    .ded_a  (half_ded_e4[0]),
+    .ded_b  (half_ded_e4[1]),
+    .vec    (bank_vec_e4),
+    .check  (check_e4),
+    .sec    (any_sec_e4),
+    .ded    (any_ded_e4)
+  );
 
   always_ff @(posedge clk) begin
-    ret_vec <= lookup_e4 ? (match_e4 & {RULES{!any_ded_e4}}) : read_data_e4;
+    ret_vec <= lookup_e4 ? (bank_vec_e4 & {RULES{!any_ded_e4}}) : bank_vec_e4;
     ret_chk <= check_e4;
     ret_sec <= any_sec_e4;
     ret_ded <= any_ded_e4;
