@@ -1,4 +1,4 @@
-# Hand-off views of both levels. Included by the top
+# Hand-off views of both levels and their check. Included by the top
 # Makefile after flow/flow.mk and flow/top.mk.
 
 HANDOFF ?= build/handoff
@@ -11,7 +11,7 @@ HANDOFF_STAGE = taskset -c $(HANDOFF_CPUS) env $(RUN_STAGE)
 
 $(HANDOFF)/%: private THREADS = $(HANDOFF_THREADS)
 
-.PHONY: handoff
+.PHONY: handoff handoff-check
 
 # FINAL LAYOUTS
 # The final stage of each level writes these beside its database.
@@ -129,3 +129,55 @@ HANDOFF_TOP_VIEWS = $(addprefix $(HT)/bodrog_acl,.gds .lef .v _pins.txt) \
   $(foreach mode,$(HANDOFF_MODES),$(HT)/bodrog_acl_$(mode).sdc)
 
 handoff: $(HANDOFF_BANK_VIEWS) $(HANDOFF_TOP_VIEWS)
+
+# CHECK
+# Pins of every view against the RTL's top module, the abstract's size against the final DEF, and
+# the top's arcs at the west inputs and east outputs against flat timing of both netlists with
+# their parasitics, at each corner. HANDOFF_CHECKED may name a copy of the views' folder.
+HANDOFF_CHECKED ?= $(HANDOFF)
+HANDOFF_TOLERANCE ?= 2.0
+HANDOFF_TIMEOUT ?= 1800
+HC = $(HANDOFF_CHECKED)/check
+
+# $(call rtl_ports,top,sources)
+define rtl_ports
+	@mkdir -p $(@D)
+	@rm -f $@
+	TMPDIR=/tmp yosys -q -p "read_slang --ignore-assertions $(SIM_MODELS) $(2) --top $(1); tee -q -o $@ portlist $(1)" \
+	  > $(@D)/$(1)_rtl_ports.log 2>&1 || (tail -20 $(@D)/$(1)_rtl_ports.log; exit 1)
+endef
+
+$(HC)/acl_bank_rtl_ports.txt: $(ACL_BANK_RTL) $(SIM_MODELS)
+	$(call rtl_ports,acl_bank,$(ACL_BANK_RTL))
+
+$(HC)/bodrog_acl_rtl_ports.txt: $(TOP_RTL) $(SIM_MODELS)
+	$(call rtl_ports,bodrog_acl,$(TOP_RTL))
+
+$(HC)/flat_%.sum: $(HANDOFF_CHECKED)/acl_bank/acl_bank.v $(HANDOFF_CHECKED)/bodrog_acl/bodrog_acl.v \
+  $(HANDOFF_CHECKED)/acl_bank/acl_bank_%.spef $(HANDOFF_CHECKED)/bodrog_acl/bodrog_acl_%.spef $(TOP_VIEW_SDC) \
+  scripts/handoff_flat.tcl FORCE
+	$(call content_sum,$(filter-out FORCE,$^))
+
+$(HC)/flat_%.txt: $(HC)/flat_%.sum
+	FLAT_CORNER=$* FLAT_OUTPUT=$@ FLAT_SDC=constraints/bodrog_acl_views.sdc FLAT_INPUTS='west_*' FLAT_OUTPUTS='east_*' \
+	  FLAT_BANK_NETLIST=$(HANDOFF_CHECKED)/acl_bank/acl_bank.v FLAT_TOP_NETLIST=$(HANDOFF_CHECKED)/bodrog_acl/bodrog_acl.v \
+	  FLAT_BANK_SPEF=$(HANDOFF_CHECKED)/acl_bank/acl_bank_$*.spef FLAT_TOP_SPEF=$(HANDOFF_CHECKED)/bodrog_acl/bodrog_acl_$*.spef \
+	  PLATFORM_DIR=$(PLATFORM_DIR) timeout $(HANDOFF_TIMEOUT) taskset -c $(HANDOFF_CPUS) \
+	  sta -threads $(HANDOFF_THREADS) -no_splash -exit scripts/handoff_flat.tcl > $(HC)/flat_$*.log 2>&1 \
+	  || (grep -v "^Warning 1212" $(HC)/flat_$*.log | tail -20; rm -f $@; exit 1)
+
+# The content sums are made by pattern rules, so make would take them for intermediate files.
+.PRECIOUS: $(HB)/sdc_%.sum $(HT)/sdc_%.sum $(HT)/timing_%.sum $(HC)/flat_%.sum
+
+# $(call level_views,design,folder)
+level_views = --design $(1) --rtl-ports $(HC)/$(1)_rtl_ports.txt --lef $(2)/$(1).lef --netlist $(2)/$(1).v \
+  --liberty $(foreach corner,$(VIEW_CORNERS),$(corner)=$(2)/$(1)_$(corner).lib)
+
+handoff-check: handoff $(HC)/acl_bank_rtl_ports.txt $(HC)/bodrog_acl_rtl_ports.txt \
+  $(foreach corner,$(VIEW_CORNERS),$(HC)/flat_$(corner).txt) scripts/check_handoff.py scripts/liberty.py
+	python3 scripts/check_handoff.py $(call level_views,acl_bank,$(HANDOFF_CHECKED)/acl_bank) \
+	  --def $(ACL_BANK_FINAL)/acl_bank.def; bank=$$?; \
+	python3 scripts/check_handoff.py $(call level_views,bodrog_acl,$(HANDOFF_CHECKED)/bodrog_acl) \
+	  --def $(TOP_FINAL)/bodrog_acl.def --flat $(foreach corner,$(VIEW_CORNERS),$(corner)=$(HC)/flat_$(corner).txt) \
+	  --inputs 'west_*' --outputs 'east_*' --tolerance $(HANDOFF_TOLERANCE); top=$$?; \
+	test $$bank -eq 0 -a $$top -eq 0

@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Pin table of a level from its final DEF: direction, edge, layer, offset along the edge and bus place."""
-
 import argparse
 import pathlib
 import re
@@ -77,7 +75,7 @@ def edge_of(box, die):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser(description="Pin table of a level from its final DEF")
     parser.add_argument("--def", dest="layout", required=True, help="final DEF of the level")
     parser.add_argument("--output", required=True)
     args = parser.parse_args()
