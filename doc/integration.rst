@@ -8,21 +8,73 @@ test it. The ports and their behaviour are in the interface document.
 Hand-off views
 --------------
 
-``make handoff`` builds every view from the committed sources into
-``build/handoff/``:
+``make handoff`` builds the views of both levels from their final layouts
+into ``build/handoff/acl_bank/`` and ``build/handoff/bodrog_acl/``. Each
+level has the same set, named by the level (``bodrog_acl`` below):
 
-============================== ================================================
-View                           Contents
-============================== ================================================
-``bodrog_acl.gds``             Top GDS with the eight banks merged
-``bodrog_acl.lef``             Abstract of the top: outline, pins, obstructions
-``bodrog_acl_<corner>.lib``    Timing views at SS, TT and FF, one run each
-``bodrog_acl.v``               Final netlist with the banks as instances
-``bodrog_acl_<corner>.spef``   Parasitics of the top
-``bodrog_acl_func.sdc``        Functional constraints
-``bodrog_acl_shift.sdc``       Scan shift constraints
-``acl_bank.*``                 The same views of the bank partition
-============================== ================================================
+================================= =============================================
+View                              Contents
+================================= =============================================
+``bodrog_acl.gds``                Layout stream, the top's with the banks merged
+``bodrog_acl.lef``                Abstract: outline, pins, obstructions
+``bodrog_acl_<corner>.lib``       Timing view at ``slow`` (SS), ``typical`` (TT)
+                                  and ``fast`` (FF)
+``bodrog_acl.v``                  Final netlist, the banks as instances
+``bodrog_acl_<corner>.spef``      Parasitics of the final layout
+``bodrog_acl_func.sdc``           Functional constraints
+``bodrog_acl_shift.sdc``          Scan shift constraints
+``bodrog_acl_pins.txt``           Pin table
+================================= =============================================
+
+Each timing view is written in a router session of its own, with that
+corner's cell libraries alone and, at the top, the bank's view of the same
+corner. The constraints are the functional mode's without the driving cells
+at the ports (``constraints/*_views.sdc``), because the timing model would
+count a driver's delay into every arc that starts at a port, the clock's
+too. The clock-to-output arcs carry no on-chip variation derate, since the
+chip derates them as it derates any cell's arcs. The setup and hold arcs
+carry it, because check arcs are not derated.
+
+The SPEF is the flow's own extraction of the final layout, not the
+sign-off command's. The timing views are characterized on it, so the SPEF
+and the Liberty describe the same wires, and make builds it, so the views
+need no sign-off run and never pair a netlist with an extraction of an older
+layout. The kit's extraction rules have one corner, so the same file is
+handed off under each corner's name. Sign-off extracts the layout again
+with its own settings, and its figures can differ slightly from those of
+the views.
+
+The constraints of each mode are the mode's SDC read on the final layout
+and written out again, so that each port budget names its reference
+register and the file reads without the project's helpers. The pin tables
+list every signal pin with its direction, edge, layer, offset along the edge
+from the die's lower left corner, and its bus and bit. Supply pins are the
+straps in the abstract.
+
+The abstracts, the constraints and the pin tables are also committed under
+``handoff/``. ``make handoff-commit`` copies them there from a build, and
+sign-off holds the committed files equal to a fresh build.
+
+``make handoff-check`` checks every level's views:
+
+- the pins of the abstract, of each timing view and of the netlist have the
+  names, directions and bus widths of the RTL's top module;
+- the abstract's size equals the die area of the final DEF;
+- at the top, each west input's setup and hold arc and each east output's
+  late and early clock-to-output arc agree with flat timing of both final
+  netlists and their SPEF, at each corner, within 2 ps.
+
+The flat session times the same layout as the views, with zero transition
+at the ports, no load on the outputs and no uncertainty, which are the
+points at which the views' tables are read. Its outputs are timed with the
+derate taken off, as the views' delay arcs are. We measured at most 0.8 ps
+between the two on the routed design, from the rounding of the tables and
+the bank's pin loads in its view. A tolerance of 2 ps stays a quarter of the
+8 ps hold uncertainty, and is far below the faults that the check is there
+to find: a driving cell counted into the arcs (about 25 ps), a view of the
+wrong corner (46 ps and more between the slow and fast views) or the derate counted twice on a delay arc (5% of
+about 700 ps). An arc that is missing, or a port without a timed path in
+the flat session, fails the check.
 
 Placement and pins
 ------------------

@@ -1,4 +1,4 @@
-# Hand-off views of both levels and their check. Included by the top
+# Hand-off views of both levels, their check and the committed text views. Included by the top
 # Makefile after flow/flow.mk and flow/top.mk.
 
 HANDOFF ?= build/handoff
@@ -11,7 +11,7 @@ HANDOFF_STAGE = taskset -c $(HANDOFF_CPUS) env $(RUN_STAGE)
 
 $(HANDOFF)/%: private THREADS = $(HANDOFF_THREADS)
 
-.PHONY: handoff handoff-check
+.PHONY: handoff handoff-check handoff-commit
 
 # FINAL LAYOUTS
 # The final stage of each level writes these beside its database.
@@ -181,3 +181,13 @@ handoff-check: handoff $(HC)/acl_bank_rtl_ports.txt $(HC)/bodrog_acl_rtl_ports.t
 	  --def $(TOP_FINAL)/bodrog_acl.def --flat $(foreach corner,$(VIEW_CORNERS),$(corner)=$(HC)/flat_$(corner).txt) \
 	  --inputs 'west_*' --outputs 'east_*' --tolerance $(HANDOFF_TOLERANCE); top=$$?; \
 	test $$bank -eq 0 -a $$top -eq 0
+
+# COMMITTED VIEWS
+# The text views that integration reads without a build: both abstracts, the constraints of each
+# mode and the pin tables. Sign-off holds them equal to a fresh build.
+HANDOFF_COMMITTED = $(addprefix $(HB)/acl_bank,.lef _pins.txt $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc)) \
+  $(addprefix $(HT)/bodrog_acl,.lef _pins.txt $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc))
+
+handoff-commit: $(HANDOFF_COMMITTED)
+	@mkdir -p handoff
+	cp $^ handoff/

@@ -38,3 +38,17 @@ input_pct = [0.0, 65.0]
 output_pct = [0.0, 65.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
+
+# HAND-OFF VIEWS
+# The committed text views (make handoff-commit) equal those of a fresh make handoff.
+[[rebuilt]]
+committed = "handoff/acl_bank.lef"
+built = "build/handoff/acl_bank/acl_bank.lef"
+
+[[rebuilt]]
+committed = "handoff/acl_bank_*.sdc"
+built = "build/handoff/acl_bank/acl_bank_*.sdc"
+
+[[rebuilt]]
+committed = "handoff/acl_bank_pins.txt"
+built = "build/handoff/acl_bank/acl_bank_pins.txt"
