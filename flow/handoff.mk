@@ -65,7 +65,7 @@ $(HB)/acl_bank_%.sdc: $(HB)/sdc_%.sum
 
 $(HB)/acl_bank_pins.txt: $(ACL_BANK_FINAL)/acl_bank.def scripts/pin_table.py
 	@mkdir -p $(@D)
-	python3 scripts/pin_table.py --def $< --output $@
+	taskset -c $(HANDOFF_CPUS) python3 scripts/pin_table.py --def $< --output $@
 
 HANDOFF_BANK_VIEWS = $(addprefix $(HB)/acl_bank,.gds .lef .v _pins.txt) \
   $(foreach corner,$(VIEW_CORNERS),$(HB)/acl_bank_$(corner).lib $(HB)/acl_bank_$(corner).spef) \
@@ -122,7 +122,7 @@ $(HT)/bodrog_acl_%.sdc: $(HT)/sdc_%.sum
 
 $(HT)/bodrog_acl_pins.txt: $(TOP_FINAL)/bodrog_acl.def scripts/pin_table.py
 	@mkdir -p $(@D)
-	python3 scripts/pin_table.py --def $< --output $@
+	taskset -c $(HANDOFF_CPUS) python3 scripts/pin_table.py --def $< --output $@
 
 HANDOFF_TOP_VIEWS = $(addprefix $(HT)/bodrog_acl,.gds .lef .v _pins.txt) \
   $(foreach corner,$(VIEW_CORNERS),$(HT)/bodrog_acl_$(corner).lib $(HT)/bodrog_acl_$(corner).spef) \
@@ -143,7 +143,7 @@ HC = $(HANDOFF_CHECKED)/check
 define rtl_ports
 	@mkdir -p $(@D)
 	@rm -f $@
-	TMPDIR=/tmp yosys -q -p "read_slang --ignore-assertions $(SIM_MODELS) $(2) --top $(1); tee -q -o $@ portlist $(1)" \
+	TMPDIR=/tmp taskset -c $(HANDOFF_CPUS) yosys -q -p "read_slang --ignore-assertions $(SIM_MODELS) $(2) --top $(1); tee -q -o $@ portlist $(1)" \
 	  > $(@D)/$(1)_rtl_ports.log 2>&1 || (tail -20 $(@D)/$(1)_rtl_ports.log; exit 1)
 endef
 
@@ -175,9 +175,9 @@ level_views = --design $(1) --rtl-ports $(HC)/$(1)_rtl_ports.txt --lef $(2)/$(1)
 
 handoff-check: handoff $(HC)/acl_bank_rtl_ports.txt $(HC)/bodrog_acl_rtl_ports.txt \
   $(foreach corner,$(VIEW_CORNERS),$(HC)/flat_$(corner).txt) scripts/check_handoff.py scripts/liberty.py
-	python3 scripts/check_handoff.py $(call level_views,acl_bank,$(HANDOFF_CHECKED)/acl_bank) \
+	taskset -c $(HANDOFF_CPUS) python3 scripts/check_handoff.py $(call level_views,acl_bank,$(HANDOFF_CHECKED)/acl_bank) \
 	  --def $(ACL_BANK_FINAL)/acl_bank.def; bank=$$?; \
-	python3 scripts/check_handoff.py $(call level_views,bodrog_acl,$(HANDOFF_CHECKED)/bodrog_acl) \
+	taskset -c $(HANDOFF_CPUS) python3 scripts/check_handoff.py $(call level_views,bodrog_acl,$(HANDOFF_CHECKED)/bodrog_acl) \
 	  --def $(TOP_FINAL)/bodrog_acl.def --flat $(foreach corner,$(VIEW_CORNERS),$(corner)=$(HC)/flat_$(corner).txt) \
 	  --inputs 'west_*' --outputs 'east_*' --tolerance $(HANDOFF_TOLERANCE); top=$$?; \
 	test $$bank -eq 0 -a $$top -eq 0
