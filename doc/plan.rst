@@ -7,8 +7,11 @@ lane up in a table bank of eight SRAMs, folds the bank results into a
 per-context carry entry, and sends the winning rule east after the last pass
 of a packet. The chip has four such engines, one per forwarding pipeline.
 The block is built in ASAP7 at 1.0625 GHz (941 ps) as eight hardened bank
-partitions around a central top region, about 169,000 cells and 64 SRAM
-macros in all.
+partitions around a central top region, with 64 SRAM macros. The planned
+size is about 85,000 cells after synthesis (a bank about 8,600 cells plus
+its eight SRAMs, the top about 16,400) and about 127,000 placed, with the
+clock trees, repair buffers and scan. The first estimate of 169,000 cells
+was corrected after the first synthesis (see `Bank count`_).
 
 The behaviour at the ports is specified in the interface document
 (doc/interface.rst). This document gives the structure, the pipeline, the
@@ -184,20 +187,28 @@ One row of eight SRAMs (16.72 x 84 um each) in four facing pairs. The pair
 partners are mirrored so that their pin edges face a shared logic column.
 The SRAMs block M1 to M4, so M2 and M4 cannot cross the SRAM row and every
 wire from a column leaves at its foot. Each column therefore holds its
-pair's ECC decoders, E4 registers and the pair's AND, and is about 11 um
-wide. A strip along the long south edge holds the port registers, the AND
-chain across the four pairs and the counters. The bank's signal pins are on
-that edge.
+pair's ECC decoders, E4 registers and the pair's share of the bank result.
+A strip along the long south edge holds the port registers, the merge of
+the pair results and the counters. The bank's signal pins are on that edge.
+
+An SRAM's pins all lie on one long edge: the read data at one end, then
+the write data, then the address, controls and clock. The SRAMs are placed
+in R180 and MX, so that the write data, address and controls enter at the
+column's foot and the read data leave at its top, where the decoders sit.
+No input wire then passes the decoders. The pair results are merged by
+halves (pairs 0 and 1 west of the middle, 2 and 3 east of it), so that one
+bus of each half crosses the middle of the strip.
 
 The planned outline came from 53% starting utilization: the cell area of
 the full-size scan netlist over the core area left after the SRAMs and their
-keep-outs, which with about 19,000 cells gave about 178 x 94 um. The real
-netlist has 8,600 cells (1,360 um2 with scan flops). Global routing showed
-that an 11 um column cannot hold two decoders and the wires through it, so
-the columns are 15 um and the strip 64 rows, and the outline is 193.6 x
-104.0 um. The floorplan script still computes the utilization from the
+keep-outs. The netlist has 8,500 cells (1,360 um2 with scan flops), which
+gives the die-area goal of 14,900 um2. The outline is set by wires instead:
+a column needs about 12 um for the 420 nets that pass its decoders, and the
+strip 42 rows for the 310 nets that cross its middle. Narrower columns and
+shorter strips overflowed at global route (runs/bank_outline.rst). The
+outline is 181.764 x 98.010 um (17,815 um2), 20% over the goal, and the rows
+are 24.8% full. The floorplan script computes the utilization from the
 netlist and prints it, and the floorplan check reports the miss against 53%.
-The outline is fixed at RTL freeze.
 
 Top
 ~~~
@@ -265,12 +276,11 @@ Bank count
 
 The first synthesis gave 8,530 cells for the bank (plus its eight SRAMs)
 and 16,400 for the top's own logic, so 6, 7 and 8 banks total about 67,600,
-76,100 and 84,600 cells. Eight banks come nearest the planned 169,000, so
-``NUM_BANKS`` is 8, with 64 SRAMs and 512 key bits a pass (runs/bank_count.rst).
-The bank is less than half its 19,000-cell estimate. Its outline is
-therefore set by the SRAM row and the routing room of its columns and strip,
-not by cell area, and its starting utilization is about 17% of the free
-rows against the 53% target (runs/bank_columns.rst).
+76,100 and 84,600 cells. Eight banks come nearest the first estimate of
+169,000, so ``NUM_BANKS`` is 8, with 64 SRAMs and 512 key bits a pass
+(runs/bank_count.rst). The bank is less than half its first estimate of
+19,000 cells, so the planned size is now about 85,000 cells after synthesis
+and 127,000 placed, and no logic is added for size.
 
 RTL freeze
 ----------
@@ -282,3 +292,15 @@ frozen netlists: the bank at 193.644 x 103.950 um and the top's die at
 616.896 x 385.560 um. After the freeze an RTL change needs a reason from a
 report, a review finding or a failing test, and the reason goes into the
 commit and into runs/.
+
+Changes after freeze
+~~~~~~~~~~~~~~~~~~~~
+
+* The bank result merges the pair buses by halves (``acl_bank_merge``), in
+  place of one AND and one OR across all four buses. The function at the
+  ports is the same. Reason: the bank missed its die-area goal of 14,900 um2
+  by 35%, and the wire counts of its routed strip showed two pair buses of
+  130 wires across its middle (runs/bank_outline.rst).
+* The bank outline is 181.764 x 98.010 um, from 12 um columns, a 42-row
+  strip and the SRAMs turned north to south, for the same reason. The top's
+  die follows from it (see Top).

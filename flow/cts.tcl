@@ -34,8 +34,25 @@ foreach inst [$block getInsts] {
 }
 
 # CLOCK TREE
+if {![info exists clock_tree_options]} {
+  set clock_tree_options {}
+}
+
+# Registers that the settings name get their clock this far from the tree's latency, which the
+# tree builder then builds as skew.
+if {[info exists clock_pin_offsets] && [llength $clock_pin_offsets]} {
+  foreach {pattern offset} $clock_pin_offsets {
+    set pins [get_pins -quiet -of_objects [get_cells -quiet $pattern -filter "is_sequential"] -filter "is_clock"]
+    if {![llength $pins]} {
+      error "no register clock pins match $pattern"
+    }
+    set_clock_latency $offset $pins
+    puts [format "Clock offset %+.1f ps on %d register clock pins of %s" $offset [llength $pins] $pattern]
+  }
+  lappend clock_tree_options -latency_as_skew
+}
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
-  -max_slew $clock_max_slew -max_skew $clock_max_skew
+  -max_slew $clock_max_slew -max_skew $clock_max_skew {*}$clock_tree_options
 
 # MACRO CLOCK BRANCHES
 # The SRAM clock pins of a pair stand together at the far end of its column, far from every leaf.
@@ -177,6 +194,110 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
   if {[$term getNet] ne "NULL" && [[[$term getInst] getMaster] isBlock]} {
     puts [format "Macro clock pin %s: arrival %.1f ps" [get_full_name $pin] [get_property $pin arrival_max_rise]]
   }
+}
+
+# CHAINS BY CLOCK BRANCH
+# Each chain is ordered again so that the flops on one leaf of the tree follow each other, the
+# leaves in the order in which the chain first reached them. A shift path then crosses from one
+# leaf to another only once a leaf, and the skew between leaves asks for far fewer hold buffers.
+proc single_stage {inst} {
+  set inputs 0
+  set outputs 0
+  foreach term [$inst getITerms] {
+    if {[[$term getMTerm] getSigType] ne "SIGNAL"} continue
+    if {[$term isInputSignal]} {
+      incr inputs
+    } elseif {[$term isOutputSignal]} {
+      incr outputs
+    }
+  }
+  expr {$inputs == 1 && $outputs == 1 && ![[$inst getMaster] isBlock]}
+}
+
+proc signal_term {inst direction} {
+  foreach term [$inst getITerms] {
+    if {[[$term getMTerm] getSigType] eq "SIGNAL" && [$term getIoType] eq $direction} {
+      return $term
+    }
+  }
+}
+
+foreach chain [lsort -integer [lsearch -all $scan_clocks *]] {
+  set input [$block findBTerm [lindex $scan_inputs $chain]]
+  set output [$block findBTerm [lindex $scan_outputs $chain]]
+
+  # The port buffers stay at the chain's ends: the chain's last net is the one that reaches the
+  # output through buffers that drive nothing else, and the term on it that leads there is
+  # rejoined to the new last flop. Repair may have put buffers between a flop and the next one's
+  # scan input, or the output, so the chain is followed through them.
+  set end_term $output
+  set end_net [$output getNet]
+  while {[set driver [$end_net getFirstOutput]] ne "NULL" && [single_stage [$driver getInst]]
+         && [llength [$end_net getITerms]] + [llength [$end_net getBTerms]] == 2} {
+    set end_term [signal_term [$driver getInst] INPUT]
+    set end_net [$end_term getNet]
+  }
+
+  set order {}
+  set net [$input getNet]
+  while {1} {
+    set next ""
+    set done 0
+    set front [list $net]
+    for {set depth 0} {$depth < 8 && [llength $front]} {incr depth} {
+      set ahead {}
+      foreach candidate $front {
+        if {$candidate eq $end_net} {
+          set done 1
+        }
+        foreach term [$candidate getITerms] {
+          if {[[$term getMTerm] getName] eq "SI"} {
+            set next [$term getInst]
+          } elseif {[$term isInputSignal] && [single_stage [$term getInst]]} {
+            lappend ahead [[signal_term [$term getInst] OUTPUT] getNet]
+          }
+        }
+      }
+      if {$next ne "" || $done} break
+      set front $ahead
+    }
+    if {$next ne ""} {
+      lappend order $next
+      set net [[$next findITerm QN] getNet]
+    } elseif {$done} {
+      break
+    } else {
+      error "chain $chain breaks at net [$net getName]"
+    }
+  }
+  set first_net [[[lindex $order 0] findITerm SI] getNet]
+  set leaves {}
+  foreach inst $order {
+    dict lappend leaves [[$inst findITerm CLK] getNet] $inst
+  }
+  set ordered [concat {*}[dict values $leaves]]
+  set end [lindex $ordered end]
+  if {[lsearch -glob $scan_not_last [$end getName]] >= 0} {
+    set ordered [linsert [lrange $ordered 0 end-1] end-1 $end]
+  }
+  set changes 0
+  foreach before [lrange $order 0 end-1] after [lrange $order 1 end] {
+    if {[[$before findITerm CLK] getNet] ne [[$after findITerm CLK] getNet]} {
+      incr changes
+    }
+  }
+  foreach inst $ordered {
+    [$inst findITerm SI] disconnect
+  }
+  set previous $first_net
+  foreach inst $ordered {
+    [$inst findITerm SI] connect $previous
+    set previous [[$inst findITerm QN] getNet]
+  }
+  $end_term disconnect
+  $end_term connect $previous
+  puts [format "Chain %d: %d flops on %d clock leaves, %d leaf changes before the new order" $chain \
+          [llength $ordered] [dict size $leaves] $changes]
 }
 
 # CONSTRAINTS AFTER THE TREE

@@ -15,7 +15,7 @@ STAGE_ENV = FLOW_BUILD=$(B) FLOW_SETTINGS=$(ACL_BANK_SETTINGS) FLOW_NETLIST=$(B)
 BANK_STAGE = $(STAGE_ENV) taskset -c $(BANK_CPUS) env $(RUN_STAGE)
 FLOW_COMMON = flow/common.tcl $(ACL_BANK_SETTINGS) $(ACL_BANK_SDC)
 
-.PHONY: FORCE bank-synth bank-floorplan bank-place bank-report bank-image bank-groute bank-cts bank-route bank-final bank-views bank-picture \
+.PHONY: FORCE bank-synth bank-floorplan bank-place bank-report bank-image bank-groute bank-cts bank-route bank-eco bank-final bank-views bank-picture \
         bank-check bank-early bank-equivalence bank-ci
 
 # A stage reruns only when the content of its inputs changes: each .sum file is rewritten only
@@ -32,7 +32,7 @@ $(B)/synth.sum: $(ACL_BANK_RTL) tools/synth.tcl $(ACL_BANK_SDC) FORCE
 
 $(B)/synth/acl_bank.v: $(B)/synth.sum
 	@mkdir -p $(@D)
-	SYNTH_TOP=acl_bank SYNTH_KEEP=acl_bank_pair SYNTH_SOURCES="$(ACL_BANK_RTL)" SYNTH_SDC=constraints/acl_bank_flow.sdc \
+	SYNTH_TOP=acl_bank SYNTH_KEEP="acl_bank_pair acl_bank_merge" SYNTH_SOURCES="$(ACL_BANK_RTL)" SYNTH_SDC=constraints/acl_bank_flow.sdc \
 	  SYNTH_OUT=$(B)/synth $(SYNTHESIZE) > $(B)/synth/synth.log 2>&1 || (tail -20 $(B)/synth/synth.log; exit 1)
 	@grep -E "FLOW-040" $(B)/synth/synth.log
 
@@ -56,7 +56,8 @@ $(eval $(call bank_stage,7_groute,flow/global_route.tcl,$(B)/6_place.odb))
 $(eval $(call bank_stage,8_cts,flow/cts.tcl,$(B)/6_place.odb))
 $(eval $(call bank_stage,9_groute,flow/route_global.tcl,$(B)/8_cts.odb))
 $(eval $(call bank_stage,10_route,flow/route_detail.tcl,$(B)/9_groute.odb))
-$(eval $(call bank_stage,11_final,flow/finish.tcl,$(B)/10_route.odb))
+$(eval $(call bank_stage,10_eco,flow/eco_clock.tcl,$(B)/10_route.odb))
+$(eval $(call bank_stage,11_final,flow/finish.tcl,$(B)/10_eco.odb))
 
 # HAND-OFF VIEWS
 ACL_BANK_FINAL = $(B)/final
@@ -66,7 +67,10 @@ $(ACL_BANK_FINAL)/acl_bank_%.lib: $(B)/11_final.odb flow/views.tcl constraints/a
 	VIEW_CORNER=$* $(BANK_STAGE) flow/views.tcl > $(B)/12_view_$*.log 2>&1 || (tail -30 $(B)/12_view_$*.log; exit 1)
 	@grep -E "^View" $(B)/12_view_$*.log
 
-$(ACL_BANK_FINAL)/acl_bank.lef: $(ACL_BANK_FINAL)/acl_bank_slow.lib
+$(B)/12_abstract.lef: $(ACL_BANK_FINAL)/acl_bank_slow.lib
+
+$(ACL_BANK_FINAL)/acl_bank.lef: $(B)/12_abstract.lef flow/acl_bank/abstract.tcl $(ACL_BANK_SETTINGS)
+	tclsh flow/acl_bank/abstract.tcl $< $@ $(ACL_BANK_SETTINGS)
 
 # The layout streamed with the platform's layer map: the technology file names the LEF files
 # relative to the DEF's folder, so it is written there. The SRAMs have no layout and stay empty.
@@ -113,6 +117,9 @@ bank-cts: $(B)/8_cts.odb
 
 bank-route: $(B)/10_route.odb
 	@grep -E "^Global route" $(B)/9_groute.log
+
+bank-eco: $(B)/10_eco.odb
+	@grep -E "^Clock ECO|^Before|^After" $(B)/10_eco.log
 
 bank-final: $(B)/11_final.odb
 	@grep -E "^Extracted" $(B)/11_final.log

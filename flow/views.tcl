@@ -14,7 +14,8 @@ read_spef $final/$design.spef
 write_timing_model -library_name ${design}_$corner -cell_name $design $final/${design}_$corner.lib
 puts [format "View %s: worst setup slack %.1f ps, worst hold slack %.1f ps" $corner [worst_slack -max] [worst_slack -min]]
 
-# The abstract is the same at every corner, so the slow session writes it.
+# The abstract is the same at every corner, so the slow session writes the router's, which the
+# abstract stage then corrects.
 if {$corner eq "slow"} {
-  write_abstract_lef $final/$design.lef
+  write_abstract_lef $build/12_abstract.lef
 }

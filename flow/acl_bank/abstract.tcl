@@ -1,18 +1,17 @@
-# The bank's abstract covers its row of signal pins with M5 obstructions, merged from the pins
-# themselves, so every wire that reaches a pin touches an obstruction of another net. This copy
-# for the top clears the M5 obstructions out of the pin row, except over the bank's supply straps
-# that reach its edge, and frees the stub of each pin's own wire that leaves the row's top.
-# Everything else above the pin row stays obstructed. The pin row gets a V4 obstruction, since
-# the bank's own V4 cuts lie under its pins, where the top's router does not see them: its V4 cut
-# onto a pin stood 30 nm from the bank's, against 33 nm of spacing.
+# The router's abstract covers the bank's row of signal pins with M5 obstructions, merged from
+# the pins themselves, so every wire that reaches a pin touches an obstruction of another net. The
+# abstract clears the M5 obstructions out of the pin row, except over the supply straps that reach
+# the edge, and frees the stub of each pin's own wire that leaves the row's top. Everything else
+# above the pin row stays obstructed. The pin row gets a V4 obstruction, since the bank's own V4
+# cuts lie under its pins, where a router above does not see them: a V4 cut onto a pin stood 30 nm
+# from the bank's, against 33 nm of spacing.
 #
-# The top's IR analysis draws a macro's current at the middle of each supply pin shape. As whole
-# straps, the bank's straps took its current into the top's grid along the one M6 strap through
-# the bank's middle, so the copy cuts each strap into pieces of the top's M6 strap pitch, one for
-# each place where the top feeds it.
+# IR analysis draws a macro's current at the middle of each supply pin shape. As whole straps, the
+# straps took the bank's current into the grid above along one strap through the bank's middle,
+# so each strap is cut into pieces of the feed pitch, one for each strap above that feeds it.
 lassign $argv source target settings
 source $settings
-set segment [lindex $m6_strap 2]
+set segment $abstract_feed_pitch
 set channel [open $source]
 set lines [split [read $channel] \n]
 close $channel
@@ -106,4 +105,4 @@ foreach line $lines {
 set channel [open $target w]
 puts -nonewline $channel [join $output \n]
 close $channel
-puts "Bank abstract: $cut M5 obstructions cut back to the pin row's top at $row_top um, $stubs pin stubs freed, $split supply straps in $pieces pieces"
+puts "Abstract: $cut M5 obstructions cut back to the pin row's top at $row_top um, $stubs pin stubs freed, $split supply straps in $pieces pieces"

@@ -60,11 +60,16 @@ set column [snap_down $column_width $site_width]
 set pair_pitch [expr {2 * $sram_width + $column}]
 set die_width [snap_up [expr {4 * $pair_pitch}] $site_width]
 
+# An SRAM's pins sit a quarter of the M4 pitch above the pitch grid, so an SRAM mirrored north
+# to south sits half a pitch off it to keep its pins on the tracks.
+lassign $sram_orientations even_orientation odd_orientation
+set sram_track_shift [expr {$even_orientation in {MX R180} ? $macro_track_step_y / 2 : 0.0}]
+
 set best {}
 foreach halo [list $halo_pin_edge] {
   set column_sites [expr {int(floor(($column - 2 * $halo) / $site_width + 1e-9))}]
   for {set strip_rows $strip_min_rows} {$strip_rows < 100} {incr strip_rows} {
-    set sram_y [snap_up [expr {$core_margin + $strip_rows * $row_height + $halo_south}] $macro_track_step_y]
+    set sram_y [expr {[snap_up [expr {$core_margin + $strip_rows * $row_height + $halo_south}] $macro_track_step_y] + $sram_track_shift}]
     set core_height [snap_up [expr {$sram_y + $sram_height - $core_margin}] $row_height]
     set die_height [expr {$core_height + 2 * $core_margin}]
     set column_rows [expr {int(round($core_height / $row_height)) - $strip_rows}]
@@ -97,10 +102,10 @@ dict for {index inst} $srams {
   set pair [expr {$index / 2}]
   if {$index % 2 == 0} {
     set x [expr {$pair * $pair_pitch}]
-    set orientation MY
+    set orientation $even_orientation
   } else {
     set x [expr {$pair * $pair_pitch + $sram_width + $column}]
-    set orientation R0
+    set orientation $odd_orientation
   }
   place_macro -macro_name [$inst getName] -location [list $x $sram_y] -orientation $orientation -exact
   $inst setPlacementStatus FIRM
@@ -108,14 +113,16 @@ dict for {index inst} $srams {
 
 # NORTH SLIVER
 # The sliver between the SRAMs' top edge and the die edge is closed to horizontal wires. It holds
-# a few tracks only, and the router otherwise sends the top write-data bits over it from column to
-# column, where the detailed router cannot follow.
+# a few tracks only, and the router otherwise sends the top bits over it from column to column,
+# where the detailed router cannot follow. Each obstruction stops short of the SRAM's corners, so
+# that a wire onto a pin just under the top edge keeps its end-of-line spacing.
 set tech [$db getTech]
+set inset [expr {round($sliver_inset * $micron)}]
 foreach inst [macro_instances] {
   set box [$inst getBBox]
   foreach layer {M2 M4} {
-    odb::dbObstruction_create $block [$tech findLayer $layer] [$box xMin] [$box yMax] [$box xMax] \
-      [expr {round($die_height * $micron)}]
+    odb::dbObstruction_create $block [$tech findLayer $layer] [expr {[$box xMin] + $inset}] [$box yMax] \
+      [expr {[$box xMax] - $inset}] [expr {round($die_height * $micron)}]
   }
 }
 

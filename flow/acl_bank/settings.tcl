@@ -7,15 +7,17 @@ set site asap7sc7p5t
 
 # FLOORPLAN
 set target_utilization 0.53
-set column_width 15.0                   ;# logic column between the pin edges of a pair
+set column_width 12.0                   ;# logic column between the pin edges of a pair
 set halo_pin_edge 1.0                   ;# rows kept at least this far from an SRAM's pin edge
 set halo_south 2.0                    ;# rows stop this far below the SRAM row
-set strip_min_rows 64                   ;# port registers, the AND across the pairs and the counters, with room for the wires across
+set strip_min_rows 42                   ;# port registers, the merge of the pairs and the counters, with room for the wires across
+set sram_orientations {R180 MX}        ;# SRAMs 2p and 2p+1, pins facing their column and the read data at the top
 set pin_edge bottom
 set pin_layer_vertical M5
 set pin_layer_horizontal M4
 set pin_strap_clearance 0.25            ;# pins keep this far from the M5 straps at the south edge
 set macro_track_step_y 0.048            ;# M4 pitch, so that the SRAM pins sit on tracks
+set sliver_inset 0.1                    ;# north sliver obstructions stop this far from the SRAM corners
 set core_margin 0.27                    ;# one row north and south, so that the edge rails get their vias
 
 # TAPS
@@ -59,18 +61,20 @@ set cap_margin 10
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DFFASR* SDFL* DHL* DLL* ICG*}
 
 # CLOCK TREE
-# The tree is routed on M5, far below the platform's average clock wire, and its buffers are
-# strong enough for the clock slew limit at the slow corner. Each pair's two SRAM clock pins get
-# a branch of two buffers up the column, tapped from the register tree after it is built.
+# The tree is routed on M5, far below the platform's average clock wire. Its buffers are LVT, which
+# shortened the tree by 70 ps at the slow corner against RVT, and its clusters of up to 32 sinks
+# over 40 um took it from 594 buffers to 232. Each pair's two SRAM clock pins get a branch of two
+# buffers, tapped from the register tree after it is built.
 set clock_wire_layer M5
-set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
-set clock_root_buffer BUFx16f_ASAP7_75t_R
-set clock_max_slew 50
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_max_slew 60
 set clock_max_skew 25
+set clock_tree_options {-sink_clustering_size 32 -sink_clustering_max_diameter 40}
 set hung_clock_pins {fakeram_256x128 clk}
 set hung_cluster_span 20.0              ;# the two clock pins of a pair share a buffer
-set macro_head_buffer BUFx12f_ASAP7_75t_R  ;# beside the two SRAM clock pins
-set macro_tap_buffer BUFx12f_ASAP7_75t_R   ;# at the column's foot, on the register tree
+set macro_head_buffer BUFx12f_ASAP7_75t_L  ;# beside the two SRAM clock pins
+set macro_tap_buffer BUFx12f_ASAP7_75t_L   ;# at the column's foot, on the register tree
 set macro_tap_depth 1.0                 ;# below the SRAM row
 set macro_tap_reach 100.0               ;# tree nets driven this near the column are tried
 set macro_clock_lead 20                 ;# SRAM clock ahead of the registers' mean
@@ -78,6 +82,13 @@ set macro_clock_lead 20                 ;# SRAM clock ahead of the registers' me
 # TIMING REPAIR
 set setup_margin 10
 set hold_margin 15
+
+# CLOCK ECO
+# Clock pins over this slew at typical, on the routed layout's own extraction, get a larger leaf
+# buffer or a twin. It keeps 5 ps under the 60 ps limit for the difference between extractions.
+set clock_slew_target 55
+set clock_eco_rounds 3
+set routed_stage 10_eco
 
 # FILL
 # Each threshold voltage's rows need its own fillers, so that the implant layers stay unbroken.
@@ -90,3 +101,4 @@ foreach vt {R L SL} {
 
 # HAND-OFF VIEWS
 set views_sdc constraints/acl_bank_views.sdc
+set abstract_feed_pitch 10.8           ;# pitch of the M6 straps above that feed the bank's supply pins
