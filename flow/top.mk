@@ -8,6 +8,7 @@ TOP_THREADS ?= 4
 TOP_CPUS ?= 0-3
 BANK_LEF ?= build/acl_bank/final/acl_bank.lef
 BANK_LIB ?= build/acl_bank/final/acl_bank_slow.lib
+BANK_FAST_LIB ?= build/acl_bank/final/acl_bank_fast.lib
 TOP_RTL ?= $(addprefix rtl/,acl_pkg.sv acl_sync.sv acl_reset_sync.sv acl_clock_gate.sv acl_ecc_enc.sv \
   acl_ingress.sv acl_xbar.sv acl_fold.sv acl_combiner.sv acl_regs.sv acl_apb_bridge.sv bodrog_acl.sv)
 TOP_SDC = constraints/bodrog_acl_clocks.sdc constraints/bodrog_acl_ports.sdc constraints/bodrog_acl_banks.sdc
@@ -28,9 +29,12 @@ TOP_COMMON = flow/common.tcl $(TOP_SETTINGS) $(TOP_SDC) constraints/bodrog_acl_f
 
 # RUN-TIME PLATFORM
 # The ASAP7 platform with the bank's abstract and slow view beside its macros, so that the stage
-# scripts read the bank like any other macro. The abstract's pin row is cleared of obstructions,
-# and its supply straps are cut into pieces of the top's M6 strap pitch.
-$(T)/platform.stamp: $(BANK_LEF) $(BANK_LIB) flow/top/bank_abstract.tcl $(TOP_SETTINGS)
+# scripts read the bank like any other macro, with its fast view beside for the hold repair. All
+# are the bank's hand-off views as they are.
+$(T)/platform.sum: $(BANK_LEF) $(BANK_LIB) $(BANK_FAST_LIB) FORCE
+	$(call content_sum,$(filter-out FORCE,$^))
+
+$(T)/platform.stamp: $(T)/platform.sum
 	rm -rf $(TOP_PLATFORM)
 	mkdir -p $(TOP_PLATFORM)/lef $(TOP_PLATFORM)/lib/NLDM
 	for entry in $(FLOW_HOME)/platforms/asap7/*; do \
@@ -38,12 +42,16 @@ $(T)/platform.stamp: $(BANK_LEF) $(BANK_LIB) flow/top/bank_abstract.tcl $(TOP_SE
 	done
 	ln -s $(FLOW_HOME)/platforms/asap7/lef/* $(TOP_PLATFORM)/lef/
 	ln -s $(FLOW_HOME)/platforms/asap7/lib/NLDM/* $(TOP_PLATFORM)/lib/NLDM/
-	tclsh flow/top/bank_abstract.tcl $(BANK_LEF) $(TOP_PLATFORM)/lef/acl_bank.lef $(TOP_SETTINGS)
+	cp $(BANK_LEF) $(TOP_PLATFORM)/lef/acl_bank.lef
 	cp $(BANK_LIB) $(TOP_PLATFORM)/lib/NLDM/acl_bank.lib
+	cp $(BANK_FAST_LIB) $(TOP_PLATFORM)/lib/NLDM/acl_bank_fast.lib
 	touch $@
 
 # SYNTHESIS
-$(T)/synth/bodrog_acl.v: $(TOP_RTL) tools/synth_top.tcl $(TOP_SDC) constraints/bodrog_acl_flow.sdc $(T)/platform.stamp
+$(T)/synth.sum: $(TOP_RTL) tools/synth_top.tcl $(TOP_SDC) constraints/bodrog_acl_flow.sdc $(T)/platform.sum FORCE
+	$(call content_sum,$(filter-out FORCE,$^))
+
+$(T)/synth/bodrog_acl.v: $(T)/synth.sum $(T)/platform.stamp
 	@mkdir -p $(@D)
 	SYNTH_TOP=bodrog_acl SYNTH_SOURCES="$(TOP_RTL)" SYNTH_SDC=constraints/bodrog_acl_flow.sdc \
 	  SYNTH_MACRO_LIBS=$(TOP_PLATFORM)/lib/NLDM/acl_bank.lib SYNTH_BLACKBOXES=acl_bank SYNTH_OUT=$(T)/synth \
@@ -52,9 +60,13 @@ $(T)/synth/bodrog_acl.v: $(TOP_RTL) tools/synth_top.tcl $(TOP_SDC) constraints/b
 	@grep -E "FLOW-040" $(T)/synth/synth.log
 
 # LAYOUT STAGES
+# As in the bank's flow, a stage reruns only when the content of its inputs changes.
 # $(call top_stage,name,script,input)
 define top_stage
-$(T)/$(1).odb: $(3) $(2) $(TOP_COMMON)
+$(T)/$(1).sum: $(3) $(2) $(TOP_COMMON) FORCE
+	$$(call content_sum,$$(filter-out FORCE,$$^))
+
+$(T)/$(1).odb: $(T)/$(1).sum
 	$$(TOP_STAGE) $(2) > $(T)/$(1).log 2>&1 || (tail -30 $(T)/$(1).log; exit 1)
 endef
 
@@ -62,7 +74,10 @@ $(eval $(call top_stage,1_floorplan,flow/top/floorplan.tcl,$(T)/synth/bodrog_acl
 $(eval $(call top_stage,2_pdn,flow/top/pdn.tcl,$(T)/1_floorplan.odb))
 
 # The scan swap rebuilds every flop outside its group, so the cells join their regions after it.
-$(T)/3_scan.odb: $(T)/2_pdn.odb flow/scan_swap.tcl flow/top/regions.tcl $(TOP_COMMON)
+$(T)/3_scan.sum: $(T)/2_pdn.odb flow/scan_swap.tcl flow/top/regions.tcl $(TOP_COMMON) FORCE
+	$(call content_sum,$(filter-out FORCE,$^))
+
+$(T)/3_scan.odb: $(T)/3_scan.sum
 	$(TOP_STAGE) flow/scan_swap.tcl > $(T)/3_scan.log 2>&1 || (tail -30 $(T)/3_scan.log; exit 1)
 	$(TOP_STAGE) flow/top/regions.tcl > $(T)/3_regions.log 2>&1 || (tail -30 $(T)/3_regions.log; exit 1)
 
@@ -73,7 +88,7 @@ $(eval $(call top_stage,7_groute,flow/global_route.tcl,$(T)/6_place.odb))
 $(eval $(call top_stage,8_cts,flow/cts.tcl,$(T)/6_place.odb))
 $(eval $(call top_stage,9_groute,flow/route_global.tcl,$(T)/8_cts.odb))
 $(eval $(call top_stage,10_route,flow/route_detail.tcl,$(T)/9_groute.odb))
-$(eval $(call top_stage,10_eco,flow/top/eco_clock.tcl,$(T)/10_route.odb))
+$(eval $(call top_stage,10_eco,flow/eco_clock.tcl,$(T)/10_route.odb))
 $(eval $(call top_stage,11_final,flow/finish.tcl,$(T)/10_eco.odb))
 
 # LAYOUT STREAM

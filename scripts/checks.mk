@@ -132,7 +132,7 @@ project-checks:
 	scripts/run_checks.sh flat-timing clock-latency scan-shift-bank scan-shift-top tb tb-four-state target-check ir-check bump-sources-check
 
 # BUMPS
-# The top's IR sources against the bump grid of its layout settings, on the die fixed at RTL freeze.
-TOP_DIE ?= 616.896 385.56
+# The top's IR sources against the bump grid of its layout settings, on the die of the adopted floorplan.
+TOP_DIE ?= 581.256 363.15
 bump-sources-check: scripts/bump_sources.py
 	python3 scripts/bump_sources.py --die $(TOP_DIE) --settings flow/top/settings.tcl --check signoff/bodrog_acl.toml

@@ -35,6 +35,26 @@ foreach inst [macro_instances] {
 }
 set pin_edges [lsort -unique -real $pin_edges]
 lassign $m6_strap width spacing pitch
+
+# The bank's abstract cuts its supply straps into pieces of the pitch that the top feeds them at,
+# besides the short shapes at its edges.
+set bank_master [[lindex [macro_instances] 0] getMaster]
+set bank_height [expr {double([$bank_master getHeight]) / $micron}]
+set pieces 0
+foreach mterm [$bank_master getMTerms] {
+  if {[$mterm getName] ne "VDD"} continue
+  foreach mpin [$mterm getMPins] {
+    foreach box [$mpin getGeometry] {
+      if {[[$box getTechLayer] getName] eq "M5" && [$box xMin] == [[lindex [$mpin getGeometry] 0] xMin]
+          && [$box getDY] > $micron} {
+        incr pieces
+      }
+    }
+  }
+}
+if {$pieces != max(1, round($bank_height / $pitch))} {
+  error "the bank's abstract has $pieces supply pieces a strap, and the M6 pitch of $pitch um asks for [expr {max(1, round($bank_height / $pitch))}]"
+}
 set band [expr {2 * $width + $spacing}]
 set best_clearance -1
 for {set offset 0.0} {$offset < $pitch} {set offset [expr {$offset + $m6_track_pitch}]} {
@@ -124,6 +144,12 @@ set west_low $floor
 set_io_pin_constraint -pin_names [get_ports $west_pins] -region [format "left:%.3f-%.3f" $west_low $west_high]
 set_io_pin_constraint -pin_names [get_ports $east_pins] -region [format "right:%.3f-%.3f" $east_low $east_high]
 set_io_pin_constraint -pin_names [get_ports $south_pins] -region [format "bottom:%.3f-%.3f" $south_low $south_high]
+
+# The clock enters at the middle of the south edge, the point of that edge nearest to all eight
+# bank clock pins and the centre's registers.
+set die_middle [expr {([[$block getDieArea] xMin] + [[$block getDieArea] xMax]) / 2.0 / $micron}]
+set_io_pin_constraint -pin_names [get_ports $clock_entry_pins] \
+  -region [format "bottom:%.3f-%.3f" [expr {$die_middle - $clock_entry_span / 2}] [expr {$die_middle + $clock_entry_span / 2}]]
 
 set die [$block getDieArea]
 set excluded {}

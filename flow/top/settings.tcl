@@ -40,7 +40,9 @@ set pin_layers_horizontal {M4 M6}
 set pin_layers_vertical {M5 M7}
 set west_pins {west_*}
 set east_pins {east_*}
-set south_pins {clk rst_n pclk presetn apb_* scan_en test_mode scan_in* scan_out*}
+set south_pins {rst_n pclk presetn apb_* scan_en test_mode scan_in* scan_out*}
+set clock_entry_pins {clk}
+set clock_entry_span 4.0
 set pin_strap_clearance 0.25            ;# pins keep this far from straps that reach the die's edge
 
 # TAPS
@@ -76,6 +78,7 @@ set top_fingers 4
 # Clock pins over this slew at typical, on the routed layout's own extraction, get a larger leaf
 # buffer or a twin. It keeps 5 ps under the 60 ps limit for the difference between extractions.
 set clock_slew_target 55
+set clock_eco_rounds 3
 set routed_stage 10_eco
 
 # SCAN
@@ -119,14 +122,20 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* SDFL* DHL* DLL* ICG*}
 set place_repair_setup 1                ;# the crossings to far banks need repair before the tree
 
 # CLOCK TREE
-# One tree from the centre over the top's registers and the banks' clock pins. The tree builder
-# counts each bank's pin with the latency of the bank's own tree from its timing view, so the
-# bank's registers come with the top's. Its long wires run over the banks on M6 and M7.
+# One tree from the clock entry over the top's registers and the banks' clock pins. The tree
+# builder counts each bank's pin with the latency of the bank's own tree from its timing view, so
+# the bank's registers come with the top's. Its long wires run over the banks on M6 and M7. LVT
+# buffers, as in the bank, and clusters of up to 32 sinks over 40 um.
 set clock_wire_layer M6
-set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
-set clock_root_buffer BUFx16f_ASAP7_75t_R
-set clock_max_slew 50
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_max_slew 60
 set clock_max_skew 25
+set clock_tree_options {-sink_clustering_size 32 -sink_clustering_max_diameter 40}
+# The west input registers take their beats 30 ps ahead of the tree's latency. Input budgets count
+# from the mean arrival, and the tree otherwise clocked these registers, the furthest from the
+# clock entry, 36 ps after the mean at the fast corner, which took 2,900 hold buffers.
+set clock_pin_offsets {u_ingress.* -30}
 
 # TIMING REPAIR
 set setup_margin 10
