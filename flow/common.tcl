@@ -82,11 +82,8 @@ proc save_stage {name} {
   write_def $build/$name.def
 }
 
-# Reads constraints and stops the run on any warning, such as a name that matches nothing. The
-# timer notes where one net drives inputs of several copies of a hardened block, which a
-# block's timing model cannot tell; that note is not about the constraints.
+# Reads constraints and stops the run on any warning, such as a name that matches nothing.
 proc read_constraints {file} {
-  suppress_message STA 3792
   with_output_to_variable text {read_sdc $file}
   puts -nonewline $text
   if {[regexp -nocase {warning|error} $text]} {
