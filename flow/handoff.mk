@@ -8,6 +8,7 @@ HANDOFF_CPUS ?= 8-11
 HANDOFF_THREADS ?= 4
 HANDOFF_MODES := func shift
 HANDOFF_STAGE = taskset -c $(HANDOFF_CPUS) env $(RUN_STAGE)
+HANDOFF_TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 
 $(HANDOFF)/%: private THREADS = $(HANDOFF_THREADS)
 
@@ -131,9 +132,10 @@ HANDOFF_TOP_VIEWS = $(addprefix $(HT)/bodrog_acl,.gds .lef .v _pins.txt) \
 handoff: $(HANDOFF_BANK_VIEWS) $(HANDOFF_TOP_VIEWS)
 
 # CHECK
-# Pins of every view against the RTL's top module, the abstract's size against the final DEF, and
-# the top's arcs at the west inputs and east outputs against flat timing of both netlists with
-# their parasitics, at each corner. HANDOFF_CHECKED may name a copy of the views' folder.
+# Pins of every view against the RTL's top module, the abstract's size against the final DEF, each
+# signal pin's channel from the die edge and what the abstract leaves open against the final DEF's
+# routing, and the top's arcs at the west inputs and east outputs against flat timing of both
+# netlists with their parasitics, at each corner. HANDOFF_CHECKED may name a copy of the views' folder.
 HANDOFF_CHECKED ?= $(HANDOFF)
 HANDOFF_TOLERANCE ?= 2.0
 HANDOFF_TIMEOUT ?= 1800
@@ -171,7 +173,7 @@ $(HC)/flat_%.txt: $(HC)/flat_%.sum
 
 # $(call level_views,design,folder)
 level_views = --design $(1) --rtl-ports $(HC)/$(1)_rtl_ports.txt --lef $(2)/$(1).lef --netlist $(2)/$(1).v \
-  --liberty $(foreach corner,$(VIEW_CORNERS),$(corner)=$(2)/$(1)_$(corner).lib)
+  --liberty $(foreach corner,$(VIEW_CORNERS),$(corner)=$(2)/$(1)_$(corner).lib) --tech-lef $(HANDOFF_TECH_LEF)
 
 handoff-check: handoff $(HC)/acl_bank_rtl_ports.txt $(HC)/bodrog_acl_rtl_ports.txt \
   $(foreach corner,$(VIEW_CORNERS),$(HC)/flat_$(corner).txt) scripts/check_handoff.py scripts/liberty.py

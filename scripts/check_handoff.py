@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import fnmatch
+import math
 import pathlib
 import re
 import sys
@@ -159,6 +160,351 @@ def netlist_view(path, design):
     return bits
 
 
+# PIN ACCESS
+EPSILON = 1e-6
+EDGES = ("west", "east", "south", "north")
+
+
+def overlaps(first, second):
+    return (min(first[2], second[2]) - max(first[0], second[0]) > EPSILON
+            and min(first[3], second[3]) - max(first[1], second[1]) > EPSILON)
+
+
+def touches(first, second):
+    return (min(first[2], second[2]) - max(first[0], second[0]) > -EPSILON
+            and min(first[3], second[3]) - max(first[1], second[1]) > -EPSILON)
+
+
+def rectangle(fields, scale=1.0):
+    low_x, low_y, high_x, high_y = (float(value) / scale for value in fields)
+    return (min(low_x, high_x), min(low_y, high_y), max(low_x, high_x), max(low_y, high_y))
+
+
+def tech_rules(path):
+    """Width, spacing and end-of-line spacing of each routing layer, and each via's shapes, in um."""
+    layers, vias = {}, {}
+    block, name, layer = None, None, None
+    for line in need(path).read_text().splitlines():
+        line = line.split("#")[0]
+        fields = line.split()
+        if not fields:
+            continue
+        if block is None and fields[0] in ("LAYER", "VIA") and len(fields) in (2, 3) and fields[-1] != ";":
+            block, name = fields[0], fields[1]
+            if block == "LAYER":
+                layers[name] = {"routing": False}
+            else:
+                vias[name] = []
+            continue
+        if block and fields[:2] == ["END", name]:
+            block = None
+            continue
+        if block == "LAYER":
+            entry = layers[name]
+            if fields[:3] == ["TYPE", "ROUTING", ";"]:
+                entry["routing"] = True
+            elif fields[0] in ("WIDTH", "SPACING") and len(fields) == 3 and fields[2] == ";":
+                entry.setdefault(fields[0].lower(), float(fields[1]))
+            match = re.search(r"ENDOFLINE (\S+)", line)
+            if match:
+                entry.setdefault("end_of_line", float(match.group(1)))
+        elif block == "VIA":
+            if fields[0] == "LAYER":
+                layer = fields[1]
+            elif fields[0] == "RECT":
+                vias[name].append((layer, rectangle(fields[1:5])))
+    routing = {}
+    for name, entry in layers.items():
+        if entry["routing"]:
+            if "width" not in entry:
+                raise CheckError(f"{path}: routing layer {name} has no WIDTH")
+            routing[name] = entry
+    if not routing:
+        raise CheckError(f"{path}: no routing layers")
+    return routing, vias
+
+
+def lef_geometry(path, design):
+    """The outline, each pin's use and shapes, and the obstructions by layer, of a macro."""
+    text = need(path).read_text()
+    macro = re.search(rf"^MACRO {re.escape(design)}\s*$(.*?)^END {re.escape(design)}\s*$", text, re.M | re.S)
+    if not macro:
+        raise CheckError(f"{path}: no MACRO {design}")
+    size = re.search(r"^\s*SIZE (\S+) BY (\S+) ;", macro.group(1), re.M)
+    if not size:
+        raise CheckError(f"{path}: MACRO {design} has no SIZE")
+    origin = re.search(r"^\s*ORIGIN (\S+) (\S+) ;", macro.group(1), re.M)
+    if origin and (float(origin.group(1)), float(origin.group(2))) != (0.0, 0.0):
+        raise CheckError(f"{path}: MACRO {design} has an ORIGIN other than 0 0")
+    pins, obstructions = {}, {}
+    for name, body in re.findall(r"^  PIN (\S+)\s*$(.*?)^  END \1\s*$", macro.group(1), re.M | re.S):
+        use = re.search(r"^\s*USE (\S+) ;", body, re.M)
+        pins[name] = {"use": use.group(1) if use else "SIGNAL", "shapes": shapes_of(path, name, body)}
+    obstruction = re.search(r"^  OBS\s*$(.*?)^  END\s*$", macro.group(1), re.M | re.S)
+    if obstruction:
+        for layer, box in shapes_of(path, "OBS", obstruction.group(1)):
+            obstructions.setdefault(layer, []).append(box)
+    return {"size": (float(size.group(1)), float(size.group(2))), "pins": pins, "obstructions": obstructions}
+
+
+def shapes_of(path, owner, body):
+    shapes = []
+    layer = None
+    for line in body.splitlines():
+        fields = line.split()
+        if not fields or fields[0] in ("PORT", "END", "DIRECTION", "USE", "SHAPE", "CLASS"):
+            continue
+        if fields[0] == "LAYER":
+            layer = fields[1]
+        elif fields[0] == "RECT" and len(fields) == 6 and fields[5] == ";" and layer:
+            shapes.append((layer, rectangle(fields[1:5])))
+        else:
+            raise CheckError(f"{path}: unparsed line in {owner}: {line.strip()}")
+    return shapes
+
+
+def nearest_edge(box, size):
+    width, height = size
+    distances = {"west": box[0], "east": width - box[2], "south": box[1], "north": height - box[3]}
+    return min(EDGES, key=lambda edge: distances[edge])
+
+
+def approach(box, edge, spacing):
+    """The channel from outside the die over the pin, one spacing wider than the pin on either side."""
+    x0, y0, x1, y1 = box
+    return {"west": (-math.inf, y0 - spacing, x1, y1 + spacing), "east": (x0, y0 - spacing, math.inf, y1 + spacing),
+            "south": (x0 - spacing, -math.inf, x1 + spacing, y1), "north": (x0 - spacing, y0, x1 + spacing, math.inf)}[edge]
+
+
+def check_pin_access(label, geometry, rules):
+    problems = []
+    counts = {}
+    for name, pin in sorted(geometry["pins"].items()):
+        if pin["use"] in ("POWER", "GROUND"):
+            continue
+        if not pin["shapes"]:
+            problems.append(f"{name} has no shape")
+        for layer, box in pin["shapes"]:
+            if layer not in rules or "spacing" not in rules[layer]:
+                problems.append(f"{name} is on {layer}, which has no routing spacing")
+                continue
+            edge = nearest_edge(box, geometry["size"])
+            blocking = geometry["obstructions"].get(layer, [])
+            if any(overlaps(box, other) for other in blocking):
+                problems.append(f"{name} is covered by a {layer} obstruction")
+            elif any(overlaps(approach(box, edge, rules[layer]["spacing"]), other) for other in blocking):
+                problems.append(f"{name} has no clear {layer} channel from the {edge} edge")
+            counts[(edge, layer)] = counts.get((edge, layer), 0) + 1
+    if not counts and not problems:
+        problems.append("no signal pins")
+    summary = ", ".join(f"{count} {layer} on the {edge} edge" for (edge, layer), count in sorted(counts.items()))
+    return report(f"{label} pin access", problems, f"each signal pin clear over its channel from the edge ({summary})",
+                  "pins without access")
+
+
+# OPENINGS AGAINST THE LAYOUT
+def def_statements(handle, section):
+    """Each statement of a DEF section, as its tokens."""
+    statement = []
+    for line in handle:
+        if line.startswith(f"END {section}"):
+            if statement:
+                raise CheckError(f"{section} ends inside a statement")
+            return
+        statement.extend(line.split())
+        if statement and statement[-1] == ";":
+            yield statement
+            statement = []
+    raise CheckError(f"{section} has no end")
+
+
+def generated_via(tokens, scale):
+    """The metal shapes of a via that the DEF generates from a rule."""
+    values = {}
+    index = 0
+    while index < len(tokens):
+        if tokens[index] == "+":
+            key = tokens[index + 1]
+            count = {"VIARULE": 1, "CUTSIZE": 2, "LAYERS": 3, "CUTSPACING": 2, "ENCLOSURE": 4, "ROWCOL": 2}.get(key)
+            if count is None:
+                raise CheckError(f"unparsed via field {key}")
+            values[key] = tokens[index + 2:index + 2 + count]
+            index += 2 + count
+        else:
+            index += 1
+    cut_x, cut_y = (int(value) for value in values["CUTSIZE"])
+    space_x, space_y = (int(value) for value in values["CUTSPACING"])
+    rows, columns = (int(value) for value in values["ROWCOL"])
+    bottom_x, bottom_y, top_x, top_y = (int(value) for value in values["ENCLOSURE"])
+    half_x = (columns * cut_x + (columns - 1) * space_x) / 2
+    half_y = (rows * cut_y + (rows - 1) * space_y) / 2
+    bottom, _, top = values["LAYERS"]
+    return [(bottom, rectangle((-half_x - bottom_x, -half_y - bottom_y, half_x + bottom_x, half_y + bottom_y), scale)),
+            (top, rectangle((-half_x - top_x, -half_y - top_y, half_x + top_x, half_y + top_y), scale))]
+
+
+def route_shapes(tokens, special, widths, vias, scale):
+    """(layer, rectangle) of each wire, patch and via of a net's routing, in um."""
+    index = 0
+    while index < len(tokens) and tokens[index] not in ("ROUTED", "FIXED", "COVER"):
+        index += 1
+    while index < len(tokens) and tokens[index] in ("ROUTED", "FIXED", "COVER", "NEW"):
+        layer = tokens[index + 1]
+        index += 2
+        width = widths.get(layer, 0.0)
+        if special:
+            width = int(tokens[index]) / scale
+            index += 1
+        last = None
+        while tokens[index] not in ("NEW", ";"):
+            token = tokens[index]
+            if token == "+" and tokens[index + 1] == "SHAPE":
+                index += 3
+            elif token == "+" and tokens[index + 1] in ("ROUTED", "FIXED", "COVER"):
+                index += 1
+                break
+            elif token == "+":
+                return
+            elif token == "(":
+                close = tokens.index(")", index)
+                x = last[0] if tokens[index + 1] == "*" else int(tokens[index + 1]) / scale
+                y = last[1] if tokens[index + 2] == "*" else int(tokens[index + 2]) / scale
+                # Regular wires run on half their width past each end, the supply grid's stop at them.
+                extension = int(tokens[index + 3]) / scale if close == index + 4 else 0.0 if special else width / 2
+                if last is not None:
+                    low_x, high_x = sorted((last[0], x))
+                    low_y, high_y = sorted((last[1], y))
+                    if low_y == high_y:
+                        yield layer, (low_x - extension, low_y - width / 2, high_x + extension, high_y + width / 2)
+                    else:
+                        yield layer, (low_x - width / 2, low_y - extension, high_x + width / 2, high_y + extension)
+                last = (x, y)
+                index = close + 1
+            elif token == "RECT":
+                offset = rectangle(tokens[index + 2:index + 6], scale)
+                yield layer, (last[0] + offset[0], last[1] + offset[1], last[0] + offset[2], last[1] + offset[3])
+                index += 7
+            elif token in ("MASK", "TAPERRULE", "STYLE"):
+                index += 2
+            elif token in ("TAPER", "VIRTUAL"):
+                index += 1
+            elif token in vias:
+                for via_layer, box in vias[token]:
+                    yield via_layer, (last[0] + box[0], last[1] + box[1], last[0] + box[2], last[1] + box[3])
+                index += 1
+            else:
+                raise CheckError(f"unparsed routing token {token}")
+
+
+def uncovered(box, cover):
+    """The parts of a rectangle outside every rectangle of a cover."""
+    pieces = [box]
+    for other in cover:
+        remaining = []
+        for piece in pieces:
+            if not overlaps(piece, other):
+                remaining.append(piece)
+                continue
+            left, right = max(piece[0], other[0]), min(piece[2], other[2])
+            for part in ((piece[0], piece[1], left, piece[3]), (right, piece[1], piece[2], piece[3]),
+                         (left, piece[1], right, max(piece[1], other[1])), (left, min(piece[3], other[3]), right, piece[3])):
+                if part[2] - part[0] > EPSILON and part[3] - part[1] > EPSILON:
+                    remaining.append(part)
+        pieces = remaining
+        if not pieces:
+            break
+    return pieces
+
+
+def check_openings(label, path, geometry, rules, tech_vias):
+    """Every part of the layout's routing that no obstruction covers must belong to a pin's net and touch
+    that pin, directly or through other open parts of the net. Cells' own shapes are not read."""
+    bucket = 5.0
+    index = {}
+    for layer, boxes in geometry["obstructions"].items():
+        for box in boxes:
+            for column in range(int(box[0] // bucket), int(box[2] // bucket) + 1):
+                for row in range(int(box[1] // bucket), int(box[3] // bucket) + 1):
+                    index.setdefault((layer, column, row), []).append(box)
+
+    scale = None
+    vias = dict(tech_vias)
+    rule_widths = {}
+    pin_shapes = {}
+    open_parts = {}
+    widths = {layer: entry["width"] for layer, entry in rules.items()}
+    problems = []
+    counts = {"shapes": 0, "open": 0}
+
+    def inspect(net, layer, box):
+        counts["shapes"] += 1
+        if layer not in rules:
+            return
+        nearby = {id(other): other for column in range(int(box[0] // bucket), int(box[2] // bucket) + 1)
+                  for row in range(int(box[1] // bucket), int(box[3] // bucket) + 1)
+                  for other in index.get((layer, column, row), [])}
+        pieces = uncovered(box, nearby.values())
+        if not pieces:
+            return
+        counts["open"] += 1
+        open_parts.setdefault((net, layer), []).extend(pieces)
+
+    with open(need(path)) as handle:
+        for line in handle:
+            fields = line.split()
+            if not fields:
+                continue
+            if line.startswith("UNITS DISTANCE MICRONS"):
+                scale = int(fields[3])
+            if fields[0] in ("VIAS", "NONDEFAULTRULES", "PINS", "NETS", "SPECIALNETS") and scale is None:
+                raise CheckError(f"{path}: {fields[0]} ahead of UNITS")
+            if fields[0] == "VIAS":
+                for tokens in def_statements(handle, "VIAS"):
+                    if "RECT" in tokens:
+                        vias[tokens[1]] = [(tokens[position + 1], rectangle(
+                            (tokens[position + 3], tokens[position + 4], tokens[position + 7], tokens[position + 8]), scale))
+                            for position, token in enumerate(tokens) if token == "RECT"]
+                    else:
+                        vias[tokens[1]] = generated_via(tokens[2:-1], scale)
+            elif fields[0] == "NONDEFAULTRULES":
+                for tokens in def_statements(handle, "NONDEFAULTRULES"):
+                    rule_widths[tokens[1]] = {tokens[position + 1]: int(tokens[position + 3]) / scale
+                                              for position, token in enumerate(tokens) if token == "LAYER"}
+            elif fields[0] == "PINS":
+                for tokens in def_statements(handle, "PINS"):
+                    name = tokens[1].replace("\\", "")
+                    net = tokens[tokens.index("NET") + 1].replace("\\", "")
+                    for layer, box in geometry["pins"].get(name, {}).get("shapes", []):
+                        pin_shapes.setdefault((net, layer), []).append(box)
+            elif fields[0] in ("NETS", "SPECIALNETS"):
+                if not pin_shapes:
+                    raise CheckError(f"{path}: no pin of the abstract is in the PINS section ahead of {fields[0]}")
+                for tokens in def_statements(handle, fields[0]):
+                    net = tokens[1].replace("\\", "")
+                    net_widths = widths
+                    if "NONDEFAULTRULE" in tokens:
+                        net_widths = {**widths, **rule_widths[tokens[tokens.index("NONDEFAULTRULE") + 1]]}
+                    for layer, box in route_shapes(tokens, fields[0] == "SPECIALNETS", net_widths, vias, scale):
+                        inspect(net, layer, box)
+    if not counts["shapes"]:
+        raise CheckError(f"{path}: no routing")
+
+    for (net, layer), parts in sorted(open_parts.items()):
+        reached = list(pin_shapes.get((net, layer), []))
+        waiting = parts
+        while waiting:
+            joined = [part for part in waiting if any(touches(part, other) for other in reached)]
+            if not joined:
+                break
+            reached.extend(joined)
+            waiting = [part for part in waiting if part not in joined]
+        for part in waiting:
+            problems.append(f"{net} open on {layer} at ({part[0]:.3f} {part[1]:.3f}) ({part[2]:.3f} {part[3]:.3f})")
+    return report(f"{label} openings", problems,
+                  f"{counts['open']} of {counts['shapes']} routing shapes open, each joined to a pin of its own net",
+                  "open shapes away from a pin of their own net")
+
+
 def compare_ports(label, view, rtl):
     view_buses, rtl_buses = buses(view), buses(rtl)
     problems = []
@@ -181,9 +527,9 @@ def format_bus(entry):
     return f"{direction} [{span[0]}:{span[1]}]"
 
 
-def report(label, problems, summary):
+def report(label, problems, summary, noun="differences"):
     if problems:
-        print(f"FAIL {label}: {len(problems)} differences: " + "; ".join(problems[:8]))
+        print(f"FAIL {label}: {len(problems)} {noun}: " + "; ".join(problems[:8]))
         return False
     print(f"pass {label}: {summary}")
     return True
@@ -281,6 +627,7 @@ def main():
     parser.add_argument("--liberty", nargs="+", required=True, help="CORNER=FILE for each corner")
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--def", dest="layout", required=True)
+    parser.add_argument("--tech-lef", required=True, help="technology LEF, for the layers' spacing and the vias")
     parser.add_argument("--flat", nargs="*", default=[], help="CORNER=FILE of a flat session's figures")
     parser.add_argument("--inputs", nargs="*", default=[], help="patterns of the inputs whose arcs are compared")
     parser.add_argument("--outputs", nargs="*", default=[], help="patterns of the outputs whose arcs are compared")
@@ -302,6 +649,11 @@ def main():
         passed &= report("LEF size", [f"SIZE {size[0]} BY {size[1]}, DIEAREA {die[0]} by {die[1]} um"]
                          if max(abs(size[0] - die[0]), abs(size[1] - die[1])) > 0.0005 else [],
                          f"{size[0]} by {size[1]} um, equal to the DIEAREA")
+
+        rules, tech_vias = tech_rules(args.tech_lef)
+        geometry = lef_geometry(args.lef, args.design)
+        passed &= check_pin_access("LEF", geometry, rules)
+        passed &= check_openings("LEF", args.layout, geometry, rules, tech_vias)
 
         if args.flat:
             if args.tolerance is None or not args.inputs or not args.outputs:
