@@ -1,9 +1,10 @@
 Integration notes
 =================
 
-Bodrog-ACL is handed to chip integration as one hard block per forwarding
-pipeline. These notes give what the chip needs to place, connect, time and
-test it. The ports and their behaviour are in the interface document.
+Bodrog-ACL is handed to chip integration as one hard block, ``bodrog_acl``,
+for each forwarding pipeline, so the chip carries four. The block contains
+eight copies of the hardened bank partition ``acl_bank``, whose views are
+handed off too. The ports and their behaviour are in the interface document.
 
 Hand-off views
 --------------
@@ -76,54 +77,344 @@ wrong corner (46 ps and more between the slow and fast views) or the derate coun
 about 700 ps). An arc that is missing, or a port without a timed path in
 the flat session, fails the check.
 
-Placement and pins
-------------------
+Outline and placement
+---------------------
 
-The block is a rectangle of about 1.6:1, long side west to east. Key beats
-enter on the west edge, results leave on the east edge, and APB, clocks,
-resets and test come in on the south edge. The parser should sit west of the
-block and the action stage east of it, a channel away.
+=============== ================== ==========
+Block           Outline (um)       Area (um2)
+=============== ================== ==========
+``bodrog_acl``  581.256 x 363.150  211,083
+``acl_bank``    181.764 x 98.010   17,815
+=============== ================== ==========
+
+The top's outline follows from the bank's. The banks stand 3-2-3 with
+channels of 11.988 um between columns and 11.880 um between rows, and
+margins of 5.994 um (111 sites) to the west and east edges and 5.94 um
+(22 rows) to the north and south edges:
+
+- width: 2 x 5.994 + 3 x 181.764 + 2 x 11.988 = 581.256 um;
+- height: the width over 1.6, rounded to whole rows of 0.27 um, which gives
+  363.150 um (1.601:1);
+- middle row: 363.150 - 2 x 5.94 - 2 x 98.010 - 2 x 11.880 = 131.49 um. The
+  west bank sits at its top and the east bank at its foot, which leaves a
+  33.48 um strip under the west bank for the west input registers and one
+  over the east bank for the east output registers.
+
+The parser is placed west of the block and the action stage east of it,
+each a channel away. APB, the clocks, the resets and test come from the
+south. The block is handed off for R0. MX would keep the west and east
+edges but bring APB, clocks and test in from the north and move the bump
+rows to other offsets from the origin. MY and R180 put the key inputs on
+the east edge and must not be used.
+
+Around the block the chip keeps:
+
+- no cell or wire over the block, because the top uses all nine metal
+  layers (signals on M1 to M7, supply on M1, M2 and M5 to M9);
+- a placement halo of 1 um, as the top keeps around each bank, because the
+  block's rows and implant layers run to its outline, where each row ends
+  in a tap cell;
+- a channel west of the block that brings the 522 key wires to about 41 um
+  of edge on M4 and M6, about one track in three of each layer;
+- the block's origin on the phase of the chip's 50 um bump grid, so that
+  the bumps in `Power`_ fall on chip bumps.
+
+Pins
+----
+
+The pin tables ``handoff/bodrog_acl_pins.txt`` and
+``handoff/acl_bank_pins.txt`` are the full listing, one line a signal pin.
+The groups below are from the top's final layout of run t21, with offsets
+along the edge from the die's lower left corner.
+
+============== ========================================== ====== ================== ==============
+Group          Ports                                      Edge   Layers (pins)      Offset (um)
+============== ========================================== ====== ================== ==============
+Key beats      ``west_*`` (522 bits)                      west   M4 (299), M6 (223) 108.6 to 149.2
+Results        ``east_*`` (14 bits)                       east   M4 (8), M6 (6)     213.8 to 214.5
+APB            ``apb_*`` (81 bits)                        south  M5 (48), M7 (33)   201.1 to 302.3
+Clocks, resets ``clk``, ``pclk``, ``rst_n``, ``presetn``  south  M5 (3), M7 (1)     287.9 to 290.7
+Test           ``scan_en``, ``test_mode``,                south  M5 (50), M7 (40)   199.8 to 381.5
+               ``scan_in[43:0]``, ``scan_out[43:0]``
+Supply         ``VDD``, ``VSS``                           top    M9                 see `Power`_
+============== ========================================== ====== ================== ==============
+
+The west pins face the west strip (115.8 to 149.3 um) and the channel
+under it, and the east pins stand at the foot of the east strip. The south
+pins lie under the south middle bank. ``clk`` enters at 288.6 um, near the
+middle of the edge (290.6 um), which is the point of the south edge nearest
+the eight bank clock pins and the centre.
+
+The bank's 383 signal pins are on M5 along its south edge (in R0), from
+11.2 to 153.5 um. The top's wires reach them along M5 from the channel.
+
+Port budgets
+------------
+
+Every budget counts from the mean clock arrival at the registers on port
+paths of its clock, at each corner (see `Clocks`_). No early arrival is
+credited. The minimum delay is 0 on every port, so an input may change at
+the reference edge and an output is held until it.
+
+================== ======== ====== =========================================
+Ports              Clock    Budget Meaning for the chip
+================== ======== ====== =========================================
+``west_*``         ``clk``  380 ps The parser's data reach the pins at most
+                                   380 ps after the reference edge
+``east_*``         ``clk``  470 ps The action stage has 470 ps from the pins
+                                   to its registers, setup included
+``apb_*`` inputs   ``pclk`` 2.2 ns The APB master's data reach the pins at
+                                   most 2.2 ns after the reference edge
+``apb_*`` outputs  ``pclk`` 2.2 ns The APB master has 2.2 ns from the pins
+                                   to its registers, setup included
+Every port, shift  both     3.0 ns Each way, of the 10 ns shift period
+================== ======== ====== =========================================
+
+``rst_n`` and ``presetn`` are asynchronous (see `Resets`_). ``scan_in`` and
+``scan_out`` are false paths in the functional mode.
+
+The bank's budgets split each crossing between the top and the bank. The
+top keeps 65% of the period on each side, for wires of up to about 350 um
+from the centre on M6 and M7. A request therefore reaches a bank pin at most
+612 ps after the bank's reference edge, and a return must leave a bank pin
+by 329 ps. Each bank port has a single register just inside the pin edge
+(E2 on the way in, E5 and the counter snapshots on the way out), which
+needs about 150 ps. The bank's reference is the mean arrival at its 373
+port registers, 184.9 ps after its ``clk`` pin at SS in run b36.
+
+The table operation fields (``mnt_op``, ``mnt_sram``, ``mnt_row`` and
+``mnt_wdata``) are timed over two cycles from the top's maintenance
+registers to the banks (multicycle setup 2, hold 1). The maintenance
+engine in ``acl_regs`` loads them at least one edge before it raises
+``mnt_valid`` and holds them while ``mnt_valid`` is high. The assertion
+``issue_fields_settled`` in ``acl_regs`` checks this in the RTL
+simulations. Sign-off does not prove these two exceptions and leaves them to
+this assertion.
+The bank itself times the fields as single-cycle inputs.
+
+Each level is signed off alone against these budgets, the top with the
+bank's timing views. ``make flat-timing`` then times both final netlists
+together, with each bank copy's parasitics under its instance path and the
+clock that reaches that copy. It reports the worst request path (top E1
+register into the bank's E2 register) and the worst return path (the bank's
+E5 and counter registers into the top) through the pins of each placement,
+in both modes and at both corners, and fails on a negative or missing
+entry. A table with no negative entry shows that the budgets hold at all eight
+placements and orientations. The last flat run, on bank run b18 and top run
+t19, gave (slack in ps, the worst of each direction):
+
+=================== ============== =========== ======= ======= ======= =======
+Placement           Position       Orientation Request Return  Request Return
+                                               setup   setup   hold    hold
+                                               SS      SS      FF      FF
+=================== ============== =========== ======= ======= ======= =======
+``u_bank0``         north, west    R0          271.8   196.4   80.2    69.5
+``u_bank1``         north, middle  R0          344.1   301.7   59.4    27.4
+``u_bank2``         north, east    MY          225.5   170.9   120.3   68.4
+``u_bank3``         middle, west   R0          316.3   162.5   74.1    57.9
+``u_bank4``         middle, east   R180        194.4   169.5   69.7    58.2
+``u_bank5``         south, west    MX          265.9   170.5   77.1    103.9
+``g_bank6.u_bank6`` south, middle  MX          301.7   381.0   63.2    23.8
+``g_bank7.u_bank7`` south, east    R180        197.0   165.9   101.0   74.7
+=================== ============== =========== ======= ======= ======= =======
+
+The shift mode and the other corners have more slack. The run record Flat
+timing of both levels has the whole table.
 
 Clocks
 ------
 
-``clk`` and ``pclk`` enter on the south edge. The west input registers and
-the east output registers are balanced among themselves, and the port
-budgets count from their mean clock arrival. The chip tree must deliver
-``clk`` to the parser's output registers and to the action stage's input
-registers at a latency close to that mean; the views state it.
+``clk`` and ``pclk`` enter on the south edge. The reference of the port
+budgets is the mean clock arrival at the registers on port paths, which
+sign-off reports for each clock and corner as the mean of the early and
+late arrival under the 5% derates. For ``clk`` these are the 608 west input
+registers and the 14 east output registers, and for ``pclk`` the 78 port
+registers of the APB slave. The chip must clock the parser's output
+registers and the action stage's input registers at about this latency
+after ``clk`` reaches the block's pin, and the APB master likewise for
+``pclk``. From top run t21:
+
+====== ============== ======================== ===============
+Corner ``clk``, mean  ``clk``, earliest port   ``pclk``, mean
+                      register
+====== ============== ======================== ===============
+SS     452.3 ps       413.6 ps                 144.9 ps
+TT     342.0 ps       312.2 ps                 112.6 ps
+FF     280.6 ps       255.6 ps                 94.8 ps
+====== ============== ======================== ===============
+
+The port registers of ``clk`` lie within 38.7 ps of their mean at SS,
+against the sign-off's limit of 5% of the period (47.05 ps). The earliest
+are the west input registers (``u_ingress``), which the tree clocks 30 ps
+ahead of its latency on purpose. They are the sinks furthest from the clock
+entry, and without the offset the tree clocked them 36 ps after the mean at
+FF, where hold on the west inputs took 2,900 buffers.
+
+For the chip the offset changes no budget. The west budget counts from the
+mean, not from the earlier clock of the west input registers. The parser
+keeps its 380 ps, and the block absorbs the early capture in its paths
+(the worst setup path of t21 runs from ``west_profile[2]`` into the ingress
+lane select, at +38.4 ps). Hold at the west pins gains the same 25 to 39
+ps. The chip should balance the parser's registers to the mean, not to the
+west input registers. The timing views carry the early clock in the setup
+and hold arcs of the west pins.
+
+The latency across both levels, to the registers inside each bank copy, is
+measured by ``make clock-latency`` (run record Clock latency across both
+levels). Its figures are from t19 with b18 and are to be repeated on the
+final layouts.
 
 Resets
 ------
 
-``rst_n`` and ``presetn`` are asynchronous and active low, and are
-synchronized inside the block. ``rst_n`` must be low for at least 4 ``clk``
-cycles and ``presetn`` for at least 4 ``pclk`` cycles, with both clocks
-running. After ``rst_n`` rises the first beat is accepted 6 edges after the
-edge that first samples it high. Software must write and commit the profile
-maps before sending beats.
+=========== ================= ===========================================
+Reset       Minimum low time  Clears
+=========== ================= ===========================================
+``rst_n``   4 ``clk`` cycles  The classifier, its maps, the maintenance
+            (3.8 ns)          engine and the error counters
+``presetn`` 4 ``pclk`` cycles The APB slave and its ``clk``-side endpoint
+            (20 ns)
+=========== ================= ===========================================
+
+Both resets are asynchronous and active low. Each is synchronized inside
+the block into each clock that it clears. The chip therefore needs no
+timing relation between a reset and either clock, and each reset pin is
+bounded to one ``clk`` period (941 ps) on its way to its synchronizers. Both clocks
+must run during a reset. One reset edge at every core flop clears the
+pipeline and the synchronizer stretches a short pulse to two cycles, so
+4 ``clk`` cycles leave margin for the asynchronous assert and the reset
+stages. ``presetn`` needs 4 ``pclk`` cycles so that the request and
+acknowledge synchronizers have seen the cleared handshake for more than two
+cycles before either side leaves reset.
+
+The core enters reset at the fifth rising ``clk`` edge after ``rst_n``
+falls. The first beat is accepted at edge R+6, where R is the first edge
+that samples ``rst_n`` high. After a core reset no profile map enables a
+bank, and software must write and commit the maps before the parser sends
+beats. ``presetn`` alone resets the APB slave and leaves the lookups
+running. In test mode the synchronizers are bypassed, and the resets then
+act straight from their pins.
 
 Power
 -----
 
-VDD and VSS are on M8 and M9 straps at a 50 um pitch, for flip-chip bumps
-on the same pitch. Each bump stands where its rail's M8 and M9 finger
-groups cross, measured from the die's lower left corner:
+VDD and VSS are handed off as the top's M9 straps, which are its supply
+pins. M8 and M9 carry supply only, each rail as groups of four 2 um fingers
+at 5 um pitch on a 50 um pitch, and each flip-chip bump stands where its
+rail's M8 and M9 groups cross. Positions are measured from the block's lower
+left corner:
 
 ===== ==================== ==================== =====
 Rail  x (um)               y (um)               Bumps
 ===== ==================== ==================== =====
-VDD   37.5 + 50i, i = 0-11 37.5 + 50j, j = 0-6  84
-VSS   12.5 + 50i, i = 0-12 12.5 + 50j, j = 0-7  104
+VDD   37.5 + 50i, i = 0-10 37.5 + 50j, j = 0-6  77
+VSS   12.5 + 50i, i = 0-11 12.5 + 50j, j = 0-7  96
 ===== ==================== ==================== =====
 
-The IR-drop budget is 3% a rail, 0.5% in the banks and 2.5% in the top
-grid. Each SRAM is counted at 5 mW at one read per cycle.
+The northern VSS row (y = 362.5 um) lies 0.65 um inside the north edge, so
+its bumps reach over the block's north neighbour, and inside the block they
+are fed only by the half of their finger group that lies within it. M6 and
+M7 straps at 10.8 um pitch carry the supply down to the banks' M5 straps and
+to the top's rows.
+
+The static IR drop limit of 3% a rail is shared between the levels, because
+their drops add. ``make ir-check`` adds each bank's worst drop to the top's
+drop over that bank.
+
+====================== ====== ==================== ===============
+Grid                   Limit  Drop, VDD and VSS    Run
+====================== ====== ==================== ===============
+Bank                   0.5%   0.21%, 0.20%         b18
+Top                    2.5%   2.11%, 1.64%         t21
+Bank and the top above 3%     0.99%, 1.00%         b18 with t19
+====================== ====== ==================== ===============
+
+The top's worst drop is at clock buffers at the foot of the west strip,
+away from the banks. Power on the testbench's sustained workload (one lookup per
+cycle, TT) is 571.5 mW in t21: 549.8 mW in the eight banks, each counted at
+68.73 mW from the bank's run b18 with its eight SRAMs at 5 mW at one read per
+cycle, and 21.7 mW in the top's logic. That is about 0.82 A a rail at
+0.7 V, on average 10.6 mA a VDD bump and 8.5 mA a VSS bump, and about 2.3 W
+for the chip's four engines. The SRAMs have an abstract and a typical view
+only, and the power and IR figures are therefore estimates.
 
 Test
 ----
 
-Full scan with ``NUM_BANKS`` x 4 + 12 chains. Chains 4b to 4b+3 run through
-bank b, the next eleven through the top's ``clk`` registers and the last
-through its ``pclk`` registers. Shift runs at 100 MHz with ``scan_en`` and
-``test_mode`` at 1. The scan chain order files are written with the views.
+The block has full scan, with 44 chains, each in one clock domain and one
+level:
+
+======== ============================ ======== =============
+Chains   Registers                    Clock    Flops a chain
+======== ============================ ======== =============
+0 to 31  Banks, 4b to 4b+3 in bank b  ``clk``  359
+32 to 42 Top                          ``clk``  558 or 559
+43       Top, APB slave               ``pclk`` 82
+======== ============================ ======== =============
+
+Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. The lengths are those
+of the stitched layouts of t21 and b36, and a load takes 559 shift cycles.
+Shift runs both clocks at 100 MHz with ``scan_en`` and ``test_mode`` at 1,
+and ``scan_en`` also opens the clock gates through their test enable. In the
+functional mode both must be 0. The reset synchronizers' flops are left out
+of the chains and bypassed in test mode, and no chain ends on a
+synchronizer's first stage. ``make scan-shift`` shifts a pattern through
+every chain of both final netlists in simulation.
+
+Abstracts
+---------
+
+The top's abstract (``bodrog_acl.lef``) is a block of 581.256 x 363.150 um.
+The top routes signals on M1 to M7 and supply on M1, M2 and M5 to M9, with
+M8 and M9 for the bump grid alone, so the chip routes nothing over it. Its
+signal pins are reached from outside the edge on their layers (M4 and
+M6 west and east, M5 and M7 south). What the abstract obstructs is given
+under `Hand-off views`_.
+
+The bank's abstract (``acl_bank.lef``) is the one that the top reads, as
+the bank's view stage writes it. The bank uses M1 to M5, and the router's
+own abstract is corrected in three ways:
+
+- The router merges the M5 obstructions over the row of signal pins, so
+  every wire that reaches a pin would touch another net. In the pin row
+  the obstructions are cleared except over the supply straps that reach
+  the edge, and the stub of each pin's own wire is freed. All M5 above the
+  row stays obstructed.
+- The pin row gets a V4 obstruction, because the bank's V4 cuts lie
+  under its pins, where a router above does not see them. A V4 cut onto a
+  pin stood 30 nm from the bank's cut, against a spacing of 33 nm.
+- Each M5 supply strap is cut into pieces of the top's M6 strap pitch
+  (10.8 um, nine pieces of 10.89 um over the bank), because IR analysis
+  draws a macro's current at the middle of each supply pin shape. Whole
+  straps took each bank's current into the grid above along one strap
+  through its middle.
+
+Where the bank is placed, the top keeps a 1 um halo around it and a V5
+keep-out 0.5 um deep inside its pin edge, so that the router reaches each
+pin along M5 from the channel rather than by a via from M6. The top crosses
+the banks on M6 and M7 only, without repeaters.
+
+Open items
+----------
+
+These are listed with their figures in the project's pending list:
+
+- The bank's die area is 17,815 um2 against a goal of 14,900 um2, and its
+  rows are 24.8% full against 53%. The outline is set by the routing room
+  of its SRAM columns and strip, not by cell area.
+- The top's sign-off stays open while the bank's run is open on its die
+  area, although all other checks of the bank pass.
+
+Also open or unchecked:
+
+- The flat timing and clock latency figures above are from b18 and t19, on
+  the earlier outline, and are to be repeated on the final layouts. So are
+  the summed IR drop and the bank's power and drop, which its run b36
+  will give.
+- In the shift constraints the rising edge of ``clk`` does not pass the
+  sixteen clock gates of the carry entries, because case analysis on
+  ``scan_en`` leaves only the gate's falling-edge arcs. The 1,920 registers
+  behind them are not timed in shift. The scan hops between entries are
+  timed in the functional mode with the same clock arrivals.
+- The view check compares the west and east arcs with flat timing but not
+  the arcs of the APB, test and reset ports, nor the bank's views.
