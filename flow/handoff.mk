@@ -81,14 +81,19 @@ $(HT)/bodrog_acl.gds: $(TOP_FINAL)/bodrog_acl.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HT)/abstract.sum: $(TOP_FINAL)/bodrog_acl.odb flow/handoff/abstract.tcl flow/common.tcl $(TOP_SETTINGS) FORCE
+# The router obstructs each layer of the top over the whole die, and a post-process opens a
+# channel from the die edge to each signal pin on its own layer.
+$(HT)/abstract.sum: $(TOP_FINAL)/bodrog_acl.odb flow/handoff/abstract.tcl flow/handoff/top_abstract.tcl \
+  $(HANDOFF_TECH_LEF) flow/common.tcl $(TOP_SETTINGS) FORCE
 	$(call content_sum,$(filter-out FORCE,$^))
 
 $(HT)/bodrog_acl.lef: $(HT)/abstract.sum
 	VIEW_DB=$(TOP_FINAL)/bodrog_acl.odb VIEW_OUTPUT=$(HT)/abstract.written FLOW_BUILD=$(T) FLOW_SETTINGS=$(TOP_SETTINGS) \
 	  $(HANDOFF_STAGE) flow/handoff/abstract.tcl > $(HT)/abstract.log 2>&1 || (tail -20 $(HT)/abstract.log; exit 1)
+	taskset -c $(HANDOFF_CPUS) tclsh flow/handoff/top_abstract.tcl $(HT)/abstract.written $(HT)/abstract.open $(HANDOFF_TECH_LEF) \
+	  >> $(HT)/abstract.log 2>&1 || (tail -20 $(HT)/abstract.log; exit 1)
 	@grep -E "^Abstract" $(HT)/abstract.log
-	$(call handoff_header,$(HT)/abstract.written,from the top's final layout)
+	$(call handoff_header,$(HT)/abstract.open,from the top's final layout)
 
 # One session a corner, each with that corner's view of the bank.
 $(HT)/timing_%.sum: $(TOP_FINAL)/bodrog_acl.odb $(TOP_FINAL)/bodrog_acl.spef $(HB)/acl_bank_%.lib $(TOP_VIEW_SDC) \
