@@ -45,6 +45,31 @@ handed off under each corner's name. Sign-off extracts the layout again
 with its own settings, and its figures can differ slightly from those of
 the views.
 
+The top's abstract obstructs every layer from M1 to M8 over the whole die,
+and leaves open:
+
+- one channel for each signal pin on the pin's own layer (M4 and M6 on the
+  west and east edges, M5 and M7 on the south edge), from outside the die
+  edge over the pin, one layer spacing wider than the pin on either side
+  and one end-of-line spacing deeper than the pin;
+- the M9 supply straps, which are the top's supply pins, since M9 has
+  nothing else.
+
+A chip router must reach each signal pin along its channel on the pin's
+layer, with no via inside the die. Within a channel the top has only the
+pin's own net, and its other wires beside the channel stay covered. The
+obstructions on M4 to M7 carry a design-rule width of the layer's minimum
+width, because the kit spaces an obstruction by its drawn width, and a
+wire in a channel could not keep the wide-metal spacing from its sides.
+They reach 23 nm past the north and south edges, over the row rails that
+straddle them. The ends of the rails and of the M6 and M8 straps at the
+die edges are supply pins too, and stay covered.
+
+The bank's abstract is opened differently: its M5 pin row is cleared
+except over the supply straps, and a V4 obstruction covers the row. Five
+of the bank's own nets have M5 wires inside that row, which the check
+below finds open, so it fails on the bank until the row keeps them covered.
+
 The constraints of each mode are the mode's SDC read on the final layout
 and written out again, so that each port budget names its reference
 register and the file reads without the project's helpers. The pin tables
@@ -61,6 +86,11 @@ sign-off holds the committed files equal to a fresh build.
 - the pins of the abstract, of each timing view and of the netlist have the
   names, directions and bus widths of the RTL's top module;
 - the abstract's size equals the die area of the final DEF;
+- no obstruction on a signal pin's layer overlaps the pin or its channel
+  from outside the nearest die edge, one spacing wider than the pin on
+  either side;
+- every part of the final DEF's wiring, vias and supply grid that no
+  obstruction covers belongs to a pin's net and touches that pin;
 - at the top, each west input's setup and hold arc and each east output's
   late and early clock-to-output arc agree with flat timing of both final
   netlists and their SPEF, at each corner, within 2 ps.
