@@ -65,10 +65,10 @@ They reach 23 nm past the north and south edges, over the row rails that
 straddle them. The ends of the rails and of the M6 and M8 straps at the
 die edges are supply pins too, and stay covered.
 
-The bank's abstract is opened differently: its M5 pin row is cleared
-except over the supply straps, and a V4 obstruction covers the row. Five
-of the bank's own nets have M5 wires inside that row, which the check
-below finds open, so it fails on the bank until the row keeps them covered.
+The bank's abstract is opened by clearing its whole M5 pin row except over
+the supply straps (see `Abstracts`_). Five of the bank's own nets have M5
+wires inside that row, which the check below finds open, so it fails on
+the bank until the row keeps them covered.
 
 The constraints of each mode are the mode's SDC read on the final layout
 and written out again, so that each port budget names its reference
