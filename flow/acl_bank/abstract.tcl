@@ -1,8 +1,7 @@
 # The router's abstract covers the bank's row of signal pins with M5 obstructions, merged from
 # the pins themselves, so every wire that reaches a pin touches an obstruction of another net. The
-# abstract clears the M5 obstructions out of the pin row, except over the supply straps that reach
-# the edge, and frees the stub of each pin's own wire that leaves the row's top. Everything else
-# above the pin row stays obstructed. The pin row gets a V4 obstruction, since the bank's own V4
+# abstract opens a channel through the pin row to each signal pin, and frees the stub of each
+# pin's own wire that leaves the row's top. Everything else stays obstructed. The pin row gets a V4 obstruction, since the bank's own V4
 # cuts lie under its pins, where a router above does not see them: a V4 cut onto a pin stood 30 nm
 # from the bank's, against 33 nm of spacing.
 #
@@ -44,9 +43,13 @@ lassign [regexp -inline -line {^  SIZE (\S+) BY (\S+) ;} [join $lines \n]] -> wi
 set pieces [expr {max(1, round($height / $segment))}]
 
 # OBSTRUCTIONS
-# In the pin row only the parts over the bank's supply straps stay, with a margin; the part of an
-# obstruction above the row stays whole.
-set margin 0.05
+# In the pin row each signal pin keeps a channel of its own width and a spacing on either side,
+# and the rest of the row stays obstructed, the bank's own wires there included. The row's pieces
+# carry the layer's minimum width for spacing, so that a wire in a channel is held to the minimum
+# spacing from them. The part of an obstruction above the row stays whole.
+set channels [lsort -real -index 0 [lmap span $signal_spans {
+  list [expr {[lindex $span 0] - $abstract_pin_clearance}] [expr {[lindex $span 1] + $abstract_pin_clearance}]
+}]]
 set output {}
 set in_obstructions 0
 set cut 0
@@ -61,7 +64,7 @@ foreach line $lines {
   } elseif {[regexp {^  END} $line]} {
     set in_obstructions 0
   }
-  regexp {LAYER (\S+) ;} $line -> layer
+  regexp {LAYER (\S+)} $line -> layer
   regexp {^  PIN (\S+)} $line -> pin
   if {[regexp {^  END } $line]} {
     set pin ""
@@ -93,16 +96,26 @@ foreach line $lines {
   if {$y1 > $row_top} {
     lappend output "${indent}RECT  $x0 $row_top $x1 $y1 ;"
   }
-  foreach span $supply_pins {
-    set low [expr {max($x0, [lindex $span 0] - $margin)}]
-    set high [expr {min($x1, [lindex $span 1] + $margin)}]
-    if {$low < $high} {
-      lappend output [format "%sRECT  %.3f %s %.3f %s ;" $indent $low $y0 $high [expr {min($y1, $row_top)}]]
+  set top [expr {min($y1, $row_top)}]
+  set pieces_in_row {}
+  set low $x0
+  foreach span $channels {
+    lassign $span open close
+    if {$close <= $low || $open >= $x1} continue
+    if {$open > $low} {
+      lappend pieces_in_row [format "%sRECT  %.3f %s %.3f %s ;" $indent $low $y0 $open $top]
     }
+    set low [expr {max($low, $close)}]
+  }
+  if {$low < $x1} {
+    lappend pieces_in_row [format "%sRECT  %.3f %s %.3f %s ;" $indent $low $y0 $x1 $top]
+  }
+  if {[llength $pieces_in_row]} {
+    lappend output "    LAYER M5 DESIGNRULEWIDTH $abstract_rule_width ;" {*}$pieces_in_row "    LAYER M5 ;"
   }
 }
 
 set channel [open $target w]
 puts -nonewline $channel [join $output \n]
 close $channel
-puts "Abstract: $cut M5 obstructions cut back to the pin row's top at $row_top um, $stubs pin stubs freed, $split supply straps in $pieces pieces"
+puts "Abstract: $cut M5 obstructions opened for [llength $channels] pin channels in the row under $row_top um, $stubs pin stubs freed, $split supply straps in $pieces pieces"

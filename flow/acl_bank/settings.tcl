@@ -102,3 +102,5 @@ foreach vt {R L SL} {
 # HAND-OFF VIEWS
 set views_sdc constraints/acl_bank_views.sdc
 set abstract_feed_pitch 10.8           ;# pitch of the M6 straps above that feed the bank's supply pins
+set abstract_pin_clearance 0.024        ;# M5 spacing on either side of a pin's channel
+set abstract_rule_width 0.024           ;# M5 minimum width, for the spacing to the pin row's obstructions
