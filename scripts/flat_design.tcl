@@ -78,6 +78,21 @@ if {[regexp -nocase {warning|error} $sdc_text]} {
 }
 set_propagated_clock [all_clocks]
 
+# The clock gate's model passes the rising edge only on an arc without a condition, which the
+# timer drops once a constant makes one of the conditional arcs true. scan_en at 1 in shift does
+# that, and the 1,920 registers behind the gates would lose their clock. The gates pass the clock
+# in shift, so their test enables are held at 0 here, which keeps that arc and changes nothing
+# else of the gate's timing. The timer notes the held value against the propagated one.
+if {[info exists ::env(FLAT_MODE)] && $::env(FLAT_MODE) eq "shift"} {
+  set gates [get_cells -hierarchical -quiet * -filter "ref_name =~ ICG*"]
+  if {![llength $gates]} {
+    error "no clock gate found in the shift session"
+  }
+  suppress_msg 1521
+  set_case_analysis 0 [get_pins -of_objects $gates -filter "lib_pin_name == SE"]
+  puts "Clock gates with their test enable held at 0 in shift: [llength $gates]"
+}
+
 # The SRAMs have a typical view only. The bank's own constraints give their arcs twice the cells'
 # derate, and the top's constraints do not name them, so the flat session sets it again.
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram_256x128]
