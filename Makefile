@@ -33,10 +33,12 @@ signoff-function-bank:
 signoff-function-top:
 	signoff run signoff/bodrog_acl.toml --only $(SIGNOFF_FUNCTION) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/bodrog_acl.function
 
-signoff-bank: bank-views
+# Sign-off holds the committed hand-off text views equal to a fresh build, so each level's views
+# are built first.
+signoff-bank: bank-views $(HANDOFF_BANK_VIEWS)
 	signoff run signoff/acl_bank.toml
 
-signoff-top: top-gds signoff-bank
+signoff-top: top-gds $(HANDOFF_TOP_VIEWS) signoff-bank
 	signoff run signoff/bodrog_acl.toml
 
 # The project's own checks of what sign-off does not measure run after both levels.

@@ -89,7 +89,8 @@ $(eval $(call top_stage,8_cts,flow/cts.tcl,$(T)/6_place.odb))
 $(eval $(call top_stage,9_groute,flow/route_global.tcl,$(T)/8_cts.odb))
 $(eval $(call top_stage,10_route,flow/route_detail.tcl,$(T)/9_groute.odb))
 $(eval $(call top_stage,10_eco,flow/eco_clock.tcl,$(T)/10_route.odb))
-$(eval $(call top_stage,11_final,flow/finish.tcl,$(T)/10_eco.odb))
+$(eval $(call top_stage,10_hold,flow/eco_hold.tcl,$(T)/10_eco.odb))
+$(eval $(call top_stage,11_final,flow/finish.tcl,$(T)/10_hold.odb))
 
 # LAYOUT STREAM
 # The top streamed with the platform's layer map and the eight banks merged from the bank's own
@@ -148,7 +149,7 @@ top-final: $(T)/11_final.odb
 top-gds: $(TOP_FINAL)/bodrog_acl.gds
 
 $(T)/11_final.png: $(T)/11_final.odb flow/image.tcl
-	IMAGE_DEF=$(TOP_FINAL)/bodrog_acl.def IMAGE_FILE=$@ IMAGE_RESOLUTION=0.25 FLOW_SETTINGS=$(TOP_SETTINGS) \
+	IMAGE_DEF=$(TOP_FINAL)/bodrog_acl.def IMAGE_FILE=$@ IMAGE_RESOLUTION=0.8 FLOW_SETTINGS=$(TOP_SETTINGS) \
 	  $(DRAW_LAYOUT) flow/image.tcl > $(T)/11_image.log 2>&1 || (tail -20 $(T)/11_image.log; exit 1)
 
 top-picture: $(T)/6_place.png $(T)/11_final.png

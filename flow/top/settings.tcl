@@ -79,7 +79,12 @@ set top_fingers 4
 # buffer or a twin. It keeps 5 ps under the 60 ps limit for the difference between extractions.
 set clock_slew_target 55
 set clock_eco_rounds 3
-set routed_stage 10_eco
+set routed_stage 10_hold
+
+# HOLD ECO
+# Hold at FF on the routed layout's own extraction is repaired to this margin, which covers the
+# few picoseconds between that extraction and sign-off's.
+set hold_eco_margin 15
 
 # SCAN
 # The banks' chains take ports 0 to 31. The top has eleven clk chains and one pclk chain.
