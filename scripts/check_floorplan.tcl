@@ -63,11 +63,17 @@ result utilization [expr {abs($utilization - $target_utilization) <= 0.01}] \
      [expr {100 * $utilization}] $cell_area $row_area [expr {100 * $target_utilization}]]
 
 # SRAM ROW
-# Pairs face each other across their column: the west partner mirrored (pins east), the east
-# partner unturned (pins west).
+# Pairs face each other across their column: the west partner's pins east (MY or R180), the east
+# partner's pins west (R0 or MX), as the settings place them.
 set srams [lsort -integer -index 1 [lmap inst [macro_instances] { list $inst [[$inst getBBox] xMin] }]]
 set orientations [lmap entry $srams { [lindex $entry 0] getOrient }]
-result orientation [expr {$orientations eq [lrepeat 4 MY R0]}] $orientations
+set facing 1
+foreach {west east} $orientations {
+  if {$west ni {MY R180} || $east ni {R0 MX}} {
+    set facing 0
+  }
+}
+result orientation [expr {$facing && $orientations eq [lrepeat 4 {*}$sram_orientations]}] $orientations
 set columns {}
 foreach {west east} $srams {
   lappend columns [expr {double([[[lindex $east 0] getBBox] xMin] - [[[lindex $west 0] getBBox] xMax]) / $micron}]
