@@ -113,18 +113,18 @@ Outline and placement
 =============== ================== ==========
 Block           Outline (um)       Area (um2)
 =============== ================== ==========
-``bodrog_acl``  581.256 x 363.150  211,083
+``bodrog_acl``  581.148 x 363.150  211,044
 ``acl_bank``    181.764 x 98.010   17,815
 =============== ================== ==========
 
 The top's outline follows from the bank's. The banks stand 3-2-3 with
-channels of 11.988 um between columns and 11.880 um between rows, and
+channels of 11.934 um between columns and 11.880 um between rows, and
 margins of 5.994 um (111 sites) to the west and east edges and 5.94 um
 (22 rows) to the north and south edges:
 
-- width: 2 x 5.994 + 3 x 181.764 + 2 x 11.988 = 581.256 um;
+- width: 2 x 5.994 + 3 x 181.764 + 2 x 11.934 = 581.148 um;
 - height: the width over 1.6, rounded to whole rows of 0.27 um, which gives
-  363.150 um (1.601:1);
+  363.150 um (1.600:1);
 - middle row: 363.150 - 2 x 5.94 - 2 x 98.010 - 2 x 11.880 = 131.49 um. The
   west bank sits at its top and the east bank at its foot, which leaves a
   33.48 um strip under the west bank for the west input registers and one
@@ -394,7 +394,7 @@ every chain of both final netlists in simulation.
 Abstracts
 ---------
 
-The top's abstract (``bodrog_acl.lef``) is a block of 581.256 x 363.150 um.
+The top's abstract (``bodrog_acl.lef``) is a block of 581.148 x 363.150 um.
 The top routes signals on M1 to M7 and supply on M1, M2 and M5 to M9, with
 M8 and M9 for the bump grid alone, so the chip routes nothing over it. Its
 signal pins are reached from outside the edge on their layers (M4 and

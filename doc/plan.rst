@@ -145,12 +145,31 @@ Skew plan
 ~~~~~~~~~
 
 Each bank builds its own tree, with the SRAM clock pins hung on the register
-tree. The top builds its tree from the centre and balances its registers
-against the banks' clock pins, using the latency in the bank timing views.
+tree. The top builds its tree from the clock entry and balances its registers
+against the banks' registers, using the latency in the bank timing views.
 Port budgets count from the mean clock arrival at the port registers, so the
 west input registers and the east output registers are balanced among
 themselves (within 30 ps of their mean) and their mean latency is given to
 chip integration.
+
+Clock latency budget
+~~~~~~~~~~~~~~~~~~~~
+
+``clk`` enters at the middle of the south edge, the point of that edge
+nearest the eight bank clock pins and the centre. The bank clock pins lie
+147 um (``u_bank6``) to 414 um (``u_bank2``) from it, Manhattan. The top's
+tree, of LVT buffers on M6 and M7, covers about 100 um in 70 ps at SS, so we
+budget 300 ps at SS from the port to the farthest bank pin. The bank's own
+tree, about 180 um across, takes about 200 ps at SS from its clock pin to its
+registers (the bank's slow view gives 200 to 237 ps, by input slew). Every
+register of the design, the top's balanced against the banks', is therefore
+budgeted at about 500 ps at SS. The west input registers are clocked 30 ps
+ahead of the tree's latency, because their input budget counts from the
+mean arrival and the tree reaches them last, so at FF they needed about four
+hold buffers an input.
+
+The latency and skew of both levels together are measured on the final
+layouts by ``make clock-latency`` (runs/clock_latency.rst).
 
 Port budgets
 ------------
@@ -216,14 +235,20 @@ Top
 The top is arranged 3-2-3: three banks in the north row, three in the south
 row, and one bank west and one east of the central region in the middle
 row. Channels between partitions are 12 um at most. With banks of about
-1.9:1 the plain 3-2-3 would be about 1.8:1, so the middle row is made taller
-than a bank, and the top's ingress (west input register) and egress (east
-output register) logic sits beside the west and east banks, next to the die
-edges. The die is about 1.6:1, long side west to east:
+1.85:1 the plain 3-2-3 would be about 1.8:1, so the middle row is made
+taller than a bank, and the top's ingress (west input register) and egress
+(east output register) logic sits beside the west and east banks, next to
+the die edges. The die is 1.6:1, long side west to east, and follows from the
+bank's outline:
 
-* width: 3 x 178 um + 2 x 12 um + edge margins, about 570 um;
-* height: 2 x 94 um + a middle row of about 137 um + 2 x 12 um + edge
-  margins, about 356 um.
+* width: 3 x 181.764 um + 2 x 11.934 um + 2 x 5.994 um edge margins,
+  581.148 um;
+* height: 2 x 98.010 um + a middle row of 131.49 um + 2 x 11.880 um + 2 x
+  5.94 um edge margins, 363.150 um.
+
+With the bank of the RTL freeze (193.644 x 103.950 um) the die was 616.896 x
+385.560 um. 3-2-3 still gives 1.6:1 with 12 um channels around the smaller
+bank, so the arrangement stays.
 
 The eight placements use R0, MX, MY and R180 so that each bank's pin edge
 faces the centre or a region that leads to it: the north row has its pins
@@ -285,11 +310,11 @@ and 127,000 placed, and no logic is added for size.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 7ef153f. Both levels were laid out from it, the
+The RTL was frozen at commit 7ef153f. Both levels were laid out from it, the
 testbench passes on it with 90% or more of lines and branches covered, and
 the mutant bars are met at both levels. The outlines are fixed from the
 frozen netlists: the bank at 193.644 x 103.950 um and the top's die at
-616.896 x 385.560 um. After the freeze an RTL change needs a reason from a
+616.896 x 385.560 um, both changed since (see below). After the freeze an RTL change needs a reason from a
 report, a review finding or a failing test, and the reason goes into the
 commit and into runs/.
 

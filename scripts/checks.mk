@@ -133,6 +133,6 @@ project-checks:
 
 # BUMPS
 # The top's IR sources against the bump grid of its layout settings, on the die of the adopted floorplan.
-TOP_DIE ?= 581.256 363.15
+TOP_DIE ?= 581.148 363.15
 bump-sources-check: scripts/bump_sources.py
 	python3 scripts/bump_sources.py --die $(TOP_DIE) --settings flow/top/settings.tcl --check signoff/bodrog_acl.toml

@@ -7,7 +7,7 @@ set site asap7sc7p5t
 
 # FLOORPLAN
 set die_aspect 1.6                      ;# width over height
-set channel_sites 222                   ;# 11.988 um between columns of banks
+set channel_sites 221                   ;# 11.934 um between columns of banks, below 12 um after the banks snap to their tracks
 set channel_rows 44                     ;# 11.880 um between rows of banks
 set margin_sites 111                    ;# from the die edge to the outer banks
 set margin_rows 22
