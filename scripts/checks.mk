@@ -23,11 +23,19 @@ FLAT_TOP_LAYOUT ?= $(TOP_FINAL_DIR)/bodrog_acl.def
 FLAT_SESSIONS := $(foreach mode,func shift,$(foreach corner,slow fast,$(CHECK_BUILD)/flat/$(mode)_$(corner).txt))
 FLAT_SPEFS := $(foreach corner,SS FF,$(subst CORNER,$(corner),$(FLAT_BANK_SPEF) $(FLAT_TOP_SPEF)))
 
+# The constraints of each mode are the top's hand-off copies, whose port budgets name the register
+# that the top's own timing counts from. Read in the flat design, the top's SDC would take the
+# register nearest the mean over both levels' registers, which the banks' registers pull about
+# 48 ps earlier at FF, and the west inputs would miss hold in shift by 17 ps against a reference
+# that the top's sign-off never uses.
+FLAT_SDC_DIR ?= build/handoff/bodrog_acl
+
 # One timer session of a flat script, for the mode and corner in the target's name.
 # $(call flat_session,script)
 define flat_session
 	@mkdir -p $(@D)
-	@for file in $(FLAT_BANK_NETLIST) $(FLAT_TOP_NETLIST) $(FLAT_SPEFS) $(FLAT_BANK_LAYOUT) $(FLAT_TOP_LAYOUT); do \
+	@for file in $(FLAT_BANK_NETLIST) $(FLAT_TOP_NETLIST) $(FLAT_SPEFS) $(FLAT_BANK_LAYOUT) $(FLAT_TOP_LAYOUT) \
+	  $(FLAT_SDC_DIR)/bodrog_acl_$(word 1,$(subst _, ,$*)).sdc; do \
 	  test -f $$file || { echo "missing input: $$file"; exit 1; }; \
 	done
 	@for pair in "$(FLAT_BANK_NETLIST) $(FLAT_BANK_LAYOUT)" "$(FLAT_TOP_NETLIST) $(FLAT_TOP_LAYOUT)"; do \
@@ -36,7 +44,7 @@ define flat_session
 	FLAT_MODE=$(word 1,$(subst _, ,$*)) FLAT_CORNER=$(word 2,$(subst _, ,$*)) FLAT_OUTPUT=$@ FLAT_BANKS=$(CHECK_BANKS) \
 	  FLAT_BANK_NETLIST=$(FLAT_BANK_NETLIST) FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) \
 	  FLAT_BANK_SPEF=$(FLAT_BANK_SPEF) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
-	  FLAT_SDC=constraints/bodrog_acl_$(word 1,$(subst _, ,$*)).sdc PLATFORM_DIR=$(PLATFORM_DIR) \
+	  FLAT_SDC=$(FLAT_SDC_DIR)/bodrog_acl_$(word 1,$(subst _, ,$*)).sdc PLATFORM_DIR=$(PLATFORM_DIR) \
 	  timeout $(CHECK_TIMEOUT) taskset -c $(CHECK_CPUS) sta -threads $(CHECK_THREADS) -no_splash -exit $(1) \
 	  > $(@:.txt=.log) 2>&1 || (grep -v "^Warning 1212" $(@:.txt=.log) | tail -20; rm -f $@; exit 1)
 endef
