@@ -154,17 +154,17 @@ Pins
 
 The pin tables ``handoff/bodrog_acl_pins.txt`` and
 ``handoff/acl_bank_pins.txt`` are the full listing, one line a signal pin.
-The groups below are from the top's final layout of run t21, with offsets
+The groups below are from the top's final layout of run t24, with offsets
 along the edge from the die's lower left corner.
 
 ============== ========================================== ====== ================== ==============
 Group          Ports                                      Edge   Layers (pins)      Offset (um)
 ============== ========================================== ====== ================== ==============
-Key beats      ``west_*`` (522 bits)                      west   M4 (299), M6 (223) 108.6 to 149.2
+Key beats      ``west_*`` (522 bits)                      west   M4 (296), M6 (226) 108.8 to 149.2
 Results        ``east_*`` (14 bits)                       east   M4 (8), M6 (6)     213.8 to 214.5
-APB            ``apb_*`` (81 bits)                        south  M5 (48), M7 (33)   201.1 to 302.3
-Clocks, resets ``clk``, ``pclk``, ``rst_n``, ``presetn``  south  M5 (3), M7 (1)     287.9 to 290.7
-Test           ``scan_en``, ``test_mode``,                south  M5 (50), M7 (40)   199.8 to 381.5
+APB            ``apb_*`` (81 bits)                        south  M5 (43), M7 (38)   201.0 to 302.1
+Clocks, resets ``clk``, ``pclk``, ``rst_n``, ``presetn``  south  M5 (3), M7 (1)     284.3 to 288.6
+Test           ``scan_en``, ``test_mode``,                south  M5 (50), M7 (40)   199.7 to 381.4
                ``scan_in[43:0]``, ``scan_out[43:0]``
 Supply         ``VDD``, ``VSS``                           top    M9                 see `Power`_
 ============== ========================================== ====== ================== ==============
@@ -172,7 +172,7 @@ Supply         ``VDD``, ``VSS``                           top    M9             
 The west pins face the west strip (115.8 to 149.3 um) and the channel
 under it, and the east pins stand at the foot of the east strip. The south
 pins lie under the south middle bank. ``clk`` enters at 288.6 um, near the
-middle of the edge (290.6 um), which is the point of the south edge nearest
+middle of the edge (290.574 um), which is the point of the south edge nearest
 the eight bank clock pins and the centre.
 
 The bank's 383 signal pins are on M5 along its south edge (in R0), from
@@ -230,22 +230,22 @@ register into the bank's E2 register) and the worst return path (the bank's
 E5 and counter registers into the top) through the pins of each placement,
 in both modes and at both corners, and fails on a negative or missing
 entry. A table with no negative entry shows that the budgets hold at all eight
-placements and orientations. The last flat run, on bank run b18 and top run
-t19, gave (slack in ps, the worst of each direction):
+placements and orientations. The flat run on bank run b36 and top run t24
+gave (slack in ps, the worst of each direction):
 
 =================== ============== =========== ======= ======= ======= =======
 Placement           Position       Orientation Request Return  Request Return
                                                setup   setup   hold    hold
                                                SS      SS      FF      FF
 =================== ============== =========== ======= ======= ======= =======
-``u_bank0``         north, west    R0          271.8   196.4   80.2    69.5
-``u_bank1``         north, middle  R0          344.1   301.7   59.4    27.4
-``u_bank2``         north, east    MY          225.5   170.9   120.3   68.4
-``u_bank3``         middle, west   R0          316.3   162.5   74.1    57.9
-``u_bank4``         middle, east   R180        194.4   169.5   69.7    58.2
-``u_bank5``         south, west    MX          265.9   170.5   77.1    103.9
-``g_bank6.u_bank6`` south, middle  MX          301.7   381.0   63.2    23.8
-``g_bank7.u_bank7`` south, east    R180        197.0   165.9   101.0   74.7
+``u_bank0``         north, west    R0          291.9   177.1   84.0    58.1
+``u_bank1``         north, middle  R0          396.9   329.6   79.7    61.1
+``u_bank2``         north, east    MY          234.4   191.8   94.8    77.2
+``u_bank3``         middle, west   R0          258.1   233.5   74.2    79.3
+``u_bank4``         middle, east   R180        199.4   119.3   109.4   76.1
+``u_bank5``         south, west    MX          272.6   138.2   73.3    87.8
+``g_bank6.u_bank6`` south, middle  MX          335.1   283.8   70.6    42.0
+``g_bank7.u_bank7`` south, east    R180        178.4   143.5   79.1    61.4
 =================== ============== =========== ======= ======= ======= =======
 
 The shift mode and the other corners have more slack. The run record Flat
@@ -262,19 +262,19 @@ registers and the 14 east output registers, and for ``pclk`` the 78 port
 registers of the APB slave. The chip must clock the parser's output
 registers and the action stage's input registers at about this latency
 after ``clk`` reaches the block's pin, and the APB master likewise for
-``pclk``. From top run t21:
+``pclk``. From top run t24:
 
-====== ============== ======================== ===============
-Corner ``clk``, mean  ``clk``, earliest port   ``pclk``, mean
-                      register
-====== ============== ======================== ===============
-SS     452.3 ps       413.6 ps                 144.9 ps
-TT     342.0 ps       312.2 ps                 112.6 ps
-FF     280.6 ps       255.6 ps                 94.8 ps
-====== ============== ======================== ===============
+====== ============== ===============
+Corner ``clk``, mean  ``pclk``, mean
+====== ============== ===============
+SS     417.4 ps       167.6 ps
+TT     312.2 ps       127.8 ps
+FF     254.4 ps       105.3 ps
+====== ============== ===============
 
-The port registers of ``clk`` lie within 38.7 ps of their mean at SS,
-against the sign-off's limit of 5% of the period (47.05 ps). The earliest
+The port registers of ``clk`` lie within 40.1 ps of each other at SS
+(t24), and each within the sign-off's limit of 5% of the period (47.05 ps)
+of their mean. The earliest
 are the west input registers (``u_ingress``), which the tree clocks 30 ps
 ahead of its latency on purpose. They are the sinks furthest from the clock
 entry, and without the offset the tree clocked them 36 ps after the mean at
@@ -283,16 +283,16 @@ FF, where hold on the west inputs took 2,900 buffers.
 For the chip the offset changes no budget. The west budget counts from the
 mean, not from the earlier clock of the west input registers. The parser
 keeps its 380 ps, and the block absorbs the early capture in its paths
-(the worst setup path of t21 runs from ``west_profile[2]`` into the ingress
-lane select, at +38.4 ps). Hold at the west pins gains the same 25 to 39
+(the worst setup path of the top in t24 has +54.0 ps). Hold at the west pins gains the same 25 to 39
 ps. The chip should balance the parser's registers to the mean, not to the
 west input registers. The timing views carry the early clock in the setup
 and hold arcs of the west pins.
 
 The latency across both levels, to the registers inside each bank copy, is
 measured by ``make clock-latency`` (run record Clock latency across both
-levels). Its figures are from t19 with b18 and are to be repeated on the
-final layouts.
+levels). On b36 and t24 the top's registers sit 425.9 ps after the block's
+``clk`` pin at SS on average and 258.8 ps at FF, and each bank's registers
+about 185 ps (SS) and 115 ps (FF) after that bank's clock pin.
 
 Resets
 ------
@@ -354,17 +354,17 @@ drop over that bank.
 ====================== ====== ==================== ===============
 Grid                   Limit  Drop, VDD and VSS    Run
 ====================== ====== ==================== ===============
-Bank                   0.5%   0.21%, 0.20%         b18
-Top                    2.5%   2.11%, 1.64%         t21
-Bank and the top above 3%     0.99%, 1.00%         b18 with t19
+Bank                   0.5%   0.44%, 0.37%         b36
+Top                    2.5%   2.40%, 1.87%         t24
+Bank and the top above 3%     1.17%, 1.10%         b36 with t24
 ====================== ====== ==================== ===============
 
 The top's worst drop is at clock buffers at the foot of the west strip,
 away from the banks. Power on the testbench's sustained workload (one lookup per
-cycle, TT) is 571.5 mW in t21: 549.8 mW in the eight banks, each counted at
-68.73 mW from the bank's run b18 with its eight SRAMs at 5 mW at one read per
-cycle, and 21.7 mW in the top's logic. That is about 0.82 A a rail at
-0.7 V, on average 10.6 mA a VDD bump and 8.5 mA a VSS bump, and about 2.3 W
+cycle, TT) is 583.1 mW in t24: 561.5 mW in the eight banks, each counted at
+70.19 mW from the bank's run b36 with its eight SRAMs at 5 mW at one read per
+cycle, and 21.6 mW in the top's logic. That is about 0.83 A a rail at
+0.7 V, on average 10.8 mA a VDD bump and 8.7 mA a VSS bump, and about 2.3 W
 for the chip's four engines. The SRAMs have an abstract and a typical view
 only, and the power and IR figures are therefore estimates.
 
@@ -383,7 +383,7 @@ Chains   Registers                    Clock    Flops a chain
 ======== ============================ ======== =============
 
 Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. The lengths are those
-of the stitched layouts of t21 and b36, and a load takes 559 shift cycles.
+of the stitched layouts of t24 and b36, and a load takes 559 shift cycles.
 Shift runs both clocks at 100 MHz with ``scan_en`` and ``test_mode`` at 1,
 and ``scan_en`` also opens the clock gates through their test enable. In the
 functional mode both must be 0. The reset synchronizers' flops are left out
@@ -437,14 +437,9 @@ These are listed with their figures in the project's pending list:
 
 Also open or unchecked:
 
-- The flat timing and clock latency figures above are from b18 and t19, on
-  the earlier outline, and are to be repeated on the final layouts. So are
-  the summed IR drop and the bank's power and drop, which its run b36
-  will give.
-- In the shift constraints the rising edge of ``clk`` does not pass the
-  sixteen clock gates of the carry entries, because case analysis on
-  ``scan_en`` leaves only the gate's falling-edge arcs. The 1,920 registers
-  behind them are not timed in shift. The scan hops between entries are
-  timed in the functional mode with the same clock arrivals.
+- The flat sessions hold the clock gates' test enables at 0 in shift,
+  because with ``scan_en`` at 1 the timer passes only the falling edge of
+  the gates' model; the gates pass the clock in shift, and the 1,920
+  registers behind them are timed so.
 - The view check compares the west and east arcs with flat timing but not
   the arcs of the APB, test and reset ports, nor the bank's views.

@@ -3,7 +3,11 @@ Runs
 
 One row a run that decided something. Slack is at the slow corner with 5%
 on-chip variation unless the row says otherwise. Overflow is the global
-router's total of over-full gcell-edge tracks on the signal layers.
+router's total of over-full gcell-edge tracks on the signal layers; "cut N"
+is a run that stopped on its count of N nets that must cross a cut line with
+fewer tracks, as the router counts them, named in the record. Runs b19 to b31 ran on copies
+of the flow at 4 threads. The worst paths of b21 and b23 are the scan
+enable's, which the flow then timed at 65% of the period.
 
 ===== ============ ========== ============ ========= ========= ======= ========= ===== ============ ======================
 Run   Level        Stage      Commit       WNS (ps)  TNS (ps)  Hold    Overflow  DRC   Area (um2)   Record
@@ -26,6 +30,23 @@ b15   acl_bank     final      65% budgets  +60.4     0.0       -4.3 f  n/a      
 b16   acl_bank     signoff    6bccb38      +57.0     0.0       +11.6   n/a       32    1,607.9      bank_signoff_b16.rst
 b17   acl_bank     signoff    984174d      +83.5     0.0       +2.5    n/a       0     1,608.5      bank_grid.rst
 b18   acl_bank     signoff    14fc5e5      +91.4     0.0       +10.6   n/a       0     1,600.7      bank_grid.rst
+b19   acl_bank     groute     short strip  n/a       n/a       n/a     cut 474   n/a   1,367 scan   bank_outline.rst
+b20   acl_bank     groute     12 um cols   n/a       n/a       n/a     cut 491   n/a   1,367 scan   bank_outline.rst
+b21   acl_bank     groute     SRAMs turned -23.6     n/a       n/a     cut 445   n/a   1,367 scan   bank_outline.rst
+b22   acl_bank     groute     10 um cols   n/a       n/a       n/a     cut 459   n/a   1,367 scan   bank_outline.rst
+b23   acl_bank     groute     pair merge   -293.3    n/a       n/a     0         n/a   1,367 scan   bank_outline.rst
+b24   acl_bank     groute     32 rows      n/a       n/a       n/a     cut 384   n/a   1,367 scan   bank_outline.rst
+b25   acl_bank     groute     10 um, 36    n/a       n/a       n/a     cut 344   n/a   1,367 scan   bank_outline.rst
+b26   acl_bank     groute     10 um, 40    n/a       n/a       n/a     cut 418   n/a   1,367 scan   bank_outline.rst
+b27   acl_bank     groute     8 um, 40     n/a       n/a       n/a     cut 436   n/a   1,367 scan   bank_outline.rst
+b28   acl_bank     groute     11 um, 40    n/a       n/a       n/a     cut 489   n/a   1,367 scan   bank_outline.rst
+b29   acl_bank     groute     12 um, 40    n/a       n/a       n/a     cut 364   n/a   1,367 scan   bank_outline.rst
+b30   acl_bank     droute     12 um, 44    +91.0     0.0       n/a     0         0     1,367 scan   bank_outline.rst
+b31   acl_bank     droute     12 um, 42    +70.2     0.0       n/a     0         0     1,367 scan   bank_outline.rst
+b32   acl_bank     signoff    adopted      +95.5     0.0       +12.8   n/a       0     1,698.1      bank_signoff.rst
+b33   acl_bank     signoff    LVT tree     +96.3     0.0       +9.2    n/a       0     1,597.6      bank_signoff.rst
+b35   acl_bank     partial    chain order  n/a       n/a       n/a     n/a       n/a   n/a          bank_signoff.rst
+b36   acl_bank     signoff    e338073      +28.6     0.0       +9.5    n/a       0     1,613.7      bank_signoff.rst
 t01   bodrog_acl   groute     65% views    -111.3    -7,897.8  n/a     37        n/a   16,408 cells top_closure.rst
 t02   bodrog_acl   groute     free gates   +36.8     0.0       n/a     113       n/a   n/a          top_closure.rst
 t03   bodrog_acl   groute     strip keep   -70.3     -278.7    n/a     126       n/a   n/a          top_closure.rst
@@ -45,4 +66,9 @@ t16   bodrog_acl   power, ir  bank 68.7 mW  n/a       n/a       n/a     n/a     
 t17   bodrog_acl   power, ir  d4c3239      n/a       n/a       n/a     n/a       n/a   n/a          top_ir.rst
 t18   bodrog_acl   partial    14fc5e5      +56.2     0.0       +8.5    n/a       6     n/a          top_signoff.rst
 t19   bodrog_acl   signoff    25a8140      +62.4     0.0       +7.5    n/a       0     5,265.0      top_signoff.rst
+t20   bodrog_acl   final      new die      +39.9     0.0       +10.7   0         0     n/a          top_rebuild.rst
+t21   bodrog_acl   partial    5736643      +38.4     0.0       +7.8    n/a       n/a   4,873.0      top_rebuild.rst
+t22   bodrog_acl   partial    3ff984e      pass      0.0       -1.4    n/a       n/a   n/a          top_rebuild.rst
+t23   bodrog_acl   signoff    dffb384      pass      0.0       pass    n/a       0     n/a          top_rebuild.rst
+t24   bodrog_acl   signoff    0d18261      +54.0     0.0       +14.8   n/a       0     4,802.1      top_rebuild.rst
 ===== ============ ========== ============ ========= ========= ======= ========= ===== ============ ======================

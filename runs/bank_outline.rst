@@ -34,7 +34,7 @@ Attempts
 
 Each attempt ran from the floorplan through the clock tree and global
 routing with repair, on copies of the flow at 4 threads, and was judged there
-before any detailed routing. "Cut" is the router's own count (GRT-1285) of
+before any detailed routing. "Cut" is the router's own count of
 the nets that must cross the edge of the area named, against the tracks it
 finds there. Slack is at the slow corner after repair, from the flow's
 constraints.

@@ -37,79 +37,81 @@ Method
   each level's final netlist. The hold margin is the worst hold slack of
   the flat session, with its derates.
 
-Layouts b18 and t19
--------------------
+Before and after
+----------------
 
-The figures are from bank run b18 (commit 14fc5e5, DEF written at 05:09
-UTC on 2026-12-25) and top run t19 (commit 25a8140, DEF written at 05:59
-UTC). ``func`` and ``shift`` give the same figures, apart from the gated
-registers below. Latencies are in ps.
+The "before" figures are from bank run b18 (commit 14fc5e5, DEF written at
+05:09 UTC on 2026-12-25) and top run t19 (commit 25a8140, DEF written at
+05:59 UTC); the "after" figures from bank run b36 and top run t24 (commit
+0d18261), after the clock tree changes of runs/top_rebuild.rst. ``func`` and
+``shift`` give the same figures. Latencies are in ps. Power is the sign-off's
+figure at the workload.
 
-====================================================== ======== ========
-Figure                                                 Corner   b18, t19
-====================================================== ======== ========
-``clk`` at the top's registers, mean                   SS       583.4
-``clk`` at the top's registers, earliest to latest     SS       558.2 to 615.7
-``clk`` at the bank registers, mean                    SS       592.9
-``clk`` at the bank registers, earliest to latest      SS       574.7 to 604.7
-``clk`` at the SRAM clock pins, mean                   SS       585.7
-``clk`` at the bank clock pins                         SS       361.4 to 375.5
-Inside a bank, register mean less pin                  SS       219.9 to 224.6
-Skew inside one bank copy                              SS       18.0
-Skew over every ``clk`` pin of both levels             SS       57.5
-``pclk`` at the top's registers, mean (skew)           SS       172.9 (3.1)
-``clk`` at the top's registers, mean                   FF       340.0
-``clk`` at the top's registers, earliest to latest     FF       322.6 to 358.1
-``clk`` at the bank registers, mean                    FF       354.5
-``clk`` at the bank registers, earliest to latest      FF       339.3 to 365.1
-``clk`` at the SRAM clock pins, mean                   FF       354.9
-``clk`` at the bank clock pins                         FF       219.5 to 230.0
-Inside a bank, register mean less pin                  FF       128.0 to 130.0
-Skew inside one bank copy                              FF       16.8
-Skew over every ``clk`` pin of both levels             FF       42.5
-``pclk`` at the top's registers, mean (skew)           FF       103.5 (2.3)
-Hold buffers in the top                                         7,292
-Hold buffers in the bank (each copy, eight copies)              771, 6,168
-Flat hold margin                                       FF       +7.5
-====================================================== ======== ========
+====================================================== ======== ============ ============
+Figure                                                 Corner   b18, t19     b36, t24
+====================================================== ======== ============ ============
+``clk`` at the top's registers, mean                   SS       583.4        425.9
+``clk`` at the top's registers, earliest to latest     SS       558.2-615.7  383.7-467.0
+``clk`` at the bank registers, mean                    SS       592.9        430.9
+``clk`` at the bank registers, earliest to latest      SS       574.7-604.7  402.5-461.0
+``clk`` at the SRAM clock pins, mean                   SS       585.7        408.4
+``clk`` at the bank clock pins                         SS       361.4-375.5  230.5-253.7
+Inside a bank, register mean less pin                  SS       219.9-224.6  184.3-186.3
+Skew inside one bank copy                              SS       18.0         34.3
+Skew over every ``clk`` pin of both levels             SS       57.5         83.3
+``pclk`` at the top's registers, mean (skew)           SS       172.9 (3.1)  171.0 (1.7)
+``clk`` at the top's registers, mean                   FF       340.0        258.8
+``clk`` at the top's registers, earliest to latest     FF       322.6-358.1  234.5-294.6
+``clk`` at the bank registers, mean                    FF       354.5        265.8
+``clk`` at the bank registers, earliest to latest      FF       339.3-365.1  249.8-291.0
+``clk`` at the SRAM clock pins, mean                   FF       354.9        250.2
+``clk`` at the bank clock pins                         FF       219.5-230.0  144.4-152.5
+Inside a bank, register mean less pin                  FF       128.0-130.0  115.0-115.8
+Skew inside one bank copy                              FF       16.8         32.6
+Skew over every ``clk`` pin of both levels             FF       42.5         60.1
+``pclk`` at the top's registers, mean (skew)           FF       103.5 (2.3)  107.0 (1.5)
+Hold buffers in the top                                         7,292        3,094
+Hold buffers in the bank (each copy, eight copies)              771, 6,168   499, 3,992
+Flat hold margin                                       FF       +7.5         +9.5
+Power at the workload, top with its banks              TT       572.3 mW     583.1 mW
+====================================================== ======== ============ ============
 
-The worst flat hold path at FF runs from ``u_fold.ret_vec_e6[367]`` (QN)
-to the scan input of ``u_fold.ret_vec_e6[369]``, in both modes. Next come
-the scan hops between carry entries 11 and 12 (+8.5 ps). The top's tree
-sets the skew over the whole design: its own registers spread over 57.5 ps
-at SS, while the eight bank pins lie within 14.1 ps of each other and each
-bank adds 18.0 ps of its own. The bank's part, about 222 ps at SS, agrees
-with the bank's own sign-off figure of 219.8 ps. The hold buffers are
-BUFx2 and BUFx4 cells of the RVT library (3,943 and 3,349 at the top, 587
-and 184 in the bank).
+The latency of the top's registers fell by 158 ps at SS (27%): 130 ps of it
+before the bank pins, from the clock entry at the middle of the south edge
+and the LVT tree, and 36 ps inside each bank, from the bank's smaller LVT
+tree. The hold buffers fell from 13,460 to 7,086 over the whole design, and
+the flat hold margin rose from +7.5 to +9.5 ps. Skew rose: the west input
+registers are built 30 ps ahead of the others on purpose (383.7 ps is one of
+them), and a bank's own registers now spread over 34 ps, against 18 ps with
+the deeper RVT tree. The power rose by 10.8 mW, of which 11.7 mW is the eight
+banks' own rise from the new floorplan (runs/bank_signoff.rst).
+
+Before, the worst flat hold path at FF ran from ``u_fold.ret_vec_e6[367]``
+(QN) to the scan input of ``u_fold.ret_vec_e6[369]``, in both modes, a scan
+hop between two clock leaves. After, it runs from
+``u_bank0/req_key_e2[40]`` to the scan input of ``u_bank0/req_key_e2[44]``,
+inside a bank. The bank's hold buffers were 587 BUFx2 and 184 BUFx4 before
+and 154 and 345 after.
 
 Gated registers in shift
 ------------------------
 
-In ``shift`` the check fails, because the rising edge of ``clk`` reaches
-none of the 1,920 carry-entry registers behind the sixteen clock gates
-(``u_fold.g_entry[*].vector[*]``)::
+In ``shift`` the first runs failed, because the rising edge of ``clk``
+reached none of the 1,920 carry-entry registers behind the sixteen clock
+gates (``u_fold.g_entry[*].vector[*]``)::
 
   FAIL clk in shift at SS: 1920 clock pins of the top registers see no rising edge, such as u_fold.g_entry[0].vector[0]$_DFF_P_/CLK
-  FAIL clk in shift at FF: 1920 clock pins of the top registers see no rising edge, such as u_fold.g_entry[0].vector[0]$_DFF_P_/CLK
 
 The gate's Liberty model has three arcs from CLK to GCLK: two for the
 falling output, each with a condition on ENA and SE, and one without a
 condition that carries both edges. The timer takes an arc without a
 condition as the default for the conditional ones, and drops it when case
 analysis makes one of the conditions true. ``scan_en`` at 1 makes
-``ENA + !ENA * SE`` true, so only the falling edge passes the gate. The
-registers behind it are then left out of every shift check, and the flat
-timing counts 1,920 endpoints without a check in ``shift`` (44 in ``func``,
-each chain's first scan input, which is false-pathed there).
-
-In a trial session, with the gates' SE pins cased to 0 in a copy of the
-shift constraints, the rising edge passed the gates again (GCLK of entry 0
-at 422.5 ps at SS) and the timer found no endpoint without a check. The
-scan hops between entries are timed in ``func`` with the same clock
-arrivals, so the gap hides no hold fault on this layout. The constraints
-are unchanged, and the flat timing's new check of registers without their
-clock edge fails on the same 1,920 registers.
+``ENA + !ENA * SE`` true, so only the falling edge passed the gate. The
+gates pass the clock in shift, so the flat sessions now hold the gates' SE
+pins at 0 in ``shift`` (scripts/flat_design.tcl), which keeps the arc without
+a condition, and no register is left without its clock edge. The shift
+constraints themselves are unchanged.
 
 Seen failing
 ------------

@@ -92,17 +92,57 @@ Registers without their clock edge
 Each session also counts the endpoints without a check and the register
 clock pins that their clock edge does not reach. Only the second fails the
 target, because a false path leaves endpoints without a check too (44 in
-``func``, one for each chain's first scan input). On b18 and t19 the second
-count is 0 in ``func`` and 1,920 in ``shift``, the carry-entry registers
-behind the clock gates, whose rising edge the timer stops at the gate when
-``scan_en`` is 1 (Clock latency across both levels, section Gated
-registers in shift)::
+``func``, each chain's first scan input). On b18 and t19 the count was 1,920
+in ``shift``: the carry-entry registers behind the clock gates, whose rising
+edge the timer stops at the gate when ``scan_en`` is held at 1
+(runs/clock_latency.rst, gated registers in shift). The shift sessions now
+hold the gates' test enables at 0, which keeps that edge, and the count is 0
+in every session.
 
+Bank b36 and top t24
+--------------------
+
+The sessions read the sign-off's exports of b36 and t24 (commit 0d18261)
+and, since t24, each mode's hand-off constraints of the top, whose port
+budgets name the register that the top's own timing counts from. Read in the
+flat design, the top's SDC takes the register nearest the mean over both
+levels' registers, which the banks pulled 48 ps earlier at FF: on t23 the
+west inputs then missed hold in shift by 17.1 ps against that reference,
+which the top's sign-off never uses. Every entry is positive and the check
+passes::
+
+  placement        paths    func/slow setup  func/slow hold  func/fast setup  func/fast hold  shift/slow setup  shift/slow hold  shift/fast setup  shift/fast hold
+  g_bank6.u_bank6  request            335.1           179.8            640.2            70.6            9180.1            179.8            9599.0             70.6
+  g_bank6.u_bank6  return             283.8           126.8            592.2            42.0            9342.8            126.8            9651.2             42.0
+  g_bank7.u_bank7  request            178.4           211.4            526.8            79.1            9065.3            211.4            9504.3             79.1
+  g_bank7.u_bank7  return             143.5           159.7            501.4            61.4            9202.5            159.7            9560.4             61.4
+  u_bank0          request            291.9           208.4            613.4            84.0            8715.8            208.4            9248.7             84.0
+  u_bank0          return             177.1           145.9            530.1            58.1            9236.1            145.9            9589.1             58.1
+  u_bank1          request            396.9           175.6            660.8            79.7            9101.0            175.6            9553.0             79.7
+  u_bank1          return             329.6           144.3            617.0            61.1            9388.6            144.3            9676.0             61.1
+  u_bank2          request            234.4           222.0            551.7            94.8            8707.0            222.0            9329.9             94.8
+  u_bank2          return             191.8           179.9            529.0            77.2            9250.8            179.9            9588.0             77.2
+  u_bank3          request            258.1           174.5            599.4            74.2            8782.3            174.5            9404.7             74.2
+  u_bank3          return             233.5           184.0            558.5            79.3            9292.5            184.0            9617.5             79.3
+  u_bank4          request            199.4           225.2            555.9           109.4            8707.8            225.2            9330.7            109.4
+  u_bank4          return             119.3           183.3            482.7            76.1            9178.3            183.3            9541.7             76.1
+  u_bank5          request            272.6           167.0            593.0            73.3            8839.0            167.0            9409.8             73.3
+  u_bank5          return             138.2           204.9            517.6            87.8            9197.2            204.9            9576.6             87.8
+
+  func/slow worst setup slack: 28.6 ps
+  func/slow worst hold slack: 33.0 ps
+  func/slow endpoints without a check: 44, registers without their clock edge: 0
+  func/fast worst setup slack: 242.8 ps
+  func/fast worst hold slack: 9.5 ps
   func/fast endpoints without a check: 44, registers without their clock edge: 0
-  shift/fast endpoints without a check: 1920, registers without their clock edge: 1920
-  flat clocked FAIL registers without their clock edge: 1920 in shift/slow (u_fold.g_entry[0].vector[0]$_DFF_P_/CLK); 1920 in shift/fast (u_fold.g_entry[0].vector[0]$_DFF_P_/CLK)
+  shift/slow worst setup slack: 6208.7 ps
+  shift/slow worst hold slack: 33.0 ps
+  shift/slow endpoints without a check: 0, registers without their clock edge: 0
+  shift/fast worst setup slack: 6547.8 ps
+  shift/fast worst hold slack: 9.5 ps
+  shift/fast endpoints without a check: 0, registers without their clock edge: 0
 
-The setup and hold figures above are unchanged by the new count, and
-``make flat-timing`` fails on it until the shift constraints let the
-rising edge through the gates. A row ``bodrog_acl-flat-clocked`` in the
-pending list reports it open instead.
+Whole design: func setup +28.6 ps at SS (inside a bank, SRAM read data into
+a decoder's E4 register), hold +9.5 ps at FF (a scan hop inside a bank);
+shift setup +6,209 ps, hold +9.5 ps. The worst boundary entries are +119.3
+ps of setup (u_bank4 return) and +42.0 ps of hold (g_bank6.u_bank6 return).

@@ -78,4 +78,37 @@ routed design below.
 Measured on the final layouts
 -----------------------------
 
-FLATTABLE
+Sign-off of t22 found hold at FF 1.4 ps short on four west inputs, where the
+flow's own extraction read +5.4 ps. A hold ECO stage (flow/eco_hold.tcl)
+now reads the fast corner alone on the routed layout's extraction, repairs
+hold to 15 ps and routes only the new buffers' nets: 355 buffers on t23, 134
+on t24. t23 then passed every check but ``levels`` (SIGNOFF OPEN), the whole
+DRC deck included, and its target check found one channel 12.012 um wide,
+because a placed bank snaps by up to 48 nm onto its pins' tracks. With
+channels of 221 sites t24 has 11.964 and 11.904 um.
+
+t24 (commit 0d18261, views from 5f51b8e): SIGNOFF OPEN, 29 checks passed,
+``levels`` open while the bank's run is open on its die-area goal::
+
+  SIGNOFF OPEN bodrog_acl (not signed off): 29 passed; open: levels; not applicable: frozen, antenna, faults, record
+
+======================================== ============ ============
+Figure (sign-off, whole run)             t19          t24
+======================================== ============ ============
+Die (um)                                 616.9x385.6  581.1x363.2
+Setup, func, SS                          +62.4 ps     +54.0 ps
+Setup, shift, SS                         +6.17 ns     +6.21 ns
+Hold, FF                                 +7.5 ps      +14.8 ps
+``clk`` arrival at the top's registers   n/a          417.4 ps
+Clock skew of the top's registers        n/a          83.8 ps
+Power at the workload                    572.3 mW     583.1 mW
+IR drop, worst rail                      2.08%        2.40%
+Cell area (top's own cells)              5,265.0      4,802.1
+======================================== ============ ============
+
+t19's run recorded no clock arrival figure. The flat figures of both levels
+together, before and after, are in runs/clock_latency.rst (583.4 ps to 425.9
+ps at the top's registers, at SS); the flat timing table of t24 is in
+runs/flat_timing.rst. The top's IR drop is 2.40% of its 2.5% share on the
+smaller die, with the bumps on the same 50 um grid; it is the closest bar of
+the top.
