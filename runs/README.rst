@@ -68,7 +68,7 @@ t18   bodrog_acl   partial    14fc5e5      +56.2     0.0       +8.5    n/a      
 t19   bodrog_acl   signoff    25a8140      +62.4     0.0       +7.5    n/a       0     5,265.0      top_signoff.rst
 t20   bodrog_acl   final      new die      +39.9     0.0       +10.7   0         0     n/a          top_rebuild.rst
 t21   bodrog_acl   partial    5736643      +38.4     0.0       +7.8    n/a       n/a   4,873.0      top_rebuild.rst
-t22   bodrog_acl   partial    3ff984e      pass      0.0       -1.4    n/a       n/a   n/a          top_rebuild.rst
-t23   bodrog_acl   signoff    dffb384      pass      0.0       pass    n/a       0     n/a          top_rebuild.rst
+t22   bodrog_acl   partial    3ff984e      n/a       n/a       -1.4    n/a       n/a   n/a          top_rebuild.rst
+t23   bodrog_acl   signoff    dffb384      +81.5     0.0       +2.4    n/a       0     4,853.4      top_rebuild.rst
 t24   bodrog_acl   signoff    0d18261      +54.0     0.0       +14.8   n/a       0     4,802.1      top_rebuild.rst
 ===== ============ ========== ============ ========= ========= ======= ========= ===== ============ ======================
