@@ -146,3 +146,30 @@ Whole design: func setup +28.6 ps at SS (inside a bank, SRAM read data into
 a decoder's E4 register), hold +9.5 ps at FF (a scan hop inside a bank);
 shift setup +6,209 ps, hold +9.5 ps. The worst boundary entries are +119.3
 ps of setup (u_bank4 return) and +42.0 ps of hold (g_bank6.u_bank6 return).
+
+The worst hold path of t24 at FF, from the hand-off report of ``func`` at FF
+(build/handoff/flat after ``make flat-reports``), is a scan hop inside bank 0,
+where the capturing register's clock arrives 56.3 ps after the launching
+one's, less 25.1 ps of common path::
+
+                   0.0    0.0   clock clk (rise edge)
+                 228.6  228.6   clock network delay (propagated)
+           11.5    0.0  228.6 ^ u_bank0/req_key_e2[40]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_R)
+     1.4   17.2   36.6  265.3 v u_bank0/req_key_e2[40]$_DFF_P_/QN (SDFHx1_ASAP7_75t_R)
+           17.2    0.1  265.4 v u_bank0/hold6390/A (BUFx4_ASAP7_75t_R)
+     0.7    6.7   19.9  285.3 v u_bank0/hold6390/Y (BUFx4_ASAP7_75t_R)
+            6.7    0.1  285.4 v u_bank0/req_key_e2[44]$_DFF_P_/SI (SDFHx1_ASAP7_75t_R)
+                        285.4   data arrival time
+
+                   0.0    0.0   clock clk (rise edge)
+                 284.9  284.9   clock network delay (propagated)
+                   8.0  292.9   clock uncertainty
+                 -25.1  267.8   clock reconvergence pessimism
+                        267.8 ^ u_bank0/req_key_e2[44]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_R)
+                   8.1  275.9   library hold time
+                        275.9   data required time
+  -------------------------------------------------------------------
+                        275.9   data required time
+                       -285.4   data arrival time
+  -------------------------------------------------------------------
+                          9.5   slack (MET)
