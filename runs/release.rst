@@ -1,0 +1,38 @@
+Release 1.0 clean build
+=======================
+
+A fresh clone of commit 0d18261 (the commit that recorded t24), with an
+empty build folder, ran in order:
+
+1. ``make signoff TOP_CPUS=0-7``: both levels from RTL to GDS with their
+   ECO stages, each level's hand-off views, the whole sign-off run of each
+   level, then ``make project-checks``. It ended with exit 0 after 3,106 s
+   (52 minutes) on this machine's 15 cores, with CI running beside it for
+   part of that time.
+2. ``make handoff``: exit 0; every view was already built by step 1.
+3. ``signoff run signoff/acl_bank.toml --release`` and the same for
+   ``bodrog_acl``, each with its own output folder (251 s and 1,442 s).
+
+=============================== ============================================
+Step                            Outcome
+=============================== ============================================
+Bank, whole run                 SIGNOFF OPEN, 29 passed, open: goals
+Top, whole run                  SIGNOFF OPEN, 30 passed, open: levels
+Record checks                   both pass: every figure within its bound of
+                                runs/signoff.csv (b36, t24)
+Project checks                  10 passed, 0 failed (flat timing, clock
+                                latency, testbench, four-state runs, scan
+                                shift at both levels, targets, IR sum, bump
+                                sources, hand-off views)
+Bank, release run               SIGNOFF FAIL, 29 passed, failed: goals
+Top, release run                SIGNOFF FAIL, 30 passed, failed: levels
+=============================== ============================================
+
+The top's final DEF of the clean build is identical to t24's, byte for
+byte; the bank's GDS differs from b36's only in its header's time stamp.
+
+The bars that keep the release open are one: the bank's die-area goal,
+17,815 um2 against 14,900 (runs/bank_outline.rst). A release run takes no
+pending row, so the bank's goal fails it, and the top's ``levels`` check
+needs the bank's run to pass. Every other check of both levels passes in
+both kinds of run.
