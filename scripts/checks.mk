@@ -9,7 +9,8 @@ TOP_FINAL_DIR ?= build/bodrog_acl/final
 BANK_SIGNOFF_DIR ?= build/signoff/acl_bank
 TOP_SIGNOFF_DIR ?= build/signoff/bodrog_acl
 
-.PHONY: FORCE flat-timing flat-reports clock-latency scan-shift scan-shift-bank scan-shift-top target-check ir-check bump-sources-check project-checks
+.PHONY: FORCE flat-timing flat-reports clock-latency scan-shift scan-shift-bank scan-shift-top target-check ir-check bump-sources-check project-checks \
+  spare-check
 
 # FLAT TIMING
 # Both levels as the sign-off exported them, with its parasitics of each corner, so that the
@@ -137,10 +138,23 @@ ir-check: scripts/check_ir.py scripts/layout_def.py
 	  --top-def $(TOP_FINAL_DIR)/bodrog_acl.def --bank-lef $(BANK_FINAL_DIR)/acl_bank.lef --banks $(CHECK_BANKS)
 
 project-checks:
-	scripts/run_checks.sh flat-timing clock-latency -- tb tb-four-state scan-shift-bank scan-shift-top target-check ir-check bump-sources-check -- handoff-check
+	scripts/run_checks.sh flat-timing clock-latency -- tb tb-four-state scan-shift-bank scan-shift-top target-check ir-check bump-sources-check spare-check -- handoff-check
 
 # BUMPS
 # The top's IR sources against the bump grid of its layout settings, on the die of the adopted floorplan.
 TOP_DIE ?= 581.148 363.15
 bump-sources-check: scripts/bump_sources.py
 	python3 scripts/bump_sources.py --die $(TOP_DIE) --settings flow/top/settings.tcl --check signoff/bodrog_acl.toml
+
+# SPARE CELLS
+# Count, mix, spread and ties of the spare groups at each level, against the level's settings.
+# The two levels run apart, so that a failing bank still reports the top.
+SPARE_CELL_LEFS = $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+spare-check: scripts/check_spares.py
+	@status=0; \
+	python3 scripts/check_spares.py --def $(BANK_FINAL_DIR)/acl_bank.def --settings flow/acl_bank/settings.tcl \
+	  --lef $(SPARE_CELL_LEFS) $(PLATFORM_DIR)/lef/fakeram_256x128.lef || status=1; \
+	python3 scripts/check_spares.py --def $(TOP_FINAL_DIR)/bodrog_acl.def --settings flow/top/settings.tcl \
+	  --lef $(SPARE_CELL_LEFS) $(BANK_FINAL_DIR)/acl_bank.lef || status=1; \
+	exit $$status
