@@ -15,6 +15,7 @@ include tools/tools.mk
 include flow/flow.mk
 include flow/top.mk
 include flow/handoff.mk
+include flow/eco.mk
 include tb/tb.mk
 include scripts/checks.mk
 
