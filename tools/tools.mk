@@ -8,12 +8,12 @@ TOOLS_DIR := $(dir $(lastword $(MAKEFILE_LIST)))
 # SYNTH_TOP, SYNTH_SOURCES, SYNTH_SDC and SYNTH_OUT come from the caller's environment.
 SYNTHESIZE = PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) gatesyn $(TOOLS_DIR)synth.tcl
 
-# Reference for the equivalence check: $(call EQUIVALENCE_REFERENCE,top,output,sources)
+# Reference for the equivalence check: $(call EQUIVALENCE_REFERENCE,top,output,sources[,black boxes])
 EQUIVALENCE_LIBRARIES = $(sort $(foreach family,AO INVBUF OA SIMPLE SEQ,$(foreach vt,RVT LVT SLVT, \
   $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(family)_$(vt)_SS_nldm_*.lib*)))) \
   $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
 EQUIVALENCE_REFERENCE = gatesyn ref --top $(1) $(addprefix --lib ,$(EQUIVALENCE_LIBRARIES)) \
-  --remove-port scan_out -o $(2) $(3)
+  --remove-port scan_out $(addprefix --blackbox ,$(4)) -o $(2) $(3)
 
 # PLACE AND ROUTE
 # A stage is one Tcl script of OpenROAD commands; the caller's environment names the level.
@@ -28,6 +28,8 @@ DRAW_LAYOUT = QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) openroad -e
 # Run in the job's own folder, with the inputs one folder below it.
 CHECK_EQUIVALENCE = eqcheck --config
 EQUIVALENCE_JOB = $(TOOLS_DIR)eqcheck.yaml
+# The top has two clocks and the banks as boxes.
+EQUIVALENCE_TOP_JOB = $(TOOLS_DIR)eqcheck_top.yaml
 
 # SIMULATION
 # Four-state run of a bench: $(call FOUR_STATE_RUN,top,sources,plusargs). Registers start unknown.
