@@ -424,6 +424,175 @@ keep-out 0.5 um deep inside its pin edge, so that the router reaches each
 pin along M5 from the channel rather than by a via from M6. The top crosses
 the banks on M6 and M7 only, without repeaters.
 
+Metal-only ECOs
+---------------
+
+Both levels carry groups of spare cells, so that a small change of the
+RTL after release can be made in metal alone. Each group holds two
+INVx2, one BUFx2, two NAND2x1, one each of NOR2x1, AOI21x1, OAI21x1,
+AOI22x1, AO22x1 and XOR2x1, and one SDFHx1, all RVT, with a TIELOx1
+that holds every spare input low on the group's net ``spare_gNN_tie``.
+The spare outputs are open. The groups are spread so that every point
+of the rows lies within 25 um of one in the bank and within 40 um at
+the top. Instances are named
+``spare_gNN_KIND_K`` (``spare_g07_nand2_1``).
+
+A change is written as a patch, a text file of one statement a line,
+with ``#`` starting a comment:
+
+=============================== ==============================================
+Statement                       Meaning
+=============================== ==============================================
+``gate NAME FUNCTION``          new gate, mapped onto a spare of the function
+``net NAME``                    new net
+``connect INST PIN NET``        pin of a new gate or an existing instance to a
+                                net of the layout or of the patch
+``disconnect INST PIN``         pin of an existing instance off its net
+=============================== ==============================================
+
+=================== ============ ===============================
+Function            Spare cell   Pins
+=================== ============ ===============================
+INV, BUF            INVx2, BUFx2 A, Y
+NAND2, NOR2, XOR2   x1           A, B, Y
+AOI21, OAI21        x1           A1, A2, B, Y
+AOI22, AO22         x1           A1, A2, B1, B2, Y
+DFF                 SDFHx1       CLK, D, QN
+=================== ============ ===============================
+
+AO22 serves as the two-input multiplexer, which the library lacks. The
+flop has only an inverted output, and its scan pins SE and SI stay on
+the tie net. Names are those of the final netlist, without the DEF's
+escapes (``req_key_e2[3]$_DFF_P_``). A new flop's CLK joins the leaf
+net of the tree that clocks a register beside it (the net on that
+register's CLK pin in the final netlist). This example puts two
+inversions between a register and its load and adds a flop that drives
+nothing:
+
+.. code-block:: text
+
+   gate eco_inv INV
+   gate eco_nand NAND2
+   gate eco_flop DFF
+   net eco_key_n
+   net eco_key
+   connect eco_inv A _0207_
+   connect eco_inv Y eco_key_n
+   connect eco_nand A eco_key_n
+   connect eco_nand B eco_key_n
+   connect eco_nand Y eco_key
+   disconnect _3353_ A
+   connect _3353_ A eco_key
+   connect eco_flop D _0204_
+   connect eco_flop CLK clknet_leaf_35_clk
+
+Running the stage
+~~~~~~~~~~~~~~~~~
+
+The stage runs on a copy of the released routed layout, and needs the
+level's final ``.odb`` and ``.def``, the patch and the changed RTL:
+
+.. code-block:: text
+
+   make bank-metal-eco ECO_PATCH=change.eco ECO_RTL="rtl/acl_pkg.sv ... rtl/acl_bank.sv"
+   make top-metal-eco ECO_PATCH=change.eco ECO_RTL="..."
+
+=============== ================================ =============================
+Variable        Meaning                          Default
+=============== ================================ =============================
+``ECO_PATCH``   the patch                        none, required
+``ECO_BASE``    released final database          ``build/LEVEL/final/DESIGN.odb``
+``ECO_OUT``     output folder, emptied first     ``build/LEVEL/eco``
+``ECO_RTL``     RTL for the equivalence check    the level's RTL list
+``ECO_CPUS``    cores for the router             ``3-6``, with 4 threads
+=============== ================================ =============================
+
+The stage reads and checks the whole patch before it edits anything.
+An unknown function, instance, pin or net, a pin that is connected
+twice or is still on a net, an input of a new gate or of the layout
+left open, a net with two drivers, a clock pin or clock net touched by
+anything but a new flop's CLK, and a function with no free spare left
+all stop it with a line that names the statement. Each gate goes to the
+free spare of its function nearest to the centre of the pins across its
+nets (the driver of each input net, the loads of the output net, and
+the pins of the new gates beside it), in patch order. The used spare's
+patched inputs leave the tie net, the wires of every net whose pins
+changed are removed, and those nets are routed again by an incremental
+global route and a detailed route. No instance is added, removed, moved
+or resized, and the fill stays. The stage then extracts the layout and
+times setup at SS and hold at FF on that extraction.
+
+================================ ===============================================
+Output in ``ECO_OUT``            Contents
+================================ ===============================================
+``DESIGN.odb``, ``.def``, ``.v`` ECO layout and netlist
+``DESIGN.gds``                   ECO layout streamed as the final layout is
+``DESIGN_slow.spef``, ``_fast``  extraction (one rules corner, so equal files)
+``DESIGN_timing.rpt``            worst slacks of the base and the ECO, each new
+                                 gate's worst path at SS and FF, the worst paths
+``DESIGN_map.txt``               each patch gate, its spare, tie net and the
+                                 distance to its pins
+``check_base.rpt``               check of the base layers
+``check_nets.rpt``               changed nets against the patch
+``equivalence/``                 equivalence job and its log
+================================ ===============================================
+
+Three checks follow the stage, and each stops the make on a fault:
+
+- **Base layers**: every component of the released DEF has the same
+  master, location and orientation in the ECO DEF, and none is added or
+  removed.
+- **Changed nets**: the nets whose pins or routing changed are counted
+  and named. The pins of every net must be those of the base with the
+  patch applied, and a net whose pins changed must have new routing.
+  The router may move a neighbour's wire a little to make way, so a net
+  that the patch does not name passes only with unchanged pins and with
+  every changed piece of wire within 2 um of a changed piece of a named
+  net or used tie net. It is listed as moved.
+- **Equivalence**: the ECO netlist, without its scan outputs and with
+  scan held off, is proved equivalent to the changed RTL by the
+  equivalence checker. Unused spares do not count.
+
+A run on the bank takes about 12 seconds and one on the top about 45,
+including the equivalence check.
+
+Limits
+~~~~~~
+
+- A change can use only the cells of the groups. Where it needs more
+  cells of one kind than the nearby groups hold, the stage takes spares
+  further away, with longer wires, and stops once none is free. The map
+  gives each gate's distance from its pins, and the timing report what
+  the wire costs.
+- The clock tree cannot be changed. No pin may join or leave a clock
+  net, except a new flop's CLK on a leaf net. A new clock gate, a
+  changed clock buffer or a register on a new clock needs a new layout.
+- No port can be added, since the abstracts and pin tables stay as
+  released.
+- A spare flop is not on a scan chain, so a register added by an ECO
+  is not tested by scan, and its fault coverage is lost.
+- Cells keep their size, so a new gate drives with an x1 or x2 strength.
+  A long or heavily loaded new net may need a spare BUF.
+- The stage writes no hand-off views. A bank ECO that the top is to use
+  needs its views and abstract built again from the ECO layout.
+
+A change must fit inside the slack of the paths where it lands. The
+worst routed slacks of the released layouts bound what a change can use
+anywhere:
+
+======= ================== ==================
+Level   Setup slack at SS  Hold slack at FF
+======= ================== ==================
+Bank    +28.6 ps           +9.5 ps
+Top     +54.0 ps           +14.8 ps
+======= ================== ==================
+
+Most paths have far more slack than these, and the stage's timing
+report gives the worst path through each new gate, which must stay
+positive at both corners. For scale, the example above, an INV and a
+NAND2 taken from a group 7 um away, added 68 ps at SS and 18 ps at FF to
+the path into ``_3353_``, more than the bank's worst setup slack.
+
 Open items
 ----------
 
