@@ -10,7 +10,7 @@ BANK_SIGNOFF_DIR ?= build/signoff/acl_bank
 TOP_SIGNOFF_DIR ?= build/signoff/bodrog_acl
 
 .PHONY: FORCE flat-timing flat-reports clock-latency scan-shift scan-shift-bank scan-shift-top target-check ir-check bump-sources-check project-checks \
-  spare-check
+  shift-clock-check spare-check
 
 # FLAT TIMING
 # Both levels as the sign-off exported them, with its parasitics of each corner, so that the
@@ -86,6 +86,40 @@ clock-latency: $(CLOCK_SESSIONS) scripts/clock_table.py
 	python3 scripts/clock_table.py --sessions $(CLOCK_SESSIONS) --banks $(CHECK_BANKS) \
 	  --table $(CHECK_BUILD)/clock/latency_table.txt
 
+# SHIFT CLOCKS
+# Clock pins that see no rising edge of their clock in shift, at each level and corner. Each
+# session reads the level's netlist and parasitics as its sign-off exported them, the macro views
+# and the mode's SDC files that its sign-off file names, and the kit's cell views as they ship.
+SHIFT_CLOCK_SESSIONS := $(foreach level,top bank,$(foreach corner,slow fast,$(CHECK_BUILD)/shift_clocks/$(level)_$(corner).txt))
+shift_level = $(word 1,$(subst _, ,$*))
+shift_corner = $(word 2,$(subst _, ,$*))
+shift_config = $(if $(filter top,$(shift_level)),signoff/bodrog_acl.toml,signoff/acl_bank.toml)
+shift_signoff = $(if $(filter top,$(shift_level)),$(TOP_SIGNOFF_DIR),$(BANK_SIGNOFF_DIR))
+
+$(CHECK_BUILD)/shift_clocks/%.txt: FORCE
+	@mkdir -p $(@D)
+	@rm -f $@
+	sdc=$$(python3 scripts/mode_inputs.py $(shift_config) --sdc shift) && \
+	  libs=$$(python3 scripts/mode_inputs.py $(shift_config) --libs $(shift_corner)) || exit 1; \
+	  SHIFT_LEVEL=$(shift_level) SHIFT_CORNER=$(shift_corner) SHIFT_SDC="$$sdc" SHIFT_MACRO_LIBS="$$libs" \
+	  SHIFT_DESIGN=$(if $(filter top,$(shift_level)),bodrog_acl,acl_bank) SHIFT_NETLIST=$(shift_signoff)/layout/final.v \
+	  SHIFT_SPEF=$(shift_signoff)/parasitics/$(if $(filter slow,$(shift_corner)),SS,FF).spef \
+	  SHIFT_OUTPUT=$@ PLATFORM_DIR=$(PLATFORM_DIR) \
+	  timeout $(CHECK_TIMEOUT) taskset -c $(CHECK_CPUS) sta -threads $(CHECK_THREADS) -no_splash -exit scripts/shift_clocks.tcl \
+	  > $(@:.txt=.log) 2>&1 || (tail -20 $(@:.txt=.log); rm -f $@; exit 1)
+
+shift-clock-check: $(SHIFT_CLOCK_SESSIONS)
+	@awk -v sessions=$(words $(SHIFT_CLOCK_SESSIONS)) ' \
+	  FNR == 1 { files++ } \
+	  $$1 == "pins" && NF == 8 && $$6 ~ /^[0-9]+$$/ && $$7 ~ /^[0-9]+$$/ { \
+	    if ($$7 > 0) { failed = 1; print "FAIL " $$4 " in shift at " $$3 ": " $$7 " of " $$6 " " $$5 " clock pins of the " $$2 " see no rising edge, such as " $$8 } \
+	    else if ($$6 > 0) print "PASS " $$4 " in shift at " $$3 ": " $$6 " " $$5 " clock pins of the " $$2 " see the rising edge"; \
+	    next } \
+	  $$1 == "idle" && NF == 6 && $$5 ~ /^[0-9]+$$/ { if ($$5 > 0) print "NOTE " $$5 " " $$4 " clock pins of the " $$2 " at " $$3 " are open or tied (spares), such as " $$6; next } \
+	  $$1 == "gates" && NF == 4 && $$4 ~ /^[0-9]+$$/ { next } \
+	  { failed = 1; print "unparsed line in " FILENAME ": " $$0 } \
+	  END { if (files != sessions) { failed = 1; print "read " files + 0 " of " sessions " sessions" } exit failed }' $^
+
 # SCAN SHIFT
 # Cell models come from the kit's Liberty functions. The clock gate has no function there, so its
 # model is the project's own.
@@ -138,7 +172,7 @@ ir-check: scripts/check_ir.py scripts/layout_def.py
 	  --top-def $(TOP_FINAL_DIR)/bodrog_acl.def --bank-lef $(BANK_FINAL_DIR)/acl_bank.lef --banks $(CHECK_BANKS)
 
 project-checks:
-	scripts/run_checks.sh flat-timing clock-latency -- tb tb-four-state scan-shift-bank scan-shift-top target-check ir-check bump-sources-check spare-check -- handoff-check
+	scripts/run_checks.sh flat-timing clock-latency shift-clock-check -- tb tb-four-state scan-shift-bank scan-shift-top target-check ir-check bump-sources-check spare-check -- handoff-check
 
 # BUMPS
 # The top's IR sources against the bump grid of its layout settings, on the die of the adopted floorplan.
