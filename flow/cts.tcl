@@ -229,7 +229,8 @@ foreach chain [lsort -integer [lsearch -all $scan_clocks *]] {
   # The port buffers stay at the chain's ends: the chain's last net is the one that reaches the
   # output through buffers that drive nothing else, and the term on it that leads there is
   # rejoined to the new last flop. Repair may have put buffers between a flop and the next one's
-  # scan input, or the output, so the chain is followed through them.
+  # scan input, or the output, so the chain is followed through them: up to 24 stages, since
+  # setup repair at placement can leave a scan input behind a long string of inverters.
   set end_term $output
   set end_net [$output getNet]
   while {[set driver [$end_net getFirstOutput]] ne "NULL" && [single_stage [$driver getInst]]
@@ -244,7 +245,7 @@ foreach chain [lsort -integer [lsearch -all $scan_clocks *]] {
     set next ""
     set done 0
     set front [list $net]
-    for {set depth 0} {$depth < 8 && [llength $front]} {incr depth} {
+    for {set depth 0} {$depth < 24 && [llength $front]} {incr depth} {
       set ahead {}
       foreach candidate $front {
         if {$candidate eq $end_net} {
@@ -309,6 +310,91 @@ report_clock_skew -digits 1
 # SETUP AND HOLD REPAIR
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+
+# SPARE CELLS
+# Groups of spare gates for metal-only ECOs, placed once the tree and the repairs have settled so
+# that they take the gaps left and move no logic that timing placed. Their inputs hang on the
+# group's tie cell, their outputs stay open, and they are dont_touch for every later repair.
+proc box_line {kind box micron} {
+  format "%s %.3f %.3f %.3f %.3f" $kind {*}[lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] \
+    {expr {double($value) / $micron}}]
+}
+set layout_file $build/8_spare_layout.txt
+set layout [open $layout_file w]
+foreach row [$block getRows] {
+  puts $layout [box_line row [$row getBBox] $micron]
+}
+foreach inst [macro_instances] {
+  puts $layout [box_line obstruction [$inst getBBox] $micron]
+}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] && [[$inst getMaster] getType] eq "CORE"} {
+    puts $layout [box_line cell [$inst getBBox] $micron]
+  }
+}
+foreach blockage [$block getBlockages] {
+  if {![$blockage isSoft]} {
+    puts $layout [box_line obstruction [$blockage getBBox] $micron]
+  }
+}
+close $layout
+set sites [exec python3 [file join [file dirname [info script]] spare_sites.py] $layout_file \
+  --groups $spare_groups --reach [expr {$spare_reach - $spare_reach_allowance}] --max-density $spare_max_density --edge 1.0]
+puts [lindex [split $sites \n] 0]
+
+set kinds {INV inv BUF buf NAND2 nand2 NOR2 nor2 AOI21 aoi21 OAI21 oai21 AOI22 aoi22 AO22 ao22 XOR2 xor2 SDFH dff}
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set group 0
+foreach {keyword x y} [lrange [split [string trim [regsub -all {#[^\n]*\n} $sites ""]] " \n"] 0 end] {
+  set prefix [format "%sg%02d" $spare_prefix $group]
+  set net [odb::dbNet_create $block ${prefix}_tie]
+  $net setSigType SIGNAL
+  set cells [list [list $spare_tie ${prefix}_tielo_0]]
+  foreach {master count} $spare_mix {
+    regexp {^([A-Z]+[0-9]*)} $master -> function
+    if {![dict exists $kinds $function]} {
+      error "spare master $master has no kind"
+    }
+    for {set index 0} {$index < $count} {incr index} {
+      lappend cells [list $master ${prefix}_[dict get $kinds $function]_$index]
+    }
+  }
+
+  # Two rows of cells, centred on the site and snapped to the row grid; legalization settles them.
+  set width 0
+  foreach cell $cells {
+    set width [expr {$width + [[[ord::get_db] findMaster [lindex $cell 0]] getWidth]}]
+  }
+  set start_x [expr {round($x * $micron) - $width / 4}]
+  set cursor $start_x
+  set cursor_y [expr {round($y * $micron) / $row_height * $row_height}]
+  foreach cell $cells {
+    lassign $cell master_name name
+    set master [[ord::get_db] findMaster $master_name]
+    set inst [odb::dbInst_create $block $master $name]
+    if {$cursor - $start_x > $width / 2} {
+      set cursor $start_x
+      incr cursor_y $row_height
+    }
+    $inst setLocation $cursor $cursor_y
+    $inst setPlacementStatus PLACED
+    incr cursor [$master getWidth]
+    foreach term [$inst getITerms] {
+      set mterm [$term getMTerm]
+      if {[$mterm getSigType] ni {SIGNAL CLOCK}} continue
+      if {$master_name eq $spare_tie} {
+        $term connect $net
+      } elseif {[$mterm getIoType] eq "INPUT"} {
+        $term connect $net
+      }
+    }
+    $inst setDoNotTouch 1
+  }
+  $net setDoNotTouch 1
+  incr group
+}
+puts "Spare cells: $group groups of [expr {[llength $cells] - 1}] gates and a tie cell"
+
 join_module_groups
 detailed_placement
 check_placement -verbose

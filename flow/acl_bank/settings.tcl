@@ -60,6 +60,18 @@ set slew_margin 10
 set cap_margin 10
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DFFASR* SDFL* DHL* DLL* ICG*}
 
+# SPARE CELLS
+# Each group holds the gates that an ECO most often needs, with a two-input AND-OR standing in
+# for the multiplexer that the library lacks. The groups are spread so that every free row point
+# lies within the reach of one; the allowance covers legalization and the group's own extent.
+set spare_prefix spare_
+set spare_mix {INVx2_ASAP7_75t_R 2 BUFx2_ASAP7_75t_R 1 NAND2x1_ASAP7_75t_R 2 NOR2x1_ASAP7_75t_R 1 AOI21x1_ASAP7_75t_R 1 OAI21x1_ASAP7_75t_R 1 AOI22x1_ASAP7_75t_R 1 AO22x1_ASAP7_75t_R 1 XOR2x1_ASAP7_75t_R 1 SDFHx1_ASAP7_75t_R 1}
+set spare_tie TIELOx1_ASAP7_75t_R
+set spare_groups 16
+set spare_reach 25.0                   ;# um, over the columns and strip
+set spare_reach_allowance 1.5
+set spare_max_density 0.3             ;# cell density over which a site is taken only where no other serves
+
 # CLOCK TREE
 # The tree is routed on M5, far below the platform's average clock wire. Its buffers are LVT, which
 # shortened the tree by 70 ps at the slow corner against RVT, and its clusters of up to 32 sinks

@@ -74,6 +74,18 @@ set top_finger_width 2.0
 set top_finger_pitch 5.0                ;# closer fingers are dropped by the grid generator
 set top_fingers 4
 
+# SPARE CELLS
+# Each group holds the gates that an ECO most often needs, with a two-input AND-OR standing in
+# for the multiplexer that the library lacks. The groups are spread so that every free row point
+# lies within the reach of one; the allowance covers legalization and the group's own extent.
+set spare_prefix spare_
+set spare_mix {INVx2_ASAP7_75t_R 2 BUFx2_ASAP7_75t_R 1 NAND2x1_ASAP7_75t_R 2 NOR2x1_ASAP7_75t_R 1 AOI21x1_ASAP7_75t_R 1 OAI21x1_ASAP7_75t_R 1 AOI22x1_ASAP7_75t_R 1 AO22x1_ASAP7_75t_R 1 XOR2x1_ASAP7_75t_R 1 SDFHx1_ASAP7_75t_R 1}
+set spare_tie TIELOx1_ASAP7_75t_R
+set spare_groups 60
+set spare_reach 40.0                   ;# um, over the logic region, channels and the ring
+set spare_reach_allowance 1.0
+set spare_max_density 0.3             ;# cell density over which a site is taken only where no other serves
+
 # CLOCK ECO
 # Clock pins over this slew at typical, on the routed layout's own extraction, get a larger leaf
 # buffer or a twin. It keeps 5 ps under the 60 ps limit for the difference between extractions.
