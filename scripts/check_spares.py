@@ -602,9 +602,11 @@ def main():
         return min(gate_boxes, key=lambda name: max(gate_boxes[name][0] - x, 0, x - gate_boxes[name][1]) ** 2
                    + max(gate_boxes[name][2] - y, 0, y - gate_boxes[name][3]) ** 2)
 
+    # Rows under soft or partial blockages hold cells after legalization, so they count too.
+    hard = [box for box in blockages if box not in soft_blockages]
     line_count = 0
     if cells:
-        (square, where, level, row), line_count = largest_distance(rows, cells, holes + blockages, reach * scale)
+        (square, where, level, row), line_count = largest_distance(rows, cells, holes + hard, reach * scale)
     if cells and where is None:
         distance, found = INFINITY, "no free row points"
         problem("distance", "every row lies under a macro or a placement blockage")
@@ -619,14 +621,6 @@ def main():
         distance, found = INFINITY, "no spare gates placed"
         problem("distance", "no spare gates placed")
     table.append(("largest distance", found, f"{reach:.1f} um (spare_reach)", distance <= reach))
-
-    # Rows under soft blockages hold cells after legalization, so their distance is shown apart.
-    if cells and soft_blockages:
-        hard = [box for box in blockages if box not in soft_blockages]
-        (square, where, level, row), _ = largest_distance(rows, cells, holes + hard, reach * scale, soft_blockages)
-        if where is not None:
-            table.append(("under soft blockages", f"{math.sqrt(square) / scale:.2f} um at ({where / scale:.3f}, "
-                          f"{level / scale:.3f}) in {row}, nearest {nearest_gate(where, level)}", "none", None))
 
     # TIES AND LOADS
     def direction(instance, pin):
@@ -702,7 +696,7 @@ def main():
     print(f"Distance: exact along the bottom, centre and top lines of every row ({len(rows)} rows, {line_count} lines), "
           f"so within a quarter row height of the largest over the row area. It is taken to the rectangles of the "
           f"spare gates, tie cells left out. Rows lose the footprints of {macro_count} macros and "
-          f"{len(blockages)} placement blockages ({len(soft_blockages)} of them soft or partial).")
+          f"{len(hard)} hard placement blockages; {len(soft_blockages)} soft or partial ones keep their rows.")
     print(f"Share: placed cells leave out {', '.join(prefix + '*' for prefix in PHYSICAL_ONLY)} masters, "
           f"the macros and the spares.")
     failures = sum(1 for row in table if row[3] is False)
