@@ -29,6 +29,11 @@ def units(path):
     raise SystemExit(f"{path}: no UNITS DISTANCE MICRONS")
 
 
+def plain(name):
+    """A name without the DEF's escapes, so that the patch may name an instance either way."""
+    return name.replace("\\", "")
+
+
 def extent(segment):
     """Bounding box of the points of one wire segment; a RECT counts as its anchor point."""
     xs, ys = [], []
@@ -81,9 +86,9 @@ def nets(path):
         if not match:
             raise SystemExit(f"{path}: unparsed net: {text[:120]}")
         name, rest = match.groups()
-        name = name.replace("\\", "")
+        name = plain(name)
         head, _, tail = rest.partition(" + ")
-        pins = frozenset((inst.replace("\\", ""), pin) for inst, pin in PIN.findall(head))
+        pins = frozenset((plain(inst), pin) for inst, pin in PIN.findall(head))
         segments = []
         properties = []
         for item in re.split(r"\s\+\s(?=[A-Z])", " + " + tail if tail else ""):
@@ -112,7 +117,7 @@ def read_patch(path):
     gates, new_nets, connects, disconnects = {}, [], [], []
     with open(path) as text:
         for number, line in enumerate(text, 1):
-            fields = line.split("#")[0].split()
+            fields = [plain(field) for field in line.split("#")[0].split()]
             if not fields:
                 continue
             kind, arguments = fields[0], fields[1:]
@@ -140,8 +145,8 @@ def read_map(path, gates):
             if len(fields) != 5:
                 raise SystemExit(f"{path}: unparsed line: {line.strip()}")
             gate, _, spare, tie, _ = fields
-            spares[gate] = spare
-            ties.add(tie)
+            spares[plain(gate)] = plain(spare)
+            ties.add(plain(tie))
     missing = set(gates) - set(spares)
     if missing:
         raise SystemExit(f"{path}: no spare for gates {', '.join(sorted(missing))}")
