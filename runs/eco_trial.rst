@@ -1,0 +1,327 @@
+Trial ECOs
+==========
+
+We made one metal-only change at each level on the spare-enabled layouts,
+to try the spare cells and the ECO stage on a change of realistic size.
+Each change adds one register bit and three to five gates, and uses only
+existing ports. The work is on branch ``eco-trial`` (RTL, model, bench and notes
+in 7409211, patches and sign-off configuration in 9561aa2), in a copy of
+the project with its own build folder. The branch is never merged, and
+the change is not released.
+
+Changes
+-------
+
+Bank: row reads counted by the DED counter
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A row read (operation 0) that finds a double error now adds one to the
+DED counter of its bank, as a lookup does. A background scrub that reads
+every row then leaves a count in ``CNT_b``. Without this, the only trace
+of the error is ``STATUS.rdb_ded``, which the next command overwrites.
+Raw reads stay uncounted, because they are used to plant and inspect
+errors. Single errors found by row reads are not counted either, since
+the read-modify-write procedure removes them.
+
+We chose this change because it is visible at the ports (``cnt_ded``, and
+``CNT_b`` over APB), so the bench can check the changed layout, and
+because it needs a new E4 flag. ``raw_e3`` has no copy at E4.
+
+.. code-block:: diff
+
+   +      row_read_e4 <= |read_select_e3 & !raw_e3;
+   -  assign ded_step  = lookup_e4 & any_ded_e4 & !(&ded_count);
+   +  assign ded_step  = (lookup_e4 | row_read_e4) & any_ded_e4 & !(&ded_count);
+
+``row_read_e4`` is reset with ``lookup_e4`` and ``read_e4``.
+
+Top: STATUS.err_seen
+~~~~~~~~~~~~~~~~~~~~
+
+``STATUS`` bit 4, ``err_seen``, is set when a result leaves with
+``east_err`` and is cleared by the core reset. Software could not tell
+that results had been refused without watching the east port, and
+``east_err`` covers both protocol errors and double errors in a table,
+after either of which software must act. A write-one-to-clear bit was
+considered. It needs a write decode of ``STATUS`` that does not exist in
+the layout, and about four more gates, so we kept the reset as the only
+clear.
+
+.. code-block:: diff
+
+   +  logic err_seen;   // a result left with east_err since the core reset
+   -      read_value = {28'b0, rdb_double, rdb_single, rdb_ready, busy};
+   +      read_value = {27'b0, err_seen, rdb_double, rdb_single, rdb_ready, busy};
+   +  always_ff @(posedge clk) begin
+   +    if (!rst_n) begin
+   +      err_seen <= 1'b0;
+   +    end else if (east_err) begin
+   +      err_seen <= 1'b1;
+   +    end
+   +  end
+
+``acl_regs`` gains an input ``east_err``, which ``bodrog_acl`` connects to
+its own output. No port of either level changes.
+
+Model, bench and interface
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both changes show at the ports, so the copy's model, bench and interface
+notes follow them:
+
+* The model adds a row read of a double-error word to the DED range of its
+  bank: to the upper bound when the command is accepted, to the lower
+  bound when the read is done.
+* The bench records the first result with ``east_err`` after each core
+  reset. A ``STATUS`` read must show ``err_seen`` set when that result came
+  more than two edges before the access started, and clear when there was
+  none by its end. ``STATUS`` bits 31 to 5 must still read 0.
+* The interface notes add ``err_seen`` to the ``STATUS`` fields and the
+  counting of row reads to the error counters.
+
+Each check failed once on a bad input. The copy's bench with the
+released RTL stopped in the ``ecc`` run on ``STATUS.err_seen clear after
+the error result at edge 13274``. With the new top but the released bank
+it stopped on ``CNT_0 reads SEC 0 DED 0; counts since the last read are
+SEC 0..0 DED 1024..1024``.
+
+Patches
+-------
+
+The patches are ``eco/acl_bank.eco`` and ``eco/bodrog_acl.eco`` on the
+branch, each with its Boolean reasoning in a comment block. Net names of
+the logic differ from one build to the next, so ``eco/write_patches.py``
+derives the patches from a layout's DEF files. It takes the nets on
+register pins by name, and finds the two decoded nets of the top (the
+read qualifier ``read_access & !count_wait[1]`` and the ``STATUS``
+decode) by simulating the cone of ``reg_rdata[3]`` and ``reg_rdata[4]``
+with random register values. At the bank it finds the one pin where
+``lookup_e4`` enters the cone of the DED counter and snapshot, and stops
+if there is not exactly one.
+
+The spare flop has only QN, so each patch stores the next value and reads
+the inverted output. The bank's flop takes ``NAND2(D of read_e4, QN of
+raw_e3)``, so its QN is ``bank_rst_n & |read_select_e3 & !raw_e3`` one edge
+later. At the top an ``AOI21`` of the flop's QN, ``!east_err`` and ``!rst_n``
+gives ``rst_n & (err_seen | east_err)`` on D.
+
+Three things changed in the top patch while it was tried on an earlier
+snapshot of the top:
+
+* A tap on the QN of ``u_combiner.east_err``, a small flop that drives the
+  port, took the ``east_err`` port path from 173.0 ps to -69.7 ps when
+  direct, and to -21.3 ps through a buffer 65 um away. ``east_err`` is now
+  taken from the port net, after its output buffer.
+* With the reset taken straight from the QN of ``core_rst_n_s2`` and the
+  new flop on the leaf of ``reg_rdata[4]``, the reset path into the flop
+  failed hold by 31.5 ps at FF. Moving the flop to the clock leaf of
+  ``core_rst_n_s2`` fixed the hold, but the extra loads on that leaf and
+  on the QN delayed the reset tree, and the ``reg_rdata[22]`` path went
+  from -20.6 to -44.5 ps.
+* The reset now comes from a leaf of the tree 20 um from ``reg_rdata[4]``,
+  and the flop is back on the leaf of ``reg_rdata[4]``. The reset path
+  into the flop has 45.8 ps of hold.
+
+Runs
+----
+
+The trials run on the release candidates, bank b37 and top t25, whose
+final folders were copied unchanged into a released folder beside the
+build. The patches were derived again from those DEF files. The bank
+patch came out as before, and the top patch names new nets
+(``_13436_``, ``_13727_``, ``_13904_``, ``net14701``,
+``clknet_leaf_60_clk``, driver ``_24054_``). The stage ran in the copy
+with ``ECO_BASE`` on the released databases, 4 threads on cores 3 to 6,
+in 16 s for the bank and 53 s for the top.
+
+The copy's ``build/acl_bank/final`` holds the released bank, since the
+top's stage reads its views from there through the top's platform
+copy. The platform depends on the bank's abstract and Liberty files,
+whose rules lead back to the whole bank flow, so make was told to take
+those three files as they are (``-o`` on each). The platform was then
+made again from the released views. Taking the platform stamp itself as
+it was would have kept the views of an earlier bank build in it.
+
+============ ===== ============================== ============ =========== ==========
+Level        Gates Spares                         Wire added   Base layers Equivalence
+============ ===== ============================== ============ =========== ==========
+acl_bank     3+1   group 02: nand2_0, nand2_1,    99 um        pass        EQUIVALENT
+                   inv_0, dff_0
+bodrog_acl   5+1   group 28: inv_1; group 29:     749 um       pass        EQUIVALENT
+                   dff_0, aoi21_0; group 57:
+                   nand2_1, inv_0, oai21_0
+============ ===== ============================== ============ =========== ==========
+
+Wire added is the change in routed length of the changed nets, from the
+base DEF to the ECO DEF. In the bank, the spares lie 4.9 to 17.8 um
+from the centres of their pins. At the top, the inverter that taps
+``east_err`` lies 63.8 um from its pins, and its output net takes
+217 um and the port net 165 um of the added wire. The clock leaf
+``clknet_leaf_60_clk`` gains 84 um for the new flop, and ``_13436_``
+44 um for the NAND2 of the ``STATUS`` decode, 32.6 um from its pins.
+
+Nets rerouted, by the stage's net check:
+
+* Bank, 12: ``_0408_``, ``_0409_``, ``_2959_``, ``net1591``,
+  ``clknet_leaf_132_clk`` and the four new nets from the patch;
+  ``spare_g02_tie``; moved to make way, ``_2695_`` and
+  ``g_pair[2].u_pair/_0383_``.
+* Top, 39: ``_13436_``, ``_13727_``, ``_13904_``, ``net14701``,
+  ``east_err``, ``clknet_leaf_60_clk`` and the six new nets from the
+  patch; ``spare_g28_tie``, ``spare_g29_tie``, ``spare_g57_tie``; 24
+  nets moved to make way, each with its pins unchanged and its changed
+  wire within 2 um of a changed named net (``_01412_`` to
+  ``net6896`` in ``check_nets.rpt``).
+
+The base-layer check found 35,099 components at the bank and 270,151 at
+the top, each with the same master, location and orientation in the ECO
+layout. The router's DRC report after the incremental route is empty at
+both levels.
+
+Timing
+------
+
+The stage times both layouts on their own extraction, setup at SS and
+hold at FF:
+
+============ ====== ============ ============ ==========
+Level               WNS SS (ps)  TNS SS (ps)  Hold FF
+============ ====== ============ ============ ==========
+acl_bank     base   37.2         0.0          10.6
+acl_bank     ECO    37.2         0.0          10.6
+bodrog_acl   base   -5.9         -5.9         13.9
+bodrog_acl   ECO    -32.1        -65.7        13.9
+============ ====== ============ ============ ==========
+
+The bank keeps its slack. The worst paths through the new gates have
+173 ps of setup and 54 ps of hold or more.
+
+The top change fails setup at SS. The NAND2 of the ``STATUS`` decode
+takes the read qualifier from ``_13436_``, the output of ``_23586_``
+(AND2x2, ten loads before the change), which lies on the read-data paths of the
+register file. The nearest free NAND2 is 36 um away, in group 57, and no
+group lies closer than 35 um. The added wire and pin
+raised the delay of ``_23586_`` from 56.4 to 70.8 ps at SS, and the
+paths behind it lost up to 26 ps:
+
+====================== ============= ============
+Endpoint (D)           Base (ps)     ECO (ps)
+====================== ============= ============
+``reg_rdata[8]``       -5.9          -32.1
+``reg_rdata[13]``      13.2          -13.0
+``reg_rdata[10]``      14.7          -11.1
+``reg_rdata[9]``       20.0          -6.5
+``reg_rdata[2]``       72.3          -3.0
+``reg_rdata[4]``       136.4         29.7
+====================== ============= ============
+
+The base's one failing endpoint, ``reg_rdata[8]``, is the release
+candidate's own and is left to its sign-off. No free spare lies closer
+to this net, and a spare BUF in front of the NAND2 would put the same
+wire on it. A patch that builds the decode from other nets was not
+tried. The fix belongs in the spare plan: the top's groups hold every
+row point within 40 um, and the trial shows that a tap on a loaded net
+of the register file needs spares much closer than that. The trial is
+recorded as failing setup at the top in the stage's timing. The new
+flop itself has 423 ps of setup and 33 ps of hold.
+
+Sign-off configuration of the copy
+----------------------------------
+
+The copy's sign-off files judge the ECO layouts:
+
+* ``files.def`` and ``files.gds`` are the stage's ECO DEF and GDS in the
+  copy's ``build/eco/LEVEL``.
+* ``files.synth`` is the changed RTL synthesized by the project's
+  synthesis target in the copy (2 s for the bank, 3 s for the top), since
+  ``equiv`` compares the final netlist with that netlist and ``rtl``
+  with the design's Verilog, which is the copy's changed RTL.
+* ``[frozen]`` takes the released DEF as the start and keeps ports,
+  placement, base layers, pins, pin order and outline, so the sign-off
+  makes its own base-layer comparison.
+* The top's ``acl_bank`` macro points at the released bank's abstract,
+  GDS and Liberty views.
+* The ``[[rebuilt]]`` entries of the hand-off views are removed in the
+  copy. The stage writes no hand-off views, and they are not rebuilt
+  for a trial, so these entries could not be met.
+* The copy's pending row for the top's ``levels`` now gives the trial's
+  reason. The top carries the released bank, whose run was made on the
+  released bank RTL, while the copy's bank RTL holds the bank's trial
+  change, so no bank run matches that GDS and RTL.
+
+Checks run with ``--only lock,design,structure,equiv,rtl,frozen``, each
+with its own output folder:
+
+============ ====== ====== ========= ====== ====== =====================
+Level        design struct equiv     rtl    frozen nets_rerouted
+============ ====== ====== ========= ====== ====== =====================
+acl_bank     PASS   PASS   PASS      PASS   PASS   12
+bodrog_acl   PASS   PASS   PASS      PASS   PASS   39
+============ ====== ====== ========= ====== ====== =====================
+
+Lock is not applicable in the copy, which has no lock folder beside it.
+In ``rtl``, 976 of 5,586 compare points of the bank and 8 of 20,463 of
+the top rest on 20,000 random cycles, not on a proof. The frozen check
+found no cell added, removed, resized or moved at either level.
+
+Whole sign-off runs of the two ECO layouts are still to be made, from
+the copy, one at a time:
+
+.. code-block:: text
+
+   cd /var/cache/bodrog/eco_trial && signoff run signoff/acl_bank.toml --out /var/cache/bodrog/trial_acl_bank
+   cd /var/cache/bodrog/eco_trial && signoff run signoff/bodrog_acl.toml --out /var/cache/bodrog/trial_bodrog_acl
+
+The top's run is expected to fail timing on the paths above, and to be
+open on ``levels``.
+
+Checks seen failing
+-------------------
+
+* Equivalence: the bank patch on the released bank, checked against the
+  released bank RTL, is NOT-EQUIVALENT. The checker names the new flop
+  ``spare_g02_dff_0`` as a register without partner and the moved pin
+  of ``_3428_``.
+* Bench: the copy's bench with the released RTL stopped in the ``ecc``
+  run on ``STATUS.err_seen clear after the error result at edge 13274``.
+  With the new top but the released bank it stopped on ``CNT_0 reads SEC
+  0 DED 0; counts since the last read are SEC 0..0 DED 1024..1024``.
+* Net check: see below.
+
+Fix of the net check
+--------------------
+
+The net check took the backslashes out of the DEF's names but not out
+of the patch's, so a patch that named a register with a bus index by its
+escaped name failed, although the stage applied it. The check now reads
+both sides the same way (1d739aa). A test patch that puts two inverters
+in front of ``req_key_e2\[3\]$_DFF_P_/D`` on the released bank, named
+with its escapes, read before the fix:
+
+.. code-block:: text
+
+   FAIL: req_key_e2\[3\]$_DFF_P_/D is on no net of the base layout
+
+and after it passes with 4 changed nets. The same patch with that D pin
+connected to the wrong new net still fails:
+
+.. code-block:: text
+
+   FAIL: net t_n: pins differ from the base with the patch applied, extra [], missing [('req_key_e2[3]$_DFF_P_', 'D')]
+   FAIL: net t_p: pins differ from the base with the patch applied, extra [('req_key_e2[3]$_DFF_P_', 'D')], missing []
+
+The top patch still moves the driver of the D net of ``reg_rdata[4]``
+rather than the D pin, as it was written before the fix.
+
+Not checked
+-----------
+
+* The whole sign-off runs above, so the sign-off's DRC, LVS, timing and
+  power of the ECO layouts are not yet known.
+* The bench did not run on the ECO netlists. The bench runs on the
+  copy's RTL (ten runs and three four-state runs) and the function
+  checks of both levels passed before the copy took in the latest main,
+  which changed no RTL, model or bench, and were not repeated.
+* Hand-off views of the ECO bank were not built, so no top was checked
+  with the changed bank.
+* The equivalence check of the top holds the control rule off.
