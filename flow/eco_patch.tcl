@@ -8,7 +8,10 @@ set out $::env(ECO_OUT)
 file mkdir $out
 read_corner_libraries
 read_db $::env(ECO_BASE)
-read_constraints $flow_sdc
+
+# Timed in the functional mode as the sign-off times it. The flow's own constraints leave scan_en
+# free, so they time the shift paths at the functional period as well, which the sign-off never does.
+read_constraints constraints/${design}_func.sdc
 source $platform/setRC.tcl
 if {[info exists ::env(FLOW_TOOL_SETTINGS)]} {
   source $::env(FLOW_TOOL_SETTINGS)
