@@ -1,23 +1,14 @@
 source [file join [file dirname [info script]] common.tcl]
 
-# Hold is repaired once more at the fast corner alone, on the routed layout's own extraction. The
-# repair at global route works on estimated wires and on both corners in one session, and on t22
-# it left four west inputs 1.4 ps short at sign-off. New buffers alone move in legalization, and
-# only their nets are routed again.
+# Hold is repaired once more on the routed layout's own extraction. The repair at global route
+# works on estimated wires, and on t22 it left four west inputs 1.4 ps short at sign-off. Both
+# corners are loaded, each with its extraction, so that no hold buffer takes the setup slack at
+# SS, and only the ends that miss the target are padded: with the fast corner alone and the
+# default padding, t25 put three hold buffers (115 ps at SS) before registers that had 34 ps of
+# hold in hand, and the read paths of the register file kept 11 ps of setup. New buffers alone
+# move in legalization, and only their nets are routed again.
 set ::clock_tree_built 1
-read_cell_lefs
-foreach vt $slow_libraries {
-  foreach family {AO INVBUF OA SIMPLE SEQ} {
-    read_liberty [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${family}_${vt}_FF_nldm_*.lib*]] 0]
-  }
-}
-foreach macro $macro_masters {
-  set view $platform/lib/NLDM/${macro}_fast.lib
-  if {![file exists $view]} {
-    set view $platform/lib/NLDM/$macro.lib
-  }
-  read_liberty $view
-}
+read_corner_libraries
 read_db $build/10_eco.odb
 read_constraints $flow_sdc
 source $platform/setRC.tcl
@@ -32,11 +23,13 @@ proc read_extraction {} {
   global build platform
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   write_spef $build/10_hold.spef
-  read_spef $build/10_hold.spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $build/10_hold.spef
+  }
 }
 
 read_extraction
-set before [worst_slack -min]
+set before [worst_slack -min -corner fast]
 puts [format "Hold ECO: worst hold slack %.1f ps at FF before, target %.1f ps" $before $hold_eco_margin]
 
 if {$before < $hold_eco_margin} {
@@ -45,7 +38,7 @@ if {$before < $hold_eco_margin} {
     dict set existing [$inst getName] 1
   }
   global_route -start_incremental
-  repair_timing -hold -hold_margin $hold_eco_margin
+  repair_timing -hold -hold_margin $hold_eco_margin -hold_missed_only
 
   # Only the new buffers move in legalization, and their nets are routed again.
   join_module_groups
@@ -83,7 +76,7 @@ if {$before < $hold_eco_margin} {
   detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
     -output_drc $build/10_hold_drc.rpt -verbose 1
   read_extraction
-  puts [format "Hold ECO: %d buffers added, worst hold slack %.1f ps at FF after" [llength $added] [worst_slack -min]]
+  puts [format "Hold ECO: %d buffers added, worst hold slack %.1f ps at FF after" [llength $added] [worst_slack -min -corner fast]]
 }
 
 save_stage 10_hold
