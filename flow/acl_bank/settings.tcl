@@ -97,8 +97,9 @@ set hold_margin 15
 
 # CLOCK ECO
 # Clock pins over this slew at typical, on the routed layout's own extraction, get a larger leaf
-# buffer or a twin. It keeps 5 ps under the 60 ps limit for the difference between extractions.
-set clock_slew_target 55
+# buffer or a twin. It keeps 10 ps under the 60 ps limit for the difference between extractions,
+# which reached 6 ps on a leaf of four sinks once the spare groups were in (54.9 against 61.0 ps).
+set clock_slew_target 50
 set clock_eco_rounds 3
 set routed_stage 10_eco
 
