@@ -444,6 +444,9 @@ foreach net $touched {
     odb::dbWire_destroy [$net getWire]
   }
 }
+# The changed nets stay on M2 to M5. At the top they took M6 and M7 beside the long buses there,
+# and the router then rerouted 10 um of a bus net 5 um from the new wires.
+set_routing_layers -signal $min_routing_layer-M5
 global_route -end_incremental
 detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
   -output_drc $out/${design}_drc.rpt -verbose 1
