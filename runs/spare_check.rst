@@ -31,10 +31,11 @@ tie nets                    the tie nets reach spare pins only
 The share leaves TAPCELL*, FILLER* and DECAP* masters, the macros and the
 spares out of the denominator. The distance goes to the rectangles of the 12
 gates of each group (the tie cell is left out). The rows lose the footprints
-of the macros and of the placement blockages. Rows under a soft or partial
-blockage still hold cells after legalization (about 1,300 logic cells in the
-top's two channel blockages), so their own largest distance is printed as
-an info row, which does not fail the check.
+of the macros and of the hard placement blockages. Rows under a soft or
+partial blockage still hold cells after legalization (about 1,300 logic
+cells in the top's two channel blockages), so they count like any other row.
+The first version printed their distance apart as an info row that could not
+fail (32.2 um on t25); bede13a made them count.
 
 The distance is exact along the bottom, centre and top line of every row.
 Along one line, the squared distance to a rectangle is a parabola beyond each
@@ -107,8 +108,7 @@ DEF missing                     ``cannot run: missing input: bank_none.def``
 Each of these exits with status 1 and ends with ``SPARES FAIL``.
 
 The bank takes about 2 s and the top about 12 s to 18 s on one core (the top's
-DEF is 76 MB with 1.4 million lines, and its soft blockages take a second
-distance pass).
+DEF is 76 MB with 1.4 million lines).
 
 First spare-enabled bank
 ------------------------
