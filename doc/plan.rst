@@ -296,6 +296,47 @@ synchronizers' flops are left out and bypassed in test mode. No chain ends
 on a synchronizer's first stage. Clock gates use the ICG test enable, driven
 by ``scan_en``. The ``shift`` mode holds ``scan_en`` and ``test_mode`` at 1.
 
+Spare cells
+-----------
+
+Both levels carry groups of spare cells, so that a fix found after the
+base layers are frozen can be made in metal alone (integration notes,
+"Metal-only ECOs"). A group holds the gates that small fixes most often
+need: two INVx2, a BUFx2, two NAND2x1, and one each of NOR2x1, AOI21x1,
+OAI21x1, AOI22x1, AO22x1, XOR2x1 and SDFHx1, all RVT. The library has no
+two-input multiplexer, so the AO22x1 with one of the inverters stands in
+for one. A TIELOx1 holds every input of the group low, the flop's clock
+included, and the outputs are left open. The twelve gates stand in two
+rows, about 4.4 x 1.4 um.
+
+============ ======= ============ ======================== ========= ================
+Level        Groups  Spare gates  Share of placed cells    Reach     Largest distance
+============ ======= ============ ======================== ========= ================
+Bank         16      192          1.80% of 10,650            25 um     22.1 um (b37)
+Top          60      720          1.96% of 36,670            40 um     37.1 um (t26)
+============ ======= ============ ======================== ========= ================
+
+The reach is the largest distance from any point of the rows to the
+nearest spare gate, over the bank's columns and strip and over the top's
+logic region, channels and the ring along the die edge. It sets the
+count rather than the share we aimed at (about 1.5%). Each bank column
+is 86 um tall, so it needs two groups of its own. The top's rows are
+mostly narrow bands, the channels of 12 um and the ring of 6 um along
+the die edge, about 3,800 um long in all, and they take a group every
+70 um or so. Where a site can be chosen, it goes to rows
+that are less than 30% full, so that a group pushes few cells aside.
+
+The groups are added once the clock tree and the timing repairs are done
+and take the gaps that legalization finds. Placed before repair, they
+moved the timing repairs in the bank's second column enough that 474
+nets had to cross its edge against 460 tracks, and global routing
+overflowed there. From then on every spare is dont_touch, so no repair,
+hold fix or resizing takes or changes one, and none is on a scan chain.
+A flop taken by an ECO is therefore not scanned. The names start with
+``spare_``, so every report can be filtered on them, and ``make
+spare-check`` checks the count, the mix, the reach, the ties and the open
+outputs on each level's final layout.
+
 Bank count
 ----------
 

@@ -4,34 +4,34 @@ acl_bank,bench_result_latency_cycles,10
 acl_bank,bench_workload_cycles,12878
 acl_bank,bench_workload_end_ns,35153
 acl_bank,bench_workload_start_ns,23034
-acl_bank,cell_area_um2,1613.7
+acl_bank,cell_area_um2,1639.26
 acl_bank,core_area_um2,17716.5
 acl_bank,die_area_um2,17814.7
 acl_bank,excepted_endpoints,4
 acl_bank,exceptions,5
-acl_bank,hold_slack_ns,0.009521
+acl_bank,hold_slack_ns,0.011972
 acl_bank,period_ns,0.941
-acl_bank,power_mw,70.1854
-acl_bank,setup_slack_ns,0.028555
+acl_bank,power_mw,70.2374
+acl_bank,setup_slack_ns,0.042969
 acl_bank,synth_cells,8499
 acl_bank,timed_endpoints,8282
-acl_bank,wire_length_um,183477
+acl_bank,wire_length_um,182494
 bodrog_acl,bench_lookups_per_cycle,1
 bodrog_acl,bench_result_latency_cycles,10
 bodrog_acl,bench_workload_cycles,12878
 bodrog_acl,bench_workload_end_ns,35153
 bodrog_acl,bench_workload_start_ns,23034
-bodrog_acl,cell_area_um2,4802.1
+bodrog_acl,cell_area_um2,5186.73
 bodrog_acl,core_area_um2,211044
 bodrog_acl,die_area_um2,211044
 bodrog_acl,excepted_endpoints,2710
-bodrog_acl,exceptions,16
-bodrog_acl,hold_slack_ns,0.014808
+bodrog_acl,exceptions,17
+bodrog_acl,hold_slack_ns,0.012905
 bodrog_acl,max_delays_ns,10.941
 bodrog_acl,multicycles,3
 bodrog_acl,period_ns,0.941
-bodrog_acl,power_mw,583.122
-bodrog_acl,setup_slack_ns,0.053955
-bodrog_acl,synth_cells,16450
+bodrog_acl,power_mw,583.184
+bodrog_acl,setup_slack_ns,0.038177
+bodrog_acl,synth_cells,16406
 bodrog_acl,timed_endpoints,28445
-bodrog_acl,wire_length_um,1.0371e+06
+bodrog_acl,wire_length_um,1.03754e+06
