@@ -145,7 +145,7 @@ foreach clock [all_clocks] {
 # Every register must be reached by a clock of the mode, or its latency would go uncounted.
 set unclocked [lmap pin [all_registers -clock_pins] {
   set pin_name [get_full_name $pin]
-  if {[info exists clocked($pin_name)]} continue
+  if {[info exists clocked($pin_name)] || [spare_clock_pin $pin]} continue
   set pin_name
 }]
 if {[llength $unclocked]} {

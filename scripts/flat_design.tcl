@@ -138,3 +138,16 @@ foreach line [split $annotation "\n"] {
   }
 }
 puts "Unannotated drivers with loads: [llength $unannotated] [lrange $unannotated 0 4]"
+
+# SPARE FLOPS
+# Spare flops have their clock pin tied low, and stay out of every clocked count. A spare found
+# with a live clock, or a register of another name with a tied clock, counts as unclocked.
+proc spare_clock_pin {pin} {
+  set leaf [lindex [split [get_full_name $pin] /] end-1]
+  expr {[string match spare_* $leaf] && [sta::pin_sim_logic_value $pin] eq "0"}
+}
+set spare_clock_pins [lmap pin [all_registers -clock_pins] {
+  if {![spare_clock_pin $pin]} continue
+  get_full_name $pin
+}]
+puts "Spare flops with their clock tied low: [llength $spare_clock_pins]"

@@ -25,6 +25,8 @@ def read_session(path):
             session["unconstrained_endpoints"] = int(words[1])
         elif words[0] == "unclocked_registers" and len(words) in (2, 3):
             session["unclocked_registers"] = (int(words[1]), words[2] if len(words) == 3 else "")
+        elif words[0] == "spare_registers" and len(words) == 2:
+            session["spare_registers"] = int(words[1])
         elif words[0] == "parasitics":
             session["parasitics"] = words[1:]
         elif words[0] == "design" and len(words) in (2, 3) and words[1] in KINDS:
@@ -34,7 +36,8 @@ def read_session(path):
             session["banks"].setdefault(words[0], {})[(words[1], words[2])] = slack
         else:
             raise ValueError(f"{path}: unparsed line '{line}'")
-    for key in ("name", "spef_warnings", "unannotated", "unconstrained_endpoints", "unclocked_registers"):
+    for key in ("name", "spef_warnings", "unannotated", "unconstrained_endpoints", "unclocked_registers",
+                "spare_registers"):
         if key not in session:
             raise ValueError(f"{path}: no {key} line")
     return session
@@ -113,7 +116,8 @@ def main():
                 design_negative.append(f"{kind} {slack:.1f} ps in {mode}/{corner}")
         count, example = session["unclocked_registers"]
         design_lines.append(f"{mode}/{corner} endpoints without a check: {session['unconstrained_endpoints']}, "
-                            f"registers without their clock edge: {count}")
+                            f"registers without their clock edge: {count}, spare flops tied off: "
+                            f"{session['spare_registers']}")
         if count:
             unclocked.append(f"{count} in {mode}/{corner} ({example})")
         if session["spef_warnings"]:

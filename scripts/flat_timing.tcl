@@ -46,6 +46,7 @@ foreach edge {rise fall} {
 set unclocked {}
 foreach pin [all_registers -clock_pins] {
   set name [get_full_name $pin]
+  if {[spare_clock_pin $pin]} continue
   set arrival ""
   if {[info exists edge_of($name)]} {
     set arrival [get_property $pin arrival_max_$edge_of($name)]
@@ -55,6 +56,7 @@ foreach pin [all_registers -clock_pins] {
   }
 }
 puts $report "unclocked_registers [llength $unclocked] [lindex $unclocked 0]"
+puts $report "spare_registers [llength $spare_clock_pins]"
 
 foreach bank $banks {
   set request [get_pins [list $bank/req_* $bank/mnt_*]]
