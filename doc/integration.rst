@@ -154,17 +154,17 @@ Pins
 
 The pin tables ``handoff/bodrog_acl_pins.txt`` and
 ``handoff/acl_bank_pins.txt`` are the full listing, one line a signal pin.
-The groups below are from the top's final layout of run t24, with offsets
+The groups below are from the top's final layout of run t26, with offsets
 along the edge from the die's lower left corner.
 
 ============== ========================================== ====== ================== ==============
 Group          Ports                                      Edge   Layers (pins)      Offset (um)
 ============== ========================================== ====== ================== ==============
-Key beats      ``west_*`` (522 bits)                      west   M4 (296), M6 (226) 108.8 to 149.2
+Key beats      ``west_*`` (522 bits)                      west   M4 (304), M6 (218) 108.9 to 149.2
 Results        ``east_*`` (14 bits)                       east   M4 (8), M6 (6)     213.8 to 214.5
-APB            ``apb_*`` (81 bits)                        south  M5 (43), M7 (38)   201.0 to 302.1
+APB            ``apb_*`` (81 bits)                        south  M5 (51), M7 (30)   201.0 to 300.6
 Clocks, resets ``clk``, ``pclk``, ``rst_n``, ``presetn``  south  M5 (3), M7 (1)     284.3 to 288.6
-Test           ``scan_en``, ``test_mode``,                south  M5 (50), M7 (40)   199.7 to 381.4
+Test           ``scan_en``, ``test_mode``,                south  M5 (49), M7 (41)   199.7 to 381.4
                ``scan_in[43:0]``, ``scan_out[43:0]``
 Supply         ``VDD``, ``VSS``                           top    M9                 see `Power`_
 ============== ========================================== ====== ================== ==============
@@ -210,7 +210,7 @@ from the centre on M6 and M7. A request therefore reaches a bank pin at most
 by 329 ps. Each bank port has a single register just inside the pin edge
 (E2 on the way in, E5 and the counter snapshots on the way out), which
 needs about 150 ps. The bank's reference is the mean arrival at its 373
-port registers, 184.9 ps after its ``clk`` pin at SS in run b36.
+port registers, 185.0 ps after its ``clk`` pin at SS in run b37.
 
 The table operation fields (``mnt_op``, ``mnt_sram``, ``mnt_row`` and
 ``mnt_wdata``) are timed over two cycles from the top's maintenance
@@ -230,7 +230,7 @@ register into the bank's E2 register) and the worst return path (the bank's
 E5 and counter registers into the top) through the pins of each placement,
 in both modes and at both corners, and fails on a negative or missing
 entry. A table with no negative entry shows that the budgets hold at all eight
-placements and orientations. The flat run on bank run b36 and top run t24
+placements and orientations. The flat run on bank run b37 and top run t26
 gave (slack in ps, the worst of each direction):
 
 =================== ============== =========== ======= ======= ======= =======
@@ -238,17 +238,17 @@ Placement           Position       Orientation Request Return  Request Return
                                                setup   setup   hold    hold
                                                SS      SS      FF      FF
 =================== ============== =========== ======= ======= ======= =======
-``u_bank0``         north, west    R0          291.9   177.1   84.0    58.1
-``u_bank1``         north, middle  R0          396.9   329.6   79.7    61.1
-``u_bank2``         north, east    MY          234.4   191.8   94.8    77.2
-``u_bank3``         middle, west   R0          258.1   233.5   74.2    79.3
-``u_bank4``         middle, east   R180        199.4   119.3   109.4   76.1
-``u_bank5``         south, west    MX          272.6   138.2   73.3    87.8
-``g_bank6.u_bank6`` south, middle  MX          335.1   283.8   70.6    42.0
-``g_bank7.u_bank7`` south, east    R180        178.4   143.5   79.1    61.4
+``u_bank0``         north, west    R0          249.1   168.8   127.6   25.4
+``u_bank1``         north, middle  R0          271.9   326.4   142.0   55.7
+``u_bank2``         north, east    MY          129.6   174.5   206.7   33.2
+``u_bank3``         middle, west   R0          181.5   131.7   137.0   22.1
+``u_bank4``         middle, east   R180        177.4   158.4   192.5   25.6
+``u_bank5``         south, west    MX          181.5   245.4   160.7   35.1
+``g_bank6.u_bank6`` south, middle  MX          304.9   345.6   96.8    74.6
+``g_bank7.u_bank7`` south, east    R180        145.3   186.4   171.5   25.3
 =================== ============== =========== ======= ======= ======= =======
 
-The shift mode and the other corners have more slack. The run record Flat
+The shift mode has no less slack, and the other corners more. The run record Flat
 timing of both levels has the whole table.
 
 Clocks
@@ -257,42 +257,47 @@ Clocks
 ``clk`` and ``pclk`` enter on the south edge. The reference of the port
 budgets is the mean clock arrival at the registers on port paths, which
 sign-off reports for each clock and corner as the mean of the early and
-late arrival under the 5% derates. For ``clk`` these are the 608 west input
-registers and the 14 east output registers, and for ``pclk`` the 78 port
-registers of the APB slave. The chip must clock the parser's output
-registers and the action stage's input registers at about this latency
-after ``clk`` reaches the block's pin, and the APB master likewise for
-``pclk``. From top run t24:
+late arrival under the 5% derates. For ``clk`` these are the 14 east
+output registers, and for ``pclk`` the 78 port registers of the APB
+slave; the 608 west input registers are clocked apart on purpose (below)
+and listed so in the sign-off's configuration. The chip must clock the
+parser's output registers and the action stage's input registers at about
+this latency after ``clk`` reaches the block's pin, and the APB master
+likewise for ``pclk``. From top run t26:
 
 ====== ============== ===============
 Corner ``clk``, mean  ``pclk``, mean
 ====== ============== ===============
-SS     417.4 ps       167.6 ps
-TT     312.2 ps       127.8 ps
-FF     254.4 ps       105.3 ps
+SS     477.3 ps       150.2 ps
+TT     367.1 ps       115.4 ps
+FF     306.2 ps       95.5 ps
 ====== ============== ===============
 
-The port registers of ``clk`` lie within 40.1 ps of each other at SS
-(t24), and each within the sign-off's limit of 5% of the period (47.05 ps)
-of their mean. The earliest
-are the west input registers (``u_ingress``), which the tree clocks 30 ps
-ahead of its latency on purpose. They are the sinks furthest from the clock
-entry, and without the offset the tree clocked them 36 ps after the mean at
-FF, where hold on the west inputs took 2,900 buffers.
+The east port registers lie within 18.5 ps of their mean at every corner
+(t26). The west input registers (``u_ingress``) are clocked 30 ps ahead
+of the tree's latency on purpose. They are the sinks furthest from the
+clock entry, and without the offset the tree clocked them 36 ps after the
+mean at FF, where hold on the west inputs took 2,900 buffers. In t26 they
+arrive 427.6 to 438.0 ps at SS, up to 49.7 ps before the mean, which the
+sign-off's limit for port registers (5% of the period, 47.05 ps) would
+not take without the listing.
 
 For the chip the offset changes no budget. The west budget counts from the
 mean, not from the earlier clock of the west input registers. The parser
 keeps its 380 ps, and the block absorbs the early capture in its paths
-(the worst setup path of the top in t24 has +54.0 ps). Hold at the west pins gains the same 25 to 39
+(the worst setup path of the top in t26, a west input, has +38.2 ps). Hold at the west pins gains the same 39 to 50
 ps. The chip should balance the parser's registers to the mean, not to the
 west input registers. The timing views carry the early clock in the setup
 and hold arcs of the west pins.
 
 The latency across both levels, to the registers inside each bank copy, is
 measured by ``make clock-latency`` (run record Clock latency across both
-levels). On b36 and t24 the top's registers sit 425.9 ps after the block's
-``clk`` pin at SS on average and 258.8 ps at FF, and each bank's registers
-about 185 ps (SS) and 115 ps (FF) after that bank's clock pin.
+levels). On b37 and t26 the top's registers sit 486.2 ps after the block's
+``clk`` pin at SS on average and 311.3 ps at FF, and each bank's registers
+about 186 ps (SS) after that bank's clock pin, 429.5 ps after the block's
+pin on average. The top's registers are thus 57 ps later than the banks'
+(5 ps earlier in release 1.0), which the hold repairs of the top absorbed
+(runs/spare_cells.rst).
 
 Resets
 ------
@@ -354,16 +359,16 @@ drop over that bank.
 ====================== ====== ==================== ===============
 Grid                   Limit  Drop, VDD and VSS    Run
 ====================== ====== ==================== ===============
-Bank                   0.5%   0.44%, 0.37%         b36
-Top                    2.5%   2.40%, 1.87%         t24
-Bank and the top above 3%     1.17%, 1.10%         b36 with t24
+Bank                   0.5%   0.47%, 0.38%         b37
+Top                    2.5%   2.45%, 1.72%         t26
+Bank and the top above 3%     1.19%, 1.11%         b37 with t26
 ====================== ====== ==================== ===============
 
 The top's worst drop is at clock buffers at the foot of the west strip,
 away from the banks. Power on the testbench's sustained workload (one lookup per
-cycle, TT) is 583.1 mW in t24: 561.5 mW in the eight banks, each counted at
-70.19 mW from the bank's run b36 with its eight SRAMs at 5 mW at one read per
-cycle, and 21.6 mW in the top's logic. That is about 0.83 A a rail at
+cycle, TT) is 583.2 mW in t26: 561.9 mW in the eight banks, each counted at
+70.24 mW from the bank's run b37 with its eight SRAMs at 5 mW at one read per
+cycle, and 21.3 mW in the top's logic. That is about 0.83 A a rail at
 0.7 V, on average 10.8 mA a VDD bump and 8.7 mA a VSS bump, and about 2.3 W
 for the chip's four engines. The SRAMs have an abstract and a typical view
 only, and the power and IR figures are therefore estimates.
@@ -383,7 +388,7 @@ Chains   Registers                    Clock    Flops a chain
 ======== ============================ ======== =============
 
 Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. The lengths are those
-of the stitched layouts of t24 and b36, and a load takes 559 shift cycles.
+of the stitched layouts of t26 and b37, and a load takes 559 shift cycles.
 Shift runs both clocks at 100 MHz with ``scan_en`` and ``test_mode`` at 1,
 and ``scan_en`` also opens the clock gates through their test enable. In the
 functional mode both must be 0. The reset synchronizers' flops are left out
@@ -432,9 +437,9 @@ RTL after release can be made in metal alone. Each group holds two
 INVx2, one BUFx2, two NAND2x1, one each of NOR2x1, AOI21x1, OAI21x1,
 AOI22x1, AO22x1 and XOR2x1, and one SDFHx1, all RVT, with a TIELOx1
 that holds every spare input low on the group's net ``spare_gNN_tie``.
-The spare outputs are open. The groups are spread so that every point
-of the rows lies within 25 um of one in the bank and within 40 um at
-the top. Instances are named
+The spare outputs are open. The bank holds 16 groups and the top 60,
+spread so that every point of the rows lies within 25 um of one in the
+bank and within 40 um at the top (doc/plan.rst, "Spare cells"). Instances are named
 ``spare_gNN_KIND_K`` (``spare_g07_nand2_1``).
 
 A change is written as a patch, a text file of one statement a line,
@@ -518,9 +523,11 @@ nets (the driver of each input net, the loads of the output net, and
 the pins of the new gates beside it), in patch order. The used spare's
 patched inputs leave the tie net, the wires of every net whose pins
 changed are removed, and those nets are routed again by an incremental
-global route and a detailed route. No instance is added, removed, moved
-or resized, and the fill stays. The stage then extracts the layout and
-times setup at SS and hold at FF on that extraction.
+global route and a detailed route, on M2 to M5 so that the top's buses on
+M6 and M7 stay in place. No instance is added, removed, moved or resized,
+and the fill stays. The stage then extracts the layout and times setup at
+SS and hold at FF on that extraction, with the functional mode's
+constraints.
 
 ================================ ===============================================
 Output in ``ECO_OUT``            Contents
@@ -583,15 +590,20 @@ anywhere:
 ======= ================== ==================
 Level   Setup slack at SS  Hold slack at FF
 ======= ================== ==================
-Bank    +28.6 ps           +9.5 ps
-Top     +54.0 ps           +14.8 ps
+Bank    +43.0 ps (b37)     +12.0 ps (b37)
+Top     +38.2 ps (t26)     +12.9 ps (t26)
 ======= ================== ==================
 
 Most paths have far more slack than these, and the stage's timing
 report gives the worst path through each new gate, which must stay
 positive at both corners. For scale, the example above, an INV and a
-NAND2 taken from a group 7 um away, added 68 ps at SS and 18 ps at FF to
-the path into ``_3353_``, more than the bank's worst setup slack.
+NAND2 taken from a group 7 um away on an earlier bank, added 68 ps at SS
+and 18 ps at FF to the path into ``_3353_``. A tap also loads the net it
+takes. In the top's trial (runs/eco_trial.rst) a NAND2 32 um from the
+AND4x1 that drives the ``STATUS`` decode took the top's worst setup slack
+on the stage's timing from +42.8 to -12.5 ps, on the register file's
+read paths. The same decode taken from its inverse on an INVx2, through a
+spare inverter, left +30.2 ps. Taps go on nets with strong drivers.
 
 Open items
 ----------
@@ -606,9 +618,10 @@ These are listed with their figures in the project's pending list:
 
 Also open or unchecked:
 
-- The flat sessions hold the clock gates' test enables at 0 in shift,
-  because with ``scan_en`` at 1 the timer passes only the falling edge of
-  the gates' model; the gates pass the clock in shift, and the 1,920
-  registers behind them are timed so.
+- The shift constraints hold the clock gates' test enables at 0, because
+  with ``scan_en`` at 1 the timer passes only the falling edge of the
+  gates' model as the kit ships it, and the 1,920 registers behind them
+  would see no rising edge in a session of the chip's own. The sign-off
+  times them either way (runs/shift_clock_gates.rst).
 - The view check compares the west and east arcs with flat timing but not
   the arcs of the APB, test and reset ports, nor the bank's views.

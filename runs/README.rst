@@ -47,6 +47,8 @@ b32   acl_bank     signoff    adopted      +95.5     0.0       +12.8   n/a      
 b33   acl_bank     signoff    LVT tree     +96.3     0.0       +9.2    n/a       0     1,597.6      bank_signoff.rst
 b35   acl_bank     partial    chain order  n/a       n/a       n/a     n/a       n/a   n/a          bank_signoff.rst
 b36   acl_bank     signoff    e338073      +28.6     0.0       +9.5    n/a       0     1,613.7      bank_signoff.rst
+b37   acl_bank     groute     spares first n/a       n/a       n/a     cut 474   n/a   n/a          spare_cells.rst
+b37   acl_bank     signoff    cfaa5b1      +43.0     0.0       +12.0   n/a       0     1,639.3      spare_cells.rst
 t01   bodrog_acl   groute     65% views    -111.3    -7,897.8  n/a     37        n/a   16,408 cells top_closure.rst
 t02   bodrog_acl   groute     free gates   +36.8     0.0       n/a     113       n/a   n/a          top_closure.rst
 t03   bodrog_acl   groute     strip keep   -70.3     -278.7    n/a     126       n/a   n/a          top_closure.rst
@@ -71,4 +73,7 @@ t21   bodrog_acl   partial    5736643      +38.4     0.0       +7.8    n/a      
 t22   bodrog_acl   partial    3ff984e      n/a       n/a       -1.4    n/a       n/a   n/a          top_rebuild.rst
 t23   bodrog_acl   signoff    dffb384      +81.5     0.0       +2.4    n/a       0     4,853.4      top_rebuild.rst
 t24   bodrog_acl   signoff    0d18261      +54.0     0.0       +14.8   n/a       0     4,802.1      top_rebuild.rst
+t25   bodrog_acl   partial    spares       +10.8     0.0       +12.9   n/a       n/a   n/a          spare_cells.rst
+t26   bodrog_acl   signoff    cfaa5b1      +38.2     0.0       +12.9   n/a       0     5,186.7      spare_cells.rst
+t27   bodrog_acl   partial    20 ps lead   +10.6     0.0       +14.8   n/a       n/a   n/a          spare_cells.rst
 ===== ============ ========== ============ ========= ========= ======= ========= ===== ============ ======================
