@@ -3,10 +3,10 @@ Trial ECOs
 
 We made one metal-only change at each level on the spare-enabled layouts,
 to try the spare cells and the ECO stage on a change of realistic size.
-Each change adds one register bit and three to five gates, and uses only
+Each change adds one register bit and three to six gates, and uses only
 existing ports. The work is on branch ``eco-trial`` (RTL, model, bench and notes
-in 7409211, patches and sign-off configuration in 9561aa2), in a copy of
-the project with its own build folder. The branch is never merged, and
+in 7409211, sign-off configuration in 9561aa2, the final patches in
+79c2585), in a copy of the project with its own build folder. The branch is never merged, and
 the change is not released.
 
 Changes
@@ -125,40 +125,34 @@ snapshot of the top:
 Runs
 ----
 
-The trials run on the release candidates, bank b37 and top t25, whose
+The trials run on the release candidates, bank b37 and top t26, whose
 final folders were copied unchanged into a released folder beside the
-build. The patches were derived again from those DEF files. The bank
-patch came out as before, and the top patch names new nets
-(``_13436_``, ``_13727_``, ``_13904_``, ``net14701``,
-``clknet_leaf_60_clk``, driver ``_24054_``). The stage ran in the copy
-with ``ECO_BASE`` on the released databases, 4 threads on cores 3 to 6,
-in 16 s for the bank and 53 s for the top.
+build (``ECO_BASE``). The patches were derived from those DEF files. The
+stage ran in the copy, 4 threads on cores 3 to 6, in 14 s for the bank and
+79 s for the top, equivalence check included.
 
 The copy's ``build/acl_bank/final`` holds the released bank, since the
 top's stage reads its views from there through the top's platform
 copy. The platform depends on the bank's abstract and Liberty files,
 whose rules lead back to the whole bank flow, so make was told to take
 those three files as they are (``-o`` on each). The platform was then
-made again from the released views. Taking the platform stamp itself as
-it was would have kept the views of an earlier bank build in it.
+made again from the released views.
 
 ============ ===== ============================== ============ =========== ==========
 Level        Gates Spares                         Wire added   Base layers Equivalence
 ============ ===== ============================== ============ =========== ==========
 acl_bank     3+1   group 02: nand2_0, nand2_1,    99 um        pass        EQUIVALENT
                    inv_0, dff_0
-bodrog_acl   5+1   group 28: inv_1; group 29:     749 um       pass        EQUIVALENT
+bodrog_acl   6+1   group 28: inv_1; group 29:     697 um       pass        EQUIVALENT
                    dff_0, aoi21_0; group 57:
-                   nand2_1, inv_0, oai21_0
+                   nand2_1, inv_0, inv_1, oai21_0
 ============ ===== ============================== ============ =========== ==========
 
 Wire added is the change in routed length of the changed nets, from the
-base DEF to the ECO DEF. In the bank, the spares lie 4.9 to 17.8 um
-from the centres of their pins. At the top, the inverter that taps
-``east_err`` lies 63.8 um from its pins, and its output net takes
-217 um and the port net 165 um of the added wire. The clock leaf
-``clknet_leaf_60_clk`` gains 84 um for the new flop, and ``_13436_``
-44 um for the NAND2 of the ``STATUS`` decode, 32.6 um from its pins.
+base DEF to the ECO DEF. In the bank the spares lie 4.9 to 17.8 um from
+the centres of their pins. At the top the inverter that taps ``east_err``
+lies 63.8 um from its pins, and the NAND2 of the ``STATUS`` decode 32.3 um;
+no group lies nearer to the register file's read decode.
 
 Nets rerouted, by the stage's net check:
 
@@ -166,14 +160,13 @@ Nets rerouted, by the stage's net check:
   ``clknet_leaf_132_clk`` and the four new nets from the patch;
   ``spare_g02_tie``; moved to make way, ``_2695_`` and
   ``g_pair[2].u_pair/_0383_``.
-* Top, 39: ``_13436_``, ``_13727_``, ``_13904_``, ``net14701``,
-  ``east_err``, ``clknet_leaf_60_clk`` and the six new nets from the
-  patch; ``spare_g28_tie``, ``spare_g29_tie``, ``spare_g57_tie``; 24
-  nets moved to make way, each with its pins unchanged and its changed
-  wire within 2 um of a changed named net (``_01412_`` to
-  ``net6896`` in ``check_nets.rpt``).
+* Top, 20: ``_13436_``, ``_13728_``, ``_13904_``, ``net14701``,
+  ``east_err``, ``clknet_leaf_60_clk`` and the seven new nets from the
+  patch; ``spare_g28_tie``, ``spare_g29_tie``, ``spare_g57_tie``; moved to
+  make way, ``_10495_``, ``_14326_``, ``net7258`` and ``net9241``, each with
+  its pins unchanged and its changed wire within 2 um of a changed named net.
 
-The base-layer check found 35,099 components at the bank and 270,151 at
+The base-layer check found 35,099 components at the bank and 269,598 at
 the top, each with the same master, location and orientation in the ECO
 layout. The router's DRC report after the incremental route is empty at
 both levels.
@@ -182,48 +175,50 @@ Timing
 ------
 
 The stage times both layouts on their own extraction, setup at SS and
-hold at FF:
+hold at FF, with the functional mode's constraints:
 
 ============ ====== ============ ============ ==========
 Level               WNS SS (ps)  TNS SS (ps)  Hold FF
 ============ ====== ============ ============ ==========
 acl_bank     base   37.2         0.0          10.6
 acl_bank     ECO    37.2         0.0          10.6
-bodrog_acl   base   -5.9         -5.9         13.9
-bodrog_acl   ECO    -32.1        -65.7        13.9
+bodrog_acl   base   42.8         0.0          15.1
+bodrog_acl   ECO    30.2         0.0          15.1
 ============ ====== ============ ============ ==========
 
-The bank keeps its slack. The worst paths through the new gates have
-173 ps of setup and 54 ps of hold or more.
+The bank keeps its slack. At the top the worst path of the ECO layout is a
+read path of the register file (``reg_rdata[2]``), which the taps of the
+``STATUS`` decode load.
 
-The top change fails setup at SS. The NAND2 of the ``STATUS`` decode
-takes the read qualifier from ``_13436_``, the output of ``_23586_``
-(AND2x2, ten loads before the change), which lies on the read-data paths of the
-register file. The nearest free NAND2 is 36 um away, in group 57, and no
-group lies closer than 35 um. The added wire and pin
-raised the delay of ``_23586_`` from 56.4 to 70.8 ps at SS, and the
-paths behind it lost up to 26 ps:
+Failed attempts, and what was fixed
+-----------------------------------
 
-====================== ============= ============
-Endpoint (D)           Base (ps)     ECO (ps)
-====================== ============= ============
-``reg_rdata[8]``       -5.9          -32.1
-``reg_rdata[13]``      13.2          -13.0
-``reg_rdata[10]``      14.7          -11.1
-``reg_rdata[9]``       20.0          -6.5
-``reg_rdata[2]``       72.3          -3.0
-``reg_rdata[4]``       136.4         29.7
-====================== ============= ============
+The top trial failed twice before it passed, and each time the stage or
+the patch's choice of tap was changed, not a check:
 
-The base's one failing endpoint, ``reg_rdata[8]``, is the release
-candidate's own and is left to its sign-off. No free spare lies closer
-to this net, and a spare BUF in front of the NAND2 would put the same
-wire on it. A patch that builds the decode from other nets was not
-tried. The fix belongs in the spare plan: the top's groups hold every
-row point within 40 um, and the trial shows that a tap on a loaded net
-of the register file needs spares much closer than that. The trial is
-recorded as failing setup at the top in the stage's timing. The new
-flop itself has 423 ps of setup and 33 ps of hold.
+1. On t25 the stage timed with the flow's constraints, which leave
+   ``scan_en`` free and so time the shift paths at the functional period.
+   Its base already read -5.9 ps, and the ECO -32.1 ps, on read paths that
+   the sign-off had at +14.6 ps. The stage now reads the functional mode's
+   constraints (4b4c51c). The low base margin itself came from hold
+   buffers that the top's hold ECO had put on those paths, which the
+   rebuilt top t26 no longer has (runs/spare_cells.rst).
+2. On t26 the first patch took the ``STATUS`` decode from the output of an
+   AND4x1 (``_13727_``), 32 um from the nearest free NAND2. The added wire
+   took the stage's worst setup slack from +42.8 to -12.5 ps on
+   ``reg_rdata[2]`` and ``reg_rdata[1]``. The patch generator now takes a
+   decode whose driver is an x1 cell from its inverse where an x2 or
+   stronger cell drives that, through a spare inverter
+   (``hit_tap = INV(_13728_)``, the INVx2 after the AND4x1). That left
+   +30.2 ps. The spare plan was not changed: a group nearer to this decode
+   would shorten the wire, but the read paths would still need a strong
+   tap.
+3. With that patch the net check failed once: the router rerouted about
+   10 um of ``_08142_``, an M6 and M7 net 3 to 5 um from the new wires,
+   beyond the check's 2 um allowance. Handing the neighbouring nets to the
+   router as first nets did not change that. The stage now routes the
+   changed nets on M2 to M5 (4c61207), the net check passes, and only
+   four neighbours moved, each within 2 um.
 
 Sign-off configuration of the copy
 ----------------------------------
@@ -249,31 +244,40 @@ The copy's sign-off files judge the ECO layouts:
   released bank RTL, while the copy's bank RTL holds the bank's trial
   change, so no bank run matches that GDS and RTL.
 
-Checks run with ``--only lock,design,structure,equiv,rtl,frozen``, each
+Whole sign-off runs
+-------------------
+
+Each ECO layout had a whole sign-off run from the copy, one at a time, each
 with its own output folder:
-
-============ ====== ====== ========= ====== ====== =====================
-Level        design struct equiv     rtl    frozen nets_rerouted
-============ ====== ====== ========= ====== ====== =====================
-acl_bank     PASS   PASS   PASS      PASS   PASS   12
-bodrog_acl   PASS   PASS   PASS      PASS   PASS   39
-============ ====== ====== ========= ====== ====== =====================
-
-Lock is not applicable in the copy, which has no lock folder beside it.
-In ``rtl``, 976 of 5,586 compare points of the bank and 8 of 20,463 of
-the top rest on 20,000 random cycles, not on a proof. The frozen check
-found no cell added, removed, resized or moved at either level.
-
-Whole sign-off runs of the two ECO layouts are still to be made, from
-the copy, one at a time:
 
 .. code-block:: text
 
-   cd /var/cache/bodrog/eco_trial && signoff run signoff/acl_bank.toml --out /var/cache/bodrog/trial_acl_bank
-   cd /var/cache/bodrog/eco_trial && signoff run signoff/bodrog_acl.toml --out /var/cache/bodrog/trial_bodrog_acl
+   cd COPY && signoff run signoff/acl_bank.toml --out .../trial_acl_bank
+   cd COPY && signoff run signoff/bodrog_acl.toml --out .../trial_bodrog_acl
 
-The top's run is expected to fail timing on the paths above, and to be
-open on ``levels``.
+============ ========================== ========= ========= ========== ======== =========
+Level        Verdict                    Setup SS  Hold FF   Power      DRC      frozen
+============ ========================== ========= ========= ========== ======== =========
+acl_bank     OPEN on goals, 28 passed   +43.0 ps  +12.0 ps  70.24 mW   clean    0 changes
+bodrog_acl   OPEN on levels, 29 passed  +38.2 ps  +12.9 ps  583.19 mW  clean    0 changes
+============ ========================== ========= ========= ========== ======== =========
+
+Setup and hold equal those of the released b37 and t26 to the tenth of a
+picosecond; the worst paths are elsewhere. ``equiv`` proved every output
+and register of each ECO netlist equal to the synthesized changed RTL,
+``gatesim`` ran the copy's bench on the ECO netlists from three random
+starts and from all ones, and ``frozen`` found no change of ports,
+placement or base layers against the released DEF. In ``rtl``, 976 of
+1,437 register next states of the bank and 8 of 6,229 of the top rest on
+random cycles, not on a proof. The bank's run is open on its die-area
+goal, as the released bank's is. The top's ``levels`` is open because the
+copy's bank RTL holds the bank's trial change while the top carries the
+released bank. Lock, antenna, rebuilt and faults had nothing to judge in
+the copy (no lock folder beside it, no antenna rules in the kit, no
+hand-off views listed, no fault listed). A first whole run of the top
+used a configuration from before the west input registers were listed as
+clocked apart, and failed the port skew of ``clk`` as t26's first run did;
+it was stopped and run again after the copy took in main.
 
 Checks seen failing
 -------------------
@@ -316,12 +320,7 @@ rather than the D pin, as it was written before the fix.
 Not checked
 -----------
 
-* The whole sign-off runs above, so the sign-off's DRC, LVS, timing and
-  power of the ECO layouts are not yet known.
-* The bench did not run on the ECO netlists. The bench runs on the
-  copy's RTL (ten runs and three four-state runs) and the function
-  checks of both levels passed before the copy took in the latest main,
-  which changed no RTL, model or bench, and were not repeated.
+* The four-state runs did not run on the ECO netlists.
 * Hand-off views of the ECO bank were not built, so no top was checked
   with the changed bank.
 * The equivalence check of the top holds the control rule off.
