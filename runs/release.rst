@@ -1,3 +1,40 @@
+Release 1.1 clean build
+=======================
+
+A fresh clone of commit 9c5f9c0 (the commit after the records of b37 and
+t26, the trial record and the last flow fix), with an empty build folder
+and no build link, ran in order:
+
+1. ``make signoff TOP_CPUS=0-7``: both levels from RTL to GDS with their
+   ECO stages and spare cells, each level's hand-off views, the whole
+   sign-off run of each level, then ``make project-checks``. It ended with
+   exit 0 after 2,465 s (41 minutes) on this machine's 15 cores.
+2. ``make handoff``: exit 0 in 3 s; every view was already built by step 1.
+3. ``signoff run signoff/acl_bank.toml --release`` and the same for
+   ``bodrog_acl``, each with its own output folder (259 s and 1,249 s).
+
+=============================== ============================================
+Step                            Outcome
+=============================== ============================================
+Bank, whole run                 SIGNOFF OPEN, 29 passed, open: goals
+Top, whole run                  SIGNOFF OPEN, 30 passed, open: levels
+Record checks                   both pass: every figure within its bound of
+                                runs/signoff.csv (b37, t26)
+Project checks                  12 passed, 0 failed (flat timing, clock
+                                latency, shift clocks, testbench, four-state
+                                runs, scan shift at both levels, targets, IR
+                                sum, bump sources, spare cells, hand-off
+                                views)
+Bank, release run               SIGNOFF FAIL, 29 passed, failed: goals
+Top, release run                SIGNOFF FAIL, 30 passed, failed: levels
+=============================== ============================================
+
+The final DEF files of both levels are identical, byte for byte, to those
+of b37 and t26. As in release 1.0, the bars that keep the release open are
+one: the bank's die-area goal, 17,815 um2 against 14,900
+(runs/bank_outline.rst). A release run takes no pending row, so the bank's
+goal fails it, and the top's ``levels`` check needs the bank's run to pass.
+
 Release 1.0 clean build
 =======================
 

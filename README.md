@@ -11,52 +11,56 @@ at 1.0625 GHz as eight hardened bank partitions (`acl_bank`) around a top
 ![Routed top with its eight banks](runs/bodrog_acl_routed.png)
 
 **Status: SIGNOFF OPEN at both levels, on the bank's die-area goal alone.**
-The bank's whole sign-off run b36 is open only on its die-area goal
-(17,815 um2 against 14,900), and the top's whole run t24 passes every check
+The bank's whole sign-off run b37 is open only on its die-area goal
+(17,815 um2 against 14,900), and the top's whole run t26 passes every check
 but `levels`, which stays open while the bank's run is open.
 Both rows are in `signoff/pending`. The design is not signed off: only
-SIGNOFF PASS counts. The figures below are from commit 0d18261, whose clean
-build (release 1.0) reproduced both verdicts.
+SIGNOFF PASS counts. The figures below are from runs b37 and t26, recorded
+in `runs/signoff.csv` at commit cfaa5b1, with the flat and project checks
+of commit 9c5f9c0 on the same layouts. The clean build of release 1.1
+(commit 9c5f9c0) reproduced both layouts byte for byte and both verdicts.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C, 5% OCV | >= 0 at 941 ps | bank +28.6 ps, top +54.0 ps (func), +6.21 ns (shift) | b36, t24 |
-| Hold at FF | >= 0 | bank +9.5 ps, top +14.8 ps | b36, t24 |
-| Flat timing, both levels, both modes and corners | >= 0 | whole design +28.6 ps setup, +9.5 ps hold; worst boundary setup +119.3 ps and hold +42.0 ps over the eight placements (runs/flat_timing.rst) | `make flat-timing` on b36 and t24 |
-| Result latency | <= 11 cycles | 10 in every run | bench, b36, t24 |
+| Core clock, setup at SS 0.63 V 100 C, 5% OCV | >= 0 at 941 ps | bank +43.0 ps, top +38.2 ps (func), +6.16 ns (shift) | b37, t26 |
+| Hold at FF | >= 0 | bank +12.0 ps, top +12.9 ps | b37, t26 |
+| Flat timing, both levels, both modes and corners | >= 0 | whole design +41.8 ps setup, +12.0 ps hold; worst boundary setup +129.6 ps and hold +22.1 ps over the eight placements (doc/integration.rst, Port budgets) | `make flat-timing` on b37 and t26 |
+| Result latency | <= 11 cycles | 10 in every run | bench, b37, t26 |
 | Bank vector to carry file | <= 9 cycles | 8 (E8) | plan |
 | Lookups per cycle, sustained | >= 1.0 | 1.0000 over 12,000 cycles | bench `workload` |
-| Bank die area (goal) | <= 14,900 um2 | 17,815 um2 (181.764 x 98.010 um), open | b36 |
-| Bank starting utilization | 53% | 24.8%, listed miss | b36 (floorplan check) |
-| Die aspect ratio | about 1.6:1 | 581.148 x 363.150 um, 1.600:1 | t24 |
-| Channels between partitions | <= 12 um | 11.964 um widest | t24 |
-| SLVT share | <= 35% of cells | bank 0.4%, top 6.4% | `make target-check` on b36 and t24 |
-| Static IR drop, bank | <= 0.5% | 0.44% | b36 |
-| Static IR drop, top | <= 2.5% | 2.40% (worst rail), each bank at 70.19 mW | t24 |
-| IR drop, bank and top over it | <= 3% | worst 1.17% VDD (over g_bank7.u_bank7), 1.10% VSS (over u_bank0) | `make ir-check` on b36 and t24 |
-| Clock-pin slew at TT | <= 60 ps | bank 55.9 ps, top 33.7 ps | b36, t24 |
-| DRC | no class beyond a stock block's | none in either level, on the windows that the sign-off draws | b36, t24 |
-| Power at the workload | (reported) | bank 70.19 mW, top 583.1 mW with its eight banks | b36, t24 |
-| Clock latency, flat, SS | (reported) | top's registers 425.9 ps mean at SS and 258.8 ps at FF, the banks' 430.9 and 265.8 ps (583.4 and 340.0 ps at the top's registers in b18 and t19); skew over every `clk` pin 83.3 ps at SS (runs/clock_latency.rst) | `make clock-latency` |
-| Hold buffers | (reported) | 3,094 at the top and 499 in each bank, 7,086 over the design (13,460 in b18 and t19) | `make clock-latency` |
-| Cells | about 85,000 synthesized (corrected planned size) | 84,442 after synthesis (bank 8,499 x 8, top 16,450); 117,137 placed (bank 10,611 x 8, top 32,249, with tap, fill and decap cells left out) | b36, t24 |
+| Bank die area (goal) | <= 14,900 um2 | 17,815 um2 (181.764 x 98.010 um), open | b37 |
+| Bank starting utilization | 53% | 24.8%, listed miss | b37 (floorplan check) |
+| Die aspect ratio | about 1.6:1 | 581.148 x 363.150 um, 1.600:1 | t26 |
+| Channels between partitions | <= 12 um | 11.964 um widest | t26 |
+| SLVT share | <= 35% of cells | bank 3.0%, top 6.3% | `make target-check` on b37 and t26 |
+| Static IR drop, bank | <= 0.5% | 0.47% | b37 |
+| Static IR drop, top | <= 2.5% | 2.45% (worst rail), each bank at 70.24 mW | t26 |
+| IR drop, bank and top over it | <= 3% | worst 1.19% VDD (over g_bank7.u_bank7), 1.11% VSS (over u_bank0) | `make ir-check` on b37 and t26 |
+| Clock-pin slew at TT | <= 60 ps | bank 58.0 ps, top 44.0 ps | b37, t26 |
+| DRC | no class beyond a stock block's | none in either level, on the windows that the sign-off draws | b37, t26 |
+| Power at the workload | (reported) | bank 70.24 mW, top 583.2 mW with its eight banks | b37, t26 |
+| Spare cells | groups of about a dozen, about 1.5% of placed cells, reach 25 um (bank) and 40 um (top) | bank 16 groups, 192 gates, 1.80%, 22.1 um; top 60 groups, 720 gates, 1.96%, 37.1 um | `make spare-check` on b37 and t26 |
+| Clock latency, flat, SS | (reported) | top's registers 486.2 ps mean at SS and 311.3 ps at FF, the banks' 429.5 ps at SS; skew over every `clk` pin 143.1 ps at SS (runs/spare_cells.rst) | `make clock-latency` |
+| Hold buffers | (reported) | 7,165 at the top and 534 in each bank, 11,437 over the design (7,086 in release 1.0) | `make clock-latency` |
+| Cells | about 85,000 synthesized (corrected planned size) | 84,398 after synthesis (bank 8,499 x 8, top 16,406); 121,870 placed (bank 10,650 x 8, top 36,670, with tap, fill and decap cells left out, spares in) | b37, t26 |
 
 ## What is closed and what is open
 
 Closed: the specification (`doc/interface.rst`), the plan (`doc/plan.rst`),
 the design review (`doc/design_review.rst`), the full RTL at eight banks, the
 testbench with its ten runs, both levels routed to GDS with no router
-violation, the hand-off views of both levels (`make handoff`, checked by
-`make handoff-check`: pins against the RTL, sizes, pin access through each
-abstract, and the top's arcs against flat timing), the pin tables, the flat
-timing reports and the integration notes (`doc/integration.rst`). Every
-sign-off check of both levels passes but the bank's die-area goal and the
-top's `levels` check that follows it; the project's own checks pass on the
-same layouts (`make project-checks`: flat timing, clock latency, scan shift
-simulation, target checks, the IR sum, the bump sources and the hand-off
-views).
+violation, spare cells at both levels (`make spare-check`), the metal-only
+ECO stage (`make bank-metal-eco`, `make top-metal-eco`) with its three checks,
+the hand-off views of both levels (`make handoff`, checked by `make
+handoff-check`), the pin tables, the flat timing reports and the integration
+notes (`doc/integration.rst`). Every sign-off check of both levels passes but
+the bank's die-area goal and the top's `levels` check that follows it; the
+project's own checks pass on the same layouts (`make project-checks`: flat
+timing, clock latency, shift clocks, testbench, four-state runs, scan shift at
+both levels, targets, the IR sum, the bump sources, spare cells and the
+hand-off views).
 
 Open, each listed in `signoff/pending` with its figure:
 - The bank's die-area goal: 17,815 um2 against 14,900. Three floorplan ideas
@@ -68,6 +72,18 @@ Open, each listed in `signoff/pending` with its figure:
 - The bank's starting utilization, 24.8% against 53%, for the same reason.
 - The top's `levels` check, which stays open while the bank's own run is.
 
+The review finding on the gated carry registers in `shift` is closed. The
+sign-off does time the 1,920 carry-entry registers behind the sixteen clock
+gates in `shift`: its timing sessions read their own copy of the kit's
+sequential libraries, whose clock-gate arc keeps the rising edge, and it
+checks setup and hold on their D and SI pins. A session of our own with the
+kit's libraries as they ship and the released shift constraints found 1,920
+register clock pins without a rising edge of `clk`, so the hand-off
+constraints would have left them untimed for the chip. The shift
+constraints now hold the gates' test enables at 0, `make shift-clock-check`
+counts 0 at both levels (1,920 at the top before, seen failing), and the
+sign-off's figures did not move (runs/shift_clock_gates.rst).
+
 Known weaknesses, not failures:
 - The mutation checks leave survivors that the testbench cannot reach in its
   40-second budget: at the bank, `bank_rst_n` stuck at 1 in the reset of
@@ -75,15 +91,60 @@ Known weaknesses, not failures:
   top, two faults in ECC decoders of banks other than bank 0, whose
   double-error sweep covers bank 0 only (about 21 s more for all 64 SRAMs).
   The bars are met at both levels.
-- The bank's IR drop is 0.44% against its 0.5% share, closer than b18's
-  0.21%, and its setup margin at SS is +28.6 ps.
-- The top's clock reaches the eight bank pins within 23 ps of each other at
-  SS, and the skew over every `clk` pin of both levels rose from 57.5 to
-  83.3 ps, of which 30 ps is the west input registers' lead on purpose
-  (runs/clock_latency.rst).
+- The IR drop is close to its limits: the bank's 0.47% of its 0.5% share
+  and the top's 2.45% of 2.5%.
+- The top's clock tree of t26 reaches its own registers 57 ps later than the
+  banks' registers (5 ps earlier in release 1.0), and the hold repairs took
+  7,165 buffers at the top against 3,094. The cause was not isolated beyond
+  the new placement on b37's views (runs/spare_cells.rst).
+- The west input registers are clocked 30 ps ahead on purpose and are listed
+  under `[[timing.offset]]` in the top's sign-off configuration, since in
+  t26 they lie up to 49.7 ps from the port registers' mean against a limit
+  of 47.05 ps.
+- The top's spare groups keep every row point within 40 um, and a tap on a
+  weakly driven net 30 um or more from a group can cost a path tens of
+  picoseconds (runs/eco_trial.rst); the trial patch taps strong nets.
 - The DRC deck runs on the windows that the sign-off draws (a fifth of each
   level), and the bank's strap resistance between the top's M6 crossings is
   counted at neither level (about 0.1%, runs/top_ir.rst).
+
+## Metal-only ECOs
+
+Both levels carry spare cells, and `make bank-metal-eco` and `make
+top-metal-eco` apply a netlist patch of the project's own format to a copy
+of the released routed database in metal alone, then check the base layers,
+the changed nets and the equivalence of the ECO netlist with the changed RTL
+(doc/integration.rst, Metal-only ECOs). A trial change at each level, made in
+a copy of the project and not released, passed all three checks and its
+whole sign-off run: the bank's change (a row read that finds a double error counts in the DED counter) took three NAND2 and INV gates and a flop from one group and added 99 um of wire; the top's (`STATUS.err_seen`) took six gates and a flop from three groups and added 697 um. Both whole runs ended as the released layouts' did (bank OPEN on its goal, top OPEN on `levels`), with the same setup and hold, clean DRC and no change of ports, placement or base layers (runs/eco_trial.rst).
+
+## Release 1.1
+
+Release 1.1 is commit 9c5f9c0. It keeps the RTL and testbench of 1.0 and
+adds:
+- spare cells at both levels (16 groups in the bank, 60 at the top; doc/plan.rst, Spare cells), with `make spare-check`;
+- the metal-only ECO stage (`make bank-metal-eco`, `make top-metal-eco`) with its base-layer, changed-net and equivalence checks, tried at both levels (runs/eco_trial.rst);
+- shift constraints that hold the clock gates' test enables at 0, with `make shift-clock-check`;
+- a hold ECO stage at the top that loads both corners and pads only the ends that miss (817 to 141 buffers in that stage), a bank clock ECO aimed at 50 ps, and the west input registers listed as clocked apart in the top's sign-off configuration (runs/spare_cells.rst).
+
+Its clean build (runs/release.rst) ran `make signoff`, `make handoff` and a
+release run of each level from a fresh clone with an empty build folder:
+
+| Step | Outcome |
+|---|---|
+| `make signoff` (41 minutes) | exit 0; bank SIGNOFF OPEN (29 passed, open: goals), top SIGNOFF OPEN (30 passed, open: levels); record checks match runs/signoff.csv; project checks 12 of 12 |
+| `make handoff` | exit 0, every view of both levels |
+| `signoff run --release`, bank | SIGNOFF FAIL: goals (die area 17,815 um2 against 14,900); the other 29 checks pass |
+| `signoff run --release`, top | SIGNOFF FAIL: levels (the bank's run is not PASS); the other 30 checks pass |
+
+The final DEF files of the clean build are identical to those of b37 and t26.
+
+Against the requirements' exit criteria, as in 1.0: criterion 1 (sign-off
+passes at both levels) is **missed**, by the bank's die-area goal alone;
+flat timing across both levels is clean in both modes and at both corners
+(+41.8 ps setup, +12.0 ps hold). Criterion 2 (the flat per-placement table
+non-negative) and criterion 3 (the same latency to every bank, one lookup a
+cycle) are met.
 
 ## Release 1.0
 
@@ -113,6 +174,7 @@ The die-area goal was attempted with three different floorplan ideas
 The hand-off, the ECOs and this release go on from the best routed
 databases, b36 and t24.
 
+
 ## Building
 
 The tools are named in `tools/` (`tools/README.rst` gives their versions and
@@ -129,6 +191,9 @@ the project's sign-off, and only SIGNOFF PASS counts as signed off.
 | `make handoff-check` | the views against the RTL, the layouts and flat timing |
 | `make flat-timing`, `make flat-reports` | both levels timed together, the per-placement table and the worst paths in `build/handoff/flat/` |
 | `make clock-latency` | clock latency and skew across both levels, hold buffers and the flat hold margin |
+| `make spare-check` | count, mix, reach, ties and open outputs of the spare cells at both levels |
+| `make shift-clock-check` | register clock pins without a rising edge in `shift`, at both levels and corners |
+| `make bank-metal-eco ECO_PATCH=...`, `make top-metal-eco ECO_PATCH=...` | a metal-only ECO from a patch, on a copy of the released layout, with its checks |
 | `make signoff` | both levels' views and whole sign-off runs, then the project's own checks |
 
 `build/` is where everything is built; it may be a link to a larger disk.
