@@ -7,6 +7,8 @@ TOOLS_DIR := $(dir $(lastword $(MAKEFILE_LIST)))
 # SYNTHESIS
 # SYNTH_TOP, SYNTH_SOURCES, SYNTH_SDC and SYNTH_OUT come from the caller's environment.
 SYNTHESIZE = PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) gatesyn $(TOOLS_DIR)synth.tcl
+# Prints the line of a synthesis log that gives the netlist's size and its estimated timing.
+SYNTH_SUMMARY = grep -E "FLOW-040"
 
 # Reference for the equivalence check: $(call EQUIVALENCE_REFERENCE,top,output,sources[,black boxes])
 EQUIVALENCE_LIBRARIES = $(sort $(foreach family,AO INVBUF OA SIMPLE SEQ,$(foreach vt,RVT LVT SLVT, \
@@ -17,7 +19,8 @@ EQUIVALENCE_REFERENCE = gatesyn ref --top $(1) $(addprefix --lib ,$(EQUIVALENCE_
 
 # PLACE AND ROUTE
 # A stage is one Tcl script of OpenROAD commands; the caller's environment names the level.
-RUN_STAGE = PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) laypnr -exit
+# Each stage also reads the tool's own options by name (layout_options.tcl).
+RUN_STAGE = PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) FLOW_TOOL_OPTIONS=$(abspath $(TOOLS_DIR)layout_options.tcl) laypnr -exit
 # Tool settings of the top's stages, sourced as each stage loads its design.
 TOP_TOOL_SETTINGS = $(TOOLS_DIR)layout_top.tcl
 
@@ -27,6 +30,8 @@ DRAW_LAYOUT = QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) openroad -e
 # EQUIVALENCE
 # Run in the job's own folder, with the inputs one folder below it.
 CHECK_EQUIVALENCE = eqcheck --config
+# The log that the check writes in its job folder, whose last line gives the verdict.
+EQUIVALENCE_LOG = eqcheck.log
 EQUIVALENCE_JOB = $(TOOLS_DIR)eqcheck.yaml
 # The top has two clocks and the banks as boxes.
 EQUIVALENCE_TOP_JOB = $(TOOLS_DIR)eqcheck_top.yaml
