@@ -2,6 +2,8 @@ set build $::env(FLOW_BUILD)
 set platform $::env(PLATFORM_DIR)
 set layer_adjustments {}
 source $::env(FLOW_SETTINGS)
+# The place-and-route tool's own options, by name, from the file that its make include names.
+source $::env(FLOW_TOOL_OPTIONS)
 set_thread_count $::env(THREADS)
 
 # LIBRARIES
@@ -55,6 +57,16 @@ proc read_corner_libraries {} {
       read_liberty -corner $corner $view
     }
   }
+}
+
+# Hold repair of the tree and global-route stages pads only the ends under the margin where the
+# settings ask for it (hold_pad_missed_only), and otherwise keeps some slack in hand at the others.
+proc hold_repair_options {} {
+  global hold_pad_missed_only hold_missed_only_option
+  if {[info exists hold_pad_missed_only] && $hold_pad_missed_only} {
+    return $hold_missed_only_option
+  }
+  return {}
 }
 
 # STAGES

@@ -38,19 +38,6 @@ if {![info exists clock_tree_options]} {
   set clock_tree_options {}
 }
 
-# Registers that the settings name get their clock this far from the tree's latency, which the
-# tree builder then builds as skew.
-if {[info exists clock_pin_offsets] && [llength $clock_pin_offsets]} {
-  foreach {pattern offset} $clock_pin_offsets {
-    set pins [get_pins -quiet -of_objects [get_cells -quiet $pattern -filter "is_sequential"] -filter "is_clock"]
-    if {![llength $pins]} {
-      error "no register clock pins match $pattern"
-    }
-    set_clock_latency $offset $pins
-    puts [format "Clock offset %+.1f ps on %d register clock pins of %s" $offset [llength $pins] $pattern]
-  }
-  lappend clock_tree_options -latency_as_skew
-}
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -max_slew $clock_max_slew -max_skew $clock_max_skew {*}$clock_tree_options
 
@@ -180,6 +167,293 @@ if {[llength $clusters]} {
     }
   }
 }
+# CLOCK BALANCE
+# The tree builder leaves the hardened blocks' clock pins wherever its own balance puts them, and
+# builds no lead that the settings ask of a group of registers without delaying the rest. Both
+# are set here, on estimated wires at the slow corner and without derates, against the mean of
+# the other registers of the clock:
+# - a group of registers with a lead (clock_leads) loses the delay buffers on branches that serve
+#   it alone, and each of its leaves is hung on the branch net within reach that brings its
+#   registers nearest the mean less the lead;
+# - each block's clock pin (macro_clock_insertion) is hung, by the buffer that drives it alone,
+#   on the branch net within reach that brings it nearest the mean less the block's own latency
+#   from its pin to its registers' mean; that buffer is then sized, and a pin still early gets up
+#   to two more buffers beside it.
+proc tree_buffer {inst} {
+  global clock_buffers clock_root_buffer
+  expr {[string match clkbuf* [$inst getName]] && [[$inst getMaster] getName] in [concat $clock_buffers $clock_root_buffer]}
+}
+
+proc net_loads {net} {
+  lmap term [$net getITerms] { expr {[$term isInputSignal] ? $term : [continue]} }
+}
+
+proc pins_mean {pins} {
+  set values [lmap pin $pins { get_property $pin arrival_max_rise }]
+  expr {[tcl::mathop::+ {*}$values] / [llength $values]}
+}
+
+# Registers below a clock buffer, through further clock buffers: those of the group and the rest,
+# a block counting as the rest.
+proc buffer_cone {inst pattern} {
+  set inside 0
+  set outside 0
+  set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL"} { return {0 0} }
+  foreach term [net_loads $net] {
+    set load [$term getInst]
+    if {[tree_buffer $load]} {
+      lassign [buffer_cone $load $pattern] a b
+      incr inside $a
+      incr outside $b
+    } elseif {![[$load getMaster] isBlock] && [string match $pattern [$load getName]]} {
+      incr inside
+    } else {
+      incr outside
+    }
+  }
+  list $inside $outside
+}
+
+# Branch nets: outputs of tree buffers that drive other tree buffers or blocks, no register.
+proc branch_nets {} {
+  set nets {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![tree_buffer $inst]} continue
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL"} continue
+    set inner 1
+    foreach term [net_loads $net] {
+      set load [$term getInst]
+      if {![tree_buffer $load] && ![[$load getMaster] isBlock]} {
+        set inner 0
+        break
+      }
+    }
+    if {$inner} {
+      lappend nets $net [$inst getBBox]
+    }
+  }
+  return $nets
+}
+
+# Hangs a buffer's input on the net, among the branch nets whose driver lies within reach, that
+# brings the mean arrival of the pins nearest the aim; returns that mean.
+proc hang_nearest {inst pins aim nets reach} {
+  global micron
+  set input [$inst findITerm A]
+  set current [$input getNet]
+  set own [[$inst findITerm Y] getNet]
+  estimate_parasitics -placement
+  set best $current
+  set best_arrival [pins_mean $pins]
+  set box [$inst getBBox]
+  foreach {net driver_box} $nets {
+    if {$net eq $current || $net eq $own} continue
+    if {abs([$driver_box xCenter] - [$box xCenter]) + abs([$driver_box yCenter] - [$box yCenter]) > $reach * $micron} continue
+    $input disconnect
+    $input connect $net
+    estimate_parasitics -placement
+    set arrival [pins_mean $pins]
+    if {abs($arrival - $aim) < abs($best_arrival - $aim)} {
+      set best $net
+      set best_arrival $arrival
+    }
+    $input disconnect
+    $input connect $current
+  }
+  if {$best ne $current} {
+    $input disconnect
+    $input connect $best
+  }
+  return $best_arrival
+}
+
+# Gives a buffer the size, among the tree's, that brings the mean arrival of the pins nearest the
+# aim; returns that mean.
+proc size_nearest {inst pins aim} {
+  global clock_buffers
+  estimate_parasitics -placement
+  set best [$inst getMaster]
+  set best_arrival [pins_mean $pins]
+  foreach name $clock_buffers {
+    set master [[ord::get_db] findMaster $name]
+    $inst swapMaster $master
+    estimate_parasitics -placement
+    set arrival [pins_mean $pins]
+    if {abs($arrival - $aim) < abs($best_arrival - $aim)} {
+      set best $master
+      set best_arrival $arrival
+    }
+  }
+  $inst swapMaster $best
+  return $best_arrival
+}
+
+if {![info exists clock_leads]} {
+  set clock_leads {}
+}
+if {![info exists macro_clock_insertion]} {
+  set macro_clock_insertion {}
+}
+if {[llength $clock_leads] || [llength $macro_clock_insertion]} {
+  set block [ord::get_db_block]
+  unset_timing_derate
+  set groups [dict create]
+  set rest {}
+  foreach pin [all_registers -clock $balance_clock -edge_triggered -clock_pins] {
+    set term [sta::sta_to_db_pin $pin]
+    if {[$term getNet] eq "NULL" || [[[$term getInst] getMaster] isBlock]} continue
+    set name [[$term getInst] getName]
+    set member 0
+    foreach pattern [dict keys $clock_leads] {
+      if {[string match $pattern $name]} {
+        dict lappend groups $pattern $pin
+        set member 1
+        break
+      }
+    }
+    if {!$member} {
+      lappend rest $pin
+    }
+  }
+
+  foreach {pattern lead} $clock_leads {
+    if {![dict exists $groups $pattern]} {
+      error "no register clock pins of $balance_clock match $pattern"
+    }
+    set group [dict get $groups $pattern]
+    estimate_parasitics -placement
+    set aim [expr {[pins_mean $rest] - $lead}]
+    set miss [expr {[pins_mean $group] - $aim}]
+    puts [format "Clock lead of %s: %d registers %.1f ps ahead of the other %d, aim %.1f ps" $pattern \
+            [llength $group] [expr {$lead - $miss}] [llength $rest] $lead]
+
+    # Links of delay chains that serve the group alone: a buffer that is the only load of its
+    # input net and drives one load itself.
+    for {set round 0} {$round < $clock_lead_rounds} {incr round} {
+      set best ""
+      foreach inst [$block getInsts] {
+        if {![tree_buffer $inst]} continue
+        set in_net [[$inst findITerm A] getNet]
+        set out_net [[$inst findITerm Y] getNet]
+        if {$in_net eq "NULL" || $out_net eq "NULL"} continue
+        if {[llength [net_loads $in_net]] != 1 || [llength [net_loads $out_net]] != 1} continue
+        lassign [buffer_cone $inst $pattern] inside outside
+        if {$inside == 0 || $outside > 0} continue
+        set load [lindex [net_loads $out_net] 0]
+        $load disconnect
+        $load connect $in_net
+        [$inst findITerm A] disconnect
+        estimate_parasitics -placement
+        set trial [expr {[pins_mean $group] - $aim}]
+        $load disconnect
+        $load connect $out_net
+        [$inst findITerm A] connect $in_net
+        if {abs($trial) < abs($miss) && ($best eq "" || abs($trial) < abs($best_miss))} {
+          set best $inst
+          set best_miss $trial
+        }
+      }
+      if {$best eq ""} break
+      set name [$best getName]
+      set in_net [[$best findITerm A] getNet]
+      set out_net [[$best findITerm Y] getNet]
+      set load [lindex [net_loads $out_net] 0]
+      $load disconnect
+      $load connect $in_net
+      odb::dbInst_destroy $best
+      odb::dbNet_destroy $out_net
+      estimate_parasitics -placement
+      set miss [expr {[pins_mean $group] - $aim}]
+      puts [format "Clock lead of %s: delay buffer %s taken out, lead %.1f ps" $pattern $name [expr {$lead - $miss}]]
+    }
+
+    # Each leaf that serves the group alone, hung on the branch net that suits its registers best.
+    set nets [branch_nets]
+    set leaves 0
+    set moved 0
+    foreach inst [$block getInsts] {
+      if {![tree_buffer $inst]} continue
+      set loads [net_loads [[$inst findITerm Y] getNet]]
+      set pins {}
+      foreach term $loads {
+        set load [$term getInst]
+        if {[tree_buffer $load] || [[$load getMaster] isBlock] || ![string match $pattern [$load getName]]} {
+          set pins {}
+          break
+        }
+        lappend pins [get_pins [$load getName]/[[$term getMTerm] getName]]
+      }
+      if {![llength $pins]} continue
+      incr leaves
+      set before [[$inst findITerm A] getNet]
+      hang_nearest $inst $pins $aim $nets $clock_lead_reach
+      if {[[$inst findITerm A] getNet] ne $before} {
+        incr moved
+      }
+    }
+    estimate_parasitics -placement
+    set arrivals [lmap pin $group { get_property $pin arrival_max_rise }]
+    puts [format "Clock lead of %s: %d of %d leaves hung on other nets, lead %.1f ps, registers %.1f to %.1f ps, the others' mean %.1f ps" \
+            $pattern $moved $leaves [expr {[pins_mean $rest] - [pins_mean $group]}] [tcl::mathfunc::min {*}$arrivals] \
+            [tcl::mathfunc::max {*}$arrivals] [pins_mean $rest]]
+  }
+
+  foreach {master insertion} $macro_clock_insertion {
+    set nets [branch_nets]
+    foreach inst [macro_instances] {
+      if {[[$inst getMaster] getName] ne $master} continue
+      foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "is_clock"] {
+        set net [[sta::sta_to_db_pin $pin] getNet]
+        if {$net eq "NULL"} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![tree_buffer [$driver getInst]] || [llength [net_loads $net]] != 1} {
+          error "[get_full_name $pin] has no clock buffer of its own"
+        }
+        estimate_parasitics -placement
+        set aim [expr {[pins_mean $rest] - $insertion}]
+        set before [get_property $pin arrival_max_rise]
+        hang_nearest [$driver getInst] [list $pin] $aim $nets $macro_clock_reach
+        set after [size_nearest [$driver getInst] [list $pin] $aim]
+
+        # A pin still early gets a further buffer of the tree's sizes beside its driver, while
+        # that brings it nearer.
+        set added 0
+        while {$aim - $after > $macro_clock_tolerance && $added < 2} {
+          set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $clock_buffers 0]] \
+                        "clkbuf_[string map {. _ / _} [$inst getName]]_delay_$added"]
+          set box [[$driver getInst] getBBox]
+          $buffer setLocation [$box xMin] [$box yMin]
+          $buffer setPlacementStatus PLACED
+          set between [odb::dbNet_create $block "clknet_[string map {. _ / _} [$inst getName]]_delay_$added"]
+          set term [sta::sta_to_db_pin $pin]
+          $term disconnect
+          [$buffer findITerm A] connect $net
+          [$buffer findITerm Y] connect $between
+          $term connect $between
+          set trial [size_nearest $buffer [list $pin] $aim]
+          if {abs($trial - $aim) >= abs($after - $aim)} {
+            $term disconnect
+            $term connect $net
+            odb::dbInst_destroy $buffer
+            odb::dbNet_destroy $between
+            break
+          }
+          set after $trial
+          set net $between
+          set driver [$buffer findITerm Y]
+          incr added
+        }
+        puts [format "Block clock pin %s: %.1f ps, now %.1f ps, aim %.1f ps, %d buffers added" [get_full_name $pin] \
+                $before $after $aim $added]
+      }
+    }
+  }
+  estimate_parasitics -placement
+  puts [format "Clock balance: the other registers' mean %.1f ps at the slow corner without derates" [pins_mean $rest]]
+}
+
 global_connect
 detailed_placement
 estimate_parasitics -placement
@@ -309,7 +583,7 @@ report_clock_skew -digits 1
 
 # SETUP AND HOLD REPAIR
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}[hold_repair_options]
 
 # SPARE CELLS
 # Groups of spare gates for metal-only ECOs, placed once the tree and the repairs have settled so

@@ -43,8 +43,8 @@ cp $(ECO_OUT)/$(1)_equivalence.v $(ECO_OUT)/equivalence/in/netlist.v
 sed -e 's|TOP|$(1)|' -e 's|LIBRARIES|[$(subst $(space),$(comma)$(space),$(strip $(realpath $(EQUIVALENCE_LIBRARIES))))]|' \
   $(7) > $(ECO_OUT)/equivalence/job.yaml
 cd $$(realpath $(ECO_OUT)/equivalence) && $(CHECK_EQUIVALENCE) job.yaml > run.log 2>&1 \
-  || (tail -5 eqcheck.log; exit 1)
-@tail -1 $(ECO_OUT)/equivalence/eqcheck.log
+  || (tail -5 $(EQUIVALENCE_LOG); exit 1)
+@tail -1 $(ECO_OUT)/equivalence/$(EQUIVALENCE_LOG)
 endef
 
 # BANK

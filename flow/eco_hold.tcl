@@ -38,7 +38,7 @@ if {$before < $hold_eco_margin} {
     dict set existing [$inst getName] 1
   }
   global_route -start_incremental
-  repair_timing -hold -hold_margin $hold_eco_margin -hold_missed_only
+  repair_timing -hold -hold_margin $hold_eco_margin {*}$hold_missed_only_option
 
   # Only the new buffers move in legalization, and their nets are routed again.
   join_module_groups

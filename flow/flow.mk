@@ -34,7 +34,7 @@ $(B)/synth/acl_bank.v: $(B)/synth.sum
 	@mkdir -p $(@D)
 	SYNTH_TOP=acl_bank SYNTH_KEEP="acl_bank_pair acl_bank_merge" SYNTH_SOURCES="$(ACL_BANK_RTL)" SYNTH_SDC=constraints/acl_bank_flow.sdc \
 	  SYNTH_OUT=$(B)/synth $(SYNTHESIZE) > $(B)/synth/synth.log 2>&1 || (tail -20 $(B)/synth/synth.log; exit 1)
-	@grep -E "FLOW-040" $(B)/synth/synth.log
+	@$(SYNTH_SUMMARY) $(B)/synth/synth.log
 
 # LAYOUT STAGES
 # $(call bank_stage,name,script,input)

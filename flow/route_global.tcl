@@ -17,7 +17,7 @@ foreach corner {slow fast} {
 global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}[hold_repair_options]
 join_module_groups
 detailed_placement
 check_placement -verbose

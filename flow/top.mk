@@ -25,7 +25,8 @@ TOP_ENV = FLOW_BUILD=$(T) FLOW_SETTINGS=$(TOP_SETTINGS) FLOW_NETLIST=$(T)/synth/
 TOP_STAGE = $(TOP_ENV) taskset -c $(TOP_CPUS) env $(RUN_STAGE)
 TOP_COMMON = flow/common.tcl flow/spare_sites.py $(TOP_SETTINGS) $(TOP_SDC) constraints/bodrog_acl_flow.sdc $(TOP_TOOL_SETTINGS)
 
-.PHONY: top-synth top-floorplan top-place top-report top-image top-groute top-cts top-route top-eco top-final top-gds top-picture top-early
+.PHONY: top-synth top-floorplan top-place top-report top-image top-groute top-cts top-route top-eco top-final top-gds top-picture top-early \
+  top-hold-report top-clock-report
 
 # RUN-TIME PLATFORM
 # The ASAP7 platform with the bank's abstract and slow view beside its macros, so that the stage
@@ -57,7 +58,7 @@ $(T)/synth/bodrog_acl.v: $(T)/synth.sum $(T)/platform.stamp
 	  SYNTH_MACRO_LIBS=$(TOP_PLATFORM)/lib/NLDM/acl_bank.lib SYNTH_BLACKBOXES=acl_bank SYNTH_OUT=$(T)/synth \
 	  taskset -c $(TOP_CPUS) env $(subst synth.tcl,synth_top.tcl,$(SYNTHESIZE)) > $(T)/synth/synth.log 2>&1 \
 	  || (tail -20 $(T)/synth/synth.log; exit 1)
-	@grep -E "FLOW-040" $(T)/synth/synth.log
+	@$(SYNTH_SUMMARY) $(T)/synth/synth.log
 
 # LAYOUT STAGES
 # As in the bank's flow, a stage reruns only when the content of its inputs changes.
@@ -122,6 +123,27 @@ $(T)/6_place_chains.rpt: $(T)/6_place.odb flow/top/report_chains.tcl
 	$(TOP_STAGE) flow/top/report_chains.tcl > $(T)/6_report_chains.log 2>&1 \
 	  || (tail -30 $(T)/6_report_chains.log; exit 1)
 	@cat $@
+
+# Hold buffers of the final layout by path class.
+$(T)/final/hold_classes.txt: $(T)/11_final.odb flow/top/report_hold.tcl
+	HOLD_REPORT=$@ $(TOP_STAGE) flow/top/report_hold.tcl > $(T)/11_hold_classes.log 2>&1 \
+	  || (tail -30 $(T)/11_hold_classes.log; exit 1)
+	@cat $@
+
+top-hold-report: $(T)/final/hold_classes.txt
+
+# Clock latency of the tree stage and of the final layout, as the layout sees them.
+$(T)/8_cts_clock.txt: $(T)/8_cts.odb flow/top/report_clock.tcl
+	CLOCK_REPORT_STAGE=8_cts CLOCK_REPORT=$@ $(TOP_STAGE) flow/top/report_clock.tcl > $(T)/8_clock_report.log 2>&1 \
+	  || (tail -30 $(T)/8_clock_report.log; exit 1)
+	@cat $@
+
+$(T)/final/clock_report.txt: $(T)/11_final.odb flow/top/report_clock.tcl
+	CLOCK_REPORT_STAGE=11_final CLOCK_REPORT=$@ $(TOP_STAGE) flow/top/report_clock.tcl > $(T)/11_clock_report.log 2>&1 \
+	  || (tail -30 $(T)/11_clock_report.log; exit 1)
+	@cat $@
+
+top-clock-report: $(T)/8_cts_clock.txt $(T)/final/clock_report.txt
 
 $(T)/6_place.png: $(T)/6_place.odb flow/image.tcl
 	IMAGE_DEF=$(T)/6_place.def IMAGE_FILE=$@ FLOW_SETTINGS=$(TOP_SETTINGS) \

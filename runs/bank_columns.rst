@@ -3,11 +3,9 @@ Bank logic columns
 
 The first global route of the bank (run b01, commit bbea525) overflowed by
 17,805 tracks, worst on M3. The router reported 583 nets that had to leave
-an 11 um logic column against 417 tracks across its foot::
-
-  [WARNING GRT-1285] 583 nets must cross the edge of the area from
-  (104.9, 17.7) to (116.8, 102.1) um, but at these settings the router
-  counts 417 tracks across it
+an 11 um logic column, from (104.9, 17.7) to (116.8, 102.1) um, against
+417 tracks across its foot (the router's lines are in
+tools/logs/bank_columns_b01.txt).
 
 The RTL formed the bank result as a flat AND of eight vectors and a flat
 8:1 read mux, so both words of each pair left their column (240 wires)

@@ -122,14 +122,10 @@ The same check with a patch that names a connection the layout lacks
    FAIL: net _0204_: pins differ from the base with the patch applied, extra [], missing [('spare_g00_nand2_1', 'A')]
    FAIL: net eco_key_n: pins differ from the base with the patch applied, extra [('spare_g00_nand2_1', 'A')], missing []
 
-Equivalence, with the wrong patch:
-
-.. code-block:: text
-
-   $ make bank-metal-eco ECO_PATCH=wrong.eco ECO_BASE=.../acl_bank.odb ECO_OUT=...
-   [eqcheck] diagnosis: suspect: spare_g00_inv_1 (INVx2_ASAP7_75t_R) net eco_key_n
-   [eqcheck] Verdict: NOT-EQUIVALENT (exit 1)
-   make: *** [flow/eco.mk:56: bank-metal-eco] Error 1
+Equivalence, with the wrong patch: the check found the two netlists
+unequal, named ``spare_g00_inv_1`` on net ``eco_key_n`` as the suspect,
+exited 1, and make stopped the stage (the check's lines are in
+tools/logs/eco_equivalence_wrong_patch.txt).
 
 The unused spare flops show up in that diagnosis as registers without a
 partner, and they did not make the neutral run fail.

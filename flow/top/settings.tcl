@@ -140,23 +140,47 @@ set place_repair_setup 1                ;# the crossings to far banks need repai
 
 # CLOCK TREE
 # One tree from the clock entry over the top's registers and the banks' clock pins. The tree
-# builder counts each bank's pin with the latency of the bank's own tree from its timing view, so
-# the bank's registers come with the top's. Its long wires run over the banks on M6 and M7. LVT
-# buffers, as in the bank, and clusters of up to 32 sinks over 40 um.
+# builder counts each bank's pin with the latency that the bank's timing view gives (its latest
+# register), and the clock balance below then sets the pins. Its long wires run over the banks on
+# M6 and M7. LVT buffers, as in the bank, and clusters of up to 32 sinks over 40 um.
 set clock_wire_layer M6
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_max_slew 60
 set clock_max_skew 25
 set clock_tree_options {-sink_clustering_size 32 -sink_clustering_max_diameter 40}
-# The west input registers take their beats 30 ps ahead of the tree's latency. Input budgets count
-# from the mean arrival, and the tree otherwise clocked these registers, the furthest from the
-# clock entry, 36 ps after the mean at the fast corner, which took 2,900 hold buffers.
-set clock_pin_offsets {u_ingress.* -30}
+
+# CLOCK BALANCE
+# Set after the tree, against the mean of the other clk registers at the slow corner, on estimated
+# wires and without derates (runs/clock_balance.rst).
+# - The west input registers take their beats 30 ps ahead of that mean. Their input budgets count
+#   from the mean arrival, and every picosecond that their clock comes later costs hold padding
+#   on the west inputs. The lead comes out of the tree's own delay buffers on their branch; asked of the tree
+#   builder as a latency, it delayed every other register by as much and left the banks behind.
+# - Each bank's clock pin aims at the mean less the bank's own latency from its pin to its
+#   registers' mean, 193 ps: on b37, make clock-latency read the bank registers' mean at 429.5 ps
+#   where the top's extraction has the pins at 236.2 ps (t26). The bank's view gives the tree
+#   builder the latency of its latest register instead (212.6 ps), which clocked the banks' mean
+#   19 ps ahead of the top's.
+set balance_clock clk
+set clock_leads {u_ingress.* 30}
+set clock_lead_rounds 6                 ;# delay buffers taken out at most
+set clock_lead_reach 60                 ;# um from a leaf to the driver of the net it may hang on
+set macro_clock_insertion {acl_bank 193}
+# The bank's earliest clock pin (an SRAM) and latest register after its clock pin, from the same
+# reading, for the top's own clock report: 166.4 and 225.8 ps.
+set macro_clock_span {acl_bank {166.4 225.8}}
+set macro_clock_reach 80                ;# um from a pin's buffer to the driver of its new net
+set macro_clock_tolerance 4             ;# ps early that a bank pin may stay before a buffer is added
 
 # TIMING REPAIR
+# Hold repair of the tree and global-route stages pads only the ends under the margin. On one
+# tree, keeping slack in hand at the other ends as well took twice the hold buffers (3,570 against
+# 1,733, runs/clock_balance.rst), and the routed hold ECO repairs what extraction then finds
+# under its own margin.
 set setup_margin 10
 set hold_margin 10
+set hold_pad_missed_only 1
 
 # FILL
 # Each threshold voltage's rows need its own fillers, so that the implant layers stay unbroken.
