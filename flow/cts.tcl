@@ -329,6 +329,33 @@ if {[llength $clock_leads] || [llength $macro_clock_insertion]} {
     puts [format "Clock lead of %s: %d registers %.1f ps ahead of the other %d, aim %.1f ps" $pattern \
             [llength $group] [expr {$lead - $miss}] [llength $rest] $lead]
 
+    # Leaves that serve the group alone move to the centre of their registers. The tree builder
+    # left them in one row at the foot of the west strip (t28: 27 leaves there, beside the hold
+    # buffers of the west inputs), where the drop on VDD was the top's worst.
+    set centred 0
+    foreach inst [$block getInsts] {
+      if {![tree_buffer $inst]} continue
+      set loads [net_loads [[$inst findITerm Y] getNet]]
+      set x 0
+      set y 0
+      foreach term $loads {
+        set load [$term getInst]
+        if {[tree_buffer $load] || [[$load getMaster] isBlock] || ![string match $pattern [$load getName]]} {
+          set loads {}
+          break
+        }
+        set box [$load getBBox]
+        incr x [$box xCenter]
+        incr y [$box yCenter]
+      }
+      if {![llength $loads]} continue
+      $inst setLocation [expr {$x / [llength $loads] - [[$inst getMaster] getWidth] / 2}] \
+        [expr {$y / [llength $loads] - [[$inst getMaster] getHeight] / 2}]
+      $inst setPlacementStatus PLACED
+      incr centred
+    }
+    puts "Clock lead of $pattern: $centred leaves moved to the centre of their registers"
+
     # Links of delay chains that serve the group alone: a buffer that is the only load of its
     # input net and drives one load itself.
     for {set round 0} {$round < $clock_lead_rounds} {incr round} {
