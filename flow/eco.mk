@@ -29,7 +29,7 @@ python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_HOME)/platf
 cd $(ECO_OUT) && GDS_ALLOW_EMPTY='fakeram.*' QT_QPA_PLATFORM=offscreen taskset -c $(ECO_CPUS) klayout -zz \
   -rd design_name=$(1) -rd in_def=$(1).def -rd in_files="$(5)" -rd seal_file="" -rd out_file=$(1).gds \
   -rd tech_file=klayout.lyt -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py >> $(abspath $(ECO_OUT))/gds.log 2>&1 \
-  || (tail -20 $(ECO_OUT)/gds.log; exit 1)
+  || (tail -20 $(abspath $(ECO_OUT))/gds.log; exit 1)
 python3 scripts/check_eco_base.py $(ECO_OUT)/base.def $(ECO_OUT)/$(1).def > $(ECO_OUT)/check_base.rpt \
   || (cat $(ECO_OUT)/check_base.rpt; exit 1)
 @tail -1 $(ECO_OUT)/check_base.rpt
