@@ -42,7 +42,7 @@ define flat_session
 	@for pair in "$(FLAT_BANK_NETLIST) $(FLAT_BANK_LAYOUT)" "$(FLAT_TOP_NETLIST) $(FLAT_TOP_LAYOUT)"; do \
 	  set -- $$pair; test ! "$$1" -ot "$$2" || { echo "$$1 is older than $$2: run the sign-off on the final layout first"; exit 1; }; \
 	done
-	FLAT_MODE=$(word 1,$(subst _, ,$*)) FLAT_CORNER=$(word 2,$(subst _, ,$*)) FLAT_OUTPUT=$@ FLAT_BANKS=$(CHECK_BANKS) \
+	$(FLAT_ENV) FLAT_MODE=$(word 1,$(subst _, ,$*)) FLAT_CORNER=$(word 2,$(subst _, ,$*)) FLAT_OUTPUT=$@ FLAT_BANKS=$(CHECK_BANKS) \
 	  FLAT_BANK_NETLIST=$(FLAT_BANK_NETLIST) FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) \
 	  FLAT_BANK_SPEF=$(FLAT_BANK_SPEF) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
 	  FLAT_SDC=$(FLAT_SDC_DIR)/bodrog_acl_$(word 1,$(subst _, ,$*)).sdc PLATFORM_DIR=$(PLATFORM_DIR) \
@@ -78,12 +78,17 @@ flat-reports: $(FLAT_SESSIONS) scripts/flat_table.py
 # and each bank's clock pin, from the flat timing's inputs. The table also counts the hold buffers
 # and gives the flat hold margin.
 CLOCK_SESSIONS := $(foreach mode,func shift,$(foreach corner,slow fast,$(CHECK_BUILD)/clock/$(mode)_$(corner).txt))
+# The top's registers clocked apart on purpose, as the sign-off configuration lists them under
+# [[timing.offset]], are counted apart from the top's mean.
+CLOCK_APART := $(shell python3 -c 'import tomllib; print(" ".join(name for entry in tomllib.load(open("signoff/bodrog_acl.toml", "rb"))["timing"]["offset"] for name in entry["name"]))')
 
+$(CHECK_BUILD)/clock/%.txt: FLAT_ENV = FLAT_APART='$(CLOCK_APART)'
 $(CHECK_BUILD)/clock/%.txt: FORCE
 	$(call flat_session,scripts/clock_latency.tcl)
 
 clock-latency: $(CLOCK_SESSIONS) scripts/clock_table.py
-	python3 scripts/clock_table.py --sessions $(CLOCK_SESSIONS) --banks $(CHECK_BANKS) \
+	@test -n "$(CLOCK_APART)" || { echo "no registers clocked apart in signoff/bodrog_acl.toml"; exit 1; }
+	python3 scripts/clock_table.py --sessions $(CLOCK_SESSIONS) --banks $(CHECK_BANKS) --apart '$(CLOCK_APART)' \
 	  --table $(CHECK_BUILD)/clock/latency_table.txt
 
 # SHIFT CLOCKS

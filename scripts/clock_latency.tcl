@@ -92,6 +92,9 @@ foreach bank $banks {
 }
 
 array set clocked {}
+# Patterns of the top's registers that are clocked apart on purpose (FLAT_APART).
+set apart [expr {[info exists ::env(FLAT_APART)] ? $::env(FLAT_APART) : {}}]
+set apart_found 0
 foreach clock [all_clocks] {
   set name [get_name $clock]
   puts $report "clock $name [get_full_name [get_property $clock sources]]"
@@ -100,7 +103,7 @@ foreach clock [all_clocks] {
     error "$name: [llength $falling] registers clocked on the falling edge, which the groups below do not measure"
   }
 
-  set groups [dict create top {} all {}]
+  set groups [dict create top {} all {} top_apart {} top_rest {}]
   set unreached [dict create]
   foreach pin [all_registers -clock $clock -clock_pins] {
     set pin_name [get_full_name $pin]
@@ -120,6 +123,15 @@ foreach clock [all_clocks] {
     }
     dict lappend groups $group $value
     dict lappend groups all $value
+    if {$group eq "top"} {
+      set kind top_rest
+      foreach pattern $apart {
+        if {[string match $pattern $pin_name]} {
+          set kind top_apart
+        }
+      }
+      dict lappend groups $kind $value
+    }
   }
 
   # Registers that the clock reaches with its falling edge alone are listed, not measured.
@@ -128,6 +140,13 @@ foreach clock [all_clocks] {
   }
   group_line $clock all [dict get $groups all]
   group_line $clock top [dict get $groups top]
+  # The top's registers that the sign-off configuration lists as clocked apart on purpose, and the
+  # others. A pattern that matches no register of any clock fails below.
+  if {[llength $apart] && [llength [dict get $groups top_apart]]} {
+    group_line $clock top_apart [dict get $groups top_apart]
+    group_line $clock top_rest [dict get $groups top_rest]
+    incr apart_found
+  }
   foreach bank $banks {
     lassign [dict get $bank_clocks $bank] bank_clock loads
     if {$bank_clock ne $name} continue
@@ -140,6 +159,10 @@ foreach clock [all_clocks] {
       group_line $clock $bank.$kind [expr {[dict exists $groups $bank.$kind] ? [dict get $groups $bank.$kind] : {}}]
     }
   }
+}
+
+if {[llength $apart] && !$apart_found} {
+  error "no register of any clock matches the registers clocked apart ($apart)"
 }
 
 # Every register must be reached by a clock of the mode, or its latency would go uncounted.

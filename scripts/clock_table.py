@@ -69,7 +69,9 @@ def main():
     parser.add_argument("--sessions", nargs="+", required=True)
     parser.add_argument("--banks", type=int, default=8)
     parser.add_argument("--table", required=True)
+    parser.add_argument("--apart", default="", help="patterns of the top registers clocked apart on purpose")
     arguments = parser.parse_args()
+    apart = arguments.apart
 
     sessions = []
     problems = []
@@ -104,6 +106,11 @@ def main():
                     row(name, groups[(clock, key)])
                 else:
                     problems.append(f"{label}: no {name}")
+            # Registers clocked apart on purpose are left out of the top's mean that is set against
+            # the banks'.
+            if (clock, "top_apart") in groups:
+                row("top registers clocked apart", groups[(clock, "top_apart")])
+                row("top registers, the others", groups[(clock, "top_rest")])
             if banks:
                 for kind, name in (("registers", "bank registers"), ("srams", "SRAM clock pins")):
                     found = [groups[(clock, f"{bank}.{kind}")] for bank in banks if (clock, f"{bank}.{kind}") in groups]
@@ -125,7 +132,20 @@ def main():
                 name = "top registers" if group == "top" else group.replace(".srams", " SRAMs").replace(".", " ")
                 rows.append([f"{name}, no rising edge", count, "", "", "", "", ""])
                 problems.append(f"{label}: {count} clock pins of the {name} see no rising edge, such as {example}")
-            lines += [label] + format_rows(header, rows) + [""]
+            lines += [label] + format_rows(header, rows)
+            bank_groups = [groups[(clock, f"{bank}.registers")] for bank in banks if (clock, f"{bank}.registers") in groups]
+            top_key = "top_rest" if (clock, "top_rest") in groups else "top"
+            if bank_groups and (clock, top_key) in groups:
+                top_mean = groups[(clock, top_key)][3]
+                bank_mean = merge(bank_groups)[3]
+                others = ", the others" if top_key == "top_rest" else ""
+                lines.append(f"  mean of the top registers{others} less that of the bank registers: {top_mean - bank_mean:+.1f}")
+            lines.append("")
+
+    # Each session must find the registers clocked apart under one of its clocks.
+    for session in sessions:
+        if apart and not any(key[1] == "top_apart" for key in session["groups"]):
+            problems.append(f"{'/'.join(session['name'])}: no group of the top registers clocked apart ({apart})")
 
     # HOLD BUFFERS
     # Counted once for each level, since every bank copy holds the same netlist.
