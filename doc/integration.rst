@@ -154,7 +154,7 @@ Pins
 
 The pin tables ``handoff/bodrog_acl_pins.txt`` and
 ``handoff/acl_bank_pins.txt`` are the full listing, one line a signal pin.
-The groups below are from the top's final layout of run t26, with offsets
+The groups below are from the top's final layout of run t29 (as in t26), with offsets
 along the edge from the die's lower left corner.
 
 ============== ========================================== ====== ================== ==============
@@ -230,7 +230,7 @@ register into the bank's E2 register) and the worst return path (the bank's
 E5 and counter registers into the top) through the pins of each placement,
 in both modes and at both corners, and fails on a negative or missing
 entry. A table with no negative entry shows that the budgets hold at all eight
-placements and orientations. The flat run on bank run b37 and top run t26
+placements and orientations. The flat run on bank run b37 and top run t29
 gave (slack in ps, the worst of each direction):
 
 =================== ============== =========== ======= ======= ======= =======
@@ -238,14 +238,14 @@ Placement           Position       Orientation Request Return  Request Return
                                                setup   setup   hold    hold
                                                SS      SS      FF      FF
 =================== ============== =========== ======= ======= ======= =======
-``u_bank0``         north, west    R0          249.1   168.8   127.6   25.4
-``u_bank1``         north, middle  R0          271.9   326.4   142.0   55.7
-``u_bank2``         north, east    MY          129.6   174.5   206.7   33.2
-``u_bank3``         middle, west   R0          181.5   131.7   137.0   22.1
-``u_bank4``         middle, east   R180        177.4   158.4   192.5   25.6
-``u_bank5``         south, west    MX          181.5   245.4   160.7   35.1
-``g_bank6.u_bank6`` south, middle  MX          304.9   345.6   96.8    74.6
-``g_bank7.u_bank7`` south, east    R180        145.3   186.4   171.5   25.3
+``u_bank0``         north, west    R0          320.4   153.6   85.0    70.5
+``u_bank1``         north, middle  R0          360.0   363.0   85.6    16.7
+``u_bank2``         north, east    MY          189.9   137.2   169.5   56.6
+``u_bank3``         middle, west   R0          264.1   155.6   78.0    57.5
+``u_bank4``         middle, east   R180        182.9   105.9   143.2   63.4
+``u_bank5``         south, west    MX          251.9   191.6   74.0    50.9
+``g_bank6.u_bank6`` south, middle  MX          294.3   349.8   88.3    20.7
+``g_bank7.u_bank7`` south, east    R180        206.0   196.2   115.2   61.5
 =================== ============== =========== ======= ======= ======= =======
 
 The shift mode has no less slack, and the other corners more. The run record Flat
@@ -255,49 +255,51 @@ Clocks
 ------
 
 ``clk`` and ``pclk`` enter on the south edge. The reference of the port
-budgets is the mean clock arrival at the registers on port paths, which
-sign-off reports for each clock and corner as the mean of the early and
-late arrival under the 5% derates. For ``clk`` these are the 14 east
-output registers, and for ``pclk`` the 78 port registers of the APB
-slave; the 608 west input registers are clocked apart on purpose (below)
-and listed so in the sign-off's configuration. The chip must clock the
-parser's output registers and the action stage's input registers at about
-this latency after ``clk`` reaches the block's pin, and the APB master
-likewise for ``pclk``. From top run t26:
+budgets is the mean clock arrival at the top's registers of each clock,
+taken midway between the early and the late arrival under the 5% derates,
+at each corner; the constraints name the register nearest that mean as the
+reference pin. The chip must clock the parser's output registers and the
+action stage's input registers at about this latency after ``clk`` reaches
+the block's pin, and the APB master likewise for ``pclk``. The sign-off of
+t29 gives 425.3 ps for ``clk`` at SS. Without derates, ``make
+clock-latency`` reads on b37 and t29:
 
-====== ============== ===============
-Corner ``clk``, mean  ``pclk``, mean
-====== ============== ===============
-SS     477.3 ps       150.2 ps
-TT     367.1 ps       115.4 ps
-FF     306.2 ps       95.5 ps
-====== ============== ===============
+=========================================== ============= =============
+Flat, mean (earliest to latest), ps         SS            FF
+=========================================== ============= =============
+``clk``, the top's registers                434.2         271.8
+                                            (398.1-453.7) (245.1-293.5)
+``clk``, the west input registers           411.0         257.5
+                                            (398.1-426.8) (245.1-272.4)
+``clk``, the top's other registers          436.8         273.4
+``clk``, the banks' registers               429.7         272.0
+                                            (411.5-474.6) (257.6-312.3)
+``clk``, skew over every pin of both levels 78.1          67.2
+``pclk``, the top's registers               140.3         90.9
+=========================================== ============= =============
 
-The east port registers lie within 18.5 ps of their mean at every corner
-(t26). The west input registers (``u_ingress``) are clocked 30 ps ahead
-of the tree's latency on purpose. They are the sinks furthest from the
-clock entry, and without the offset the tree clocked them 36 ps after the
-mean at FF, where hold on the west inputs took 2,900 buffers. In t26 they
-arrive 427.6 to 438.0 ps at SS, up to 49.7 ps before the mean, which the
-sign-off's limit for port registers (5% of the period, 47.05 ps) would
-not take without the listing.
+The west input registers (``u_ingress``) are clocked ahead of the others
+on purpose, by 25.8 ps at SS in t29 (30 ps set at the tree stage), and the
+sign-off's configuration lists them as clocked apart, so its limit on port
+registers (5% of the period) holds the other port registers alone; their
+port skew is 20.8 ps.
 
-For the chip the offset changes no budget. The west budget counts from the
+For the chip the lead changes no budget. The west budget counts from the
 mean, not from the earlier clock of the west input registers. The parser
 keeps its 380 ps, and the block absorbs the early capture in its paths
-(the worst setup path of the top in t26, a west input, has +38.2 ps). Hold at the west pins gains the same 39 to 50
-ps. The chip should balance the parser's registers to the mean, not to the
-west input registers. The timing views carry the early clock in the setup
-and hold arcs of the west pins.
+(the worst setup path of the top in t29, a west input, has +56.1 ps).
+Hold at the west pins gains the same, and is the top's worst hold path at
+FF, +7.2 ps from ``west_key[384]`` (sign-off; +9.7 ps flat). Every port
+path meets hold at both corners. The chip should balance the parser's
+registers to the mean, not to the west input registers. The timing views
+carry the early clock in the setup and hold arcs of the west pins.
 
-The latency across both levels, to the registers inside each bank copy, is
-measured by ``make clock-latency`` (run record Clock latency across both
-levels). On b37 and t26 the top's registers sit 486.2 ps after the block's
-``clk`` pin at SS on average and 311.3 ps at FF, and each bank's registers
-about 186 ps (SS) after that bank's clock pin, 429.5 ps after the block's
-pin on average. The top's registers are thus 57 ps later than the banks'
-(5 ps earlier in release 1.0), which the hold repairs of the top absorbed
-(runs/spare_cells.rst).
+Inside each bank copy the registers lie about 186 ps (SS) and 116 ps (FF)
+after the input of the bank's first clock buffer. The top sets each bank's
+clock pin so that the bank's registers' mean meets the top's other
+registers' mean: in t29 they lie 7.1 ps apart at SS and 1.4 ps at FF,
+where release 1.1 (t26) had the top's registers 56.7 ps later at SS
+(runs/clock_balance.rst).
 
 Resets
 ------
@@ -360,15 +362,15 @@ drop over that bank.
 Grid                   Limit  Drop, VDD and VSS    Run
 ====================== ====== ==================== ===============
 Bank                   0.5%   0.47%, 0.38%         b37
-Top                    2.5%   2.45%, 1.72%         t26
-Bank and the top above 3%     1.19%, 1.11%         b37 with t26
+Top                    2.5%   2.33%, 1.77%         t29
+Bank and the top above 3%     1.19%, 1.11%         b37 with t29
 ====================== ====== ==================== ===============
 
-The top's worst drop is at clock buffers at the foot of the west strip,
+The top's worst drop is at a clock buffer at the foot of the west strip,
 away from the banks. Power on the testbench's sustained workload (one lookup per
-cycle, TT) is 583.2 mW in t26: 561.9 mW in the eight banks, each counted at
+cycle, TT) is 582.8 mW in t29: 561.9 mW in the eight banks, each counted at
 70.24 mW from the bank's run b37 with its eight SRAMs at 5 mW at one read per
-cycle, and 21.3 mW in the top's logic. That is about 0.83 A a rail at
+cycle, and 20.9 mW in the top's logic. That is about 0.83 A a rail at
 0.7 V, on average 10.8 mA a VDD bump and 8.7 mA a VSS bump, and about 2.3 W
 for the chip's four engines. The SRAMs have an abstract and a typical view
 only, and the power and IR figures are therefore estimates.
@@ -388,7 +390,7 @@ Chains   Registers                    Clock    Flops a chain
 ======== ============================ ======== =============
 
 Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. The lengths are those
-of the stitched layouts of t26 and b37, and a load takes 559 shift cycles.
+of the stitched layouts of t29 and b37 (as in t26), and a load takes 559 shift cycles.
 Shift runs both clocks at 100 MHz with ``scan_en`` and ``test_mode`` at 1,
 and ``scan_en`` also opens the clock gates through their test enable. In the
 functional mode both must be 0. The reset synchronizers' flops are left out
@@ -591,7 +593,7 @@ anywhere:
 Level   Setup slack at SS  Hold slack at FF
 ======= ================== ==================
 Bank    +43.0 ps (b37)     +12.0 ps (b37)
-Top     +38.2 ps (t26)     +12.9 ps (t26)
+Top     +56.1 ps (t29)     +7.2 ps (t29)
 ======= ================== ==================
 
 Most paths have far more slack than these, and the stage's timing

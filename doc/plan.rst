@@ -145,8 +145,13 @@ Skew plan
 ~~~~~~~~~
 
 Each bank builds its own tree, with the SRAM clock pins hung on the register
-tree. The top builds its tree from the clock entry and balances its registers
-against the banks' registers, using the latency in the bank timing views.
+tree. The top builds its tree from the clock entry and then balances the
+banks' registers against its own: each bank's clock pin is set at the top
+registers' mean less the bank's registers' mean latency after its pin
+(193 ps at SS for b37, measured flat), since the bank's timing view gives
+the tree builder its latest register instead (212.6 ps). The means of the
+two levels are held within 10 ps of each other, and the skew over every
+``clk`` pin of both levels to 83.3 ps at SS (runs/clock_balance.rst).
 Port budgets count from the mean clock arrival at the port registers, so the
 west input registers and the east output registers are balanced among
 themselves (within 30 ps of their mean) and their mean latency is given to
@@ -163,10 +168,14 @@ budget 300 ps at SS from the port to the farthest bank pin. The bank's own
 tree, about 180 um across, takes about 200 ps at SS from its clock pin to its
 registers (the bank's slow view gives 200 to 237 ps, by input slew). Every
 register of the design, the top's balanced against the banks', is therefore
-budgeted at about 500 ps at SS. The west input registers are clocked 30 ps
-ahead of the tree's latency, because their input budget counts from the
-mean arrival and the tree reaches them last, so at FF they needed about four
-hold buffers an input.
+budgeted at about 500 ps at SS; t29 has them at about 430 ps. The west
+input registers are clocked 30 ps ahead of the other registers' mean,
+because their input budget counts from the mean arrival and every
+picosecond that their clock comes later costs hold padding on the 608 west
+inputs. The lead is taken out of the tree's own delay buffers on their
+branch once the tree is built: asked of the tree builder as a latency, it
+delayed every other register by 30 ps instead and left the banks behind
+(t26).
 
 The latency and skew of both levels together are measured on the final
 layouts by ``make clock-latency`` (runs/clock_latency.rst).

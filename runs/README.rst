@@ -7,7 +7,9 @@ router's total of over-full gcell-edge tracks on the signal layers; "cut N"
 is a run that stopped on its count of N nets that must cross a cut line with
 fewer tracks, as the router counts them, named in the record. Runs b19 to b31 ran on copies
 of the flow at 4 threads. The worst paths of b21 and b23 are the scan
-enable's, which the flow then timed at 65% of the period.
+enable's, which the flow then timed at 65% of the period. Trials C to X
+ran in a copy of the flow from t26's netlist (runs/clock_balance.rst has
+their clock figures).
 
 ===== ============ ========== ============ ========= ========= ======= ========= ===== ============ ======================
 Run   Level        Stage      Commit       WNS (ps)  TNS (ps)  Hold    Overflow  DRC   Area (um2)   Record
@@ -49,6 +51,7 @@ b35   acl_bank     partial    chain order  n/a       n/a       n/a     n/a      
 b36   acl_bank     signoff    e338073      +28.6     0.0       +9.5    n/a       0     1,613.7      bank_signoff.rst
 b37   acl_bank     groute     spares first n/a       n/a       n/a     cut 474   n/a   n/a          spare_cells.rst
 b37   acl_bank     signoff    cfaa5b1      +43.0     0.0       +12.0   n/a       0     1,639.3      spare_cells.rst
+b37   acl_bank     signoff    rebuilt      +43.0     0.0       +12.0   n/a       0     1,639.3      clock_balance.rst
 t01   bodrog_acl   groute     65% views    -111.3    -7,897.8  n/a     37        n/a   16,408 cells top_closure.rst
 t02   bodrog_acl   groute     free gates   +36.8     0.0       n/a     113       n/a   n/a          top_closure.rst
 t03   bodrog_acl   groute     strip keep   -70.3     -278.7    n/a     126       n/a   n/a          top_closure.rst
@@ -76,4 +79,17 @@ t24   bodrog_acl   signoff    0d18261      +54.0     0.0       +14.8   n/a      
 t25   bodrog_acl   partial    spares       +10.8     0.0       +12.9   n/a       n/a   n/a          spare_cells.rst
 t26   bodrog_acl   signoff    cfaa5b1      +38.2     0.0       +12.9   n/a       0     5,186.7      spare_cells.rst
 t27   bodrog_acl   partial    20 ps lead   +10.6     0.0       +14.8   n/a       n/a   n/a          spare_cells.rst
+C     bodrog_acl   trial      no request   n/a       n/a       n/a     n/a       n/a   n/a          clock_balance.rst
+E     bodrog_acl   trial      view -40 ps  n/a       n/a       n/a     n/a       n/a   n/a          clock_balance.rst
+F     bodrog_acl   trial      banks +19    n/a       n/a       n/a     n/a       n/a   n/a          clock_balance.rst
+G     bodrog_acl   trial      lead cut     n/a       n/a       n/a     n/a       n/a   n/a          clock_balance.rst
+I     bodrog_acl   trial      missed only  n/a       n/a       n/a     n/a       n/a   n/a          clock_balance.rst
+L     bodrog_acl   trial      bank sizes   n/a       n/a       n/a     n/a       n/a   n/a          clock_balance.rst
+M     bodrog_acl   trial      banks +14    n/a       n/a       n/a     n/a       n/a   n/a          clock_balance.rst
+R     bodrog_acl   trial      leaves       n/a       n/a       n/a     n/a       n/a   n/a          clock_balance.rst
+T     bodrog_acl   trial      banks +24    n/a       n/a       n/a     n/a       n/a   n/a          clock_balance.rst
+U     bodrog_acl   trial      aim 193      n/a       n/a       n/a     n/a       n/a   n/a          clock_balance.rst
+X     bodrog_acl   trial      routed trim  n/a       n/a       n/a     n/a       n/a   n/a          clock_balance.rst
+t28   bodrog_acl   signoff    213e283      +68.0     0.0       +12.2   n/a       0     4,824.9      clock_balance.rst
+t29   bodrog_acl   signoff    e07e18a      +56.1     0.0       +7.2    n/a       0     4,794.5      clock_balance.rst
 ===== ============ ========== ============ ========= ========= ======= ========= ===== ============ ======================

@@ -4,9 +4,11 @@ Trial ECOs
 We made one metal-only change at each level on the spare-enabled layouts,
 to try the spare cells and the ECO stage on a change of realistic size.
 Each change adds one register bit and three to six gates, and uses only
-existing ports. The work is on branch ``eco-trial`` (RTL, model, bench and notes
+existing ports. The work was on branch ``eco-trial`` (RTL, model, bench and notes
 in 7409211, sign-off configuration in 9561aa2, the final patches in
-79c2585), in a copy of the project with its own build folder. The branch is never merged, and
+79c2585), in a copy of the project with its own build folder; that branch
+is not in this repository. Release 1.2 applied the top's patch again to
+t29 (runs/clock_balance.rst, Trial ECO on the new top). The branch is never merged, and
 the change is not released.
 
 Changes

@@ -21,17 +21,17 @@ bodrog_acl,bench_result_latency_cycles,10
 bodrog_acl,bench_workload_cycles,12878
 bodrog_acl,bench_workload_end_ns,35153
 bodrog_acl,bench_workload_start_ns,23034
-bodrog_acl,cell_area_um2,5186.73
+bodrog_acl,cell_area_um2,4794.49
 bodrog_acl,core_area_um2,211044
 bodrog_acl,die_area_um2,211044
 bodrog_acl,excepted_endpoints,2710
 bodrog_acl,exceptions,17
-bodrog_acl,hold_slack_ns,0.012905
+bodrog_acl,hold_slack_ns,0.007205
 bodrog_acl,max_delays_ns,10.941
 bodrog_acl,multicycles,3
 bodrog_acl,period_ns,0.941
-bodrog_acl,power_mw,583.184
-bodrog_acl,setup_slack_ns,0.038177
+bodrog_acl,power_mw,582.771
+bodrog_acl,setup_slack_ns,0.056087
 bodrog_acl,synth_cells,16406
 bodrog_acl,timed_endpoints,28445
-bodrog_acl,wire_length_um,1.03754e+06
+bodrog_acl,wire_length_um,1.04075e+06

@@ -12,39 +12,41 @@ at 1.0625 GHz as eight hardened bank partitions (`acl_bank`) around a top
 
 **Status: SIGNOFF OPEN at both levels, on the bank's die-area goal alone.**
 The bank's whole sign-off run b37 is open only on its die-area goal
-(17,815 um2 against 14,900), and the top's whole run t26 passes every check
+(17,815 um2 against 14,900), and the top's whole run t29 passes every check
 but `levels`, which stays open while the bank's run is open.
 Both rows are in `signoff/pending`. The design is not signed off: only
-SIGNOFF PASS counts. The figures below are from runs b37 and t26, recorded
-in `runs/signoff.csv` at commit cfaa5b1, with the flat and project checks
-of commit 9c5f9c0 on the same layouts. The clean build of release 1.1
-(commit 9c5f9c0) reproduced both layouts byte for byte and both verdicts.
+SIGNOFF PASS counts. The figures below are from runs b37 and t29, recorded
+in `runs/signoff.csv` by the release 1.2 commit, with the flat and project checks
+of that commit on the same layouts. The bank was not rebuilt for release
+1.2: its flow gives b37 byte for byte.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C, 5% OCV | >= 0 at 941 ps | bank +43.0 ps, top +38.2 ps (func), +6.16 ns (shift) | b37, t26 |
-| Hold at FF | >= 0 | bank +12.0 ps, top +12.9 ps | b37, t26 |
-| Flat timing, both levels, both modes and corners | >= 0 | whole design +41.8 ps setup, +12.0 ps hold; worst boundary setup +129.6 ps and hold +22.1 ps over the eight placements (doc/integration.rst, Port budgets) | `make flat-timing` on b37 and t26 |
-| Result latency | <= 11 cycles | 10 in every run | bench, b37, t26 |
+| Core clock, setup at SS 0.63 V 100 C, 5% OCV | >= 0 at 941 ps | bank +43.0 ps, top +56.1 ps (func), +6.30 ns (shift) | b37, t29 |
+| Hold at FF | >= 0 | bank +12.0 ps, top +7.2 ps | b37, t29 |
+| Flat timing, both levels, both modes and corners | >= 0 | whole design +43.0 ps setup, +9.7 ps hold; worst boundary setup +105.9 ps and hold +16.7 ps over the eight placements (doc/integration.rst, Port budgets) | `make flat-timing` on b37 and t29 |
+| Result latency | <= 11 cycles | 10 in every run | bench, b37, t29 |
 | Bank vector to carry file | <= 9 cycles | 8 (E8) | plan |
 | Lookups per cycle, sustained | >= 1.0 | 1.0000 over 12,000 cycles | bench `workload` |
 | Bank die area (goal) | <= 14,900 um2 | 17,815 um2 (181.764 x 98.010 um), open | b37 |
 | Bank starting utilization | 53% | 24.8%, listed miss | b37 (floorplan check) |
-| Die aspect ratio | about 1.6:1 | 581.148 x 363.150 um, 1.600:1 | t26 |
-| Channels between partitions | <= 12 um | 11.964 um widest | t26 |
-| SLVT share | <= 35% of cells | bank 3.0%, top 6.3% | `make target-check` on b37 and t26 |
+| Die aspect ratio | about 1.6:1 | 581.148 x 363.150 um, 1.600:1 | t29 |
+| Channels between partitions | <= 12 um | 11.964 um widest | t29 |
+| SLVT share | <= 35% of cells | bank 3.0%, top 6.5% | `make target-check` on b37 and t29 |
 | Static IR drop, bank | <= 0.5% | 0.47% | b37 |
-| Static IR drop, top | <= 2.5% | 2.45% (worst rail), each bank at 70.24 mW | t26 |
-| IR drop, bank and top over it | <= 3% | worst 1.19% VDD (over g_bank7.u_bank7), 1.11% VSS (over u_bank0) | `make ir-check` on b37 and t26 |
-| Clock-pin slew at TT | <= 60 ps | bank 58.0 ps, top 44.0 ps | b37, t26 |
-| DRC | no class beyond a stock block's | none in either level, on the windows that the sign-off draws | b37, t26 |
-| Power at the workload | (reported) | bank 70.24 mW, top 583.2 mW with its eight banks | b37, t26 |
-| Spare cells | groups of about a dozen, about 1.5% of placed cells, reach 25 um (bank) and 40 um (top) | bank 16 groups, 192 gates, 1.80%, 22.1 um; top 60 groups, 720 gates, 1.96%, 37.1 um | `make spare-check` on b37 and t26 |
-| Clock latency, flat, SS | (reported) | top's registers 486.2 ps mean at SS and 311.3 ps at FF, the banks' 429.5 ps at SS; skew over every `clk` pin 143.1 ps at SS (runs/spare_cells.rst) | `make clock-latency` |
-| Hold buffers | (reported) | 7,165 at the top and 534 in each bank, 11,437 over the design (7,086 in release 1.0) | `make clock-latency` |
-| Cells | about 85,000 synthesized (corrected planned size) | 84,398 after synthesis (bank 8,499 x 8, top 16,406); 121,870 placed (bank 10,650 x 8, top 36,670, with tap, fill and decap cells left out, spares in) | b37, t26 |
+| Static IR drop, top | <= 2.5% | 2.33% VDD, 1.77% VSS, each bank at 70.24 mW | t29 |
+| IR drop, bank and top over it | <= 3% | worst 1.19% VDD (over g_bank7.u_bank7), 1.11% VSS (over u_bank0) | `make ir-check` on b37 and t29 |
+| Clock-pin slew at TT | <= 60 ps | bank 58.0 ps, top 45.5 ps | b37, t29 |
+| DRC | no class beyond a stock block's | none in either level, on the windows that the sign-off draws | b37, t29 |
+| Power at the workload | (reported) | bank 70.24 mW, top 582.8 mW with its eight banks (583.2 mW in t26) | b37, t29 |
+| Spare cells | groups of about a dozen, about 1.5% of placed cells, reach 25 um (bank) and 40 um (top) | bank 16 groups, 192 gates, 1.80%, 22.1 um; top 60 groups, 720 gates, 2.31%, 37.1 um | `make spare-check` on b37 and t29 |
+| Clock balance, flat, SS | top's registers less banks' registers within +/-10 ps (release 1.2) | +7.1 ps (the top's 436.8 ps without the west input registers, the banks' 429.7 ps); +56.7 ps in t26 (runs/clock_balance.rst) | `make clock-latency` on b37 and t29 |
+| Skew over every `clk` pin, flat, SS | <= 83.3 ps (release 1.2) | 78.1 ps (143.1 ps in t26) | `make clock-latency` on b37 and t29 |
+| Hold buffers at the top | <= 3,094 (release 1.2) | 1,761 (7,165 in t26), 534 in each bank, 6,033 over the design | `make clock-latency`, `make top-hold-report` |
+| Top cell area | <= 4,895 um2 (release 1.2) | 4,794.5 um2 (5,186.7 um2 in t26) | t29 |
+| Cells | about 85,000 synthesized (corrected planned size) | 84,398 after synthesis (bank 8,499 x 8, top 16,406); 116,340 placed (bank 10,650 x 8, top 31,140, with tap, fill, decap and spare cells left out) | b37, t29 |
 
 ## What is closed and what is open
 
@@ -53,7 +55,8 @@ the design review (`doc/design_review.rst`), the full RTL at eight banks, the
 testbench with its ten runs, both levels routed to GDS with no router
 violation, spare cells at both levels (`make spare-check`), the metal-only
 ECO stage (`make bank-metal-eco`, `make top-metal-eco`) with its three checks,
-the hand-off views of both levels (`make handoff`, checked by `make
+the balance of the top's clock tree against the banks' (runs/clock_balance.rst,
+`make clock-latency`), the hand-off views of both levels (`make handoff`, checked by `make
 handoff-check`), the pin tables, the flat timing reports and the integration
 notes (`doc/integration.rst`). Every sign-off check of both levels passes but
 the bank's die-area goal and the top's `levels` check that follows it; the
@@ -92,18 +95,25 @@ Known weaknesses, not failures:
   double-error sweep covers bank 0 only (about 21 s more for all 64 SRAMs).
   The bars are met at both levels.
 - The IR drop is close to its limits: the bank's 0.47% of its 0.5% share
-  and the top's 2.45% of 2.5%.
-- The top's clock tree of t26 reaches its own registers 57 ps later than the
-  banks' registers (5 ps earlier in release 1.0), and the hold repairs took
-  7,165 buffers at the top against 3,094. The cause was not isolated beyond
-  the new placement on b37's views (runs/spare_cells.rst).
-- The west input registers are clocked 30 ps ahead on purpose and are listed
-  under `[[timing.offset]]` in the top's sign-off configuration, since in
-  t26 they lie up to 49.7 ps from the port registers' mean against a limit
-  of 47.05 ps.
+  and the top's 2.33% of 2.5% (t28, before the west registers' clock leaves
+  were spread, read 2.54% and failed).
+- The clock balance rests on a figure measured on b37, the bank's registers'
+  mean 193 ps after its clock pin; a rebuilt bank needs it measured again.
+  After routing the banks' pins lie 15.7 ps apart (flat, SS), and the west
+  input registers' lead is 25.8 ps against the 30 ps set at the tree stage
+  (runs/clock_balance.rst). The skew over every `clk` pin, 78.1 ps, has
+  5.2 ps to its limit.
+- The tree builder, asked for a latency on some registers, delayed the
+  others and left the banks' pins behind (runs/clock_balance.rst, with the
+  case); the flow no longer asks it for latencies.
+- Hold at FF at the top fell from +12.9 to +7.2 ps, on a west input.
+- The west input registers are clocked ahead on purpose and are listed
+  under `[[timing.offset]]` in the top's sign-off configuration, so that
+  the limit on port registers holds the others alone.
 - The top's spare groups keep every row point within 40 um, and a tap on a
   weakly driven net 30 um or more from a group can cost a path tens of
-  picoseconds (runs/eco_trial.rst); the trial patch taps strong nets.
+  picoseconds (runs/eco_trial.rst); the trial patch taps strong nets, and on
+  t29 it leaves +1.4 ps on the changed flop's own path (runs/clock_balance.rst).
 - The DRC deck runs on the windows that the sign-off draws (a fifth of each
   level), and the bank's strap resistance between the top's M6 crossings is
   counted at neither level (about 0.1%, runs/top_ir.rst).
@@ -117,6 +127,34 @@ the changed nets and the equivalence of the ECO netlist with the changed RTL
 (doc/integration.rst, Metal-only ECOs). A trial change at each level, made in
 a copy of the project and not released, passed all three checks and its
 whole sign-off run: the bank's change (a row read that finds a double error counts in the DED counter) took three NAND2 and INV gates and a flop from one group and added 99 um of wire; the top's (`STATUS.err_seen`) took six gates and a flop from three groups and added 697 um. Both whole runs ended as the released layouts' did (bank OPEN on its goal, top OPEN on `levels`), with the same setup and hold, clean DRC and no change of ports, placement or base layers (runs/eco_trial.rst).
+
+## Release 1.2
+
+Release 1.2 is the commit that adds this section. It keeps the RTL, the testbench and the bank
+(b37) of 1.1, and rebuilds the top (t29) with its clock tree balanced against
+the banks again (runs/clock_balance.rst):
+- the west input registers' 30 ps lead is taken out of the tree's own delay
+  buffers after the tree is built, where asking the tree builder for it had
+  delayed every other register by 30 ps and left the banks behind, and their
+  clock leaves move to the centre of their registers;
+- each bank's clock pin is aimed at the top registers' mean less the bank's
+  own latency after its pin (193 ps), where the tree builder counted the
+  bank's latest register (212.6 ps);
+- hold repair before routing pads only the ends under its margin;
+- `make clock-latency` counts the west input registers apart, `make
+  top-clock-report` and `make top-hold-report` give the layout's own clock
+  figures and the hold buffers by path class, and the router's own options,
+  the synthesis summary and the equivalence log are named through `tools/`.
+
+| Target | t26 (1.1) | t29 (1.2) | Aim |
+|---|---|---|---|
+| Top's registers less the banks', means, SS, flat | +56.7 ps | +7.1 ps | within +/-10 ps |
+| Skew over every `clk` pin, SS, flat | 143.1 ps | 78.1 ps | at most 83.3 ps |
+| Hold buffers at the top | 7,165 | 1,761 | at most 3,094 |
+| Top cell area | 5,186.7 um2 | 4,794.5 um2 | at most 4,895 um2 |
+| Top power at the workload | 583.2 mW | 582.8 mW | not above t26 |
+
+Its clean build from a fresh clone is recorded in runs/release.rst once run.
 
 ## Release 1.1
 
@@ -191,6 +229,7 @@ the project's sign-off, and only SIGNOFF PASS counts as signed off.
 | `make handoff-check` | the views against the RTL, the layouts and flat timing |
 | `make flat-timing`, `make flat-reports` | both levels timed together, the per-placement table and the worst paths in `build/handoff/flat/` |
 | `make clock-latency` | clock latency and skew across both levels, hold buffers and the flat hold margin |
+| `make top-clock-report`, `make top-hold-report` | the top's clock latency as its own layout sees it, at the tree stage and routed; its hold buffers by path class |
 | `make spare-check` | count, mix, reach, ties and open outputs of the spare cells at both levels |
 | `make shift-clock-check` | register clock pins without a rising edge in `shift`, at both levels and corners |
 | `make bank-metal-eco ECO_PATCH=...`, `make top-metal-eco ECO_PATCH=...` | a metal-only ECO from a patch, on a copy of the released layout, with its checks |
