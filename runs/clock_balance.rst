@@ -95,9 +95,9 @@ Banks' clock pins, mean        259.2       257.0
 
 1. The lead request: asked for the west input registers 30 ps ahead of
    the tree (``-30`` on 608 clock pins, built as skew), the tree builder
-   delayed the other 5,536 registers by 29.5 ps instead, since the west
-   registers stood at the far end of the die from the clock entry and
-   could come no sooner. It did not delay the banks' pins with them. By
+   delayed the other 5,536 registers by 29.5 ps instead of taking delay
+   out of the west registers' branch (which trial C shows to hold chains
+   of delay buffers). It did not delay the banks' pins with them. By
    its own count (pin plus 212.6 ps) the banks stood 19.3 ps ahead of the
    registers with the request and 8.0 ps behind them without it.
 2. The banks counted by their latest register: 19.3 ps, as above. Without
@@ -113,11 +113,11 @@ At t26's tree stage the top's registers stood 38.6 ps after the banks'
 (1 and 2), and 58.3 ps on the final layout (3); the flat table reads
 56.7 ps.
 
-A tool fault is part of the first item. The tree builder's help says
-that a pin's latency counts from the clock's, and that a pin without a
-request stays at the clock's latency. The banks' clock pins had no
-request, and were left at the old latency while every register without
-a request moved 29.5 ps later. The case is the pair above: t26's
+A tool fault is part of the first item. The tree builder's own message
+on such requests counts a pin's latency from the clock's, so a pin
+without a request, a bank's pin among them, should move with the clock.
+The banks' clock pins had no request, and were left at the old latency
+while every register without a request moved 29.5 ps later. The case is the pair above: t26's
 placement, settings that differ only in the request, and the banks' pins
 at 259.2 and 257.0 ps against the other registers at 491.1 and 461.6 ps.
 
@@ -156,8 +156,8 @@ latency request and then sets the balance itself, on estimated wires at
 SS without derates, against the mean of the other ``clk`` registers:
 
 * The west input registers' leaves move to the centre of their
-  registers. The builder had left all of them in one row at the foot of
-  the west strip.
+  registers. The builder had left 27 of their 33 leaves in one row at the
+  foot of the west strip.
 * The lead comes out of the tree's own delay: a buffer that serves only
   the west input registers, is the only load of its net and drives one
   load is taken out, where that brings the lead nearer 30 ps; then each
@@ -173,7 +173,9 @@ SS without derates, against the mean of the other ``clk`` registers:
   the other ends had taken twice the buffers.
 
 The bank flow, which sets none of these, gives b37 byte for byte with
-the new scripts (final DEF, abstract and the three timing views).
+the new scripts (final DEF, netlist, abstract and the three timing
+views); its GDS differs only in the dates that the stream writes into
+each structure's header.
 
 Runs
 ----
@@ -283,8 +285,8 @@ What failed on the way
   kept.
 * t28, the first top from the new stage, failed one sign-off item in its
   whole run: the drop on VDD, 2.54% against 2.5%, at a clock leaf at the
-  foot of the west strip, where the builder had left all 27 of the west
-  registers' leaves in one row beside the hold buffers of the west
+  foot of the west strip, where the builder had left 27 of the west
+  registers' 33 leaves in one row beside the hold buffers of the west
   inputs (t26 read 2.45% at the same place). Its other 28 items passed,
   with setup +68.0 ps, hold +12.2 ps and 4,824.9 um2 of cells. t29 moves
   those leaves to the centre of their registers and reads 2.33% VDD and
@@ -311,9 +313,11 @@ DRC and routing                                 clean                clean
 Placed cells of the top, spares left out        36,670               31,140
 =============================================== ==================== ====================
 
-Every check of t29's whole run passed but ``levels``, which stays open
-while the bank's run is open on its die-area goal (pending row
-unchanged). The project's checks (``make project-checks``) on b37 and t29
+Every check of t29's whole run passed but ``levels``. That run came
+before the bank's run on the bank's GDS as written again (its dates
+changed), so ``levels`` found no bank run for that GDS; the bank's run
+then ended OPEN on its die-area goal, which keeps ``levels`` open with
+its pending row unchanged. The project's checks (``make project-checks``) on b37 and t29
 passed 11 of 12: the clock latency table, which now counts the west input
 registers apart, stopped on ``pclk``, which has none. The table now asks
 for that group once a session, and ``make clock-latency`` then passed on
@@ -323,8 +327,8 @@ flow's extraction, and the sign-off reads the west inputs about 8 ps
 lower. The worst boundary moved with the banks, which now launch later:
 returns into the fold gained hold at six placements and requests into the
 banks lost some (request hold at FF 74.0 to 169.5 ps, return 16.7 to
-70.5 ps). The spare groups sit where they did; their share rose because
-the hold buffers that counted as placed cells went.
+70.5 ps). The spare groups keep their count and reach; their share rose
+because the hold buffers that counted as placed cells went.
 
 Trial ECO on the new top
 ------------------------
