@@ -128,17 +128,22 @@ Where the hold buffers were
 buffer to the pins it serves and takes the start of the earliest path
 into each at FF, on the final layout's own extraction:
 
-=================================================== ====== ====== ======
-Hold buffers of the top                             t24    t26    t29
-=================================================== ====== ====== ======
-All                                                 3,094  7,165  1,761
-Into the west input registers, from the ports       1,288  1,434  1,205
-Into other top registers, from the banks            968    4,552  240
-Scan shift (scan inputs)                            622    588    275
-Into other top registers, from the top's registers  105    534    34
-Into the register file, from the top's registers    95     1      2
-Other and mixed classes                             16     56     5
-=================================================== ====== ====== ======
+===================================================== ====== ====== ======
+Hold buffers of the top                               t24    t26    t29
+===================================================== ====== ====== ======
+All                                                   3,094  7,165  1,761
+West inputs, from the ports into ``u_ingress``        1,288  1,434  1,205
+Bank returns, from the banks into the fold            968    4,552  240
+Scan shift, into scan inputs (``shift``)              622    588    275
+Inside the fold, between its registers                64     485    1
+Between other top registers                           36     41     33
+Into the register block (``u_regs``)                  96     13     2
+Into the crossbar's registers (``u_xbar``)            4      7      0
+Crossbar into the banks                               0      5      0
+Into the carry entries (``u_fold.g_entry``)           0      0      0
+Into the APB bridge                                   1      0      0
+Untimed ends, and buffers that serve several classes  15     40     5
+===================================================== ====== ====== ======
 
 t26's imbalance cost 3,584 more buffers on the banks' returns into the
 fold (banks launching 57 ps before the top's registers capture). The
@@ -221,10 +226,11 @@ the sign-off's extraction.
 The remaining hold buffers, by class (t29 above): 1,205 on the west
 inputs, whose budget lets data change at the mean clock arrival (minimum
 input delay 0) while the capture is only 25.8 ps earlier and the 5%
-derates and 8 ps of hold uncertainty still apply; 275 on scan shift paths
-that cross from one clock leaf to another; 240 on the banks' returns into the fold,
-whose banks now launch about as late as the fold captures; 34 between
-top registers; 7 in other classes. The sign-off's
+derates and 8 ps of hold uncertainty still apply; 275 on scan shift paths; 240 on the banks' returns into the fold,
+whose banks now launch about as late as the fold captures; 33 between
+other top registers, one inside the fold, two into the register block and
+five untimed or serving several classes. None is left on the carry
+entries or on the crossbar's way into the banks. The sign-off's
 worst hold path at FF is a west input (``west_key[384]`` to
 ``u_ingress.beat_key_e0[384]``, +7.2 ps).
 

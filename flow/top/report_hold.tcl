@@ -89,15 +89,23 @@ proc path_class {end} {
   } else {
     set from top
   }
+  set source [dict get {port ports bank banks top {top registers}} $from]
   if {[[$inst getMaster] isBlock]} {
-    return "into the banks, from [dict get {port ports bank {other banks} top {top registers}} $from]"
+    return "into the banks, from $source"
   }
-  foreach {pattern name} {u_ingress.* "west input registers" u_regs.* "register file" u_apb_bridge.* "APB bridge"} {
+  foreach {pattern name} {
+    u_ingress.*      "west input registers"
+    u_fold.g_entry*  "carry entries (u_fold.g_entry)"
+    u_fold.*         "fold's other registers"
+    u_xbar.*         "crossbar's registers"
+    u_regs.*         "register block (u_regs)"
+    u_apb_bridge.*   "APB bridge"
+  } {
     if {[string match $pattern $inst_name]} {
-      return "into the $name, from [dict get {port ports bank banks top {top registers}} $from]"
+      return "into the $name, from $source"
     }
   }
-  return "into other top registers, from [dict get {port ports bank banks top {top registers}} $from]"
+  return "into other top registers, from $source"
 }
 
 set classes [dict create]
