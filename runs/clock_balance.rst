@@ -327,7 +327,13 @@ its pending row unchanged. The project's checks (``make project-checks``) on b37
 passed 11 of 12: the clock latency table, which now counts the west input
 registers apart, stopped on ``pclk``, which has none. The table now asks
 for that group once a session, and ``make clock-latency`` then passed on
-the same layouts; the other eleven checks were not run again. Hold at
+the same layouts; the other eleven checks were not run again. Setup at SS rose from +38.2 to +56.1 ps: in both runs the worst path is
+a west input (in t29 ``west_profile[2]`` into
+``u_ingress.beat_lane_select_e0[20]``), and the west registers' clock now
+leads the others by 25.8 ps (flat) where t26's led by 59.6 ps (layout),
+so their capture comes later. The cell area fell with the 5,404 hold
+buffers that went, and the power by 0.4 mW; the clock slew and the SLVT
+share moved with the new tree and its repairs, within their limits. Hold at
 FF fell from +12.9 to +7.2 ps: the routed hold ECO pads to 15 ps on the
 flow's extraction, and the sign-off reads the west inputs about 8 ps
 lower. The worst boundary moved with the banks, which now launch later:

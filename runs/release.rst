@@ -1,3 +1,43 @@
+Release 1.2 clean build
+=======================
+
+A fresh clone of commit de1cfa9 (the commit after the records of t29 and
+of the bank's run on its rebuilt layout), with build/ a link to an empty
+folder, ran in order:
+
+1. ``make signoff``: both levels from RTL to GDS, each level's hand-off
+   views, the whole sign-off run of each level, then ``make
+   project-checks``. It ended with exit 0 after 2,266 s (38 minutes) on
+   this machine's 15 cores.
+2. ``make handoff``: exit 0 in 3 s; every view was already built by step 1.
+3. ``signoff run signoff/acl_bank.toml --release`` and the same for
+   ``bodrog_acl``, each with its own output folder (240 s and 1,217 s).
+
+=============================== ============================================
+Step                            Outcome
+=============================== ============================================
+Bank, whole run                 SIGNOFF OPEN, 29 passed, open: goals
+Top, whole run                  SIGNOFF OPEN, 30 passed, open: levels
+Record checks                   both pass: every figure within its bound of
+                                runs/signoff.csv (b37, t29)
+Project checks                  12 passed, 0 failed (flat timing, clock
+                                latency, shift clocks, testbench, four-state
+                                runs, scan shift at both levels, targets, IR
+                                sum, bump sources, spare cells, hand-off
+                                views)
+Bank, release run               SIGNOFF FAIL, 29 passed, failed: goals
+Top, release run                SIGNOFF FAIL, 30 passed, failed: levels
+=============================== ============================================
+
+The final DEF files of both levels are identical, byte for byte, to those
+of b37 and t29; the bank's is also identical to release 1.1's. The clock
+latency table of the clean build gives the top's registers, the west input
+registers left out, 7.1 ps after the banks' at SS and 1.4 ps at FF, as
+t29's did. As in releases 1.0 and 1.1, the bars that keep the release
+open are one: the bank's die-area goal, 17,815 um2 against 14,900
+(runs/bank_outline.rst). A release run takes no pending row, so the bank's
+goal fails it, and the top's ``levels`` check needs the bank's run to pass.
+
 Release 1.1 clean build
 =======================
 

@@ -16,8 +16,9 @@ The bank's whole sign-off run b37 is open only on its die-area goal
 but `levels`, which stays open while the bank's run is open.
 Both rows are in `signoff/pending`. The design is not signed off: only
 SIGNOFF PASS counts. The figures below are from runs b37 and t29, recorded
-in `runs/signoff.csv` by the release 1.2 commit, with the flat and project checks
-of that commit on the same layouts. The bank was not rebuilt for release
+in `runs/signoff.csv` at commit de1cfa9, with the flat and project checks
+of that commit on the same layouts. The clean build of release 1.2
+(commit de1cfa9) reproduced both layouts byte for byte and both verdicts. The bank was not rebuilt for release
 1.2: its flow gives b37 byte for byte.
 
 ## Targets and results
@@ -130,7 +131,7 @@ whole sign-off run: the bank's change (a row read that finds a double error coun
 
 ## Release 1.2
 
-Release 1.2 is the commit that adds this section. It keeps the RTL, the testbench and the bank
+Release 1.2 is commit de1cfa9. It keeps the RTL, the testbench and the bank
 (b37) of 1.1, and rebuilds the top (t29) with its clock tree balanced against
 the banks again (runs/clock_balance.rst):
 - the west input registers' 30 ps lead is taken out of the tree's own delay
@@ -154,7 +155,25 @@ the banks again (runs/clock_balance.rst):
 | Top cell area | 5,186.7 um2 | 4,794.5 um2 | at most 4,895 um2 |
 | Top power at the workload | 583.2 mW | 582.8 mW | not above t26 |
 
-Its clean build from a fresh clone is recorded in runs/release.rst once run.
+Its clean build (runs/release.rst) ran `make signoff`, `make handoff` and a
+release run of each level from a fresh clone with an empty build folder:
+
+| Step | Outcome |
+|---|---|
+| `make signoff` (38 minutes) | exit 0; bank SIGNOFF OPEN (29 passed, open: goals), top SIGNOFF OPEN (30 passed, open: levels); record checks match runs/signoff.csv; project checks 12 of 12 |
+| `make handoff` | exit 0, every view of both levels |
+| `signoff run --release`, bank | SIGNOFF FAIL: goals (die area 17,815 um2 against 14,900); the other 29 checks pass |
+| `signoff run --release`, top | SIGNOFF FAIL: levels (the bank's run is not PASS); the other 30 checks pass |
+
+The final DEF files of the clean build are identical to those of b37 and t29.
+
+Against the requirements' exit criteria, as in 1.0 and 1.1: criterion 1
+(sign-off passes at both levels) is **missed**, by the bank's die-area goal
+alone; flat timing across both levels is clean in both modes and at both
+corners (+43.0 ps setup, +9.7 ps hold). Criterion 2 (the flat per-placement
+table non-negative) and criterion 3 (the same latency to every bank, one
+lookup a cycle) are met. Releases 1.0 (0d18261) and 1.1 (9c5f9c0) are
+unchanged commits; they were not built again for this release.
 
 ## Release 1.1
 
