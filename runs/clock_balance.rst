@@ -186,7 +186,7 @@ Runs
 ----
 
 t28 is the first top from the new stage; t29 adds the leaves' move (see
-below) and is the release candidate. Both ran at 4 threads on cores 0 to
+below) and is released in 1.2. Both ran at 4 threads on cores 0 to
 3 from this repository's flow, and t29's whole sign-off run was recorded
 (``signoff run --record``, 29 checks passed, open on ``levels`` alone).
 The bank was not rebuilt: its flow, rerun with the new scripts, gives
