@@ -38,6 +38,12 @@ open are one: the bank's die-area goal, 17,815 um2 against 14,900
 (runs/bank_outline.rst). A release run takes no pending row, so the bank's
 goal fails it, and the top's ``levels`` check needs the bank's run to pass.
 
+The earlier releases were built again beside it, each from a fresh clone
+with an empty build folder, with ``make top-gds`` (both levels from RTL to
+GDS): commit 9c5f9c0 in 226 s and commit 0d18261 in 176 s. Each gave the
+final DEF files of both levels of its release (b37 and t26, b36 and t24)
+byte for byte. Their sign-off runs were not repeated.
+
 Release 1.1 clean build
 =======================
 

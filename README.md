@@ -172,8 +172,10 @@ Against the requirements' exit criteria, as in 1.0 and 1.1: criterion 1
 alone; flat timing across both levels is clean in both modes and at both
 corners (+43.0 ps setup, +9.7 ps hold). Criterion 2 (the flat per-placement
 table non-negative) and criterion 3 (the same latency to every bank, one
-lookup a cycle) are met. Releases 1.0 (0d18261) and 1.1 (9c5f9c0) are
-unchanged commits; they were not built again for this release.
+lookup a cycle) are met. Releases 1.0 (0d18261) and 1.1 (9c5f9c0) stay
+buildable: a fresh clone of each, built with `make top-gds`, gave the
+released final DEF files of both levels byte for byte; their sign-off runs
+were not repeated (runs/release.rst).
 
 ## Release 1.1
 
