@@ -253,7 +253,8 @@ Code  Operation      Effect
                      hold the corrected data (the stored data when the word
                      has a double error) and bits 127:120 the stored check
                      bits. ``STATUS.rdb_sec`` and ``STATUS.rdb_ded`` give the
-                     word's status.
+                     word's status. A double error is counted (see
+                     `Error counters`_).
 1     raw read       ``MNT_RDATA`` holds the stored 128 bits, not corrected.
                      ``STATUS.rdb_sec`` and ``STATUS.rdb_ded`` give the
                      word's status.
@@ -286,13 +287,26 @@ Error counters
 Each bank has two saturating 16-bit counters. For every lookup that the bank
 serves, the SEC counter counts one if at least one of the eight words had a
 corrected single error, and the DED counter counts one if at least one had a
-double error. Maintenance reads are not counted. The counters stop at
-0xFFFF.
+double error. A row read (operation 0) that finds a double error also counts
+one in the DED counter. The counters stop at 0xFFFF, whatever the source of
+the counts.
+
+Raw reads are not counted, because they are the diagnostic path used to
+plant and inspect errors. A single error found by a row read is not counted
+either, because the read-modify-write procedure of `Maintenance`_ removes it.
+A row read is counted before ``STATUS.busy`` clears for it.
+
+A scrub that reads every row with operation 0 therefore leaves a DED count
+for each word with a double error, after ``STATUS.rdb_ded`` has been
+overwritten by the next read. Each read of such a word counts again until
+the word is rewritten. Software must allow for its own row reads when it
+judges a DED count, and must rewrite a word with a double error from its own
+copy of the table with operation 2, since the word cannot be corrected.
 
 Reading ``CNT_b`` returns bank b's two counts and clears them in one step.
-A lookup counted in the same cycle as the clear is returned by this read,
-not the next, so no count is lost or counted twice. Counter reads need no
-idle cycle.
+A lookup or row read counted in the same cycle as the clear is returned by
+this read, not the next, so no count is lost or counted twice. Counter reads
+need no idle cycle.
 
 Registers
 ---------
@@ -332,6 +346,8 @@ Register            Bits      Field
 ``STATUS``          1         ``rdb_valid``: ``MNT_RDATA`` holds read data
 ``STATUS``          2         ``rdb_sec``: the word read had a single error
 ``STATUS``          3         ``rdb_ded``: the word read had a double error
+``STATUS``          4         ``err_seen``: a result has left with ``east_err``
+                              since the core reset
 ``COMMIT``          0         Write 1: copy all staged maps to the live maps
 ``MNT_ADDR``        2:0       Bank
 ``MNT_ADDR``        6:4       SRAM
@@ -372,6 +388,43 @@ writes ``COMMIT``: beats captured before the access starts use the old maps
 and beats captured after ``apb_pready`` use the new ones. A beat never sees a
 mix of old and new fields.
 
+Error result flag
+~~~~~~~~~~~~~~~~~
+
+``STATUS.err_seen`` is set by every result that leaves with ``east_err``,
+whether the cause is a protocol error or a double error in a table. It then
+holds until the core reset, which is its only clear. The APB reset, a write
+and a read of ``STATUS`` leave it as it is.
+
+Software that finds the flag set reads ``CNT_b`` of every bank to tell the
+causes apart. A DED count beyond the double errors that its own row reads
+found points to a table word with a double error, which a scrub by row reads
+can locate. Error results with no such count come from protocol errors at
+the west port. Only the core reset clears the flag, so once it is set it
+says nothing about later error results. Software that must notice those
+uses the DED counts, or the east port for protocol errors.
+
+A ``STATUS`` read takes the flag in ``clk``, after the access has crossed into
+that domain. Let P be the rising ``pclk`` edge at which the slave takes the
+access: the first edge at which ``apb_psel`` is sampled high, but not before
+the second ``pclk`` edge after the edge at which the previous access
+completed (``apb_pready`` sampled high). For a result presented at edge E10
+(see `Latency and throughput`_), the read shows:
+
+=============================================== =============================
+P                                               ``err_seen`` read
+=============================================== =============================
+at or after ``clk`` edge E10-2                  1
+at or after ``clk`` edge E10-3, before E10-2    0 or 1
+before ``clk`` edge E10-3                       0, unless an earlier error
+                                                result set it
+=============================================== =============================
+
+The uncertain window is one ``clk`` cycle wide because the request enters
+``clk`` through a two-flop synchronizer, which takes it at the first ``clk``
+edge after P or, when it changes within the synchronizer's setup window, at
+the next. A testbench must accept either value in that window.
+
 Resets
 ------
 
@@ -383,7 +436,8 @@ Reset       Minimum low time       Clears
 =========== ====================== ==========================================
 ``rst_n``   4 ``clk`` cycles       The classifier: pipeline, carry entries,
                                    live and staged maps, maintenance
-                                   registers and engine, error counters
+                                   registers and engine, error counters,
+                                   ``STATUS.err_seen``
 ``presetn`` 4 ``pclk`` cycles      The APB slave and its ``clk``-side
                                    endpoint
 =========== ====================== ==========================================
@@ -420,8 +474,9 @@ APB reset
 classifier running. The reset passes a synchronizer and two plain flops, so
 the slave enters reset at the third rising ``pclk`` edge after ``presetn``
 falls (the endpoint at the third ``clk`` edge). Until then an access in
-flight may still complete, with ``apb_pready`` high for one cycle. Lookups, maps, counters and a pending table operation
-are not disturbed, but a table operation issued by an access that was cut by
+flight may still complete, with ``apb_pready`` high for one cycle. Lookups,
+maps, counters, ``STATUS.err_seen`` and a pending table operation are not
+disturbed, but a table operation issued by an access that was cut by
 the reset takes effect at most once. While the slave is in reset
 ``apb_pready`` and ``apb_pslverr`` are 0 and ``apb_prdata`` is 0. An access
 that starts while the slave is still leaving reset is held with
@@ -450,8 +505,10 @@ same row                            ``MNT_CMD`` access starts sees the old
 Commit and a beat on that profile   See `Commit`_: wholly old or wholly new map
 A table read and lookups            Different bank cycles: they never meet,
                                     and the lookup result is not affected
-Counter clear and a count in the    The count goes to the value read
-same cycle
+Counter clear and a count in the    The count goes to the value read, for a
+same cycle                          lookup and for a row read alike
+A result with ``east_err`` and a    See `Error result flag`_
+``STATUS`` read
 APB access during a core reset      Refused with ``apb_pslverr``, no effect
 Two APB accesses                    Executed in order, one at a time
 =================================== ==========================================
@@ -491,6 +548,24 @@ Port                  Dir   Description
 
 A request (lookup or table operation) captured at bank edge t returns on
 ``ret_*`` just after edge t+3. In a cycle with no request the return outputs
-are 0. ``cnt_take`` captured at edge t makes ``cnt_sec`` and ``cnt_ded`` hold
-the counts just after edge t+1, including any lookup counted at edge t+1,
-and clears the counters. The snapshot holds until the next ``cnt_take``.
+are 0. A lookup or row read captured at edge t is counted at edge t+3.
+``cnt_take`` captured at edge t makes ``cnt_sec`` and ``cnt_ded`` hold
+the counts just after edge t+1, including any lookup or row read counted at
+edge t+1, and clears the counters. The snapshot holds until the next
+``cnt_take``.
+
+Revisions
+---------
+
+=========== ==================================================================
+Revision    Changes
+=========== ==================================================================
+1.0         First release. Releases 1.1 and 1.2 keep this interface.
+1.3         A row read that finds a double error counts in the bank's DED
+            counter (`Error counters`_).
+1.3         ``STATUS`` bit 4, ``err_seen``, records that a result left with
+            ``east_err`` (`Error result flag`_).
+=========== ==================================================================
+
+Revision 1.3 changes no port and no address. ``ID`` reads the same as in
+1.2, so software cannot tell the two revisions apart by it.

@@ -379,3 +379,11 @@ Changes after freeze
 * The bank outline is 181.764 x 98.010 um, from 12 um columns, a 42-row
   strip and the SRAMs turned north to south, for the same reason. The top's
   die follows from it (see Top).
+* Release 1.3 changes two functions, in metal alone on release 1.2's
+  layouts with spare cells, and no port changes at either level. A row
+  read that finds a double error counts in its bank's DED counter, and
+  ``STATUS.err_seen`` records that a result left with ``east_err``.
+  Reason: the record "Trial ECOs" names two weaknesses. A scrub by row
+  reads left no count, because ``STATUS.rdb_ded`` is overwritten by the
+  next read and ``CNT_b`` did not move. Software could not tell that
+  results had been refused without watching the east port.
