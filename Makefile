@@ -14,8 +14,8 @@ SIM_MODELS := model/fakeram_256x128.sv model/asap7_cells.sv
 include tools/tools.mk
 include flow/flow.mk
 include flow/top.mk
-include flow/handoff.mk
 include flow/eco.mk
+include flow/handoff.mk
 include tb/tb.mk
 include scripts/checks.mk
 

@@ -41,11 +41,13 @@ proc timing_line {label} {
 }
 
 # PATCH
-# One statement a line: gate NAME FUNCTION, net NAME, connect INST PIN NET, disconnect INST PIN.
+# One statement a line: gate NAME FUNCTION, net NAME, connect INST PIN NET, disconnect INST PIN, and
+# place GATE GROUP, which keeps a gate to the spares of one group.
 set gates {}
 set new_nets {}
 set connects {}
 set disconnects {}
+set groups_asked {}
 set channel [open $patch_file]
 set number 0
 while {[gets $channel line] >= 0} {
@@ -76,6 +78,12 @@ while {[gets $channel line] >= 0} {
     disconnect {
       if {[llength $arguments] != 2} { fail "$where: disconnect takes an instance and a pin" }
       lappend disconnects [list {*}$arguments $where]
+    }
+    place {
+      if {[llength $arguments] != 2 || ![string is integer -strict [lindex $arguments 1]]} {
+        fail "$where: place takes a gate and a spare group number"
+      }
+      dict set groups_asked [lindex $arguments 0] [format %02d [scan [lindex $arguments 1] %d]]
     }
     default {
       fail "$where: unknown statement [lindex $fields 0]"
@@ -117,6 +125,9 @@ proc signal_pin {master pin} {
 }
 
 set functions {INV BUF NAND2 NOR2 AOI21 OAI21 AOI22 AO22 XOR2 DFF}
+dict for {name group} $groups_asked {
+  if {![dict exists $gates $name]} { fail "place names $name, which is no gate of the patch" }
+}
 dict for {name function} $gates {
   if {$function ni $functions} {
     fail "gate $name: unknown function $function"
@@ -310,6 +321,7 @@ while {[llength $pending] > 0} {
     set function [dict get $gates $name]
     set best ""
     foreach inst [dict get $free $function] {
+      if {[dict exists $groups_asked $name] && ![string match "${spare_prefix}g[dict get $groups_asked $name]_*" [$inst getName]]} continue
       set box [$inst getBBox]
       set distance [expr {abs([$box xCenter] - $x) + abs([$box yCenter] - $y)}]
       if {$best eq "" || $distance < $best_distance
@@ -317,6 +329,9 @@ while {[llength $pending] > 0} {
         set best $inst
         set best_distance $distance
       }
+    }
+    if {$best eq "" && [dict exists $groups_asked $name]} {
+      fail "gate $name: group [dict get $groups_asked $name] has no free spare of function $function"
     }
     if {$best eq ""} {
       set count [llength [lsearch -all [dict values $gates] $function]]
@@ -479,6 +494,7 @@ puts "ECO: [dict size $mapping] gates mapped, [llength $touched] nets touched, t
 # TIMING ON EXTRACTED WIRES
 read_extraction $out/${design}_slow.spef
 file copy -force $out/${design}_slow.spef $out/${design}_fast.spef
+file copy -force $out/${design}_slow.spef $out/$design.spef
 set report $out/${design}_timing.rpt
 set channel [open $report w]
 puts $channel $base_timing

@@ -35,18 +35,23 @@ TOP_COMMON = flow/common.tcl flow/spare_sites.py $(TOP_SETTINGS) $(TOP_SDC) cons
 $(T)/platform.sum: $(BANK_LEF) $(BANK_LIB) $(BANK_FAST_LIB) FORCE
 	$(call content_sum,$(filter-out FORCE,$^))
 
-$(T)/platform.stamp: $(T)/platform.sum
-	rm -rf $(TOP_PLATFORM)
-	mkdir -p $(TOP_PLATFORM)/lef $(TOP_PLATFORM)/lib/NLDM
+# $(call top_platform,folder,abstract,slow view,fast view)
+define top_platform
+	rm -rf $(1)
+	mkdir -p $(1)/lef $(1)/lib/NLDM
 	for entry in $(FLOW_HOME)/platforms/asap7/*; do \
-	  case $${entry##*/} in lef|lib) ;; *) ln -s $$entry $(TOP_PLATFORM)/ ;; esac; \
+	  case $${entry##*/} in lef|lib) ;; *) ln -s $$entry $(1)/ ;; esac; \
 	done
-	ln -s $(FLOW_HOME)/platforms/asap7/lef/* $(TOP_PLATFORM)/lef/
-	ln -s $(FLOW_HOME)/platforms/asap7/lib/NLDM/* $(TOP_PLATFORM)/lib/NLDM/
-	cp $(BANK_LEF) $(TOP_PLATFORM)/lef/acl_bank.lef
-	cp $(BANK_LIB) $(TOP_PLATFORM)/lib/NLDM/acl_bank.lib
-	cp $(BANK_FAST_LIB) $(TOP_PLATFORM)/lib/NLDM/acl_bank_fast.lib
+	ln -s $(FLOW_HOME)/platforms/asap7/lef/* $(1)/lef/
+	ln -s $(FLOW_HOME)/platforms/asap7/lib/NLDM/* $(1)/lib/NLDM/
+	cp $(2) $(1)/lef/acl_bank.lef
+	cp $(3) $(1)/lib/NLDM/acl_bank.lib
+	cp $(4) $(1)/lib/NLDM/acl_bank_fast.lib
 	touch $@
+endef
+
+$(T)/platform.stamp: $(T)/platform.sum
+	$(call top_platform,$(TOP_PLATFORM),$(BANK_LEF),$(BANK_LIB),$(BANK_FAST_LIB))
 
 # SYNTHESIS
 $(T)/synth.sum: $(TOP_RTL) tools/synth_top.tcl $(TOP_SDC) constraints/bodrog_acl_flow.sdc $(T)/platform.sum FORCE

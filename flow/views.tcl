@@ -4,6 +4,9 @@ source [file join [file dirname [info script]] common.tcl]
 # alone, since a session with several corners gives every view the slow clock-to-output.
 set corner $::env(VIEW_CORNER)
 set final $build/final
+if {[info exists ::env(VIEW_FINAL)]} {
+  set final $::env(VIEW_FINAL)
+}
 read_libraries [dict get {slow SS typical TT fast FF} $corner]
 read_db $final/$design.odb
 set ::clock_tree_built 1

@@ -121,7 +121,7 @@ def read_patch(path):
             if not fields:
                 continue
             kind, arguments = fields[0], fields[1:]
-            shapes = {"gate": 2, "net": 1, "connect": 3, "disconnect": 2}
+            shapes = {"gate": 2, "net": 1, "connect": 3, "disconnect": 2, "place": 2}
             if kind not in shapes or len(arguments) != shapes[kind]:
                 raise SystemExit(f"{path}:{number}: unparsed statement: {line.strip()}")
             if kind == "gate":
@@ -130,7 +130,7 @@ def read_patch(path):
                 new_nets.append(arguments[0])
             elif kind == "connect":
                 connects.append(tuple(arguments))
-            else:
+            elif kind == "disconnect":
                 disconnects.append(tuple(arguments))
     return gates, new_nets, connects, disconnects
 

@@ -1,0 +1,112 @@
+diff --git a/rtl/acl_bank.sv b/rtl/acl_bank.sv
+index c0dd146..05dc360 100644
+--- a/rtl/acl_bank.sv
++++ b/rtl/acl_bank.sv
+@@ -132,6 +132,7 @@ module acl_bank
+   logic [PAIRS-1:0]                 pair_ded_e4;
+   logic                             lookup_e4;
+   logic                             read_e4;
++  logic                             row_read_e4;   // corrected row read, counted like a lookup
+ 
+   for (genvar pair = 0; pair < PAIRS; pair++) begin : g_pair
+     acl_bank_pair u_pair (
+@@ -151,11 +152,13 @@ module acl_bank
+ 
+   always_ff @(posedge clk) begin
+     if (!bank_rst_n) begin
+-      lookup_e4 <= 1'b0;
+-      read_e4   <= 1'b0;
++      lookup_e4   <= 1'b0;
++      read_e4     <= 1'b0;
++      row_read_e4 <= 1'b0;
+     end else begin
+-      lookup_e4 <= lookup_e3;
+-      read_e4   <= |read_select_e3;
++      lookup_e4   <= lookup_e3;
++      read_e4     <= |read_select_e3;
++      row_read_e4 <= |read_select_e3 & !raw_e3;
+     end
+   end
+ 
+@@ -216,7 +219,8 @@ module acl_bank
+ 
+   // ERROR COUNTERS
+   // A count stops at all ones. The snapshot takes the count with the increment of its own cycle, and
+-  // the counter restarts from zero.
++  // the counter restarts from zero. A row read that finds a double error counts like a lookup, so a
++  // scrub leaves a count; raw reads plant and inspect errors and are not counted.
+   logic [COUNT_BITS-1:0] sec_count;
+   logic [COUNT_BITS-1:0] ded_count;
+   logic [COUNT_BITS-1:0] sec_total;
+@@ -225,7 +229,7 @@ module acl_bank
+   logic                  ded_step;
+ 
+   assign sec_step  = lookup_e4 & any_sec_e4 & !(&sec_count);
+-  assign ded_step  = lookup_e4 & any_ded_e4 & !(&ded_count);
++  assign ded_step  = (lookup_e4 | row_read_e4) & any_ded_e4 & !(&ded_count);
+   assign sec_total = sec_count + COUNT_BITS'(sec_step);
+   assign ded_total = ded_count + COUNT_BITS'(ded_step);
+ 
+diff --git a/rtl/acl_regs.sv b/rtl/acl_regs.sv
+index a0d1ae6..b456d86 100644
+--- a/rtl/acl_regs.sv
++++ b/rtl/acl_regs.sv
+@@ -37,7 +37,10 @@ module acl_regs
+   // ERROR COUNTERS
+   output logic [NUM_BANKS-1:0]                cnt_take,
+   input  logic [NUM_BANKS-1:0][COUNT_BITS-1:0] cnt_sec,
+-  input  logic [NUM_BANKS-1:0][COUNT_BITS-1:0] cnt_ded
++  input  logic [NUM_BANKS-1:0][COUNT_BITS-1:0] cnt_ded,
++
++  // RESULTS
++  input  logic                                east_err
+ );
+ 
+   // REGISTER WORDS
+@@ -111,6 +114,7 @@ module acl_regs
+   logic                           rdb_ready;
+   logic                           rdb_single;
+   logic                           rdb_double;
++  logic                           err_seen;        // a result left with east_err since the core reset
+   logic [BANK_BITS-1:0]           target_bank;
+   logic [WORD_BITS-1:0]           encoded_word;
+   logic                           command_refused;
+@@ -171,7 +175,7 @@ module acl_regs
+       read_value = ID_VALUE;
+     end
+     if (hit_status) begin
+-      read_value = {28'b0, rdb_double, rdb_single, rdb_ready, busy};
++      read_value = {27'b0, err_seen, rdb_double, rdb_single, rdb_ready, busy};
+     end
+     if (hit_mnt_addr) begin
+       read_value = {16'b0, addr_row, 1'b0, addr_sram, 1'b0, addr_bank};
+@@ -368,6 +372,15 @@ module acl_regs
+     end
+   end
+ 
++  // ERROR RESULT FLAG
++  always_ff @(posedge clk) begin
++    if (!rst_n) begin
++      err_seen <= 1'b0;
++    end else if (east_err) begin
++      err_seen <= 1'b1;
++    end
++  end
++
+   // The issue fields change only when a command is accepted, and mnt_valid
+   // follows at least one edge later. The layout's constraints give the banks
+   // two cycles to see these fields and rely on this property.
+diff --git a/rtl/bodrog_acl.sv b/rtl/bodrog_acl.sv
+index c074588..3e756b3 100644
+--- a/rtl/bodrog_acl.sv
++++ b/rtl/bodrog_acl.sv
+@@ -144,7 +144,8 @@ module bodrog_acl
+     .rdb_ded   (rdb_ded),
+     .cnt_take  (cnt_take),
+     .cnt_sec   (cnt_sec),
+-    .cnt_ded   (cnt_ded)
++    .cnt_ded   (cnt_ded),
++    .east_err  (east_err)
+   );
+ 
+   // E0 INGRESS
