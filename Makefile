@@ -20,6 +20,9 @@ include tb/tb.mk
 include scripts/checks.mk
 
 # SIGN-OFF
+# Release 1.3: release 1.2's layouts, rebuilt by the flow and changed in metal by the ECO stage, are
+# judged by the ECO configurations against the revision's RTL and bench (flow/eco.mk). The base
+# configurations (signoff/acl_bank.toml, signoff/bodrog_acl.toml) judge release 1.2 as it was.
 # Each partial run gets its own folder, since a run empties the folder it writes.
 SIGNOFF_OUT := build/signoff
 
@@ -28,19 +31,19 @@ SIGNOFF_OUT := build/signoff
 SIGNOFF_FUNCTION := lock,design,bench,coverage,mutants
 SIGNOFF_CORES ?= 3
 
-signoff-function-bank:
-	signoff run signoff/acl_bank.toml --only $(SIGNOFF_FUNCTION) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/acl_bank.function
+signoff-function-bank: eco-sources
+	signoff run signoff/acl_bank_eco.toml --only $(SIGNOFF_FUNCTION) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/acl_bank_eco.function
 
-signoff-function-top:
-	signoff run signoff/bodrog_acl.toml --only $(SIGNOFF_FUNCTION) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/bodrog_acl.function
+signoff-function-top: eco-sources
+	signoff run signoff/bodrog_acl_eco.toml --only $(SIGNOFF_FUNCTION) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/bodrog_acl_eco.function
 
 # Sign-off holds the committed hand-off text views equal to a fresh build, so each level's views
 # are built first.
-signoff-bank: bank-views $(HANDOFF_BANK_VIEWS)
-	signoff run signoff/acl_bank.toml
+signoff-bank: eco-bank-views $(RELEASE_BANK)/acl_bank.gds $(ECO)/synth/acl_bank/acl_bank.v $(HANDOFF_BANK_VIEWS)
+	signoff run signoff/acl_bank_eco.toml
 
-signoff-top: top-gds $(HANDOFF_TOP_VIEWS) signoff-bank
-	signoff run signoff/bodrog_acl.toml
+signoff-top: $(RELEASE_TOP)/bodrog_acl.gds $(ECO)/synth/bodrog_acl/bodrog_acl.v $(HANDOFF_TOP_VIEWS) signoff-bank
+	signoff run signoff/bodrog_acl_eco.toml
 
 # The project's own checks of what sign-off does not measure run after both levels.
 signoff: signoff-bank signoff-top
@@ -58,5 +61,7 @@ help:
 	@echo "make sim TEST=name      one testbench run in the simulator"
 	@echo "make bank-place         bank from RTL through placement"
 	@echo "make top-place          top through placement"
-	@echo "make signoff            sign-off of both levels"
+	@echo "make release-layouts    release 1.2's layouts changed by the ECO patches in build/eco"
+	@echo "make eco-timing         each ECO gate's paths in both modes, setup at SS and hold at FF"
+	@echo "make signoff            base layouts, both patches, sign-off of both levels and the project checks"
 	@echo "make handoff            hand-off views of both levels in build/handoff (handoff-check, handoff-commit)"

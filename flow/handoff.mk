@@ -1,5 +1,6 @@
 # Hand-off views of both levels, their check and the committed text views. Included by the top
-# Makefile after flow/flow.mk and flow/top.mk.
+# Makefile after flow/eco.mk: the views are those of the release's layouts, release 1.2's changed in
+# metal by the ECO stage (RELEASE_BANK and RELEASE_TOP).
 
 HANDOFF ?= build/handoff
 HB := $(HANDOFF)/acl_bank
@@ -33,38 +34,38 @@ endef
 # Its abstract and timing views come from the bank's own view stage. The extraction rules have
 # one corner, so the one SPEF of the final layout stands for all three, and it is the file the
 # timing views were characterized on.
-$(HB)/acl_bank.gds: $(ACL_BANK_FINAL)/acl_bank.gds
+$(HB)/acl_bank.gds: $(RELEASE_BANK)/acl_bank.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HB)/acl_bank.lef: $(ACL_BANK_FINAL)/acl_bank.lef
+$(HB)/acl_bank.lef: $(RELEASE_BANK)/acl_bank.lef
 	$(call handoff_header,$<,from the abstract of the bank's final layout)
 
-$(HB)/acl_bank_%.lib: $(ACL_BANK_FINAL)/acl_bank_%.lib
+$(HB)/acl_bank_%.lib: $(RELEASE_BANK)/acl_bank_%.lib
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HB)/acl_bank.v: $(ACL_BANK_FINAL)/acl_bank.v
+$(HB)/acl_bank.v: $(RELEASE_BANK)/acl_bank.v
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(foreach corner,$(VIEW_CORNERS),$(HB)/acl_bank_$(corner).spef): $(ACL_BANK_FINAL)/acl_bank.spef
+$(foreach corner,$(VIEW_CORNERS),$(HB)/acl_bank_$(corner).spef): $(RELEASE_BANK)/acl_bank.spef
 	@mkdir -p $(@D)
 	cp $< $@
 
 # Each mode's constraints as the final layout resolves them, written by the router.
-$(HB)/sdc_%.sum: $(ACL_BANK_FINAL)/acl_bank.odb $(ACL_BANK_FINAL)/acl_bank.spef constraints/acl_bank_%.sdc \
+$(HB)/sdc_%.sum: $(RELEASE_BANK)/acl_bank.odb $(RELEASE_BANK)/acl_bank.spef constraints/acl_bank_%.sdc \
   constraints/acl_bank_common.sdc flow/handoff/mode_sdc.tcl flow/common.tcl $(ACL_BANK_SETTINGS) FORCE
 	$(call content_sum,$(filter-out FORCE,$^))
 
 $(HB)/acl_bank_%.sdc: $(HB)/sdc_%.sum
-	VIEW_MODE=$* VIEW_DB=$(ACL_BANK_FINAL)/acl_bank.odb VIEW_SPEF=$(ACL_BANK_FINAL)/acl_bank.spef \
+	VIEW_MODE=$* VIEW_DB=$(RELEASE_BANK)/acl_bank.odb VIEW_SPEF=$(RELEASE_BANK)/acl_bank.spef \
 	  VIEW_SDC=constraints/acl_bank_$*.sdc VIEW_MACRO_LIBS=$(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
 	  VIEW_OUTPUT=$(HB)/sdc_$*.written FLOW_BUILD=$(B) FLOW_SETTINGS=$(ACL_BANK_SETTINGS) \
 	  $(HANDOFF_STAGE) flow/handoff/mode_sdc.tcl > $(HB)/sdc_$*.log 2>&1 || (tail -20 $(HB)/sdc_$*.log; exit 1)
 	$(call handoff_header,$(HB)/sdc_$*.written,from constraints/acl_bank_$*.sdc on the bank's final layout)
 
-$(HB)/acl_bank_pins.txt: $(ACL_BANK_FINAL)/acl_bank.def scripts/pin_table.py
+$(HB)/acl_bank_pins.txt: $(RELEASE_BANK)/acl_bank.def scripts/pin_table.py
 	@mkdir -p $(@D)
 	taskset -c $(HANDOFF_CPUS) python3 scripts/pin_table.py --def $< --output $@
 
@@ -77,18 +78,18 @@ HANDOFF_BANK_VIEWS = $(addprefix $(HB)/acl_bank,.gds .lef .v _pins.txt) \
 # mode constraints are written here from its final layout, each in a router session of its own.
 TOP_VIEW_SDC = constraints/bodrog_acl_views.sdc constraints/bodrog_acl_func.sdc $(TOP_SDC)
 
-$(HT)/bodrog_acl.gds: $(TOP_FINAL)/bodrog_acl.gds
+$(HT)/bodrog_acl.gds: $(RELEASE_TOP)/bodrog_acl.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
 # The router obstructs each layer of the top over the whole die, and a post-process opens a
 # channel from the die edge to each signal pin on its own layer.
-$(HT)/abstract.sum: $(TOP_FINAL)/bodrog_acl.odb flow/handoff/abstract.tcl flow/handoff/top_abstract.tcl \
+$(HT)/abstract.sum: $(RELEASE_TOP)/bodrog_acl.odb flow/handoff/abstract.tcl flow/handoff/top_abstract.tcl \
   $(HANDOFF_TECH_LEF) flow/common.tcl $(TOP_SETTINGS) FORCE
 	$(call content_sum,$(filter-out FORCE,$^))
 
 $(HT)/bodrog_acl.lef: $(HT)/abstract.sum
-	VIEW_DB=$(TOP_FINAL)/bodrog_acl.odb VIEW_OUTPUT=$(HT)/abstract.written FLOW_BUILD=$(T) FLOW_SETTINGS=$(TOP_SETTINGS) \
+	VIEW_DB=$(RELEASE_TOP)/bodrog_acl.odb VIEW_OUTPUT=$(HT)/abstract.written FLOW_BUILD=$(T) FLOW_SETTINGS=$(TOP_SETTINGS) \
 	  $(HANDOFF_STAGE) flow/handoff/abstract.tcl > $(HT)/abstract.log 2>&1 || (tail -20 $(HT)/abstract.log; exit 1)
 	taskset -c $(HANDOFF_CPUS) tclsh flow/handoff/top_abstract.tcl $(HT)/abstract.written $(HT)/abstract.open $(HANDOFF_TECH_LEF) \
 	  >> $(HT)/abstract.log 2>&1 || (tail -20 $(HT)/abstract.log; exit 1)
@@ -96,37 +97,37 @@ $(HT)/bodrog_acl.lef: $(HT)/abstract.sum
 	$(call handoff_header,$(HT)/abstract.open,from the top's final layout)
 
 # One session a corner, each with that corner's view of the bank.
-$(HT)/timing_%.sum: $(TOP_FINAL)/bodrog_acl.odb $(TOP_FINAL)/bodrog_acl.spef $(HB)/acl_bank_%.lib $(TOP_VIEW_SDC) \
+$(HT)/timing_%.sum: $(RELEASE_TOP)/bodrog_acl.odb $(RELEASE_TOP)/bodrog_acl.spef $(HB)/acl_bank_%.lib $(TOP_VIEW_SDC) \
   flow/handoff/timing_view.tcl flow/common.tcl $(TOP_SETTINGS) FORCE
 	$(call content_sum,$(filter-out FORCE,$^))
 
 $(HT)/bodrog_acl_%.lib: $(HT)/timing_%.sum
-	VIEW_CORNER=$* VIEW_DB=$(TOP_FINAL)/bodrog_acl.odb VIEW_SPEF=$(TOP_FINAL)/bodrog_acl.spef \
+	VIEW_CORNER=$* VIEW_DB=$(RELEASE_TOP)/bodrog_acl.odb VIEW_SPEF=$(RELEASE_TOP)/bodrog_acl.spef \
 	  VIEW_SDC=constraints/bodrog_acl_views.sdc VIEW_MACRO_LIBS=$(HB)/acl_bank_$*.lib VIEW_OUTPUT=$@ \
 	  FLOW_BUILD=$(T) FLOW_SETTINGS=$(TOP_SETTINGS) \
 	  $(HANDOFF_STAGE) flow/handoff/timing_view.tcl > $(HT)/timing_$*.log 2>&1 || (tail -20 $(HT)/timing_$*.log; exit 1)
 	@grep -E "^View" $(HT)/timing_$*.log
 
-$(HT)/bodrog_acl.v: $(TOP_FINAL)/bodrog_acl.v
+$(HT)/bodrog_acl.v: $(RELEASE_TOP)/bodrog_acl.v
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(foreach corner,$(VIEW_CORNERS),$(HT)/bodrog_acl_$(corner).spef): $(TOP_FINAL)/bodrog_acl.spef
+$(foreach corner,$(VIEW_CORNERS),$(HT)/bodrog_acl_$(corner).spef): $(RELEASE_TOP)/bodrog_acl.spef
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HT)/sdc_%.sum: $(TOP_FINAL)/bodrog_acl.odb $(TOP_FINAL)/bodrog_acl.spef $(HB)/acl_bank_slow.lib \
+$(HT)/sdc_%.sum: $(RELEASE_TOP)/bodrog_acl.odb $(RELEASE_TOP)/bodrog_acl.spef $(HB)/acl_bank_slow.lib \
   constraints/bodrog_acl_%.sdc $(TOP_SDC) flow/handoff/mode_sdc.tcl flow/common.tcl $(TOP_SETTINGS) FORCE
 	$(call content_sum,$(filter-out FORCE,$^))
 
 $(HT)/bodrog_acl_%.sdc: $(HT)/sdc_%.sum
-	VIEW_MODE=$* VIEW_DB=$(TOP_FINAL)/bodrog_acl.odb VIEW_SPEF=$(TOP_FINAL)/bodrog_acl.spef \
+	VIEW_MODE=$* VIEW_DB=$(RELEASE_TOP)/bodrog_acl.odb VIEW_SPEF=$(RELEASE_TOP)/bodrog_acl.spef \
 	  VIEW_SDC=constraints/bodrog_acl_$*.sdc VIEW_MACRO_LIBS=$(HB)/acl_bank_slow.lib \
 	  VIEW_OUTPUT=$(HT)/sdc_$*.written FLOW_BUILD=$(T) FLOW_SETTINGS=$(TOP_SETTINGS) \
 	  $(HANDOFF_STAGE) flow/handoff/mode_sdc.tcl > $(HT)/sdc_$*.log 2>&1 || (tail -20 $(HT)/sdc_$*.log; exit 1)
 	$(call handoff_header,$(HT)/sdc_$*.written,from constraints/bodrog_acl_$*.sdc on the top's final layout)
 
-$(HT)/bodrog_acl_pins.txt: $(TOP_FINAL)/bodrog_acl.def scripts/pin_table.py
+$(HT)/bodrog_acl_pins.txt: $(RELEASE_TOP)/bodrog_acl.def scripts/pin_table.py
 	@mkdir -p $(@D)
 	taskset -c $(HANDOFF_CPUS) python3 scripts/pin_table.py --def $< --output $@
 
@@ -154,11 +155,11 @@ define rtl_ports
 	  > $(@D)/$(1)_rtl_ports.log 2>&1 || (tail -20 $(@D)/$(1)_rtl_ports.log; exit 1)
 endef
 
-$(HC)/acl_bank_rtl_ports.txt: $(ACL_BANK_RTL) $(SIM_MODELS)
-	$(call rtl_ports,acl_bank,$(ACL_BANK_RTL))
+$(HC)/acl_bank_rtl_ports.txt: $(ECO_SOURCES)/patched $(SIM_MODELS)
+	$(call rtl_ports,acl_bank,$(ECO_BANK_RTL))
 
-$(HC)/bodrog_acl_rtl_ports.txt: $(TOP_RTL) $(SIM_MODELS)
-	$(call rtl_ports,bodrog_acl,$(TOP_RTL))
+$(HC)/bodrog_acl_rtl_ports.txt: $(ECO_SOURCES)/patched $(SIM_MODELS)
+	$(call rtl_ports,bodrog_acl,$(ECO_TOP_RTL))
 
 $(HC)/flat_%.sum: $(HANDOFF_CHECKED)/acl_bank/acl_bank.v $(HANDOFF_CHECKED)/bodrog_acl/bodrog_acl.v \
   $(HANDOFF_CHECKED)/acl_bank/acl_bank_%.spef $(HANDOFF_CHECKED)/bodrog_acl/bodrog_acl_%.spef $(TOP_VIEW_SDC) \
@@ -183,9 +184,9 @@ level_views = --design $(1) --rtl-ports $(HC)/$(1)_rtl_ports.txt --lef $(2)/$(1)
 handoff-check: handoff $(HC)/acl_bank_rtl_ports.txt $(HC)/bodrog_acl_rtl_ports.txt \
   $(foreach corner,$(VIEW_CORNERS),$(HC)/flat_$(corner).txt) scripts/check_handoff.py scripts/liberty.py
 	taskset -c $(HANDOFF_CPUS) python3 scripts/check_handoff.py $(call level_views,acl_bank,$(HANDOFF_CHECKED)/acl_bank) \
-	  --def $(ACL_BANK_FINAL)/acl_bank.def; bank=$$?; \
+	  --def $(RELEASE_BANK)/acl_bank.def; bank=$$?; \
 	taskset -c $(HANDOFF_CPUS) python3 scripts/check_handoff.py $(call level_views,bodrog_acl,$(HANDOFF_CHECKED)/bodrog_acl) \
-	  --def $(TOP_FINAL)/bodrog_acl.def --flat $(foreach corner,$(VIEW_CORNERS),$(corner)=$(HC)/flat_$(corner).txt) \
+	  --def $(RELEASE_TOP)/bodrog_acl.def --flat $(foreach corner,$(VIEW_CORNERS),$(corner)=$(HC)/flat_$(corner).txt) \
 	  --inputs 'west_*' --outputs 'east_*' --tolerance $(HANDOFF_TOLERANCE); top=$$?; \
 	test $$bank -eq 0 -a $$top -eq 0
 

@@ -588,14 +588,33 @@ def main():
     if extent[2] is not None:
         table.append(("largest group box", f"{extent[0]:.2f} x {extent[1]:.2f} um (g{extent[2]:02d})", "none", None))
 
+    # USE
+    # A spare is used once an output drives another pin: a metal change took it, and its inputs left the tie net.
+    def loaded(name):
+        master = spares[name][0]
+        return any(pin_key != (name, pin) for pin, pin_direction in masters[master]["pins"].items()
+                   if pin_direction in ("OUTPUT", "INOUT") for net in pin_nets.get((name, pin), []) for pin_key in nets[net])
+
+    used = sorted(name for name in gates if loaded(name))
+    left = [name for name in gates if name not in used]
+    kinds = {}
+    for name in used:
+        kinds[kind_of_safe(spares[name][0])] = kinds.get(kind_of_safe(spares[name][0]), 0) + 1
+    used_groups = sorted({pattern.fullmatch(name).group(1) for name in used if pattern.fullmatch(name)})
+    shown = ", ".join(f"{count} {kind}" for kind, count in sorted(kinds.items()))
+    table.append(("spares used", f"{len(used)} gates ({shown or 'none'}) in groups {', '.join(used_groups) or 'none'}",
+                  "none", None))
+    table.append(("spares left", f"{len(left)} of {len(gates)} gates", "none", None))
+
     # DISTANCE
+    # The reach is that of the spares left.
     holes = []
     for name, (master, status, location, orientation) in components.items():
         if masters[master]["class"].startswith("BLOCK") and location is not None:
             holes.append(footprint(location, orientation, masters[master]["size"], scale))
     macro_count = len(holes)
     gate_boxes = {name: footprint(spares[name][2], spares[name][3], masters[spares[name][0]]["size"], scale)
-                  for name in gates if spares[name][2] is not None}
+                  for name in left if spares[name][2] is not None}
     cells = list(gate_boxes.values())
 
     def nearest_gate(x, y):
@@ -639,7 +658,7 @@ def main():
                     for net in on:
                         tie_nets[net] = name
     tied = inputs = outputs = unloaded = 0
-    for name in sorted(gates):
+    for name in sorted(left):
         master = spares[name][0]
         match = pattern.fullmatch(name)
         own_net = f"{prefix}g{match.group(1)}_tie" if match else None
@@ -673,8 +692,10 @@ def main():
                     unloaded += 1
             else:
                 problem("inputs", f"{name} {pin} has no DIRECTION in the LEFs")
-    table.append(("inputs tied", f"{tied} of {inputs} gate inputs", "group's tie net", tied == inputs and inputs > 0))
-    table.append(("outputs unloaded", f"{unloaded} of {outputs} gate outputs", "no other pin", unloaded == outputs))
+    table.append(("inputs tied", f"{tied} of {inputs} inputs of the gates left", "group's tie net",
+                  tied == inputs and inputs > 0))
+    table.append(("outputs unloaded", f"{unloaded} of {outputs} outputs of the gates left", "no other pin",
+                  unloaded == outputs))
     clean = 0
     for net, driver in sorted(tie_nets.items()):
         others = [pin_key for pin_key in nets[net] if pin_key[0] != driver and
@@ -695,7 +716,7 @@ def main():
         print(f"{check:<22} {found:<64} {limit:<32} {word}")
     print(f"Distance: exact along the bottom, centre and top lines of every row ({len(rows)} rows, {line_count} lines), "
           f"so within a quarter row height of the largest over the row area. It is taken to the rectangles of the "
-          f"spare gates, tie cells left out. Rows lose the footprints of {macro_count} macros and "
+          f"spare gates left, used ones and tie cells left out. Rows lose the footprints of {macro_count} macros and "
           f"{len(hard)} hard placement blockages; {len(soft_blockages)} soft or partial ones keep their rows.")
     print(f"Share: placed cells leave out {', '.join(prefix + '*' for prefix in PHYSICAL_ONLY)} masters, "
           f"the macros and the spares.")

@@ -4,10 +4,13 @@ CHECK_THREADS ?= 3
 CHECK_BANKS ?= 8
 # Seconds for one timer session, simulator build or run
 CHECK_TIMEOUT ?= 3600
-BANK_FINAL_DIR ?= build/acl_bank/final
-TOP_FINAL_DIR ?= build/bodrog_acl/final
-BANK_SIGNOFF_DIR ?= build/signoff/acl_bank
-TOP_SIGNOFF_DIR ?= build/signoff/bodrog_acl
+# The release's layouts (flow/eco.mk) and their sign-off runs
+BANK_FINAL_DIR ?= $(RELEASE_BANK)
+TOP_FINAL_DIR ?= $(RELEASE_TOP)
+BANK_SIGNOFF_DIR ?= build/signoff/acl_bank_eco
+TOP_SIGNOFF_DIR ?= build/signoff/bodrog_acl_eco
+BANK_SIGNOFF_CONFIG ?= signoff/acl_bank_eco.toml
+TOP_SIGNOFF_CONFIG ?= signoff/bodrog_acl_eco.toml
 
 .PHONY: FORCE flat-timing flat-reports clock-latency scan-shift scan-shift-bank scan-shift-top target-check ir-check bump-sources-check project-checks \
   shift-clock-check spare-check
@@ -80,14 +83,14 @@ flat-reports: $(FLAT_SESSIONS) scripts/flat_table.py
 CLOCK_SESSIONS := $(foreach mode,func shift,$(foreach corner,slow fast,$(CHECK_BUILD)/clock/$(mode)_$(corner).txt))
 # The top's registers clocked apart on purpose, as the sign-off configuration lists them under
 # [[timing.offset]], are counted apart from the top's mean.
-CLOCK_APART := $(shell python3 -c 'import tomllib; print(" ".join(name for entry in tomllib.load(open("signoff/bodrog_acl.toml", "rb"))["timing"]["offset"] for name in entry["name"]))')
+CLOCK_APART := $(shell python3 -c 'import tomllib; print(" ".join(name for entry in tomllib.load(open("$(TOP_SIGNOFF_CONFIG)", "rb"))["timing"]["offset"] for name in entry["name"]))')
 
 $(CHECK_BUILD)/clock/%.txt: FLAT_ENV = FLAT_APART='$(CLOCK_APART)'
 $(CHECK_BUILD)/clock/%.txt: FORCE
 	$(call flat_session,scripts/clock_latency.tcl)
 
 clock-latency: $(CLOCK_SESSIONS) scripts/clock_table.py
-	@test -n "$(CLOCK_APART)" || { echo "no registers clocked apart in signoff/bodrog_acl.toml"; exit 1; }
+	@test -n "$(CLOCK_APART)" || { echo "no registers clocked apart in $(TOP_SIGNOFF_CONFIG)"; exit 1; }
 	python3 scripts/clock_table.py --sessions $(CLOCK_SESSIONS) --banks $(CHECK_BANKS) --apart '$(CLOCK_APART)' \
 	  --table $(CHECK_BUILD)/clock/latency_table.txt
 
@@ -98,7 +101,7 @@ clock-latency: $(CLOCK_SESSIONS) scripts/clock_table.py
 SHIFT_CLOCK_SESSIONS := $(foreach level,top bank,$(foreach corner,slow fast,$(CHECK_BUILD)/shift_clocks/$(level)_$(corner).txt))
 shift_level = $(word 1,$(subst _, ,$*))
 shift_corner = $(word 2,$(subst _, ,$*))
-shift_config = $(if $(filter top,$(shift_level)),signoff/bodrog_acl.toml,signoff/acl_bank.toml)
+shift_config = $(if $(filter top,$(shift_level)),$(TOP_SIGNOFF_CONFIG),$(BANK_SIGNOFF_CONFIG))
 shift_signoff = $(if $(filter top,$(shift_level)),$(TOP_SIGNOFF_DIR),$(BANK_SIGNOFF_DIR))
 
 $(CHECK_BUILD)/shift_clocks/%.txt: FORCE
@@ -177,13 +180,14 @@ ir-check: scripts/check_ir.py scripts/layout_def.py
 	  --top-def $(TOP_FINAL_DIR)/bodrog_acl.def --bank-lef $(BANK_FINAL_DIR)/acl_bank.lef --banks $(CHECK_BANKS)
 
 project-checks:
-	scripts/run_checks.sh flat-timing clock-latency shift-clock-check -- tb tb-four-state scan-shift-bank scan-shift-top target-check ir-check bump-sources-check spare-check -- handoff-check
+	scripts/run_checks.sh flat-timing clock-latency shift-clock-check -- tb tb-four-state scan-shift-bank scan-shift-top target-check ir-check bump-sources-check spare-check -- handoff-check eco-timing eco-patch-check
 
 # BUMPS
 # The top's IR sources against the bump grid of its layout settings, on the die of the adopted floorplan.
 TOP_DIE ?= 581.148 363.15
 bump-sources-check: scripts/bump_sources.py
 	python3 scripts/bump_sources.py --die $(TOP_DIE) --settings flow/top/settings.tcl --check signoff/bodrog_acl.toml
+	python3 scripts/bump_sources.py --die $(TOP_DIE) --settings flow/top/settings.tcl --check $(TOP_SIGNOFF_CONFIG)
 
 # SPARE CELLS
 # Count, mix, spread and ties of the spare groups at each level, against the level's settings.

@@ -7,7 +7,9 @@ TB_THREADS ?= 4
 TB_PERIOD_NS := 0.941
 TB_DIR := build/tb
 TB_BINARY := $(TB_DIR)/verilator/$(TB_TOP)
-TB_SOURCES := $(TOP_RTL) $(SIM_MODELS) $(TB_FILES)
+# The release's sources: the frozen RTL, model and bench with the revision's patches (flow/eco.mk).
+TB_ROOT ?= $(ECO_SOURCES)
+TB_SOURCES := $(addprefix $(TB_ROOT)/,$(TOP_RTL)) $(SIM_MODELS) $(addprefix $(TB_ROOT)/,$(TB_FILES))
 
 .PHONY: tb-build tb tb-four-state
 
