@@ -7,6 +7,16 @@ its severity, the fix now in the specification and the test or run that
 covers it. A second reading of the plan gave the cases S1 to S5. B4 and B5 came from
 the first layouts and were reviewed the same way.
 
+Release 1.3 was reviewed the same way: its interface revision, the RTL patch
+against the 1.2 RTL, and the two netlist patches with the reasoning in their
+headers. R1 to R6 are its findings, and R7 to R12 are cases that we worked
+through and that hold. The bank's counting and reset cases were also run in a
+scratch simulation of the patched bank RTL alone, which the project does not
+keep. The top's cases were worked by reading. The released DEF files, the ECO
+stage's outputs and the revised bench and model were not read, so the
+netlist patches were checked as Boolean reasoning and not against the layout.
+No finding of release 1.3 is serious.
+
 Bench runs are named by their plusargs: ``make tb-multipass`` runs
 ``+test=multipass`` (see tb/tb.mk), and ``make tb-four-state-resets`` runs the
 resets run in four states from an unknown start.
@@ -115,3 +125,63 @@ resets run in four states from an unknown start.
      - moderate
      - Port budgets count from the mean clock arrival at the port registers, which are balanced among themselves; not yet built
      - sign-off clocks and slack at the top; flat timing
+   * - R1
+     - ``presetn`` falls one ``clk`` cycle after the endpoint raised ``reg_req`` for a ``CNT_0`` read. ``cnt_take`` still reaches bank 0, which hands over and clears its counts, but the endpoint is in reset before ``reg_done`` and drops the response. A DED count left by a scrub is lost, although the APB reset section says that counters are not disturbed
+     - moderate
+     - The APB reset section says that a ``CNT_b`` read cut by ``presetn`` can clear the counts without returning them. This holds since 1.0 and now also loses row-read counts
+     - bench ``resets_apb``: ``presetn`` in each ``clk`` cycle of a ``CNT_b`` read with a DED count pending, the model allowing the loss only for a cut read
+   * - R2
+     - A lookup in bank 2 finds a double error and the packet leaves with ``east_err``. A periodic ``CNT_2`` read returns DED 1 and clears it. Software later finds ``err_seen`` set and every DED count at 0, and by the Error result flag section blames a protocol error
+     - moderate
+     - The section has software keep its own totals of every ``CNT_b`` read since the core reset and judge those
+     - The specification text alone, since this is a rule for software
+   * - R3
+     - ``presetn`` rises and the master raises ``apb_psel`` for a ``STATUS`` read at the next ``pclk`` edge, while the slave is still leaving reset. P is that edge by its definition in the Error result flag section, but the slave takes the access about four ``pclk`` edges (about 21 ``clk`` cycles) later. A result with ``east_err`` at E10 = P + 10 then reads 1 where the table gives 0
+     - moderate
+     - P is also not before the first ``pclk`` edge at which the slave is out of reset, which the APB reset section gives beside the edge at which it enters reset
+     - bench ``resets_apb``: ``STATUS`` read started as ``presetn`` is released, with an error result 10 ``clk`` cycles later
+   * - R4
+     - A 1.3 driver runs on a 1.2 engine. A scrub by row reads leaves ``CNT_b`` at 0 for a double-error word, error results leave ``err_seen`` at 0, and ``ID`` reads 0xAC1B0108 on both, so the driver reports clean tables and no refused results
+     - moderate
+     - Define ``ID`` bits 15:8 (now a constant 0x01) as the interface revision and raise it in the same patch with a term like that of ``err_seen`` on one ``reg_rdata`` bit, or state where software finds the revision
+     - bench ``apb``: ``ID`` value of the revision
+   * - R5
+     - In shift, ``east_err`` and the bank's ``read_select_e3`` follow their chains, so the new flops (one in each bank, one at the top) take values that no pattern sets. With SE and SI tied low they are neither loaded nor unloaded, and capture sees them as unknown. The integration notes still say that the block has full scan
+     - minor
+     - No design change: both flops take the core reset through D, so the reset after test clears them, and no chain changes length. The integration notes' Test section lists the nine unscanned flops and the cones that scan no longer covers
+     - ``make scan-shift`` and a four-state ``resets`` run on the ECO netlists (the latter not run in the trial)
+   * - R6
+     - The top patch's header names ``_06123_``, ``_13727_`` and ``_13859_`` (input B of ``_24054_``, "the one with more slack"), none of which the patch connects, and its generator refers to a release 1.3 run record that runs/ does not hold
+     - minor
+     - Unused nets dropped from the generated header, and the record added or the reference removed
+     - ``make eco-patch-check``
+   * - R7
+     - Lookup DED at bank edge t and row-read DED at t+1 with ``ded_count`` at 0xFFFE, then a row-read DED counted at the edge of a ``cnt_take``, again from 0xFFFE
+     - none
+     - Holds: the count stops at 0xFFFF and the take returns 0xFFFF. With the take, the snapshot is 0xFFFF and the next row read counts 1. A lookup and a table operation never share a bank cycle. Raw reads and row-read single errors stayed uncounted
+     - scratch simulation of the patched bank, and bench ``ecc``: row read of a DED word with the counter at 0xFFFE, and with a ``CNT_b`` read in its count cycle
+   * - R8
+     - Bank reset at each of the five edges from a row read's capture to its count, and a core reset of the top during a result with ``east_err``
+     - none
+     - Holds: the reset clears ``read_select_e3``, ``row_read_e4`` or the counter by edge t+3, nothing counts after the release, and the first row read after it counts 1. By the RTL the bank's own register and S2 put both levels into reset on the same edge. A result at the edge before the reset sets ``err_seen`` on the reset edge, where the reset wins, and ``east_err`` is cleared on that edge
+     - scratch simulation of the patched bank, and bench ``resets``
+   * - R9
+     - Row reads in one bank cycle of every four among streaming lookups of clean rows
+     - none
+     - Holds: the engine issues in a bank cycle without a lookup, and pair ``ded`` is gated by the pair's own ``read_select_e4``, so only the word read counts (10 of 10, no SEC count)
+     - scratch simulation of the patched bank, and bench ``workload`` with row reads of a DED word
+   * - R10
+     - ``STATUS`` read with P at E10-3, E10-2 and before E10-3, and reads in flight at a core reset or at ``presetn``
+     - none
+     - Holds: the request reaches ``clk`` at C1 (first edge after P, or the next), ``reg_req`` is high from C1+2, ``reg_rdata`` takes the flag at C1+3, and the flag is set at E10+1. A read in flight at a core reset is refused, and ``presetn`` reaches neither the flag nor ``acl_regs``
+     - bench ``apb`` and ``resets_apb``, accepting either value in the window
+   * - R11
+     - ``east_err`` from a protocol error and from a table's double error, ``east_err`` while ``east_valid`` is 0, and the reset cycle
+     - none
+     - Holds: both errors reach ``east_err`` through ``final_err_e8``, and the E10 register clears ``east_err`` whenever ``east_valid`` is 0 and on the reset edge. Scan shift can set the flag (R5)
+     - bench ``rules`` and ``ecc``, each with a ``STATUS`` check after the error result
+   * - R12
+     - Each step of both patch headers against the RTL patch and the 1.2 RTL
+     - none
+     - Holds as algebra: the NAND2 of the inverted flags is ``lookup_e4 | row_read_e4`` at the only pin where ``lookup_e4`` enters the DED cone, the pairs being kept as hierarchy, and the OAI21 and inverter give ``x & !T`` at ``_24053_``. It also needs ``_24053_`` to drive only ``_24054_`` and the tapped OA211 to feed only the DED registers, which neither generator checks and only the stage's equivalence check covers
+     - ECO stage equivalence at both levels
