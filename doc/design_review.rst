@@ -128,32 +128,32 @@ resets run in four states from an unknown start.
    * - R1
      - ``presetn`` falls one ``clk`` cycle after the endpoint raised ``reg_req`` for a ``CNT_0`` read. ``cnt_take`` still reaches bank 0, which hands over and clears its counts, but the endpoint is in reset before ``reg_done`` and drops the response. A DED count left by a scrub is lost, although the APB reset section says that counters are not disturbed
      - moderate
-     - The APB reset section says that a ``CNT_b`` read cut by ``presetn`` can clear the counts without returning them. This holds since 1.0 and now also loses row-read counts
-     - bench ``resets_apb``: ``presetn`` in each ``clk`` cycle of a ``CNT_b`` read with a DED count pending, the model allowing the loss only for a cut read
+     - The APB reset section now says that a ``CNT_b`` read cut by ``presetn`` may clear the counts without returning them. This holds since 1.0 and now also loses row-read counts
+     - The specification text. No bench case of a cut counter read was added in 1.3 (``resets_apb`` with ``presetn`` in each ``clk`` cycle of a ``CNT_b`` read would cover it)
    * - R2
      - A lookup in bank 2 finds a double error and the packet leaves with ``east_err``. A periodic ``CNT_2`` read returns DED 1 and clears it. Software later finds ``err_seen`` set and every DED count at 0, and by the Error result flag section blames a protocol error
      - moderate
-     - The section has software keep its own totals of every ``CNT_b`` read since the core reset and judge those
+     - The Error result flag section now has software keep its own totals of every ``CNT_b`` read since the core reset and judge those
      - The specification text alone, since this is a rule for software
    * - R3
      - ``presetn`` rises and the master raises ``apb_psel`` for a ``STATUS`` read at the next ``pclk`` edge, while the slave is still leaving reset. P is that edge by its definition in the Error result flag section, but the slave takes the access about four ``pclk`` edges (about 21 ``clk`` cycles) later. A result with ``east_err`` at E10 = P + 10 then reads 1 where the table gives 0
      - moderate
-     - P is also not before the first ``pclk`` edge at which the slave is out of reset, which the APB reset section gives beside the edge at which it enters reset
-     - bench ``resets_apb``: ``STATUS`` read started as ``presetn`` is released, with an error result 10 ``clk`` cycles later
+     - P is now also not before the slave has left the APB reset, and the APB reset section gives that edge (R+4, R the first ``pclk`` edge with ``presetn`` sampled high)
+     - The specification text. No bench case of a ``STATUS`` read started as ``presetn`` is released was added in 1.3
    * - R4
      - A 1.3 driver runs on a 1.2 engine. A scrub by row reads leaves ``CNT_b`` at 0 for a double-error word, error results leave ``err_seen`` at 0, and ``ID`` reads 0xAC1B0108 on both, so the driver reports clean tables and no refused results
      - moderate
-     - Define ``ID`` bits 15:8 (now a constant 0x01) as the interface revision and raise it in the same patch with a term like that of ``err_seen`` on one ``reg_rdata`` bit, or state where software finds the revision
-     - bench ``apb``: ``ID`` value of the revision
+     - ``ID`` stays as released, since raising a revision field needs a metal change on more ``reg_rdata`` bits. The Revisions section gives a probe that tells the two apart: plant a double error in an unused row with operation 3, read it with operation 0 and read ``CNT_b``, which counts 1 in 1.3 and 0 in 1.2
+     - bench ``ecc``: a row read of a word with two errors counts one in ``CNT_b``
    * - R5
      - In shift, ``east_err`` and the bank's ``read_select_e3`` follow their chains, so the new flops (one in each bank, one at the top) take values that no pattern sets. With SE and SI tied low they are neither loaded nor unloaded, and capture sees them as unknown. The integration notes still say that the block has full scan
      - minor
-     - No design change: both flops take the core reset through D, so the reset after test clears them, and no chain changes length. The integration notes' Test section lists the nine unscanned flops and the cones that scan no longer covers
+     - No design change: both flops take the core reset through D, so the reset after test clears them, and no chain changes length. The integration notes' Test section now lists the nine unscanned flops
      - ``make scan-shift`` and a four-state ``resets`` run on the ECO netlists (the latter not run in the trial)
    * - R6
      - The top patch's header names ``_06123_``, ``_13727_`` and ``_13859_`` (input B of ``_24054_``, "the one with more slack"), none of which the patch connects, and its generator refers to a release 1.3 run record that runs/ does not hold
      - minor
-     - Unused nets dropped from the generated header, and the record added or the reference removed
+     - Unused nets dropped from the generated header; the record of the patches tried is runs/release_1_3.rst
      - ``make eco-patch-check``
    * - R7
      - Lookup DED at bank edge t and row-read DED at t+1 with ``ded_count`` at 0xFFFE, then a row-read DED counted at the edge of a ``cnt_take``, again from 0xFFFE

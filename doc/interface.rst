@@ -397,9 +397,10 @@ holds until the core reset, which is its only clear. The APB reset, a write
 and a read of ``STATUS`` leave it as it is.
 
 Software that finds the flag set reads ``CNT_b`` of every bank to tell the
-causes apart. A DED count beyond the double errors that its own row reads
-found points to a table word with a double error, which a scrub by row reads
-can locate. Error results with no such count come from protocol errors at
+causes apart. Each read clears the counts it returns, so software keeps its
+own totals of every ``CNT_b`` read since the core reset and judges those. A
+DED total beyond the double errors that its own row reads found points to a
+table word with a double error, which a scrub by row reads can locate. Error results with no such count come from protocol errors at
 the west port. Only the core reset clears the flag, so once it is set it
 says nothing about later error results. Software that must notice those
 uses the DED counts, or the east port for protocol errors.
@@ -408,7 +409,8 @@ A ``STATUS`` read takes the flag in ``clk``, after the access has crossed into
 that domain. Let P be the rising ``pclk`` edge at which the slave takes the
 access: the first edge at which ``apb_psel`` is sampled high, but not before
 the second ``pclk`` edge after the edge at which the previous access
-completed (``apb_pready`` sampled high). For a result presented at edge E10
+completed (``apb_pready`` sampled high), nor before the slave has left the
+APB reset (see `APB reset`_). For a result presented at edge E10
 (see `Latency and throughput`_), the read shows:
 
 =============================================== =============================
@@ -477,7 +479,10 @@ falls (the endpoint at the third ``clk`` edge). Until then an access in
 flight may still complete, with ``apb_pready`` high for one cycle. Lookups,
 maps, counters, ``STATUS.err_seen`` and a pending table operation are not
 disturbed, but a table operation issued by an access that was cut by
-the reset takes effect at most once. While the slave is in reset
+the reset takes effect at most once, and a ``CNT_b`` read that the reset
+cuts may clear the bank's counts with its response lost. The slave leaves
+reset through the same stages: with R the first rising ``pclk`` edge at
+which ``presetn`` is sampled high, it takes no access before edge R+4. While the slave is in reset
 ``apb_pready`` and ``apb_pslverr`` are 0 and ``apb_prdata`` is 0. An access
 that starts while the slave is still leaving reset is held with
 ``apb_pready`` low until the slave is ready, and is then executed. The APB
@@ -567,5 +572,8 @@ Revision    Changes
             ``east_err`` (`Error result flag`_).
 =========== ==================================================================
 
-Revision 1.3 changes no port and no address. ``ID`` reads the same as in
-1.2, so software cannot tell the two revisions apart by it.
+Revision 1.3 changes no port and no address, and ``ID`` reads the same as
+in 1.2. Software that must tell the two apart plants a double error with
+operation 3 in a row that it does not use, reads the row with operation 0,
+reads ``CNT_b`` and writes the row back: revision 1.3 returns a DED count
+of 1 for that read, revision 1.2 a count of 0.
