@@ -392,16 +392,17 @@ Error result flag
 ~~~~~~~~~~~~~~~~~
 
 ``STATUS.err_seen`` is set by every result that leaves with ``east_err``,
-whether the cause is a protocol error or a double error in a table. It then
-holds until the core reset, which is its only clear. The APB reset, a write
+whether the cause is a protocol error or a double error in a table, at the
+edge that presents the result (E10). It then holds until the core reset,
+which is its only clear. The APB reset, a write
 and a read of ``STATUS`` leave it as it is.
 
 Software that finds the flag set reads ``CNT_b`` of every bank to tell the
 causes apart. Each read clears the counts it returns, so software keeps its
 own totals of every ``CNT_b`` read since the core reset and judges those. A
 DED total beyond the double errors that its own row reads found points to a
-table word with a double error, which a scrub by row reads can locate. Error results with no such count come from protocol errors at
-the west port. Only the core reset clears the flag, so once it is set it
+table word with a double error, which a scrub by row reads can locate.
+Error results with no such count come from protocol errors at the west port. Only the core reset clears the flag, so once it is set it
 says nothing about later error results. Software that must notice those
 uses the DED counts, or the east port for protocol errors.
 
@@ -416,9 +417,9 @@ APB reset (see `APB reset`_). For a result presented at edge E10
 =============================================== =============================
 P                                               ``err_seen`` read
 =============================================== =============================
-at or after ``clk`` edge E10-2                  1
-at or after ``clk`` edge E10-3, before E10-2    0 or 1
-before ``clk`` edge E10-3                       0, unless an earlier error
+at or after ``clk`` edge E10-3                  1
+at or after ``clk`` edge E10-4, before E10-3    0 or 1
+before ``clk`` edge E10-4                       0, unless an earlier error
                                                 result set it
 =============================================== =============================
 

@@ -47,8 +47,31 @@ index c0dd146..05dc360 100644
    assign sec_total = sec_count + COUNT_BITS'(sec_step);
    assign ded_total = ded_count + COUNT_BITS'(ded_step);
  
+diff --git a/rtl/acl_combiner.sv b/rtl/acl_combiner.sv
+index 6fd8718..6c6e99d 100644
+--- a/rtl/acl_combiner.sv
++++ b/rtl/acl_combiner.sv
+@@ -17,7 +17,8 @@ module acl_combiner
+   output logic                 east_hit,
+   output logic                 east_err,
+   output logic [RULE_BITS-1:0] east_rule,
+-  output logic [CTX_BITS-1:0]  east_ctx
++  output logic [CTX_BITS-1:0]  east_ctx,
++  output logic                 east_err_next  // east_err at the next edge
+ );
+ 
+   localparam int LEAVES = 2 ** RULE_BITS;
+@@ -89,6 +90,8 @@ module acl_combiner
+   // E10 EAST REGISTERS
+   // Every output is reset, so none can show a value while east_valid is 0,
+   // also in the cycle in which the reset takes hold.
++  assign east_err_next = rst_n & result_valid_e9 & result_err_e9;
++
+   always_ff @(posedge clk) begin
+     if (!rst_n || !result_valid_e9) begin
+       east_valid <= 1'b0;
 diff --git a/rtl/acl_regs.sv b/rtl/acl_regs.sv
-index a0d1ae6..b456d86 100644
+index a0d1ae6..5b3017f 100644
 --- a/rtl/acl_regs.sv
 +++ b/rtl/acl_regs.sv
 @@ -37,7 +37,10 @@ module acl_regs
@@ -59,7 +82,7 @@ index a0d1ae6..b456d86 100644
 +  input  logic [NUM_BANKS-1:0][COUNT_BITS-1:0] cnt_ded,
 +
 +  // RESULTS
-+  input  logic                                east_err
++  input  logic                                east_err_next  // east_err at the next edge
  );
  
    // REGISTER WORDS
@@ -67,7 +90,7 @@ index a0d1ae6..b456d86 100644
    logic                           rdb_ready;
    logic                           rdb_single;
    logic                           rdb_double;
-+  logic                           err_seen;        // a result left with east_err since the core reset
++  logic                           err_seen;        // a result with east_err presented since the core reset
    logic [BANK_BITS-1:0]           target_bank;
    logic [WORD_BITS-1:0]           encoded_word;
    logic                           command_refused;
@@ -80,15 +103,16 @@ index a0d1ae6..b456d86 100644
      end
      if (hit_mnt_addr) begin
        read_value = {16'b0, addr_row, 1'b0, addr_sram, 1'b0, addr_bank};
-@@ -368,6 +372,15 @@ module acl_regs
+@@ -368,6 +372,16 @@ module acl_regs
      end
    end
  
 +  // ERROR RESULT FLAG
++  // Set at the edge that presents the result, from the east_err register's next value.
 +  always_ff @(posedge clk) begin
 +    if (!rst_n) begin
 +      err_seen <= 1'b0;
-+    end else if (east_err) begin
++    end else if (east_err_next) begin
 +      err_seen <= 1'b1;
 +    end
 +  end
@@ -97,16 +121,34 @@ index a0d1ae6..b456d86 100644
    // follows at least one edge later. The layout's constraints give the banks
    // two cycles to see these fields and rely on this property.
 diff --git a/rtl/bodrog_acl.sv b/rtl/bodrog_acl.sv
-index c074588..3e756b3 100644
+index c074588..128c2be 100644
 --- a/rtl/bodrog_acl.sv
 +++ b/rtl/bodrog_acl.sv
-@@ -144,7 +144,8 @@ module bodrog_acl
+@@ -53,6 +53,7 @@ module bodrog_acl
+   logic                 core_rst_n_s1;
+   logic                 core_rst_n_s2;
+   logic [NUM_BANKS-1:0] bank_rst_n_s1;
++  logic                 east_err_next;   // combiner to STATUS.err_seen
+ 
+   acl_reset_sync u_core_reset_sync (
+     .clk       (clk),
+@@ -144,7 +145,8 @@ module bodrog_acl
      .rdb_ded   (rdb_ded),
      .cnt_take  (cnt_take),
      .cnt_sec   (cnt_sec),
 -    .cnt_ded   (cnt_ded)
 +    .cnt_ded   (cnt_ded),
-+    .east_err  (east_err)
++    .east_err_next (east_err_next)
    );
  
    // E0 INGRESS
+@@ -536,7 +538,8 @@ module bodrog_acl
+     .east_hit       (east_hit),
+     .east_err       (east_err),
+     .east_rule      (east_rule),
+-    .east_ctx       (east_ctx)
++    .east_ctx       (east_ctx),
++    .east_err_next  (east_err_next)
+   );
+ 
+   // TOP SCAN CHAINS

@@ -68,13 +68,32 @@ foreach gate $gates {
     error "spare $spare of gate $name drives no net"
   }
 
-  # A flop is timed at its data input, a gate through its output.
+  # A flop is timed at its data input, a gate through its output. The nets that its inputs tap
+  # carry a new load, so the paths through their drivers count too.
   if {$function eq "DFF"} {
-    set selection [list -to [get_pins $spare/D]]
+    set selections [list [list -to [get_pins $spare/D]]]
   } else {
-    set selection [list -through [get_pins -of_objects [get_cells $spare] -filter "direction==output"]]
+    set selections [list [list -through [get_pins -of_objects [get_cells $spare] -filter "direction==output"]]]
   }
-  set paths [find_timing_paths {*}$selection -path_delay $delay]
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    if {![$term isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    foreach driver [$net getITerms] {
+      if {[$driver isOutputSignal]} {
+        lappend selections [list -through [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]]
+      }
+    }
+  }
+  set paths {}
+  set selection [lindex $selections 0]
+  foreach candidate $selections {
+    foreach path [find_timing_paths {*}$candidate -path_delay $delay] {
+      if {[llength $paths] == 0 || [get_property $path slack] < [get_property [lindex $paths 0] slack]} {
+        set paths [list $path]
+        set selection $candidate
+      }
+    }
+  }
   if {[llength $paths] == 0} {
     puts $report [format "%s %s %s %s %s %s %s untimed - - %s %.1f" $design $mode $corner $check $name $function $spare \
       [$output getName] [wire_length $output]]
