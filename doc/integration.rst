@@ -6,6 +6,42 @@ for each forwarding pipeline, so the chip carries four. The block contains
 eight copies of the hardened bank partition ``acl_bank``, whose views are
 handed off too. The ports and their behaviour are in the interface document.
 
+Release 1.3
+-----------
+
+Release 1.3 changes two functions of the block (interface document,
+Revisions), both made in metal alone on release 1.2's layouts:
+
+- A row read (operation 0) that finds a double error now counts in its
+  bank's DED counter, so a scrub by row reads leaves a count in ``CNT_b``.
+- ``STATUS`` bit 4, ``err_seen``, is set by a result that leaves with
+  ``east_err`` and cleared only by the core reset. Its reset value is 0, so
+  ``STATUS`` still reads 0x00000000 after reset.
+
+No address, port, pin, outline or supply changes. The views of release 1.3
+against those of release 1.2 (``scripts/compare_views.py`` on the two
+releases' ``build/handoff`` folders, release 1.2 from its clean build):
+
+========================= =========================================================
+View                      Change from release 1.2
+========================= =========================================================
+Pin tables, both levels   equal
+Top abstract              equal
+Bank abstract             pins and outline equal; obstructions follow the patch's
+                          new wires inside the bank
+Top timing views          pins and arcs equal; largest change of any table value
+                          0.31 ps at SS, 0.20 ps at TT, 0.14 ps at FF (``east_err``
+                          clock to output)
+Bank timing views         pins and arcs equal; largest change 3.83 ps at SS, 3.23 ps
+                          at TT, 2.49 ps at FF (setup and hold of ``mnt_row[7]``)
+Mode constraints (top)    the port budgets count from ``beat_meta_e3[28]/CLK``, the
+                          register nearest the new mean clock arrival, where release
+                          1.2 named ``beat_meta_e5[15]/CLK``
+========================= =========================================================
+
+Software that must tell the two revisions apart uses the probe of the
+interface document's Revisions section, since ``ID`` reads the same.
+
 Hand-off views
 --------------
 
@@ -378,7 +414,7 @@ only, and the power and IR figures are therefore estimates.
 Test
 ----
 
-The block has full scan, with 44 chains, each in one clock domain and one
+The block has full scan but for the nine flops below, with 44 chains, each in one clock domain and one
 level:
 
 ======== ============================ ======== =============
@@ -397,6 +433,13 @@ functional mode both must be 0. The reset synchronizers' flops are left out
 of the chains and bypassed in test mode, and no chain ends on a
 synchronizer's first stage. ``make scan-shift`` shifts a pattern through
 every chain of both final netlists in simulation.
+
+The flops that release 1.3 added in metal are spare flops, whose scan pins
+stay tied low, so they are on no chain: ``spare_g02_dff_0`` in each of the
+eight banks (the row-read flag) and ``spare_g43_dff_0`` at the top
+(``err_seen``). Scan neither loads nor unloads them, and capture sees them
+as unknown, so the faults of their small cones are not covered. Both take
+the core reset through D, so the reset after test clears them.
 
 Abstracts
 ---------
