@@ -87,6 +87,10 @@ RELEASE_TOP := $(ECO)/bodrog_acl
 $(ECO)/sources.sum: $(wildcard rtl/*.sv tb/*.sv model/*.sv) $(ECO_SOURCE_PATCHES) FORCE
 	$(call content_sum,$(filter-out FORCE,$^))
 
+# The layouts and the synthesis of the changed RTL depend on the RTL alone, not on the bench.
+$(ECO)/rtl.sum: $(wildcard rtl/*.sv) eco/rtl.patch FORCE
+	$(call content_sum,$(filter-out FORCE,$^))
+
 $(ECO_SOURCES)/patched: $(ECO)/sources.sum
 	rm -rf $(ECO_SOURCES) && mkdir -p $(ECO_SOURCES)
 	cp -r rtl tb model $(ECO_SOURCES)/
@@ -114,14 +118,14 @@ eco-patch-check: $(ECO)/patches/acl_bank.eco $(ECO)/patches/bodrog_acl.eco
 
 # The changed RTL synthesized as the flow synthesizes each level, for the equivalence of the
 # sign-off's final netlist.
-$(ECO)/synth/acl_bank/acl_bank.v: $(ECO_SOURCES)/patched tools/synth.tcl $(ACL_BANK_SDC)
+$(ECO)/synth/acl_bank/acl_bank.v: $(ECO)/rtl.sum tools/synth.tcl $(ACL_BANK_SDC) | $(ECO_SOURCES)/patched
 	@mkdir -p $(@D)
 	SYNTH_TOP=acl_bank SYNTH_KEEP="acl_bank_pair acl_bank_merge" SYNTH_SOURCES="$(ECO_BANK_RTL)" \
 	  SYNTH_SDC=constraints/acl_bank_flow.sdc SYNTH_OUT=$(@D) taskset -c $(ECO_CPUS) env $(SYNTHESIZE) > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
 	@$(SYNTH_SUMMARY) $(@D)/synth.log
 
-$(ECO)/synth/bodrog_acl/bodrog_acl.v: $(ECO_SOURCES)/patched tools/synth_top.tcl $(TOP_SDC) constraints/bodrog_acl_flow.sdc \
-  $(T)/platform.stamp
+$(ECO)/synth/bodrog_acl/bodrog_acl.v: $(ECO)/rtl.sum tools/synth_top.tcl $(TOP_SDC) constraints/bodrog_acl_flow.sdc \
+  $(T)/platform.stamp | $(ECO_SOURCES)/patched
 	@mkdir -p $(@D)
 	SYNTH_TOP=bodrog_acl SYNTH_SOURCES="$(ECO_TOP_RTL)" SYNTH_SDC=constraints/bodrog_acl_flow.sdc \
 	  SYNTH_MACRO_LIBS=$(TOP_PLATFORM)/lib/NLDM/acl_bank.lib SYNTH_BLACKBOXES=acl_bank SYNTH_OUT=$(@D) \
@@ -133,11 +137,11 @@ eco-synth: $(ECO)/synth/acl_bank/acl_bank.v $(ECO)/synth/bodrog_acl/bodrog_acl.v
 
 # Bank: the patch on the released bank, then its views from the changed layout, as the bank's own
 # view stage writes them.
-$(ECO)/acl_bank.sum: eco/acl_bank.eco $(addprefix $(ACL_BANK_FINAL)/acl_bank,.odb .def) $(ECO)/sources.sum \
+$(ECO)/acl_bank.sum: eco/acl_bank.eco $(addprefix $(ACL_BANK_FINAL)/acl_bank,.odb .def) $(ECO)/rtl.sum \
   flow/eco_patch.tcl $(FLOW_COMMON) scripts/check_eco_base.py scripts/check_eco_nets.py $(EQUIVALENCE_JOB) FORCE
 	$(call content_sum,$(filter-out FORCE,$^))
 
-$(RELEASE_BANK)/acl_bank.odb: $(ECO)/acl_bank.sum $(ECO_SOURCES)/patched
+$(RELEASE_BANK)/acl_bank.odb: $(ECO)/acl_bank.sum | $(ECO_SOURCES)/patched
 	$(MAKE) --no-print-directory bank-metal-eco ECO_PATCH=eco/acl_bank.eco ECO_BASE=$(ACL_BANK_FINAL)/acl_bank.odb \
 	  ECO_OUT=$(RELEASE_BANK) ECO_RTL="$(ECO_BANK_RTL)"
 
@@ -166,12 +170,12 @@ $(ECO)/platform.sum: $(RELEASE_BANK)/acl_bank.lef $(RELEASE_BANK)/acl_bank_slow.
 $(ECO)/platform.stamp: $(ECO)/platform.sum
 	$(call top_platform,$(RELEASE_PLATFORM),$(RELEASE_BANK)/acl_bank.lef,$(RELEASE_BANK)/acl_bank_slow.lib,$(RELEASE_BANK)/acl_bank_fast.lib)
 
-$(ECO)/bodrog_acl.sum: eco/bodrog_acl.eco $(addprefix $(TOP_FINAL)/bodrog_acl,.odb .def) $(ECO)/sources.sum \
+$(ECO)/bodrog_acl.sum: eco/bodrog_acl.eco $(addprefix $(TOP_FINAL)/bodrog_acl,.odb .def) $(ECO)/rtl.sum \
   $(ECO)/platform.sum $(RELEASE_BANK)/acl_bank.gds flow/eco_patch.tcl $(TOP_COMMON) scripts/check_eco_base.py \
   scripts/check_eco_nets.py $(EQUIVALENCE_TOP_JOB) FORCE
 	$(call content_sum,$(filter-out FORCE,$^))
 
-$(RELEASE_TOP)/bodrog_acl.odb: $(ECO)/bodrog_acl.sum $(ECO)/platform.stamp
+$(RELEASE_TOP)/bodrog_acl.odb: $(ECO)/bodrog_acl.sum $(ECO)/platform.stamp | $(ECO_SOURCES)/patched
 	$(MAKE) --no-print-directory top-metal-eco ECO_PATCH=eco/bodrog_acl.eco ECO_BASE=$(TOP_FINAL)/bodrog_acl.odb \
 	  ECO_OUT=$(RELEASE_TOP) ECO_RTL="$(ECO_TOP_RTL)" ECO_PLATFORM=$(RELEASE_PLATFORM) ECO_PLATFORM_STAMP=$(ECO)/platform.stamp ECO_BANK_GDS=$(RELEASE_BANK)/acl_bank.gds
 
