@@ -173,7 +173,7 @@ resets run in four states from an unknown start.
    * - R10
      - ``STATUS`` read with P at E10-3, E10-2 and before E10-3, and reads in flight at a core reset or at ``presetn``
      - none
-     - Holds: the request reaches ``clk`` at C1 (first edge after P, or the next), ``reg_req`` is high from C1+2, ``reg_rdata`` takes the flag at C1+3, and the flag is set at E10+1. A read in flight at a core reset is refused, and ``presetn`` reaches neither the flag nor ``acl_regs``
+     - Holds: the request reaches ``clk`` at C1 (first edge after P, or the next), ``reg_req`` is high from C1+2, ``reg_rdata`` takes the flag at C1+3, and the flag is set at E10+1. A read in flight at a core reset is refused, and ``presetn`` reaches neither the flag nor ``acl_regs``. After this review the flag was moved to ``east_err``'s next value, which sets it at E10, so that the top's patch leaves the port net alone (runs/release_1_3.rst); the case was worked again with the flag at E10, and the window of the Error result flag section moved one ``clk`` edge earlier
      - bench ``apb`` and ``resets_apb``, accepting either value in the window
    * - R11
      - ``east_err`` from a protocol error and from a table's double error, ``east_err`` while ``east_valid`` is 0, and the reset cycle
