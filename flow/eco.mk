@@ -7,7 +7,7 @@
 ECO_CPUS ?= 3-6
 ECO_THREADS ?= 4
 
-.PHONY: bank-metal-eco top-metal-eco eco-sources eco-synth eco-bank-views release-layouts eco-timing eco-patch-check
+.PHONY: bank-metal-eco top-metal-eco eco-sources eco-synth eco-bank-views release-layouts eco-timing eco-patch-check eco-base-check
 
 # The stage runs on a copy of the base layout, since the level's flow may rewrite its final folder.
 # It is followed by the layout stream, the checks of the base layers and of the changed nets, and
@@ -110,6 +110,10 @@ $(ECO)/patches/acl_bank.eco: eco/write_patches.py eco/layout_nets.py $(ACL_BANK_
 	python3 eco/write_patches.py $(ACL_BANK_FINAL)/acl_bank.def $(TOP_FINAL)/bodrog_acl.def $(@D)
 
 $(ECO)/patches/bodrog_acl.eco: $(ECO)/patches/acl_bank.eco
+
+# The base layouts that the flow rebuilds against release 1.2's final DEF files (b37 and t29).
+eco-base-check: $(ACL_BANK_FINAL)/acl_bank.def $(TOP_FINAL)/bodrog_acl.def
+	sha256sum --check eco/base.sha256
 
 eco-patch-check: $(ECO)/patches/acl_bank.eco $(ECO)/patches/bodrog_acl.eco
 	diff -u eco/acl_bank.eco $(ECO)/patches/acl_bank.eco
