@@ -9,7 +9,10 @@ fewer tracks, as the router counts them, named in the record. Runs b19 to b31 ra
 of the flow at 4 threads. The worst paths of b21 and b23 are the scan
 enable's, which the flow then timed at 65% of the period. Trials C to X
 ran in a copy of the flow from t26's netlist (runs/clock_balance.rst has
-their clock figures).
+their clock figures). Rows at the ``eco`` stage are metal-only changes of a
+routed layout, timed on the ECO stage's own extraction: b37e and t29e are
+release 1.3's, and e1 to e7 the patches tried at the top before t29e, each
+on t29.
 
 ===== ============ ========== ============ ========= ========= ======= ========= ===== ============ ======================
 Run   Level        Stage      Commit       WNS (ps)  TNS (ps)  Hold    Overflow  DRC   Area (um2)   Record
@@ -92,4 +95,15 @@ U     bodrog_acl   trial      aim 193      n/a       n/a       n/a     n/a      
 X     bodrog_acl   trial      routed trim  n/a       n/a       n/a     n/a       n/a   n/a          clock_balance.rst
 t28   bodrog_acl   signoff    213e283      +68.0     0.0       +12.2   n/a       0     4,824.9      clock_balance.rst
 t29   bodrog_acl   signoff    e07e18a      +56.1     0.0       +7.2    n/a       0     4,794.5      clock_balance.rst
+b37e  acl_bank     eco        51f5960      +37.2     0.0       +10.6   n/a       0     n/a          release_1_3.rst
+e1    bodrog_acl   eco        1.1 trial    +1.4      0.0       +15.2   n/a       0     n/a          clock_balance.rst
+e2    bodrog_acl   eco        port tap     +5.0      0.0       +15.1   n/a       0     n/a          release_1_3.rst
+e3    bodrog_acl   eco        input b      +13.6     0.0       +15.1   n/a       0     n/a          release_1_3.rst
+e4    bodrog_acl   eco        OR gate      -2.0      -2.0      +15.1   n/a       0     n/a          release_1_3.rst
+e5    bodrog_acl   eco        AND5 B       +9.4      0.0       +15.1   n/a       0     n/a          release_1_3.rst
+e6    bodrog_acl   eco        AND5 C       +43.1     0.0       +15.1   n/a       0     n/a          release_1_3.rst
+e7    bodrog_acl   eco        copy flop    +43.1     0.0       -62.2   n/a       n/a   n/a          release_1_3.rst
+t29e  bodrog_acl   eco        6eff30b      +43.1     0.0       +15.1   n/a       0     n/a          release_1_3.rst
+b37e  acl_bank     signoff    3b3967d      +43.0     0.0       +12.0   n/a       0     1,639.3      release_1_3.rst
+t29e  bodrog_acl   signoff    3b3967d      +53.7     0.0       +8.8    n/a       0     4,794.5      release_1_3.rst
 ===== ============ ========== ============ ========= ========= ======= ========= ===== ============ ======================

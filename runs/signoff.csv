@@ -16,6 +16,23 @@ acl_bank,setup_slack_ns,0.042969
 acl_bank,synth_cells,8499
 acl_bank,timed_endpoints,8282
 acl_bank,wire_length_um,182494
+acl_bank_eco,bench_lookups_per_cycle,1
+acl_bank_eco,bench_result_latency_cycles,10
+acl_bank_eco,bench_workload_cycles,12809
+acl_bank_eco,bench_workload_end_ns,35103
+acl_bank_eco,bench_workload_start_ns,23049
+acl_bank_eco,cell_area_um2,1639.26
+acl_bank_eco,core_area_um2,17716.5
+acl_bank_eco,die_area_um2,17814.7
+acl_bank_eco,excepted_endpoints,4
+acl_bank_eco,exceptions,5
+acl_bank_eco,hold_slack_ns,0.011972
+acl_bank_eco,period_ns,0.941
+acl_bank_eco,power_mw,70.2329
+acl_bank_eco,setup_slack_ns,0.042968
+acl_bank_eco,synth_cells,8393
+acl_bank_eco,timed_endpoints,8284
+acl_bank_eco,wire_length_um,182593
 bodrog_acl,bench_lookups_per_cycle,1
 bodrog_acl,bench_result_latency_cycles,10
 bodrog_acl,bench_workload_cycles,12878
@@ -35,3 +52,22 @@ bodrog_acl,setup_slack_ns,0.056087
 bodrog_acl,synth_cells,16406
 bodrog_acl,timed_endpoints,28445
 bodrog_acl,wire_length_um,1.04075e+06
+bodrog_acl_eco,bench_lookups_per_cycle,1
+bodrog_acl_eco,bench_result_latency_cycles,10
+bodrog_acl_eco,bench_workload_cycles,12809
+bodrog_acl_eco,bench_workload_end_ns,35103
+bodrog_acl_eco,bench_workload_start_ns,23049
+bodrog_acl_eco,cell_area_um2,4794.49
+bodrog_acl_eco,core_area_um2,211044
+bodrog_acl_eco,die_area_um2,211044
+bodrog_acl_eco,excepted_endpoints,2710
+bodrog_acl_eco,exceptions,17
+bodrog_acl_eco,hold_slack_ns,0.00877
+bodrog_acl_eco,max_delays_ns,10.941
+bodrog_acl_eco,multicycles,3
+bodrog_acl_eco,period_ns,0.941
+bodrog_acl_eco,power_mw,582.734
+bodrog_acl_eco,setup_slack_ns,0.053714
+bodrog_acl_eco,synth_cells,16533
+bodrog_acl_eco,timed_endpoints,28447
+bodrog_acl_eco,wire_length_um,1.04123e+06
