@@ -159,3 +159,58 @@ The ECO netlist of each level is equivalent to the synthesized changed RTL
 incremental route is empty at both levels. Among the top's neighbours that
 moved are two clock trunk nets, ``clknet_2_0_0_clk`` and
 ``clknet_9_3__f_clk``, each within 2 um of a changed net.
+
+Sign-off of the changed layouts
+-------------------------------
+
+Each level's ECO configuration had a whole run with ``--record``, the bank
+first, since the top's ``levels`` check reads the bank's report. The top
+counts each bank at 70.24 mW, the bank's own 70.23 mW rounded up; a first
+top run with 70.23 mW made ``make ir-check`` fail, as it must when the
+top's analysis holds less than eight times the bank's power (``top's macro
+power 561.84 mW against 8 x 70.23 mW = 561.86 mW``), and was run again.
+
+============ =========================== ========= ========= ========= ====== ==========
+Level        Verdict                     Setup SS  Hold FF   Power     IR     frozen
+============ =========================== ========= ========= ========= ====== ==========
+acl_bank     OPEN on goals, 29 passed    +43.0 ps  +12.0 ps  70.23 mW  0.47%  0 changes
+bodrog_acl   OPEN on levels, 30 passed   +53.7 ps  +8.8 ps   582.81 mW 2.33%  0 changes
+============ =========================== ========= ========= ========= ====== ==========
+
+Setup and hold at the bank equal b37's. At the top the worst setup path is
+an input port path (``west_profile[2]`` to
+``u_ingress.beat_lane_select_e0[20]``) at +53.7 ps, against +56.1 ps in
+t29: the new flop on ``clknet_leaf_225_clk`` moved the mean clock arrival of
+the port registers, and the port budgets now count from
+``beat_meta_e3[28]`` instead of ``beat_meta_e5[15]``. Hold improved from
++7.2 to +8.8 ps. ``frozen`` found no change of ports, placement, base
+layers, pins, pin order or outline against the rebuilt release 1.2
+layouts, with 12 nets rerouted at the bank and 25 at the top. ``equiv``
+and ``rtl`` hold the ECO netlists to the changed RTL; in ``rtl`` 976 of
+the bank's 1,437 register next states and 8 of the top's 6,229 rest on 64
+random runs of 20,000 cycles rather than on a proof, as in release 1.2.
+The function checks ran on the release's sources: bench, gate-level
+simulation of the final netlists, coverage (bank 100% of lines and
+branches, top 100% of lines and 99.3% of branches, the test-mode arm of
+the reset synchronizer not taken) and mutants (30 of 30 and 20 of 20 at
+both levels, one equivalent mutant at the top replaced).
+
+Project checks
+--------------
+
+``make project-checks`` on the same layouts, before the top's second run
+(the IR sum failed as above; the other fourteen passed), and again after it:
+
+* Flat timing: +43.0 ps setup and +9.9 ps hold over both levels; the
+  per-placement table's worst boundary is +104.8 ps setup (``u_bank4``
+  return) and +16.7 ps hold (``u_bank1`` return), as in 1.2 within 1.1 ps.
+* Clock latency at SS: the top's registers, the west input registers left
+  out, 7.1 ps after the banks', skew 78.1 ps over every ``clk`` pin, 1,761
+  hold buffers at the top: as in t29.
+* IR sum: 1.19% VDD and 1.11% VSS, as in 1.2.
+* Spares: 4 of the bank's 192 gates used and 7 of the top's 720, the reach
+  of those left 22.1 um and 37.1 um, as before.
+* Shift clocks, scan shift through every chain of both levels, the bench and
+  its four-state runs, SLVT share (3.0% and 6.5%), hand-off views, changed
+  paths, the patches against their generator and the base layouts against
+  release 1.2: pass.

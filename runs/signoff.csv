@@ -66,7 +66,7 @@ bodrog_acl_eco,hold_slack_ns,0.00877
 bodrog_acl_eco,max_delays_ns,10.941
 bodrog_acl_eco,multicycles,3
 bodrog_acl_eco,period_ns,0.941
-bodrog_acl_eco,power_mw,582.734
+bodrog_acl_eco,power_mw,582.814
 bodrog_acl_eco,setup_slack_ns,0.053714
 bodrog_acl_eco,synth_cells,16533
 bodrog_acl_eco,timed_endpoints,28447

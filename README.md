@@ -10,52 +10,58 @@ at 1.0625 GHz as eight hardened bank partitions (`acl_bank`) around a top
 
 ![Routed top with its eight banks](runs/bodrog_acl_routed.png)
 
-**Status: SIGNOFF OPEN at both levels, on the bank's die-area goal alone.**
-The bank's whole sign-off run b37 is open only on its die-area goal
-(17,815 um2 against 14,900), and the top's whole run t29 passes every check
-but `levels`, which stays open while the bank's run is open.
-Both rows are in `signoff/pending`. The design is not signed off: only
-SIGNOFF PASS counts. The figures below are from runs b37 and t29, recorded
-in `runs/signoff.csv` at commit de1cfa9, with the flat and project checks
-of that commit on the same layouts. The clean build of release 1.2
-(commit de1cfa9) reproduced both layouts byte for byte and both verdicts. The bank was not rebuilt for release
-1.2: its flow gives b37 byte for byte.
+**Status: release 1.3, SIGNOFF OPEN at both levels, on the bank's die-area
+goal alone.** Release 1.3 changes two functions in metal alone on release
+1.2's layouts (see Release 1.3 below). The bank's whole sign-off run of its
+changed layout, b37e, is open only on its die-area goal (17,815 um2 against
+14,900), and the top's, t29e, passes every check but `levels`, which stays
+open while the bank's run is open. Both rows are in `signoff/pending`. The
+design is not signed off: only SIGNOFF PASS counts. The figures below are
+from runs b37e and t29e, recorded in `runs/signoff.csv` at commit @@RUNCOMMIT,
+with the project checks of that commit on the same layouts; b37 and t29 are
+release 1.2's layouts, which the flow rebuilds byte for byte as the base of
+the change.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C, 5% OCV | >= 0 at 941 ps | bank +43.0 ps, top +56.1 ps (func), +6.30 ns (shift) | b37, t29 |
-| Hold at FF | >= 0 | bank +12.0 ps, top +7.2 ps | b37, t29 |
-| Flat timing, both levels, both modes and corners | >= 0 | whole design +43.0 ps setup, +9.7 ps hold; worst boundary setup +105.9 ps and hold +16.7 ps over the eight placements (doc/integration.rst, Port budgets) | `make flat-timing` on b37 and t29 |
-| Result latency | <= 11 cycles | 10 in every run | bench, b37, t29 |
+| Core clock, setup at SS 0.63 V 100 C, 5% OCV | >= 0 at 941 ps | bank +43.0 ps, top +53.7 ps (func), +6.30 ns (shift) | b37e, t29e |
+| Hold at FF | >= 0 | bank +12.0 ps, top +8.8 ps | b37e, t29e |
+| Changed paths of release 1.3, both modes | >= +20 ps setup at SS, >= +5 ps hold at FF | worst +86.8 ps setup, +45.6 ps hold, over the 11 gates of both patches and the nets they tap | `make eco-timing` on b37e and t29e |
+| Flat timing, both levels, both modes and corners | >= 0 | whole design +43.0 ps setup, +9.9 ps hold; worst boundary setup +104.8 ps and hold +16.7 ps over the eight placements (doc/integration.rst, Port budgets) | `make flat-timing` on b37e and t29e |
+| Result latency | <= 11 cycles | 10 in every run | bench, b37e, t29e |
 | Bank vector to carry file | <= 9 cycles | 8 (E8) | plan |
-| Lookups per cycle, sustained | >= 1.0 | 1.0000 over 12,000 cycles | bench `workload` |
-| Bank die area (goal) | <= 14,900 um2 | 17,815 um2 (181.764 x 98.010 um), open | b37 |
+| Lookups per cycle, sustained | >= 1.0 | 1.0000 over 12,809 cycles | bench `workload` |
+| Bank die area (goal) | <= 14,900 um2 | 17,815 um2 (181.764 x 98.010 um), open | b37e |
 | Bank starting utilization | 53% | 24.8%, listed miss | b37 (floorplan check) |
-| Die aspect ratio | about 1.6:1 | 581.148 x 363.150 um, 1.600:1 | t29 |
-| Channels between partitions | <= 12 um | 11.964 um widest | t29 |
-| SLVT share | <= 35% of cells | bank 3.0%, top 6.5% | `make target-check` on b37 and t29 |
-| Static IR drop, bank | <= 0.5% | 0.47% | b37 |
-| Static IR drop, top | <= 2.5% | 2.33% VDD, 1.77% VSS, each bank at 70.24 mW | t29 |
-| IR drop, bank and top over it | <= 3% | worst 1.19% VDD (over g_bank7.u_bank7), 1.11% VSS (over u_bank0) | `make ir-check` on b37 and t29 |
-| Clock-pin slew at TT | <= 60 ps | bank 58.0 ps, top 45.5 ps | b37, t29 |
-| DRC | no class beyond a stock block's | none in either level, on the windows that the sign-off draws | b37, t29 |
-| Power at the workload | (reported) | bank 70.24 mW, top 582.8 mW with its eight banks (583.2 mW in t26) | b37, t29 |
-| Spare cells | groups of about a dozen, about 1.5% of placed cells, reach 25 um (bank) and 40 um (top) | bank 16 groups, 192 gates, 1.80%, 22.1 um; top 60 groups, 720 gates, 2.31%, 37.1 um | `make spare-check` on b37 and t29 |
-| Clock balance, flat, SS | top's registers less banks' registers within +/-10 ps (release 1.2) | +7.1 ps (the top's 436.8 ps without the west input registers, the banks' 429.7 ps); +56.7 ps in t26 (runs/clock_balance.rst) | `make clock-latency` on b37 and t29 |
-| Skew over every `clk` pin, flat, SS | <= 83.3 ps (release 1.2) | 78.1 ps (143.1 ps in t26) | `make clock-latency` on b37 and t29 |
-| Hold buffers at the top | <= 3,094 (release 1.2) | 1,761 (7,165 in t26), 534 in each bank, 6,033 over the design | `make clock-latency`, `make top-hold-report` |
-| Top cell area | <= 4,895 um2 (release 1.2) | 4,794.5 um2 (5,186.7 um2 in t26) | t29 |
-| Cells | about 85,000 synthesized (corrected planned size) | 84,398 after synthesis (bank 8,499 x 8, top 16,406); 116,340 placed (bank 10,650 x 8, top 31,140, with tap, fill, decap and spare cells left out) | b37, t29 |
+| Die aspect ratio | about 1.6:1 | 581.148 x 363.150 um, 1.600:1 | t29e |
+| Channels between partitions | <= 12 um | 11.964 um widest | t29e |
+| SLVT share | <= 35% of cells | bank 3.0%, top 6.5% | `make target-check` on b37e and t29e |
+| Static IR drop, bank | <= 0.5% | 0.47% | b37e |
+| Static IR drop, top | <= 2.5% | 2.33% VDD, 1.77% VSS, each bank at 70.24 mW | t29e |
+| IR drop, bank and top over it | <= 3% | worst 1.19% VDD (over g_bank7.u_bank7), 1.11% VSS (over u_bank0) | `make ir-check` on b37e and t29e |
+| Clock-pin slew at TT | <= 60 ps | bank 58.0 ps, top 45.5 ps | b37e, t29e |
+| DRC | no class beyond a stock block's | none in either level, on the windows that the sign-off draws | b37e, t29e |
+| Power at the workload | (reported) | bank 70.23 mW, top @@TOPPOWER mW with its eight banks | b37e, t29e |
+| Spare cells | groups of about a dozen, about 1.5% of placed cells, reach 25 um (bank) and 40 um (top) | bank 16 groups, 192 gates, 4 used, reach of the 188 left 22.1 um; top 60 groups, 720 gates, 7 used, reach of the 713 left 37.1 um | `make spare-check` on b37e and t29e |
+| Clock balance, flat, SS | top's registers less banks' registers within +/-10 ps (release 1.2) | +7.1 ps (the top's 436.8 ps without the west input registers, the banks' 429.7 ps) | `make clock-latency` on b37e and t29e |
+| Skew over every `clk` pin, flat, SS | <= 83.3 ps (release 1.2) | 78.1 ps | `make clock-latency` on b37e and t29e |
+| Hold buffers at the top | <= 3,094 (release 1.2) | 1,761, 534 in each bank, 6,033 over the design | `make clock-latency` on b37e and t29e |
+| Top cell area | <= 4,895 um2 (release 1.2) | 4,794.5 um2 | t29e |
+| Cells | about 85,000 synthesized (corrected planned size) | 83,623 at both levels in the final netlists (bank 8,388 x 8, top 16,519); 118,784 placed (bank 10,858 x 8, top 31,920, with tap, fill and decap cells left out and the spare cells, 208 a bank and 780 at the top, counted) | b37e, t29e |
 
 ## What is closed and what is open
 
-Closed: the specification (`doc/interface.rst`), the plan (`doc/plan.rst`),
-the design review (`doc/design_review.rst`), the full RTL at eight banks, the
-testbench with its ten runs, both levels routed to GDS with no router
+Closed: the specification (`doc/interface.rst`, revision 1.3), the plan
+(`doc/plan.rst`), the design review (`doc/design_review.rst`, with the
+review of revision 1.3 and its patches), the full RTL at eight banks with the
+release's RTL patch, the testbench with its ten runs and the release's bench
+patch, both levels routed to GDS with no router
 violation, spare cells at both levels (`make spare-check`), the metal-only
-ECO stage (`make bank-metal-eco`, `make top-metal-eco`) with its three checks,
+ECO stage (`make bank-metal-eco`, `make top-metal-eco`) with its three checks
+and release 1.3's patches on both levels (`make release-layouts`, `make
+eco-timing`),
 the balance of the top's clock tree against the banks' (runs/clock_balance.rst,
 `make clock-latency`), the hand-off views of both levels (`make handoff`, checked by `make
 handoff-check`), the pin tables, the flat timing reports and the integration
@@ -63,8 +69,9 @@ notes (`doc/integration.rst`). Every sign-off check of both levels passes but
 the bank's die-area goal and the top's `levels` check that follows it; the
 project's own checks pass on the same layouts (`make project-checks`: flat
 timing, clock latency, shift clocks, testbench, four-state runs, scan shift at
-both levels, targets, the IR sum, the bump sources, spare cells and the
-hand-off views).
+both levels, targets, the IR sum, the bump sources, spare cells, the
+hand-off views, the changed paths, the patches against their generator and
+the base layouts against release 1.2).
 
 Open, each listed in `signoff/pending` with its figure:
 - The bank's die-area goal: 17,815 um2 against 14,900. Three floorplan ideas
@@ -89,12 +96,27 @@ counts 0 at both levels (1,920 at the top before, seen failing), and the
 sign-off's figures did not move (runs/shift_clock_gates.rst).
 
 Known weaknesses, not failures:
-- The mutation checks leave survivors that the testbench cannot reach in its
-  40-second budget: at the bank, `bank_rst_n` stuck at 1 in the reset of
-  `read_e4`, which no port of the top can see (runs/bank_signoff.rst); at the
-  top, two faults in ECC decoders of banks other than bank 0, whose
-  double-error sweep covers bank 0 only (about 21 s more for all 64 SRAMs).
-  The bars are met at both levels.
+- The mutation checks of release 1.3 catch 30 of 30 and 20 of 20 mutants at
+  both levels. Of release 1.2's survivors, the decoder fault of bank 6 is
+  caught, since the double-error sweep now runs in every SRAM of every bank,
+  but in banks 1 to 7 it covers a quarter of the syndromes of each SRAM
+  (all of them would take about 13 s more than the 40-second budget
+  leaves), so a fault of that class there is caught about one time in
+  four. The single-error sweep and the raw-read checks still run in one
+  bank. `bank_rst_n` stuck at 1 in the reset of the bank's E4 flags is not
+  caught: it changes them for the first edge of a reset only, which no port
+  of the top can show for a reset of the specified length (runs/bench_1_3.rst,
+  with the argument and the run of the fault put in by hand).
+- The bench's ten runs take 28 to 31 s of their 40 s budget on a quiet
+  machine; one build under heavy load took 39.7 s.
+- The review of release 1.3 left four moderate findings, answered in the
+  specification and not by a bench run: a `CNT_b` read cut by the APB reset
+  may clear its counts without returning them (R1), the error flag's cause
+  needs totals kept by software (R2), the read window while the slave leaves
+  the APB reset (R3), and `ID` does not tell 1.3 from 1.2, for which the
+  specification gives a probe (R4).
+- The nine flops that release 1.3 added (one in each bank, one at the top)
+  are spares, which are on no scan chain (doc/integration.rst, Test).
 - The IR drop is close to its limits: the bank's 0.47% of its 0.5% share
   and the top's 2.33% of 2.5% (t28, before the west registers' clock leaves
   were spread, read 2.54% and failed).
@@ -107,14 +129,18 @@ Known weaknesses, not failures:
 - The tree builder, asked for a latency on some registers, delayed the
   others and left the banks' pins behind (runs/clock_balance.rst, with the
   case); the flow no longer asks it for latencies.
-- Hold at FF at the top fell from +12.9 to +7.2 ps, on a west input.
+- Hold at FF at the top is +8.8 ps (t29e; +7.2 ps in t29), on a west input.
+- The top's setup at SS fell from +56.1 to +53.7 ps on a west input port:
+  the new flop moved the mean clock arrival of the port registers, so the
+  port budgets count from another register (doc/integration.rst, Release 1.3).
 - The west input registers are clocked ahead on purpose and are listed
   under `[[timing.offset]]` in the top's sign-off configuration, so that
   the limit on port registers holds the others alone.
-- The top's spare groups keep every row point within 40 um, and a tap on a
-  weakly driven net 30 um or more from a group can cost a path tens of
-  picoseconds (runs/eco_trial.rst); the trial patch taps strong nets, and on
-  t29 it leaves +1.4 ps on the changed flop's own path (runs/clock_balance.rst).
+- The top's spare groups keep every row point within 40 um, and each spare
+  gate placed on an existing path cost that path 50 to 150 ps in release
+  1.3's tries at the top (runs/release_1_3.rst): the released patch takes
+  its term in at an input with 213 ps of slack, and the first patches, which
+  passed the old next value through two spares, kept only +1.4 to +13.6 ps.
 - The DRC deck runs on the windows that the sign-off draws (a fifth of each
   level), and the bank's strap resistance between the top's M6 crossings is
   counted at neither level (about 0.1%, runs/top_ir.rst).
@@ -123,11 +149,52 @@ Known weaknesses, not failures:
 
 Both levels carry spare cells, and `make bank-metal-eco` and `make
 top-metal-eco` apply a netlist patch of the project's own format to a copy
-of the released routed database in metal alone, then check the base layers,
-the changed nets and the equivalence of the ECO netlist with the changed RTL
-(doc/integration.rst, Metal-only ECOs). A trial change at each level, made in
-a copy of the project and not released, passed all three checks and its
-whole sign-off run: the bank's change (a row read that finds a double error counts in the DED counter) took three NAND2 and INV gates and a flop from one group and added 99 um of wire; the top's (`STATUS.err_seen`) took six gates and a flop from three groups and added 697 um. Both whole runs ended as the released layouts' did (bank OPEN on its goal, top OPEN on `levels`), with the same setup and hold, clean DRC and no change of ports, placement or base layers (runs/eco_trial.rst).
+of a routed database in metal alone, then check the base layers, the
+changed nets and the equivalence of the ECO netlist with the changed RTL
+(doc/integration.rst, Metal-only ECOs). Release 1.3 is made this way
+(runs/release_1_3.rst). The frozen RTL in `rtl/`, with the scripts, rebuilds
+release 1.2's layouts; `eco/` holds the release's RTL and bench patches,
+which make applies to a copy of the sources in `build/eco/src`, and the two
+netlist patches with their generator. The ECO configurations
+`signoff/acl_bank_eco.toml` and `signoff/bodrog_acl_eco.toml` judge the
+changed layouts with the same limits and a `[frozen]` table against the
+rebuilt base; `signoff/acl_bank.toml` and `signoff/bodrog_acl.toml` are
+release 1.2's and are not run for 1.3.
+
+## Release 1.3
+
+Release 1.3 is commit @@RELCOMMIT. It makes the two functions of revision
+1.3 of the interface in metal alone on release 1.2's layouts, b37 and t29,
+which the flow rebuilds byte for byte (`make eco-base-check`):
+
+- For software: a row read (operation 0) that finds a double error counts
+  in its bank's DED counter, so a scrub leaves a count in `CNT_b`; raw reads
+  and single errors stay uncounted. `STATUS` bit 4, `err_seen`, is set at
+  the edge that presents a result with `east_err` and cleared only by the
+  core reset; the specification gives its read window and what software
+  must do (interface document, Error counters and Error result flag). `ID`
+  reads as in 1.2, and the Revisions section gives a probe that tells them
+  apart.
+- For integration: no port, pin, outline or supply changes. The pin tables
+  and the top's abstract are unchanged, the top's timing arcs move by
+  0.31 ps at most and the bank's by 3.83 ps, and the top's mode constraints
+  count the port budgets from another register (doc/integration.rst,
+  Release 1.3). The nine new flops are on no scan chain.
+
+| Level | Patch | Spares | Checks |
+|---|---|---|---|
+| acl_bank | row-read flag and the DED step's OR: 3 gates and a flop | group 02 | base layers equal (35,099 components), 12 changed nets (2 neighbours moved within 2 um), equivalent to the changed RTL |
+| bodrog_acl | `err_seen` from `east_err`'s next value, carried across the die by two BUFs, and its term at an AND5 input with 213 ps of slack: 6 gates and a flop | groups 28, 43, 29, 57 | base layers equal (264,530 components), 25 changed nets (8 neighbours moved within 2 um), equivalent to the changed RTL |
+
+Every changed path has at least +86.8 ps of setup at SS and +45.6 ps of
+hold at FF in both modes (`make eco-timing`), where release 1.2's trial
+patch left +1.4 ps; eight patches were tried at the top, and the record
+gives each with what limited it (runs/release_1_3.rst). The whole runs b37e
+and t29e end as 1.2's did: bank SIGNOFF OPEN on its goal alone (29 passed),
+top SIGNOFF OPEN on `levels` alone (30 passed), each with `[frozen]`
+finding no change of ports, placement, base layers, pins or outline.
+
+@@CLEANBUILD
 
 ## Release 1.2
 
@@ -254,6 +321,10 @@ the project's sign-off, and only SIGNOFF PASS counts as signed off.
 | `make spare-check` | count, mix, reach, ties and open outputs of the spare cells at both levels |
 | `make shift-clock-check` | register clock pins without a rising edge in `shift`, at both levels and corners |
 | `make bank-metal-eco ECO_PATCH=...`, `make top-metal-eco ECO_PATCH=...` | a metal-only ECO from a patch, on a copy of the released layout, with its checks |
-| `make signoff` | both levels' views and whole sign-off runs, then the project's own checks |
+| `make eco-sources` | the release's sources in `build/eco/src`: the frozen RTL, model and bench with the patches of `eco/` |
+| `make release-layouts` | release 1.2's layouts rebuilt and changed by both netlist patches in `build/eco/`, with the changed RTL synthesized |
+| `make eco-timing` | each patch gate's paths, and those of the nets it taps, in both modes, setup at SS and hold at FF |
+| `make eco-patch-check`, `make eco-base-check` | the committed patches against their generator; the rebuilt base layouts against release 1.2's |
+| `make signoff` | the base layouts, both patches, both levels' views and whole sign-off runs of the changed layouts, then the project's own checks |
 
 `build/` is where everything is built; it may be a link to a larger disk.
