@@ -105,5 +105,5 @@ e6    bodrog_acl   eco        AND5 C       +43.1     0.0       +15.1   n/a      
 e7    bodrog_acl   eco        copy flop    +43.1     0.0       -62.2   n/a       n/a   n/a          release_1_3.rst
 t29e  bodrog_acl   eco        6eff30b      +43.1     0.0       +15.1   n/a       0     n/a          release_1_3.rst
 b37e  acl_bank     signoff    3b3967d      +43.0     0.0       +12.0   n/a       0     1,639.3      release_1_3.rst
-t29e  bodrog_acl   signoff    3b3967d      +53.7     0.0       +8.8    n/a       0     4,794.5      release_1_3.rst
+t29e  bodrog_acl   signoff    b175c68      +53.7     0.0       +8.8    n/a       0     4,794.5      release_1_3.rst
 ===== ============ ========== ============ ========= ========= ======= ========= ===== ============ ======================

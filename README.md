@@ -17,7 +17,7 @@ changed layout, b37e, is open only on its die-area goal (17,815 um2 against
 14,900), and the top's, t29e, passes every check but `levels`, which stays
 open while the bank's run is open. Both rows are in `signoff/pending`. The
 design is not signed off: only SIGNOFF PASS counts. The figures below are
-from runs b37e and t29e, recorded in `runs/signoff.csv` at commit @@RUNCOMMIT,
+from runs b37e and t29e, recorded in `runs/signoff.csv` at commit b175c68,
 with the project checks of that commit on the same layouts; b37 and t29 are
 release 1.2's layouts, which the flow rebuilds byte for byte as the base of
 the change.
@@ -43,7 +43,7 @@ the change.
 | IR drop, bank and top over it | <= 3% | worst 1.19% VDD (over g_bank7.u_bank7), 1.11% VSS (over u_bank0) | `make ir-check` on b37e and t29e |
 | Clock-pin slew at TT | <= 60 ps | bank 58.0 ps, top 45.5 ps | b37e, t29e |
 | DRC | no class beyond a stock block's | none in either level, on the windows that the sign-off draws | b37e, t29e |
-| Power at the workload | (reported) | bank 70.23 mW, top @@TOPPOWER mW with its eight banks | b37e, t29e |
+| Power at the workload | (reported) | bank 70.23 mW, top 582.8 mW with its eight banks (582.8 mW in t29) | b37e, t29e |
 | Spare cells | groups of about a dozen, about 1.5% of placed cells, reach 25 um (bank) and 40 um (top) | bank 16 groups, 192 gates, 4 used, reach of the 188 left 22.1 um; top 60 groups, 720 gates, 7 used, reach of the 713 left 37.1 um | `make spare-check` on b37e and t29e |
 | Clock balance, flat, SS | top's registers less banks' registers within +/-10 ps (release 1.2) | +7.1 ps (the top's 436.8 ps without the west input registers, the banks' 429.7 ps) | `make clock-latency` on b37e and t29e |
 | Skew over every `clk` pin, flat, SS | <= 83.3 ps (release 1.2) | 78.1 ps | `make clock-latency` on b37e and t29e |
@@ -163,7 +163,7 @@ release 1.2's and are not run for 1.3.
 
 ## Release 1.3
 
-Release 1.3 is commit @@RELCOMMIT. It makes the two functions of revision
+Release 1.3 is the commit that adds this section. It makes the two functions of revision
 1.3 of the interface in metal alone on release 1.2's layouts, b37 and t29,
 which the flow rebuilds byte for byte (`make eco-base-check`):
 
@@ -194,7 +194,8 @@ and t29e end as 1.2's did: bank SIGNOFF OPEN on its goal alone (29 passed),
 top SIGNOFF OPEN on `levels` alone (30 passed), each with `[frozen]`
 finding no change of ports, placement, base layers, pins or outline.
 
-@@CLEANBUILD
+The clean build of the release from a fresh clone is recorded in
+runs/release.rst.
 
 ## Release 1.2
 
