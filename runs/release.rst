@@ -1,3 +1,51 @@
+Release 1.3 clean build
+=======================
+
+A fresh clone of commit 587dc0e (the commit that adds release 1.3 to the
+README, after the records of b37e and t29e), with build/ a link to an
+empty folder, ran in order:
+
+1. ``make signoff``: both levels from the frozen RTL to release 1.2's
+   layouts, both netlist patches with their checks, the changed bank's views,
+   each level's hand-off views, the whole sign-off run of each ECO
+   configuration, then ``make project-checks``. It ended with exit 0
+   after 2,527 s (42 minutes) on this machine's 15 cores.
+2. ``make handoff``: exit 0 in 3 s; every view was already built by step 1.
+3. ``signoff run signoff/acl_bank_eco.toml --release`` and the same for
+   ``bodrog_acl_eco``, each with its own output folder (308 s and 1,318 s).
+
+=============================== ============================================
+Step                            Outcome
+=============================== ============================================
+Bank, whole run                 SIGNOFF OPEN, 29 passed, open: goals
+Top, whole run                  SIGNOFF OPEN, 30 passed, open: levels
+Record checks                   both pass: every figure within its bound of
+                                runs/signoff.csv (b37e, t29e)
+Project checks                  15 passed, 0 failed (flat timing, clock
+                                latency, shift clocks, testbench, four-state
+                                runs, scan shift at both levels, targets, IR
+                                sum, bump sources, spare cells, hand-off
+                                views, changed paths, patches against their
+                                generator, base layouts against release 1.2)
+Bank, release run               SIGNOFF FAIL, 30 passed, failed: goals
+Top, release run                SIGNOFF FAIL, 31 passed, failed: levels
+=============================== ============================================
+
+The clean build's base layouts are b37's and t29's final DEF files byte for
+byte, and its changed layouts are b37e's and t29e's. Their streams equal
+those of b37e and t29e but for the dates in the library and structure
+headers. The clone had no lock folder beside it while ``make signoff`` ran,
+so its two whole runs give ``lock`` as not applicable and count the record
+check among the passed; the lock folder was put beside it before the
+release runs, which passed ``lock``. The bench's ten runs took 29.9 s in
+the project checks (``ecc`` 18.0 s).
+
+Release 1.2 was built again beside it from a fresh clone of de1cfa9 with an
+empty build folder, with ``make top-gds`` (both levels from RTL to GDS), in
+242 s. Its final DEF files are those of b37 and t29 byte for byte, which
+are also the base layouts of the release 1.3 build. Its sign-off runs were
+not repeated.
+
 Release 1.2 clean build
 =======================
 

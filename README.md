@@ -163,7 +163,7 @@ release 1.2's and are not run for 1.3.
 
 ## Release 1.3
 
-Release 1.3 is the commit that adds this section. It makes the two functions of revision
+Release 1.3 is commit 587dc0e. It makes the two functions of revision
 1.3 of the interface in metal alone on release 1.2's layouts, b37 and t29,
 which the flow rebuilds byte for byte (`make eco-base-check`):
 
@@ -194,8 +194,25 @@ and t29e end as 1.2's did: bank SIGNOFF OPEN on its goal alone (29 passed),
 top SIGNOFF OPEN on `levels` alone (30 passed), each with `[frozen]`
 finding no change of ports, placement, base layers, pins or outline.
 
-The clean build of the release from a fresh clone is recorded in
-runs/release.rst.
+Its clean build (runs/release.rst) ran `make signoff`, `make handoff` and a
+release run of each level from a fresh clone with an empty build folder:
+
+| Step | Outcome |
+|---|---|
+| `make signoff` (42 minutes) | exit 0; base layouts equal to b37 and t29, changed layouts equal to b37e and t29e (final DEF files byte for byte); bank SIGNOFF OPEN (29 passed, open: goals), top SIGNOFF OPEN (30 passed, open: levels); record checks match runs/signoff.csv; project checks 15 of 15 |
+| `make handoff` | exit 0, every view of both levels |
+| `signoff run --release`, bank | SIGNOFF FAIL: goals (die area 17,815 um2 against 14,900); the other 30 checks pass |
+| `signoff run --release`, top | SIGNOFF FAIL: levels (the bank's run is not PASS); the other 31 checks pass |
+
+Release 1.2 was built again from a fresh clone of de1cfa9 and gave its
+final DEF files byte for byte; its sign-off runs were not repeated.
+
+Against the requirements' exit criteria, as in the earlier releases:
+criterion 1 (sign-off passes at both levels) is **missed**, by the bank's
+die-area goal alone; flat timing across both levels is clean in both modes
+and at both corners (+43.0 ps setup, +9.9 ps hold). Criterion 2 (the flat
+per-placement table non-negative) and criterion 3 (the same latency to
+every bank, one lookup a cycle) are met.
 
 ## Release 1.2
 
