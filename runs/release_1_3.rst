@@ -154,8 +154,8 @@ bodrog_acl   6+1   28, 43, 29, 57               264,530 equal     25: 13 of the 
                                                                   4 ties, 8 moved within 2 um
 ============ ===== ============================ ================= =========================
 
-The ECO netlist of each level is equivalent to the synthesized changed RTL
-(``Verdict: EQUIVALENT``), and the router's DRC report after the
+The equivalence check proves the ECO netlist of each level equal to the
+synthesized changed RTL, and the router's DRC report after the
 incremental route is empty at both levels. Among the top's neighbours that
 moved are two clock trunk nets, ``clknet_2_0_0_clk`` and
 ``clknet_9_3__f_clk``, each within 2 um of a changed net.
