@@ -13,6 +13,7 @@ SIM_MODELS := model/fakeram_256x128.sv model/asap7_cells.sv
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/sram_trial/trial.mk
 include flow/top.mk
 include flow/eco.mk
 include flow/handoff.mk

@@ -1,0 +1,12 @@
+# Trial of turned SRAMs: global and detailed routing of every signal pin, the clock included
+# without a tree, since the trial judges pin access and supply, not timing.
+source [file join [file dirname [info script]] .. common.tcl]
+
+load_stage 3_place
+set_layers
+
+global_route -congestion_report_file $build/4_route_congestion.rpt -verbose
+detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
+  -output_drc $build/4_route_drc.rpt -verbose 1
+
+save_stage 4_route

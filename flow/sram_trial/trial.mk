@@ -1,0 +1,45 @@
+# Trial of turned SRAMs: two facing pairs around one channel, through detailed routing, with the
+# grid check and an IR estimate. Included by the top Makefile after flow/flow.mk.
+
+TRIAL_BUILD ?= build/sram_trial
+TR := $(TRIAL_BUILD)
+TRIAL_SETTINGS = flow/sram_trial/settings.tcl
+TRIAL_RTL := rtl/acl_pkg.sv rtl/acl_ecc_dec.sv rtl/acl_bank_pair.sv rtl/acl_sram.sv flow/sram_trial/sram_trial.sv
+TRIAL_CPUS ?= 11-14
+TRIAL_THREADS ?= 4
+TRIAL_STAGE = FLOW_BUILD=$(TR) FLOW_SETTINGS=$(TRIAL_SETTINGS) FLOW_NETLIST=$(TR)/synth/sram_trial.v \
+  taskset -c $(TRIAL_CPUS) env $(subst THREADS=$(THREADS),THREADS=$(TRIAL_THREADS),$(RUN_STAGE))
+TRIAL_COMMON = flow/common.tcl $(TRIAL_SETTINGS) flow/sram_trial/sram_trial.sdc
+
+.PHONY: sram-trial
+
+$(TR)/synth.sum: $(TRIAL_RTL) tools/synth.tcl flow/sram_trial/sram_trial.sdc FORCE
+	$(call content_sum,$(filter-out FORCE,$^))
+
+$(TR)/synth/sram_trial.v: $(TR)/synth.sum
+	@mkdir -p $(@D)
+	SYNTH_TOP=sram_trial SYNTH_SOURCES="$(TRIAL_RTL)" SYNTH_SDC=flow/sram_trial/sram_trial.sdc SYNTH_OUT=$(TR)/synth \
+	  $(SYNTHESIZE) > $(TR)/synth/synth.log 2>&1 || (tail -20 $(TR)/synth/synth.log; exit 1)
+	@$(SYNTH_SUMMARY) $(TR)/synth/synth.log
+
+# $(call trial_stage,name,script,input)
+define trial_stage
+$(TR)/$(1).sum: $(3) $(2) $(TRIAL_COMMON) FORCE
+	$$(call content_sum,$$(filter-out FORCE,$$^))
+
+$(TR)/$(1).odb: $(TR)/$(1).sum
+	$(TRIAL_STAGE) $(2) > $(TR)/$(1).log 2>&1 || (tail -30 $(TR)/$(1).log; exit 1)
+endef
+
+$(eval $(call trial_stage,1_floorplan,flow/sram_trial/floorplan.tcl,$(TR)/synth/sram_trial.v))
+$(eval $(call trial_stage,2_pdn,flow/sram_trial/pdn.tcl,$(TR)/1_floorplan.odb))
+$(eval $(call trial_stage,3_place,flow/sram_trial/place.tcl,$(TR)/2_pdn.odb))
+$(eval $(call trial_stage,4_route,flow/sram_trial/route.tcl,$(TR)/3_place.odb))
+$(eval $(call trial_stage,5_report,flow/sram_trial/report.tcl,$(TR)/4_route.odb))
+
+$(TR)/5_report.png: $(TR)/5_report.odb flow/image.tcl
+	IMAGE_DEF=$(TR)/4_route.def IMAGE_FILE=$@ IMAGE_RESOLUTION=0.1 FLOW_SETTINGS=$(TRIAL_SETTINGS) \
+	  $(DRAW_LAYOUT) flow/image.tcl > $(TR)/5_image.log 2>&1 || (tail -20 $(TR)/5_image.log; exit 1)
+
+sram-trial: $(TR)/5_report.odb
+	@grep -E "^(Outline|Alignment|Grid|Pins|Straps|IR|Route)" $(TR)/1_floorplan.log $(TR)/2_pdn.log $(TR)/4_route.log $(TR)/5_report.log
