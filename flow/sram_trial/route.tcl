@@ -1,9 +1,15 @@
 # Trial of turned SRAMs: global and detailed routing of every signal pin, the clock included
-# without a tree, since the trial judges pin access and supply, not timing.
+# without a tree, since the trial judges pin access and supply, not timing. A variant may lay
+# the ways into the SRAM pins by hand first.
 source [file join [file dirname [info script]] .. common.tcl]
 
 load_stage 3_place
 set_layers
+
+if {$pin_access ne "router"} {
+  source [file join [file dirname [info script]] pin_stubs.tcl]
+  add_pin_stubs $pin_access $pin_stub_reach
+}
 
 global_route -congestion_report_file $build/4_route_congestion.rpt -verbose
 detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \

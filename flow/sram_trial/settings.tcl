@@ -27,6 +27,15 @@ set min_clock_routing_layer M4
 set routing_adjustment 0.25
 set layer_adjustments {M3 0.10 M5 0.10}
 
+# PIN ACCESS
+# "router": the router finds its own way into each SRAM pin. "via" and "stub" lay one by hand
+# first (flow/sram_trial/pin_stubs.tcl); the stub runs this far out across the pin edge.
+set pin_access router
+if {[info exists ::env(TRIAL_PIN_ACCESS)] && $::env(TRIAL_PIN_ACCESS) ne ""} {
+  set pin_access $::env(TRIAL_PIN_ACCESS)    ;# a variant's access, from make's command line
+}
+set pin_stub_reach 0.096
+
 # POWER GRID
 # Channel: M1 and M2 rails, M5 straps between the keep-outs. SRAM rows: M5 straps over chosen M4
 # supply stripes of the turned macro, with V4 along the overlap. M6 straps, standing for the top's,
@@ -35,7 +44,7 @@ set strap_width 0.12
 set channel_strap_pitch 10.8             ;# VDD and VSS pair, M5, in the channel
 set channel_strap_offset 1.05
 set sram_strap_stride 8                  ;# every eighth stripe of each net gets an M5 strap
-if {[info exists ::env(TRIAL_STRAP_STRIDE)]} {
+if {[info exists ::env(TRIAL_STRAP_STRIDE)] && $::env(TRIAL_STRAP_STRIDE) ne ""} {
   set sram_strap_stride $::env(TRIAL_STRAP_STRIDE)  ;# a variant's stride, from make's command line
 }
 set top_strap_layer M6

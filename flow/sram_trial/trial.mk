@@ -9,7 +9,17 @@ TRIAL_CPUS ?= 11-14
 TRIAL_THREADS ?= 4
 TRIAL_STAGE = FLOW_BUILD=$(TR) FLOW_SETTINGS=$(TRIAL_SETTINGS) FLOW_NETLIST=$(TR)/synth/sram_trial.v \
   taskset -c $(TRIAL_CPUS) env $(subst THREADS=$(THREADS),THREADS=$(TRIAL_THREADS),$(RUN_STAGE))
-TRIAL_COMMON = flow/common.tcl $(TRIAL_SETTINGS) flow/sram_trial/sram_trial.sdc
+TRIAL_COMMON = flow/common.tcl $(TRIAL_SETTINGS) flow/sram_trial/sram_trial.sdc $(TR)/variant.txt
+
+# Variants, each in a build folder of its own (TRIAL_BUILD): TRIAL_STRAP_STRIDE strap every Nth
+# supply stripe of the SRAMs, TRIAL_PIN_ACCESS via or stub lays the ways into their pins by hand.
+# The variant's values are an input of every stage, so that a change of them redoes the layout.
+export TRIAL_STRAP_STRIDE TRIAL_PIN_ACCESS
+
+$(TR)/variant.txt: FORCE
+	@mkdir -p $(@D)
+	@echo "stride=$(TRIAL_STRAP_STRIDE) access=$(TRIAL_PIN_ACCESS)" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 .PHONY: sram-trial
 
@@ -34,7 +44,7 @@ endef
 $(eval $(call trial_stage,1_floorplan,flow/sram_trial/floorplan.tcl,$(TR)/synth/sram_trial.v))
 $(eval $(call trial_stage,2_pdn,flow/sram_trial/pdn.tcl,$(TR)/1_floorplan.odb))
 $(eval $(call trial_stage,3_place,flow/sram_trial/place.tcl,$(TR)/2_pdn.odb))
-$(eval $(call trial_stage,4_route,flow/sram_trial/route.tcl,$(TR)/3_place.odb))
+$(eval $(call trial_stage,4_route,flow/sram_trial/route.tcl,$(TR)/3_place.odb flow/sram_trial/pin_stubs.tcl))
 $(eval $(call trial_stage,5_report,flow/sram_trial/report.tcl,$(TR)/4_route.odb))
 
 $(TR)/5_report.png: $(TR)/5_report.odb flow/image.tcl
