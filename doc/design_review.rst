@@ -185,3 +185,43 @@ resets run in four states from an unknown start.
      - none
      - Holds as algebra: the NAND2 of the inverted flags is ``lookup_e4 | row_read_e4`` at the only pin where ``lookup_e4`` enters the DED cone, the pairs being kept as hierarchy, and the OAI21 and inverter give ``x & !T`` at ``_24053_``. It also needs ``_24053_`` to drive only ``_24054_`` and the tapped OA211 to feed only the DED registers, which neither generator checks and only the stage's equivalence check covers
      - ECO stage equivalence at both levels
+
+Release 2.0 plan: the bank turned a quarter
+-------------------------------------------
+
+The plan for release 2.0 turns the bank's SRAMs a quarter, their pin edges
+along the rows, in four rows of two facing across two logic channels (doc/plan.rst,
+Bank). Its review, held before the work, had six findings, T1 to T6, four of
+them serious; the table gives each in short. The plan was then tried on a small layout of two
+facing pairs of turned SRAMs through detailed routing (runs/sram_trial.rst,
+runs tr8, tr2, tr1, trv and trs), and it stopped there: no way into a turned
+SRAM pin is clean within the kit's rules. No floorplan of the whole bank or
+of the top was drawn, so the review of both new floorplans, the supply plan
+and the RTL changes that release 2.0 asked for before the bank's first
+detailed route was not held, and no RTL was changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 52
+
+   * - ID
+     - Finding of the plan's review
+     - What was run, and its outcome
+   * - T1
+     - Crossings of each channel's middle undercounted
+     - Not reached. The trial's channel carried no crossing traffic; its global route overflowed by 126 to 207 tracks with the router's ways into the pins and by none with stubs (tr8 to trs)
+   * - T2
+     - Straps over the turned supply stripes
+     - Trial tr8, tr2, tr1: the grid check passes at every stride, but only a strap over every stripe joins all of the macro's supply metal (87% unjoined at every eighth), and the straps' ends meet the ways into the pins (292 to 2,376 markers). The drop figure of the trial did not move with the straps and is not used
+   * - T3
+     - The bank's IR with its logic in fewer rows
+     - Not reached
+   * - T4
+     - The top's IR on a smaller die
+     - Not reached
+   * - T5
+     - Pin access of a turned SRAM
+     - Trial tr8, trv, trs: disproved. None of 1,068 pins is reached without a marker by the router's own access, a V4 on each pin or an M4 stub across the pin edge; M4 is right-way-on-grid-only, and the only via's 46 nm M4 landing enters the macro's obstruction
+   * - T6
+     - Outline height from the row stack
+     - Not reached

@@ -238,6 +238,13 @@ outline is 181.764 x 98.010 um (17,815 um2), 20% over the goal, and the rows
 are 24.8% full. The floorplan script computes the utilization from the
 netlist and prints it, and the floorplan check reports the miss against 53%.
 
+A fourth idea, the SRAMs turned a quarter with their pin edges along the
+rows (the plan of release 2.0), stopped at its trial of two facing pairs
+through detailed routing: a turned SRAM's pin edge runs along M4, which the
+kit allows only in its own direction and on its tracks, so no pin can be
+reached clean (runs/sram_trial.rst). The outline above stays, and with it
+release 1.3.
+
 Top
 ~~~
 

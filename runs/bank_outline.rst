@@ -116,3 +116,42 @@ its read data and write data on separate edges.
 The adopted bank was rebuilt in the project's own build at the flow's
 default of 8 threads (run b32), which gave b31's figures exactly, and signed
 off there (runs/bank_signoff_b32.rst).
+
+Fourth attempt: the SRAMs turned a quarter
+------------------------------------------
+
+Release 2.0's plan turns each SRAM a quarter (R90 and its mirror), 84 um wide and
+16.72 um tall with its pin edge along the rows: four rows of two SRAMs, pin
+edges facing in pairs across two logic channels, the traffic between the
+channels on M5 over the macros. By the plan's arithmetic the outline would
+be 168.048 x about 86.5 um, about 14,540 um2, under the goal.
+
+It was judged on a trial of two facing pairs around one channel, through
+detailed routing (runs/sram_trial.rst), before any floorplan of the bank:
+
+* Not one of the trial's 1,068 SRAM pins could be reached without a marker,
+  whether the router found its own way in (2,763 markers), a V4 was laid on
+  each pin (2,833) or an M4 stub across the pin edge (2,144, every pin
+  breaking the kit's right-way and rectangle rules once each). A turned
+  SRAM's pin edge runs along M4, and M4 is right-way-on-grid-only in the
+  kit, so no M4 wire can leave a pin across the edge; the only via onto a
+  24 nm pin has a 46 nm M4 landing, which enters the macro's obstruction and
+  comes within corner spacing of its supply stripes.
+* The trial's 8.1 um channel at 53.6%, with no crossing traffic, overflowed
+  at global route by 126 tracks with the router's own ways into the pins and
+  by none with the stubs; the crossings were not tried.
+* Joining all of a turned SRAM's supply metal takes an M5 strap over every
+  stripe (860 over four SRAMs), stopped short of the pin edge.
+
+The fourth attempt therefore stops at its trial: no floorplan of the whole
+bank was run, and no variant of the idea reached global route, since a bank
+whose SRAM pins cannot be reached clean cannot be signed off however its
+channels are drawn. The best figure stays b31's outline, 17,815 um2, which
+release 1.3 (b37e) keeps.
+
+What limits it: with this macro view in this kit, the SRAMs can only stand
+with their pin edges north to south (the first three attempts), where the
+columns and the strip set the outline. The goal needs a different memory
+view, for example one whose pins lie on an edge reached in M4's own
+direction and are split over two edges, or whose read and write data lie on
+separate edges.

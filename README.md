@@ -16,7 +16,10 @@ goal alone.** Release 1.3 changes two functions in metal alone on release
 changed layout, b37e, is open only on its die-area goal (17,815 um2 against
 14,900), and the top's, t29e, passes every check but `levels`, which stays
 open while the bank's run is open. Both rows are in `signoff/pending`. The
-design is not signed off: only SIGNOFF PASS counts. The figures below are
+design is not signed off: only SIGNOFF PASS counts. Release 2.0, planned to
+reach the die-area goal by turning the bank's SRAMs a quarter, stopped at
+its trial (see Release 2.0 plan below): release 1.3 stays the release, and
+main builds and signs it off as recorded. The figures below are
 from runs b37e and t29e, recorded in `runs/signoff.csv` at commit b175c68,
 with the project checks of that commit on the same layouts; b37 and t29 are
 release 1.2's layouts, which the flow rebuilds byte for byte as the base of
@@ -78,8 +81,10 @@ Open, each listed in `signoff/pending` with its figure:
   were tried and judged at global route (runs/bank_outline.rst); the adopted
   one is 11.5% smaller than the bank of the RTL freeze. A column needs about
   12 um for the 420 nets that pass its decoders and the strip 42 rows for the
-  310 nets that cross its middle. The goal would need a macro whose pins are
-  not all on one edge.
+  310 nets that cross its middle. A fourth idea, the SRAMs turned a quarter,
+  stopped at its trial: no turned SRAM pin can be reached within the kit's
+  rules (runs/sram_trial.rst). The goal would need a memory view whose pins
+  are not all on one edge and are reached in M4's own direction.
 - The bank's starting utilization, 24.8% against 53%, for the same reason.
 - The top's `levels` check, which stays open while the bank's own run is.
 
@@ -160,6 +165,39 @@ netlist patches with their generator. The ECO configurations
 changed layouts with the same limits and a `[frozen]` table against the
 rebuilt base; `signoff/acl_bank.toml` and `signoff/bodrog_acl.toml` are
 release 1.2's and are not run for 1.3.
+
+## Release 2.0 plan: the bank turned a quarter (stopped at its trial)
+
+Release 2.0 was to turn each SRAM of the bank a quarter, pin edges along the
+rows, four rows of two facing across two logic channels, for an outline of
+about 168 x 86.5 um (14,540 um2) under the goal, and to rebuild the top
+around it. Its plan asked first for a small trial through detailed routing.
+`make sram-trial` (flow/sram_trial/) lays two facing pairs of turned SRAMs
+around one channel, with every SRAM pin wired and each pair's own decoders,
+and routes it in detail with its grid check and a drop estimate; variants
+change the strap stride and the way into the pins. Its record is
+runs/sram_trial.rst (runs tr8, tr2, tr1, trv and trs at commit 02712a3):
+
+- Alignment is settled: each turned SRAM is moved onto the M4 and M5 tracks
+  (origin 0.024 um past the M5 pitch in x; on the M4 pitch in R90 and
+  0.008 um past it in MYR90), and the floorplan stops if a pin is off them
+  (seen failing: 534 pins off before the move).
+- Pin access fails: none of the 1,068 SRAM pins was reached without a router
+  marker, whether by the router's own way in (2,763 markers), a V4 on each
+  pin (2,833) or an M4 stub across the pin edge (2,144, one right-way and one
+  rectangle marker at every pin). A turned pin edge runs along M4, which
+  the kit allows only in its own direction on its tracks, and the only via's
+  46 nm M4 landing enters the macro's obstruction around a 24 nm pin.
+- Straps: the grid check passes at every stride, but only a strap over every
+  supply stripe joins all of a turned SRAM's supply metal, and the straps'
+  ends meet the pins. The trial's drop figure did not move with the straps,
+  its cause was not found, and it is not used.
+
+So the plan stops at its trial, as its own fallback says: no floorplan of
+the whole bank or the top was drawn, no RTL changed, the review of the new
+floorplans was not held, and the nine flops of release 1.3 stay unscanned
+spares. The fourth attempt is recorded in runs/bank_outline.rst, and the
+pending rows' reasons name it.
 
 ## Release 1.3
 
@@ -344,5 +382,6 @@ the project's sign-off, and only SIGNOFF PASS counts as signed off.
 | `make eco-timing` | each patch gate's paths, and those of the nets it taps, in both modes, setup at SS and hold at FF |
 | `make eco-patch-check`, `make eco-base-check` | the committed patches against their generator; the rebuilt base layouts against release 1.2's |
 | `make signoff` | the base layouts, both patches, both levels' views and whole sign-off runs of the changed layouts, then the project's own checks |
+| `make sram-trial` | the trial of turned SRAMs through detailed routing, with its grid check and drop estimate (variants: `TRIAL_BUILD`, `TRIAL_STRAP_STRIDE`, `TRIAL_PIN_ACCESS`) |
 
 `build/` is where everything is built; it may be a link to a larger disk.
