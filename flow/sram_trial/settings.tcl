@@ -28,8 +28,9 @@ set routing_adjustment 0.25
 set layer_adjustments {M3 0.10 M5 0.10}
 
 # PIN ACCESS
-# "router": the router finds its own way into each SRAM pin. "via" and "stub" lay one by hand
-# first (flow/sram_trial/pin_stubs.tcl); the stub runs this far out across the pin edge.
+# "router": the router finds its own way into each SRAM pin. "via", "stub" and "landing" lay
+# one by hand first (flow/sram_trial/pin_stubs.tcl); the stub runs this far out across the pin
+# edge.
 set pin_access router
 if {[info exists ::env(TRIAL_PIN_ACCESS)] && $::env(TRIAL_PIN_ACCESS) ne ""} {
   set pin_access $::env(TRIAL_PIN_ACCESS)    ;# a variant's access, from make's command line

@@ -12,7 +12,7 @@ TRIAL_STAGE = FLOW_BUILD=$(TR) FLOW_SETTINGS=$(TRIAL_SETTINGS) FLOW_NETLIST=$(TR
 TRIAL_COMMON = flow/common.tcl $(TRIAL_SETTINGS) flow/sram_trial/sram_trial.sdc $(TR)/variant.txt
 
 # Variants, each in a build folder of its own (TRIAL_BUILD): TRIAL_STRAP_STRIDE strap every Nth
-# supply stripe of the SRAMs, TRIAL_PIN_ACCESS via or stub lays the ways into their pins by hand.
+# supply stripe of the SRAMs, TRIAL_PIN_ACCESS via, stub or landing lays the ways into their pins by hand.
 # The variant's values are an input of every stage, so that a change of them redoes the layout.
 export TRIAL_STRAP_STRIDE TRIAL_PIN_ACCESS
 
