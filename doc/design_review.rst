@@ -194,7 +194,7 @@ along the rows, in four rows of two facing across two logic channels (doc/plan.r
 Bank). Its review, held before the work, had six findings, T1 to T6, four of
 them serious; the table gives each in short. The plan was then tried on a small layout of two
 facing pairs of turned SRAMs through detailed routing (runs/sram_trial.rst,
-runs tr8, tr2, tr1, trv and trs), and it stopped there: no way into a turned
+runs tr8, tr2, tr1, trv, trs and trl), and it stopped there: no way into a turned
 SRAM pin is clean within the kit's rules. No floorplan of the whole bank or
 of the top was drawn, so the review of both new floorplans, the supply plan
 and the RTL changes that release 2.0 asked for before the bank's first
@@ -221,7 +221,7 @@ detailed route was not held, and no RTL was changed.
      - Not reached
    * - T5
      - Pin access of a turned SRAM
-     - Trial tr8, trv, trs: disproved. None of 1,068 pins is reached without a marker by the router's own access, a V4 on each pin or an M4 stub across the pin edge; M4 is right-way-on-grid-only, and the only via's 46 nm M4 landing enters the macro's obstruction
+     - Trial tr8, trv, trs, trl: disproved. None of 1,068 pins is reached without a marker by the router's own access, the library's V4 on each pin, an M4 stub across the pin edge or a V4 of the design's own with its landing across the edge; M4 is right-way-on-grid-only, via metal included, and the library via's 46 nm M4 landing enters the macro's obstruction
    * - T6
      - Outline height from the row stack
      - Not reached

@@ -14,9 +14,10 @@ routed layout, timed on the ECO stage's own extraction: b37e and t29e are
 release 1.3's, and e1 to e7 the patches tried at the top before t29e, each
 on t29. Rows tr8 to trs are the trial of turned SRAMs (release 2.0's plan),
 at 2 threads: tr8, tr2 and tr1 strap every eighth, second and single supply
-stripe with the router's own ways into the pins, trv and trs every eighth
-with a V4 on each pin and an M4 stub across each pin edge laid by hand; DRC
-is the detailed router's markers, none of them cleared at the SRAM pins.
+stripe with the router's own ways into the pins, trv, trs and trl every
+eighth with a V4 on each pin, an M4 stub across each pin edge and a V4 of
+the design's own on each pin edge laid by hand; DRC is the detailed router's
+markers, none of them cleared at the SRAM pins.
 
 ===== ============ ========== ============ ========= ========= ======= ========= ===== ============ ======================
 Run   Level        Stage      Commit       WNS (ps)  TNS (ps)  Hold    Overflow  DRC   Area (um2)   Record
@@ -115,4 +116,5 @@ tr2   sram_trial   droute     02712a3      n/a       n/a       n/a     142      
 tr1   sram_trial   droute     02712a3      n/a       n/a       n/a     207       4,789 4,730 cells  sram_trial.rst
 trv   sram_trial   droute     02712a3      n/a       n/a       n/a     134       2,833 4,730 cells  sram_trial.rst
 trs   sram_trial   droute     02712a3      n/a       n/a       n/a     0         2,144 4,730 cells  sram_trial.rst
+trl   sram_trial   droute     21516f8      n/a       n/a       n/a     242       1,300 4,730 cells  sram_trial.rst
 ===== ============ ========== ============ ========= ========= ======= ========= ===== ============ ======================

@@ -15,14 +15,16 @@ within the kit's rules, so the plan stops here and the bank keeps release
 What was run
 ------------
 
-``make sram-trial`` (flow/sram_trial/, commit 02712a3), at 2 threads, with
-the variants in build folders of their own::
+``make sram-trial`` (flow/sram_trial/, commit 02712a3; the landing run at
+21516f8, which added that way in), at 2 threads, with the variants in build
+folders of their own::
 
     make sram-trial TRIAL_BUILD=build/sram_trial    TRIAL_THREADS=2
     make sram-trial TRIAL_BUILD=build/sram_trial_s2 TRIAL_THREADS=2 TRIAL_STRAP_STRIDE=2
     make sram-trial TRIAL_BUILD=build/sram_trial_s1 TRIAL_THREADS=2 TRIAL_STRAP_STRIDE=1
     make sram-trial TRIAL_BUILD=build/sram_trial_via  TRIAL_THREADS=2 TRIAL_PIN_ACCESS=via
     make sram-trial TRIAL_BUILD=build/sram_trial_stub TRIAL_THREADS=2 TRIAL_PIN_ACCESS=stub
+    make sram-trial TRIAL_BUILD=build/sram_trial_landing TRIAL_THREADS=2 TRIAL_PIN_ACCESS=landing
 
 The design (flow/sram_trial/sram_trial.sv) is two facing pairs of the bank's
 table SRAMs around one channel: every one of each SRAM's 267 signal pins is
@@ -59,7 +61,7 @@ pins off the M4 or M5 tracks"; with the move, it counts 0 and 0.
 Pin access
 ----------
 
-Each of the five runs routed every net in detail. The router's markers are
+Each of the six runs routed every net in detail. The router's markers are
 sorted by ``flow/sram_trial/report.tcl``: "pin edge" is within 0.1 um of an
 SRAM edge that has pins; "obstruction" is a marker against the SRAM's own
 obstruction, "supply" one against a supply wire or the SRAM's supply
@@ -71,16 +73,19 @@ Run       Way into the pins       Markers  At the pin edges
 s8        the router's own        2,763    1,070 M4 shorts with the SRAM obstruction; 1,326 M4 spacing
                                            markers against the SRAM's supply stripes; 292 M5 markers
                                            against the straps' ends; 12 more
-via       a V4 on each pin, by    2,833    1,070 M4 shorts with the obstruction; 1,336 M4 against the
-          hand                             stripes; 298 M5 against the straps; 10 more
+via       the library's V4 on     2,833    1,070 M4 shorts with the obstruction; 1,336 M4 against the
+          each pin, by hand                stripes; 298 M5 against the straps; 10 more
 stub      an M4 stub across the   2,144    1,068 M4 RightWayOnGridOnly and 1,068 M4 RectOnly, one of
           pin edge, V4 in the              each at every pin; 5 more
           keep-out, by hand
+landing   a V4 of the design's    1,300    1,068 M4 RightWayOnGridOnly, one at every pin; 200 M5
+          own on each pin edge,            markers against the straps' ends; 32 more
+          by hand
 ========= ======================= ======== ============================================================
 
 Not one of the 1,068 SRAM pins was reached without a marker in any run, and
 the markers lie on fixed shapes, which the router does not move (it stopped
-after four to six rounds and said so). The causes are in the kit's rules and
+after four to nine rounds and said so). The causes are in the kit's rules and
 the macro's view:
 
 * The pins are 24 x 24 nm M4 squares on the edge, inside an M4 obstruction
@@ -98,6 +103,13 @@ the macro's view:
   on both sides and comes within corner spacing (48 nm) of the supply
   stripes. The router's own choice, an M4 jog to the nearest M3 track and a
   V3, does the same.
+* A V4 of the design's own (the landing run) puts the cut across the pin
+  edge with its 11 nm of M4 along the pin and an M4 landing of the pin's
+  width reaching 60 nm out of the macro, for the M4 minimum area; no M4 but
+  the pin then lies inside the macro, and the obstruction and stripe markers
+  are gone. The landing itself runs across M4's direction, and the router's
+  check, which the sign-off's routing check also runs, marks it at every
+  pin: the right-way rule holds for a via's metal too.
 * In all four turned orientations the pin edge runs along M4, so none of
   them helps; those orientations were not run separately.
 
@@ -107,8 +119,8 @@ therefore cannot be made clean with this macro in this kit, whatever the
 channel heights or straps.
 
 The channel itself: its global route left 126 gcell-edge tracks of overflow
-(51 on M2, 75 on M4) in s8, 142 in s2, 207 in s1 (more straps) and 134 in
-via, all with the router's ways into the pins on M3 and M4 at the pin
+(51 on M2, 75 on M4) in s8, 142 in s2, 207 in s1 (more straps), 134 in
+via and 242 in landing, all with ways into the pins on M3 and M4 at the pin
 edges; in stub, where each pin is reached from M5 in the keep-out, it left
 none and the detailed route three markers in the channel. So an 8.1 um
 channel holds its four decoders when the pins are reached from M5, but that
@@ -153,8 +165,8 @@ Findings against the plan's review
 ----------------------------------
 
 * T5 (pin access): disproved. No way into a turned pin is clean within the
-  kit's rules; the cause is the macro's view and the kit's M4 rules, not the
-  floorplan.
+  kit's rules, four ways tried; the cause is the macro's view and the kit's
+  M4 rules, not the floorplan.
 * T2 (straps over the turned stripes): every stripe must be strapped for the
   macro's supply metal to be joined, which puts 860 straps over the four
   SRAMs and needs them stopped short of the pin edges; the grid check alone
@@ -163,6 +175,7 @@ Findings against the plan's review
   floorplan.
 * T1, T3, T4 and T6 were not reached: the plan stops at T5. The trial's
   channel had no crossing traffic (T1), and its overflow follows the way into
-  the pins (126 tracks with the router's own, none with the stubs).
+  the pins (126 to 242 tracks with ways in at M3 and M4, none with the
+  stubs).
 
 The router's lines are in tools/logs/sram_trial.txt.

@@ -176,7 +176,8 @@ around it. Its plan asked first for a small trial through detailed routing.
 around one channel, with every SRAM pin wired and each pair's own decoders,
 and routes it in detail with its grid check and a drop estimate; variants
 change the strap stride and the way into the pins. Its record is
-runs/sram_trial.rst (runs tr8, tr2, tr1, trv and trs at commit 02712a3):
+runs/sram_trial.rst (runs tr8, tr2, tr1, trv and trs at commit 02712a3, trl at
+21516f8):
 
 - Alignment is settled: each turned SRAM is moved onto the M4 and M5 tracks
   (origin 0.024 um past the M5 pitch in x; on the M4 pitch in R90 and
@@ -184,9 +185,11 @@ runs/sram_trial.rst (runs tr8, tr2, tr1, trv and trs at commit 02712a3):
   (seen failing: 534 pins off before the move).
 - Pin access fails: none of the 1,068 SRAM pins was reached without a router
   marker, whether by the router's own way in (2,763 markers), a V4 on each
-  pin (2,833) or an M4 stub across the pin edge (2,144, one right-way and one
-  rectangle marker at every pin). A turned pin edge runs along M4, which
-  the kit allows only in its own direction on its tracks, and the only via's
+  pin (2,833), an M4 stub across the pin edge (2,144, one right-way and one
+  rectangle marker at every pin) or a V4 of the design's own whose M4
+  landing reaches out across the edge (1,300, one right-way marker at every
+  pin). A turned pin edge runs along M4, which the kit allows only in its
+  own direction on its tracks, via metal included, and the library via's
   46 nm M4 landing enters the macro's obstruction around a 24 nm pin.
 - Straps: the grid check passes at every stride, but only a strap over every
   supply stripe joins all of a turned SRAM's supply metal, and the straps'
