@@ -21,7 +21,7 @@ $(TR)/variant.txt: FORCE
 	@echo "stride=$(TRIAL_STRAP_STRIDE) access=$(TRIAL_PIN_ACCESS)" > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-.PHONY: sram-trial
+.PHONY: sram-trial sram-trial-gds sram-trial-signoff
 
 $(TR)/synth.sum: $(TRIAL_RTL) tools/synth.tcl flow/sram_trial/sram_trial.sdc FORCE
 	$(call content_sum,$(filter-out FORCE,$^))
@@ -53,3 +53,29 @@ $(TR)/5_report.png: $(TR)/5_report.odb flow/image.tcl
 
 sram-trial: $(TR)/5_report.odb
 	@grep -E "^(Outline|Alignment|Grid|Pins|Straps|IR|Route)" $(TR)/1_floorplan.log $(TR)/2_pdn.log $(TR)/4_route.log $(TR)/5_report.log
+
+# The routed layout streamed with the platform's layer map, as the bank's is (flow/flow.mk); the
+# SRAMs have no layout and stay empty.
+TRIAL_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+
+$(TR)/gds/sram_trial.gds: $(TR)/4_route.odb
+	@mkdir -p $(@D)
+	cp $(TR)/4_route.def $(TR)/gds/sram_trial.def
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(TR)/gds/klayout.lyt --lef-files $(TRIAL_LEFS) --reference-dir $(TR)/gds > $(TR)/6_gds.log 2>&1
+	cd $(TR)/gds && GDS_ALLOW_EMPTY='fakeram.*' QT_QPA_PLATFORM=offscreen klayout -zz -rd design_name=sram_trial \
+	  -rd in_def=sram_trial.def -rd in_files="$(ACL_BANK_CELL_GDS)" -rd seal_file="" -rd out_file=sram_trial.gds \
+	  -rd tech_file=klayout.lyt -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py >> $(abspath $(TR))/6_gds.log 2>&1 \
+	  || (tail -20 $(TR)/6_gds.log; exit 1)
+
+sram-trial-gds: $(TR)/gds/sram_trial.gds
+
+# The sign-off's routing and DRC checks of the trial's layout, in a folder of the variant's own.
+# The trial is expected to fail them; the target fails only where the run gives no verdict.
+sram-trial-signoff: $(TR)/gds/sram_trial.gds
+	signoff run signoff/sram_trial.toml -D trial=$(TR) --only routing,drc --out build/signoff/$(notdir $(TR)) -v \
+	  > $(TR)/7_signoff.log 2>&1 || true
+	@grep -E "^(PASS|FAIL) |^        (fail|note)" $(TR)/7_signoff.log | cut -c1-200
+	@tail -1 $(TR)/7_signoff.log
+	@grep -qE "^SIGNOFF (PASS|FAIL|PARTIAL|OPEN)" $(TR)/7_signoff.log
