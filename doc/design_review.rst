@@ -221,7 +221,7 @@ detailed route was not held, and no RTL was changed.
      - Not reached
    * - T5
      - Pin access of a turned SRAM
-     - Trial tr8, trv, trs, trl: disproved. None of 1,068 pins is reached without a marker by the router's own access, the library's V4 on each pin, an M4 stub across the pin edge or a V4 of the design's own with its landing across the edge; M4 is right-way-on-grid-only, via metal included, and the library via's 46 nm M4 landing enters the macro's obstruction
+     - Trial tr8, trv, trs, trl: disproved. None of 1,068 pins is reached without a marker by the router's own access, the library's V4 on each pin, an M4 stub across the pin edge or a V4 of the design's own with its landing across the edge; M4 is right-way-on-grid-only, via metal included, the sign-off's DRC deck wants 44 nm of M4 in x where a 24 nm pin leaves its edge, and the library via's 46 nm M4 landing enters the macro's obstruction
    * - T6
      - Outline height from the row stack
      - Not reached

@@ -134,7 +134,8 @@ detailed routing (runs/sram_trial.rst), before any floorplan of the bank:
   each pin (2,833), an M4 stub across the pin edge (2,144, every pin
   breaking the kit's right-way and rectangle rules once each) or a V4 of the
   design's own whose M4 landing reaches out across the edge (1,300, the
-  right-way rule broken once at every pin). A turned
+  right-way rule broken once at every pin, and the sign-off's DRC deck's
+  44 nm minimum horizontal width of M4 at every pin). A turned
   SRAM's pin edge runs along M4, and M4 is right-way-on-grid-only in the
   kit, so no M4 wire can leave a pin across the edge; the only via onto a
   24 nm pin has a 46 nm M4 landing, which enters the macro's obstruction and

@@ -107,14 +107,38 @@ the macro's view:
   edge with its 11 nm of M4 along the pin and an M4 landing of the pin's
   width reaching 60 nm out of the macro, for the M4 minimum area; no M4 but
   the pin then lies inside the macro, and the obstruction and stripe markers
-  are gone. The landing itself runs across M4's direction, and the router's
-  check, which the sign-off's routing check also runs, marks it at every
-  pin: the right-way rule holds for a via's metal too.
+  are gone. The landing itself runs across M4's direction: the router's
+  check marks it at every pin, and so does the kit's DRC deck (below).
 * In all four turned orientations the pin edge runs along M4, so none of
   them helps; those orientations were not run separately.
 
-The unturned macro is reached on M4 in its own direction, across its
-vertical pin edge, as every bank run since b01 shows. The plan's floorplan
+The sign-off's own routing and DRC checks were run on four of the trial's
+layouts (``make sram-trial-signoff`` with the variant's variables,
+configuration signoff/sram_trial.toml, ``--only routing,drc``; the DRC deck
+ran on 36 of the die's 85 windows, which it draws itself):
+
+========= =================================================== ====================================================
+Run       Routing check at the pin edges                      DRC deck
+========= =================================================== ====================================================
+s8        2,133 M4 shorts, 798 M4 spacing and 266 M4 corner   5 rules with 35 markers, none at the M4 pins
+          markers against the obstruction and the stripes
+via       2,138 M4 shorts, 800 M4 spacing, 268 M4 corner      5 rules with 44 markers, none at the M4 pins
+stub      3,204 M4 rectangle-only markers, 403 M4 enclosure   762 each of "M4 may not bend", "Min. horizontal
+                                                              width of M4: 44nm" and M4 vertical width
+landing   no marker at the pins but 12 rectangle-only and     710 of "Min. horizontal width of M4: 44nm", one at
+          about 20 more at the four pins beside the middle,   every pin in the windows drawn, and 5 of "M4 may
+          where a supply strap that the grid generator        not bend"
+          lengthened into the channel runs over them; 198
+          M5 markers at the straps' ends
+========= =================================================== ====================================================
+
+The sign-off's routing check does not mark a wire or a via's metal across
+M4's direction, as the router's own check does, but the kit's deck does:
+any M4 that leaves a 24 nm pin across a horizontal edge is a piece of M4
+24 nm wide in x, under the deck's 44 nm. The landing run is the nearest to
+clean, and every one of its pins breaks that rule. The unturned macro is
+reached on M4 in its own direction, across its vertical pin edge, as every
+bank run since b01 shows. The plan's floorplan
 therefore cannot be made clean with this macro in this kit, whatever the
 channel heights or straps.
 
@@ -165,8 +189,9 @@ Findings against the plan's review
 ----------------------------------
 
 * T5 (pin access): disproved. No way into a turned pin is clean within the
-  kit's rules, four ways tried; the cause is the macro's view and the kit's
-  M4 rules, not the floorplan.
+  kit's rules, four ways tried, by the router's check and by the sign-off's
+  routing and DRC checks; the cause is the macro's view and the kit's M4
+  rules, not the floorplan.
 * T2 (straps over the turned stripes): every stripe must be strapped for the
   macro's supply metal to be joined, which puts 860 straps over the four
   SRAMs and needs them stopped short of the pin edges; the grid check alone
@@ -178,4 +203,5 @@ Findings against the plan's review
   the pins (126 to 242 tracks with ways in at M3 and M4, none with the
   stubs).
 
-The router's lines are in tools/logs/sram_trial.txt.
+The router's lines are in tools/logs/sram_trial.txt; the sign-off's reports
+are in build/signoff/sram_trial*/ of each run.

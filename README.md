@@ -188,7 +188,8 @@ runs/sram_trial.rst (runs tr8, tr2, tr1, trv and trs at commit 02712a3, trl at
   pin (2,833), an M4 stub across the pin edge (2,144, one right-way and one
   rectangle marker at every pin) or a V4 of the design's own whose M4
   landing reaches out across the edge (1,300, one right-way marker at every
-  pin). A turned pin edge runs along M4, which the kit allows only in its
+  pin; the sign-off's DRC deck then marks every pin with its 44 nm minimum
+  horizontal width of M4). A turned pin edge runs along M4, which the kit allows only in its
   own direction on its tracks, via metal included, and the library via's
   46 nm M4 landing enters the macro's obstruction around a 24 nm pin.
 - Straps: the grid check passes at every stride, but only a strap over every
