@@ -120,7 +120,7 @@ ran on 36 of the die's 85 windows, which it draws itself):
 ========= =================================================== ====================================================
 Run       Routing check at the pin edges                      DRC deck
 ========= =================================================== ====================================================
-s8        2,133 M4 shorts, 798 M4 spacing and 266 M4 corner   5 rules with 35 markers, none at the M4 pins
+s8        2,133 M4 shorts, 798 M4 spacing and 266 M4 corner   3 rules with 33 markers, none at the M4 pins
           markers against the obstruction and the stripes
 via       2,138 M4 shorts, 800 M4 spacing, 268 M4 corner      5 rules with 44 markers, none at the M4 pins
 stub      3,204 M4 rectangle-only markers, 403 M4 enclosure   762 each of "M4 may not bend", "Min. horizontal
