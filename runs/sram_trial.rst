@@ -179,11 +179,15 @@ s1        1          860          VDD, VSS pass  none VDD, 1.8% VSS    2,376
   into the pins meet its end: 292 markers at every eighth stripe, 2,376 at
   every stripe. Straps over the SRAMs would have to stop short of the pin
   edge, which the grid generator does not do by itself.
-* The drop figures of the trial (0.50 to 0.56 V at every stride, also with
-  the sources over every M6 node) did not move with the straps at all, so the
-  trial's stand-in top grid or the way the current is drawn dominates, and
-  the cause was not found. No drop figure of the trial is used, and the
-  bank's drop with the plan's channel straps (T3) was not estimated.
+* The drop figures of the trial (0.53 to 0.56 V at every stride) did not
+  move with the straps at all. The analyzer's voltage file (5_report_VDD_voltage.csv)
+  gives each SRAM's voltage at one M1 node at the SRAM's centre, that is on
+  the channel's rails, not at its supply shapes, and the channel's cells
+  alone also drop far more than the bank's 0.5% allows (worst cell 0.421 V
+  of 0.63 V in s8). The trial's stand-in top grid and the way the analyzer
+  draws a macro's current therefore dominate, and the cause was not found.
+  No drop figure of the trial is used, and the bank's drop with the plan's
+  channel straps (T3) was not estimated.
 
 Findings against the plan's review
 ----------------------------------
