@@ -182,10 +182,10 @@ s1        1          860          VDD, VSS pass  none VDD, 1.8% VSS    2,376
 * The drop figures of the trial (0.53 to 0.56 V at every stride) did not
   move with the straps at all. The analyzer's voltage file (5_report_VDD_voltage.csv)
   gives each SRAM's voltage at one M1 node at the SRAM's centre, that is on
-  the channel's rails, not at its supply shapes, and the channel's cells
-  alone also drop far more than the bank's 0.5% allows (worst cell 0.421 V
-  of 0.63 V in s8). The trial's stand-in top grid and the way the analyzer
-  draws a macro's current therefore dominate, and the cause was not found.
+  the channel's rails, not at its supply shapes, and the channel's worst
+  cell is at 0.421 V of 0.63 V in s8, with the SRAMs' currents on those
+  rails. The trial's stand-in top grid and the way the analyzer draws a
+  macro's current therefore dominate, and the cause was not found.
   No drop figure of the trial is used, and the bank's drop with the plan's
   channel straps (T3) was not estimated.
 
