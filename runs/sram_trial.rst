@@ -125,11 +125,10 @@ s8        2,133 M4 shorts, 798 M4 spacing and 266 M4 corner   3 rules with 33 ma
 via       2,138 M4 shorts, 800 M4 spacing, 268 M4 corner      5 rules with 44 markers, none at the M4 pins
 stub      3,204 M4 rectangle-only markers, 403 M4 enclosure   762 each of "M4 may not bend", "Min. horizontal
                                                               width of M4: 44nm" and M4 vertical width
-landing   no marker at the pins but 12 rectangle-only and     710 of "Min. horizontal width of M4: 44nm", one at
-          about 20 more at the four pins beside the middle,   every pin in the windows drawn, and 5 of "M4 may
-          where a supply strap that the grid generator        not bend"
-          lengthened into the channel runs over them; 198
-          M5 markers at the straps' ends
+landing   no marker at the pins but 47 at the pins of each    710 of "Min. horizontal width of M4: 44nm", one at
+          SRAM's west end, where a supply strap that the      every pin in the windows drawn, and 5 of "M4 may
+          grid generator lengthened into the channel runs     not bend"
+          over them, and 192 M5 markers at the straps' ends
 ========= =================================================== ====================================================
 
 The sign-off's routing check does not mark a wire or a via's metal across
