@@ -183,24 +183,26 @@ runs/sram_trial.rst (runs tr8, tr2, tr1, trv and trs at commit 02712a3, trl at
   (origin 0.024 um past the M5 pitch in x; on the M4 pitch in R90 and
   0.008 um past it in MYR90), and the floorplan stops if a pin is off them
   (seen failing: 534 pins off before the move).
-- Pin access fails: none of the 1,068 SRAM pins was reached without a router
-  marker, whether by the router's own way in (2,763 markers), a V4 on each
-  pin (2,833), an M4 stub across the pin edge (2,144, one right-way and one
-  rectangle marker at every pin) or a V4 of the design's own whose M4
-  landing reaches out across the edge (1,300, one right-way marker at every
-  pin; the sign-off's DRC deck then marks every pin with its 44 nm minimum
-  horizontal width of M4). A turned pin edge runs along M4, which the kit allows only in its
-  own direction on its tracks, via metal included, and the library via's
-  46 nm M4 landing enters the macro's obstruction around a 24 nm pin.
+- Pin access fails: none of the 1,068 SRAM pins was reached without a
+  marker, whether by the router's own way in (2,763 router markers), the
+  library's V4 on each pin (2,833), an M4 stub across the pin edge (2,144)
+  or a V4 of the design's own whose M4 landing reaches out across the edge
+  (1,300). The sign-off's own checks, run on the trial's layouts with a
+  configuration of the trial's (`make sram-trial-signoff`), agree: its
+  routing check marks the first three at every pin, and its DRC deck marks
+  the last at every pin with the 44 nm minimum width of M4 in x. A turned
+  pin edge runs along M4, which the kit allows only in its own direction on
+  its tracks, and the library via's 46 nm M4 landing enters the macro's
+  obstruction around a 24 nm pin.
 - Straps: the grid check passes at every stride, but only a strap over every
   supply stripe joins all of a turned SRAM's supply metal, and the straps'
   ends meet the pins. The trial's drop figure did not move with the straps,
   its cause was not found, and it is not used.
 
-So the plan stops at its trial, as its own fallback says: no floorplan of
-the whole bank or the top was drawn, no RTL changed, the review of the new
-floorplans was not held, and the nine flops of release 1.3 stay unscanned
-spares. The fourth attempt is recorded in runs/bank_outline.rst, and the
+So the plan stops at its trial, as it provides where pin access cannot be
+made: no floorplan of the whole bank or the top was drawn, no RTL changed,
+the review of the new floorplans was not held, and the nine flops of
+release 1.3 stay unscanned spares. The fourth attempt is recorded in runs/bank_outline.rst, and the
 pending rows' reasons name it.
 
 ## Release 1.3
@@ -387,5 +389,6 @@ the project's sign-off, and only SIGNOFF PASS counts as signed off.
 | `make eco-patch-check`, `make eco-base-check` | the committed patches against their generator; the rebuilt base layouts against release 1.2's |
 | `make signoff` | the base layouts, both patches, both levels' views and whole sign-off runs of the changed layouts, then the project's own checks |
 | `make sram-trial` | the trial of turned SRAMs through detailed routing, with its grid check and drop estimate (variants: `TRIAL_BUILD`, `TRIAL_STRAP_STRIDE`, `TRIAL_PIN_ACCESS`) |
+| `make sram-trial-signoff` | the sign-off's routing and DRC checks of a trial layout (with the variant's variables) |
 
 `build/` is where everything is built; it may be a link to a larger disk.
