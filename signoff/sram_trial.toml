@@ -1,12 +1,11 @@
-# Trial of turned SRAMs (flow/sram_trial, runs/sram_trial.rst): the sign-off's routing and DRC
-# checks of a trial layout, run by make sram-trial-signoff. The trial is no level of the design
-# and has no limits of the specification; its figures judge the ways into turned SRAM pins only.
-# A variant's build folder is given with -D trial=FOLDER.
+# The trial of turned SRAMs is no level of the design, so it has no limits of the specification.
+# Only its routing and DRC checks are run (make sram-trial-signoff).
 kind = "block"
 kit = "asap7"
 cells = 6000
 design = "designs/sram_trial.json"
 
+# A variant's build folder comes with -D trial=FOLDER.
 [vars]
 trial = "build/sram_trial"
 

@@ -1,4 +1,3 @@
-# Trial of turned SRAMs: outline, SRAMs, rows, taps and pins.
 source [file join [file dirname [info script]] .. common.tcl]
 
 read_libraries

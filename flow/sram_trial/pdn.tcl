@@ -1,4 +1,3 @@
-# Trial of turned SRAMs: the supply grid.
 source [file join [file dirname [info script]] .. common.tcl]
 
 read_libraries

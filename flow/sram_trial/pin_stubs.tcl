@@ -1,9 +1,9 @@
-# Ways into the turned SRAMs' pins that the trial lays by hand before routing, as fixed wire of
-# each pin's net: "via" puts the library's V4 on the pin itself; "stub" runs an M4 wire from the
-# pin out across its pin edge by the given reach and puts the V4 at its end, in the keep-out;
-# "landing" puts a V4 of the design's own on the pin edge, whose M4 is the pin's width and
-# reaches out of the macro far enough for the M4 minimum area, so that no M4 but the pin lies
-# inside the macro.
+# WAYS INTO THE PINS
+# Laid by hand before routing, as fixed wire of each pin's net. "via" puts the library's V4 on
+# the pin itself. "stub" runs an M4 wire from the pin out across its pin edge by the given
+# reach and puts the V4 at its end, in the keep-out. "landing" puts a V4 of the design's own on
+# the pin edge, whose M4 is the pin's width and reaches out of the macro far enough for the M4
+# minimum area, so that no M4 but the pin lies inside the macro.
 
 # A V4 of the design's own for a pin on a south (sign -1) or north (sign 1) edge, its shapes in
 # database units about the pin's centre: the cut straddles the edge with 11 nm of M4 beyond it

@@ -1,4 +1,3 @@
-# Trial of turned SRAMs: placement and legalization in the channel.
 source [file join [file dirname [info script]] .. common.tcl]
 
 load_stage 2_pdn

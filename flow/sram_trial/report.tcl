@@ -1,4 +1,3 @@
-# Trial of turned SRAMs: where the router's markers lie, the grid check and an IR estimate.
 source [file join [file dirname [info script]] .. common.tcl]
 
 load_stage 4_route

@@ -1,4 +1,3 @@
-# Trial of turned SRAMs (flow/sram_trial): settings read by flow/common.tcl.
 # DESIGN
 set design sram_trial
 set flow_sdc flow/sram_trial/sram_trial.sdc

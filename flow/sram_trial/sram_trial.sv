@@ -1,7 +1,4 @@
-// Trial of turned SRAMs: two facing pairs of table SRAMs around one logic channel, with every
-// pin of every SRAM driven or read by a register, and each pair's real decoders and AND behind
-// the read data. It exists to prove pin access, the row straps and the alignment of a turned
-// macro before the bank is laid out; it is not part of the product.
+// Layout trial of turned SRAMs: two facing pairs around one channel, every SRAM pin in use.
 module sram_trial
   import acl_pkg::*;
 (

@@ -1,6 +1,3 @@
-# Trial of turned SRAMs: two facing pairs around one channel, through detailed routing, with the
-# grid check and an IR estimate. Included by the top Makefile after flow/flow.mk.
-
 TRIAL_BUILD ?= build/sram_trial
 TR := $(TRIAL_BUILD)
 TRIAL_SETTINGS = flow/sram_trial/settings.tcl
