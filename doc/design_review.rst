@@ -190,12 +190,13 @@ Release 2.0 plan: the bank turned a quarter
 -------------------------------------------
 
 The plan for release 2.0 turns the bank's SRAMs a quarter, their pin edges
-along the rows, in four rows of two facing across two logic channels (doc/plan.rst,
-Bank). Its review, held before the work, had six findings, T1 to T6, four of
-them serious; the table gives each in short. The plan was then tried on a small layout of two
-facing pairs of turned SRAMs through detailed routing (runs/sram_trial.rst,
-runs tr8, tr2, tr1, trv, trs and trl), and it stopped there: no way into a turned
-SRAM pin is clean within the kit's rules. No floorplan of the whole bank or
+along the rows, in four rows of two facing across two logic channels
+(doc/plan.rst, Bank). Its review, held before the work, had six findings, T1
+to T6, four of them serious, and the table gives each in short. The plan was
+then tried on a small layout of two facing pairs of turned SRAMs through
+detailed routing (runs/sram_trial.rst, runs tr8, tr2, tr1, trv, trs and trl).
+It stopped there, because no way into a turned SRAM pin is clean within the
+kit's rules. No floorplan of the whole bank or
 of the top was drawn, so the review of both new floorplans, the supply plan
 and the RTL changes that release 2.0 asked for before the bank's first
 detailed route was not held, and no RTL was changed.
@@ -209,10 +210,10 @@ detailed route was not held, and no RTL was changed.
      - What was run, and its outcome
    * - T1
      - Crossings of each channel's middle undercounted
-     - Not reached. The trial's channel carried no crossing traffic; its global route overflowed by 126 to 207 tracks with the router's ways into the pins and by none with stubs (tr8 to trs)
+     - Not reached as such. The trial's channel, at the plan's height with its own logic and no crossing traffic, already overflowed at global route by 126 tracks in tr8 (134 to 242 in the other runs whose global route took every net)
    * - T2
      - Straps over the turned supply stripes
-     - Trial tr8, tr2, tr1: the grid check passes at every stride, but only a strap over every stripe joins all of the macro's supply metal (87% unjoined at every eighth), and the straps' ends meet the ways into the pins (292 to 2,376 markers). The drop figure of the trial did not move with the straps and is not used
+     - Trial tr8, tr2, tr1: the grid check passes at every stride, but a strap over nearly every stripe is needed to join the macro's supply metal (87% of the worst SRAM's unjoined at every eighth, 1.8% of its VSS still at every stripe), and the straps' ends meet the ways into the pins (292 to 2,376 markers). The trial's drop figures hardly moved with the straps, their cause was not found, and they are not used
    * - T3
      - The bank's IR with its logic in fewer rows
      - Not reached
@@ -221,7 +222,7 @@ detailed route was not held, and no RTL was changed.
      - Not reached
    * - T5
      - Pin access of a turned SRAM
-     - Trial tr8, trv, trs, trl: disproved. None of 1,068 pins is reached without a marker by the router's own access, the library's V4 on each pin, an M4 stub across the pin edge or a V4 of the design's own with its landing across the edge; M4 is right-way-on-grid-only, via metal included, the sign-off's DRC deck wants 44 nm of M4 in x where a 24 nm pin leaves its edge, and the library via's 46 nm M4 landing enters the macro's obstruction
+     - Trial tr8, trv, trs, trl: disproved. None of 1,068 pins is reached without a marker by the router's own access, the library's V4 on each pin, an M4 stub across the pin edge or a V4 of the design's own with its landing across the edge; the sign-off's routing check marks the first three at every pin and its DRC deck the last, which wants M4 running north to south 44 nm wide where a turned pin is 24 nm. M4 is right-way-on-grid-only, and the library via's 46 nm M4 landing enters the macro's obstruction
    * - T6
      - Outline height from the row stack
      - Not reached

@@ -12,12 +12,14 @@ ran in a copy of the flow from t26's netlist (runs/clock_balance.rst has
 their clock figures). Rows at the ``eco`` stage are metal-only changes of a
 routed layout, timed on the ECO stage's own extraction: b37e and t29e are
 release 1.3's, and e1 to e7 the patches tried at the top before t29e, each
-on t29. Rows tr8 to trs are the trial of turned SRAMs (release 2.0's plan),
-at 2 threads: tr8, tr2 and tr1 strap every eighth, second and single supply
-stripe with the router's own ways into the pins, trv, trs and trl every
-eighth with a V4 on each pin, an M4 stub across each pin edge and a V4 of
-the design's own on each pin edge laid by hand; DRC is the detailed router's
-markers, none of them cleared at the SRAM pins.
+on t29. Rows tr8 to trl are the trial of turned SRAMs (release 2.0's plan),
+at 2 threads. tr8, tr2 and tr1 strap every eighth, second and single supply
+stripe with the router's own ways into the pins. trv, trs and trl strap every
+eighth, with the library's V4 on each pin, an M4 stub across each pin edge
+and a V4 of the design's own on each pin edge laid by hand. DRC is the
+detailed router's markers, none of them cleared at the SRAM pins. trs's
+overflow of 0 is not comparable, since its global route left out the SRAM
+nets that carried hand-laid wire.
 
 ===== ============ ========== ============ ========= ========= ======= ========= ===== ============ ======================
 Run   Level        Stage      Commit       WNS (ps)  TNS (ps)  Hold    Overflow  DRC   Area (um2)   Record
@@ -111,10 +113,10 @@ e7    bodrog_acl   eco        copy flop    +43.1     0.0       -62.2   n/a      
 t29e  bodrog_acl   eco        6eff30b      +43.1     0.0       +15.1   n/a       0     n/a          release_1_3.rst
 b37e  acl_bank     signoff    3b3967d      +43.0     0.0       +12.0   n/a       0     1,639.3      release_1_3.rst
 t29e  bodrog_acl   signoff    b175c68      +53.7     0.0       +8.8    n/a       0     4,794.5      release_1_3.rst
-tr8   sram_trial   droute     02712a3      n/a       n/a       n/a     126       2,763 4,730 cells  sram_trial.rst
-tr2   sram_trial   droute     02712a3      n/a       n/a       n/a     142       3,618 4,730 cells  sram_trial.rst
-tr1   sram_trial   droute     02712a3      n/a       n/a       n/a     207       4,789 4,730 cells  sram_trial.rst
-trv   sram_trial   droute     02712a3      n/a       n/a       n/a     134       2,833 4,730 cells  sram_trial.rst
-trs   sram_trial   droute     02712a3      n/a       n/a       n/a     0         2,144 4,730 cells  sram_trial.rst
-trl   sram_trial   droute     21516f8      n/a       n/a       n/a     242       1,300 4,730 cells  sram_trial.rst
+tr8   sram_trial   droute     414ab66      n/a       n/a       n/a     126       2,763 4,730 cells  sram_trial.rst
+tr2   sram_trial   droute     414ab66      n/a       n/a       n/a     142       3,618 4,730 cells  sram_trial.rst
+tr1   sram_trial   droute     414ab66      n/a       n/a       n/a     207       4,789 4,730 cells  sram_trial.rst
+trv   sram_trial   droute     414ab66      n/a       n/a       n/a     134       2,833 4,730 cells  sram_trial.rst
+trs   sram_trial   droute     414ab66      n/a       n/a       n/a     0         2,144 4,730 cells  sram_trial.rst
+trl   sram_trial   droute     414ab66      n/a       n/a       n/a     242       1,300 4,730 cells  sram_trial.rst
 ===== ============ ========== ============ ========= ========= ======= ========= ===== ============ ======================

@@ -120,31 +120,31 @@ off there (runs/bank_signoff_b32.rst).
 Fourth attempt: the SRAMs turned a quarter
 ------------------------------------------
 
-Release 2.0's plan turns each SRAM a quarter (R90 and its mirror), 84 um wide and
-16.72 um tall with its pin edge along the rows: four rows of two SRAMs, pin
-edges facing in pairs across two logic channels, the traffic between the
-channels on M5 over the macros. By the plan's arithmetic the outline would
+Release 2.0's plan turns each SRAM a quarter (R90 and its mirror), 84 um
+wide and 16.72 um tall with its pin edge along the rows. Four rows of two
+SRAMs face in pairs across two logic channels, and the traffic between the
+channels runs on M5 over the macros. By the plan's arithmetic the outline would
 be 168.048 x about 86.5 um, about 14,540 um2, under the goal.
 
 It was judged on a trial of two facing pairs around one channel, through
 detailed routing (runs/sram_trial.rst), before any floorplan of the bank:
 
-* Not one of the trial's 1,068 SRAM pins could be reached without a marker,
-  whether the router found its own way in (2,763 markers), a V4 was laid on
-  each pin (2,833), an M4 stub across the pin edge (2,144, every pin
-  breaking the kit's right-way and rectangle rules once each) or a V4 of the
-  design's own whose M4 landing reaches out across the edge (1,300, the
-  right-way rule broken once at every pin, and the sign-off's DRC deck's
-  44 nm minimum horizontal width of M4 at every pin). A turned
-  SRAM's pin edge runs along M4, and M4 is right-way-on-grid-only in the
-  kit, so no M4 wire can leave a pin across the edge; the only via onto a
-  24 nm pin has a 46 nm M4 landing, which enters the macro's obstruction and
-  comes within corner spacing of its supply stripes.
-* The trial's 8.1 um channel at 53.6%, with no crossing traffic, overflowed
-  at global route by 126 tracks with the router's own ways into the pins and
-  by none with the stubs; the crossings were not tried.
-* Joining all of a turned SRAM's supply metal takes an M5 strap over every
-  stripe (860 over four SRAMs), stopped short of the pin edge.
+* Not one of the trial's 1,068 SRAM pins could be reached without a marker.
+  The router's own way in left 2,763 markers, the library's V4 laid on each
+  pin 2,833, an M4 stub across each pin edge 2,144 and a V4 of the
+  design's own, whose M4 landing reaches out across the edge, 1,300. The
+  sign-off's routing check marks the first three at every pin, and its DRC
+  deck marks the landing at every pin, since M4 running north to south must
+  be 44 nm wide and a turned pin is 24 nm. A turned SRAM's pin edge runs
+  along M4, which the kit allows only in its own direction and on its
+  tracks, and the library's V4 on a 24 nm pin has a 46 nm M4 landing, which
+  enters the macro's obstruction.
+* The trial's 8.1 um channel at 53.6%, with its own logic and no crossing
+  traffic, overflowed at global route by 126 tracks, 84 of its 111 crowded
+  gcells inside the channel's rows.
+* Joining a turned SRAM's supply metal takes an M5 strap over nearly every
+  stripe (860 over four SRAMs still leave 1.8% of one SRAM's VSS metal
+  unjoined), and the straps must stop short of the pin edge.
 
 The fourth attempt therefore stops at its trial: no floorplan of the whole
 bank was run, and no variant of the idea reached global route, since a bank

@@ -1,3 +1,25 @@
+Main after the trial of turned SRAMs
+====================================
+
+Release 2.0 stopped at its trial, so release 1.3 stays the release. To show
+that main still builds it, a fresh clone of main at commit cabfb1d (after the
+trial's scripts and records), with build/ a link to an empty folder, ran
+``make signoff``. It ended with exit 0 after 2,538 s.
+
+=============================== ============================================
+Step                            Outcome
+=============================== ============================================
+Bank, whole run                 SIGNOFF OPEN, 29 passed, open: goals
+Top, whole run                  SIGNOFF OPEN, 30 passed, open: levels
+Record checks                   both pass (19 and 21 items)
+Project checks                  15 passed, 0 failed
+=============================== ============================================
+
+The final DEF files of the base layouts (b37, t29) and of the changed
+layouts (b37e, t29e) are identical, byte for byte, to those of release 1.3's
+clean build. ``make sram-trial`` then ran in the same clone and gave run
+s8's figures (2,763 router markers).
+
 Release 1.3 clean build
 =======================
 

@@ -174,36 +174,37 @@ about 168 x 86.5 um (14,540 um2) under the goal, and to rebuild the top
 around it. Its plan asked first for a small trial through detailed routing.
 `make sram-trial` (flow/sram_trial/) lays two facing pairs of turned SRAMs
 around one channel, with every SRAM pin wired and each pair's own decoders,
-and routes it in detail with its grid check and a drop estimate; variants
-change the strap stride and the way into the pins. Its record is
-runs/sram_trial.rst (runs tr8, tr2, tr1, trv and trs at commit 02712a3, trl at
-21516f8):
+and routes it in detail with its grid check and a drop estimate. Variants
+change the strap stride and the way into the pins, and `make
+sram-trial-signoff` runs the sign-off's routing and DRC checks on a trial
+layout. The record is runs/sram_trial.rst (runs tr8 to trl at commit
+414ab66).
 
-- Alignment is settled: each turned SRAM is moved onto the M4 and M5 tracks
-  (origin 0.024 um past the M5 pitch in x; on the M4 pitch in R90 and
+- Alignment is settled. Each turned SRAM is moved onto the M4 and M5 tracks
+  (origin 0.024 um past the M5 pitch in x, on the M4 pitch in R90 and
   0.008 um past it in MYR90), and the floorplan stops if a pin is off them
-  (seen failing: 534 pins off before the move).
-- Pin access fails: none of the 1,068 SRAM pins was reached without a
+  (seen failing with 534 pins off).
+- Pin access fails. None of the 1,068 SRAM pins was reached without a
   marker, whether by the router's own way in (2,763 router markers), the
   library's V4 on each pin (2,833), an M4 stub across the pin edge (2,144)
   or a V4 of the design's own whose M4 landing reaches out across the edge
-  (1,300). The sign-off's own checks, run on the trial's layouts with a
-  configuration of the trial's (`make sram-trial-signoff`), agree: its
-  routing check marks the first three at every pin, and its DRC deck marks
-  the last at every pin with the 44 nm minimum width of M4 in x. A turned
-  pin edge runs along M4, which the kit allows only in its own direction on
-  its tracks, and the library via's 46 nm M4 landing enters the macro's
-  obstruction around a 24 nm pin.
-- Straps: the grid check passes at every stride, but only a strap over every
-  supply stripe joins all of a turned SRAM's supply metal, and the straps'
-  ends meet the pins. The trial's drop figure did not move with the straps,
-  its cause was not found, and it is not used.
+  (1,300). The sign-off's routing check marks the first three at every pin,
+  and its DRC deck marks the last at every pin, since M4 running north to
+  south must be 44 nm wide and a turned pin is 24 nm. A turned pin edge runs
+  along M4, which the kit allows only in its own direction on its tracks,
+  and the library via's 46 nm M4 landing enters the macro's obstruction.
+- The trial's 8.1 um channel overflowed at global route by 126 tracks with
+  its own logic alone, before any of the traffic that would cross it.
+- Straps: the grid check passes at every stride, but a strap over nearly
+  every supply stripe is needed to join a turned SRAM's supply metal, and
+  the straps' ends meet the pins. The trial's drop figures hardly moved with
+  the straps, their cause was not found, and they are not used.
 
 So the plan stops at its trial, as it provides where pin access cannot be
-made: no floorplan of the whole bank or the top was drawn, no RTL changed,
+made. No floorplan of the whole bank or the top was drawn, no RTL changed,
 the review of the new floorplans was not held, and the nine flops of
-release 1.3 stay unscanned spares. The fourth attempt is recorded in runs/bank_outline.rst, and the
-pending rows' reasons name it.
+release 1.3 stay unscanned spares. The fourth attempt is recorded in
+runs/bank_outline.rst, and the pending rows' reasons name it.
 
 ## Release 1.3
 
