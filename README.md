@@ -204,7 +204,9 @@ So the plan stops at its trial, as it provides where pin access cannot be
 made. No floorplan of the whole bank or the top was drawn, no RTL changed,
 the review of the new floorplans was not held, and the nine flops of
 release 1.3 stay unscanned spares. The fourth attempt is recorded in
-runs/bank_outline.rst, and the pending rows' reasons name it.
+runs/bank_outline.rst, and the pending rows' reasons name it. A fresh
+clone of main at cabfb1d, after the trial, ran `make signoff` with exit 0
+and gave release 1.3's final DEF files byte for byte (runs/release.rst).
 
 ## Release 1.3
 
