@@ -107,7 +107,7 @@ LEF pins, so it cannot see the obstruction.
 ========= =================================================== ====================================================
 Run       Routing check                                       DRC deck
 ========= =================================================== ====================================================
-s8        2,133 M4 shorts (2,132 against the obstruction),   3 rules with 33 markers, none on the M4 pins
+s8        2,133 M4 shorts (2,132 against the obstruction),    3 rules with 33 markers, none on the M4 pins
           798 M4 spacing and 266 M4 corner markers against
           the stripes
 via       2,138 M4 shorts, 800 M4 spacing, 268 M4 corner      5 rules with 44 markers, none on the M4 pins
