@@ -20,39 +20,36 @@ include flow/handoff.mk
 include tb/tb.mk
 include scripts/checks.mk
 
+# REVISION 1.3 REFERENCE
+# Revision 1.3 as shipped (commit 587dc0e, the frozen RTL and the bench with the release's patches
+# applied), kept for the bench and the equivalence of revision 1.4.
+REFERENCE := reference/release_1_3
+
+reference-check:
+	cd $(REFERENCE) && sha256sum --strict --check SHA256SUMS
+
 # SIGN-OFF
-# Release 1.3: release 1.2's layouts, rebuilt by the flow and changed in metal by the ECO stage, are
-# judged by the ECO configurations against the revision's RTL and bench (flow/eco.mk). The base
-# configurations (signoff/acl_bank.toml, signoff/bodrog_acl.toml) judge release 1.2 as it was.
+# The bench's changes come first, on revision 1.3 as shipped: the function checks judge the
+# reference RTL with the current bench. Release 1.3's layouts are built from its own commit.
 # Each partial run gets its own folder, since a run empties the folder it writes.
 SIGNOFF_OUT := build/signoff
 
-.PHONY: help ci signoff-function-bank signoff-function-top signoff-bank signoff-top signoff
+.PHONY: help ci reference-check signoff-function-bank signoff-function-top signoff
 
 SIGNOFF_FUNCTION := lock,design,bench,coverage,mutants
 SIGNOFF_CORES ?= 3
 
-signoff-function-bank: eco-sources
+signoff-function-bank:
 	signoff run signoff/acl_bank_eco.toml --only $(SIGNOFF_FUNCTION) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/acl_bank_eco.function
 
-signoff-function-top: eco-sources
+signoff-function-top:
 	signoff run signoff/bodrog_acl_eco.toml --only $(SIGNOFF_FUNCTION) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/bodrog_acl_eco.function
 
-# Sign-off holds the committed hand-off text views equal to a fresh build, so each level's views
-# are built first.
-signoff-bank: eco-bank-views $(RELEASE_BANK)/acl_bank.gds $(ECO)/synth/acl_bank/acl_bank.v $(HANDOFF_BANK_VIEWS)
-	signoff run signoff/acl_bank_eco.toml
-
-signoff-top: $(RELEASE_TOP)/bodrog_acl.gds $(ECO)/synth/bodrog_acl/bodrog_acl.v $(HANDOFF_TOP_VIEWS) signoff-bank
-	signoff run signoff/bodrog_acl_eco.toml
-
-# The project's own checks of what sign-off does not measure run after both levels.
-signoff: signoff-bank signoff-top
-	$(MAKE) --no-print-directory project-checks
+signoff: reference-check signoff-function-bank signoff-function-top
 
 # CONTINUOUS INTEGRATION
 # Two groups side by side: the function checks of both levels, and the layout checks.
-CI_CHECKS := signoff-function-bank signoff-function-top -- bank-report bank-check bank-early bank-equivalence top-early bump-sources-check
+CI_CHECKS := reference-check signoff-function-bank signoff-function-top -- bank-report bank-check bank-early bank-equivalence top-early bump-sources-check
 
 ci:
 	scripts/run_checks.sh $(CI_CHECKS)

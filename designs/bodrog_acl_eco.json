@@ -1,23 +1,23 @@
 {
   "top": "bodrog_acl",
   "files": [
-    "build/eco/src/rtl/acl_pkg.sv",
-    "build/eco/src/rtl/acl_sync.sv",
-    "build/eco/src/rtl/acl_reset_sync.sv",
-    "build/eco/src/rtl/acl_clock_gate.sv",
-    "build/eco/src/rtl/acl_ecc_enc.sv",
-    "build/eco/src/rtl/acl_ecc_dec.sv",
-    "build/eco/src/rtl/acl_bank_pair.sv",
-    "build/eco/src/rtl/acl_bank_merge.sv",
-    "build/eco/src/rtl/acl_sram.sv",
-    "build/eco/src/rtl/acl_bank.sv",
-    "build/eco/src/rtl/acl_ingress.sv",
-    "build/eco/src/rtl/acl_xbar.sv",
-    "build/eco/src/rtl/acl_fold.sv",
-    "build/eco/src/rtl/acl_combiner.sv",
-    "build/eco/src/rtl/acl_regs.sv",
-    "build/eco/src/rtl/acl_apb_bridge.sv",
-    "build/eco/src/rtl/bodrog_acl.sv"
+    "reference/release_1_3/rtl/acl_pkg.sv",
+    "reference/release_1_3/rtl/acl_sync.sv",
+    "reference/release_1_3/rtl/acl_reset_sync.sv",
+    "reference/release_1_3/rtl/acl_clock_gate.sv",
+    "reference/release_1_3/rtl/acl_ecc_enc.sv",
+    "reference/release_1_3/rtl/acl_ecc_dec.sv",
+    "reference/release_1_3/rtl/acl_bank_pair.sv",
+    "reference/release_1_3/rtl/acl_bank_merge.sv",
+    "reference/release_1_3/rtl/acl_sram.sv",
+    "reference/release_1_3/rtl/acl_bank.sv",
+    "reference/release_1_3/rtl/acl_ingress.sv",
+    "reference/release_1_3/rtl/acl_xbar.sv",
+    "reference/release_1_3/rtl/acl_fold.sv",
+    "reference/release_1_3/rtl/acl_combiner.sv",
+    "reference/release_1_3/rtl/acl_regs.sv",
+    "reference/release_1_3/rtl/acl_apb_bridge.sv",
+    "reference/release_1_3/rtl/bodrog_acl.sv"
   ],
   "inc": [],
   "clocks": [
@@ -47,8 +47,8 @@
   "bench": {
     "top": "acl_tb",
     "files": [
-      "build/eco/src/model/acl_model.sv",
-      "build/eco/src/tb/acl_tb.sv"
+      "model/acl_model.sv",
+      "tb/acl_tb.sv"
     ],
     "inc": [],
     "data": [],
@@ -67,7 +67,7 @@
     ]
   },
   "spec": "doc/interface.rst",
-  "model": "build/eco/src/model/acl_model.sv",
+  "model": "model/acl_model.sv",
   "macros": [
     "fakeram_256x128",
     "acl_bank"

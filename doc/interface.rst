@@ -560,6 +560,25 @@ the counts just after edge t+1, including any lookup or row read counted at
 edge t+1, and clears the counters. The snapshot holds until the next
 ``cnt_take``.
 
+``rst_n`` acts one edge after it is sampled. With ``rst_n`` sampled low at
+edge t, the bank is in reset from edge t+1 until the edge after the first
+edge R at which ``rst_n`` is sampled high again:
+
+* A lookup or read captured at edge t-2 or earlier returns as above.
+  Lookups and reads captured at edges t-1 and t are dropped, and so is every
+  request captured while the bank is in reset: just after edge t+2 and each
+  later edge that presents no return, ``ret_vec``, ``ret_sec``, ``ret_ded``
+  and ``ret_rdb`` are 0. A write captured at edge t or earlier is done. ``ret_chk`` just after edge t+2 may hold the check bits of a read
+  captured at edge t-1; from edge t+3 on it is 0 as well.
+* The counters and both snapshots are 0 just after edge t+1, and a lookup or
+  row read whose counting edge falls while the bank is in reset is not
+  counted. A ``cnt_take`` captured at edge t or later in the reset is
+  dropped.
+* The first request that the bank serves after the reset is the one
+  captured at edge R+1.
+
+The table contents are not changed by the reset otherwise.
+
 Revisions
 ---------
 
@@ -571,6 +590,8 @@ Revision    Changes
             counter (`Error counters`_).
 1.3         ``STATUS`` bit 4, ``err_seen``, records that a result left with
             ``east_err`` (`Error result flag`_).
+1.4         No change of interface or function. The bank partition's
+            reset is stated (`Bank partition ports`_).
 =========== ==================================================================
 
 Revision 1.3 changes no port and no address, and ``ID`` reads the same as

@@ -78,7 +78,7 @@ top-metal-eco: $(ECO_PLATFORM_STAMP)
 # the top's stream, sign-off, views and checks read the changed bank.
 ECO := build/eco
 ECO_SOURCES := $(ECO)/src
-ECO_SOURCE_PATCHES := eco/rtl.patch eco/bench.patch
+ECO_SOURCE_PATCHES := eco/rtl.patch
 ECO_BANK_RTL = $(addprefix $(ECO_SOURCES)/,$(ACL_BANK_RTL))
 ECO_TOP_RTL = $(addprefix $(ECO_SOURCES)/,$(TOP_RTL))
 RELEASE_BANK := $(ECO)/acl_bank

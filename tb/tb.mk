@@ -5,11 +5,12 @@ TB_RUNS := smoke banks multipass ecc maint apb rules resets resets_apb workload
 TB_FOUR_STATE_RUNS := resets resets_apb smoke
 TB_THREADS ?= 4
 TB_PERIOD_NS := 0.941
-TB_DIR := build/tb
+TB_DIR ?= build/tb
 TB_BINARY := $(TB_DIR)/verilator/$(TB_TOP)
-# The release's sources: the frozen RTL, model and bench with the revision's patches (flow/eco.mk).
-TB_ROOT ?= $(ECO_SOURCES)
-TB_SOURCES := $(addprefix $(TB_ROOT)/,$(TOP_RTL)) $(SIM_MODELS) $(addprefix $(TB_ROOT)/,$(TB_FILES))
+# The RTL under test: rtl/ by default; TB_RTL_DIR=reference/release_1_3/rtl runs the bench on
+# revision 1.3 as shipped.
+TB_RTL_DIR ?= rtl
+TB_SOURCES := $(patsubst rtl/%,$(TB_RTL_DIR)/%,$(TOP_RTL)) $(SIM_MODELS) $(TB_FILES)
 
 .PHONY: tb-build tb tb-four-state
 
