@@ -21,7 +21,7 @@ include tb/tb.mk
 include scripts/checks.mk
 
 # REVISION 1.3 REFERENCE
-# Revision 1.3 as shipped (commit 587dc0e, the frozen RTL and the bench with the release's patches
+# Revision 1.3 as shipped (commit 587dc0e, its frozen RTL and bench with the release's patches
 # applied), kept for the bench and the equivalence of revision 1.4.
 REFERENCE := reference/release_1_3
 
@@ -29,23 +29,33 @@ reference-check:
 	cd $(REFERENCE) && sha256sum --strict --check SHA256SUMS
 
 # SIGN-OFF
-# The bench's changes come first, on revision 1.3 as shipped: the function checks judge the
-# reference RTL with the current bench. Release 1.3's layouts are built from its own commit.
-# Each partial run gets its own folder, since a run empties the folder it writes.
+# Release 1.4: both levels built from the RTL, each judged whole by its configuration. Release 1.3
+# is built from its own commit. Each partial run gets its own folder, since a run empties the
+# folder it writes.
 SIGNOFF_OUT := build/signoff
 
-.PHONY: help ci reference-check signoff-function-bank signoff-function-top signoff
+.PHONY: help ci reference-check signoff-function-bank signoff-function-top signoff-bank signoff-top signoff
 
 SIGNOFF_FUNCTION := lock,design,bench,coverage,mutants
 SIGNOFF_CORES ?= 3
 
 signoff-function-bank:
-	signoff run signoff/acl_bank_eco.toml --only $(SIGNOFF_FUNCTION) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/acl_bank_eco.function
+	signoff run signoff/acl_bank.toml --only $(SIGNOFF_FUNCTION) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/acl_bank.function
 
 signoff-function-top:
-	signoff run signoff/bodrog_acl_eco.toml --only $(SIGNOFF_FUNCTION) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/bodrog_acl_eco.function
+	signoff run signoff/bodrog_acl.toml --only $(SIGNOFF_FUNCTION) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/bodrog_acl.function
 
-signoff: reference-check signoff-function-bank signoff-function-top
+# Sign-off holds the committed hand-off text views equal to a fresh build, so each level's views
+# are built first.
+signoff-bank: bank-views $(B)/synth/acl_bank.v $(HANDOFF_BANK_VIEWS)
+	signoff run signoff/acl_bank.toml
+
+signoff-top: $(TOP_FINAL)/bodrog_acl.gds $(T)/synth/bodrog_acl.v $(HANDOFF_TOP_VIEWS) signoff-bank
+	signoff run signoff/bodrog_acl.toml
+
+# The project's own checks of what sign-off does not measure run after both levels.
+signoff: reference-check signoff-bank signoff-top
+	$(MAKE) --no-print-directory project-checks
 
 # CONTINUOUS INTEGRATION
 # Two groups side by side: the function checks of both levels, and the layout checks.
@@ -59,7 +69,7 @@ help:
 	@echo "make sim TEST=name      one testbench run in the simulator"
 	@echo "make bank-place         bank from RTL through placement"
 	@echo "make top-place          top through placement"
-	@echo "make release-layouts    release 1.2's layouts changed by the ECO patches in build/eco"
-	@echo "make eco-timing         each ECO gate's paths in both modes, setup at SS and hold at FF"
-	@echo "make signoff            base layouts, both patches, sign-off of both levels and the project checks"
+	@echo "make bank-views         bank from RTL to GDS with its timing views and abstract"
+	@echo "make top-gds            top from RTL to GDS, with the banks merged"
+	@echo "make signoff            both levels' layouts and views, their whole sign-off runs and the project checks"
 	@echo "make handoff            hand-off views of both levels in build/handoff (handoff-check, handoff-commit)"

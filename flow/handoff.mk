@@ -1,6 +1,6 @@
 # Hand-off views of both levels, their check and the committed text views. Included by the top
-# Makefile after flow/eco.mk: the views are those of the release's layouts, release 1.2's changed in
-# metal by the ECO stage (RELEASE_BANK and RELEASE_TOP).
+# Makefile after flow/eco.mk: the views are those of the release's layouts (RELEASE_BANK and
+# RELEASE_TOP).
 
 HANDOFF ?= build/handoff
 HB := $(HANDOFF)/acl_bank
@@ -155,11 +155,11 @@ define rtl_ports
 	  > $(@D)/$(1)_rtl_ports.log 2>&1 || (tail -20 $(@D)/$(1)_rtl_ports.log; exit 1)
 endef
 
-$(HC)/acl_bank_rtl_ports.txt: $(ECO_SOURCES)/patched $(SIM_MODELS)
-	$(call rtl_ports,acl_bank,$(ECO_BANK_RTL))
+$(HC)/acl_bank_rtl_ports.txt: $(ACL_BANK_RTL) $(SIM_MODELS)
+	$(call rtl_ports,acl_bank,$(ACL_BANK_RTL))
 
-$(HC)/bodrog_acl_rtl_ports.txt: $(ECO_SOURCES)/patched $(SIM_MODELS)
-	$(call rtl_ports,bodrog_acl,$(ECO_TOP_RTL))
+$(HC)/bodrog_acl_rtl_ports.txt: $(TOP_RTL) $(SIM_MODELS)
+	$(call rtl_ports,bodrog_acl,$(TOP_RTL))
 
 $(HC)/flat_%.sum: $(HANDOFF_CHECKED)/acl_bank/acl_bank.v $(HANDOFF_CHECKED)/bodrog_acl/bodrog_acl.v \
   $(HANDOFF_CHECKED)/acl_bank/acl_bank_%.spef $(HANDOFF_CHECKED)/bodrog_acl/bodrog_acl_%.spef $(TOP_VIEW_SDC) \

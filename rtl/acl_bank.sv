@@ -132,6 +132,7 @@ module acl_bank
   logic [PAIRS-1:0]                 pair_ded_e4;
   logic                             lookup_e4;
   logic                             read_e4;
+  logic                             row_read_e4;   // corrected row read, counted like a lookup
 
   for (genvar pair = 0; pair < PAIRS; pair++) begin : g_pair
     acl_bank_pair u_pair (
@@ -151,11 +152,13 @@ module acl_bank
 
   always_ff @(posedge clk) begin
     if (!bank_rst_n) begin
-      lookup_e4 <= 1'b0;
-      read_e4   <= 1'b0;
+      lookup_e4   <= 1'b0;
+      read_e4     <= 1'b0;
+      row_read_e4 <= 1'b0;
     end else begin
-      lookup_e4 <= lookup_e3;
-      read_e4   <= |read_select_e3;
+      lookup_e4   <= lookup_e3;
+      read_e4     <= |read_select_e3;
+      row_read_e4 <= |read_select_e3 & !raw_e3;
     end
   end
 
@@ -216,7 +219,8 @@ module acl_bank
 
   // ERROR COUNTERS
   // A count stops at all ones. The snapshot takes the count with the increment of its own cycle, and
-  // the counter restarts from zero.
+  // the counter restarts from zero. A row read that finds a double error counts like a lookup, so a
+  // scrub leaves a count; raw reads plant and inspect errors and are not counted.
   logic [COUNT_BITS-1:0] sec_count;
   logic [COUNT_BITS-1:0] ded_count;
   logic [COUNT_BITS-1:0] sec_total;
@@ -225,7 +229,7 @@ module acl_bank
   logic                  ded_step;
 
   assign sec_step  = lookup_e4 & any_sec_e4 & !(&sec_count);
-  assign ded_step  = lookup_e4 & any_ded_e4 & !(&ded_count);
+  assign ded_step  = (lookup_e4 | row_read_e4) & any_ded_e4 & !(&ded_count);
   assign sec_total = sec_count + COUNT_BITS'(sec_step);
   assign ded_total = ded_count + COUNT_BITS'(ded_step);
 

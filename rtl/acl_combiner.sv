@@ -17,7 +17,8 @@ module acl_combiner
   output logic                 east_hit,
   output logic                 east_err,
   output logic [RULE_BITS-1:0] east_rule,
-  output logic [CTX_BITS-1:0]  east_ctx
+  output logic [CTX_BITS-1:0]  east_ctx,
+  output logic                 east_err_next  // east_err at the next edge
 );
 
   localparam int LEAVES = 2 ** RULE_BITS;
@@ -89,6 +90,8 @@ module acl_combiner
   // E10 EAST REGISTERS
   // Every output is reset, so none can show a value while east_valid is 0,
   // also in the cycle in which the reset takes hold.
+  assign east_err_next = rst_n & result_valid_e9 & result_err_e9;
+
   always_ff @(posedge clk) begin
     if (!rst_n || !result_valid_e9) begin
       east_valid <= 1'b0;

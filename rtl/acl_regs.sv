@@ -37,7 +37,10 @@ module acl_regs
   // ERROR COUNTERS
   output logic [NUM_BANKS-1:0]                cnt_take,
   input  logic [NUM_BANKS-1:0][COUNT_BITS-1:0] cnt_sec,
-  input  logic [NUM_BANKS-1:0][COUNT_BITS-1:0] cnt_ded
+  input  logic [NUM_BANKS-1:0][COUNT_BITS-1:0] cnt_ded,
+
+  // RESULTS
+  input  logic                                east_err_next  // east_err at the next edge
 );
 
   // REGISTER WORDS
@@ -111,6 +114,7 @@ module acl_regs
   logic                           rdb_ready;
   logic                           rdb_single;
   logic                           rdb_double;
+  logic                           err_seen;        // a result with east_err presented since the core reset
   logic [BANK_BITS-1:0]           target_bank;
   logic [WORD_BITS-1:0]           encoded_word;
   logic                           command_refused;
@@ -171,7 +175,7 @@ module acl_regs
       read_value = ID_VALUE;
     end
     if (hit_status) begin
-      read_value = {28'b0, rdb_double, rdb_single, rdb_ready, busy};
+      read_value = {27'b0, err_seen, rdb_double, rdb_single, rdb_ready, busy};
     end
     if (hit_mnt_addr) begin
       read_value = {16'b0, addr_row, 1'b0, addr_sram, 1'b0, addr_bank};
@@ -365,6 +369,16 @@ module acl_regs
   always_ff @(posedge clk) begin
     if (accept_command) begin
       mnt_wdata <= reg_wdata[0] ? write_word : encoded_word;
+    end
+  end
+
+  // ERROR RESULT FLAG
+  // Set at the edge that presents the result, from the east_err register's next value.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      err_seen <= 1'b0;
+    end else if (east_err_next) begin
+      err_seen <= 1'b1;
     end
   end
 

@@ -53,6 +53,7 @@ module bodrog_acl
   logic                 core_rst_n_s1;
   logic                 core_rst_n_s2;
   logic [NUM_BANKS-1:0] bank_rst_n_s1;
+  logic                 east_err_next;   // combiner to STATUS.err_seen
 
   acl_reset_sync u_core_reset_sync (
     .clk       (clk),
@@ -144,7 +145,8 @@ module bodrog_acl
     .rdb_ded   (rdb_ded),
     .cnt_take  (cnt_take),
     .cnt_sec   (cnt_sec),
-    .cnt_ded   (cnt_ded)
+    .cnt_ded   (cnt_ded),
+    .east_err_next (east_err_next)
   );
 
   // E0 INGRESS
@@ -536,7 +538,8 @@ module bodrog_acl
     .east_hit       (east_hit),
     .east_err       (east_err),
     .east_rule      (east_rule),
-    .east_ctx       (east_ctx)
+    .east_ctx       (east_ctx),
+    .east_err_next  (east_err_next)
   );
 
   // TOP SCAN CHAINS

@@ -7,10 +7,10 @@ CHECK_TIMEOUT ?= 3600
 # The release's layouts (flow/eco.mk) and their sign-off runs
 BANK_FINAL_DIR ?= $(RELEASE_BANK)
 TOP_FINAL_DIR ?= $(RELEASE_TOP)
-BANK_SIGNOFF_DIR ?= build/signoff/acl_bank_eco
-TOP_SIGNOFF_DIR ?= build/signoff/bodrog_acl_eco
-BANK_SIGNOFF_CONFIG ?= signoff/acl_bank_eco.toml
-TOP_SIGNOFF_CONFIG ?= signoff/bodrog_acl_eco.toml
+BANK_SIGNOFF_DIR ?= build/signoff/acl_bank
+TOP_SIGNOFF_DIR ?= build/signoff/bodrog_acl
+BANK_SIGNOFF_CONFIG ?= signoff/acl_bank.toml
+TOP_SIGNOFF_CONFIG ?= signoff/bodrog_acl.toml
 
 .PHONY: FORCE flat-timing flat-reports clock-latency scan-shift scan-shift-bank scan-shift-top target-check ir-check bump-sources-check project-checks \
   shift-clock-check spare-check
@@ -180,13 +180,12 @@ ir-check: scripts/check_ir.py scripts/layout_def.py
 	  --top-def $(TOP_FINAL_DIR)/bodrog_acl.def --bank-lef $(BANK_FINAL_DIR)/acl_bank.lef --banks $(CHECK_BANKS)
 
 project-checks:
-	scripts/run_checks.sh flat-timing clock-latency shift-clock-check -- tb tb-four-state scan-shift-bank scan-shift-top target-check ir-check bump-sources-check spare-check -- handoff-check eco-timing eco-patch-check eco-base-check
+	scripts/run_checks.sh flat-timing clock-latency shift-clock-check -- tb tb-four-state scan-shift-bank scan-shift-top target-check ir-check bump-sources-check spare-check -- handoff-check
 
 # BUMPS
 # The top's IR sources against the bump grid of its layout settings, on the die of the adopted floorplan.
 TOP_DIE ?= 581.148 363.15
 bump-sources-check: scripts/bump_sources.py
-	python3 scripts/bump_sources.py --die $(TOP_DIE) --settings flow/top/settings.tcl --check signoff/bodrog_acl.toml
 	python3 scripts/bump_sources.py --die $(TOP_DIE) --settings flow/top/settings.tcl --check $(TOP_SIGNOFF_CONFIG)
 
 # SPARE CELLS

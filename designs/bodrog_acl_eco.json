@@ -1,90 +1,0 @@
-{
-  "top": "bodrog_acl",
-  "files": [
-    "reference/release_1_3/rtl/acl_pkg.sv",
-    "reference/release_1_3/rtl/acl_sync.sv",
-    "reference/release_1_3/rtl/acl_reset_sync.sv",
-    "reference/release_1_3/rtl/acl_clock_gate.sv",
-    "reference/release_1_3/rtl/acl_ecc_enc.sv",
-    "reference/release_1_3/rtl/acl_ecc_dec.sv",
-    "reference/release_1_3/rtl/acl_bank_pair.sv",
-    "reference/release_1_3/rtl/acl_bank_merge.sv",
-    "reference/release_1_3/rtl/acl_sram.sv",
-    "reference/release_1_3/rtl/acl_bank.sv",
-    "reference/release_1_3/rtl/acl_ingress.sv",
-    "reference/release_1_3/rtl/acl_xbar.sv",
-    "reference/release_1_3/rtl/acl_fold.sv",
-    "reference/release_1_3/rtl/acl_combiner.sv",
-    "reference/release_1_3/rtl/acl_regs.sv",
-    "reference/release_1_3/rtl/acl_apb_bridge.sv",
-    "reference/release_1_3/rtl/bodrog_acl.sv"
-  ],
-  "inc": [],
-  "clocks": [
-    {
-      "port": "clk",
-      "period_ns": 0.941,
-      "target_ns": 0.941
-    },
-    {
-      "port": "pclk",
-      "period_ns": 5.0,
-      "target_ns": 5.0
-    }
-  ],
-  "reset": {
-    "port": "rst_n",
-    "active": "low",
-    "sync": false
-  },
-  "more_resets": [
-    {
-      "port": "presetn",
-      "active": "low",
-      "sync": false
-    }
-  ],
-  "bench": {
-    "top": "acl_tb",
-    "files": [
-      "model/acl_model.sv",
-      "tb/acl_tb.sv"
-    ],
-    "inc": [],
-    "data": [],
-    "seconds": 40,
-    "plusargs": [
-      "+test=smoke",
-      "+test=banks",
-      "+test=multipass",
-      "+test=ecc",
-      "+test=maint",
-      "+test=apb",
-      "+test=rules",
-      "+test=resets",
-      "+test=resets_apb",
-      "+test=workload"
-    ]
-  },
-  "spec": "doc/interface.rst",
-  "model": "model/acl_model.sv",
-  "macros": [
-    "fakeram_256x128",
-    "acl_bank"
-  ],
-  "platform": "asap7",
-  "flow": {
-    "config": "flow/top/settings.tcl",
-    "sdc": [
-      "constraints/bodrog_acl_func.sdc"
-    ]
-  },
-  "goal": {
-    "figure": "bench_lookups_per_cycle",
-    "claimed": 1.0
-  },
-  "lineage": {
-    "kind": "own",
-    "documents": []
-  }
-}

@@ -1,63 +1,0 @@
-include = "signoff/acl_bank.limits.toml"
-design = "designs/acl_bank_eco.json"
-
-# RELEASE 1.3
-# Release 1.2's bank (b37) as the flow rebuilds it, changed in metal alone by the ECO stage, judged
-# against the revision's RTL and bench, which make applies as patches to a copy of the sources.
-
-[files]
-synth = "build/eco/synth/acl_bank/acl_bank.v"
-def = "build/eco/acl_bank/acl_bank.def"
-gds = "build/eco/acl_bank/acl_bank.gds"
-
-[frozen]
-start = "build/acl_bank/final/acl_bank.def"
-keep = ["ports", "placement", "base_layers", "pins", "pin_order", "outline"]
-reason = "a metal-only ECO keeps every cell of the released layout, the spares and the fill included, in its place, with the ports, pins and outline"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/acl_bank_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/acl_bank_shift.sdc"]
-
-[[macro]]
-name = "fakeram_256x128"
-model = ["model/fakeram_256x128.sv"]
-
-[[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after global placement"
-
-[[allow]]
-what = "unread_input"
-names = ["test_mode"]
-reason = "the bank has no reset synchronizer or clock mux for test mode to bypass; the port keeps the bank's test interface the same as the top's"
-
-# PORT BUDGETS
-# The top keeps 65% of the cycle on each side for its wire across to the centre, so a request
-# reaches a bank pin at 65% of the period and a return must leave the bank by 35%.
-[[timing.port]]
-name = "*"
-input_pct = [0.0, 65.0]
-output_pct = [0.0, 65.0]
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 10
-
-# HAND-OFF VIEWS
-# The committed text views (make handoff-commit) equal those of a fresh make handoff.
-[[rebuilt]]
-committed = "handoff/acl_bank.lef"
-built = "build/handoff/acl_bank/acl_bank.lef"
-
-[[rebuilt]]
-committed = "handoff/acl_bank_*.sdc"
-built = "build/handoff/acl_bank/acl_bank_*.sdc"
-
-[[rebuilt]]
-committed = "handoff/acl_bank_pins.txt"
-built = "build/handoff/acl_bank/acl_bank_pins.txt"
