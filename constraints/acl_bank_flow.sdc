@@ -9,4 +9,5 @@ source [file join [file dirname [info script]] acl_bank_common.sdc]
 # from the clock edge, as the top's flow does, and repair builds the scan enable tree for a whole
 # cycle. The shift mode holds them to their own budget.
 set_input_delay {*}$outside -max 0 [get_ports {scan_en test_mode scan_in*}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_en test_mode scan_in*}]
 set_output_delay {*}$outside -max 0 [get_ports scan_out*]

@@ -172,3 +172,39 @@ proc join_module_groups {} {
   }
   puts "Cells joined to the fence they stand in: $joined"
 }
+
+# PIN PLAN
+# Each signal pin where the plan puts it, one rectangle a pin, so that a rebuilt layout keeps the
+# pins of the release it replaces. Every signal port must be in the plan, and only those.
+proc place_planned_pins {file} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set planned {}
+  set plan [open $file]
+  while {[gets $plan line] >= 0} {
+    if {[string match "#*" $line] || [string trim $line] eq ""} continue
+    if {[llength $line] != 6} {
+      error "$file: unread line: $line"
+    }
+    lassign $line name layer x0 y0 x1 y1
+    set port [$block findBTerm $name]
+    if {$port eq "NULL"} {
+      error "$file: no port $name"
+    }
+    foreach pin [$port getBPins] {
+      odb::dbBPin_destroy $pin
+    }
+    set pin [odb::dbBPin_create $port]
+    odb::dbBox_create $pin [$tech findLayer $layer] $x0 $y0 $x1 $y1
+    $pin setPlacementStatus PLACED
+    dict set planned $name 1
+  }
+  close $plan
+  foreach port [$block getBTerms] {
+    if {[[$port getNet] getSigType] in {POWER GROUND}} continue
+    if {![dict exists $planned [$port getName]]} {
+      error "$file: port [$port getName] has no place in the plan"
+    }
+  }
+  puts "Pins: [dict size $planned] placed from $file"
+}

@@ -640,7 +640,8 @@ foreach blockage [$block getBlockages] {
 }
 close $layout
 set sites [exec python3 [file join [file dirname [info script]] spare_sites.py] $layout_file \
-  --groups $spare_groups --reach [expr {$spare_reach - $spare_reach_allowance}] --max-density $spare_max_density --edge 1.0]
+  --groups $spare_groups --reach [expr {$spare_reach - $spare_reach_allowance}] --max-density $spare_max_density --edge 1.0 \
+  {*}$spare_cover_options]
 puts [lindex [split $sites \n] 0]
 
 set kinds {INV inv BUF buf NAND2 nand2 NOR2 nor2 AOI21 aoi21 OAI21 oai21 AOI22 aoi22 AO22 ao22 XOR2 xor2 SDFH dff}

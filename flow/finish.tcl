@@ -37,3 +37,11 @@ foreach corner {slow fast} {
   puts [format "Extracted, %s corner: worst setup slack %.1f ps, TNS %.1f ps, worst hold slack %.1f ps" $corner \
           [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] [worst_slack -min -corner $corner]]
 }
+
+# EQUIVALENCE COPY
+# Compared with scan held off, so the copy goes without the scan outputs.
+set block [ord::get_db_block]
+foreach name $scan_outputs {
+  odb::dbBTerm_destroy [$block findBTerm $name]
+}
+write_verilog $final/${design}_equivalence.v

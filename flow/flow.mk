@@ -13,7 +13,7 @@ space := $(empty) $(empty)
 BANK_CPUS ?= 7-14
 STAGE_ENV = FLOW_BUILD=$(B) FLOW_SETTINGS=$(ACL_BANK_SETTINGS) FLOW_NETLIST=$(B)/synth/acl_bank.v
 BANK_STAGE = $(STAGE_ENV) taskset -c $(BANK_CPUS) env $(RUN_STAGE)
-FLOW_COMMON = flow/common.tcl flow/spare_sites.py $(ACL_BANK_SETTINGS) $(ACL_BANK_SDC)
+FLOW_COMMON = flow/common.tcl flow/spare_sites.py $(ACL_BANK_SETTINGS) $(ACL_BANK_SDC) flow/acl_bank/pin_plan.txt
 
 .PHONY: FORCE bank-synth bank-floorplan bank-place bank-report bank-image bank-groute bank-cts bank-route bank-eco bank-final bank-views bank-picture \
         bank-check bank-early bank-equivalence bank-ci

@@ -56,7 +56,8 @@ def main():
     parser.add_argument("--groups", type=int, required=True)
     parser.add_argument("--reach", type=float, required=True, help="largest distance from a row point to a site")
     parser.add_argument("--step", type=float, default=1.0, help="sample pitch along and across the rows")
-    parser.add_argument("--candidate-step", type=float, default=4.0)
+    parser.add_argument("--candidate-step", type=float, nargs="+", default=[4.0],
+                        help="pitches of the candidate grid; each is tried and the closest cover kept")
     parser.add_argument("--bin", type=float, default=2.0)
     parser.add_argument("--passes", type=int, default=3)
     parser.add_argument("--density-bin", type=float, default=3.0)
@@ -71,27 +72,34 @@ def main():
     # SAMPLES
     # One row in every step across with points every step along its free spans, and candidate
     # sites on a coarser grid, kept off the ends of the spans.
-    samples, candidates = [], []
-    next_sample, next_candidate = -1.0, -1.0
-    sample_rows, candidate_rows = set(), set()
-    for y in sorted({(row[1] + row[3]) / 2 for row in rows}):
-        if y >= next_sample:
-            sample_rows.add(y)
-            next_sample = y + args.step
-        if y >= next_candidate:
-            candidate_rows.add(y)
-            next_candidate = y + args.candidate_step
-    for row in rows:
-        y = (row[1] + row[3]) / 2
-        take_sample, take_candidate = y in sample_rows, y in candidate_rows
-        for start, end in free_spans(row, obstructions):
-            if take_sample:
-                count = max(1, int((end - start) / args.step))
-                samples += [(start + (index + 0.5) * (end - start) / count, y) for index in range(count)]
-            if take_candidate and end - start > 2 * args.edge:
-                count = max(1, int((end - start - 2 * args.edge) / args.candidate_step))
+    def grid(pitch):
+        next_row, taken = -1.0, set()
+        for y in sorted({(row[1] + row[3]) / 2 for row in rows}):
+            if y >= next_row:
+                taken.add(y)
+                next_row = y + pitch
+        for row in rows:
+            y = (row[1] + row[3]) / 2
+            if y not in taken:
+                continue
+            for start, end in free_spans(row, obstructions):
+                yield start, end, y
+
+    samples = []
+    for start, end, y in grid(args.step):
+        count = max(1, int((end - start) / args.step))
+        samples += [(start + (index + 0.5) * (end - start) / count, y) for index in range(count)]
+
+    def candidate_grid(pitch):
+        points = []
+        for start, end, y in grid(pitch):
+            if end - start > 2 * args.edge:
+                count = max(1, int((end - start - 2 * args.edge) / pitch))
                 inner = end - start - 2 * args.edge
-                candidates += [(start + args.edge + (index + 0.5) * inner / count, y) for index in range(count)]
+                points += [(start + args.edge + (index + 0.5) * inner / count, y) for index in range(count)]
+        return points
+
+    candidates = candidate_grid(args.candidate_step[0])
     if not samples or not candidates:
         sys.exit("no free row points")
 
@@ -203,14 +211,17 @@ def main():
                 break
         return sites
 
-    # The greedy order leaves gaps that depend on the radius, so a few radii up to the reach are
-    # tried and the closest cover is kept.
+    # The greedy order leaves gaps that depend on the radius and the candidate grid, so a few radii
+    # up to the reach are tried on each grid and the closest cover is kept.
     best_sites, best_worst = None, math.inf
-    for step in range(args.radii):
-        sites = refine(cover(args.reach - step * args.radius_step))
-        worst = max(gaps(sites)[0])
-        if worst < best_worst:
-            best_sites, best_worst = sites, worst
+    for pitch in args.candidate_step:
+        candidates = candidate_grid(pitch)
+        roomy = [density(point) <= args.max_density for point in candidates]
+        for step in range(args.radii):
+            sites = refine(cover(args.reach - step * args.radius_step))
+            worst = max(gaps(sites)[0])
+            if worst < best_worst:
+                best_sites, best_worst = sites, worst
     sites = best_sites
     distance = gaps(sites)[0]
 

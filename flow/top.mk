@@ -23,7 +23,8 @@ $(T)/%: private THREADS = $(TOP_THREADS)
 TOP_ENV = FLOW_BUILD=$(T) FLOW_SETTINGS=$(TOP_SETTINGS) FLOW_NETLIST=$(T)/synth/bodrog_acl.v \
   FLOW_TOOL_SETTINGS=$(TOP_TOOL_SETTINGS)
 TOP_STAGE = $(TOP_ENV) taskset -c $(TOP_CPUS) env $(RUN_STAGE)
-TOP_COMMON = flow/common.tcl flow/spare_sites.py $(TOP_SETTINGS) $(TOP_SDC) constraints/bodrog_acl_flow.sdc $(TOP_TOOL_SETTINGS)
+TOP_COMMON = flow/common.tcl flow/spare_sites.py $(TOP_SETTINGS) $(TOP_SDC) constraints/bodrog_acl_flow.sdc $(TOP_TOOL_SETTINGS) \
+  flow/top/pin_plan.txt
 
 .PHONY: top-synth top-floorplan top-place top-report top-image top-groute top-cts top-route top-eco top-final top-gds top-picture top-early \
   top-hold-report top-clock-report

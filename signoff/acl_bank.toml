@@ -31,10 +31,12 @@ reason = "the bank has no reset synchronizer or clock mux for test mode to bypas
 
 # PORT BUDGETS
 # The top keeps 65% of the cycle on each side for its wire across to the centre, so a request
-# reaches a bank pin at 65% of the period and a return must leave the bank by 35%.
+# reaches a bank pin at 65% of the period and a return must leave the bank by 35%. A request
+# arrives no earlier than 5% of the period, since a top register on the same tree launches it
+# across the channel.
 [[timing.port]]
 name = "*"
-input_pct = [0.0, 65.0]
+input_pct = [5.0, 65.0]
 output_pct = [0.0, 65.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10

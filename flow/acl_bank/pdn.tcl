@@ -86,6 +86,10 @@ foreach net {VDD VSS} {
     }
   }
 }
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical {*}$excluded
+if {[info exists pin_plan]} {
+  place_planned_pins $pin_plan
+} else {
+  place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical {*}$excluded
+}
 
 save_stage 2_pdn

@@ -71,6 +71,9 @@ set spare_groups 16
 set spare_reach 25.0                   ;# um, over the columns and strip
 set spare_reach_allowance 1.5
 set spare_max_density 0.3             ;# cell density over which a site is taken only where no other serves
+# The bank's rows are short spans between the SRAM columns, and the 4 um grid with four radii
+# left a row point 24.4 um from its group on b38: two grids and sixteen radii are tried.
+set spare_cover_options {--candidate-step 4 2 --radii 16}
 
 # CLOCK TREE
 # The tree is routed on M5, far below the platform's average clock wire. Its buffers are LVT, which
@@ -117,3 +120,14 @@ set views_sdc constraints/acl_bank_views.sdc
 set abstract_feed_pitch 10.8           ;# pitch of the M6 straps above that feed the bank's supply pins
 set abstract_pin_clearance 0.024        ;# M5 spacing on either side of a pin's channel
 set abstract_rule_width 0.024           ;# M5 minimum width, for the spacing to the pin row's obstructions
+
+# IR ESTIMATE
+# Before routing, on the placed tree. The parent feeds each M5 strap along its length.
+set ir_input_activity 0.25
+set ir_macro_mw {fakeram_256x128 5.0}
+set ir_supply_volts 0.7
+set ir_source_options {-fed_at_ports}
+
+# PIN PLAN
+# Release 1.4 keeps the pins of release 1.3, from the plan written from its final DEF.
+set pin_plan flow/acl_bank/pin_plan.txt

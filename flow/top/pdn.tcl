@@ -178,7 +178,11 @@ set exclusions {}
 foreach interval [lsort -unique $excluded] {
   lappend exclusions -exclude $interval
 }
-place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical -min_distance 2 -min_distance_in_tracks \
-  {*}$exclusions
+if {[info exists pin_plan]} {
+  place_planned_pins $pin_plan
+} else {
+  place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical -min_distance 2 -min_distance_in_tracks \
+    {*}$exclusions
+}
 
 save_stage 2_pdn

@@ -85,6 +85,8 @@ set spare_groups 60
 set spare_reach 40.0                   ;# um, over the logic region, channels and the ring
 set spare_reach_allowance 1.0
 set spare_max_density 0.3             ;# cell density over which a site is taken only where no other serves
+# Eight radii of the greedy cover are tried, where the script's default is four.
+set spare_cover_options {--radii 8}
 
 # CLOCK ECO
 # Clock pins over this slew at typical, on the routed layout's own extraction, get a larger leaf
@@ -194,3 +196,7 @@ foreach vt {R L SL} {
 # PICTURES
 # The supply straps cover the whole die, so they stay out of the pictures.
 set image_display {Nets/Power false Nets/Ground false Instances/Physical/* false}
+
+# PIN PLAN
+# Release 1.4 keeps the pins of release 1.3, from the plan written from its final DEF.
+set pin_plan flow/top/pin_plan.txt
