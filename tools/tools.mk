@@ -16,6 +16,9 @@ EQUIVALENCE_LIBRARIES = $(sort $(foreach family,AO INVBUF OA SIMPLE SEQ,$(foreac
   $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
 EQUIVALENCE_REFERENCE = gatesyn ref --top $(1) $(addprefix --lib ,$(EQUIVALENCE_LIBRARIES)) \
   --remove-port scan_out $(addprefix --blackbox ,$(4)) -o $(2) $(3)
+# The same with every port kept, for a netlist that still has its scan outputs (a synthesized one).
+EQUIVALENCE_FULL_REFERENCE = gatesyn ref --top $(1) $(addprefix --lib ,$(EQUIVALENCE_LIBRARIES)) \
+  $(addprefix --blackbox ,$(4)) -o $(2) $(3)
 
 # PLACE AND ROUTE
 # A stage is one Tcl script of OpenROAD commands; the caller's environment names the level.
