@@ -32,7 +32,7 @@
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=smoke", "+test=banks", "+test=multipass", "+test=ecc", "+test=maint", "+test=apb", "+test=rules", "+test=resets", "+test=resets_apb", "+test=workload"]
+    "plusargs": ["+test=smoke", "+test=banks", "+test=multipass", "+test=ecc", "+test=maint", "+test=apb", "+test=rules", "+test=resets", "+test=resets_apb", "+test=apb_cut_counts", "+test=apb_release_status", "+test=workload"]
   },
   "spec": "doc/interface.rst",
   "model": "model/acl_model.sv",

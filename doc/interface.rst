@@ -553,8 +553,8 @@ Port                  Dir   Description
 ===================== ===== ====================================================
 
 A request (lookup or table operation) captured at bank edge t returns on
-``ret_*`` just after edge t+3. In a cycle with no request the return outputs
-are 0. A lookup or row read captured at edge t is counted at edge t+3.
+``ret_*`` just after edge t+3. A write returns nothing, and in a cycle with
+no request the return outputs are 0. A lookup or row read captured at edge t is counted at edge t+3.
 ``cnt_take`` captured at edge t makes ``cnt_sec`` and ``cnt_ded`` hold
 the counts just after edge t+1, including any lookup or row read counted at
 edge t+1, and clears the counters. The snapshot holds until the next

@@ -29,6 +29,42 @@ what = "unread_input"
 names = ["test_mode"]
 reason = "the bank has no reset synchronizer or clock mux for test mode to bypass; the port keeps the bank's test interface the same as the top's"
 
+# BANK TESTBENCH
+# The sweeps of every syndrome and bit position in each of the eight SRAMs, and the bank's own
+# reset, checked at its ports.
+[[extra_bench]]
+top = "acl_bank_tb"
+files = ["model/acl_model.sv", "tb/acl_bank_tb.sv"]
+plusargs = ["+test=lookups", "+test=mixed", "+test=counters", "+test=double_errors", "+test=single_errors", "+test=resets"]
+
+# FAULTS
+# Each closed gap of the bench, planted in the RTL, fails its run of the bank testbench.
+[[fault]]
+patch = "tests/faults/decoder_syndrome_4e.patch"
+command = "make --no-print-directory tb-bank-double_errors BANK_TB_DIR=build/tb_fault_bank"
+says = "Assertion failed in acl_bank_tb.fail: return vec"
+
+[[fault]]
+patch = "tests/faults/e4_flags_reset.patch"
+command = "make --no-print-directory tb-bank-resets BANK_TB_DIR=build/tb_fault_bank"
+says = "dropped by the reset"
+
+[[fault]]
+patch = "tests/faults/single_error_bit_77.patch"
+command = "make --no-print-directory tb-bank-single_errors BANK_TB_DIR=build/tb_fault_bank"
+says = "Assertion failed in acl_bank_tb.fail: return vec"
+
+[[fault]]
+patch = "tests/faults/raw_read_corrected.patch"
+command = "make --no-print-directory tb-bank-single_errors BANK_TB_DIR=build/tb_fault_bank"
+says = "Assertion failed in acl_bank_tb.fail: return vec"
+
+[[fault]]
+patch = "tests/faults/raw_read_bit_lost.patch"
+command = "make --no-print-directory tb-bank-single_errors BANK_TB_DIR=build/tb_fault_bank"
+says = "Assertion failed in acl_bank_tb.fail: return vec"
+
+
 # PORT BUDGETS
 # The top keeps 65% of the cycle on each side for its wire across to the centre, so a request
 # reaches a bank pin at 65% of the period and a return must leave the bank by 35%. A request

@@ -1,7 +1,7 @@
 # TESTBENCH
 TB_TOP := acl_tb
 TB_FILES := model/acl_model.sv tb/acl_tb.sv
-TB_RUNS := smoke banks multipass ecc maint apb rules resets resets_apb workload
+TB_RUNS := smoke banks multipass ecc maint apb rules resets resets_apb apb_cut_counts apb_release_status workload
 TB_FOUR_STATE_RUNS := resets resets_apb smoke
 TB_THREADS ?= 4
 TB_PERIOD_NS := 0.941
@@ -33,8 +33,8 @@ tb-%: $(TB_BINARY)
 	@start=$$(date +%s.%N); \
 	$(TB_BINARY) +test=$* +period_ns=$(TB_PERIOD_NS) > $(TB_DIR)/$*.log 2>&1; \
 	end=$$(date +%s.%N); \
-	printf "%-12s %6.2f s  %s\n" $* $$(echo "$$end - $$start" | bc) "$$($(call TB_LAST_LINE,$*))"; \
-	test "$$($(call TB_LAST_LINE,$*))" = "BENCH PASS"
+	printf "%-18s %6.2f s  %s\n" $* $$(echo "$$end - $$start" | bc) "$$($(call TB_LAST_LINE,$*))"; \
+	test "$$($(call TB_LAST_LINE,$*))" = "BENCH PASS" || { grep -m1 -E '%Error|BENCH FAIL' $(TB_DIR)/$*.log; exit 1; }
 
 # every run; the sum of the run times is what the sign-off repeats for each mutant
 tb: $(TB_BINARY)
@@ -49,3 +49,36 @@ tb-four-state-%: $(TB_SOURCES)
 	test $$status -eq 0 && test "$$(tail -n 1 $(TB_DIR)/$*.four_state.log)" = "BENCH PASS"
 
 tb-four-state: $(addprefix tb-four-state-,$(TB_FOUR_STATE_RUNS))
+
+# BANK TESTBENCH
+# The bank partition alone, on the RTL folder of the top bench unless BANK_TB_RTL_DIR names another.
+BANK_TB_TOP := acl_bank_tb
+BANK_TB_RUNS := lookups mixed counters double_errors single_errors resets
+BANK_TB_RTL_DIR ?= $(TB_RTL_DIR)
+BANK_TB_DIR ?= build/tb_bank
+BANK_TB_BINARY := $(BANK_TB_DIR)/verilator/$(BANK_TB_TOP)
+BANK_TB_SOURCES := $(patsubst rtl/%,$(BANK_TB_RTL_DIR)/%,$(ACL_BANK_RTL)) $(SIM_MODELS) model/acl_model.sv tb/acl_bank_tb.sv
+
+.PHONY: tb-bank-build tb-bank
+
+$(BANK_TB_BINARY): $(BANK_TB_SOURCES)
+	@mkdir -p $(BANK_TB_DIR)
+	@start=$$(date +%s); \
+	verilator --binary --timing -Wno-fatal -j $(TB_THREADS) \
+	  --top-module $(BANK_TB_TOP) --Mdir $(BANK_TB_DIR)/verilator -o $(BANK_TB_TOP) $(BANK_TB_SOURCES) > $(BANK_TB_DIR)/build.log 2>&1 \
+	  || { tail -n 20 $(BANK_TB_DIR)/build.log; exit 1; }; \
+	echo "bank testbench built in $$(( $$(date +%s) - start )) s"
+
+tb-bank-build: $(BANK_TB_BINARY)
+
+# One run: make tb-bank-resets, logged in $(BANK_TB_DIR)/resets.log.
+tb-bank-%: $(BANK_TB_BINARY)
+	@start=$$(date +%s.%N); \
+	$(BANK_TB_BINARY) +test=$* +period_ns=$(TB_PERIOD_NS) > $(BANK_TB_DIR)/$*.log 2>&1; \
+	end=$$(date +%s.%N); \
+	last=$$(grep -v '^- ' $(BANK_TB_DIR)/$*.log | tail -n 1); \
+	printf "%-14s %6.2f s  %s\n" $* $$(echo "$$end - $$start" | bc) "$$last"; \
+	test "$$last" = "BENCH PASS" || { grep -m1 -E '%Error|BENCH FAIL' $(BANK_TB_DIR)/$*.log; exit 1; }
+
+tb-bank: $(BANK_TB_BINARY)
+	@status=0; for run in $(BANK_TB_RUNS); do $(MAKE) --no-print-directory tb-bank-$$run || status=1; done; exit $$status
