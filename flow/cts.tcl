@@ -175,10 +175,12 @@ if {[llength $clusters]} {
 # - a group of registers with a lead (clock_leads) loses the delay buffers on branches that serve
 #   it alone, and each of its leaves is hung on the branch net within reach that brings its
 #   registers nearest the mean less the lead;
-# - each block's clock pin (macro_clock_insertion) is hung, by the buffer that drives it alone,
-#   on the branch net within reach that brings it nearest the mean less the block's own latency
-#   from its pin to its registers' mean; that buffer is then sized, and a pin still early gets up
-#   to two more buffers beside it.
+# - each block's clock pin (macro_clock_insertion) aims at the mean less the block's own latency
+#   from its pin to its registers' mean: the buffer that drives it alone is sized, and a pin still
+#   early gets up to macro_clock_delay_buffers more buffers beside it. The buffer stays on its
+#   branch, since hung on another it loads that branch's registers too (on t31 and t32 the west
+#   input registers lost their lead and the other registers' mean moved 8 ps).
+# The branch nets serve the leads alone.
 proc tree_buffer {inst} {
   global clock_buffers clock_root_buffer
   expr {[string match clkbuf* [$inst getName]] && [[$inst getMaster] getName] in [concat $clock_buffers $clock_root_buffer]}
@@ -215,7 +217,9 @@ proc buffer_cone {inst pattern} {
   list $inside $outside
 }
 
-# Branch nets: outputs of tree buffers that drive other tree buffers or blocks, no register.
+# Branch nets: outputs of tree buffers that drive other tree buffers alone. A net that reaches a
+# block's clock pin is that block's own and takes no other load: on t30 one bank's buffer was hung
+# on another bank's net, which then had two loads.
 proc branch_nets {} {
   set nets {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -225,7 +229,7 @@ proc branch_nets {} {
     set inner 1
     foreach term [net_loads $net] {
       set load [$term getInst]
-      if {![tree_buffer $load] && ![[$load getMaster] isBlock]} {
+      if {![tree_buffer $load]} {
         set inner 0
         break
       }
@@ -428,7 +432,6 @@ if {[llength $clock_leads] || [llength $macro_clock_insertion]} {
   }
 
   foreach {master insertion} $macro_clock_insertion {
-    set nets [branch_nets]
     foreach inst [macro_instances] {
       if {[[$inst getMaster] getName] ne $master} continue
       foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "is_clock"] {
@@ -441,13 +444,12 @@ if {[llength $clock_leads] || [llength $macro_clock_insertion]} {
         estimate_parasitics -placement
         set aim [expr {[pins_mean $rest] - $insertion}]
         set before [get_property $pin arrival_max_rise]
-        hang_nearest [$driver getInst] [list $pin] $aim $nets $macro_clock_reach
         set after [size_nearest [$driver getInst] [list $pin] $aim]
 
         # A pin still early gets a further buffer of the tree's sizes beside its driver, while
         # that brings it nearer.
         set added 0
-        while {$aim - $after > $macro_clock_tolerance && $added < 2} {
+        while {$aim - $after > $macro_clock_tolerance && $added < $macro_clock_delay_buffers} {
           set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $clock_buffers 0]] \
                         "clkbuf_[string map {. _ / _} [$inst getName]]_delay_$added"]
           set box [[$driver getInst] getBBox]

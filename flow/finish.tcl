@@ -39,9 +39,13 @@ foreach corner {slow fast} {
 }
 
 # EQUIVALENCE COPY
-# Compared with scan held off, so the copy goes without the scan outputs.
+# Compared with scan held off, so the copy goes without the scan outputs, or without the ports that
+# the settings name where a bus of them is only partly stitched at this level.
+if {![info exists equivalence_removed_ports]} {
+  set equivalence_removed_ports $scan_outputs
+}
 set block [ord::get_db_block]
-foreach name $scan_outputs {
+foreach name $equivalence_removed_ports {
   odb::dbBTerm_destroy [$block findBTerm $name]
 }
 write_verilog $final/${design}_equivalence.v

@@ -160,19 +160,19 @@ set clock_tree_options {-sink_clustering_size 32 -sink_clustering_max_diameter 4
 #   on the west inputs. The lead comes out of the tree's own delay buffers on their branch; asked of the tree
 #   builder as a latency, it delayed every other register by as much and left the banks behind.
 # - Each bank's clock pin aims at the mean less the bank's own latency from its pin to its
-#   registers' mean, 193 ps: on b37, make clock-latency read the bank registers' mean at 429.5 ps
-#   where the top's extraction has the pins at 236.2 ps (t26). The bank's view gives the tree
-#   builder the latency of its latest register instead (212.6 ps), which clocked the banks' mean
-#   19 ps ahead of the top's.
+#   registers' mean, 177.4 ps: the mean over the eight banks of b41 that make clock-latency read
+#   flat with a first top (t30, 175.8 to 178.7 ps at SS; b37 gave 193 ps). The bank's view gives
+#   the tree builder the latency of its latest register instead, which clocked the banks' mean
+#   ahead of the top's on t26.
 set balance_clock clk
 set clock_leads {u_ingress.* 30}
 set clock_lead_rounds 6                 ;# delay buffers taken out at most
 set clock_lead_reach 60                 ;# um from a leaf to the driver of the net it may hang on
-set macro_clock_insertion {acl_bank 193}
+set macro_clock_insertion {acl_bank 177.4}
 # The bank's earliest clock pin (an SRAM) and latest register after its clock pin, from the same
-# reading, for the top's own clock report: 166.4 and 225.8 ps.
-set macro_clock_span {acl_bank {166.4 225.8}}
-set macro_clock_reach 80                ;# um from a pin's buffer to the driver of its new net
+# reading (means over the eight banks), for the top's own clock report: 156.1 and 186.7 ps.
+set macro_clock_span {acl_bank {156.1 186.7}}
+set macro_clock_delay_buffers 3         ;# added at most beside a bank pin's own buffer
 set macro_clock_tolerance 4             ;# ps early that a bank pin may stay before a buffer is added
 
 # TIMING REPAIR
