@@ -105,7 +105,13 @@ $(B)/6_place.png: $(B)/6_place.odb flow/image.tcl
 	IMAGE_DEF=$(B)/6_place.def IMAGE_FILE=$@ FLOW_SETTINGS=$(ACL_BANK_SETTINGS) \
 	  $(DRAW_LAYOUT) flow/image.tcl > $(B)/6_image.log 2>&1 || (tail -20 $(B)/6_image.log; exit 1)
 
+# IR estimate on the placed tree, before routing.
+$(B)/8_cts_ir.txt: $(B)/8_cts.odb flow/report_ir.tcl
+	IR_STAGE=8_cts IR_REPORT=$@ $(BANK_STAGE) flow/report_ir.tcl > $(B)/8_cts_ir.log 2>&1 || (tail -30 $(B)/8_cts_ir.log; exit 1)
+	@cat $@
+
 # TARGETS
+bank-ir: $(B)/8_cts_ir.txt
 bank-synth: $(B)/synth/acl_bank.v
 bank-floorplan: $(B)/2_pdn.odb
 bank-place: $(B)/6_place.odb

@@ -5,6 +5,17 @@ load_stage $::env(IR_STAGE)
 set_layers
 estimate_parasitics -placement
 
+# The kit's RC script leaves out the layers above M7, which the analyzer then cannot solve.
+if {[info exists ir_layer_rc]} {
+  foreach {layer resistance} $ir_layer_rc {
+    if {[string match V* $layer]} {
+      set_layer_rc -via $layer -resistance $resistance
+    } else {
+      set_layer_rc -layer $layer -resistance $resistance
+    }
+  }
+}
+
 # ACTIVITY AND POWER
 # The timer's own power from an input activity near the workload's, the macros at the settings'
 # figures. The estimate ranks placements against each other; sign-off gives the drop that counts.
@@ -21,8 +32,12 @@ foreach inst [$block getInsts] {
 set report $::env(IR_REPORT)
 set out [open $report w]
 foreach net {VDD VSS} {
+  set sources $ir_source_options
+  if {[info exists ::env(IR_SOURCES)]} {
+    lappend sources -vsrc $::env(IR_SOURCES)/$net.csv
+  }
   with_output_to_variable text {
-    analyze_power_grid -net $net {*}$ir_source_options -voltage_file $build/ir_${net}_voltage.csv
+    analyze_power_grid -net $net {*}$sources -voltage_file $build/ir_${net}_voltage.csv
   }
   puts -nonewline $text
   if {![regexp {Worstcase IR drop\s*:\s*([0-9.e+-]+)} $text -> drop]} {

@@ -155,7 +155,20 @@ $(T)/6_place.png: $(T)/6_place.odb flow/image.tcl
 	IMAGE_DEF=$(T)/6_place.def IMAGE_FILE=$@ FLOW_SETTINGS=$(TOP_SETTINGS) \
 	  $(DRAW_LAYOUT) flow/image.tcl > $(T)/6_image.log 2>&1 || (tail -20 $(T)/6_image.log; exit 1)
 
+# IR estimate on the placed tree, before routing, fed at the bumps' points.
+$(T)/ir_sources/VDD.csv: scripts/bump_sources.py $(TOP_SETTINGS)
+	@mkdir -p $(@D)
+	for net in VDD VSS; do \
+	  python3 scripts/bump_sources.py --die $(TOP_DIE) --settings $(TOP_SETTINGS) --vsrc $$net $(@D)/$$net.csv || exit 1; \
+	done
+
+$(T)/8_cts_ir.txt: $(T)/8_cts.odb $(T)/ir_sources/VDD.csv flow/report_ir.tcl
+	IR_STAGE=8_cts IR_REPORT=$@ IR_SOURCES=$(T)/ir_sources $(TOP_STAGE) flow/report_ir.tcl > $(T)/8_cts_ir.log 2>&1 \
+	  || (tail -30 $(T)/8_cts_ir.log; exit 1)
+	@cat $@
+
 # TARGETS
+top-ir: $(T)/8_cts_ir.txt
 top-synth: $(T)/synth/bodrog_acl.v
 top-floorplan: $(T)/2_pdn.odb
 top-place: $(T)/6_place.odb

@@ -54,6 +54,9 @@ def main():
     parser.add_argument("--die", type=float, nargs=2, required=True, metavar=("WIDTH", "HEIGHT"))
     parser.add_argument("--settings", required=True, help="the top's layout settings")
     parser.add_argument("--check")
+    parser.add_argument("--vsrc", nargs=2, metavar=("NET", "FILE"),
+                        help="write the rail's source points as a voltage source file (x, y, size, volts)")
+    parser.add_argument("--volts", type=float, default=0.7)
     args = parser.parse_args()
     with open(args.settings) as handle:
         settings = dict(re.findall(r"^set (\w+) (\S+)", handle.read(), re.M))
@@ -66,6 +69,17 @@ def main():
     except (KeyError, ValueError) as error:
         print("FAIL %s: no usable bump setting %s" % (args.settings, error))
         return 1
+
+    if args.vsrc:
+        net, path = args.vsrc
+        offsets = {"VSS": args.offset, "VDD": args.offset + args.pitch / 2}
+        if net not in offsets:
+            print("FAIL: no rail %s" % net)
+            return 1
+        with open(path, "w") as handle:
+            for x, y in sources(args, offsets[net]):
+                handle.write("%.2f, %.2f, 1.0, %.3f\n" % (x, y, args.volts if net == "VDD" else 0.0))
+        return 0
 
     expected = lines(args)
     if not args.check:
