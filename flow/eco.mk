@@ -76,3 +76,107 @@ top-metal-eco: $(ECO_PLATFORM_STAMP)
 # them from here.
 RELEASE_BANK := $(ACL_BANK_FINAL)
 RELEASE_TOP := $(TOP_FINAL)
+
+# RELEASE 1.4 TRIAL
+# A patch at each level that changes no function, an inverter pair in front of one load of a
+# register and a flop that drives nothing, written by query from the final DEF files. Each is
+# applied to a copy of its level's final layout and judged against the RTL in rtl/.
+#
+#   make eco-patch-check    the committed patches against those written from the final layouts
+#   make eco-trial          the stage with each committed patch, both levels
+#   make eco-timing         each patch gate timed on the trial layouts, both modes
+ECO := build/eco
+TRIAL_BANK := $(ECO)/acl_bank_trial
+TRIAL_TOP := $(ECO)/bodrog_acl_trial
+TRIAL_PLATFORM := $(ECO)/trial_platform
+TRIAL_BANK_VIEWS := $(addprefix $(ACL_BANK_FINAL)/acl_bank,.lef _slow.lib _fast.lib)
+TRIAL_BANK_GDS := $(ACL_BANK_FINAL)/acl_bank.gds
+
+.PHONY: eco-patch-check eco-trial eco-trial-bank eco-trial-top eco-timing
+
+# The final layouts and the bank's views are summed as files, never named as prerequisites: their
+# rules lead back to the level flows, which this section must not start.
+TRIAL_BANK_LAYOUT := $(addprefix $(ACL_BANK_FINAL)/acl_bank,.odb .def)
+TRIAL_TOP_LAYOUT := $(addprefix $(TOP_FINAL)/bodrog_acl,.odb .def)
+
+$(ECO)/acl_bank_layout.sum: FORCE
+	$(call content_sum,$(TRIAL_BANK_LAYOUT))
+
+$(ECO)/bodrog_acl_layout.sum: FORCE
+	$(call content_sum,$(TRIAL_TOP_LAYOUT))
+
+$(ECO)/patches/acl_bank_trial.eco: eco/write_trial_patches.py eco/layout_nets.py $(ECO)/acl_bank_layout.sum \
+  $(ECO)/bodrog_acl_layout.sum
+	@mkdir -p $(@D)
+	python3 eco/write_trial_patches.py $(ACL_BANK_FINAL)/acl_bank.def $(TOP_FINAL)/bodrog_acl.def $(@D)
+
+$(ECO)/patches/bodrog_acl_trial.eco: $(ECO)/patches/acl_bank_trial.eco
+
+eco-patch-check: $(ECO)/patches/acl_bank_trial.eco $(ECO)/patches/bodrog_acl_trial.eco
+	diff -u eco/acl_bank_trial.eco $(ECO)/patches/acl_bank_trial.eco
+	diff -u eco/bodrog_acl_trial.eco $(ECO)/patches/bodrog_acl_trial.eco
+	@echo "PASS: the committed trial patches are those written from the final layouts"
+
+# BANK
+$(ECO)/acl_bank_trial.sum: eco/acl_bank_trial.eco $(ECO)/acl_bank_layout.sum $(ACL_BANK_RTL) \
+  flow/eco_patch.tcl $(FLOW_COMMON) scripts/check_eco_base.py scripts/check_eco_nets.py $(EQUIVALENCE_JOB) FORCE
+	$(call content_sum,$(filter-out FORCE,$^))
+
+# The stamp is written only when every check has passed, since the stage leaves its layout behind
+# when the equivalence check stops it.
+$(TRIAL_BANK)/passed: $(ECO)/acl_bank_trial.sum
+	$(MAKE) --no-print-directory bank-metal-eco ECO_PATCH=eco/acl_bank_trial.eco ECO_BASE=$(ACL_BANK_FINAL)/acl_bank.odb \
+	  ECO_OUT=$(TRIAL_BANK) ECO_RTL="$(ACL_BANK_RTL)"
+	touch $@
+
+eco-trial-bank: $(TRIAL_BANK)/passed
+
+# TOP
+# The top alone is patched. It reads the unchanged bank's views from a platform copy of its own,
+# so that a rebuild of the top's platform cannot pull it away, and merges the bank's own stream.
+$(ECO)/trial_platform.sum: FORCE
+	$(call content_sum,$(TRIAL_BANK_VIEWS))
+
+$(ECO)/trial_platform.stamp: $(ECO)/trial_platform.sum
+	$(call top_platform,$(TRIAL_PLATFORM),$(word 1,$(TRIAL_BANK_VIEWS)),$(word 2,$(TRIAL_BANK_VIEWS)),$(word 3,$(TRIAL_BANK_VIEWS)))
+
+$(ECO)/bodrog_acl_trial.sum: eco/bodrog_acl_trial.eco $(ECO)/bodrog_acl_layout.sum $(TOP_RTL) \
+  $(ECO)/trial_platform.sum flow/eco_patch.tcl $(TOP_COMMON) scripts/check_eco_base.py scripts/check_eco_nets.py \
+  $(EQUIVALENCE_TOP_JOB) FORCE
+	$(call content_sum,$(filter-out FORCE,$^) $(TRIAL_BANK_GDS))
+
+$(TRIAL_TOP)/passed: $(ECO)/bodrog_acl_trial.sum $(ECO)/trial_platform.stamp
+	$(MAKE) --no-print-directory top-metal-eco ECO_PATCH=eco/bodrog_acl_trial.eco ECO_BASE=$(TOP_FINAL)/bodrog_acl.odb \
+	  ECO_OUT=$(TRIAL_TOP) ECO_RTL="$(TOP_RTL)" ECO_PLATFORM=$(TRIAL_PLATFORM) \
+	  ECO_PLATFORM_STAMP=$(ECO)/trial_platform.stamp ECO_BANK_GDS=$(TRIAL_BANK_GDS)
+	touch $@
+
+eco-trial-top: $(TRIAL_TOP)/passed
+
+eco-trial: eco-trial-bank eco-trial-top
+
+# CHANGED PATHS
+# Each gate of a trial patch timed through the trial layout in each mode, setup at SS and hold
+# at FF, one session for each mode and corner.
+ECO_TIMING_SESSIONS = $(foreach level,acl_bank bodrog_acl,$(foreach mode,func shift,$(foreach corner,slow fast, \
+  $(ECO)/timing/$(level)_trial_$(mode)_$(corner).txt)))
+ECO_SETUP_PS ?= 20
+ECO_HOLD_PS ?= 5
+
+$(ECO)/timing/%: private THREADS = $(ECO_THREADS)
+$(ECO)/timing/bodrog_acl_%.txt: private PLATFORM_DIR = $(abspath $(TRIAL_PLATFORM))
+
+$(ECO)/timing/acl_bank_trial_%.txt: $(TRIAL_BANK)/passed flow/eco_timing.tcl FORCE
+	@mkdir -p $(@D)
+	ECO_MODE=$(word 1,$(subst _, ,$*)) ECO_CORNER=$(word 2,$(subst _, ,$*)) ECO_OUT=$(TRIAL_BANK) ECO_REPORT=$@ \
+	  FLOW_BUILD=$(TRIAL_BANK) FLOW_SETTINGS=$(ACL_BANK_SETTINGS) taskset -c $(ECO_CPUS) \
+	  env $(RUN_STAGE) flow/eco_timing.tcl > $(@:.txt=.log) 2>&1 || (tail -20 $(@:.txt=.log); rm -f $@; exit 1)
+
+$(ECO)/timing/bodrog_acl_trial_%.txt: $(TRIAL_TOP)/passed flow/eco_timing.tcl FORCE
+	@mkdir -p $(@D)
+	ECO_MODE=$(word 1,$(subst _, ,$*)) ECO_CORNER=$(word 2,$(subst _, ,$*)) ECO_OUT=$(TRIAL_TOP) ECO_REPORT=$@ \
+	  FLOW_BUILD=$(TRIAL_TOP) FLOW_SETTINGS=$(TOP_SETTINGS) FLOW_TOOL_SETTINGS=$(TOP_TOOL_SETTINGS) \
+	  taskset -c $(ECO_CPUS) env $(RUN_STAGE) flow/eco_timing.tcl > $(@:.txt=.log) 2>&1 || (tail -20 $(@:.txt=.log); rm -f $@; exit 1)
+
+eco-timing: $(ECO_TIMING_SESSIONS) scripts/eco_paths.py
+	python3 scripts/eco_paths.py --setup-ps $(ECO_SETUP_PS) --hold-ps $(ECO_HOLD_PS) $(ECO_TIMING_SESSIONS)

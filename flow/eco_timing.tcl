@@ -64,7 +64,14 @@ foreach gate $gates {
       set output [$term getNet]
     }
   }
-  if {$output eq "NULL"} {
+  # A flop that drives nothing is still timed at its data input.
+  if {$output ne "NULL"} {
+    set output_name [$output getName]
+    set output_wire [wire_length $output]
+  } elseif {$function eq "DFF"} {
+    set output_name open
+    set output_wire 0.0
+  } else {
     error "spare $spare of gate $name drives no net"
   }
 
@@ -96,13 +103,13 @@ foreach gate $gates {
   }
   if {[llength $paths] == 0} {
     puts $report [format "%s %s %s %s %s %s %s untimed - - %s %.1f" $design $mode $corner $check $name $function $spare \
-      [$output getName] [wire_length $output]]
+      $output_name $output_wire]
     continue
   }
   set path [lindex $paths 0]
   puts $report [format "%s %s %s %s %s %s %s %.1f %s %s %s %.1f" $design $mode $corner $check $name $function $spare \
     [get_property $path slack] [get_full_name [get_property $path startpoint]] \
-    [get_full_name [get_property $path endpoint]] [$output getName] [wire_length $output]]
+    [get_full_name [get_property $path endpoint]] $output_name $output_wire]
   report_checks {*}$selection -path_delay $delay -fields {slew cap fanout} -digits 1
 }
 close $report

@@ -180,7 +180,7 @@ ir-check: scripts/check_ir.py scripts/layout_def.py
 	  --top-def $(TOP_FINAL_DIR)/bodrog_acl.def --bank-lef $(BANK_FINAL_DIR)/acl_bank.lef --banks $(CHECK_BANKS)
 
 project-checks:
-	scripts/run_checks.sh flat-timing clock-latency shift-clock-check -- tb tb-four-state scan-shift-bank scan-shift-top target-check ir-check bump-sources-check spare-check -- handoff-check
+	scripts/run_checks.sh flat-timing clock-latency shift-clock-check -- tb tb-bank tb-four-state scan-shift-bank scan-shift-top target-check ir-check bump-sources-check spare-check -- handoff-check fold-equivalence eco-patch-check eco-timing
 
 # BUMPS
 # The top's IR sources against the bump grid of its layout settings, on the die of the adopted floorplan.
