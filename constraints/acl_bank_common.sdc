@@ -22,19 +22,22 @@ set_load 10 [all_outputs]
 # snapshots on the way out), so the bank needs about 150 ps of the cycle at its pins. The rest goes to
 # the top, whose wires run up to 350 um from the centre on M6 and M7: inputs arrive at 65% of the
 # period and outputs are due by 35%.
-# Every input is launched by a top register on the same balanced tree and crosses at least a
-# buffer and the channel, so it is credited with 47 ps (5% of the functional period) as its
+# Each functional input is launched by a top register on the same balanced tree and crosses at
+# least a buffer and the channel, so it is credited with 47 ps (5% of the functional period) as its
 # earliest arrival, in both modes. With no credit, 573 of the 680 hold buffers of b38 padded the
-# paths from the ports into the E2 registers.
+# paths from the ports into the E2 registers. The test ports come from the top's own ports through
+# buffers alone, so they get no credit.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set input_budget [expr {0.65 * $clock_period}]
 set input_earliest 47
 set output_budget [expr {0.65 * $clock_period}]
 
-set bank_inputs [get_ports {rst_n req_* mnt_* cnt_take scan_en test_mode scan_in*}]
-set_input_delay {*}$outside -max $input_budget $bank_inputs
-set_input_delay {*}$outside -min $input_earliest $bank_inputs
+set functional_inputs [get_ports {rst_n req_* mnt_* cnt_take}]
+set test_inputs [get_ports {scan_en test_mode scan_in*}]
+set_input_delay {*}$outside -max $input_budget [concat $functional_inputs $test_inputs]
+set_input_delay {*}$outside -min $input_earliest $functional_inputs
+set_input_delay {*}$outside -min 0 $test_inputs
 
 set bank_outputs [get_ports {ret_* cnt_sec* cnt_ded* scan_out*}]
 set_output_delay {*}$outside -max $output_budget $bank_outputs

@@ -590,8 +590,10 @@ Revision    Changes
             counter (`Error counters`_).
 1.3         ``STATUS`` bit 4, ``err_seen``, records that a result left with
             ``east_err`` (`Error result flag`_).
-1.4         No change of interface or function. The bank partition's
-            reset is stated (`Bank partition ports`_).
+1.4         No change of port, address or function. The bank partition's
+            reset and a write's empty return are stated (`Bank partition
+            ports`_). The scan chains are rebuilt with the layout and hold
+            every register, so test patterns written for 1.3 do not apply.
 =========== ==================================================================
 
 Revision 1.3 changes no port and no address, and ``ID`` reads the same as

@@ -147,11 +147,15 @@ Skew plan
 Each bank builds its own tree, with the SRAM clock pins hung on the register
 tree. The top builds its tree from the clock entry and then balances the
 banks' registers against its own: each bank's clock pin is set at the top
-registers' mean less the bank's registers' mean latency after its pin
-(193 ps at SS for b37, measured flat), since the bank's timing view gives
-the tree builder its latest register instead (212.6 ps). The means of the
-two levels are held within 10 ps of each other, and the skew over every
-``clk`` pin of both levels to 83.3 ps at SS (runs/clock_balance.rst).
+registers' mean less the bank's registers' mean latency after its pin,
+since the bank's timing view gives the tree builder its latest register
+instead. That latency is measured flat on each rebuilt bank with a first
+top and set before the top's final tree: 193 ps at SS for b37, 177.4 ps for
+b41, the bank of release 1.4. A bank pin's own buffer is sized, and delay
+buffers are added beside it, but it is never hung on another branch. The
+means of the two levels are held within 10 ps of each other, and the skew
+over every ``clk`` pin of both levels to 83.3 ps at SS; ``make
+clock-latency`` fails outside either (runs/clock_balance.rst).
 Port budgets count from the mean clock arrival at the port registers, so the
 west input registers and the east output registers are balanced among
 themselves (within 30 ps of their mean) and their mean latency is given to

@@ -250,17 +250,41 @@ Not checked
   lookup at every bit position of every SRAM of every bank, raw reads of
   them in one bank for each SRAM index and position, and no check of the
   E4 flags' reset.
-* The bank bench is not yet in the sign-off configuration, and the design
-  files still list the ten earlier top runs. Until they name the bank bench
-  and the two new runs, only tb/tb.mk runs them.
-* The sign-off's bench, coverage, mutant and gate-level checks were not
-  run on either bench, and no four-state run was made of the new runs.
+* No four-state run was made of the new runs.
 * The bank bench drives ``scan_en``, ``test_mode`` and ``scan_in`` at 0
   and does not judge ``scan_out``.
-* The return of a write at 0, and a dropped request counting nothing after
-  a one-edge reset, are the bench's reading of the specification, which
-  states neither.
+* A dropped request counting nothing after a one-edge reset is the bench's
+  reading of the specification, which does not state it. Revision 1.4 of
+  the specification now says that a write returns nothing.
 * ``apb_release_status`` releases ``presetn`` at one phase of the ``pclk``
   cycle. The simulator has no metastability, so R is always the first edge
   after the release, and the case where R is the next edge is not reached.
 * Run times were measured on a shared machine under load.
+
+Sign-off
+--------
+
+The bank bench is an extra bench of the bank's sign-off configuration, the
+design files list the twelve top runs, and the planted faults stand as the
+sign-off's faults of both levels. The function checks (lock, design, bench,
+coverage and mutants, ``make signoff-function-bank`` and
+``make signoff-function-top`` at 3a56cd5's sources) passed at both levels:
+
+============ ============ ============ ================ ================ =========
+Level        Lines        Branches     Mutants, all     Mutants, control RTL runs
+============ ============ ============ ================ ================ =========
+acl_bank     100%         100%         30 of 30         20 of 20         33.9 s
+bodrog_acl   100%         99.3%        30 of 30         20 of 20         31.8 s
+============ ============ ============ ================ ================ =========
+
+The RTL runs are the sign-off's own sum of every run, the bank's with its
+extra bench. The top's one branch not taken is the test-mode arm of the
+reset synchronizer, as in release 1.3.
+
+After a reading of the bench (doc/design_review.rst, Review of release 1.4,
+V5), the ``resets`` run fails when it dropped no request, held no check bits
+or dropped no write, and ``double_errors`` fails when it counted no row
+read. The guard was seen failing on a copy of the bench with its threshold
+raised (``the reset run dropped no request, held no check bits or dropped no
+write``); the real runs reach 70 dropped requests, 31 dropped writes and 150
+counted row reads.

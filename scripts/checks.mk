@@ -81,6 +81,10 @@ flat-reports: $(FLAT_SESSIONS) scripts/flat_table.py
 # and each bank's clock pin, from the flat timing's inputs. The table also counts the hold buffers
 # and gives the flat hold margin.
 CLOCK_SESSIONS := $(foreach mode,func shift,$(foreach corner,slow fast,$(CHECK_BUILD)/clock/$(mode)_$(corner).txt))
+# The balance of the top's registers against the banks' and the skew over every clk pin, at SS,
+# as the plan sets them (release 1.2's figures).
+CLOCK_BALANCE_PS ?= 10
+CLOCK_SKEW_PS ?= 83.3
 # The top's registers clocked apart on purpose, as the sign-off configuration lists them under
 # [[timing.offset]], are counted apart from the top's mean.
 CLOCK_APART := $(shell python3 -c 'import tomllib; print(" ".join(name for entry in tomllib.load(open("$(TOP_SIGNOFF_CONFIG)", "rb"))["timing"]["offset"] for name in entry["name"]))')
@@ -92,7 +96,7 @@ $(CHECK_BUILD)/clock/%.txt: FORCE
 clock-latency: $(CLOCK_SESSIONS) scripts/clock_table.py
 	@test -n "$(CLOCK_APART)" || { echo "no registers clocked apart in $(TOP_SIGNOFF_CONFIG)"; exit 1; }
 	python3 scripts/clock_table.py --sessions $(CLOCK_SESSIONS) --banks $(CHECK_BANKS) --apart '$(CLOCK_APART)' \
-	  --table $(CHECK_BUILD)/clock/latency_table.txt
+	  --balance-ps $(CLOCK_BALANCE_PS) --skew-ps $(CLOCK_SKEW_PS) --table $(CHECK_BUILD)/clock/latency_table.txt
 
 # SHIFT CLOCKS
 # Clock pins that see no rising edge of their clock in shift, at each level and corner. Each

@@ -70,6 +70,9 @@ def main():
     parser.add_argument("--banks", type=int, default=8)
     parser.add_argument("--table", required=True)
     parser.add_argument("--apart", default="", help="patterns of the top registers clocked apart on purpose")
+    parser.add_argument("--balance-ps", type=float, help="largest top-less-banks difference of means, at the slow corner")
+    parser.add_argument("--skew-ps", type=float, help="largest skew over every pin of the clock, at the slow corner")
+    parser.add_argument("--limited-clock", default="clk", help="the clock that the two limits hold")
     arguments = parser.parse_args()
     apart = arguments.apart
 
@@ -106,6 +109,11 @@ def main():
                     row(name, groups[(clock, key)])
                 else:
                     problems.append(f"{label}: no {name}")
+            limited = clock == arguments.limited_clock and corner == "slow"
+            if limited and arguments.skew_ps is not None and (clock, "all") in groups:
+                skew = groups[(clock, "all")][2] - groups[(clock, "all")][1]
+                if skew > arguments.skew_ps:
+                    problems.append(f"{label}: skew over every pin {skew:.1f} ps, over {arguments.skew_ps:.1f} ps")
             # Registers clocked apart on purpose are left out of the top's mean that is set against
             # the banks'.
             if (clock, "top_apart") in groups:
@@ -140,6 +148,8 @@ def main():
                 bank_mean = merge(bank_groups)[3]
                 others = ", the others" if top_key == "top_rest" else ""
                 lines.append(f"  mean of the top registers{others} less that of the bank registers: {top_mean - bank_mean:+.1f}")
+                if limited and arguments.balance_ps is not None and abs(top_mean - bank_mean) > arguments.balance_ps:
+                    problems.append(f"{label}: top less banks {top_mean - bank_mean:+.1f} ps, beyond +/-{arguments.balance_ps:.1f} ps")
             lines.append("")
 
     # Each session must find the registers clocked apart under one of its clocks.

@@ -67,15 +67,25 @@ says = "Assertion failed in acl_bank_tb.fail: return vec"
 
 # PORT BUDGETS
 # The top keeps 65% of the cycle on each side for its wire across to the centre, so a request
-# reaches a bank pin at 65% of the period and a return must leave the bank by 35%. A request
-# arrives no earlier than 5% of the period, since a top register on the same tree launches it
-# across the channel.
+# reaches a bank pin at 65% of the period and a return must leave the bank by 35%. A functional
+# input arrives no earlier than 47 ps (5% of the functional period), since a top register on the
+# same tree launches it across the channel. The test ports, driven from the top's own ports, and
+# every input in shift are credited with nothing more than those 47 ps.
+[[timing.port]]
+name = ["rst_n", "req_*", "mnt_*", "cnt_take"]
+modes = ["shift"]
+input_ns = [0.047, 6.5]
+
 [[timing.port]]
 name = "*"
 input_pct = [5.0, 65.0]
 output_pct = [0.0, 65.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
+
+[[timing.port]]
+name = ["scan_in*", "scan_en", "test_mode"]
+input_pct = [0.0, 65.0]
 
 # HAND-OFF VIEWS
 # The committed text views (make handoff-commit) equal those of a fresh make handoff.
