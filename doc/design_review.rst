@@ -226,3 +226,97 @@ detailed route was not held, and no RTL was changed.
    * - T6
      - Outline height from the row stack
      - Not reached
+
+Review of release 1.4
+---------------------
+
+Release 1.4 writes revision 1.3 into the sources, lays both levels out
+again from synthesis on release 1.3's footprint, and closes the bench gaps
+that release 1.3 left. We read its changes by reading, hunting faults at
+limits, errors and mode changes: the bank testbench and the two new top
+runs with their planted faults, the fold of the sources with its reference
+and proofs, the scan chains at both levels, the bank's earliest-arrival
+credit, the aim of the top's clock tree, the pin plans, the spare-group
+cover and the IR estimate. We ran nothing that builds or signs off. We
+only validated both sign-off configurations, built a five-line module under
+the simulator to see the form of its failure line, compared the reference
+with rtl/ and with the sources that the rebuild of release 1.3 writes, and
+compared the final layouts' pins and chain ends with the plans and settings.
+
+We found no serious fault. V1 to V4 are moderate and V5 and V6 minor. V7 to
+V10 are cases that we worked through and that hold. Bench runs are named by
+their plusargs as above, and bank runs with the prefix ``tb-bank-``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 10 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Settled by
+   * - V1
+     - ``make clock-latency`` prints the balance of the two levels and the skew over every ``clk`` pin, but fails on neither, although the plan (section Skew plan) names it as the check of both. On t33 the skew at SS is 81.4 ps against 83.3 ps, and the top less the banks is +1.1 ps at SS and -7.4 ps at FF. The tree stage (flow/cts.tcl) also only prints a bank clock pin left off its aim. On t33 it left banks 6 and 7 at 8.4 and 9.0 ps early, because one more delay buffer overshot and was taken out again, and it can delay a pin but never advance one, so a bank with b37's 193 ps would stay about 15 ps late. A skew over 83.3 ps or a bank pin 15 ps late passes the check
+     - moderate
+     - scripts/clock_table.py fails when the two means at SS differ by more than 10 ps or the skew at SS exceeds 83.3 ps, with both limits given once. The tree stage fails when a bank pin ends further from its aim than the balance allows. The plan's Skew plan section gives 177.4 ps on b41, not 193 ps on b37
+     - ``make clock-latency`` on b41 and t33, seen failing once with the skew limit set below 81.4 ps
+   * - V2
+     - constraints/acl_bank_common.sdc credits every bank input with 47 ps of earliest arrival in both modes, because a top register launches it. In shift, ``scan_in[4b+3:4b]`` of bank b comes straight from the top's ports through port buffers, which the top times from its own registers' mean with no earliest arrival. At FF on t33 the bank registers' mean is 9.5 ps after the top registers' mean, so the credit holds only if the port buffers and wire add about 57 ps, which we did not measure. The budget in signoff/acl_bank.toml is a share of the period, so in shift (10 ns) it promises no arrival before 500 ps. Nothing fails on t33, since the flow's own constraints time the test ports from 0 and the top's timing sees the bank view's hold arc at ``scan_in``. The bank's shift sign-off and the hand-off shift constraints still rest on a premise that the top does not meet, and the functional credit now holds for a top whose launching registers are not early, not for every placement
+     - moderate
+     - Credit only ``rst_n``, ``req_*``, ``mnt_*`` and ``cnt_take``, and time ``scan_in``, ``scan_en`` and ``test_mode`` from 0 in both modes. Give the earliest arrival of the budget in ns, or add a named port entry for the test ports, so that shift does not read 500 ps. The integration notes state the condition under which the top meets the credit
+     - The bank's sign-off timing in shift, and flat timing in shift at FF with the ``scan_in`` paths of each bank listed
+   * - V3
+     - The IR estimate before routing (flow/report_ir.tcl) is to rank placements so that density and clock leaves can be moved before the grid is routed. On the one pair of banks with sign-off figures it ranks them the wrong way. It reads 0.361% (VDD) and 0.431% (VSS) on b41 against 0.340% and 0.330% on b37, where the sign-off's IR check reads 0.417% on b41 against 0.47% on b37. At the top it reads 4.97% on t29, where sign-off gave 2.33%
+     - moderate
+     - Feed the estimate as the sign-off feeds its IR check (the same pads and feed points and the same block power), and set the estimate beside sign-off for b37, b41, t29 and t33 in one table. Use it to choose a remedy only if it ranks all four as sign-off does, and say so in the run record until then
+     - Sign-off IR on t33 and the IR sum (``make ir-check``), with each placement's estimate beside it
+   * - V4
+     - Revision 1.4 puts the nine flops that release 1.3 added on the chains (the row-read flag in each bank, ``err_seen`` at the top), so bank chain 4b+3 holds 360 flops, and every chain's order is new. The interface specification (section Revisions) says that 1.4 changes no interface, and the integration notes (section Test) and the README still give 359 flops for every bank chain, the lengths of t29 and b37, and the nine flops as unscanned spares. Patterns made for release 1.3 no longer fit, and ``make scan-shift`` was last run on the 1.3 netlists
+     - moderate
+     - The Revisions row states that the scan chains changed and that test patterns must be made again. The integration notes take the chain table from the 1.4 netlists and drop the paragraph on the unscanned spares, and the README likewise
+     - ``make scan-shift`` on the final netlists of b41 and t33, and the bank's chain check in CI
+   * - V5
+     - The run record of the release 1.4 testbench (section Not checked) says that the bank bench is not in the sign-off configuration and that the design files list ten runs, while signoff/acl_bank.toml has the bank bench and both design files list twelve runs. The sign-off's own fault check has not been run at either level. The bank bench's ``resets`` run prints how many requests and writes the resets dropped and how often ``ret_chk`` held a dropped read's check bits, but requires none of them to be above 0, so a change of the stream that never lands a reset on a read would pass with no reset case reached
+     - minor
+     - The record is brought up to date. The ``resets`` run fails when no request is dropped, no write falls in a reset or ``ret_chk`` is never held, as the ``counters`` run does for its saturated snapshots
+     - ``tb-bank-resets`` seen failing with the reset cycles taken out of the stream, and the sign-off's fault check at both levels
+   * - V6
+     - The two proofs of the synthesized netlists in flow/fold.mk compare against a reference whose RTL equals rtl/ byte for byte, so they repeat the flow's own check of the netlist against the RTL. The weight of the fold rests on the two final netlists against release 1.3's shipped ones, of which the bank's passes and the top's has not been run. The rebuild of release 1.3 writes its patched sources, but nothing compares them with the reference, whose link to release 1.3 rests on sums written once. We compared them by hand, and they are equal
+     - minor
+     - The synthesized-netlist proofs are named as repeats in fold.mk, or dropped. The rebuild of release 1.3 compares its patched rtl/, bench and model with the reference and stops on a difference
+     - ``make fold-equivalence`` with all four proofs, and ``make release-1.3`` seen failing on a changed reference file
+   * - V7
+     - Every register on a chain at both levels, against the synthesized counts
+     - none
+     - Holds. The bank has 1,437 registers after synthesis and 359, 359, 359 and 360 on its chains, before and after the tree reorders them. The top has 6,229, of which 6,141 are on the eleven ``clk`` chains, 82 on the ``pclk`` chain and 6 in the reset synchronizers, left out by name. The flat clock table counts the same 6,145 ``clk`` and 84 ``pclk`` register pins at the top. No top chain ends on a synchronizer's first stage in the final netlist
+     - Stitch and tree logs of b41 and t33, and the flat clock table of t33
+   * - V8
+     - Signal pins of both levels placed from the plans of release 1.3
+     - none
+     - Holds. The final DEF files hold every signal pin where its plan puts it (383 at the bank, 711 at the top), and the stage stops on a port that the plan lacks or names wrongly
+     - Final DEF files of b41 and t33 against flow/acl_bank/pin_plan.txt and flow/top/pin_plan.txt
+   * - V9
+     - The bank bench's model of the bank's reset, counters and snapshot, against the interface specification (sections Bank partition ports and Error counters)
+     - none
+     - Holds. Lookups and reads captured at t-1 and t are dropped, writes up to t are done, counters and snapshots are 0 from t+1, takes from t to R are dropped, the first request served is captured at R+1, and ``ret_chk`` may hold either value just after t+2. The count of a lookup at t-1 after a one-edge reset is the bench's reading, which its record states. The expected text of each bank fault matches the form of the simulator's failure line, and each top fault's text is one of the bench's own messages
+     - ``tb-bank-resets``, and the eight faults each seen failing in the run record
+   * - V10
+     - The spare-group cover over two candidate grids and more radii (flow/spare_sites.py)
+     - none
+     - Holds. The cover and refinement read the candidate grid and its density flags of the pitch being tried, so each grid is tried as stated. The bank's farthest row point is 22.8 um from a group against 23.5 um, and the top's 36.9 um against 39 um
+     - Tree logs of b41 and t33, and ``make spare-check``
+
+We did not read the following, so nothing above covers it:
+
+* The trial of the ECO stage on the 1.4 layouts (its patches, generator,
+  make section and timing script), which landed while we read.
+* The top bench beyond its two new runs and the changed model of P, and
+  the reference model beyond its two new functions.
+* The run records and sign-off reports of b38 to b41 and t30 to t33, other
+  than the flat clock table of t33, the IR run of b41 and the function runs.
+  The flat timing tables in the build folder predate release 1.4, so we
+  read no flat timing of 1.4 beyond the hold margins in the clock table.
+* The top's clock report script, the flat timing and IR sum scripts, the
+  supply grid scripts beyond the pin plan, the routing and hold repair
+  scripts, and the hand-off views.
