@@ -57,7 +57,8 @@ fold-synth-top: $(T)/synth/bodrog_acl.v
 
 # Each level's final netlist against release 1.3's, scan held off and the scan outputs left out
 # of both. The shipped netlists list the fill, decap and tap cells, which have no function and are
-# left out of the reference. The top compares the banks at their pins.
+# left out of the reference. The top compares the banks at their pins, the bank's reference RTL
+# giving the box its ports.
 $(FOLD)/shipped/%.v: $(RELEASE13)/built
 	@mkdir -p $(@D)
 	sed -E '/^ *(DECAP|FILLER|TAPCELL)[A-Za-z0-9_]* [^ ]+ \(\);$$/d' $(RELEASE13)/src/build/eco/$*/$*.v > $@
@@ -66,6 +67,6 @@ fold-final-bank: $(ACL_BANK_FINAL)/acl_bank.v $(FOLD)/shipped/acl_bank.v
 	$(call fold_check,acl_bank,$(FOLD)/final_bank,$(call EQUIVALENCE_REFERENCE,acl_bank,$(FOLD)/final_bank/in/reference.v,$(FOLD)/shipped/acl_bank.v),$(ACL_BANK_FINAL)/acl_bank_equivalence.v,$(EQUIVALENCE_JOB))
 
 fold-final-top: $(TOP_FINAL)/bodrog_acl.v $(FOLD)/shipped/bodrog_acl.v
-	$(call fold_check,bodrog_acl,$(FOLD)/final_top,$(call EQUIVALENCE_REFERENCE,bodrog_acl,$(FOLD)/final_top/in/reference.v,$(FOLD)/shipped/bodrog_acl.v,acl_bank),$(TOP_FINAL)/bodrog_acl_equivalence.v,$(EQUIVALENCE_TOP_JOB))
+	$(call fold_check,bodrog_acl,$(FOLD)/final_top,$(call EQUIVALENCE_REFERENCE,bodrog_acl,$(FOLD)/final_top/in/reference.v,$(REFERENCE_BANK_RTL) $(FOLD)/shipped/bodrog_acl.v,acl_bank),$(TOP_FINAL)/bodrog_acl_equivalence.v,$(EQUIVALENCE_TOP_JOB))
 
 fold-equivalence: fold-synth-bank fold-synth-top fold-final-bank fold-final-top
