@@ -16,6 +16,7 @@ include flow/flow.mk
 include flow/sram_trial/trial.mk
 include flow/top.mk
 include flow/eco.mk
+include flow/fold.mk
 include flow/handoff.mk
 include tb/tb.mk
 include scripts/checks.mk
@@ -23,8 +24,6 @@ include scripts/checks.mk
 # REVISION 1.3 REFERENCE
 # Revision 1.3 as shipped (commit 587dc0e, its frozen RTL and bench with the release's patches
 # applied), kept for the bench and the equivalence of revision 1.4.
-REFERENCE := reference/release_1_3
-
 reference-check:
 	cd $(REFERENCE) && sha256sum --strict --check SHA256SUMS
 
