@@ -205,7 +205,7 @@ set pin_plan flow/top/pin_plan.txt
 # Before routing, on the placed tree. The bumps' points are the sources (IR_SOURCES), and each
 # bank draws the power of its own sign-off run.
 set ir_input_activity 0.25
-set ir_macro_mw {acl_bank 70.24}
+set ir_macro_mw {acl_bank 70.05}
 set ir_supply_volts 0.7
 set ir_source_options {}
 set ir_layer_rc {M8 1.25311E-02 M9 1.25311E-02 V9 6.30E-03}   ;# M7's and V8's, for want of the kit's own
