@@ -1,21 +1,21 @@
 name,figure,value
 acl_bank,bench_lookups_per_cycle,1
 acl_bank,bench_result_latency_cycles,10
-acl_bank,bench_workload_cycles,12878
-acl_bank,bench_workload_end_ns,35153
-acl_bank,bench_workload_start_ns,23034
-acl_bank,cell_area_um2,1639.26
+acl_bank,bench_workload_cycles,12809
+acl_bank,bench_workload_end_ns,35103
+acl_bank,bench_workload_start_ns,23049
+acl_bank,cell_area_um2,1550.22
 acl_bank,core_area_um2,17716.5
 acl_bank,die_area_um2,17814.7
 acl_bank,excepted_endpoints,4
 acl_bank,exceptions,5
-acl_bank,hold_slack_ns,0.011972
+acl_bank,hold_slack_ns,0.014999
 acl_bank,period_ns,0.941
-acl_bank,power_mw,70.2374
-acl_bank,setup_slack_ns,0.042969
-acl_bank,synth_cells,8499
-acl_bank,timed_endpoints,8282
-acl_bank,wire_length_um,182494
+acl_bank,power_mw,70.043
+acl_bank,setup_slack_ns,0.091356
+acl_bank,synth_cells,8393
+acl_bank,timed_endpoints,8286
+acl_bank,wire_length_um,180155
 acl_bank_eco,bench_lookups_per_cycle,1
 acl_bank_eco,bench_result_latency_cycles,10
 acl_bank_eco,bench_workload_cycles,12809
@@ -35,23 +35,23 @@ acl_bank_eco,timed_endpoints,8284
 acl_bank_eco,wire_length_um,182593
 bodrog_acl,bench_lookups_per_cycle,1
 bodrog_acl,bench_result_latency_cycles,10
-bodrog_acl,bench_workload_cycles,12878
-bodrog_acl,bench_workload_end_ns,35153
-bodrog_acl,bench_workload_start_ns,23034
-bodrog_acl,cell_area_um2,4794.49
+bodrog_acl,bench_workload_cycles,12809
+bodrog_acl,bench_workload_end_ns,35103
+bodrog_acl,bench_workload_start_ns,23049
+bodrog_acl,cell_area_um2,4674.33
 bodrog_acl,core_area_um2,211044
 bodrog_acl,die_area_um2,211044
 bodrog_acl,excepted_endpoints,2710
 bodrog_acl,exceptions,17
-bodrog_acl,hold_slack_ns,0.007205
+bodrog_acl,hold_slack_ns,0.010237
 bodrog_acl,max_delays_ns,10.941
 bodrog_acl,multicycles,3
 bodrog_acl,period_ns,0.941
-bodrog_acl,power_mw,582.771
-bodrog_acl,setup_slack_ns,0.056087
-bodrog_acl,synth_cells,16406
-bodrog_acl,timed_endpoints,28445
-bodrog_acl,wire_length_um,1.04075e+06
+bodrog_acl,power_mw,580.334
+bodrog_acl,setup_slack_ns,0.072141
+bodrog_acl,synth_cells,16371
+bodrog_acl,timed_endpoints,28449
+bodrog_acl,wire_length_um,984115
 bodrog_acl_eco,bench_lookups_per_cycle,1
 bodrog_acl_eco,bench_result_latency_cycles,10
 bodrog_acl_eco,bench_workload_cycles,12809
