@@ -320,3 +320,55 @@ We did not read the following, so nothing above covers it:
 * The top's clock report script, the flat timing and IR sum scripts, the
   supply grid scripts beyond the pin plan, the routing and hold repair
   scripts, and the hand-off views.
+
+Answers to the reading, and the plan's findings
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The moderate and minor findings were answered before the whole sign-off
+runs of b41 and t33, where a change was made:
+
+* V1: ``make clock-latency`` fails beyond 10 ps of balance or 83.3 ps of
+  skew at SS, seen failing on t33 with the limits set to 1 ps and 80 ps.
+  The tree stage still only reports a bank pin left off its aim (banks 6
+  and 7 at 8.4 and 9.0 ps early on t33); the flat balance, which passes at
+  +1.1 ps, is what counts. The plan gives 177.4 ps for b41.
+* V2: only ``rst_n``, ``req_*``, ``mnt_*`` and ``cnt_take`` are credited
+  with the 47 ps, given in ns in shift; the test ports have no credit. The
+  bank's layout did not change.
+* V3: open. The estimate before routing is kept as a report, and the run
+  record says that it does not rank placements as sign-off does. No remedy
+  was chosen from it, and the IR of both levels is judged by sign-off.
+* V4: the specification's revision row, the integration notes (Test) and
+  the README give the new chains.
+* V5: the bench record is brought up to date, and the bank bench's
+  ``resets`` and ``double_errors`` runs fail when they reach none of their
+  cases (seen failing with the threshold raised). The sign-off's fault
+  check passed at the bank (5 of 5) in b41's whole run.
+* V6: the synthesized-netlist proofs are named as repeats in flow/fold.mk,
+  and the rebuild of release 1.3 compares the sources it patches with the
+  reference (seen failing on a changed file).
+
+The findings of the release 1.4 plan's review, and what settles each:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 52 40
+
+   * - ID
+     - Fix as made
+     - Settled by
+   * - U1
+     - The 1.3 sources and bench are kept as a checksummed reference from commit 587dc0e; the ECO build of 1.3 left CI and ``make signoff`` in the commit that folded the bench patch (da1ca29), and release 1.3 is built from its own commit by ``make release-1.3``
+     - ``make fold-equivalence`` (four proofs, exit 0 on b41 and t33, the final ones against the shipped b37e and t29e netlists), ``make release-1.3`` (final files equal to release 1.3's sums), CI on da1ca29
+   * - U2
+     - The sweeps run in the bank testbench: all 127 even, non-zero syndromes and all 128 bit positions in each of the bank's eight SRAMs, and the E4 reset at the bank's ports
+     - ``tb-bank-double_errors`` with the decoder fault of one syndrome in one SRAM, seen failing and kept as a sign-off fault; the bench's times in runs/bench_1_4.rst
+   * - U3
+     - The bank's latency after its pin was read flat on b41 with a first top (177.4 ps) and set before the top's final tree
+     - ``make clock-latency`` on b41 and t33: +1.1 ps and 81.4 ps at SS, the banks again 177.4 ps after their pins
+   * - U4
+     - IR was estimated on the placed tree at both levels; the estimate does not rank placements (V3), so no remedy was taken from it
+     - The sign-off's IR on b41 (0.417%) and t33, and ``make ir-check``
+   * - U5
+     - A trial patch that changes no function, written by query from the 1.4 DEF files
+     - ``make eco-trial`` (the stage's three checks at both levels) and ``make eco-timing`` (runs/eco_trial_1_4.rst)

@@ -6,6 +6,36 @@ for each forwarding pipeline, so the chip carries four. The block contains
 eight copies of the hardened bank partition ``acl_bank``, whose views are
 handed off too. The ports and their behaviour are in the interface document.
 
+Release 1.4
+-----------
+
+Release 1.4 is the base-layer revision that follows release 1.3's metal
+change: revision 1.3 is written into the RTL, and both levels are laid out
+again from synthesis on release 1.3's footprint. The function, the ports,
+the addresses and the interface timing budgets are those of release 1.3
+(interface document, Revisions), so software sees no change. For the chip:
+
+- The outline, the pins, the supply grid and the bump plan are unchanged.
+  The pin tables of both levels and the top's abstract equal release
+  1.3's, and the bank's abstract keeps its pins and outline, with new
+  obstructions from its new routing. Nothing in the chip's floorplan,
+  power plan or bump map needs to change.
+- Every view is new. The netlists, parasitics and timing views come from
+  the new layouts, and each table of the timing views moves; the largest
+  moves are at outputs of the top's ``pclk`` domain (``apb_prdata[24]``
+  clock to output 351.6 to 667.3 ps at SS, against its 2.2 ns budget) and
+  the scan outputs. The west and east arcs are checked against flat timing
+  by ``make handoff-check``. The mode constraints count the top's port
+  budgets from ``u_fold.ret_vec_e6[735]`` (``clk``) and
+  ``u_apb_bridge.held_wdata[0]`` (``pclk``), the registers nearest the new
+  mean arrivals.
+- Every register is on a scan chain but the reset synchronizers' six flops
+  (see Test), and every chain's order is new, so test patterns must be
+  written again from the 1.4 netlists.
+- The metal-only ECO stage is tried on the 1.4 layouts with a patch that
+  changes no function (runs/eco_trial_1_4.rst), and the spare groups are
+  full again.
+
 Release 1.3
 -----------
 
@@ -136,7 +166,11 @@ at the ports, no load on the outputs and no uncertainty, which are the
 points at which the views' tables are read. Its outputs are timed with the
 derate taken off, as the views' delay arcs are. We measured at most 0.8 ps
 between the two on the routed design, from the rounding of the tables and
-the bank's pin loads in its view. A tolerance of 2 ps stays a quarter of the
+the bank's pin loads in its view. On release 1.4's views five early
+clock-to-output arcs of the slow view (``east_ctx[2]``, ``east_rule[2]``,
+``east_rule[6]``) are 2.15 to 2.47 ps earlier than flat timing, so the check
+fails there; the cause is not found, and the view errs early, on the side of
+hold (runs/release_1_4.rst). A tolerance of 2 ps stays a quarter of the
 8 ps hold uncertainty, and is far below the faults that the check is there
 to find: a driving cell counted into the arcs (about 25 ps), a view of the
 wrong corner (46 ps and more between the slow and fast views) or the derate counted twice on a delay arc (5% of
@@ -414,32 +448,28 @@ only, and the power and IR figures are therefore estimates.
 Test
 ----
 
-The block has full scan but for the nine flops below, with 44 chains, each in one clock domain and one
+The block has full scan, with 44 chains, each in one clock domain and one
 level:
 
 ======== ============================ ======== =============
 Chains   Registers                    Clock    Flops a chain
 ======== ============================ ======== =============
-0 to 31  Banks, 4b to 4b+3 in bank b  ``clk``  359
+0 to 31  Banks, 4b to 4b+3 in bank b  ``clk``  359, 359, 359 and 360
 32 to 42 Top                          ``clk``  558 or 559
 43       Top, APB slave               ``pclk`` 82
 ======== ============================ ======== =============
 
 Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. The lengths are those
-of the stitched layouts of t29 and b37 (as in t26), and a load takes 559 shift cycles.
+of the stitched layouts of b41 and t33, and a load takes 559 shift cycles.
 Shift runs both clocks at 100 MHz with ``scan_en`` and ``test_mode`` at 1,
 and ``scan_en`` also opens the clock gates through their test enable. In the
-functional mode both must be 0. The reset synchronizers' flops are left out
-of the chains and bypassed in test mode, and no chain ends on a
+functional mode both must be 0. The reset synchronizers' six flops are left
+out of the chains and bypassed in test mode, and no chain ends on a
 synchronizer's first stage. ``make scan-shift`` shifts a pattern through
-every chain of both final netlists in simulation.
-
-The flops that release 1.3 added in metal are spare flops, whose scan pins
-stay tied low, so they are on no chain: ``spare_g02_dff_0`` in each of the
-eight banks (the row-read flag) and ``spare_g43_dff_0`` at the top
-(``err_seen``). Scan neither loads nor unloads them, and capture sees them
-as unknown, so the faults of their small cones are not covered. Both take
-the core reset through D, so the reset after test clears them.
+every chain of both final netlists in simulation. The registers that release
+1.3 added in metal as spare flops (the row-read flag in each bank and
+``err_seen`` at the top) are ordinary registers on the chains since release
+1.4.
 
 Abstracts
 ---------
@@ -662,6 +692,10 @@ These are listed with their figures in the project's pending list:
   area, although all other checks of the bank pass.
 
 Also open or unchecked:
+
+- ``make handoff-check`` fails on five early clock-to-output arcs of the
+  top's slow view, 2.15 to 2.47 ps earlier than flat timing against its
+  2 ps (see Hand-off views). The views are handed off as they are.
 
 - The shift constraints hold the clock gates' test enables at 0, because
   with ``scan_en`` at 1 the timer passes only the falling edge of the

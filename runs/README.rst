@@ -19,7 +19,10 @@ eighth, with the library's V4 on each pin, an M4 stub across each pin edge
 and a V4 of the design's own on each pin edge laid by hand. DRC is the
 detailed router's markers, none of them cleared at the SRAM pins. trs's
 overflow of 0 is not comparable, since its global route left out the SRAM
-nets that carried hand-laid wire.
+nets that carried hand-laid wire. Rows b38 to b41 and t30 to t33 are release 1.4's
+rebuild from synthesis (runs/release_1_4.rst); the ``flat`` rows give the
+top less the banks and the skew over every ``clk`` pin (flat, SS) in the
+WNS and TNS columns, and the top's hold buffers in the Area column.
 
 ===== ============ ========== ============ ========= ========= ======= ========= ===== ============ ======================
 Run   Level        Stage      Commit       WNS (ps)  TNS (ps)  Hold    Overflow  DRC   Area (um2)   Record
@@ -119,4 +122,12 @@ tr1   sram_trial   droute     414ab66      n/a       n/a       n/a     207      
 trv   sram_trial   droute     414ab66      n/a       n/a       n/a     134       2,833 4,730 cells  sram_trial.rst
 trs   sram_trial   droute     414ab66      n/a       n/a       n/a     0         2,144 4,730 cells  sram_trial.rst
 trl   sram_trial   droute     414ab66      n/a       n/a       n/a     242       1,300 4,730 cells  sram_trial.rst
+b38   acl_bank     droute     1.4 RTL      +104.3    0.0       -5.9    n/a       n/a   680 hold     release_1_4.rst
+b39   acl_bank     signoff    func credit  +95.1     0.0       -21.3   n/a       0     1,555.8      release_1_4.rst
+b40   acl_bank     cts        pin plan     n/a       n/a       n/a     n/a       n/a   spare 24.7   release_1_4.rst
+t30   bodrog_acl   flat       aim 193      +13.7     84.2      +11.7   n/a       n/a   1,483 hold   release_1_4.rst
+t31   bodrog_acl   flat       aim 177.4    -7.8      102.0     +11.1   n/a       n/a   2,565 hold   release_1_4.rst
+t32   bodrog_acl   cts        lead kept    n/a       n/a       n/a     n/a       n/a   n/a          release_1_4.rst
+t33   bodrog_acl   flat       no hang      +1.1      81.4      +13.3   n/a       n/a   1,468 hold   release_1_4.rst
+b41   acl_bank     signoff    fe73d8f      +91.4     0.0       +15.0   n/a       0     1,550.2      release_1_4.rst
 ===== ============ ========== ============ ========= ========= ======= ========= ===== ============ ======================

@@ -8,12 +8,12 @@ changes no function, and judged each trial layout against the RTL in
 ``rtl/``. Each patch puts an inverter pair in front of one load of a register
 and adds a flop that drives nothing.
 
-The bases were the bank of run b41 and the top of run t30, built in the
-working tree at 32fcfd1 while it held changes to some flow scripts that were
-not yet committed. The t30 run wrote the bank's final folder again, and its
-DEF came out byte for byte as b41's. The DEF checksums are in each patch's header
-(bank ``4aa0f010e5fd1b7f``, top ``d8d05b75d60c9d82``). The runs used 4 threads
-on cores 11 to 14.
+The bases are the final layouts of release 1.4, the bank b41 and the top
+t33. The DEF checksums are in each patch's header (bank ``4aa0f010e5fd1b7f``,
+top ``909caee35977caf3``). The generator was first run on t30, the first top
+of 1.4; the top's patch was written again from t33 with the same register,
+load and group, and every figure below is from b41 and t33. The runs used 4
+threads.
 
 Targets
 -------
@@ -91,8 +91,8 @@ bodrog_acl   pass, 265,574 components, pass, 4 named and 1 tie  EQUIVALENT, exit
 
 The equivalence check compares with registers free, not paired one to one,
 and with scan held off. The bank's check compared 1,275 points (163 outputs
-and 1,112 SRAM pins) in 2.4 s, and the top's 1,824 points (48 outputs and
-1,728 bank pins) in 8.2 s. The netlists hold 16 and 60 more registers than
+and 1,112 SRAM pins), and the top's 1,824 points (48 outputs and
+1,728 bank pins). The netlists hold 16 and 60 more registers than
 the RTL, which are the spare flops, the trial flop among them. Since nothing
 reads the trial flop, it reaches no compared point and needs no partner.
 
@@ -104,9 +104,6 @@ so that ``_3701_/A`` took the inverted QN. The base-layer and net checks
 passed and the equivalence check stopped the stage with NOT-EQUIVALENT
 (exit 1).
 
-A bank run takes about 12 s from the patch to the verdict, and a top run 36
-to 44 s.
-
 Timing
 ------
 
@@ -117,27 +114,14 @@ Level               Setup SS (ps) TNS SS (ps)  Hold FF (ps)
 ============ ====== ============= ============ ============
 acl_bank     base   67.6          0.0          15.8
 acl_bank     trial  67.6          0.0          15.6
-bodrog_acl   base   26.5          0.0          15.2
-bodrog_acl   trial  26.5          0.0          15.2
+bodrog_acl   base   75.6          0.0          15.1
+bodrog_acl   trial  75.6          0.0          15.1
 ============ ====== ============= ============ ============
 
-Its gate table times the flop at its own D. The bank's flop has 735.3 ps of
-setup and 46.2 ps of hold, and the top's 745.8 ps and 39.8 ps.
-
-``make eco-timing`` fails. Each of its eight sessions stops at the flop,
-because the timing script asks every gate for an output net and the trial
-flop has none:
-
-.. code-block:: text
-
-   spare spare_g06_dff_0 of gate trial_flop drives no net
-   spare spare_g53_dff_0 of gate trial_flop drives no net
-
-The script and the patch were left as they are. To get figures all the same,
-we ran the eight sessions by hand with a copy of the timing script that lets
-a flop with an open output through, outside make
-(``build/eco/trial_by_hand``). These figures are not a pass of
-``make eco-timing``:
+``make eco-timing`` times every gate of both patches in both modes, setup
+at SS and hold at FF, and passes. Its timing script first stopped at the
+trial flop, since it asked every gate for an output net; it now times a flop
+that drives nothing at its data input, as it times every flop:
 
 .. code-block:: text
 
@@ -145,9 +129,10 @@ a flop with an open output through, outside make
    acl_bank    pair_first    INV    spare_g06_inv_1      trial_inverted       0.3       648.5        42.0      9707.5        42.0  g06
    acl_bank    pair_second   INV    spare_g06_inv_0      trial_restored      18.8       648.5        77.9      9707.5        77.9  g06
    acl_bank    trial_flop    DFF    spare_g06_dff_0      open                 0.0       648.5        42.0      9707.5        42.0  g06
-   bodrog_acl  pair_first    INV    spare_g53_inv_1      trial_inverted       0.3       587.9        36.6      9646.9        36.6  g53
-   bodrog_acl  pair_second   INV    spare_g53_inv_0      trial_restored       6.9       587.9        46.4      9646.9        46.4  g53
-   bodrog_acl  trial_flop    DFF    spare_g53_dff_0      open                 0.0       587.9        36.6      9646.9        36.6  g53
+   bodrog_acl  pair_first    INV    spare_g53_inv_1      trial_inverted       0.3       585.6        36.5      9644.6        36.5  g53
+   bodrog_acl  pair_second   INV    spare_g53_inv_0      trial_restored       6.9       585.6        49.3      9644.6        49.3  g53
+   bodrog_acl  trial_flop    DFF    spare_g53_dff_0      open                 0.0       585.6        36.5      9644.6        36.5  g53
+   PASS: 6 gates, every path at least 20 ps of setup at SS and 5 ps of hold at FF in both modes
 
 The worst paths start at the patched register. At SS they end at the next
 register (``raw_e3`` in the bank, ``u_fold.final_vec_e8[24]`` at the top). At
@@ -158,9 +143,6 @@ pair's paths into the next register keep 77.9 ps and 46.4 ps of hold.
 Not checked
 -----------
 
-- ``make eco-timing`` does not pass on these patches. It needs either a
-  timing script that times a flop with an open output at its D, or a patch
-  whose flop drives a net with no load.
 - The stage counts a spare as used only when its output is on a net. A later
   patch on a trial layout would take the trial flop as free and pull its D
   and clock off their nets. This was not run.

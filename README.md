@@ -10,71 +10,71 @@ at 1.0625 GHz as eight hardened bank partitions (`acl_bank`) around a top
 
 ![Routed top with its eight banks](runs/bodrog_acl_routed.png)
 
-**Status: release 1.3, SIGNOFF OPEN at both levels, on the bank's die-area
-goal alone.** Release 1.3 changes two functions in metal alone on release
-1.2's layouts (see Release 1.3 below). The bank's whole sign-off run of its
-changed layout, b37e, is open only on its die-area goal (17,815 um2 against
-14,900), and the top's, t29e, passes every check but `levels`, which stays
-open while the bank's run is open. Both rows are in `signoff/pending`. The
-design is not signed off: only SIGNOFF PASS counts. Release 2.0, planned to
-reach the die-area goal by turning the bank's SRAMs a quarter, stopped at
-its trial (see Release 2.0 plan below): release 1.3 stays the release, and
-main builds and signs it off as recorded. The figures below are
-from runs b37e and t29e, recorded in `runs/signoff.csv` at commit b175c68,
-with the project checks of that commit on the same layouts; b37 and t29 are
-release 1.2's layouts, which the flow rebuilds byte for byte as the base of
-the change.
+**Status: release 1.4, SIGNOFF OPEN at both levels, on the bank's die-area
+goal alone.** Release 1.4 is the base-layer revision after release 1.3's
+metal change: revision 1.3 is written into the RTL, the bench's listed gaps
+are closed, and both levels are laid out again from synthesis on release
+1.3's footprint, pins, grid and bumps (see Release 1.4 below). The bank's
+whole sign-off run, b41, is open only on its die-area goal (17,815 um2
+against 14,900), and the top's, t33, passes every check but `levels`, which
+stays open while the bank's run is open. Both rows are in `signoff/pending`.
+The design is not signed off: only SIGNOFF PASS counts. The figures below
+are from the whole runs of b41 and t33, recorded in `runs/signoff.csv` at
+commit 7dd6857, and from `make project-checks` on the same layouts; the
+layout record is runs/release_1_4.rst. Release 1.3 (commit 587dc0e) is built
+from its own commit (`make release-1.3`).
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C, 5% OCV | >= 0 at 941 ps | bank +43.0 ps, top +53.7 ps (func), +6.30 ns (shift) | b37e, t29e |
-| Hold at FF | >= 0 | bank +12.0 ps, top +8.8 ps | b37e, t29e |
-| Changed paths of release 1.3, both modes | >= +20 ps setup at SS, >= +5 ps hold at FF | worst +86.8 ps setup, +45.6 ps hold, over the 11 gates of both patches and the nets they tap | `make eco-timing` on b37e and t29e |
-| Flat timing, both levels, both modes and corners | >= 0 | whole design +43.0 ps setup, +9.9 ps hold; worst boundary setup +104.8 ps and hold +16.7 ps over the eight placements (doc/integration.rst, Port budgets) | `make flat-timing` on b37e and t29e |
-| Result latency | <= 11 cycles | 10 in every run | bench, b37e, t29e |
+| Core clock, setup at SS 0.63 V 100 C, 5% OCV | >= 0 at 941 ps | bank +91.4 ps, top +72.1 ps (func), +6.33 ns (shift) | b41, t33 |
+| Hold at FF | >= 0 | bank +15.0 ps, top +13.3 ps (func), +10.2 ps (shift) | b41, t33 |
+| Flat timing, both levels, both modes and corners | >= 0 | whole design +78.2 ps setup, +13.3 ps hold; worst boundary setup +152.1 ps and hold +16.5 ps over the eight placements | `make flat-timing` on b41 and t33 |
+| Result latency | <= 11 cycles | 10 in every run | bench, b41, t33 |
 | Bank vector to carry file | <= 9 cycles | 8 (E8) | plan |
 | Lookups per cycle, sustained | >= 1.0 | 1.0000 over 12,809 cycles | bench `workload` |
-| Bank die area (goal) | <= 14,900 um2 | 17,815 um2 (181.764 x 98.010 um), open | b37e |
-| Bank starting utilization | 53% | 24.8%, listed miss | b37 (floorplan check) |
-| Die aspect ratio | about 1.6:1 | 581.148 x 363.150 um, 1.600:1 | t29e |
-| Channels between partitions | <= 12 um | 11.964 um widest | t29e |
-| SLVT share | <= 35% of cells | bank 3.0%, top 6.5% | `make target-check` on b37e and t29e |
-| Static IR drop, bank | <= 0.5% | 0.47% | b37e |
-| Static IR drop, top | <= 2.5% | 2.33% VDD, 1.77% VSS, each bank at 70.24 mW | t29e |
-| IR drop, bank and top over it | <= 3% | worst 1.19% VDD (over g_bank7.u_bank7), 1.11% VSS (over u_bank0) | `make ir-check` on b37e and t29e |
-| Clock-pin slew at TT | <= 60 ps | bank 58.0 ps, top 45.5 ps | b37e, t29e |
-| DRC | no class beyond a stock block's | none in either level, on the windows that the sign-off draws | b37e, t29e |
-| Power at the workload | (reported) | bank 70.23 mW, top 582.8 mW with its eight banks (582.8 mW in t29) | b37e, t29e |
-| Spare cells | groups of about a dozen, about 1.5% of placed cells, reach 25 um (bank) and 40 um (top) | bank 16 groups, 192 gates, 4 used, reach of the 188 left 22.1 um; top 60 groups, 720 gates, 7 used, reach of the 713 left 37.1 um | `make spare-check` on b37e and t29e |
-| Clock balance, flat, SS | top's registers less banks' registers within +/-10 ps (release 1.2) | +7.1 ps (the top's 436.8 ps without the west input registers, the banks' 429.7 ps) | `make clock-latency` on b37e and t29e |
-| Skew over every `clk` pin, flat, SS | <= 83.3 ps (release 1.2) | 78.1 ps | `make clock-latency` on b37e and t29e |
-| Hold buffers at the top | <= 3,094 (release 1.2) | 1,761, 534 in each bank, 6,033 over the design | `make clock-latency` on b37e and t29e |
-| Top cell area | <= 4,895 um2 (release 1.2) | 4,794.5 um2 | t29e |
-| Cells | about 85,000 synthesized (corrected planned size) | 83,623 at both levels in the final netlists (bank 8,388 x 8, top 16,519); 118,784 placed (bank 10,858 x 8, top 31,920, with tap, fill and decap cells left out and the spare cells, 208 a bank and 780 at the top, counted) | b37e, t29e |
+| Bank die area (goal) | <= 14,900 um2 | 17,815 um2 (181.764 x 98.010 um), open | b41 |
+| Bank starting utilization | 53% | 24.8%, listed miss | floorplan check |
+| Die aspect ratio | about 1.6:1 | 581.148 x 363.150 um, 1.600:1 | t33 |
+| Channels between partitions | <= 12 um | 11.964 um widest | `make target-check` on t33 |
+| SLVT share | <= 35% of cells | bank 17.3%, top 6.0% | `make target-check` on b41 and t33 |
+| Static IR drop, bank | <= 0.5% | 0.417% | b41 |
+| Static IR drop, top | <= 2.5% | 2.05% VDD, 1.58% VSS, each bank at 70.05 mW | t33 |
+| IR drop, bank and top over it | <= 3% | worst 1.14% VDD (over g_bank7.u_bank7), 1.10% VSS (over u_bank0) | `make ir-check` on b41 and t33 |
+| Clock-pin slew at TT | <= 60 ps | bank 52.1 ps, top 44.4 ps | b41, t33 |
+| DRC | no class beyond a stock block's | none in either level, on the windows that the sign-off draws | b41, t33 |
+| Power at the workload | (reported) | bank 70.04 mW, top 580.3 mW with its eight banks | b41, t33 |
+| Spare cells | groups of about a dozen, about 1.5% of placed cells, reach 25 um (bank) and 40 um (top) | bank 16 groups, 192 gates, 1.93%, reach 22.8 um; top 60 groups, 720 gates, 2.35%, reach 36.4 um; none used | `make spare-check` on b41 and t33 |
+| Clock balance, flat, SS | top's registers less banks' registers within +/-10 ps | +1.1 ps (-7.4 ps at FF) | `make clock-latency` on b41 and t33 |
+| Skew over every `clk` pin, flat, SS | <= 83.3 ps | 81.4 ps | `make clock-latency` on b41 and t33 |
+| Hold buffers | (release 1.3: 534 a bank, 1,761 at the top) | 129 a bank, 1,468 at the top, 2,500 over the design | `make clock-latency` on b41 and t33 |
+| Scan | every register on a chain | bank 1,437 of 1,437; top 6,223 of 6,229, the six reset-synchronizer flops left out | stitch logs of b41 and t33, `make scan-shift` |
+| Top cell area | (release 1.3: 4,794.5 um2) | 4,674.3 um2 | t33 |
+| Cells | about 85,000 synthesized (corrected planned size) | 83,461 at both levels in the final netlists (bank 8,388 x 8, top 16,357) | b41, t33 |
+
+Against release 1.3, every figure above is held or bettered but the bank's
+SLVT share, which rose from 3.0% to 17.3% with setup from +43.0 to +91.4 ps
+(runs/release_1_4.rst gives what is known of the cause), and the skew over
+every `clk` pin, which rose from 78.1 to 81.4 ps within its 83.3 ps.
 
 ## What is closed and what is open
 
-Closed: the specification (`doc/interface.rst`, revision 1.3), the plan
+Closed: the specification (`doc/interface.rst`, revision 1.4), the plan
 (`doc/plan.rst`), the design review (`doc/design_review.rst`, with the
-review of revision 1.3 and its patches), the full RTL at eight banks with the
-release's RTL patch, the testbench with its ten runs and the release's bench
-patch, both levels routed to GDS with no router
-violation, spare cells at both levels (`make spare-check`), the metal-only
-ECO stage (`make bank-metal-eco`, `make top-metal-eco`) with its three checks
-and release 1.3's patches on both levels (`make release-layouts`, `make
-eco-timing`),
-the balance of the top's clock tree against the banks' (runs/clock_balance.rst,
-`make clock-latency`), the hand-off views of both levels (`make handoff`, checked by `make
-handoff-check`), the pin tables, the flat timing reports and the integration
-notes (`doc/integration.rst`). Every sign-off check of both levels passes but
-the bank's die-area goal and the top's `levels` check that follows it; the
-project's own checks pass on the same layouts (`make project-checks`: flat
-timing, clock latency, shift clocks, testbench, four-state runs, scan shift at
-both levels, targets, the IR sum, the bump sources, spare cells, the
-hand-off views, the changed paths, the patches against their generator and
-the base layouts against release 1.2).
+reading of release 1.4 and the plan's findings U1 to U5), the full RTL of
+revision 1.4 at eight banks, the testbench with its twelve runs and the bank
+partition's own testbench with six, eight planted faults that the sign-off's
+fault check catches, both levels routed to GDS with no router violation,
+every register but the reset synchronizers' on a scan chain, spare cells at
+both levels (`make spare-check`), the metal-only ECO stage with its trial on
+the 1.4 layouts (`make eco-trial`, `make eco-timing`), the balance of the
+top's clock tree against the banks' (`make clock-latency`), the proofs of
+the fold of revision 1.3 (`make fold-equivalence`), the hand-off views of
+both levels (`make handoff`), the pin tables, the flat timing reports and
+the integration notes (`doc/integration.rst`). Every sign-off check of both
+levels passes but the bank's die-area goal and the top's `levels` check
+that follows it.
 
 Open, each listed in `signoff/pending` with its figure:
 - The bank's die-area goal: 17,815 um2 against 14,900. Three floorplan ideas
@@ -88,64 +88,37 @@ Open, each listed in `signoff/pending` with its figure:
 - The bank's starting utilization, 24.8% against 53%, for the same reason.
 - The top's `levels` check, which stays open while the bank's own run is.
 
-The review finding on the gated carry registers in `shift` is closed. The
-sign-off does time the 1,920 carry-entry registers behind the sixteen clock
-gates in `shift`: its timing sessions read their own copy of the kit's
-sequential libraries, whose clock-gate arc keeps the rising edge, and it
-checks setup and hold on their D and SI pins. A session of our own with the
-kit's libraries as they ship and the released shift constraints found 1,920
-register clock pins without a rising edge of `clk`, so the hand-off
-constraints would have left them untimed for the chip. The shift
-constraints now hold the gates' test enables at 0, `make shift-clock-check`
-counts 0 at both levels (1,920 at the top before, seen failing), and the
-sign-off's figures did not move (runs/shift_clock_gates.rst).
+Open outside the sign-off:
+- `make handoff-check` fails on five early clock-to-output arcs of the top's
+  slow view (`east_ctx[2]`, `east_rule[2]`, `east_rule[6]`), 2.15 to 2.47 ps
+  earlier than flat timing against the check's 2 ps. The cause is not found;
+  the view errs early, on the side of hold. So `make project-checks` passes
+  15 of 16, and `make signoff` ends with a failure on it.
 
 Known weaknesses, not failures:
-- The mutation checks of release 1.3 catch 30 of 30 and 20 of 20 mutants at
-  both levels. Of release 1.2's survivors, the decoder fault of bank 6 is
-  caught, since the double-error sweep now runs in every SRAM of every bank,
-  but in banks 1 to 7 it covers a quarter of the syndromes of each SRAM
-  (all of them would take about 13 s more than the 40-second budget
-  leaves), so a fault of that class there is caught about one time in
-  four. The single-error sweep and the raw-read checks still run in one
-  bank. `bank_rst_n` stuck at 1 in the reset of the bank's E4 flags is not
-  caught: it changes them for the first edge of a reset only, which no port
-  of the top can show for a reset of the specified length (runs/bench_1_3.rst,
-  with the argument and the run of the fault put in by hand).
-- The bench's ten runs take 28 to 31 s of their 40 s budget on a quiet
-  machine; one build under heavy load took 39.7 s.
-- The review of release 1.3 left four moderate findings, answered in the
-  specification and not by a bench run: a `CNT_b` read cut by the APB reset
-  may clear its counts without returning them (R1), the error flag's cause
-  needs totals kept by software (R2), the read window while the slave leaves
-  the APB reset (R3), and `ID` does not tell 1.3 from 1.2, for which the
-  specification gives a probe (R4).
-- The nine flops that release 1.3 added (one in each bank, one at the top)
-  are spares, which are on no scan chain (doc/integration.rst, Test).
-- The IR drop is close to its limits: the bank's 0.47% of its 0.5% share
-  and the top's 2.33% of 2.5% (t28, before the west registers' clock leaves
-  were spread, read 2.54% and failed).
-- The clock balance rests on a figure measured on b37, the bank's registers'
-  mean 193 ps after its clock pin; a rebuilt bank needs it measured again.
-  After routing the banks' pins lie 15.7 ps apart (flat, SS), and the west
-  input registers' lead is 25.8 ps against the 30 ps set at the tree stage
-  (runs/clock_balance.rst). The skew over every `clk` pin, 78.1 ps, has
-  5.2 ps to its limit.
-- The tree builder, asked for a latency on some registers, delayed the
-  others and left the banks' pins behind (runs/clock_balance.rst, with the
-  case); the flow no longer asks it for latencies.
-- Hold at FF at the top is +8.8 ps (t29e; +7.2 ps in t29), on a west input.
-- The top's setup at SS fell from +56.1 to +53.7 ps on a west input port:
-  the new flop moved the mean clock arrival of the port registers, so the
-  port budgets count from another register (doc/integration.rst, Release 1.3).
-- The west input registers are clocked ahead on purpose and are listed
-  under `[[timing.offset]]` in the top's sign-off configuration, so that
-  the limit on port registers holds the others alone.
-- The top's spare groups keep every row point within 40 um, and each spare
-  gate placed on an existing path cost that path 50 to 150 ps in release
-  1.3's tries at the top (runs/release_1_3.rst): the released patch takes
-  its term in at an input with 213 ps of slack, and the first patches, which
-  passed the old next value through two spares, kept only +1.4 to +13.6 ps.
+- The bank bench sweeps every even syndrome and every bit position in each
+  of its eight SRAMs, and its reset at its ports. The eight banks are one
+  module with no parameter, so this covers the SRAMs of every bank as far as
+  the module's text goes, but a fault planted in one bank instance, the form
+  of the top's mutant draw, is still seen only by the top bench, which keeps
+  its quarter sweep in banks 1 to 7 (runs/bench_1_4.rst).
+- The top bench's twelve runs take 28.6 to 30.4 s of their 40 s budget, and
+  the sign-off counted 31.1 s (bank, with its own bench) and 28.2 s (top).
+- The IR estimate before routing (`make bank-ir`, `make top-ir`) does not
+  rank placements as sign-off does, so no remedy was chosen from it; both
+  levels met their IR limits at sign-off without one.
+- The tree stage leaves two bank clock pins 8.4 and 9.0 ps early, since a
+  further delay buffer overshot; the flat balance is +1.1 ps.
+- The skew over every `clk` pin, 81.4 ps, has 1.9 ps to its limit, and the
+  balance rests on the bank latency read on b41 (177.4 ps); a rebuilt bank
+  needs it read again.
+- The bank's functional inputs are credited with 47 ps of earliest arrival;
+  flat timing holds the top to it (+23.3 ps of request hold at FF at the
+  worst placement), but a top rebuilt around the bank must keep it.
+- The reading of release 1.3's review findings R2 and R4 is unchanged: they
+  are answered in the specification, not by a bench run.
+- The hand-off view check does not compare the arcs of the APB, test and
+  reset ports, nor the bank's views, with flat timing.
 - The DRC deck runs on the windows that the sign-off draws (a fifth of each
   level), and the bank's strap resistance between the top's M6 crossings is
   counted at neither level (about 0.1%, runs/top_ir.rst).
@@ -155,18 +128,52 @@ Known weaknesses, not failures:
 Both levels carry spare cells, and `make bank-metal-eco` and `make
 top-metal-eco` apply a netlist patch of the project's own format to a copy
 of a routed database in metal alone, then check the base layers, the
-changed nets and the equivalence of the ECO netlist with the changed RTL
-(doc/integration.rst, Metal-only ECOs). Release 1.3 is made this way
-(runs/release_1_3.rst). The frozen RTL in `rtl/`, with the scripts, rebuilds
-release 1.2's layouts; `eco/` holds the release's RTL and bench patches,
-which make applies to a copy of the sources in `build/eco/src`, and the two
-netlist patches with their generator. The ECO configurations
-`signoff/acl_bank_eco.toml` and `signoff/bodrog_acl_eco.toml` judge the
-changed layouts with the same limits and a `[frozen]` table against the
-rebuilt base; `signoff/acl_bank.toml` and `signoff/bodrog_acl.toml` are
-release 1.2's and are not run for 1.3.
+changed nets and the equivalence of the ECO netlist with the RTL
+(doc/integration.rst, Metal-only ECOs). Release 1.3 was made this way
+(runs/release_1_3.rst). On release 1.4's layouts the stage is tried with a
+patch at each level that changes no function, an inverter pair in front of
+one load of a register and a flop that drives nothing, written by query from
+the final DEF files (`eco/write_trial_patches.py`). Both pass the stage's
+three checks and `make eco-timing` (worst +585.6 ps of setup at SS and
++36.5 ps of hold at FF; runs/eco_trial_1_4.rst).
 
-## Release 2.0 plan: the bank turned a quarter (stopped at its trial)
+## Release 1.4
+
+Release 1.4 is commit RELEASE_COMMIT. It changes nothing that software or
+the chip's floorplan sees (interface document, Revisions; integration
+notes, Release 1.4):
+
+- Bench: release 1.3's bench patch folded into `tb/` and `model/`; a
+  testbench of the bank partition with the double-error sweep over all 127
+  even syndromes and the single-error sweep over all 128 bit positions in
+  each of its eight SRAMs, raw reads, counters and the bank's own reset
+  (the E4 flags' reset fault is caught at its ports); two top runs for
+  review findings R1 and R3; eight planted faults, each failing its run and
+  kept as the sign-off's faults (runs/bench_1_4.rst). Mutants: 30 of 30 and
+  20 of 20 at both levels.
+- RTL: revision 1.3 written into `rtl/`; the nine flops that release 1.3
+  added in metal are ordinary registers on the scan chains. The revision 1.3
+  sources are kept as a checksummed reference, and four proofs with scan
+  held off show the fold (`make fold-equivalence`: both synthesized
+  netlists against the reference, both final netlists against release 1.3's
+  shipped b37e and t29e).
+- Layout: both levels from synthesis on release 1.3's footprint, with their
+  pins placed from plans written from release 1.3's final DEF files. The
+  bank's functional inputs are credited with 47 ps of earliest arrival,
+  which took its hold buffers from 680 to 129; the top's tree is aimed with
+  the new bank's latency read flat (177.4 ps, where b37 gave 193 ps), and a
+  bank pin's buffer is no longer hung on another branch
+  (runs/release_1_4.rst).
+- Hand-off: pin tables and the top's abstract equal release 1.3's; every
+  timing view, netlist and the bank's abstract obstructions are new; test
+  patterns must be written again.
+
+Its clean build (runs/release.rst) ran `make signoff`, `make handoff` and a
+release run of each level from a fresh clone with an empty build folder:
+
+CLEAN_BUILD_TABLE
+
+## Release 2.0 plan: the bank turned a quarter (a plan that stopped at its trial)
 
 Release 2.0 was to turn each SRAM of the bank a quarter, pin edges along the
 rows, four rows of two facing across two logic channels, for an outline of
@@ -203,7 +210,8 @@ layout. The record is runs/sram_trial.rst (runs tr8 to trl at commit
 So the plan stops at its trial, as it provides where pin access cannot be
 made. No floorplan of the whole bank or the top was drawn, no RTL changed,
 the review of the new floorplans was not held, and the nine flops of
-release 1.3 stay unscanned spares. The fourth attempt is recorded in
+release 1.3 stayed unscanned spares until release 1.4 wrote them into the
+RTL. The fourth attempt is recorded in
 runs/bank_outline.rst, and the pending rows' reasons name it. A fresh
 clone of main at cabfb1d, after the trial, ran `make signoff` with exit 0
 and gave release 1.3's final DEF files byte for byte (runs/release.rst).
@@ -386,11 +394,13 @@ the project's sign-off, and only SIGNOFF PASS counts as signed off.
 | `make spare-check` | count, mix, reach, ties and open outputs of the spare cells at both levels |
 | `make shift-clock-check` | register clock pins without a rising edge in `shift`, at both levels and corners |
 | `make bank-metal-eco ECO_PATCH=...`, `make top-metal-eco ECO_PATCH=...` | a metal-only ECO from a patch, on a copy of the released layout, with its checks |
-| `make eco-sources` | the release's sources in `build/eco/src`: the frozen RTL, model and bench with the patches of `eco/` |
-| `make release-layouts` | release 1.2's layouts rebuilt and changed by both netlist patches in `build/eco/`, with the changed RTL synthesized |
-| `make eco-timing` | each patch gate's paths, and those of the nets it taps, in both modes, setup at SS and hold at FF |
-| `make eco-patch-check`, `make eco-base-check` | the committed patches against their generator; the rebuilt base layouts against release 1.2's |
-| `make signoff` | the base layouts, both patches, both levels' views and whole sign-off runs of the changed layouts, then the project's own checks |
+| `make eco-trial`, `make eco-timing`, `make eco-patch-check` | the trial patches of release 1.4 applied by the ECO stage, each patch gate timed in both modes, and the committed patches against their generator |
+| `make tb-bank` | every run of the bank partition's testbench |
+| `make bank-ir`, `make top-ir` | IR estimate on the placed tree, before routing |
+| `make reference-check` | the revision 1.3 reference against its sums |
+| `make release-1.3` | release 1.3 built from its own commit (587dc0e), checked against its sums |
+| `make fold-equivalence` | revision 1.4's netlists against the revision 1.3 reference and release 1.3's shipped netlists |
+| `make signoff` | both levels' layouts and views, their whole sign-off runs, then the project's own checks |
 | `make sram-trial` | the trial of turned SRAMs through detailed routing, with its grid check and drop estimate (variants: `TRIAL_BUILD`, `TRIAL_STRAP_STRIDE`, `TRIAL_PIN_ACCESS`) |
 | `make sram-trial-signoff` | the sign-off's routing and DRC checks of a trial layout (with the variant's variables) |
 
