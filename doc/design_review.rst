@@ -359,7 +359,7 @@ The findings of the release 1.4 plan's review, and what settles each:
      - Settled by
    * - U1
      - The 1.3 sources and bench are kept as a checksummed reference from commit 587dc0e; the ECO build of 1.3 left CI and ``make signoff`` in the commit that folded the bench patch (da1ca29), and release 1.3 is built from its own commit by ``make release-1.3``
-     - ``make fold-equivalence`` (four proofs, exit 0 on b41 and t33, the final ones against the shipped b37e and t29e netlists), ``make release-1.3`` (final files equal to release 1.3's sums), CI on da1ca29
+     - ``make fold-equivalence`` (four proofs, exit 0 on b41 and t33, the final ones against the shipped b37e and t29e netlists), ``make release-1.3`` (final files equal to release 1.3's sums), CI on da1ca29 (passed); CI on 9505f36, which folds the RTL patch, failed on the bank's spare cover, fixed two commits later (runs/release.rst)
    * - U2
      - The sweeps run in the bank testbench: all 127 even, non-zero syndromes and all 128 bit positions in each of the bank's eight SRAMs, and the E4 reset at the bank's ports
      - ``tb-bank-double_errors`` with the decoder fault of one syndrome in one SRAM, seen failing and kept as a sign-off fault; the bench's times in runs/bench_1_4.rst

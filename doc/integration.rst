@@ -224,7 +224,7 @@ Pins
 
 The pin tables ``handoff/bodrog_acl_pins.txt`` and
 ``handoff/acl_bank_pins.txt`` are the full listing, one line a signal pin.
-The groups below are from the top's final layout of run t29 (as in t26), with offsets
+The groups below are from the top's final layout of run t33, equal to t29's (as in t26), with offsets
 along the edge from the die's lower left corner.
 
 ============== ========================================== ====== ================== ==============
@@ -279,8 +279,12 @@ from the centre on M6 and M7. A request therefore reaches a bank pin at most
 612 ps after the bank's reference edge, and a return must leave a bank pin
 by 329 ps. Each bank port has a single register just inside the pin edge
 (E2 on the way in, E5 and the counter snapshots on the way out), which
-needs about 150 ps. The bank's reference is the mean arrival at its 373
-port registers, 185.0 ps after its ``clk`` pin at SS in run b37.
+needs about 150 ps. The bank's reference is the mean arrival at its port
+registers, 177.5 ps after its ``clk`` pin at SS in run b41. Inside the
+block, and not at the chip's ports, the bank credits its functional inputs
+with 47 ps of earliest arrival, since a top register on the same tree
+launches each of them across the channel; flat timing holds the top to it,
+with +23.3 ps of request hold at FF at the worst placement in t33.
 
 The table operation fields (``mnt_op``, ``mnt_sram``, ``mnt_row`` and
 ``mnt_wdata``) are timed over two cycles from the top's maintenance
@@ -300,7 +304,7 @@ register into the bank's E2 register) and the worst return path (the bank's
 E5 and counter registers into the top) through the pins of each placement,
 in both modes and at both corners, and fails on a negative or missing
 entry. A table with no negative entry shows that the budgets hold at all eight
-placements and orientations. The flat run on bank run b37 and top run t29
+placements and orientations. The flat run on bank run b41 and top run t33
 gave (slack in ps, the worst of each direction):
 
 =================== ============== =========== ======= ======= ======= =======
@@ -308,14 +312,14 @@ Placement           Position       Orientation Request Return  Request Return
                                                setup   setup   hold    hold
                                                SS      SS      FF      FF
 =================== ============== =========== ======= ======= ======= =======
-``u_bank0``         north, west    R0          320.4   153.6   85.0    70.5
-``u_bank1``         north, middle  R0          360.0   363.0   85.6    16.7
-``u_bank2``         north, east    MY          189.9   137.2   169.5   56.6
-``u_bank3``         middle, west   R0          264.1   155.6   78.0    57.5
-``u_bank4``         middle, east   R180        182.9   105.9   143.2   63.4
-``u_bank5``         south, west    MX          251.9   191.6   74.0    50.9
-``g_bank6.u_bank6`` south, middle  MX          294.3   349.8   88.3    20.7
-``g_bank7.u_bank7`` south, east    R180        206.0   196.2   115.2   61.5
+``u_bank0``         north, west    R0          375.1   189.6   48.3    79.2
+``u_bank1``         north, middle  R0          439.8   317.6   25.1    44.9
+``u_bank2``         north, east    MY          218.7   169.7   100.2   66.8
+``u_bank3``         middle, west   R0          322.1   214.3   42.0    62.1
+``u_bank4``         middle, east   R180        259.5   161.1   86.4    56.2
+``u_bank5``         south, west    MX          338.5   179.7   41.0    93.6
+``g_bank6.u_bank6`` south, middle  MX          382.3   297.7   23.3    16.5
+``g_bank7.u_bank7`` south, east    R180        199.5   152.1   68.0    66.9
 =================== ============== =========== ======= ======= ======= =======
 
 The shift mode has no less slack, and the other corners more. The run record Flat
@@ -331,43 +335,43 @@ at each corner; the constraints name the register nearest that mean as the
 reference pin. The chip must clock the parser's output registers and the
 action stage's input registers at about this latency after ``clk`` reaches
 the block's pin, and the APB master likewise for ``pclk``. The sign-off of
-t29 gives 425.3 ps for ``clk`` at SS. Without derates, ``make
-clock-latency`` reads on b37 and t29:
+t33 gives 405.1 ps for ``clk`` at SS. Without derates, ``make
+clock-latency`` reads on b41 and t33:
 
 =========================================== ============= =============
 Flat, mean (earliest to latest), ps         SS            FF
 =========================================== ============= =============
-``clk``, the top's registers                434.2         271.8
-                                            (398.1-453.7) (245.1-293.5)
-``clk``, the west input registers           411.0         257.5
-                                            (398.1-426.8) (245.1-272.4)
-``clk``, the top's other registers          436.8         273.4
-``clk``, the banks' registers               429.7         272.0
-                                            (411.5-474.6) (257.6-312.3)
-``clk``, skew over every pin of both levels 78.1          67.2
-``pclk``, the top's registers               140.3         90.9
+``clk``, the top's registers                414.8         263.6
+                                            (362.9-444.3) (232.3-287.0)
+``clk``, the west input registers           384.5         243.9
+                                            (362.9-394.8) (232.3-251.3)
+``clk``, the top's other registers          418.1         265.7
+``clk``, the banks' registers               417.0         273.1
+                                            (399.9-431.1) (261.5-286.8)
+``clk``, skew over every pin of both levels 81.4          54.7
+``pclk``, the top's registers               134.0         85.7
 =========================================== ============= =============
 
 The west input registers (``u_ingress``) are clocked ahead of the others
-on purpose, by 25.8 ps at SS in t29 (30 ps set at the tree stage), and the
+on purpose, by 33.6 ps at SS in t33 (30 ps set at the tree stage), and the
 sign-off's configuration lists them as clocked apart, so its limit on port
 registers (5% of the period) holds the other port registers alone; their
-port skew is 20.8 ps.
+port skew is 22.9 ps.
 
 For the chip the lead changes no budget. The west budget counts from the
 mean, not from the earlier clock of the west input registers. The parser
 keeps its 380 ps, and the block absorbs the early capture in its paths
-(the worst setup path of the top in t29, a west input, has +56.1 ps).
-Hold at the west pins gains the same, and is the top's worst hold path at
-FF, +7.2 ps from ``west_key[384]`` (sign-off; +9.7 ps flat). Every port
+(the worst setup path of the top in t33, a west input, has +72.1 ps).
+Hold at the west pins gains the same; the top's worst hold path at FF in
+t33 is a scan hop (+13.3 ps in ``func``, +10.2 ps in ``shift``). Every port
 path meets hold at both corners. The chip should balance the parser's
 registers to the mean, not to the west input registers. The timing views
 carry the early clock in the setup and hold arcs of the west pins.
 
-Inside each bank copy the registers lie about 186 ps (SS) and 116 ps (FF)
-after the input of the bank's first clock buffer. The top sets each bank's
-clock pin so that the bank's registers' mean meets the top's other
-registers' mean: in t29 they lie 7.1 ps apart at SS and 1.4 ps at FF,
+Inside each bank copy the registers lie about 177 ps (SS) and 110 ps (FF)
+after the bank's clock pin (b41). The top sets each bank's clock pin so
+that the bank's registers' mean meets the top's other registers' mean: in
+t33 they lie 1.1 ps apart at SS and 7.4 ps at FF (t29: 7.1 and 1.4 ps),
 where release 1.1 (t26) had the top's registers 56.7 ps later at SS
 (runs/clock_balance.rst).
 
@@ -431,16 +435,16 @@ drop over that bank.
 ====================== ====== ==================== ===============
 Grid                   Limit  Drop, VDD and VSS    Run
 ====================== ====== ==================== ===============
-Bank                   0.5%   0.47%, 0.38%         b37
-Top                    2.5%   2.33%, 1.77%         t29
-Bank and the top above 3%     1.19%, 1.11%         b37 with t29
+Bank                   0.5%   0.42%, 0.37%         b41
+Top                    2.5%   2.05%, 1.58%         t33
+Bank and the top above 3%     1.14%, 1.10%         b41 with t33
 ====================== ====== ==================== ===============
 
 The top's worst drop is at a clock buffer at the foot of the west strip,
 away from the banks. Power on the testbench's sustained workload (one lookup per
-cycle, TT) is 582.8 mW in t29: 561.9 mW in the eight banks, each counted at
-70.24 mW from the bank's run b37 with its eight SRAMs at 5 mW at one read per
-cycle, and 20.9 mW in the top's logic. That is about 0.83 A a rail at
+cycle, TT) is 580.3 mW in t33: 560.4 mW in the eight banks, each counted at
+70.05 mW from the bank's run b41 with its eight SRAMs at 5 mW at one read per
+cycle, and 19.9 mW in the top's logic. That is about 0.83 A a rail at
 0.7 V, on average 10.8 mA a VDD bump and 8.7 mA a VSS bump, and about 2.3 W
 for the chip's four engines. The SRAMs have an abstract and a typical view
 only, and the power and IR figures are therefore estimates.
@@ -665,8 +669,8 @@ anywhere:
 ======= ================== ==================
 Level   Setup slack at SS  Hold slack at FF
 ======= ================== ==================
-Bank    +43.0 ps (b37)     +12.0 ps (b37)
-Top     +56.1 ps (t29)     +7.2 ps (t29)
+Bank    +91.4 ps (b41)     +15.0 ps (b41)
+Top     +72.1 ps (t33)     +10.2 ps (t33)
 ======= ================== ==================
 
 Most paths have far more slack than these, and the stage's timing

@@ -94,6 +94,10 @@ Open outside the sign-off:
   earlier than flat timing against the check's 2 ps. The cause is not found;
   the view errs early, on the side of hold. So `make project-checks` passes
   15 of 16, and `make signoff` ends with a failure on it.
+- CI on the commit that folds the RTL patch (9505f36) fails `top-early`:
+  the bank's spare-group cover left a row point 24.4 um away on the new
+  netlist, and its fix landed two commits later (runs/release.rst). CI on
+  the bench fold (da1ca29) and on the records of release 1.4 passes.
 
 Known weaknesses, not failures:
 - The bank bench sweeps every even syndrome and every bit position in each
@@ -115,8 +119,8 @@ Known weaknesses, not failures:
 - The bank's functional inputs are credited with 47 ps of earliest arrival;
   flat timing holds the top to it (+23.3 ps of request hold at FF at the
   worst placement), but a top rebuilt around the bank must keep it.
-- The reading of release 1.3's review findings R2 and R4 is unchanged: they
-  are answered in the specification, not by a bench run.
+- Review findings R2 and R4 of revision 1.3 are answered in the
+  specification, not by a bench run; R1 and R3 now have runs of their own.
 - The hand-off view check does not compare the arcs of the APB, test and
   reset ports, nor the bank's views, with flat timing.
 - The DRC deck runs on the windows that the sign-off draws (a fifth of each
