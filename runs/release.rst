@@ -1,3 +1,67 @@
+Release 1.4 clean build
+=======================
+
+A fresh clone of commit 7dd6857 (the code, constraints, views and sign-off
+record of release 1.4; the commits after it change documents only), with
+build/ a link to an empty folder and no lock folder beside it, ran in
+order:
+
+1. ``make signoff``: both levels from the RTL to their layouts and views,
+   each level's hand-off views, the whole sign-off run of each level, then
+   ``make project-checks``. It ended with exit 2 after 2,770 s (46 minutes),
+   on the one failing project check.
+2. ``make handoff``: exit 0 in 2 s; every view was already built by step 1.
+3. ``signoff run signoff/acl_bank.toml --release`` and the same for
+   ``bodrog_acl``, each with its own output folder.
+
+=============================== ============================================
+Step                            Outcome
+=============================== ============================================
+Bank, whole run                 SIGNOFF OPEN, 29 passed, open: goals
+                                (faults 5 of 5, record 19 of 19)
+Top, whole run                  SIGNOFF OPEN, 30 passed, open: levels
+                                (faults 3 of 3, record 21 of 21)
+Project checks                  15 passed, 1 failed: handoff-check, on five
+                                early arcs of the top's slow view (2.15 to
+                                2.47 ps against 2 ps), as on b41 and t33
+Bank, release run               SIGNOFF FAIL, 29 passed, failed: goals
+                                (248 s)
+Top, release run                SIGNOFF FAIL, 30 passed, failed: levels
+                                (1,368 s)
+=============================== ============================================
+
+The clean build's final DEF files are b41's and t33's byte for byte. With
+no lock folder beside the clone, ``lock`` is not applicable in its runs, as
+in release 1.3's clean build. The fold's proofs ran in it with release 1.3
+built from its commit inside the clone (``make release-1.3``, part of
+``fold-equivalence``, 286 s).
+
+Release 1.3 from its own commit
+-------------------------------
+
+A fresh clone of commit 587dc0e with an empty build folder ran ``make
+release-layouts`` in 267 s: the final DEF files of b37, t29, b37e and t29e
+and the netlists of b37e and t29e are byte for byte those of release 1.3's
+clean build (reference/release_1_3/shipped.sha256). ``make release-1.3``
+does the same from main, and it passed in 301 s on the build that the fold's
+proofs read.
+
+CI on the folding commits
+-------------------------
+
+The commit that folds the bench patch, da1ca29, takes the ECO build of 1.3
+out of CI and ``make signoff``. CI on a clean clone of it passed 9 checks
+of 9 in 589 s, with every job held to four cores while other runs used the
+rest. The commit that folds the RTL patch, 9505f36, is
+red: CI on a clean clone of it passed 8 of 9 checks in 771 s and failed
+``top-early``, whose bank views need the bank's full flow. On the 1.4
+netlist the spare-group cover left a row point 24.4 um from its nearest
+group, over the 23.5 um that the stage allows; the cover's fix (two grids
+and more radii) landed two commits later, in 2ef3b41. So the requirement
+that CI stays green on each folding commit is missed for the RTL fold. CI
+on 3dfeb70, with the records of release 1.4, passed 9 of 9 in 630 s while
+the clean build ran beside it.
+
 Main after the trial of turned SRAMs
 ====================================
 

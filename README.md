@@ -143,7 +143,8 @@ three checks and `make eco-timing` (worst +585.6 ps of setup at SS and
 
 ## Release 1.4
 
-Release 1.4 is commit RELEASE_COMMIT. It changes nothing that software or
+Release 1.4 is commit 7dd6857, on which its clean build ran; the commits
+after it add records and documents only. It changes nothing that software or
 the chip's floorplan sees (interface document, Revisions; integration
 notes, Release 1.4):
 
@@ -175,7 +176,22 @@ notes, Release 1.4):
 Its clean build (runs/release.rst) ran `make signoff`, `make handoff` and a
 release run of each level from a fresh clone with an empty build folder:
 
-CLEAN_BUILD_TABLE
+| Step | Outcome |
+|---|---|
+| `make signoff` (46 minutes) | exit 2, on one project check; final DEF files equal to b41's and t33's; bank SIGNOFF OPEN (29 passed, open: goals), top SIGNOFF OPEN (30 passed, open: levels); faults 5 of 5 and 3 of 3; record checks match runs/signoff.csv; project checks 15 of 16, `handoff-check` failing on five early arcs of the top's slow view |
+| `make handoff` | exit 0, every view of both levels |
+| `signoff run --release`, bank | SIGNOFF FAIL: goals (die area 17,815 um2 against 14,900); the other 29 checks pass |
+| `signoff run --release`, top | SIGNOFF FAIL: levels (the bank's run is not PASS); the other 30 checks pass |
+
+Release 1.3 was built again from a fresh clone of 587dc0e and gave its
+final DEF files byte for byte (runs/release.rst).
+
+Against the requirements' exit criteria, as in the earlier releases:
+criterion 1 (sign-off passes at both levels) is **missed**, by the bank's
+die-area goal alone; flat timing across both levels is clean in both modes
+and at both corners (+78.2 ps setup, +13.3 ps hold). Criterion 2 (the flat
+per-placement table non-negative) and criterion 3 (the same latency to
+every bank, one lookup a cycle) are met.
 
 ## Release 2.0 plan: the bank turned a quarter (a plan that stopped at its trial)
 
