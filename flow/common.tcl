@@ -61,6 +61,14 @@ proc read_corner_libraries {} {
 
 # Hold repair of the tree and global-route stages pads only the ends under the margin where the
 # settings ask for it (hold_pad_missed_only), and otherwise keeps some slack in hand at the others.
+proc setup_repair_options {} {
+  global setup_repair_failing_only setup_failing_only_option
+  if {[info exists setup_repair_failing_only] && $setup_repair_failing_only} {
+    return $setup_failing_only_option
+  }
+  return {}
+}
+
 proc hold_repair_options {} {
   global hold_pad_missed_only hold_missed_only_option
   if {[info exists hold_pad_missed_only] && $hold_pad_missed_only} {

@@ -16,7 +16,7 @@ foreach corner {slow fast} {
 # REPAIR ON ROUTED WIRES
 global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $setup_margin {*}[setup_repair_options]
 repair_timing -hold -hold_margin $hold_margin {*}[hold_repair_options]
 join_module_groups
 detailed_placement

@@ -97,6 +97,10 @@ set macro_clock_lead 20                 ;# SRAM clock ahead of the registers' me
 # TIMING REPAIR
 set setup_margin 10
 set hold_margin 15
+# Once any end fails on the global routes, setup repair would size every cell for slack, which
+# took 2,210 cells of release 1.4's bank to SLVT (3.0% to 17.3%) for a few decoder ends. Only the
+# cells of failing paths are changed there.
+set setup_repair_failing_only 1
 
 # CLOCK ECO
 # Clock pins over this slew at typical, on the routed layout's own extraction, get a larger leaf
