@@ -62,10 +62,21 @@ $(eval $(call bank_stage,11_final,flow/finish.tcl,$(B)/10_eco.odb))
 # HAND-OFF VIEWS
 ACL_BANK_FINAL = $(B)/final
 VIEW_CORNERS = slow typical fast
+# Timer settings of every view session, the bank's and the top's
+HANDOFF_VIEW_SETTINGS ?= $(TOOLS_DIR)layout_views.tcl
 
-$(ACL_BANK_FINAL)/acl_bank_%.lib: $(B)/11_final.odb flow/views.tcl constraints/acl_bank_views.sdc
-	VIEW_CORNER=$* $(BANK_STAGE) flow/views.tcl > $(B)/12_view_$*.log 2>&1 || (tail -30 $(B)/12_view_$*.log; exit 1)
+$(ACL_BANK_FINAL)/acl_bank_%.lib: $(B)/11_final.odb flow/views.tcl $(HANDOFF_VIEW_SETTINGS) constraints/acl_bank_views.sdc constraints/acl_bank_func.sdc \
+  constraints/acl_bank_func_mode.sdc constraints/acl_bank_common.sdc
+	VIEW_CORNER=$* VIEW_TOOL_SETTINGS=$(HANDOFF_VIEW_SETTINGS) $(BANK_STAGE) flow/views.tcl > $(B)/12_view_$*.log 2>&1 || (tail -30 $(B)/12_view_$*.log; exit 1)
 	@grep -E "^View" $(B)/12_view_$*.log
+
+# The 1.2 GHz grade's views of the same layout.
+$(ACL_BANK_FINAL)/acl_bank_1200_%.lib: $(B)/11_final.odb flow/views.tcl $(HANDOFF_VIEW_SETTINGS) constraints/acl_bank_views_1200.sdc \
+  constraints/acl_bank_func_1200.sdc constraints/acl_bank_func_mode.sdc constraints/acl_bank_common.sdc
+	VIEW_CORNER=$* VIEW_GRADE=1200 VIEW_SDC=constraints/acl_bank_views_1200.sdc VIEW_TOOL_SETTINGS=$(HANDOFF_VIEW_SETTINGS) \
+	  $(BANK_STAGE) flow/views.tcl \
+	  > $(B)/12_view_1200_$*.log 2>&1 || (tail -30 $(B)/12_view_1200_$*.log; exit 1)
+	@grep -E "^View" $(B)/12_view_1200_$*.log
 
 $(B)/12_abstract.lef: $(ACL_BANK_FINAL)/acl_bank_slow.lib
 
@@ -93,7 +104,8 @@ $(B)/11_final.png: $(B)/11_final.odb flow/image.tcl
 
 bank-picture: $(B)/11_final.png
 
-bank-views: $(foreach corner,$(VIEW_CORNERS),$(ACL_BANK_FINAL)/acl_bank_$(corner).lib) $(ACL_BANK_FINAL)/acl_bank.lef \
+bank-views: $(foreach corner,$(VIEW_CORNERS),$(ACL_BANK_FINAL)/acl_bank_$(corner).lib $(ACL_BANK_FINAL)/acl_bank_1200_$(corner).lib) \
+  $(ACL_BANK_FINAL)/acl_bank.lef \
   $(ACL_BANK_FINAL)/acl_bank.gds
 
 # REPORTS

@@ -2,9 +2,19 @@
 # Makefile after flow/eco.mk: the views are those of the release's layouts (RELEASE_BANK and
 # RELEASE_TOP).
 
-HANDOFF ?= build/handoff
+# Each speed grade has a views folder of its own (GRADE=1200: the 1.2 GHz grade's).
+HANDOFF ?= build/handoff$(GRADE_SUFFIX)
 HB := $(HANDOFF)/acl_bank
 HT := $(HANDOFF)/bodrog_acl
+# The timing views and their check take the constraints below, and the bank's views of that stem
+# in its final folder. The functional mode's constraints are those of the grade.
+HANDOFF_BANK_SDC ?= constraints/acl_bank_views$(GRADE_SUFFIX).sdc
+HANDOFF_TOP_SDC ?= constraints/bodrog_acl_views$(GRADE_SUFFIX).sdc
+HANDOFF_BANK_LIBERTY ?= acl_bank$(GRADE_SUFFIX)
+HANDOFF_FUNC_STEM ?= func$(GRADE_SUFFIX)
+handoff_mode_sdc = constraints/$(1)_$(if $(filter func,$(2)),$(HANDOFF_FUNC_STEM),$(2)).sdc
+# Router settings of the timing view sessions
+HANDOFF_VIEW_SETTINGS ?= $(TOOLS_DIR)layout_views.tcl
 HANDOFF_CPUS ?= 8-11
 HANDOFF_THREADS ?= 4
 HANDOFF_MODES := func shift
@@ -13,7 +23,7 @@ HANDOFF_TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 
 $(HANDOFF)/%: private THREADS = $(HANDOFF_THREADS)
 
-.PHONY: handoff handoff-check handoff-commit
+.PHONY: handoff handoff-check handoff-commit handoff-bank handoff-top
 
 # FINAL LAYOUTS
 # The final stage of each level writes these beside its database.
@@ -41,7 +51,7 @@ $(HB)/acl_bank.gds: $(RELEASE_BANK)/acl_bank.gds
 $(HB)/acl_bank.lef: $(RELEASE_BANK)/acl_bank.lef
 	$(call handoff_header,$<,from the abstract of the bank's final layout)
 
-$(HB)/acl_bank_%.lib: $(RELEASE_BANK)/acl_bank_%.lib
+$(HB)/acl_bank_%.lib: $(RELEASE_BANK)/$(HANDOFF_BANK_LIBERTY)_%.lib
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -54,16 +64,16 @@ $(foreach corner,$(VIEW_CORNERS),$(HB)/acl_bank_$(corner).spef): $(RELEASE_BANK)
 	cp $< $@
 
 # Each mode's constraints as the final layout resolves them, written by the router.
-$(HB)/sdc_%.sum: $(RELEASE_BANK)/acl_bank.odb $(RELEASE_BANK)/acl_bank.spef constraints/acl_bank_%.sdc \
-  constraints/acl_bank_common.sdc flow/handoff/mode_sdc.tcl flow/common.tcl $(ACL_BANK_SETTINGS) FORCE
+$(HB)/sdc_%.sum: $(RELEASE_BANK)/acl_bank.odb $(RELEASE_BANK)/acl_bank.spef $(wildcard constraints/acl_bank_*.sdc) \
+  flow/handoff/mode_sdc.tcl flow/common.tcl $(ACL_BANK_SETTINGS) FORCE
 	$(call content_sum,$(filter-out FORCE,$^))
 
 $(HB)/acl_bank_%.sdc: $(HB)/sdc_%.sum
 	VIEW_MODE=$* VIEW_DB=$(RELEASE_BANK)/acl_bank.odb VIEW_SPEF=$(RELEASE_BANK)/acl_bank.spef \
-	  VIEW_SDC=constraints/acl_bank_$*.sdc VIEW_MACRO_LIBS=$(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
+	  VIEW_SDC=$(call handoff_mode_sdc,acl_bank,$*) VIEW_MACRO_LIBS=$(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
 	  VIEW_OUTPUT=$(HB)/sdc_$*.written FLOW_BUILD=$(B) FLOW_SETTINGS=$(ACL_BANK_SETTINGS) \
 	  $(HANDOFF_STAGE) flow/handoff/mode_sdc.tcl > $(HB)/sdc_$*.log 2>&1 || (tail -20 $(HB)/sdc_$*.log; exit 1)
-	$(call handoff_header,$(HB)/sdc_$*.written,from constraints/acl_bank_$*.sdc on the bank's final layout)
+	$(call handoff_header,$(HB)/sdc_$*.written,from $(call handoff_mode_sdc,acl_bank,$*) on the bank's final layout)
 
 $(HB)/acl_bank_pins.txt: $(RELEASE_BANK)/acl_bank.def scripts/pin_table.py
 	@mkdir -p $(@D)
@@ -76,7 +86,8 @@ HANDOFF_BANK_VIEWS = $(addprefix $(HB)/acl_bank,.gds .lef .v _pins.txt) \
 # TOP
 # The top's GDS is the one its stream rule merges with the banks. Its abstract, timing views and
 # mode constraints are written here from its final layout, each in a router session of its own.
-TOP_VIEW_SDC = constraints/bodrog_acl_views.sdc constraints/bodrog_acl_func.sdc $(TOP_SDC)
+TOP_VIEW_SDC = $(sort $(HANDOFF_TOP_SDC) $(wildcard constraints/bodrog_acl_*.sdc))
+BANK_VIEW_SDC = $(sort $(HANDOFF_BANK_SDC) $(wildcard constraints/acl_bank_*.sdc))
 
 $(HT)/bodrog_acl.gds: $(RELEASE_TOP)/bodrog_acl.gds
 	@mkdir -p $(@D)
@@ -96,15 +107,17 @@ $(HT)/bodrog_acl.lef: $(HT)/abstract.sum
 	@grep -E "^Abstract" $(HT)/abstract.log
 	$(call handoff_header,$(HT)/abstract.open,from the top's final layout)
 
-# One session a corner, each with that corner's view of the bank.
-$(HT)/timing_%.sum: $(RELEASE_TOP)/bodrog_acl.odb $(RELEASE_TOP)/bodrog_acl.spef $(HB)/acl_bank_%.lib $(TOP_VIEW_SDC) \
-  flow/handoff/timing_view.tcl flow/common.tcl $(TOP_SETTINGS) FORCE
+# One session a corner, on the netlists of both levels with the extraction of each bank copy.
+$(HT)/timing_%.sum: $(RELEASE_TOP)/bodrog_acl.v $(RELEASE_TOP)/bodrog_acl.spef $(RELEASE_BANK)/acl_bank.v \
+  $(RELEASE_BANK)/acl_bank.spef $(TOP_VIEW_SDC) $(HANDOFF_VIEW_SETTINGS) flow/handoff/timing_view.tcl flow/common.tcl \
+  $(TOP_SETTINGS) FORCE
 	$(call content_sum,$(filter-out FORCE,$^))
 
 $(HT)/bodrog_acl_%.lib: $(HT)/timing_%.sum
-	VIEW_CORNER=$* VIEW_DB=$(RELEASE_TOP)/bodrog_acl.odb VIEW_SPEF=$(RELEASE_TOP)/bodrog_acl.spef \
-	  VIEW_SDC=constraints/bodrog_acl_views.sdc VIEW_MACRO_LIBS=$(HB)/acl_bank_$*.lib VIEW_OUTPUT=$@ \
-	  FLOW_BUILD=$(T) FLOW_SETTINGS=$(TOP_SETTINGS) \
+	VIEW_CORNER=$* VIEW_NETLISTS="$(RELEASE_BANK)/acl_bank.v $(RELEASE_TOP)/bodrog_acl.v" \
+	  VIEW_SPEF=$(RELEASE_TOP)/bodrog_acl.spef VIEW_BLOCK=acl_bank VIEW_BLOCK_SPEF=$(RELEASE_BANK)/acl_bank.spef \
+	  VIEW_SDC=$(HANDOFF_TOP_SDC) VIEW_MACRO_LIBS=$(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib VIEW_OUTPUT=$@ \
+	  FLOW_BUILD=$(T) FLOW_SETTINGS=$(TOP_SETTINGS) FLOW_TOOL_SETTINGS=$(HANDOFF_VIEW_SETTINGS) \
 	  $(HANDOFF_STAGE) flow/handoff/timing_view.tcl > $(HT)/timing_$*.log 2>&1 || (tail -20 $(HT)/timing_$*.log; exit 1)
 	@grep -E "^View" $(HT)/timing_$*.log
 
@@ -117,15 +130,15 @@ $(foreach corner,$(VIEW_CORNERS),$(HT)/bodrog_acl_$(corner).spef): $(RELEASE_TOP
 	cp $< $@
 
 $(HT)/sdc_%.sum: $(RELEASE_TOP)/bodrog_acl.odb $(RELEASE_TOP)/bodrog_acl.spef $(HB)/acl_bank_slow.lib \
-  constraints/bodrog_acl_%.sdc $(TOP_SDC) flow/handoff/mode_sdc.tcl flow/common.tcl $(TOP_SETTINGS) FORCE
+  $(wildcard constraints/bodrog_acl_*.sdc) flow/handoff/mode_sdc.tcl flow/common.tcl $(TOP_SETTINGS) FORCE
 	$(call content_sum,$(filter-out FORCE,$^))
 
 $(HT)/bodrog_acl_%.sdc: $(HT)/sdc_%.sum
 	VIEW_MODE=$* VIEW_DB=$(RELEASE_TOP)/bodrog_acl.odb VIEW_SPEF=$(RELEASE_TOP)/bodrog_acl.spef \
-	  VIEW_SDC=constraints/bodrog_acl_$*.sdc VIEW_MACRO_LIBS=$(HB)/acl_bank_slow.lib \
+	  VIEW_SDC=$(call handoff_mode_sdc,bodrog_acl,$*) VIEW_MACRO_LIBS=$(HB)/acl_bank_slow.lib \
 	  VIEW_OUTPUT=$(HT)/sdc_$*.written FLOW_BUILD=$(T) FLOW_SETTINGS=$(TOP_SETTINGS) \
 	  $(HANDOFF_STAGE) flow/handoff/mode_sdc.tcl > $(HT)/sdc_$*.log 2>&1 || (tail -20 $(HT)/sdc_$*.log; exit 1)
-	$(call handoff_header,$(HT)/sdc_$*.written,from constraints/bodrog_acl_$*.sdc on the top's final layout)
+	$(call handoff_header,$(HT)/sdc_$*.written,from $(call handoff_mode_sdc,bodrog_acl,$*) on the top's final layout)
 
 $(HT)/bodrog_acl_pins.txt: $(RELEASE_TOP)/bodrog_acl.def scripts/pin_table.py
 	@mkdir -p $(@D)
@@ -136,16 +149,23 @@ HANDOFF_TOP_VIEWS = $(addprefix $(HT)/bodrog_acl,.gds .lef .v _pins.txt) \
   $(foreach mode,$(HANDOFF_MODES),$(HT)/bodrog_acl_$(mode).sdc)
 
 handoff: $(HANDOFF_BANK_VIEWS) $(HANDOFF_TOP_VIEWS)
+	$(if $(GRADE),,$(MAKE) --no-print-directory handoff GRADE=1200)
 
 # CHECK
 # Pins of every view against the RTL's top module, the abstract's size against the final DEF, each
 # signal pin's channel from the die edge and what the abstract leaves open against the final DEF's
-# routing, and the top's arcs at the west inputs and east outputs against flat timing of both
-# netlists with their parasitics, at each corner. HANDOFF_CHECKED may name a copy of the views' folder.
+# routing, and at each corner every arc of each level's timing view against flat timing of that
+# level with its parasitics, the top with the banks' netlists and extraction. Each level's ports
+# fall into groups, each reported apart, and a port in no group fails. HANDOFF_CHECKED may name a
+# copy of the views' folder.
 HANDOFF_CHECKED ?= $(HANDOFF)
 HANDOFF_TOLERANCE ?= 2.0
 HANDOFF_TIMEOUT ?= 1800
 HC = $(HANDOFF_CHECKED)/check
+HANDOFF_BANK_ARCS ?= request=req_* maintenance=mnt_* counters=cnt_* return=ret_* test=scan_*,test_mode reset=rst_n
+HANDOFF_TOP_ARCS ?= west=west_* east=east_* apb=apb_* test=scan_*,test_mode reset=rst_n,presetn
+# The top's asynchronous resets, whose max-delay bounds the views cannot hold
+HANDOFF_TOP_UNBOUNDED ?= rst_n presetn
 
 # $(call rtl_ports,top,sources)
 define rtl_ports
@@ -161,41 +181,62 @@ $(HC)/acl_bank_rtl_ports.txt: $(ACL_BANK_RTL) $(SIM_MODELS)
 $(HC)/bodrog_acl_rtl_ports.txt: $(TOP_RTL) $(SIM_MODELS)
 	$(call rtl_ports,bodrog_acl,$(TOP_RTL))
 
-$(HC)/flat_%.sum: $(HANDOFF_CHECKED)/acl_bank/acl_bank.v $(HANDOFF_CHECKED)/bodrog_acl/bodrog_acl.v \
-  $(HANDOFF_CHECKED)/acl_bank/acl_bank_%.spef $(HANDOFF_CHECKED)/bodrog_acl/bodrog_acl_%.spef $(TOP_VIEW_SDC) \
-  scripts/handoff_flat.tcl FORCE
+# Flat timing of the bank alone, and of the top with each bank copy from the bank's netlist and extraction
+define handoff_flat
+	$(HANDOFF_FLAT_ENV) FLAT_CORNER=$* FLAT_OUTPUT=$@ PLATFORM_DIR=$(PLATFORM_DIR) timeout $(HANDOFF_TIMEOUT) \
+	  taskset -c $(HANDOFF_CPUS) sta -threads $(HANDOFF_THREADS) -no_splash -exit scripts/handoff_flat.tcl \
+	  > $(@:.txt=.log) 2>&1 || (grep -v "^Warning 1212" $(@:.txt=.log) | tail -20; rm -f $@; exit 1)
+endef
+HCB = $(HANDOFF_CHECKED)/acl_bank
+HCT = $(HANDOFF_CHECKED)/bodrog_acl
+
+$(HC)/flat_acl_bank_%.sum: $(HCB)/acl_bank.v $(HCB)/acl_bank_%.spef $(BANK_VIEW_SDC) scripts/handoff_flat.tcl FORCE
 	$(call content_sum,$(filter-out FORCE,$^))
 
-$(HC)/flat_%.txt: $(HC)/flat_%.sum
-	FLAT_CORNER=$* FLAT_OUTPUT=$@ FLAT_SDC=constraints/bodrog_acl_views.sdc FLAT_INPUTS='west_*' FLAT_OUTPUTS='east_*' \
-	  FLAT_BANK_NETLIST=$(HANDOFF_CHECKED)/acl_bank/acl_bank.v FLAT_TOP_NETLIST=$(HANDOFF_CHECKED)/bodrog_acl/bodrog_acl.v \
-	  FLAT_BANK_SPEF=$(HANDOFF_CHECKED)/acl_bank/acl_bank_$*.spef FLAT_TOP_SPEF=$(HANDOFF_CHECKED)/bodrog_acl/bodrog_acl_$*.spef \
-	  PLATFORM_DIR=$(PLATFORM_DIR) timeout $(HANDOFF_TIMEOUT) taskset -c $(HANDOFF_CPUS) \
-	  sta -threads $(HANDOFF_THREADS) -no_splash -exit scripts/handoff_flat.tcl > $(HC)/flat_$*.log 2>&1 \
-	  || (grep -v "^Warning 1212" $(HC)/flat_$*.log | tail -20; rm -f $@; exit 1)
+$(HC)/flat_acl_bank_%.txt: HANDOFF_FLAT_ENV = FLAT_DESIGN=acl_bank FLAT_NETLISTS=$(HCB)/acl_bank.v \
+  FLAT_SPEF=$(HCB)/acl_bank_$*.spef FLAT_SDC=$(HANDOFF_BANK_SDC)
+$(HC)/flat_acl_bank_%.txt: $(HC)/flat_acl_bank_%.sum
+	$(handoff_flat)
+
+$(HC)/flat_bodrog_acl_%.sum: $(HCB)/acl_bank.v $(HCT)/bodrog_acl.v $(HCB)/acl_bank_%.spef $(HCT)/bodrog_acl_%.spef \
+  $(TOP_VIEW_SDC) scripts/handoff_flat.tcl FORCE
+	$(call content_sum,$(filter-out FORCE,$^))
+
+$(HC)/flat_bodrog_acl_%.txt: HANDOFF_FLAT_ENV = FLAT_DESIGN=bodrog_acl FLAT_NETLISTS="$(HCB)/acl_bank.v $(HCT)/bodrog_acl.v" \
+  FLAT_SPEF=$(HCT)/bodrog_acl_$*.spef FLAT_BLOCK=acl_bank FLAT_BLOCK_SPEF=$(HCB)/acl_bank_$*.spef \
+  FLAT_SDC=$(HANDOFF_TOP_SDC) FLAT_UNBOUNDED="$(HANDOFF_TOP_UNBOUNDED)"
+$(HC)/flat_bodrog_acl_%.txt: $(HC)/flat_bodrog_acl_%.sum
+	$(handoff_flat)
 
 # The content sums are made by pattern rules, so make would take them for intermediate files.
-.PRECIOUS: $(HB)/sdc_%.sum $(HT)/sdc_%.sum $(HT)/timing_%.sum $(HC)/flat_%.sum
+.PRECIOUS: $(HB)/sdc_%.sum $(HT)/sdc_%.sum $(HT)/timing_%.sum $(HC)/flat_acl_bank_%.sum $(HC)/flat_bodrog_acl_%.sum
 
 # $(call level_views,design,folder)
 level_views = --design $(1) --rtl-ports $(HC)/$(1)_rtl_ports.txt --lef $(2)/$(1).lef --netlist $(2)/$(1).v \
-  --liberty $(foreach corner,$(VIEW_CORNERS),$(corner)=$(2)/$(1)_$(corner).lib) --tech-lef $(HANDOFF_TECH_LEF)
+  --liberty $(foreach corner,$(VIEW_CORNERS),$(corner)=$(2)/$(1)_$(corner).lib) --tech-lef $(HANDOFF_TECH_LEF) \
+  --flat $(foreach corner,$(VIEW_CORNERS),$(corner)=$(HC)/flat_$(1)_$(corner).txt) --tolerance $(HANDOFF_TOLERANCE)
 
 handoff-check: handoff $(HC)/acl_bank_rtl_ports.txt $(HC)/bodrog_acl_rtl_ports.txt \
-  $(foreach corner,$(VIEW_CORNERS),$(HC)/flat_$(corner).txt) scripts/check_handoff.py scripts/liberty.py
+  $(foreach corner,$(VIEW_CORNERS),$(HC)/flat_acl_bank_$(corner).txt $(HC)/flat_bodrog_acl_$(corner).txt) \
+  scripts/check_handoff.py scripts/liberty.py
 	taskset -c $(HANDOFF_CPUS) python3 scripts/check_handoff.py $(call level_views,acl_bank,$(HANDOFF_CHECKED)/acl_bank) \
-	  --def $(RELEASE_BANK)/acl_bank.def; bank=$$?; \
+	  --def $(RELEASE_BANK)/acl_bank.def --arcs $(foreach group,$(HANDOFF_BANK_ARCS),'$(group)'); bank=$$?; \
 	taskset -c $(HANDOFF_CPUS) python3 scripts/check_handoff.py $(call level_views,bodrog_acl,$(HANDOFF_CHECKED)/bodrog_acl) \
-	  --def $(RELEASE_TOP)/bodrog_acl.def --flat $(foreach corner,$(VIEW_CORNERS),$(corner)=$(HC)/flat_$(corner).txt) \
-	  --inputs 'west_*' --outputs 'east_*' --tolerance $(HANDOFF_TOLERANCE); top=$$?; \
+	  --def $(RELEASE_TOP)/bodrog_acl.def --arcs $(foreach group,$(HANDOFF_TOP_ARCS),'$(group)'); top=$$?; \
 	test $$bank -eq 0 -a $$top -eq 0
 
 # COMMITTED VIEWS
 # The text views that integration reads without a build: both abstracts, the constraints of each
-# mode and the pin tables. Sign-off holds them equal to a fresh build.
-HANDOFF_COMMITTED = $(addprefix $(HB)/acl_bank,.lef _pins.txt $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc)) \
-  $(addprefix $(HT)/bodrog_acl,.lef _pins.txt $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc))
+# mode and the pin tables, with the constraints of the 1.2 GHz grade in a folder of their own (its
+# abstracts and pin tables are the same). Sign-off holds them equal to a fresh build.
+HANDOFF_COMMITTED_DIR = handoff$(if $(GRADE),/$(GRADE))
+HANDOFF_COMMITTED = $(foreach mode,$(HANDOFF_MODES),$(HB)/acl_bank_$(mode).sdc $(HT)/bodrog_acl_$(mode).sdc) \
+  $(if $(GRADE),,$(addprefix $(HB)/acl_bank,.lef _pins.txt) $(addprefix $(HT)/bodrog_acl,.lef _pins.txt))
 
 handoff-commit: $(HANDOFF_COMMITTED)
-	@mkdir -p handoff
-	cp $^ handoff/
+	@mkdir -p $(HANDOFF_COMMITTED_DIR)
+	cp $^ $(HANDOFF_COMMITTED_DIR)/
+
+# Each level's views alone, for its sign-off run
+handoff-bank: $(HANDOFF_BANK_VIEWS)
+handoff-top: $(HANDOFF_TOP_VIEWS)

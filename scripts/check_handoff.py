@@ -551,72 +551,128 @@ def die_area(path):
 
 
 # ARCS AGAINST FLAT TIMING
+# A view's tables are read at zero transition and, at an output, with no load beyond the port's own
+# wire, which the view gives as the pin's capacitance and counts into the load of its tables. A
+# point outside a table's index is an error rather than an extrapolation.
 INPUT_POINT = {"related_pin_transition": 0.0, "constrained_pin_transition": 0.0}
-OUTPUT_POINT = {"input_net_transition": 0.0, "total_output_net_capacitance": 0.0}
+INDEX_MARGIN = 0.001
+CHECK_KINDS = {"setup_rising": "setup", "recovery_rising": "setup", "hold_rising": "hold", "removal_rising": "hold"}
 
 
-def view_figures(path, design, clock, inputs, outputs):
-    """{(port, kind, edge): ps} from the view's tables at zero transition and zero load."""
+def output_point(path, name, pin, edge):
+    for attribute in (f"{edge}_capacitance", "capacitance"):
+        if attribute in pin.attributes:
+            return {"input_net_transition": 0.0, "total_output_net_capacitance": float(pin.attributes[attribute])}
+    raise CheckError(f"{path}: output {name} has no capacitance")
+
+
+def view_figures(path, design, clock_ports):
+    """{(port, clock, kind, edge): ps} of every data port's arcs, with clock_ports {port: clock}."""
     library, cell = liberty_cell(path, design)
     templates = {group.name(): group for group in library.children("lu_table_template")}
     figures = {}
+
+    def keep(key, value, pick):
+        figures[key] = pick(figures[key], value) if key in figures else value
+
+    def read(table, point, name, timing_type, related):
+        try:
+            return liberty.lookup(table, templates, point, INDEX_MARGIN)
+        except liberty.LibertyError as error:
+            raise CheckError(f"{path}: {timing_type} arc of {name} from {related}: {error}") from None
+
     for name, pin in liberty_pins(library, cell).items():
-        if any(fnmatch.fnmatchcase(name, pattern) for pattern in inputs):
-            for kind in ("setup", "hold"):
-                groups = [group for group in pin.children("timing") if group.attributes.get("related_pin") == clock
-                          and group.attributes.get("timing_type") == f"{kind}_rising"]
+        if name in clock_ports:
+            continue
+        direction = pin.attributes.get("direction")
+        for group in pin.children("timing"):
+            related = group.attributes.get("related_pin", "")
+            timing_type = group.attributes.get("timing_type", "combinational")
+            if related not in clock_ports:
+                raise CheckError(f"{path}: {name} has a {timing_type} arc from {related or 'no pin'}, which is no clock port")
+            clock = clock_ports[related]
+            if direction == "input" and timing_type in CHECK_KINDS:
                 for edge in ("rise", "fall"):
-                    tables = [table for group in groups for table in group.children(f"{edge}_constraint")]
-                    if tables:
-                        figures[(name, kind, edge)] = max(liberty.lookup(table, templates, INPUT_POINT) for table in tables)
-        elif any(fnmatch.fnmatchcase(name, pattern) for pattern in outputs):
-            # Each clock-to-output arc has a late and an early group.
-            groups = [group for group in pin.children("timing") if group.attributes.get("related_pin") == clock
-                      and group.attributes.get("timing_type") == "rising_edge"]
-            for edge in ("rise", "fall"):
-                values = [liberty.lookup(table, templates, OUTPUT_POINT)
-                          for group in groups for table in group.children(f"cell_{edge}")]
-                if len(values) >= 2:
-                    figures[(name, "late", edge)] = max(values)
-                    figures[(name, "early", edge)] = min(values)
+                    for table in group.children(f"{edge}_constraint"):
+                        keep((name, clock, CHECK_KINDS[timing_type], edge),
+                             read(table, INPUT_POINT, name, timing_type, related), max)
+            elif direction == "output" and timing_type == "rising_edge":
+                # Each clock-to-output arc has a late and an early group.
+                for edge in ("rise", "fall"):
+                    point = output_point(path, name, pin, edge)
+                    for table in group.children(f"cell_{edge}"):
+                        value = read(table, point, name, timing_type, related)
+                        keep((name, clock, "late", edge), value, max)
+                        keep((name, clock, "early", edge), value, min)
+            else:
+                raise CheckError(f"{path}: {direction} {name} has a {timing_type} arc from {related}, which the check does not read")
     return figures
 
 
-def flat_figures(path, corner):
-    figures = {}
-    header = {}
+def flat_figures(path, design, corner):
+    """The flat session's clocks {port: (clock, period)} and figures {(port, clock, kind, edge): ps or None}."""
+    header, clocks, figures = {}, {}, {}
     for line in need(path).read_text().splitlines():
         fields = line.split()
         if len(fields) == 2:
             header[fields[0]] = fields[1]
-        elif len(fields) == 4 and fields[1] in ("setup", "hold", "late", "early") and fields[2] in ("rise", "fall"):
-            figures[(fields[0], fields[1], fields[2])] = None if fields[3] == "none" else float(fields[3])
+        elif len(fields) == 4 and fields[0] == "clock":
+            clocks[fields[3]] = (fields[1], float(fields[2]))
+        elif len(fields) == 5 and fields[2] in ("setup", "hold", "late", "early") and fields[3] in ("rise", "fall"):
+            figures[tuple(fields[:4])] = None if fields[4] == "none" else float(fields[4])
         else:
             raise CheckError(f"{path}: unparsed line: {line}")
+    if header.get("design") != design:
+        raise CheckError(f"{path}: a session of {header.get('design')}, not {design}")
     if header.get("corner") != corner:
         raise CheckError(f"{path}: a session of corner {header.get('corner')}, not {corner}")
     if header.get("spef_warnings") != "0":
         raise CheckError(f"{path}: {header.get('spef_warnings')} warnings while the parasitics were read")
-    return figures
+    if not clocks or not figures:
+        raise CheckError(f"{path}: no clocks or no figures")
+    return clocks, figures
 
 
-def compare_arcs(corner, view, flat, tolerance):
+def port_groups(label, ports, groups):
+    """{group: ports}; every port falls into exactly one group."""
+    members = {name: set() for name in groups}
+    problems = []
+    for port in sorted(ports):
+        found = [name for name, patterns in groups.items() if any(fnmatch.fnmatchcase(port, pattern) for pattern in patterns)]
+        if len(found) != 1:
+            problems.append(f"{port} is in {len(found)} groups" + (f" ({', '.join(found)})" if found else ""))
+        for name in found:
+            members[name].add(port)
+    problems.extend(f"group {name} holds no port" for name, found in members.items() if not found)
+    counts = ", ".join(f"{name} {len(found)}" for name, found in members.items())
+    return report(f"{label} port groups", problems, f"{len(ports)} ports ({counts})", "ports outside one group"), members
+
+
+def compare_arcs(label, ports, view, flat, tolerance):
     problems = []
     worst = 0.0
-    for key in sorted(set(view) | set(flat)):
-        port, kind, edge = key
-        if key not in view:
-            problems.append(f"{port} {kind} {edge}: no arc in the view")
-        elif flat.get(key) is None:
-            problems.append(f"{port} {kind} {edge}: no timed path in the flat session")
+    timed = untimed = 0
+    keys = {key for key in set(view) | set(flat) if key[0] in ports}
+    for key in sorted(keys):
+        name = " ".join(key)
+        if key not in flat:
+            problems.append(f"{name}: no figure in the flat session")
+        elif flat[key] is None:
+            if key in view:
+                problems.append(f"{name}: view {view[key]:.2f} ps, no timed path in the flat session")
+            else:
+                untimed += 1
+        elif key not in view:
+            problems.append(f"{name}: no arc in the view, flat {flat[key]:.2f} ps")
         else:
+            timed += 1
             difference = view[key] - flat[key]
             worst = max(worst, abs(difference))
             if abs(difference) > tolerance:
-                problems.append(f"{port} {kind} {edge}: view {view[key]:.2f} ps, flat {flat[key]:.2f} ps")
-    if not flat:
-        problems.append("the flat session gave no figures")
-    return report(f"{corner} arcs", problems, f"{len(flat)} figures, largest difference {worst:.2f} ps")
+                problems.append(f"{name}: view {view[key]:.2f} ps, flat {flat[key]:.2f} ps")
+    if not timed and not untimed:
+        problems.append("no figures")
+    return report(label, problems, f"{timed} figures, largest difference {worst:.2f} ps; {untimed} untimed in both")
 
 
 def main():
@@ -629,9 +685,7 @@ def main():
     parser.add_argument("--def", dest="layout", required=True)
     parser.add_argument("--tech-lef", required=True, help="technology LEF, for the layers' spacing and the vias")
     parser.add_argument("--flat", nargs="*", default=[], help="CORNER=FILE of a flat session's figures")
-    parser.add_argument("--inputs", nargs="*", default=[], help="patterns of the inputs whose arcs are compared")
-    parser.add_argument("--outputs", nargs="*", default=[], help="patterns of the outputs whose arcs are compared")
-    parser.add_argument("--clock", default="clk")
+    parser.add_argument("--arcs", nargs="*", default=[], help="GROUP=PATTERN,... of the ports whose arcs are compared")
     parser.add_argument("--tolerance", type=float, default=None, help="ps between a view's arc and flat timing")
     args = parser.parse_args()
 
@@ -656,14 +710,28 @@ def main():
         passed &= check_openings("LEF", args.layout, geometry, rules, tech_vias)
 
         if args.flat:
-            if args.tolerance is None or not args.inputs or not args.outputs:
-                raise CheckError("a flat comparison needs --tolerance, --inputs and --outputs")
+            if args.tolerance is None or not args.arcs:
+                raise CheckError("a flat comparison needs --tolerance and --arcs")
+            groups = {}
+            for entry in args.arcs:
+                name, patterns = entry.split("=", 1)
+                groups[name] = patterns.split(",")
             for entry in args.flat:
                 corner, path = entry.split("=", 1)
                 if corner not in libraries:
                     raise CheckError(f"no Liberty view for corner {corner}")
-                view = view_figures(libraries[corner], args.design, args.clock, args.inputs, args.outputs)
-                passed &= compare_arcs(corner, view, flat_figures(path, corner), args.tolerance)
+                clocks, flat = flat_figures(path, args.design, corner)
+                view = view_figures(libraries[corner], args.design, {port: clock for port, (clock, _) in clocks.items()})
+                ports = {key[0] for key in flat}
+                strays = sorted({key[0] for key in view} - ports)
+                if strays:
+                    raise CheckError(f"{path}: no figures of {len(strays)} ports with arcs in the view: {strays[:4]}")
+                periods = ", ".join(f"{clock} {period:g} ps" for clock, period in clocks.values())
+                grouped, members = port_groups(f"{corner} ({periods})", ports, groups)
+                passed &= grouped
+                for name, found in members.items():
+                    if found:
+                        passed &= compare_arcs(f"{corner} arcs, {name}", found, view, flat, args.tolerance)
     except (CheckError, liberty.LibertyError, OSError, ValueError, KeyError) as error:
         print(f"FAIL {args.design}: {error}")
         passed = False

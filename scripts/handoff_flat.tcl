@@ -1,4 +1,5 @@
 set corner $::env(FLAT_CORNER)
+set design $::env(FLAT_DESIGN)
 set platform $::env(PLATFORM_DIR)
 set output $::env(FLAT_OUTPUT)
 set tag [dict get {slow SS typical TT fast FF} $corner]
@@ -35,9 +36,10 @@ read_liberty [need_file $platform/lib/NLDM/fakeram_256x128.lib]
 # warning is silenced, and any other cell without a view stops the run below.
 suppress_msg 198
 puts "[clock format [clock seconds] -format %T] netlists"
-read_verilog [need_file $::env(FLAT_BANK_NETLIST)]
-read_verilog [need_file $::env(FLAT_TOP_NETLIST)]
-link_design bodrog_acl
+foreach netlist $::env(FLAT_NETLISTS) {
+  read_verilog [need_file $netlist]
+}
+link_design $design
 
 set unknown {}
 foreach cell [get_cells -hierarchical *] {
@@ -49,16 +51,21 @@ foreach cell [get_cells -hierarchical *] {
 if {[llength $unknown]} {
   error "[llength $unknown] connected cells have no timing view: [lrange $unknown 0 4]"
 }
-set banks [lsort [lmap cell [get_cells -hierarchical -filter "ref_name == acl_bank"] { get_full_name $cell }]]
-if {![llength $banks]} {
-  error "the top holds no bank"
+
+# A hardened block inside the design is timed from its own netlist and extraction.
+set blocks {}
+if {[info exists ::env(FLAT_BLOCK)] && $::env(FLAT_BLOCK) ne ""} {
+  set blocks [lsort [lmap cell [get_cells -hierarchical -filter "ref_name == $::env(FLAT_BLOCK)"] { get_full_name $cell }]]
+  if {![llength $blocks]} {
+    error "$design holds no $::env(FLAT_BLOCK)"
+  }
 }
 
 # CONSTRAINTS
-# The constraints of the views, without port drivers, and then each port of the comparison with
-# a delay of zero from the clock's own edge and no load, the conditions at which the view's
-# tables are read. Uncertainty is left out, as the view leaves it out.
-set ::clock_tree_built 1
+# The constraints of the views, without port drivers, with propagated clocks and no uncertainty,
+# as the view leaves it out. The clocks are propagated only once the constraints are read, so
+# that the port budgets take no reference register: the timer can neither replace nor remove an
+# input delay with a reference pin, and each port below gets delays of its own against each clock.
 sta::redirect_string_begin
 set failed [catch {read_sdc [need_file $::env(FLAT_SDC)]} message]
 set sdc_text [sta::redirect_string_end]
@@ -72,42 +79,77 @@ set_propagated_clock [all_clocks]
 set_clock_uncertainty -setup 0 [all_clocks]
 set_clock_uncertainty -hold 0 [all_clocks]
 
-set clock [get_clocks clk]
-set inputs [get_ports $::env(FLAT_INPUTS)]
-set outputs [get_ports $::env(FLAT_OUTPUTS)]
-set_input_delay 0 -clock $clock $inputs
-set_output_delay 0 -clock $clock $outputs
-set_load 0 $outputs
-
 # The SRAMs have a typical view only, with twice the cells' derate, as in the bank's constraints.
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram_256x128]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_256x128]
 
+set clocks [lsort [lmap clock [all_clocks] { get_name $clock }]]
+set clock_ports {}
+foreach clock $clocks {
+  set sources [get_property [get_clocks $clock] sources]
+  if {[llength $sources] != 1} {
+    error "clock $clock has [llength $sources] sources, and a view relates its arcs to one pin"
+  }
+  dict set clock_ports $clock [get_full_name [lindex $sources 0]]
+}
+set inputs [lsort [lmap port [all_inputs] { get_full_name $port }]]
+set inputs [lmap port $inputs { if {$port in [dict values $clock_ports]} continue; set port }]
+set outputs [lsort [lmap port [all_outputs] { get_full_name $port }]]
+if {![llength $inputs] || ![llength $outputs]} {
+  error "$design has no data inputs or no outputs"
+}
+
+# Each figure is taken against one clock at a time, so the crossings between clocks are cut. The
+# outputs have no load, the condition at which the view's tables are read, and it is set before
+# the parasitics because a later load is timed wrongly until they are read again.
+foreach launch $clocks {
+  foreach capture $clocks {
+    if {$launch ne $capture} {
+      set_false_path -from [get_clocks $launch] -to [get_clocks $capture]
+    }
+  }
+}
+unset_input_delay [get_ports $inputs]
+unset_output_delay [get_ports $outputs]
+set_load 0 [get_ports $outputs]
+
+# A timing model holds no max-delay bound, so the view gives each asynchronous reset the recovery
+# check of its synchronizer against the clock. The bounds are taken off here, and those checks timed.
+if {[info exists ::env(FLAT_UNBOUNDED)]} {
+  foreach port $::env(FLAT_UNBOUNDED) {
+    if {![llength [get_ports -quiet $port]]} {
+      error "$design has no port $port"
+    }
+    unset_path_exceptions -setup -from [get_ports $port]
+  }
+}
+
 # PARASITICS
 puts "[clock format [clock seconds] -format %T] parasitics"
-# Each copy of the bank gets the bank's own extraction under its instance path.
+# Each copy of a block gets the block's own extraction under its instance path.
 sta::redirect_string_begin
-read_spef [need_file $::env(FLAT_TOP_SPEF)]
-foreach bank $banks {
-  read_spef -path $bank [need_file $::env(FLAT_BANK_SPEF)]
+read_spef [need_file $::env(FLAT_SPEF)]
+foreach block $blocks {
+  read_spef -path $block [need_file $::env(FLAT_BLOCK_SPEF)]
 }
 set spef_text [sta::redirect_string_end]
 set spef_warnings [regexp -all -nocase -line {^(warning|error)} $spef_text]
 
-# FIGURES
-puts "[clock format [clock seconds] -format %T] figures"
-# Setup and hold requirement at each input, relative to the clock's edge at its port, and the late
-# and early clock-to-output at each output, from the slack at the port itself: with zero delay at
-# the port, zero uncertainty and single-cycle checks on clk, an input's setup requirement is the
-# period less its setup slack and its hold requirement is minus its hold slack, and an output's
-# late clock-to-output is the period less its setup slack and its early one is its hold slack.
-# A port without a timed path gets "none".
-set period [get_property $clock period]
 set report [open $output.new w]
+puts $report "design $design"
 puts $report "corner $corner"
-puts $report "banks [llength $banks]"
+puts $report "blocks [llength $blocks]"
 puts $report "spef_warnings $spef_warnings"
+foreach clock $clocks {
+  puts $report "clock $clock [format %.3f [get_property [get_clocks $clock] period]] [dict get $clock_ports $clock]"
+}
 
+# INPUTS
+# Setup and hold requirement at each input against each clock, relative to the clock's edge at its
+# port: with the port launched at that edge, no output delays and single-cycle checks, an input's
+# setup requirement is the period less its setup slack and its hold requirement is minus its hold
+# slack. A port without a timed path to the clock gets "none". One that reaches no endpoint at all,
+# unused or held by a constant, takes a slack of zero from the timer, so it is found apart.
 proc figure {port property expression} {
   global period
   set slack [get_property [get_ports $port] $property]
@@ -117,23 +159,70 @@ proc figure {port property expression} {
   return [format %.3f [expr $expression]]
 }
 
-foreach port [lsort [lmap port $inputs { get_full_name $port }]] {
-  foreach edge {rise fall} {
-    puts $report "$port setup $edge [figure $port slack_max_$edge {$period - $slack}]"
-    puts $report "$port hold $edge [figure $port slack_min_$edge {-$slack}]"
+set reaching [lmap port $inputs { if {![llength [get_fanout -from [get_ports $port] -endpoints_only]]} continue; set port }]
+foreach clock $clocks {
+  puts "[clock format [clock seconds] -format %T] inputs against $clock"
+  set period [get_property [get_clocks $clock] period]
+  set_input_delay 0 -clock [get_clocks $clock] [get_ports $inputs]
+  foreach port $inputs {
+    set timed [expr {$port in $reaching}]
+    foreach edge {rise fall} {
+      foreach {kind property expression} [list setup slack_max_$edge {$period - $slack} hold slack_min_$edge {-$slack}] {
+        puts $report "$port $clock $kind $edge [expr {$timed ? [figure $port $property $expression] : "none"}]"
+      }
+    }
   }
+  unset_input_delay [get_ports $inputs]
 }
-# A view's clock-to-output arcs carry no on-chip variation, because the parent derates them as it
-# derates any cell's arcs, while check arcs are not derated and so carry it. The outputs are
+
+# OUTPUTS
+# The late and early clock-to-output of each output are its latest and earliest arrival from each
+# clock's rising edge at the clock's port. They are read from the arrivals, so that an exception
+# to the port (the scan outputs' false path in the functional mode) leaves them as the view has
+# them. A view's clock-to-output arcs carry no on-chip variation, because the parent derates them
+# as it derates any cell's arcs, while check arcs are not derated and so carry it. The outputs are
 # therefore timed with the derate taken off.
+puts "[clock format [clock seconds] -format %T] outputs"
 set_timing_derate -early 1.0
 set_timing_derate -late 1.0
 puts $report "output_derate 1.0"
-foreach port [lsort [lmap port $outputs { get_full_name $port }]] {
-  foreach edge {rise fall} {
-    puts $report "$port late $edge [figure $port slack_max_$edge {$period - $slack}]"
-    puts $report "$port early $edge [figure $port slack_min_$edge {$slack}]"
+set arrival {\((\S+) ([\^v])\) r (\S+):(\S+) f (\S+):(\S+)}
+foreach port $outputs {
+  sta::redirect_string_begin
+  report_arrival -digits 4 [get_ports $port]
+  set text [sta::redirect_string_end]
+  if {[regexp -all {\(} $text] != [regexp -all $arrival $text]} {
+    error "$port: unparsed arrivals: $text"
+  }
+  set found {}
+  foreach {match clock edge rise_early rise_late fall_early fall_late} [regexp -all -inline $arrival $text] {
+    if {$clock ni $clocks} {
+      error "$port: arrival from $clock, which is no clock of the constraints"
+    }
+    if {$edge ne "^"} {
+      error "$port: arrival from the falling edge of $clock, and the views hold rising-edge arcs alone"
+    }
+    foreach {key value} [list late,rise $rise_late early,rise $rise_early late,fall $fall_late early,fall $fall_early] {
+      if {![string is double -strict $value]} continue
+      set pick [expr {[string match late* $key] ? "max" : "min"}]
+      if {[dict exists $found $clock,$key]} {
+        set value [tcl::mathfunc::$pick [dict get $found $clock,$key] $value]
+      }
+      dict set found $clock,$key $value
+    }
+  }
+  foreach clock $clocks {
+    foreach kind {late early} {
+      foreach edge {rise fall} {
+        set value none
+        if {[dict exists $found $clock,$kind,$edge]} {
+          set value [format %.3f [dict get $found $clock,$kind,$edge]]
+        }
+        puts $report "$port $clock $kind $edge $value"
+      }
+    }
   }
 }
 close $report
 file rename -force $output.new $output
+puts "[clock format [clock seconds] -format %T] figures written"

@@ -143,8 +143,11 @@ def table(group, templates):
     return variables, indices, rows
 
 
-def interpolate(index, values, at):
-    """Linear in one axis, extrapolated from the nearest pair outside the index."""
+def interpolate(index, values, at, within=None):
+    """Linear in one axis, extrapolated from the nearest pair outside the index. With within, a
+    point further outside the index than that is an error."""
+    if within is not None and not index[0] - within <= at <= index[-1] + within:
+        raise LibertyError(f"{at:g} lies outside the index {index[0]:g} to {index[-1]:g}")
     if len(index) == 1:
         return values[0]
     for low in range(len(index) - 1):
@@ -154,17 +157,20 @@ def interpolate(index, values, at):
     return values[low] + (values[low + 1] - values[low]) * (at - index[low]) / span
 
 
-def lookup(group, templates, point):
+def lookup(group, templates, point, within=None):
     """The table's value at point, a mapping from template variable to value."""
     variables, indices, rows = table(group, templates)
     if not indices:
         return rows[0][0]
     if len(variables) != len(indices) or any(variable not in point for variable in variables):
         raise LibertyError(f"{group.kind}({group.name()}) has variables {variables}, not those of {sorted(point)}")
-    if len(indices) == 1:
-        flat = rows[0] if len(rows) == 1 else [row[0] for row in rows]
-        return interpolate(indices[0], flat, point[variables[0]])
-    if len(rows) != len(indices[0]) or any(len(row) != len(indices[1]) for row in rows):
-        raise LibertyError(f"{group.kind}({group.name()}) has a table of the wrong shape")
-    column = [interpolate(indices[1], row, point[variables[1]]) for row in rows]
-    return interpolate(indices[0], column, point[variables[0]])
+    try:
+        if len(indices) == 1:
+            flat = rows[0] if len(rows) == 1 else [row[0] for row in rows]
+            return interpolate(indices[0], flat, point[variables[0]], within)
+        if len(rows) != len(indices[0]) or any(len(row) != len(indices[1]) for row in rows):
+            raise LibertyError("a table of the wrong shape")
+        column = [interpolate(indices[1], row, point[variables[1]], within) for row in rows]
+        return interpolate(indices[0], column, point[variables[0]], within)
+    except LibertyError as error:
+        raise LibertyError(f"{group.kind}({group.name()}): {error}") from None
