@@ -61,6 +61,26 @@ def nodes(path):
     return found
 
 
+# STRAP DROP
+# One line a bank and rail from the strap analysis: the drop along the bank's M5 straps between
+# the top's M6 crossings, which neither sign-off run counts.
+def strap_drops(path):
+    path = pathlib.Path(path)
+    if not path.is_file():
+        raise FileNotFoundError(f"missing input: {path}")
+    found = {}
+    for number, line in enumerate(path.read_text().splitlines(), start=1):
+        if not line.strip():
+            continue
+        match = re.match(r"^strap_drop (\S+) (VDD|VSS) (\d+(?:\.\d+)?) mV\b", line)
+        if not match:
+            raise ValueError(f"{path}:{number}: unparsed line {line!r}")
+        found[(match.group(1), match.group(2))] = float(match.group(3)) / 1000
+    if not found:
+        raise ValueError(f"{path}: no strap drop")
+    return found
+
+
 def deviation(rail, voltage, supply):
     return supply - voltage if rail == "VDD" else voltage
 
@@ -71,6 +91,7 @@ def main():
     parser.add_argument("--top-signoff", required=True, help="the top's sign-off folder")
     parser.add_argument("--top-def", required=True)
     parser.add_argument("--bank-lef", required=True)
+    parser.add_argument("--strap-drop", required=True, help="the strap analysis' report")
     parser.add_argument("--banks", type=int, default=8)
     parser.add_argument("--limit-pct", type=float, default=3.0)
     parser.add_argument("--pending", default="signoff/pending")
@@ -139,6 +160,7 @@ def main():
             if percent <= 0:
                 raise ValueError(f"{folder / 'report.json'}: ir_drop_pct is {percent}")
             supplies[name] = (millivolts / percent * 100 / 1000, millivolts)
+        straps = strap_drops(arguments.strap_drop)
     except (OSError, ValueError) as problem:
         for rail in RAILS:
             error(rail, str(problem))
@@ -165,9 +187,12 @@ def main():
                              if x0 <= x <= x1 and y0 <= y <= y1]
                     if not under:
                         raise ValueError(f"no node of the top's {rail} grid over {bank}")
-                    total = (max(under) + bank_drop) / supply_top * 100
+                    if (bank, rail) not in straps:
+                        raise ValueError(f"no {rail} strap drop for {bank} in {arguments.strap_drop}")
+                    strap = straps[(bank, rail)]
+                    total = (max(under) + bank_drop + strap) / supply_top * 100
                     print(f"ir {rail:<6}      {bank:<16} top {max(under) * 1000:6.2f} mV + bank "
-                          f"{bank_drop * 1000:6.2f} mV = {total:.2f}%")
+                          f"{bank_drop * 1000:6.2f} mV + strap {strap * 1000:6.2f} mV = {total:.2f}%")
                     if worst is None or total > worst[0]:
                         worst = (total, bank)
             except (OSError, ValueError) as problem:

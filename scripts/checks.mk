@@ -1,4 +1,4 @@
-CHECK_BUILD ?= build/checks
+CHECK_BUILD ?= build/checks$(GRADE_SUFFIX)
 CHECK_CPUS ?= 4-6
 CHECK_THREADS ?= 3
 CHECK_BANKS ?= 8
@@ -7,10 +7,10 @@ CHECK_TIMEOUT ?= 3600
 # The release's layouts (flow/eco.mk) and their sign-off runs
 BANK_FINAL_DIR ?= $(RELEASE_BANK)
 TOP_FINAL_DIR ?= $(RELEASE_TOP)
-BANK_SIGNOFF_DIR ?= build/signoff/acl_bank
-TOP_SIGNOFF_DIR ?= build/signoff/bodrog_acl
-BANK_SIGNOFF_CONFIG ?= signoff/acl_bank.toml
-TOP_SIGNOFF_CONFIG ?= signoff/bodrog_acl.toml
+BANK_SIGNOFF_DIR ?= build/signoff/acl_bank$(GRADE_SUFFIX)
+TOP_SIGNOFF_DIR ?= build/signoff/bodrog_acl$(GRADE_SUFFIX)
+BANK_SIGNOFF_CONFIG ?= signoff/acl_bank$(GRADE_SUFFIX).toml
+TOP_SIGNOFF_CONFIG ?= signoff/bodrog_acl$(GRADE_SUFFIX).toml
 
 .PHONY: FORCE flat-timing flat-reports clock-latency scan-shift scan-shift-bank scan-shift-top target-check ir-check bump-sources-check project-checks \
   shift-clock-check spare-check
@@ -32,7 +32,7 @@ FLAT_SPEFS := $(foreach corner,SS FF,$(subst CORNER,$(corner),$(FLAT_BANK_SPEF) 
 # register nearest the mean over both levels' registers, which the banks' registers pull about
 # 48 ps earlier at FF, and the west inputs would miss hold in shift by 17 ps against a reference
 # that the top's sign-off never uses.
-FLAT_SDC_DIR ?= build/handoff/bodrog_acl
+FLAT_SDC_DIR ?= build/handoff$(GRADE_SUFFIX)/bodrog_acl
 
 # One timer session of a flat script, for the mode and corner in the target's name.
 # $(call flat_session,script)
@@ -87,7 +87,7 @@ CLOCK_BALANCE_PS ?= 10
 CLOCK_SKEW_PS ?= 83.3
 # The top's registers clocked apart on purpose, as the sign-off configuration lists them under
 # [[timing.offset]], are counted apart from the top's mean.
-CLOCK_APART := $(shell python3 -c 'import tomllib; print(" ".join(name for entry in tomllib.load(open("$(TOP_SIGNOFF_CONFIG)", "rb"))["timing"]["offset"] for name in entry["name"]))')
+CLOCK_APART := $(shell python3 scripts/mode_inputs.py $(TOP_SIGNOFF_CONFIG) --offsets)
 
 $(CHECK_BUILD)/clock/%.txt: FLAT_ENV = FLAT_APART='$(CLOCK_APART)'
 $(CHECK_BUILD)/clock/%.txt: FORCE
@@ -177,20 +177,44 @@ target-check: scripts/check_targets.py scripts/layout_def.py
 	  --top-netlist $(TOP_FINAL_DIR)/bodrog_acl.v --top-def $(TOP_FINAL_DIR)/bodrog_acl.def \
 	  --bank-lef $(BANK_FINAL_DIR)/acl_bank.lef --banks $(CHECK_BANKS) --bench-dir $(TB_DIR) --bench-runs $(TB_RUNS)
 
+# STRAP DROP
+# The bank's sign-off feeds each M5 strap along its whole length, while the top joins it only at
+# its M6 crossings. Each strap of the bank is solved as a chain fed at the crossings of each bank
+# instance in the top's layout, loaded with the currents that its sign-off run drew from it.
+# The strap's resistance is the kit's M5 figure, which is given for the layer's 0.024 um width,
+# scaled to the 0.12 um strap (19.3 ohm/um times 0.2).
+STRAP_DIR = $(CHECK_BUILD)/strap_drop
+STRAP_OHM_PER_UM ?= 3.86
+
+$(STRAP_DIR)/report.txt: scripts/strap_sources.py scripts/strap_drop.py scripts/layout_def.py FORCE
+	@mkdir -p $(@D)
+	@rm -f $@
+	python3 scripts/strap_sources.py --top-def $(TOP_FINAL_DIR)/bodrog_acl.def --bank-lef $(BANK_FINAL_DIR)/acl_bank.lef \
+	  --banks $(CHECK_BANKS) --out $(@D)
+	python3 scripts/strap_drop.py --sources $(@D) --bank-signoff $(BANK_SIGNOFF_DIR) --ohm-per-um $(STRAP_OHM_PER_UM) --out $@
+
 # IR DROP
-# Each bank's own drop added to the top's drop over it, per rail, from the two sign-off runs.
-ir-check: scripts/check_ir.py scripts/layout_def.py
+# Each bank's drop, fed at the top's crossings, added to the top's drop over it, per rail. The
+# bank's part is its own sign-off figure and the strap drop between crossings.
+ir-check: scripts/check_ir.py scripts/layout_def.py $(STRAP_DIR)/report.txt
 	python3 scripts/check_ir.py --bank-signoff $(BANK_SIGNOFF_DIR) --top-signoff $(TOP_SIGNOFF_DIR) \
-	  --top-def $(TOP_FINAL_DIR)/bodrog_acl.def --bank-lef $(BANK_FINAL_DIR)/acl_bank.lef --banks $(CHECK_BANKS)
+	  --top-def $(TOP_FINAL_DIR)/bodrog_acl.def --bank-lef $(BANK_FINAL_DIR)/acl_bank.lef --banks $(CHECK_BANKS) \
+	  --strap-drop $(STRAP_DIR)/report.txt
+
+# The checks of each speed grade's runs and views. With GRADE empty, the checks that do not depend
+# on the period (scan, spares, bumps and the proofs) run as well.
+GRADE_CHECKS := flat-timing clock-latency shift-clock-check -- tb tb-bank target-check ir-check -- handoff-check
+PROJECT_CHECKS := flat-timing clock-latency shift-clock-check -- tb tb-bank tb-four-state scan-shift-bank scan-shift-top target-check \
+  ir-check bump-sources-check spare-check -- handoff-check fold-equivalence grade-equivalence eco-patch-check eco-timing
 
 project-checks:
-	scripts/run_checks.sh flat-timing clock-latency shift-clock-check -- tb tb-bank tb-four-state scan-shift-bank scan-shift-top target-check ir-check bump-sources-check spare-check -- handoff-check fold-equivalence eco-patch-check eco-timing
+	CHECK_LOG_DIR=$(CHECK_BUILD)/logs scripts/run_checks.sh $(if $(GRADE),$(GRADE_CHECKS),$(PROJECT_CHECKS))
 
 # BUMPS
 # The top's IR sources against the bump grid of its layout settings, on the die of the adopted floorplan.
 TOP_DIE ?= 581.148 363.15
 bump-sources-check: scripts/bump_sources.py
-	python3 scripts/bump_sources.py --die $(TOP_DIE) --settings flow/top/settings.tcl --check $(TOP_SIGNOFF_CONFIG)
+	python3 scripts/bump_sources.py --die $(TOP_DIE) --settings flow/top/settings.tcl --check signoff/bodrog_acl_layout.toml
 
 # SPARE CELLS
 # Count, mix, spread and ties of the spare groups at each level, against the level's settings.

@@ -7,10 +7,33 @@ parser = argparse.ArgumentParser()
 parser.add_argument("config")
 parser.add_argument("--sdc", metavar="MODE")
 parser.add_argument("--libs", metavar="ROLE")
+parser.add_argument("--offsets", action="store_true", help="registers listed as clocked apart")
 arguments = parser.parse_args()
 
-with open(arguments.config, "rb") as handle:
-    config = tomllib.load(handle)
+
+# Included files add up: lists of tables are joined, tables are merged key by key.
+def load(path):
+    with open(path, "rb") as handle:
+        config = tomllib.load(handle)
+    includes = config.pop("include", [])
+    for name in [includes] if isinstance(includes, str) else includes:
+        merge(config, load(name))
+    return config
+
+
+def merge(into, other):
+    for key, value in other.items():
+        if key not in into:
+            into[key] = value
+        elif isinstance(value, list) and isinstance(into[key], list):
+            into[key] = into[key] + value
+        elif isinstance(value, dict) and isinstance(into[key], dict):
+            merge(into[key], value)
+        else:
+            sys.exit(f"{key} is set twice in {arguments.config} and the files it includes")
+
+
+config = load(arguments.config)
 
 if arguments.sdc:
     modes = [mode for mode in config.get("mode", []) if mode.get("name") == arguments.sdc]
@@ -29,3 +52,9 @@ if arguments.libs:
             sys.exit(f"{arguments.config}: macro {macro['name']} has no {arguments.libs} view")
         libs.append(views[arguments.libs])
     print(" ".join(libs))
+
+if arguments.offsets:
+    names = [name for entry in config.get("timing", {}).get("offset", []) for name in entry["name"]]
+    if not names:
+        sys.exit(f"{arguments.config}: no [[timing.offset]] entries")
+    print(" ".join(names))
