@@ -23,8 +23,9 @@ set_load 10 [all_outputs]
 # the top, whose wires run up to 350 um from the centre on M6 and M7: inputs arrive at 65% of the
 # period and outputs are due by 35%.
 # Each functional input is launched by a top register on the same balanced tree and crosses at
-# least a buffer and the channel, so it is credited with 47 ps (5% of the functional period) as its
-# earliest arrival, in both modes. With no credit, 573 of the 680 hold buffers of b38 padded the
+# least a buffer and the channel, so it is credited with 47 ps as its earliest arrival, in both
+# modes and at both speed grades. The credit is in ps, not a share of the period, because the top's
+# flat timing holds its launch paths to the same figure. With no credit, 573 of the 680 hold buffers of b38 padded the
 # paths from the ports into the E2 registers. The test ports come from the top's own ports through
 # buffers alone, so they get no credit.
 source /opt/signoff/sdc.tcl

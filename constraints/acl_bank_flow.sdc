@@ -1,4 +1,5 @@
-set clock_period 941
+# The layout is closed at the 1.2 GHz speed grade, and signed off at it and at the mission clock.
+set clock_period 833
 source [file join [file dirname [info script]] acl_bank_common.sdc]
 
 # scan_en and test_mode stay free here, so that placement and repair see the shift paths at the

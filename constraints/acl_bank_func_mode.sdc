@@ -1,6 +1,3 @@
-set clock_period 941
-source [file join [file dirname [info script]] acl_bank_common.sdc]
-
 # TEST PORTS
 # Scan is off in functional operation.
 set_case_analysis 0 [get_ports scan_en]

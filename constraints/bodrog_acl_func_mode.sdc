@@ -1,7 +1,3 @@
-set clk_period 941
-set pclk_period 5000
-source [file join [file dirname [info script]] bodrog_acl_clocks.sdc]
-
 # TEST CONTROLS
 # Scan and test mode are off in functional operation.
 set_case_analysis 0 [get_ports scan_en]

@@ -4,6 +4,8 @@
 #
 #   make fold-equivalence    all four proofs
 #   make release-1.3         release 1.3 built from its own commit, checked against its sums
+#   make release-1.4         release 1.4 built from its own commit, checked against its sums
+#   make grade-equivalence   release 1.5's final netlists against release 1.4's
 
 REFERENCE := reference/release_1_3
 FOLD := build/fold
@@ -12,7 +14,7 @@ RELEASE13 := build/release_1_3
 REFERENCE_BANK_RTL = $(addprefix $(REFERENCE)/,$(ACL_BANK_RTL))
 REFERENCE_TOP_RTL = $(addprefix $(REFERENCE)/,$(TOP_RTL))
 
-.PHONY: release-1.3 fold-equivalence fold-synth-bank fold-synth-top fold-final-bank fold-final-top
+.PHONY: release-1.3 release-1.4 grade-equivalence grade-final-bank grade-final-top fold-equivalence fold-synth-bank fold-synth-top fold-final-bank fold-final-top
 
 # RELEASE 1.3
 # A clone of this repository at the release commit, built in a folder of its own with the make
@@ -32,6 +34,26 @@ $(RELEASE13)/built: $(REFERENCE)/shipped.sha256
 	touch $@
 
 release-1.3: $(RELEASE13)/built
+
+# RELEASE 1.4
+# Release 1.4 (commit 7dd6857) is built from its own commit, as release 1.3 is, and its final
+# layouts and netlists are checked against the sums of its own clean build. Its final netlists are
+# also the reference for release 1.5's, whose registers keep their cycle behavior.
+RELEASE14_COMMIT := 7dd6857
+RELEASE14 := build/release_1_4
+RELEASE14_SUMS := reference/release_1_4/shipped.sha256
+
+$(RELEASE14)/built: $(RELEASE14_SUMS)
+	rm -rf $(RELEASE14) && mkdir -p $(RELEASE14)
+	git clone -q --no-checkout . $(RELEASE14)/src
+	git -C $(RELEASE14)/src checkout -q $(RELEASE14_COMMIT)
+	mkdir -p $(RELEASE14)/src/build
+	env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL $(MAKE) -C $(RELEASE14)/src bank-views top-gds > $(RELEASE14)/build.log 2>&1 \
+	  || (tail -20 $(RELEASE14)/build.log; exit 1)
+	cd $(RELEASE14)/src && sha256sum --strict --check $(abspath $(RELEASE14_SUMS))
+	touch $@
+
+release-1.4: $(RELEASE14)/built
 
 # EQUIVALENCE
 # Run in the job's own folder, with the inputs one folder below it.
@@ -70,3 +92,18 @@ fold-final-top: $(TOP_FINAL)/bodrog_acl.v $(FOLD)/shipped/bodrog_acl.v
 	$(call fold_check,bodrog_acl,$(FOLD)/final_top,$(call EQUIVALENCE_REFERENCE,bodrog_acl,$(FOLD)/final_top/in/reference.v,$(REFERENCE_BANK_RTL) $(FOLD)/shipped/bodrog_acl.v,acl_bank),$(TOP_FINAL)/bodrog_acl_equivalence.v,$(EQUIVALENCE_TOP_JOB))
 
 fold-equivalence: fold-synth-bank fold-synth-top fold-final-bank fold-final-top
+
+# RELEASE 1.5 AGAINST RELEASE 1.4
+# Each level's final netlist against release 1.4's, scan held off, so that every register keeps its
+# cycle behavior at the new speed grade.
+$(FOLD)/release_1_4/%.v: $(RELEASE14)/built
+	@mkdir -p $(@D)
+	sed -E '/^ *(DECAP|FILLER|TAPCELL)[A-Za-z0-9_]* [^ ]+ \(\);$$/d' $(RELEASE14)/src/build/$*/final/$*.v > $@
+
+grade-final-bank: $(ACL_BANK_FINAL)/acl_bank.v $(FOLD)/release_1_4/acl_bank.v
+	$(call fold_check,acl_bank,$(FOLD)/grade_bank,$(call EQUIVALENCE_REFERENCE,acl_bank,$(FOLD)/grade_bank/in/reference.v,$(FOLD)/release_1_4/acl_bank.v),$(ACL_BANK_FINAL)/acl_bank_equivalence.v,$(EQUIVALENCE_JOB))
+
+grade-final-top: $(TOP_FINAL)/bodrog_acl.v $(FOLD)/release_1_4/bodrog_acl.v
+	$(call fold_check,bodrog_acl,$(FOLD)/grade_top,$(call EQUIVALENCE_REFERENCE,bodrog_acl,$(FOLD)/grade_top/in/reference.v,$(ACL_BANK_RTL) $(FOLD)/release_1_4/bodrog_acl.v,acl_bank),$(TOP_FINAL)/bodrog_acl_equivalence.v,$(EQUIVALENCE_TOP_JOB))
+
+grade-equivalence: grade-final-bank grade-final-top

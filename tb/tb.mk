@@ -4,8 +4,8 @@ TB_FILES := model/acl_model.sv tb/acl_tb.sv
 TB_RUNS := smoke banks multipass ecc maint apb rules resets resets_apb apb_cut_counts apb_release_status workload
 TB_FOUR_STATE_RUNS := resets resets_apb smoke
 TB_THREADS ?= 4
-TB_PERIOD_NS := 0.941
-TB_DIR ?= build/tb
+TB_PERIOD_NS ?= $(if $(GRADE),0.833,0.941)
+TB_DIR ?= build/tb$(GRADE_SUFFIX)
 TB_BINARY := $(TB_DIR)/verilator/$(TB_TOP)
 # The RTL under test: rtl/ by default; TB_RTL_DIR=reference/release_1_3/rtl runs the bench on
 # revision 1.3 as shipped.
@@ -55,7 +55,7 @@ tb-four-state: $(addprefix tb-four-state-,$(TB_FOUR_STATE_RUNS))
 BANK_TB_TOP := acl_bank_tb
 BANK_TB_RUNS := lookups mixed counters double_errors single_errors resets
 BANK_TB_RTL_DIR ?= $(TB_RTL_DIR)
-BANK_TB_DIR ?= build/tb_bank
+BANK_TB_DIR ?= build/tb_bank$(GRADE_SUFFIX)
 BANK_TB_BINARY := $(BANK_TB_DIR)/verilator/$(BANK_TB_TOP)
 BANK_TB_SOURCES := $(patsubst rtl/%,$(BANK_TB_RTL_DIR)/%,$(ACL_BANK_RTL)) $(SIM_MODELS) model/acl_model.sv tb/acl_bank_tb.sv
 

@@ -1,0 +1,31 @@
+include = ["signoff/bodrog_acl_1200.limits.toml", "signoff/bodrog_acl_layout.toml"]
+design = "designs/bodrog_acl_1200.json"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/bodrog_acl_func_1200.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/bodrog_acl_shift.sdc"]
+
+# The bank's hand-off abstract, which the top reads as it is, with the timing views and the sign-off
+# run of the same grade, 1.2 GHz.
+[[macro]]
+name = "acl_bank"
+lef = "$bank/final/acl_bank.lef"
+gds = "$bank/final/acl_bank.gds"
+lib = { slow = "$bank/final/acl_bank_1200_slow.lib", typical = "$bank/final/acl_bank_1200_typical.lib", fast = "$bank/final/acl_bank_1200_fast.lib" }
+report = "build/signoff/acl_bank_1200/report.json"
+
+# BANK POWER
+# Each bank counts with the power of the bank's own sign-off run of the same grade, 1.2 GHz on the same
+# workload, rounded up to 0.01 mW.
+[power]
+macro_mw.acl_bank = 79.00
+
+# HAND-OFF CONSTRAINTS
+# The committed constraints of each mode at this speed grade equal those of a fresh make handoff.
+[[rebuilt]]
+committed = "handoff/1200/bodrog_acl_*.sdc"
+built = "build/handoff_1200/bodrog_acl/bodrog_acl_*.sdc"
