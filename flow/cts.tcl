@@ -483,6 +483,14 @@ if {[llength $clock_leads] || [llength $macro_clock_insertion]} {
   puts [format "Clock balance: the other registers' mean %.1f ps at the slow corner without derates" [pins_mean $rest]]
 }
 
+# Clock buffers of the masters that the settings name keep free sites on either side, which
+# spreads the current of a cluster of them over more of the rails.
+if {[info exists clock_buffer_padding]} {
+  foreach {master sites} $clock_buffer_padding {
+    set_placement_padding -masters $master -left $sites -right $sites
+  }
+}
+
 global_connect
 detailed_placement
 estimate_parasitics -placement

@@ -83,6 +83,9 @@ set spare_cover_options {--candidate-step 4 2 --radii 16}
 set clock_wire_layer M5
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
+# At 833 ps, ten leaves within 4 um of the strip's west end drew 0.55% of drop in the lookup
+# window; free sites beside each clock buffer spread them along the rails.
+set clock_buffer_padding {BUFx4_ASAP7_75t_L 4 BUFx8_ASAP7_75t_L 4 BUFx12f_ASAP7_75t_L 4 BUFx16f_ASAP7_75t_L 4}
 set clock_max_slew 60
 set clock_max_skew 25
 set clock_tree_options {-sink_clustering_size 32 -sink_clustering_max_diameter 40}
@@ -104,9 +107,10 @@ set setup_repair_failing_only 1
 
 # CLOCK ECO
 # Clock pins over this slew at typical, on the routed layout's own extraction, get a larger leaf
-# buffer or a twin. It keeps 10 ps under the 60 ps limit for the difference between extractions,
-# which reached 6 ps on a leaf of four sinks once the spare groups were in (54.9 against 61.0 ps).
-set clock_slew_target 50
+# buffer or a twin. A twin hangs on its leaf's input net at the far sinks' centre, which made those
+# sinks up to 45 ps late on the 1.2 GHz bank with its spread clock buffers, and the bank's span
+# after its clock pin 60 ps, so the target keeps 5 ps under the 60 ps limit and no twin is made.
+set clock_slew_target 55
 set clock_eco_rounds 3
 set routed_stage 10_eco
 
