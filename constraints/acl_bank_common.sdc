@@ -24,8 +24,8 @@ set_load 10 [all_outputs]
 # period and outputs are due by 35%.
 # Each functional input is launched by a top register on the same balanced tree and crosses at
 # least a buffer and the channel, so it is credited with 47 ps as its earliest arrival, in both
-# modes and at both speed grades. The credit is in ps, not a share of the period, because the top's
-# flat timing holds its launch paths to the same figure. With no credit, 573 of the 680 hold buffers of b38 padded the
+# modes and at both speed grades. The credit is in ps, not a share of the period, because it stands
+# for a register, a buffer and a wire; flat timing of both levels times the real hold. With no credit, 573 of the 680 hold buffers of b38 padded the
 # paths from the ports into the E2 registers. The test ports come from the top's own ports through
 # buffers alone, so they get no credit.
 source /opt/signoff/sdc.tcl

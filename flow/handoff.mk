@@ -236,6 +236,7 @@ HANDOFF_COMMITTED = $(foreach mode,$(HANDOFF_MODES),$(HB)/acl_bank_$(mode).sdc $
 handoff-commit: $(HANDOFF_COMMITTED)
 	@mkdir -p $(HANDOFF_COMMITTED_DIR)
 	cp $^ $(HANDOFF_COMMITTED_DIR)/
+	$(if $(GRADE),,$(MAKE) --no-print-directory handoff-commit GRADE=1200)
 
 # Each level's views alone, for its sign-off run
 handoff-bank: $(HANDOFF_BANK_VIEWS)

@@ -63,7 +63,7 @@ flat-timing: $(FLAT_SESSIONS) scripts/flat_table.py
 
 # FLAT HAND-OFF REPORTS
 # The slack table and each session's worst paths, copied from the flat timing sessions of this call.
-FLAT_HANDOFF ?= build/handoff/flat
+FLAT_HANDOFF ?= build/handoff$(GRADE_SUFFIX)/flat
 
 flat-reports: $(FLAT_SESSIONS) scripts/flat_table.py
 	@mkdir -p $(FLAT_HANDOFF)

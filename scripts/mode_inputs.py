@@ -35,11 +35,20 @@ def merge(into, other):
 
 config = load(arguments.config)
 
+
+# Paths may hold entries of [vars], as the sign-off reads them.
+def expand(path):
+    for name, value in sorted(config.get("vars", {}).items(), key=lambda item: -len(item[0])):
+        path = path.replace("$" + name, value)
+    if "$" in path:
+        sys.exit(f"{arguments.config}: {path} holds a variable that [vars] does not set")
+    return path
+
 if arguments.sdc:
     modes = [mode for mode in config.get("mode", []) if mode.get("name") == arguments.sdc]
     if len(modes) != 1 or not modes[0].get("sdc"):
         sys.exit(f"{arguments.config}: no single mode {arguments.sdc} with SDC files")
-    print(" ".join(modes[0]["sdc"]))
+    print(" ".join(expand(path) for path in modes[0]["sdc"]))
 
 # Macros with a model only have no timing view of their own here.
 if arguments.libs:
@@ -50,7 +59,7 @@ if arguments.libs:
             continue
         if arguments.libs not in views:
             sys.exit(f"{arguments.config}: macro {macro['name']} has no {arguments.libs} view")
-        libs.append(views[arguments.libs])
+        libs.append(expand(views[arguments.libs]))
     print(" ".join(libs))
 
 if arguments.offsets:

@@ -39,8 +39,17 @@ load_ff = 10
 name = ["scan_in*", "scan_en", "test_mode"]
 input_ns = [0.0, 0.6116]
 
-# HAND-OFF CONSTRAINTS
-# The committed constraints of each mode at this speed grade equal those of a fresh make handoff.
+# HAND-OFF VIEWS
+# The committed abstract, pin table and constraints of each mode equal those of a fresh make
+# handoff at this speed grade. The abstract and pin table are the same at both grades.
+[[rebuilt]]
+committed = "handoff/acl_bank.lef"
+built = "build/handoff/acl_bank/acl_bank.lef"
+
+[[rebuilt]]
+committed = "handoff/acl_bank_pins.txt"
+built = "build/handoff/acl_bank/acl_bank_pins.txt"
+
 [[rebuilt]]
 committed = "handoff/acl_bank_*.sdc"
 built = "build/handoff/acl_bank/acl_bank_*.sdc"

@@ -9,7 +9,7 @@ gds = "$bank/final/acl_bank.gds"
 
 # POWER WINDOW
 # Power is taken over the sustained lookups alone, one read a cycle, which drew more than the
-# whole workload run on release 1.4's layouts at both levels (runs/power_windows.rst).
+# whole workload run on release 1.4's layouts at both levels (runs/release_1_5.rst).
 [power]
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
@@ -55,13 +55,3 @@ says = "Assertion failed in acl_bank_tb.fail: return vec"
 patch = "tests/faults/raw_read_bit_lost.patch"
 command = "make --no-print-directory tb-bank-single_errors BANK_TB_DIR=build/tb_fault_bank"
 says = "Assertion failed in acl_bank_tb.fail: return vec"
-
-# HAND-OFF VIEWS
-# The committed abstract and pin table (make handoff-commit) equal those of a fresh make handoff.
-[[rebuilt]]
-committed = "handoff/acl_bank.lef"
-built = "build/handoff/acl_bank/acl_bank.lef"
-
-[[rebuilt]]
-committed = "handoff/acl_bank_pins.txt"
-built = "build/handoff/acl_bank/acl_bank_pins.txt"
