@@ -4,18 +4,35 @@ acl_bank,bench_result_latency_cycles,10
 acl_bank,bench_workload_cycles,12809
 acl_bank,bench_workload_end_ns,35103
 acl_bank,bench_workload_start_ns,23049
-acl_bank,cell_area_um2,1550.22
+acl_bank,cell_area_um2,1583.91
 acl_bank,core_area_um2,17716.5
 acl_bank,die_area_um2,17814.7
 acl_bank,excepted_endpoints,4
 acl_bank,exceptions,5
-acl_bank,hold_slack_ns,0.014999
+acl_bank,hold_slack_ns,0.015422
 acl_bank,period_ns,0.941
-acl_bank,power_mw,70.043
-acl_bank,setup_slack_ns,0.091356
-acl_bank,synth_cells,8393
+acl_bank,power_mw,73.3315
+acl_bank,setup_slack_ns,0.089165
+acl_bank,synth_cells,8628
 acl_bank,timed_endpoints,8286
-acl_bank,wire_length_um,180155
+acl_bank,wire_length_um,185589
+acl_bank_1200,bench_lookups_per_cycle,1
+acl_bank_1200,bench_result_latency_cycles,10
+acl_bank_1200,bench_workload_cycles,12830
+acl_bank_1200,bench_workload_end_ns,33696
+acl_bank_1200,bench_workload_start_ns,23009
+acl_bank_1200,cell_area_um2,1583.91
+acl_bank_1200,core_area_um2,17716.5
+acl_bank_1200,die_area_um2,17814.7
+acl_bank_1200,excepted_endpoints,4
+acl_bank_1200,exceptions,5
+acl_bank_1200,hold_slack_ns,0.015422
+acl_bank_1200,period_ns,0.833
+acl_bank_1200,power_mw,82.672
+acl_bank_1200,setup_slack_ns,0.029821
+acl_bank_1200,synth_cells,8628
+acl_bank_1200,timed_endpoints,8286
+acl_bank_1200,wire_length_um,185589
 acl_bank_eco,bench_lookups_per_cycle,1
 acl_bank_eco,bench_result_latency_cycles,10
 acl_bank_eco,bench_workload_cycles,12809

@@ -20,12 +20,21 @@ report = "build/signoff/acl_bank_1200/report.json"
 
 # BANK POWER
 # Each bank counts with the power of the bank's own sign-off run of the same grade, 1.2 GHz on the same
-# workload, rounded up to 0.01 mW.
+# workload, rounded up to 0.01 mW (82.672 mW on b47, over the sustained lookups).
 [power]
-macro_mw.acl_bank = 79.00
+macro_mw.acl_bank = 82.68
 
-# HAND-OFF CONSTRAINTS
-# The committed constraints of each mode at this speed grade equal those of a fresh make handoff.
+# HAND-OFF VIEWS
+# The committed abstract, pin table and constraints of each mode equal those of a fresh make
+# handoff at this speed grade. The abstract and pin table are the same at both grades.
+[[rebuilt]]
+committed = "handoff/bodrog_acl.lef"
+built = "build/handoff_1200/bodrog_acl/bodrog_acl.lef"
+
+[[rebuilt]]
+committed = "handoff/bodrog_acl_pins.txt"
+built = "build/handoff_1200/bodrog_acl/bodrog_acl_pins.txt"
+
 [[rebuilt]]
 committed = "handoff/1200/bodrog_acl_*.sdc"
 built = "build/handoff_1200/bodrog_acl/bodrog_acl_*.sdc"
