@@ -82,9 +82,10 @@ flat-reports: $(FLAT_SESSIONS) scripts/flat_table.py
 # and gives the flat hold margin.
 CLOCK_SESSIONS := $(foreach mode,func shift,$(foreach corner,slow fast,$(CHECK_BUILD)/clock/$(mode)_$(corner).txt))
 # The balance of the top's registers against the banks' and the skew over every clk pin, at SS,
-# as the plan sets them (release 1.2's figures).
+# as the plan sets them: the skew bar is the same share of the period as the boundary budgets'
+# (83.3 ps at 941 ps, 73.7 ps at the 1.2 GHz grade).
 CLOCK_BALANCE_PS ?= 10
-CLOCK_SKEW_PS ?= 83.3
+CLOCK_SKEW_PS ?= $(if $(GRADE),73.7,83.3)
 # The top's registers clocked apart on purpose, as the sign-off configuration lists them under
 # [[timing.offset]], are counted apart from the top's mean.
 CLOCK_APART := $(shell python3 scripts/mode_inputs.py $(TOP_SIGNOFF_CONFIG) --offsets)

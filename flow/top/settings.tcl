@@ -155,23 +155,25 @@ set clock_tree_options {-sink_clustering_size 32 -sink_clustering_max_diameter 4
 # CLOCK BALANCE
 # Set after the tree, against the mean of the other clk registers at the slow corner, on estimated
 # wires and without derates (runs/clock_balance.rst).
-# - The west input registers take their beats 30 ps ahead of that mean. Their input budgets count
-#   from the mean arrival, and every picosecond that their clock comes later costs hold padding
-#   on the west inputs. The lead comes out of the tree's own delay buffers on their branch; asked of the tree
-#   builder as a latency, it delayed every other register by as much and left the banks behind.
+# - The west input registers are aimed 10 ps ahead of that mean, and the tree came out 11 ps
+#   behind it on the grade's top. With 30 ps (20.9 ps reached), the registers that take the live
+#   map's read missed setup from west_profile by 5.5 ps at 833 ps; they share the west branches
+#   with the key registers, so the lead cannot be kept for the keys alone. The cost is hold
+#   padding on the west inputs, whose earliest arrival is 0: 2,721 hold buffers at the top
+#   against 1,475.
 # - Each bank's clock pin aims at the mean less the bank's own latency from its pin to its
-#   registers' mean, 177.4 ps: the mean over the eight banks of b41 that make clock-latency read
-#   flat with a first top (t30, 175.8 to 178.7 ps at SS; b37 gave 193 ps). The bank's view gives
-#   the tree builder the latency of its latest register instead, which clocked the banks' mean
-#   ahead of the top's on t26.
+#   registers' mean, 182.0 ps: the mean over the eight banks of b47, the 1.2 GHz grade's bank,
+#   that make clock-latency read flat with a first top (t35, 179.9 to 186.7 ps at SS; b41 gave
+#   177.4 ps). The bank's view gives the tree builder the latency of its latest register instead,
+#   which clocked the banks' mean ahead of the top's on t26.
 set balance_clock clk
-set clock_leads {u_ingress.* 30}
+set clock_leads {u_ingress.* 10}
 set clock_lead_rounds 6                 ;# delay buffers taken out at most
 set clock_lead_reach 60                 ;# um from a leaf to the driver of the net it may hang on
-set macro_clock_insertion {acl_bank 177.4}
+set macro_clock_insertion {acl_bank 182.0}
 # The bank's earliest clock pin (an SRAM) and latest register after its clock pin, from the same
-# reading (means over the eight banks), for the top's own clock report: 156.1 and 186.7 ps.
-set macro_clock_span {acl_bank {156.1 186.7}}
+# reading (means over the eight banks), for the top's own clock report: 157.3 and 199.3 ps.
+set macro_clock_span {acl_bank {157.3 199.3}}
 set macro_clock_delay_buffers 3         ;# added at most beside a bank pin's own buffer
 set macro_clock_tolerance 4             ;# ps early that a bank pin may stay before a buffer is added
 
