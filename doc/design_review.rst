@@ -372,3 +372,115 @@ The findings of the release 1.4 plan's review, and what settles each:
    * - U5
      - A trial patch that changes no function, written by query from the 1.4 DEF files
      - ``make eco-trial`` (the stage's three checks at both levels) and ``make eco-timing`` (runs/eco_trial_1_4.rst)
+
+Review of release 1.5
+---------------------
+
+Release 1.5 closes both levels at 833 ps and signs the same layouts off at
+833 ps and 941 ps. We read its changes before the whole sign-off runs,
+hunting faults at limits, errors and mode changes: the constraints of each
+grade, the sign-off configurations split into a common part and one file a
+grade, the design files, the make targets and project checks that take a
+grade, the hand-off views of each grade, the bank's clock buffer padding
+and clock ECO target, the top's clock aim and lead, and the strap drop in
+the IR sum. The RTL did not change. We ran no layout or sign-off and read
+the make files' expansions with ``make -n``.
+
+One finding is serious, five are moderate and four are minor.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 10 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Settled by
+   * - Y1
+     - Both top configurations count each bank below its own run's power in the sign-off's window: the grade top at 79.00 mW, where the grade bank draws 82.67 mW over the sustained lookups (79.00 is a whole-run figure), and the mission top at release 1.4's 70.05 mW, where b41 drew 72.92 mW in that window. Each top would be judged 23 to 29 mW light, on the tightest IR share
+     - serious
+     - Each top counts its banks at its grade's bank run over the same window, rounded up, set in the commit of that run
+     - ``macro_mw.acl_bank`` 82.68 and 73.34 mW from the whole runs of b47 (e3321e7); ``make ir-check`` at both grades, whose power line fails when the top counts a bank below its own run
+   * - Y2
+     - The clock ECO's target of 55 ps leaves the bank's clock slew at 59.85 ps of 60 ps, under the 6.1 ps by which the flow's extraction and the sign-off's differed on release 1.4. The ECO still makes twins above its target, and ends with a line alone when pins stay over it
+     - moderate
+     - None in this release. The layout passes as built, and the flow rebuilds it byte for byte; the margin is listed as a weakness
+     - The bank's ``clocks`` check in both whole runs (59.85 ps)
+   * - Y3
+     - ``scripts/mode_inputs.py`` does not expand the configurations' ``[vars]``, so the shift clock check looks for ``$bank/final/...`` and stops at both grades
+     - moderate
+     - Paths are expanded with ``[vars]``, and a variable left over stops the script
+     - ``make shift-clock-check`` at both grades
+   * - Y4
+     - The grade's committed top constraints did not exist yet, ``make handoff-commit`` wrote one grade a call, and the grade runs compared the abstract and pin table of the mission's views folder, which their targets do not build
+     - moderate
+     - ``make handoff-commit`` writes both grades; each grade's run compares the abstract, pin table and constraints of its own folder; handoff/1200/ holds the grade's four constraint files
+     - The ``rebuilt`` check of the four whole runs
+   * - Y5
+     - The skew bar of ``make clock-latency`` stays 83.3 ps at 833 ps, where the plan asks for it to be derived again, no looser
+     - moderate
+     - The bar is the boundary budgets' share of the period: 83.3 ps of 941 ps, 73.7 ps of 833 ps
+     - ``make clock-latency GRADE=1200``
+   * - Y6
+     - At the commit read, the grade's configurations had no pending rows of their own, so their whole runs would fail rather than end open; CI's early checks run on the mission's configurations alone
+     - moderate
+     - The grade's rows are in ``signoff/pending``. The early checks judge constraints and taps, which do not change with the grade; CI runs the grade's bench and design checks
+     - The whole runs of ``acl_bank_1200`` and ``bodrog_acl_1200``
+   * - Y7
+     - A comment of the bank's constraints said that flat timing holds the top to the 47 ps credit, which no check measures as such
+     - minor
+     - The comment says that flat timing of both levels times the real hold
+     - Flat timing at FF at both grades
+   * - Y8
+     - The record of the power windows that the configurations cite did not exist, and the whole-run window was not measured on the final layouts
+     - minor
+     - runs/release_1_5.rst gives both windows on release 1.4 and the whole run on the final layouts
+     - h5's runs on b47 and t36 (runs/release_1_5.rst, IR drop)
+   * - Y9
+     - The bank's common constraints, which hold budgets that only sign-off reads, are in the bank flow's content sums, so a comment there rebuilds the bank
+     - minor
+     - None; the rebuild gives the same layout
+     - The final DEF files of a rebuild equal b47's and t38's
+   * - Y10
+     - The flat hand-off reports of both grades went to one folder
+     - minor
+     - A folder a grade
+     - ``make flat-reports GRADE=1200``
+
+The plan's findings, and what settles each:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 52 40
+
+   * - ID
+     - Fix as made
+     - Settled by
+   * - W1
+     - Power is measured over the whole workload and over the sustained lookups; the lookups window drew more at both levels on release 1.4 and is the sign-off's window in every configuration
+     - The four baseline runs on b41 and t33, and the whole-run runs on b47 and t36 (runs/release_1_5.rst)
+   * - W3
+     - Each top counts its banks at its grade's bank run, set in the commit of that run (Y1)
+     - The top's power at each grade at least eight times its bank's, and ``make ir-check`` at both grades
+   * - W4
+     - The bank's clock was frozen with b47 and its latency after its pin read flat with a first top (182.0 ps, span 157.3 to 199.3 ps) before the top's final tree
+     - ``make clock-latency`` at both grades on b47 and t38
+   * - W5
+     - The hand-off check's cause, both power windows, the timing of b41 and t33 at 833 ps and the bank's SLVT share were measured on release 1.4 before any change
+     - The baseline section of runs/release_1_5.rst
+   * - X1
+     - The west registers' lead is aimed at 10 ps (it came out 11 ps behind the mean), where 30 ps left the live map's read 5.5 ps short; no RTL change
+     - The top's setup at SS at 833 ps (+6.8 ps on t38's own timing) and flat timing at both grades; hold at FF with 2,721 hold buffers at the top
+   * - X2
+     - The SRAM read into E4 timed with the SRAM's arcs scaled by the kit's slow-to-typical ratio (1.417): +37.8 ps at 941 ps, -70.2 ps at 833 ps on b47, so the grade's SRAM paths rest on the typical view, which the README and integration notes say
+     - The scaled timing on b47 (runs/release_1_5.rst)
+   * - X3
+     - Each configuration sets its own period for its functional, shift and view constraints and its own design file; the bank's credit is 47 ps at both grades
+     - The four whole runs, each at its own period, on the same layouts
+   * - X4
+     - A top configuration a grade names that grade's bank run and views and counts each bank at its power; the project checks run on each grade's folders
+     - The grade top's power and IR, and ``make project-checks GRADE=1200``
+   * - X5
+     - The strap drop between the top's M6 crossings is counted in the IR sum; the bank's clock buffers are spread where the lookups drew 0.55%. The bank's straps and the top's M6 and M7 grid were not changed, and the bumps were not
+     - Sign-off IR at both levels and grades, and ``make ir-check`` at both grades

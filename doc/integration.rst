@@ -6,6 +6,41 @@ for each forwarding pipeline, so the chip carries four. The block contains
 eight copies of the hardened bank partition ``acl_bank``, whose views are
 handed off too. The ports and their behaviour are in the interface document.
 
+Release 1.5
+-----------
+
+Release 1.5 is the block's 1.2 GHz speed grade. Both levels are laid out
+again from synthesis, closed at 833 ps at SS, and signed off on the same
+layouts at 833 ps and at the mission's 941 ps (1.0625 GHz). The RTL is
+revision 1.4, so function, ports, addresses, cycle counts and the interface
+timing budgets in ps are unchanged, and software sees no change. For the
+chip:
+
+- The outline, the pins, the supply grid and the bump plan are unchanged.
+  The pin tables of both levels and the top's abstract equal release
+  1.4's; the bank's abstract keeps its pins and outline, with new
+  obstructions from its new routing.
+- The block has timing views and mode constraints at each clock. The
+  views in ``build/handoff`` and the constraints in ``handoff/`` are the
+  mission clock's; those in ``build/handoff_1200`` and ``handoff/1200/``
+  are the 1.2 GHz grade's, on the same netlists and extraction. The
+  ``clk`` period in the functional constraints is 941 ps or 833 ps; the
+  west inputs' 380 ps, the east outputs' 470 ps, APB at 200 MHz and shift
+  at 100 MHz are the same at both.
+- The netlists, the parasitics and every table of the timing views are new.
+  ``make handoff-check`` compares every arc of both levels' views with flat
+  timing, at each grade.
+- Every register but the reset synchronizers' six flops is on a scan chain,
+  and every chain's order is new, so test patterns must be written again.
+- The power at each grade is given over the sustained lookups, one read a
+  cycle, which draws more than the whole workload (README). Each bank's
+  SRAMs count at 5 mW at 941 ps and 5.65 mW at 833 ps.
+- The kit's SRAM has a typical view alone. At 833 ps the read into the
+  bank's E4 registers holds only on that view: with its arcs scaled by the
+  kit's own slow-to-typical ratio of its standard cells it would miss by
+  70.2 ps (at 941 ps it holds, +37.8 ps). The grade's SRAM paths rest on
+  the typical view.
+
 Release 1.4
 -----------
 
@@ -76,8 +111,10 @@ Hand-off views
 --------------
 
 ``make handoff`` builds the views of both levels from their final layouts
-into ``build/handoff/acl_bank/`` and ``build/handoff/bodrog_acl/``. Each
-level has the same set, named by the level (``bodrog_acl`` below):
+into ``build/handoff/acl_bank/`` and ``build/handoff/bodrog_acl/`` for the
+mission clock, and into ``build/handoff_1200/`` for the 1.2 GHz grade, whose
+timing views and functional constraints are those of 833 ps. Each level has
+the same set, named by the level (``bodrog_acl`` below):
 
 ================================= =============================================
 View                              Contents
@@ -94,8 +131,11 @@ View                              Contents
 ================================= =============================================
 
 Each timing view is written in a router session of its own, with that
-corner's cell libraries alone and, at the top, the bank's view of the same
-corner. The constraints are the functional mode's without the driving cells
+corner's cell libraries alone. The top's view is timed on both netlists,
+each bank copy with its own extraction, because the bank's view driving the
+top's long wires had timed the chains' scan outputs up to 1.6 ps late. The
+sessions time two inputs of one gate that carry the same signal one by one,
+as the sign-off's timer does. The constraints are the functional mode's without the driving cells
 at the ports (``constraints/*_views.sdc``), because the timing model would
 count a driver's delay into every arc that starts at a port, the clock's
 too. The clock-to-output arcs carry no on-chip variation derate, since the
@@ -144,8 +184,9 @@ from the die's lower left corner, and its bus and bit. Supply pins are the
 straps in the abstract.
 
 The abstracts, the constraints and the pin tables are also committed under
-``handoff/``. ``make handoff-commit`` copies them there from a build, and
-sign-off holds the committed files equal to a fresh build.
+``handoff/``, with the 1.2 GHz grade's constraints under ``handoff/1200/``.
+``make handoff-commit`` copies them there from a build, and sign-off holds
+the committed files equal to a fresh build at each grade.
 
 ``make handoff-check`` checks every level's views:
 
@@ -157,20 +198,22 @@ sign-off holds the committed files equal to a fresh build.
   either side;
 - every part of the final DEF's wiring, vias and supply grid that no
   obstruction covers belongs to a pin's net and touches that pin;
-- at the top, each west input's setup and hold arc and each east output's
-  late and early clock-to-output arc agree with flat timing of both final
-  netlists and their SPEF, at each corner, within 2 ps.
+- every arc of each level's functional timing view agrees with flat
+  timing of that level with its extraction (the top on both netlists), at
+  each corner, within 2 ps. The ports fall into groups, each reported apart
+  (west, east, APB, test and reset ports at the top; request, maintenance,
+  counter, return, test and reset ports at the bank), and a port in no
+  group fails. The asynchronous resets are compared by their recovery and
+  removal checks, without the max-delay bound that a view cannot hold.
 
 The flat session times the same layout as the views, with zero transition
 at the ports, no load on the outputs and no uncertainty, which are the
 points at which the views' tables are read. Its outputs are timed with the
-derate taken off, as the views' delay arcs are. We measured at most 0.8 ps
-between the two on the routed design, from the rounding of the tables and
-the bank's pin loads in its view. On release 1.4's views five early
-clock-to-output arcs of the slow view (``east_ctx[2]``, ``east_rule[2]``,
-``east_rule[6]``) are 2.15 to 2.47 ps earlier than flat timing, so the check
-fails there; the cause is not found, and the view errs early, on the side of
-hold (runs/release_1_4.rst). A tolerance of 2 ps stays a quarter of the
+derate taken off, as the views' delay arcs are. An output's table is read
+at the pin's own capacitance, where its load axis starts; a reading
+outside a table's range fails the check. On release 1.4's views five early
+clock-to-output arcs seemed 2.15 to 2.47 ps early because the check read
+them at 0 fF, below the table (runs/release_1_5.rst). A tolerance of 2 ps stays a quarter of the
 8 ps hold uncertainty, and is far below the faults that the check is there
 to find: a driving cell counted into the arcs (about 25 ps), a view of the
 wrong corner (46 ps and more between the slow and fast views) or the derate counted twice on a delay arc (5% of

@@ -112,6 +112,34 @@ Both clocks are 10 ns in the ``shift`` mode. Uncertainty is 28 ps for setup
 and 8 ps for hold. Setup is checked at SS (0.63 V, 100 C) and hold at FF,
 both with 5% on-chip variation.
 
+Speed grades
+~~~~~~~~~~~~
+
+From release 1.5 the layouts are closed at 833 ps (1.2 GHz), and each is
+signed off twice: at 833 ps against the grade's limits and at 941 ps
+against the mission's. The flow's constraints are at 833 ps. Each
+configuration (``acl_bank``, ``bodrog_acl`` at 941 ps; ``acl_bank_1200``,
+``bodrog_acl_1200`` at 833 ps) reads functional and view constraints of its
+own period and a design file of its own, whose bench runs at that period.
+Shift, APB, the uncertainty, the derates and every port budget given in ps
+(380 ps at the west inputs, 470 ps at the east outputs, the bank inputs'
+47 ps of earliest arrival) are the same at both; the bank's 65% and 35%
+split of each boundary follows the period.
+
+=================================== =========== ===========
+Figure                              941 ps      833 ps
+=================================== =========== ===========
+Bank input budget (65%)             611.65 ps   541.45 ps
+Bank output budget (35% inside)     329.35 ps   291.55 ps
+Skew over every ``clk`` pin         83.3 ps     73.7 ps
+Each SRAM                           5 mW        5.65 mW
+=================================== =========== ===========
+
+The skew bar is the same share of the period as the boundary budgets
+(8.85%), so it tightens with the period; the west registers' lead is part
+of the skew it judges. Power, and with it IR drop, is taken over the
+sustained lookups, which draw more than the whole workload run.
+
 ``rst_n`` and ``presetn`` are asynchronous active-low inputs. Each passes
 through an ``acl_reset_sync`` (asynchronous assert, synchronous release) in
 every clock domain it clears, followed by an ``acl_sync`` of two plain
@@ -151,10 +179,11 @@ registers' mean less the bank's registers' mean latency after its pin,
 since the bank's timing view gives the tree builder its latest register
 instead. That latency is measured flat on each rebuilt bank with a first
 top and set before the top's final tree: 193 ps at SS for b37, 177.4 ps for
-b41, the bank of release 1.4. A bank pin's own buffer is sized, and delay
+b41, the bank of release 1.4, and 182.0 ps for b47, release 1.5's. A bank pin's own buffer is sized, and delay
 buffers are added beside it, but it is never hung on another branch. The
 means of the two levels are held within 10 ps of each other, and the skew
-over every ``clk`` pin of both levels to 83.3 ps at SS; ``make
+over every ``clk`` pin of both levels to 83.3 ps at SS at 941 ps and 73.7 ps at
+833 ps; ``make
 clock-latency`` fails outside either (runs/clock_balance.rst).
 Port budgets count from the mean clock arrival at the port registers, so the
 west input registers and the east output registers are balanced among

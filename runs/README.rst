@@ -23,6 +23,10 @@ nets that carried hand-laid wire. Rows b38 to b41 and t30 to t33 are release 1.4
 rebuild from synthesis (runs/release_1_4.rst); the ``flat`` rows give the
 top less the banks and the skew over every ``clk`` pin (flat, SS) in the
 WNS and TNS columns, and the top's hold buffers in the Area column.
+Rows b42 to b48 and t34 to t39 are release 1.5's, closed at 833 ps
+(runs/release_1_5.rst): their slack is at 833 ps, the bank rows give the
+IR drop on VDD in the lookups window in the Overflow column, and the
+``signoff`` rows of the top are its own timing by the bank's views.
 
 ===== ============ ========== ============ ========= ========= ======= ========= ===== ============ ======================
 Run   Level        Stage      Commit       WNS (ps)  TNS (ps)  Hold    Overflow  DRC   Area (um2)   Record
@@ -130,4 +134,17 @@ t31   bodrog_acl   flat       aim 177.4    -7.8      102.0     +11.1   n/a      
 t32   bodrog_acl   cts        lead kept    n/a       n/a       n/a     n/a       n/a   n/a          release_1_4.rst
 t33   bodrog_acl   flat       no hang      +1.1      81.4      +13.3   n/a       n/a   1,468 hold   release_1_4.rst
 b41   acl_bank     signoff    fe73d8f      +91.4     0.0       +15.0   n/a       0     1,550.2      release_1_4.rst
+b42   acl_bank     signoff    833 ps       +20.0     0.0       +12.0   n/a       n/a   0.479% whole release_1_5.rst
+b43   acl_bank     signoff    few cells    +31.1     0.0       +11.8   0.552%    n/a   3.7% SLVT    release_1_5.rst
+b44   acl_bank     signoff    padding 4    +30.5     0.0       +13.0   0.459%    n/a   7 twins      release_1_5.rst
+b45   acl_bank     ir         pad largest  n/a       n/a       n/a     0.537%    n/a   2 twins      release_1_5.rst
+b46   acl_bank     ir         padding 2    n/a       n/a       n/a     0.509%    n/a   5 twins      release_1_5.rst
+b48   acl_bank     signoff    pad 3, 55    +25.3     0.0       +15.6   0.474%    n/a   58.2 slew    release_1_5.rst
+b47   acl_bank     signoff    pad 4, 55    +29.8     0.0       +15.4   0.443%    0     59.85 slew   release_1_5.rst
+t34   bodrog_acl   flat       833 ps       +20.0     n/a       +8.7    n/a       n/a   n/a          release_1_5.rst
+t35   bodrog_acl   signoff    b43 views    +16.2     0.0       +8.9    n/a       n/a   2,362 hold   release_1_5.rst
+t36   bodrog_acl   signoff    aim 182.0    -5.5      -32.5     +3.3    n/a       n/a   n/a          release_1_5.rst
+t37   bodrog_acl   signoff    lanes apart  -5.5      -32.5     +3.3    n/a       n/a   n/a          release_1_5.rst
+t39   bodrog_acl   groute     tool option  -55.4     -3,592.1  +14.7   n/a       n/a   n/a          release_1_5.rst
+t38   bodrog_acl   signoff    lead 10      +6.8      0.0       +10.5   n/a       n/a   2,721 hold   release_1_5.rst
 ===== ============ ========== ============ ========= ========= ======= ========= ===== ============ ======================

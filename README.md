@@ -5,78 +5,88 @@ chip. It takes one key beat of up to 512 bits per cycle from the parser on
 its west edge, looks each 64-bit lane up in one of eight table banks of eight
 SRAMs each, folds the bank results into a per-context carry entry, and sends
 the winning rule east after the last pass of a packet. It is built in ASAP7
-at 1.0625 GHz as eight hardened bank partitions (`acl_bank`) around a top
-(`bodrog_acl`), and handed to chip integration as a hard block.
+as eight hardened bank partitions (`acl_bank`) around a top (`bodrog_acl`),
+closed at 1.2 GHz (833 ps) and signed off at that speed grade and at the
+mission's 1.0625 GHz (941 ps), and handed to chip integration as a hard
+block.
 
 ![Routed top with its eight banks](runs/bodrog_acl_routed.png)
 
-**Status: release 1.4, SIGNOFF OPEN at both levels, on the bank's die-area
-goal alone.** Release 1.4 is the base-layer revision after release 1.3's
-metal change: revision 1.3 is written into the RTL, the bench's listed gaps
-are closed, and both levels are laid out again from synthesis on release
-1.3's footprint, pins, grid and bumps (see Release 1.4 below). The bank's
-whole sign-off run, b41, is open only on its die-area goal (17,815 um2
-against 14,900), and the top's, t33, passes every check but `levels`, which
-stays open while the bank's run is open. Both rows are in `signoff/pending`.
-The design is not signed off: only SIGNOFF PASS counts. The figures below
-are from the whole runs of b41 and t33, recorded in `runs/signoff.csv` at
-commit 7dd6857, and from `make project-checks` on the same layouts; the
-layout record is runs/release_1_4.rst. Release 1.3 (commit 587dc0e) is built
-from its own commit (`make release-1.3`).
+**Status: release 1.5, SIGNOFF OPEN at both levels and both speed grades,
+on the bank's die-area goal alone.** Release 1.5 is the block's 1.2 GHz
+speed grade: the same function, ports, cycle counts, footprint, pins and
+bumps as release 1.4, with one layout a level closed at 833 ps and signed
+off on the same layouts at 833 ps (configurations `acl_bank_1200` and
+`bodrog_acl_1200`) and at 941 ps (`acl_bank` and `bodrog_acl`); see Release
+1.5 below. The bank's whole runs, b47, are open only on its die-area goal
+(17,815 um2 against 14,900), and the top's, t38, pass every check but
+`levels`, which stays open while the bank's run is open. Each
+configuration's rows are in `signoff/pending`. The design is not signed
+off: only SIGNOFF PASS counts. The figures below are from the whole runs of
+b47 and t38 at each grade, recorded in `runs/signoff.csv` at commit
+e3321e7 (bank) and 58102d1 (top), and from `make project-checks` at each grade on the same layouts;
+the layout record is runs/release_1_5.rst. Release 1.4 (commit 7dd6857)
+stays the release built for 1.0625 GHz alone, and is built from its own
+commit (`make release-1.4`), as release 1.3 is (`make release-1.3`).
 
 ## Targets and results
 
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C, 5% OCV | >= 0 at 941 ps | bank +91.4 ps, top +72.1 ps (func), +6.33 ns (shift) | b41, t33 |
-| Hold at FF | >= 0 | bank +15.0 ps, top +13.3 ps (func), +10.2 ps (shift) | b41, t33 |
-| Flat timing, both levels, both modes and corners | >= 0 | whole design +78.2 ps setup, +13.3 ps hold; worst boundary setup +152.1 ps and hold +16.5 ps over the eight placements | `make flat-timing` on b41 and t33 |
-| Result latency | <= 11 cycles | 10 in every run | bench, b41, t33 |
-| Bank vector to carry file | <= 9 cycles | 8 (E8) | plan |
-| Lookups per cycle, sustained | >= 1.0 | 1.0000 over 12,809 cycles | bench `workload` |
-| Bank die area (goal) | <= 14,900 um2 | 17,815 um2 (181.764 x 98.010 um), open | b41 |
-| Bank starting utilization | 53% | 24.8%, listed miss | floorplan check |
-| Die aspect ratio | about 1.6:1 | 581.148 x 363.150 um, 1.600:1 | t33 |
-| Channels between partitions | <= 12 um | 11.964 um widest | `make target-check` on t33 |
-| SLVT share | <= 35% of cells | bank 17.3%, top 6.0% | `make target-check` on b41 and t33 |
-| Static IR drop, bank | <= 0.5% | 0.417% | b41 |
-| Static IR drop, top | <= 2.5% | 2.05% VDD, 1.58% VSS, each bank at 70.05 mW | t33 |
-| IR drop, bank and top over it | <= 3% | worst 1.14% VDD (over g_bank7.u_bank7), 1.10% VSS (over u_bank0) | `make ir-check` on b41 and t33 |
-| Clock-pin slew at TT | <= 60 ps | bank 52.1 ps, top 44.4 ps | b41, t33 |
-| DRC | no class beyond a stock block's | none in either level, on the windows that the sign-off draws | b41, t33 |
-| Power at the workload | (reported) | bank 70.04 mW, top 580.3 mW with its eight banks | b41, t33 |
-| Spare cells | groups of about a dozen, about 1.5% of placed cells, reach 25 um (bank) and 40 um (top) | bank 16 groups, 192 gates, 1.93%, reach 22.8 um; top 60 groups, 720 gates, 2.35%, reach 36.4 um; none used | `make spare-check` on b41 and t33 |
-| Clock balance, flat, SS | top's registers less banks' registers within +/-10 ps | +1.1 ps (-7.4 ps at FF) | `make clock-latency` on b41 and t33 |
-| Skew over every `clk` pin, flat, SS | <= 83.3 ps | 81.4 ps | `make clock-latency` on b41 and t33 |
-| Hold buffers | (release 1.3: 534 a bank, 1,761 at the top) | 129 a bank, 1,468 at the top, 2,500 over the design | `make clock-latency` on b41 and t33 |
-| Scan | every register on a chain | bank 1,437 of 1,437; top 6,223 of 6,229, the six reset-synchronizer flops left out | stitch logs of b41 and t33, `make scan-shift` |
-| Top cell area | (release 1.3: 4,794.5 um2) | 4,674.3 um2 | t33 |
-| Cells | about 85,000 synthesized (corrected planned size) | 83,461 at both levels in the final netlists (bank 8,388 x 8, top 16,357) | b41, t33 |
+Each figure is from the run named beside it, on the same layouts b47 and t38
+at each grade; release 1.4's (b41 and t33, at 941 ps) stand beside them.
 
-Against release 1.3, every figure above is held or bettered but the bank's
-SLVT share, which rose from 3.0% to 17.3% with setup from +43.0 to +91.4 ps
-(runs/release_1_4.rst gives what is known of the cause), and the skew over
-every `clk` pin, which rose from 78.1 to 81.4 ps within its 83.3 ps.
+| Target | Limit | 1.2 GHz, 833 ps | 1.0625 GHz, 941 ps | Release 1.4 | Run |
+|---|---|---|---|---|---|
+| Core clock, setup at SS 0.63 V 100 C, 5% OCV | >= 0 | bank +29.8 ps, top +6.8 ps (func), +6.31 ns (shift) | bank +89.2 ps, top +114.8 ps (func), +6.31 ns (shift) | bank +91.4, top +72.1 ps | whole runs of b47 and t38 at each grade |
+| Hold at FF | >= 0 | bank +15.4 ps, top +10.5 ps | bank +15.4 ps, top +10.5 ps | bank +15.0, top +13.3 ps | the same |
+| Flat timing, both levels, both modes and corners | >= 0, every placement | +9.9 ps setup, +10.8 ps hold; every placement positive | +117.9 ps setup, +10.8 ps hold; every placement positive | +78.2, +13.3 ps | `make flat-timing` at each grade |
+| Result latency | <= 11 cycles | 10 | 10 | 10 | bench at each period |
+| Lookups per cycle, sustained | >= 1.0 | 1.0000 over 12,830 cycles | 1.0000 over 12,809 cycles | 1.0000 | bench `workload` |
+| Bank die area (goal) | <= 14,900 um2 | 17,815 um2, open | 17,815 um2, open | 17,815 um2 | b47 |
+| Bank starting utilization | 53% | 24.7%, listed miss | the same | 24.8% | floorplan check |
+| Die aspect ratio, channels | about 1.6:1, <= 12 um | 1.600:1, 11.964 um | the same | the same | `make target-check` |
+| SLVT share | <= 35% of cells | bank 5.7%, top 13.0% | the same | bank 17.3%, top 6.0% | `make target-check` |
+| Static IR drop, bank | <= 0.5% | 0.443% | 0.392% | 0.417% | b47, lookups window |
+| Static IR drop, top | <= 2.5% | 2.20% VDD, each bank at 82.68 mW | 1.95% VDD, each bank at 73.34 mW | 2.05% | t38, lookups window |
+| IR drop, bank, strap and top over it | <= 3% a rail | 2.84% VDD, 2.80% VSS | 2.51% VDD, 2.48% VSS | 1.14% (strap not counted) | `make ir-check` at each grade |
+| Clock-pin slew at TT | <= 60 ps | bank 59.85 ps, top 48.8 ps | the same | 52.1, 44.4 ps | whole runs |
+| DRC | no class beyond a stock block's | none, on the windows that the sign-off draws | the same | none | whole runs |
+| Power over the sustained lookups | (reported) | bank 82.67 mW, top 686.5 mW | bank 73.33 mW, top 608.9 mW | 72.92, 604.2 mW | whole runs |
+| Clock balance, flat, SS | top's registers less banks' within +/-10 ps | +4.0 ps (+0.9 ps at FF) | the same | +1.1 ps | `make clock-latency` |
+| Skew over every `clk` pin, flat, SS | <= 8.85% of the period | 60.1 ps of 73.7 ps | 60.1 ps of 83.3 ps | 81.4 ps | `make clock-latency` |
+| Hold buffers | (reported) | 52 a bank, 2,721 at the top, 3,137 over the design | the same | 129, 1,468 | `make clock-latency` |
+| Scan | every register on a chain | bank 1,437 of 1,437; top 6,223 of 6,229, the six reset-synchronizer flops left out | the same | the same | stitch logs, `make scan-shift` |
+| Spare cells | about 1.5% of placed cells, reach 25 um (bank) and 40 um (top) | bank 16 groups, 1.88%, reach 20.6 um; top 60 groups, 2.28%, reach 36.4 um; none used | the same | 1.93%, 2.35% | `make spare-check` |
+| Hand-off views against flat timing | within 2 ps | every arc of both levels, largest difference 1.54 ps | the same, 1.54 ps | failed (five arcs) | `make handoff-check` at each grade |
+
+The bank and top are the same layouts at both grades, so area, DRC, clock
+slew, skew, scan and spare figures do not change with the period; timing,
+power and IR do. Against release 1.4 at 941 ps, the bank's setup is 2.2 ps
+lower and the top's 42.7 ps higher; hold is 2.8 ps lower at the top, whose
+hold buffers rose with the west lead given up, and the power in the
+lookups window is 0.4 mW higher a bank and 4.7 mW higher at the top
+(runs/release_1_5.rst).
 
 ## What is closed and what is open
 
 Closed: the specification (`doc/interface.rst`, revision 1.4), the plan
-(`doc/plan.rst`), the design review (`doc/design_review.rst`, with the
-reading of release 1.4 and the plan's findings U1 to U5), the full RTL of
-revision 1.4 at eight banks, the testbench with its twelve runs and the bank
-partition's own testbench with six, eight planted faults that the sign-off's
-fault check catches, both levels routed to GDS with no router violation,
-every register but the reset synchronizers' on a scan chain, spare cells at
-both levels (`make spare-check`), the metal-only ECO stage with its trial on
-the 1.4 layouts (`make eco-trial`, `make eco-timing`), the balance of the
-top's clock tree against the banks' (`make clock-latency`), the proofs of
-the fold of revision 1.3 (`make fold-equivalence`), the hand-off views of
-both levels (`make handoff`), the pin tables, the flat timing reports and
-the integration notes (`doc/integration.rst`). Every sign-off check of both
-levels passes but the bank's die-area goal and the top's `levels` check
-that follows it.
+(`doc/plan.rst`, with the speed grades), the design review
+(`doc/design_review.rst`, with the reading of release 1.5 and the plan's
+findings W1 to W5 and X1 to X5), the full RTL of revision 1.4 at eight
+banks, the testbench with its twelve runs and the bank partition's own
+testbench with six, at both periods, eight planted faults that the
+sign-off's fault check catches, both levels routed to GDS with no router
+violation at 833 ps, every register but the reset synchronizers' on a scan
+chain, spare cells at both levels (`make spare-check`), the metal-only ECO
+stage, the balance of the top's clock tree against the banks' (`make
+clock-latency` at both grades), the hand-off views of both levels at both
+grades with their check (`make handoff`, `make handoff-check`), the pin
+tables, the flat timing reports and the integration notes
+(`doc/integration.rst`). Every sign-off check of both levels at both grades
+passes but the bank's die-area goal and the top's `levels` check that
+follows it.
 
-Open, each listed in `signoff/pending` with its figure:
+Open, each listed in `signoff/pending` with its figure, for each
+configuration:
 - The bank's die-area goal: 17,815 um2 against 14,900. Three floorplan ideas
   were tried and judged at global route (runs/bank_outline.rst); the adopted
   one is 11.5% smaller than the bank of the RTL freeze. A column needs about
@@ -85,47 +95,48 @@ Open, each listed in `signoff/pending` with its figure:
   stopped at its trial: no turned SRAM pin can be reached within the kit's
   rules (runs/sram_trial.rst). The goal would need a memory view whose pins
   are not all on one edge and are reached in M4's own direction.
-- The bank's starting utilization, 24.8% against 53%, for the same reason.
+- The bank's starting utilization, 24.7% against 53%, for the same reason.
 - The top's `levels` check, which stays open while the bank's own run is.
 
 Open outside the sign-off:
-- `make handoff-check` fails on five early clock-to-output arcs of the top's
-  slow view (`east_ctx[2]`, `east_rule[2]`, `east_rule[6]`), 2.15 to 2.47 ps
-  earlier than flat timing against the check's 2 ps. The cause is not found;
-  the view errs early, on the side of hold. So `make project-checks` passes
-  15 of 16, and `make signoff` ends with a failure on it.
-- CI on the commit that folds the RTL patch (9505f36) fails `top-early`:
-  the bank's spare-group cover left a row point 24.4 um away on the new
-  netlist, and its fix landed two commits later (runs/release.rst). CI on
-  the bench fold (da1ca29) and on the records of release 1.4 passes.
+- The grade's SRAM paths rest on the kit's typical SRAM view. With the
+  SRAM's arcs scaled by the kit's slow-to-typical ratio of its standard
+  cells (1.417), the read into the bank's E4 registers misses by 70.2 ps at
+  833 ps (it holds at 941 ps, +37.8 ps). Holding it would take the
+  correction into E5, with the E4 registers retimed, which was not made
+  (runs/release_1_5.rst).
+- The top's VDD drop is higher over the whole workload than over the
+  sustained lookups, which the sign-off judges: 2.05% against 1.92% on
+  release 1.4, and at the grade 2.29% over the whole run on t36 (a top
+  before t38) against 2.20% over the lookups on t38. A part of the
+  workload outside the lookups loads the west corner more. Both are within
+  2.5%; the whole run was not measured on t38.
 
 Known weaknesses, not failures:
+- The bank's clock slew is 59.85 ps against 60 ps (a leaf buffer at a
+  column's foot that drives three registers 75 um up the column). The
+  clock ECO's target of 55 ps keeps it from hanging twin buffers at far
+  sinks, and leaves less margin than the 6.1 ps by which the flow's
+  extraction and the sign-off's once differed; the layout is rebuilt byte
+  for byte, so the figure stands, but a changed bank could exceed it.
+- The top's setup at 833 ps has +6.8 ps on its own timing, at the west
+  input into the lane selects, and the IR sum 2.84% of 3% with the strap
+  drop counted by a chain model that ignores current leaving a strap
+  sideways (an upper figure, not checked against a full grid solve).
 - The bank bench sweeps every even syndrome and every bit position in each
-  of its eight SRAMs, and its reset at its ports. The eight banks are one
-  module with no parameter, so this covers the SRAMs of every bank as far as
-  the module's text goes, but a fault planted in one bank instance, the form
-  of the top's mutant draw, is still seen only by the top bench, which keeps
-  its quarter sweep in banks 1 to 7 (runs/bench_1_4.rst).
-- The top bench's twelve runs take 28.6 to 30.4 s of their 40 s budget, and
-  the sign-off counted 31.1 s (bank, with its own bench) and 28.2 s (top).
+  of its eight SRAMs, and its reset at its ports. A fault planted in one
+  bank instance, the form of the top's mutant draw, is still seen only by
+  the top bench, which keeps its quarter sweep in banks 1 to 7
+  (runs/bench_1_4.rst).
+- The top bench's twelve runs take about 30 s of their 40 s budget.
 - The IR estimate before routing (`make bank-ir`, `make top-ir`) does not
-  rank placements as sign-off does, so no remedy was chosen from it; both
-  levels met their IR limits at sign-off without one.
-- The tree stage leaves two bank clock pins 8.4 and 9.0 ps early, since a
-  further delay buffer overshot; the flat balance is +1.1 ps.
-- The skew over every `clk` pin, 81.4 ps, has 1.9 ps to its limit, and the
-  balance rests on the bank latency read on b41 (177.4 ps); a rebuilt bank
-  needs it read again.
-- The bank's functional inputs are credited with 47 ps of earliest arrival;
-  flat timing holds the top to it (+23.3 ps of request hold at FF at the
-  worst placement), but a top rebuilt around the bank must keep it.
+  rank placements as sign-off does, so no remedy was chosen from it.
 - Review findings R2 and R4 of revision 1.3 are answered in the
-  specification, not by a bench run; R1 and R3 now have runs of their own.
-- The hand-off view check does not compare the arcs of the APB, test and
-  reset ports, nor the bank's views, with flat timing.
+  specification, not by a bench run.
+- The hand-off check compares the functional views alone; scan shift has no
+  view, and the clock pins' own arcs are not compared.
 - The DRC deck runs on the windows that the sign-off draws (a fifth of each
-  level), and the bank's strap resistance between the top's M6 crossings is
-  counted at neither level (about 0.1%, runs/top_ir.rst).
+  level).
 
 ## Metal-only ECOs
 
@@ -140,6 +151,58 @@ one load of a register and a flop that drives nothing, written by query from
 the final DEF files (`eco/write_trial_patches.py`). Both pass the stage's
 three checks and `make eco-timing` (worst +585.6 ps of setup at SS and
 +36.5 ps of hold at FF; runs/eco_trial_1_4.rst).
+
+## Release 1.5
+
+Release 1.5 is commit 632fe85, on which its clean build runs; the commits
+after it change records and documents only. It is the block's 1.2 GHz speed grade: the
+RTL, the bench, the ports, the cycle counts, the footprint, the pins and the
+bumps of release 1.4, with both levels laid out again from synthesis and
+closed at 833 ps at SS (runs/release_1_5.rst):
+
+- Speed grades: the flow's constraints are at 833 ps, and each sign-off
+  configuration sets its own period for its functional, shift and view
+  constraints and its own design file, whose bench runs at that period
+  (`acl_bank` and `bodrog_acl` at 941 ps, `acl_bank_1200` and
+  `bodrog_acl_1200` at 833 ps with the grade's limits, each SRAM at
+  5.65 mW). The bank's 47 ps input credit is in ps at both. Each grade's top
+  names that grade's bank run and views and counts each bank at its power;
+  `make project-checks GRADE=1200` runs the project's checks on the grade's
+  runs and views, and `make signoff` runs both grades, bank before top.
+- Baseline: release 1.4's layouts timed at 833 ps missed setup by 29.8 ps
+  flat (west input, crossbar, SRAM read, register map), each class one that
+  repair or the clock can reach. Laid out again at 833 ps, every class
+  closed, so no register moved and the RTL is unchanged (`make
+  grade-equivalence` proves each level's final netlist against release
+  1.4's, scan held off).
+- Power is taken over the sustained lookups, one read a cycle, which drew
+  more than the whole workload at both levels (bank 72.92 against
+  70.04 mW and top 604.2 against 580.3 mW on release 1.4).
+- Bank (b47): setup repair on the global routes changes only the cells of
+  failing paths (the cause of release 1.4's 17.3% SLVT; now 5.7%), each
+  clock buffer keeps four free sites on either side, which took the drop in
+  the lookup window from 0.552% to 0.443%, and the clock ECO makes no twin
+  buffer, which had made registers 45 ps late.
+- Top (t38): each bank pin is aimed with b47's latency after its pin read
+  flat with a first top (182.0 ps). The west registers' lead is aimed at
+  10 ps, where 30 ps left the live map's read into the lane selects 5.5 ps
+  short; the hold padding of the west inputs took the top's hold buffers
+  from 1,475 to 2,721.
+- Hand-off: `make handoff-check` passes at its cause (it read outputs below
+  their tables' load axis) and compares every arc of both levels' views at
+  both grades; the views and constraints of each grade are in
+  `build/handoff` and `build/handoff_1200` (`handoff/`, `handoff/1200/`).
+- The IR sum counts the bank's strap drop between the top's M6 crossings
+  (up to 11.1 mV a bank at the grade), which takes it to 2.84% of 3%.
+
+Its clean build (a fresh clone of 632fe85 with an empty build folder:
+`make signoff`, `make handoff` and a release run of each level at each
+grade) is recorded in runs/release.rst once it has run; until then the
+figures above stand on the working tree's runs of the same layouts, which
+the flow rebuilds byte for byte. `make project-checks` passed 17 of 17 on
+them, and `make project-checks GRADE=1200` 8 of 8. Release 1.4 was built
+again from a fresh clone of 7dd6857 (`make release-1.4`) and gave its final
+DEF files and netlists byte for byte.
 
 ## Release 1.4
 
@@ -406,8 +469,8 @@ the project's sign-off, and only SIGNOFF PASS counts as signed off.
 | `make tb` | every testbench run in the simulator |
 | `make bank-views` | the bank from RTL to GDS and its timing views and abstract |
 | `make top-gds` | the top from RTL to GDS, with the banks merged |
-| `make handoff` | every hand-off view of both levels in `build/handoff/` |
-| `make handoff-check` | the views against the RTL, the layouts and flat timing |
+| `make handoff` | every hand-off view of both levels at both grades, in `build/handoff/` (941 ps) and `build/handoff_1200/` (833 ps) |
+| `make handoff-check` | the views against the RTL, the layouts and flat timing (`GRADE=1200` for the grade's) |
 | `make flat-timing`, `make flat-reports` | both levels timed together, the per-placement table and the worst paths in `build/handoff/flat/` |
 | `make clock-latency` | clock latency and skew across both levels, hold buffers and the flat hold margin |
 | `make top-clock-report`, `make top-hold-report` | the top's clock latency as its own layout sees it, at the tree stage and routed; its hold buffers by path class |
@@ -419,8 +482,11 @@ the project's sign-off, and only SIGNOFF PASS counts as signed off.
 | `make bank-ir`, `make top-ir` | IR estimate on the placed tree, before routing |
 | `make reference-check` | the revision 1.3 reference against its sums |
 | `make release-1.3` | release 1.3 built from its own commit (587dc0e), checked against its sums |
+| `make release-1.4` | release 1.4 built from its own commit (7dd6857), checked against its sums |
+| `make grade-equivalence` | release 1.5's final netlists against release 1.4's, scan held off |
 | `make fold-equivalence` | revision 1.4's netlists against the revision 1.3 reference and release 1.3's shipped netlists |
-| `make signoff` | both levels' layouts and views, their whole sign-off runs, then the project's own checks |
+| `make signoff` | both levels' layouts and views, their whole sign-off runs at both grades, bank before top, then the project's own checks at both grades |
+| `make project-checks`, `make project-checks GRADE=1200` | the project's own checks on the mission clock's or the grade's runs and views |
 | `make sram-trial` | the trial of turned SRAMs through detailed routing, with its grid check and drop estimate (variants: `TRIAL_BUILD`, `TRIAL_STRAP_STRIDE`, `TRIAL_PIN_ACCESS`) |
 | `make sram-trial-signoff` | the sign-off's routing and DRC checks of a trial layout (with the variant's variables) |
 
