@@ -436,7 +436,7 @@ One finding is serious, five are moderate and four are minor.
      - The record of the power windows that the configurations cite did not exist, and the whole-run window was not measured on the final layouts
      - minor
      - runs/release_1_5.rst gives both windows on release 1.4 and the whole run on the final layouts
-     - h5's runs on b47 and t36 (runs/release_1_5.rst, IR drop)
+     - Partial power and IR runs over the whole workload on b47 and t38 (runs/release_1_5.rst, IR drop)
    * - Y9
      - The bank's common constraints, which hold budgets that only sign-off reads, are in the bank flow's content sums, so a comment there rebuilds the bank
      - minor
@@ -459,7 +459,7 @@ The plan's findings, and what settles each:
      - Settled by
    * - W1
      - Power is measured over the whole workload and over the sustained lookups; the lookups window drew more at both levels on release 1.4 and is the sign-off's window in every configuration
-     - The four baseline runs on b41 and t33, and the whole-run runs on b47 and t36 (runs/release_1_5.rst)
+     - The four baseline runs on b41 and t33, and the whole-workload runs on b47 and t38 (runs/release_1_5.rst); the top's VDD drop is the higher over the whole workload (2.42% against 2.20% at the grade), listed in the README
    * - W3
      - Each top counts its banks at its grade's bank run, set in the commit of that run (Y1)
      - The top's power at each grade at least eight times its bank's, and ``make ir-check`` at both grades

@@ -1,3 +1,49 @@
+Release 1.5 clean build
+=======================
+
+A fresh clone of commit 632fe85 (the code, constraints, views and sign-off
+record of release 1.5; the commits after it change records and documents
+only), with build/ a link to an empty folder and no lock folder beside it,
+ran in order:
+
+1. ``make signoff``: both levels from the RTL to their layouts and views,
+   each grade's hand-off views, the whole sign-off runs of ``acl_bank``,
+   ``acl_bank_1200``, ``bodrog_acl`` and ``bodrog_acl_1200``, then ``make
+   project-checks`` and ``make project-checks GRADE=1200``. @SIGNOFF_EXIT@
+2. ``make handoff``: @HANDOFF_EXIT@
+3. ``signoff run signoff/CONFIG.toml --release`` for each of the four
+   configurations, each with its own output folder.
+
+=============================== ============================================
+Step                            Outcome
+=============================== ============================================
+@ROWS@
+=============================== ============================================
+
+@DEFS@ With no lock folder beside the clone, ``lock`` is not applicable in
+its runs, as in the earlier clean builds.
+
+Release 1.4 from its own commit
+-------------------------------
+
+``make release-1.4`` clones this repository at 7dd6857 into
+``build/release_1_4``, builds both levels there with ``make bank-views
+top-gds`` and checks the final DEF files and netlists against the sums of
+release 1.4's clean build (reference/release_1_4/shipped.sha256). It first
+passed in the working tree, in about 6 minutes, before it was committed in
+5fbc573: b41's and t33's final DEF files and netlists byte for byte. The
+clean build above ran it again inside its clone, as part of ``make
+grade-equivalence``. @REL14@ ``make grade-equivalence`` reads those netlists and
+proves release 1.5's final netlists equal to them with scan held off, both
+EQUIVALENT (exit 0).
+
+CI
+--
+
+CI on a clean clone of 632fe85 passed 10 checks of 10 in 643 s, the
+grade's bench and design checks among them, while the clean build ran
+beside it.
+
 Release 1.4 clean build
 =======================
 

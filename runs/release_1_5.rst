@@ -253,12 +253,14 @@ Top, VDD            2.20%        1.95%        whole runs of t38
 IR sum, VDD / VSS   2.84/2.80%   2.51/2.48%   ``make ir-check`` at each grade
 =================== ============ ============ =============================
 
-Over the whole workload rather than the lookups, b47 at 833 ps draws
-79.23 mW with 0.442% on VDD, against 82.67 mW and 0.443% in the lookups;
-the top, t36 (the first top on b47's views), draws 656.4 mW with 2.29% on
-VDD over the whole run. The top's whole-run VDD drop is higher than its
-lookups figure, as on release 1.4, and within 2.5%; the whole run was not
-measured on t38.
+Over the whole workload rather than the lookups (partial runs of the power
+and IR checks with the window keys left out), b47 at 833 ps draws 79.23 mW
+with 0.442% on VDD, against 82.67 mW and 0.443% in the lookups; t38, with
+each bank at 79.23 mW, draws 658.1 mW with 2.42% on VDD and 1.89% on VSS,
+against 686.5 mW and 2.20% in the lookups (t36 gave 2.29%). The top's
+whole-run VDD drop is the higher, as on release 1.4, and within 2.5% by
+0.08%: a part of the workload outside the lookups loads the west corner
+more, and the sign-off judges the heavier window in power, not in drop.
 
 The strap drop between the top's M6 crossings is now counted in ``make
 ir-check``: each bank M5 strap is solved as a resistor chain fed at the

@@ -10,7 +10,7 @@ closed at 1.2 GHz (833 ps) and signed off at that speed grade and at the
 mission's 1.0625 GHz (941 ps), and handed to chip integration as a hard
 block.
 
-![Routed top with its eight banks](runs/bodrog_acl_routed.png)
+![Routed top with its eight banks, t38 of release 1.5 (make top-picture)](runs/bodrog_acl_routed.png)
 
 **Status: release 1.5, SIGNOFF OPEN at both levels and both speed grades,
 on the bank's die-area goal alone.** Release 1.5 is the block's 1.2 GHz
@@ -107,10 +107,11 @@ Open outside the sign-off:
   (runs/release_1_5.rst).
 - The top's VDD drop is higher over the whole workload than over the
   sustained lookups, which the sign-off judges: 2.05% against 1.92% on
-  release 1.4, and at the grade 2.29% over the whole run on t36 (a top
-  before t38) against 2.20% over the lookups on t38. A part of the
+  release 1.4, and 2.42% against 2.20% on t38 at the grade (658.1 mW over
+  the whole run, each bank at its whole-run 79.23 mW; a partial run of the
+  power and IR checks with the window keys left out). A part of the
   workload outside the lookups loads the west corner more. Both are within
-  2.5%; the whole run was not measured on t38.
+  2.5%, the whole run's by 0.08%.
 
 Known weaknesses, not failures:
 - The bank's clock slew is 59.85 ps against 60 ps (a leaf buffer at a
