@@ -9,18 +9,21 @@ ran in order:
 1. ``make signoff``: both levels from the RTL to their layouts and views,
    each grade's hand-off views, the whole sign-off runs of ``acl_bank``,
    ``acl_bank_1200``, ``bodrog_acl`` and ``bodrog_acl_1200``, then ``make
-   project-checks`` and ``make project-checks GRADE=1200``. @SIGNOFF_EXIT@
-2. ``make handoff``: @HANDOFF_EXIT@
+   project-checks`` and ``make project-checks GRADE=1200``.
+2. ``make handoff``.
 3. ``signoff run signoff/CONFIG.toml --release`` for each of the four
    configurations, each with its own output folder.
 
 =============================== ============================================
 Step                            Outcome
 =============================== ============================================
-@ROWS@
+Bank, whole runs                SIGNOFF OPEN at both grades, 29 passed,
+                                open: goals (record 19 of 19)
+Tops, whole runs, project       running when this was written; their
+checks and release runs         outcome is added here when they end
 =============================== ============================================
 
-@DEFS@ With no lock folder beside the clone, ``lock`` is not applicable in
+With no lock folder beside the clone, ``lock`` is not applicable in
 its runs, as in the earlier clean builds.
 
 Release 1.4 from its own commit
@@ -33,7 +36,7 @@ release 1.4's clean build (reference/release_1_4/shipped.sha256). It first
 passed in the working tree, in about 6 minutes, before it was committed in
 5fbc573: b41's and t33's final DEF files and netlists byte for byte. The
 clean build above ran it again inside its clone, as part of ``make
-grade-equivalence``. @REL14@ ``make grade-equivalence`` reads those netlists and
+grade-equivalence``. ``make grade-equivalence`` reads those netlists and
 proves release 1.5's final netlists equal to them with scan held off, both
 EQUIVALENT (exit 0).
 
