@@ -9,7 +9,8 @@ ran in order:
 1. ``make signoff``: both levels from the RTL to their layouts and views,
    each grade's hand-off views, the whole sign-off runs of ``acl_bank``,
    ``acl_bank_1200``, ``bodrog_acl`` and ``bodrog_acl_1200``, then ``make
-   project-checks`` and ``make project-checks GRADE=1200``.
+   project-checks`` and ``make project-checks GRADE=1200``. It ended with
+   exit 0 after 5,670 s (95 minutes).
 2. ``make handoff``.
 3. ``signoff run signoff/CONFIG.toml --release`` for each of the four
    configurations, each with its own output folder.
@@ -18,12 +19,17 @@ ran in order:
 Step                            Outcome
 =============================== ============================================
 Bank, whole runs                SIGNOFF OPEN at both grades, 29 passed,
-                                open: goals (record 19 of 19)
-Tops, whole runs, project       running when this was written; their
-checks and release runs         outcome is added here when they end
+                                open: goals (faults 5 of 5, record 19 of 19)
+Top, whole runs                 SIGNOFF OPEN at both grades, 30 passed,
+                                open: levels (faults 3 of 3, record 21 of 21)
+Project checks, 941 ps          17 of 17 passed
+Project checks, 833 ps          8 of 8 passed
+Release runs                    running when this was written; their
+                                outcome is added here when they end
 =============================== ============================================
 
-With no lock folder beside the clone, ``lock`` is not applicable in
+The clean build's final DEF files are b47's and t38's byte for byte. With
+no lock folder beside the clone, ``lock`` is not applicable in
 its runs, as in the earlier clean builds.
 
 Release 1.4 from its own commit
