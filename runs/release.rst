@@ -24,8 +24,14 @@ Top, whole runs                 SIGNOFF OPEN at both grades, 30 passed,
                                 open: levels (faults 3 of 3, record 21 of 21)
 Project checks, 941 ps          17 of 17 passed
 Project checks, 833 ps          8 of 8 passed
-Release runs                    running when this was written; their
-                                outcome is added here when they end
+``make handoff``                exit 0 in 5 s; every view of both levels at
+                                both grades was already built by step 1
+Bank, release runs              SIGNOFF FAIL at both grades, 29 passed,
+                                failed: goals (328 s and 333 s)
+Top, release run, 941 ps        SIGNOFF FAIL, 30 passed, failed: levels
+                                (1,390 s)
+Top, release run, 833 ps        SIGNOFF FAIL, 30 passed, failed: levels
+                                (1,398 s)
 =============================== ============================================
 
 The clean build's final DEF files are b47's and t38's byte for byte. With
@@ -50,8 +56,9 @@ CI
 --
 
 CI on a clean clone of 632fe85 passed 10 checks of 10 in 643 s, the
-grade's bench and design checks among them, while the clean build ran
-beside it.
+grade's bench and design checks among them, and on a clean clone of
+efc3e4c (records only since) 10 of 10 in 745 s, each while the clean build
+ran beside it.
 
 Release 1.4 clean build
 =======================

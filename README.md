@@ -196,14 +196,28 @@ closed at 833 ps at SS (runs/release_1_5.rst):
 - The IR sum counts the bank's strap drop between the top's M6 crossings
   (up to 11.1 mV a bank at the grade), which takes it to 2.84% of 3%.
 
-Its clean build (a fresh clone of 632fe85 with an empty build folder:
-`make signoff`, `make handoff` and a release run of each level at each
-grade) is recorded in runs/release.rst once it has run; until then the
-figures above stand on the working tree's runs of the same layouts, which
-the flow rebuilds byte for byte. `make project-checks` passed 17 of 17 on
-them, and `make project-checks GRADE=1200` 8 of 8. Release 1.4 was built
-again from a fresh clone of 7dd6857 (`make release-1.4`) and gave its final
-DEF files and netlists byte for byte.
+Its clean build (runs/release.rst) ran `make signoff`, `make handoff` and a
+release run of each level at each grade from a fresh clone of 632fe85 with
+an empty build folder:
+
+| Step | Outcome |
+|---|---|
+| `make signoff` (95 minutes) | exit 0; final DEF files equal to b47's and t38's; banks SIGNOFF OPEN at both grades (29 passed, open: goals), tops SIGNOFF OPEN at both grades (30 passed, open: levels); faults 5 of 5 and 3 of 3; record checks match runs/signoff.csv; project checks 17 of 17 at 941 ps and 8 of 8 at 833 ps |
+| `make handoff` | exit 0, every view of both levels at both grades |
+| `signoff run --release`, bank, 941 ps and 833 ps | SIGNOFF FAIL: goals (die area 17,815 um2 against 14,900); the other 29 checks pass |
+| `signoff run --release`, top, 941 ps and 833 ps | SIGNOFF FAIL: levels (the bank's run is not PASS); the other 30 checks pass |
+
+Release 1.4 was built again from a fresh clone of 7dd6857 (`make
+release-1.4`, also run inside the clean build) and gave its final DEF files
+and netlists byte for byte. CI on a clean clone of main passed 10 of 10.
+
+Against the requirements' exit criteria, as in the earlier releases:
+criterion 1 (sign-off passes at both levels) is **missed**, by the bank's
+die-area goal alone, at both grades; flat timing across both levels is
+clean in both modes and at both corners at both grades (+9.9 ps setup at
+833 ps, +117.9 ps at 941 ps, +10.8 ps hold). Criterion 2 (the flat
+per-placement table non-negative) and criterion 3 (the same latency to
+every bank, one lookup a cycle) are met at both grades.
 
 ## Release 1.4
 
