@@ -176,7 +176,7 @@ def describe(row):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__.split("\n")[0])
+    parser = argparse.ArgumentParser(description="Sort the paths of timing reports into classes by pipeline stage.")
     parser.add_argument("--level", choices=("bank", "flat"), required=True)
     parser.add_argument("--near-ps", type=float, default=30.0, help="count of endpoints below this slack")
     parser.add_argument("--slack-max", type=float, help="paths at or above this slack are left out")
