@@ -7,9 +7,9 @@ set_clock_uncertainty -hold 8 [get_clocks clk]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
-# The SRAM has a typical view only, so its arcs get twice the cells' derate.
-set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram_256x128]
-set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_256x128]
+# The SRAM has a typical view only: its derate pair stands in a file of its own, which every
+# session that times the bank reads.
+source [file join [file dirname [info script]] acl_bank_sram.sdc]
 
 # PORT ENVIRONMENT
 if {![info exists port_drivers] || $port_drivers} {

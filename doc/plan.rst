@@ -140,6 +140,47 @@ The skew bar is the same share of the period as the boundary budgets
 of the skew it judges. Power, and with it IR drop, is taken over the
 sustained lookups, which draw more than the whole workload run.
 
+SRAM at its corners
+~~~~~~~~~~~~~~~~~~~
+
+From release 1.6 the SRAM, whose only view is a typical one, is timed with
+one derate pair taken from the kit's standard cells, in one constraints
+file (``constraints/acl_bank_sram.sdc``) that every session timing the bank
+reads: the flow, whose repair sessions load the slow and fast corners at
+once, every mode and grade of the bank's sign-off, the views, flat timing
+and the hand-off. A cell's ratio is its delay at SS (or FF) over TT, the
+mean of all its ``cell_rise`` and ``cell_fall`` tables at 20 ps and
+2.88 fF; a Vt's figure is the mean over the same 25 cells (``INVx1 INVx2
+INVx4 BUFx2 BUFx4 BUFx8 NAND2xp5 NAND2x1 NOR2xp33 NOR2x1 AND2x2 OR2x2
+XOR2xp5 XNOR2xp5 NAND3xp33 NOR3xp33 AND3x1 OR3x1 AOI21xp5 OAI21xp5
+AOI22xp5 OAI22xp5 AO21x1 OA21x2 MAJIxp5``; ``BUFx8``'s load axis starts at
+5.76 fF, so its point is extrapolated). ``scripts/cell_ratios.py``
+measures them and ``make derate-check`` holds the file to them.
+
+====== ======== ========
+Vt     SS/TT    FF/TT
+====== ======== ========
+RVT    1.4172   0.7455
+LVT    1.3682   0.7659
+SLVT   1.3377   0.7852
+====== ======== ========
+
+================================ ==================== ========
+Arcs of the SRAM                 Derate               Value
+================================ ==================== ========
+Delay, late                      1.10 x 1.417 (RVT)   1.5587
+Delay, early                     0.90 x 0.745 (RVT)   0.6705
+Setup check (late)               1.10 x 1.417         1.5587
+Hold check (early)               1.10                 1.10
+================================ ==================== ========
+
+The pair only adds pessimism at each corner, so the sign-off's rule of at
+least 10% each way on a typical-only instance holds at every corner, and no
+session needs a corner variable: setup at slow and hold at fast see the
+SRAM as the kit's cells would be there, setup at fast and hold at slow see
+it with more pessimism than that. The ratios are the cells' and not the
+SRAM's, so every figure that rests on them is an estimate.
+
 ``rst_n`` and ``presetn`` are asynchronous active-low inputs. Each passes
 through an ``acl_reset_sync`` (asynchronous assert, synchronous release) in
 every clock domain it clears, followed by an ``acl_sync`` of two plain

@@ -3,7 +3,7 @@
 
 ACL_BANK_BUILD ?= build/acl_bank
 ACL_BANK_SETTINGS = flow/acl_bank/settings.tcl
-ACL_BANK_SDC = constraints/acl_bank_common.sdc constraints/acl_bank_flow.sdc
+ACL_BANK_SDC = constraints/acl_bank_common.sdc constraints/acl_bank_sram.sdc constraints/acl_bank_flow.sdc
 ACL_BANK_SIGNOFF ?= signoff/acl_bank.toml
 B := $(ACL_BANK_BUILD)
 comma := ,
@@ -66,13 +66,13 @@ VIEW_CORNERS = slow typical fast
 HANDOFF_VIEW_SETTINGS ?= $(TOOLS_DIR)layout_views.tcl
 
 $(ACL_BANK_FINAL)/acl_bank_%.lib: $(B)/11_final.odb flow/views.tcl $(HANDOFF_VIEW_SETTINGS) constraints/acl_bank_views.sdc constraints/acl_bank_func.sdc \
-  constraints/acl_bank_func_mode.sdc constraints/acl_bank_common.sdc
+  constraints/acl_bank_func_mode.sdc constraints/acl_bank_common.sdc constraints/acl_bank_sram.sdc
 	VIEW_CORNER=$* VIEW_TOOL_SETTINGS=$(HANDOFF_VIEW_SETTINGS) $(BANK_STAGE) flow/views.tcl > $(B)/12_view_$*.log 2>&1 || (tail -30 $(B)/12_view_$*.log; exit 1)
 	@grep -E "^View" $(B)/12_view_$*.log
 
 # The 1.2 GHz grade's views of the same layout.
 $(ACL_BANK_FINAL)/acl_bank_1200_%.lib: $(B)/11_final.odb flow/views.tcl $(HANDOFF_VIEW_SETTINGS) constraints/acl_bank_views_1200.sdc \
-  constraints/acl_bank_func_1200.sdc constraints/acl_bank_func_mode.sdc constraints/acl_bank_common.sdc
+  constraints/acl_bank_func_1200.sdc constraints/acl_bank_func_mode.sdc constraints/acl_bank_common.sdc constraints/acl_bank_sram.sdc
 	VIEW_CORNER=$* VIEW_GRADE=1200 VIEW_SDC=constraints/acl_bank_views_1200.sdc VIEW_TOOL_SETTINGS=$(HANDOFF_VIEW_SETTINGS) \
 	  $(BANK_STAGE) flow/views.tcl \
 	  > $(B)/12_view_1200_$*.log 2>&1 || (tail -30 $(B)/12_view_1200_$*.log; exit 1)

@@ -199,7 +199,7 @@ $(HC)/flat_acl_bank_%.txt: $(HC)/flat_acl_bank_%.sum
 	$(handoff_flat)
 
 $(HC)/flat_bodrog_acl_%.sum: $(HCB)/acl_bank.v $(HCT)/bodrog_acl.v $(HCB)/acl_bank_%.spef $(HCT)/bodrog_acl_%.spef \
-  $(TOP_VIEW_SDC) scripts/handoff_flat.tcl FORCE
+  $(TOP_VIEW_SDC) constraints/acl_bank_sram.sdc scripts/handoff_flat.tcl FORCE
 	$(call content_sum,$(filter-out FORCE,$^))
 
 $(HC)/flat_bodrog_acl_%.txt: HANDOFF_FLAT_ENV = FLAT_DESIGN=bodrog_acl FLAT_NETLISTS="$(HCB)/acl_bank.v $(HCT)/bodrog_acl.v" \

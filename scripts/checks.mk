@@ -12,7 +12,7 @@ TOP_SIGNOFF_DIR ?= build/signoff/bodrog_acl$(GRADE_SUFFIX)
 BANK_SIGNOFF_CONFIG ?= signoff/acl_bank$(GRADE_SUFFIX).toml
 TOP_SIGNOFF_CONFIG ?= signoff/bodrog_acl$(GRADE_SUFFIX).toml
 
-.PHONY: FORCE flat-timing flat-reports clock-latency scan-shift scan-shift-bank scan-shift-top target-check ir-check bump-sources-check project-checks \
+.PHONY: FORCE flat-timing flat-reports clock-latency scan-shift scan-shift-bank scan-shift-top target-check ir-check bump-sources-check derate-check project-checks \
   shift-clock-check spare-check
 
 # FLAT TIMING
@@ -206,7 +206,7 @@ ir-check: scripts/check_ir.py scripts/layout_def.py $(STRAP_DIR)/report.txt
 # on the period (scan, spares, bumps and the proofs) run as well.
 GRADE_CHECKS := flat-timing clock-latency shift-clock-check -- tb tb-bank target-check ir-check -- handoff-check
 PROJECT_CHECKS := flat-timing clock-latency shift-clock-check -- tb tb-bank tb-four-state scan-shift-bank scan-shift-top target-check \
-  ir-check bump-sources-check spare-check -- handoff-check fold-equivalence grade-equivalence eco-patch-check eco-timing
+  ir-check bump-sources-check spare-check derate-check -- handoff-check fold-equivalence grade-equivalence eco-patch-check eco-timing
 
 project-checks:
 	CHECK_LOG_DIR=$(CHECK_BUILD)/logs scripts/run_checks.sh $(if $(GRADE),$(GRADE_CHECKS),$(PROJECT_CHECKS))
@@ -216,6 +216,11 @@ project-checks:
 TOP_DIE ?= 581.148 363.15
 bump-sources-check: scripts/bump_sources.py
 	python3 scripts/bump_sources.py --die $(TOP_DIE) --settings flow/top/settings.tcl --check signoff/bodrog_acl_layout.toml
+
+# SRAM DERATE PAIR
+# The pair in the bank's SRAM constraints against the kit's cell ratios that it is taken from.
+derate-check: scripts/cell_ratios.py scripts/liberty.py constraints/acl_bank_sram.sdc
+	python3 scripts/cell_ratios.py --platform $(PLATFORM_DIR) --derate constraints/acl_bank_sram.sdc
 
 # SPARE CELLS
 # Count, mix, spread and ties of the spare groups at each level, against the level's settings.

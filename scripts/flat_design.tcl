@@ -93,10 +93,9 @@ if {[info exists ::env(FLAT_MODE)] && $::env(FLAT_MODE) eq "shift"} {
   puts "Clock gates with their test enable held at 0 in shift: [llength $gates]"
 }
 
-# The SRAMs have a typical view only. The bank's own constraints give their arcs twice the cells'
-# derate, and the top's constraints do not name them, so the flat session sets it again.
-set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram_256x128]
-set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_256x128]
+# The SRAMs have a typical view only. The top's constraints do not name them, so the session reads
+# the bank's own SRAM derate pair, the file that the bank's constraints read, and sets none of its own.
+source [file join [file dirname [file normalize [info script]]] .. constraints acl_bank_sram.sdc]
 
 # PARASITICS
 # Each copy of the bank gets the bank's own extraction under its instance path.

@@ -79,9 +79,9 @@ set_propagated_clock [all_clocks]
 set_clock_uncertainty -setup 0 [all_clocks]
 set_clock_uncertainty -hold 0 [all_clocks]
 
-# The SRAMs have a typical view only, with twice the cells' derate, as in the bank's constraints.
-set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram_256x128]
-set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_256x128]
+# The SRAMs have a typical view only. The top's constraints do not name them, so the session reads
+# the bank's own SRAM derate pair, the file that the bank's constraints read, and sets none of its own.
+source [file join [file dirname [file normalize [info script]]] .. constraints acl_bank_sram.sdc]
 
 set clocks [lsort [lmap clock [all_clocks] { get_name $clock }]]
 set clock_ports {}
