@@ -216,3 +216,19 @@ proc place_planned_pins {file} {
   }
   puts "Pins: [dict size $planned] placed from $file"
 }
+
+# SRAM PATH CLASSES
+set ::flow_dir [file dirname [file normalize [info script]]]
+# Where the settings ask it (a level that holds the SRAMs), a stage prints the SRAM classes of
+# scripts/sram_classes.tcl at each corner, as the bank's class sessions and flat timing print them.
+proc report_sram_classes {stage} {
+  if {![info exists ::sram_class_report] || !$::sram_class_report} {
+    return
+  }
+  source [file join $::flow_dir .. scripts sram_classes.tcl]
+  foreach corner {slow fast} {
+    foreach line [sram_class_lines $corner] {
+      puts "$stage, $corner corner: $line"
+    }
+  }
+}

@@ -716,6 +716,7 @@ foreach corner {slow fast} {
   puts [format "Clock tree, %s corner: worst setup slack %.1f ps, TNS %.1f ps, worst hold slack %.1f ps" $corner \
           [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] [worst_slack -min -corner $corner]]
 }
+report_sram_classes "Clock tree"
 
 foreach inst [$block getInsts] {
   if {[string match clkbuf_macro_head_* [$inst getName]]} {

@@ -28,6 +28,7 @@ foreach corner {slow fast} {
   puts [format "Global route, %s corner: worst setup slack %.1f ps, TNS %.1f ps, worst hold slack %.1f ps" $corner \
           [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] [worst_slack -min -corner $corner]]
 }
+report_sram_classes "Global route"
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 save_stage 9_groute

@@ -12,7 +12,7 @@ TOP_SIGNOFF_DIR ?= build/signoff/bodrog_acl$(GRADE_SUFFIX)
 BANK_SIGNOFF_CONFIG ?= signoff/acl_bank$(GRADE_SUFFIX).toml
 TOP_SIGNOFF_CONFIG ?= signoff/bodrog_acl$(GRADE_SUFFIX).toml
 
-.PHONY: FORCE flat-timing flat-reports clock-latency scan-shift scan-shift-bank scan-shift-top target-check ir-check bump-sources-check derate-check project-checks \
+.PHONY: FORCE flat-timing flat-reports clock-latency scan-shift scan-shift-bank scan-shift-top target-check ir-check bump-sources-check derate-check bank-classes project-checks \
   shift-clock-check spare-check
 
 # FLAT TIMING
@@ -216,6 +216,25 @@ project-checks:
 TOP_DIE ?= 581.148 363.15
 bump-sources-check: scripts/bump_sources.py
 	python3 scripts/bump_sources.py --die $(TOP_DIE) --settings flow/top/settings.tcl --check signoff/bodrog_acl_layout.toml
+
+# BANK PATH CLASSES
+# The bank's sign-off layout and parasitics timed one corner a session, as the sign-off times them,
+# at the grade's functional constraints: the SRAM classes, and every endpoint's worst path sorted
+# into classes by pipeline stage (setup at the slow corner, hold at both).
+BANK_CLASS_SDC ?= constraints/acl_bank_func$(GRADE_SUFFIX).sdc
+BANK_CLASSES := $(foreach corner,slow fast,$(CHECK_BUILD)/classes/bank_$(corner).txt)
+
+$(CHECK_BUILD)/classes/bank_%.txt: FORCE
+	@mkdir -p $(@D)
+	CLASS_DB=$(BANK_SIGNOFF_DIR)/layout/final.odb CLASS_SPEF=$(BANK_SIGNOFF_DIR)/parasitics/$(if $(filter slow,$*),SS,FF).spef \
+	  CLASS_SDC=$(BANK_CLASS_SDC) CLASS_CORNER=$* CLASS_OUTPUT=$@ PLATFORM_DIR=$(PLATFORM_DIR) \
+	  timeout $(CHECK_TIMEOUT) taskset -c $(CHECK_CPUS) openroad -no_splash -threads $(CHECK_THREADS) -exit scripts/bank_classes.tcl \
+	  > $(@:.txt=.log) 2>&1 || (tail -20 $(@:.txt=.log); rm -f $@; exit 1)
+
+bank-classes: $(BANK_CLASSES) scripts/path_classes.py
+	@cat $(BANK_CLASSES)
+	python3 scripts/path_classes.py --level bank $(CHECK_BUILD)/classes/bank_slow.txt.max.json
+	python3 scripts/path_classes.py --level bank $(CHECK_BUILD)/classes/bank_fast.txt.min.json $(CHECK_BUILD)/classes/bank_slow.txt.min.json
 
 # SRAM DERATE PAIR
 # The pair in the bank's SRAM constraints against the kit's cell ratios that it is taken from.

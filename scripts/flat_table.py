@@ -6,11 +6,12 @@ import sys
 
 KINDS = ("setup", "hold")
 DIRECTIONS = ("request", "return")
+SRAM_CLASSES = {"sram_read": "SRAM read", "sram_write": "SRAM write"}
 
 
 def read_session(path):
     text = pathlib.Path(path).read_text()
-    session = {"design": {}, "banks": {}}
+    session = {"design": {}, "banks": {}, "sram": {}}
     for line in text.splitlines():
         words = line.split()
         if not words:
@@ -31,6 +32,8 @@ def read_session(path):
             session["parasitics"] = words[1:]
         elif words[0] == "design" and len(words) in (2, 3) and words[1] in KINDS:
             session["design"][words[1]] = float(words[2]) if len(words) == 3 else None
+        elif words[0] in SRAM_CLASSES and len(words) == 5 and words[1] in KINDS:
+            session["sram"][(words[0], words[1])] = (float(words[2]), int(words[3]), int(words[4]))
         elif len(words) in (3, 4) and words[1] in DIRECTIONS and words[2] in KINDS:
             slack = float(words[3]) if len(words) == 4 else None
             session["banks"].setdefault(words[0], {})[(words[1], words[2])] = slack
@@ -114,6 +117,13 @@ def main():
                 problems.append(f"no {kind} path in {mode}/{corner}")
             elif slack < 0:
                 design_negative.append(f"{kind} {slack:.1f} ps in {mode}/{corner}")
+        for name, label in SRAM_CLASSES.items():
+            for kind in KINDS:
+                if (name, kind) not in session["sram"]:
+                    problems.append(f"no {label} {kind} line in {mode}/{corner}")
+                    continue
+                worst, failing, count = session["sram"][(name, kind)]
+                design_lines.append(f"{mode}/{corner} {label} {kind}: {worst:.1f} ps, {failing} of {count} ends failing")
         count, example = session["unclocked_registers"]
         design_lines.append(f"{mode}/{corner} endpoints without a check: {session['unconstrained_endpoints']}, "
                             f"registers without their clock edge: {count}, spare flops tied off: "

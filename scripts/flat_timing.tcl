@@ -25,6 +25,13 @@ foreach kind {setup hold} {
   puts $report [format "design %s %s" $kind [worst $kind]]
 }
 
+# The SRAM classes of every bank copy, as the bank's own stages and class sessions give them, so
+# that flat timing's SRAM read can be held against the bank's sign-off.
+source [file join [file dirname [file normalize [info script]]] sram_classes.tcl]
+foreach line [sram_class_lines] {
+  puts $report $line
+}
+
 # Endpoints without a check are counted for the record. A false path leaves one too, such as each
 # chain's first scan input in func, so the count alone passes nothing and fails nothing.
 sta::redirect_string_begin

@@ -98,6 +98,8 @@ set macro_tap_reach 100.0               ;# tree nets driven this near the column
 set macro_clock_lead 20                 ;# SRAM clock ahead of the registers' mean
 
 # TIMING REPAIR
+# The stages print the SRAM path classes at each corner.
+set sram_class_report 1
 set setup_margin 10
 set hold_margin 15
 # Once any end fails on the global routes, setup repair would size every cell for slack, which
