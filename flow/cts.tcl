@@ -33,6 +33,71 @@ foreach inst [$block getInsts] {
   }
 }
 
+proc place_in_fence {inst x y} {
+  set master [$inst getMaster]
+  $inst setLocation [expr {$x - [$master getWidth] / 2}] $y
+  $inst setPlacementStatus PLACED
+  foreach region [[ord::get_db_block] getRegions] {
+    foreach boundary [$region getBoundaries] {
+      if {[$boundary xMin] <= $x && $x <= [$boundary xMax] && [$boundary yMin] <= $y && $y <= [$boundary yMax]} {
+        [lindex [$region getGroups] 0] addInst $inst
+      }
+    }
+  }
+}
+
+# COLUMN LEAVES
+# The tree builder keeps its cells out of the fences, which it reads as obstructions, so it would
+# clock the registers up a column from leaves at the column's foot, over wires of up to 80 um: on
+# release 1.5's bank such a leaf drove three E4 registers 75 um up the column at 59.85 ps of slew,
+# against 60 ps. Where the settings ask it, the registers of each column that stand more than
+# column_clock_band_from above its foot are split into bands of column_clock_band_um, and each band
+# gets a buffer of its own at its centre, in the fence, ahead of the tree. The tree then drives
+# these buffers as it drives a gate's branch, and balances the time behind them with the rest.
+if {[info exists column_clock_band_um]} {
+  set clock_net [[$block findBTerm clk] getNet]
+  set band_master [[ord::get_db] findMaster $column_clock_buffer]
+  set bands 0
+  set banded 0
+  foreach group [$block getGroups] {
+    set fence [lindex [[$group getRegion] getBoundaries] 0]
+    set members {}
+    foreach term [$clock_net getITerms] {
+      set inst [$term getInst]
+      if {[$inst getGroup] ne $group || [[$inst getMaster] isBlock]} continue
+      set height [expr {([[$inst getBBox] yCenter] - [$fence yMin]) / double($micron)}]
+      if {$height < $column_clock_band_from} continue
+      dict lappend members [expr {int(($height - $column_clock_band_from) / $column_clock_band_um)}] $term
+    }
+    foreach band [lsort -integer [dict keys $members]] {
+      set terms [dict get $members $band]
+      set x 0
+      set y 0
+      foreach term $terms {
+        set box [[$term getInst] getBBox]
+        incr x [$box xCenter]
+        incr y [$box yCenter]
+      }
+      set x [expr {$x / [llength $terms]}]
+      set y [expr {$y / [llength $terms]}]
+      set name "[$group getName]_band_$band"
+      set buffer [odb::dbInst_create $block $band_master "clkbuf_$name"]
+      place_in_fence $buffer $x $y
+      set net [odb::dbNet_create $block "clknet_$name"]
+      $net setSigType CLOCK
+      [$buffer findITerm A] connect $clock_net
+      [$buffer findITerm Y] connect $net
+      foreach term $terms {
+        $term disconnect
+        $term connect $net
+      }
+      incr bands
+      incr banded [llength $terms]
+    }
+  }
+  puts "Column clock bands: $bands buffers for $banded registers"
+}
+
 # CLOCK TREE
 if {![info exists clock_tree_options]} {
   set clock_tree_options {}
@@ -66,19 +131,6 @@ foreach inst [$block getInsts] {
   foreach term [$inst getITerms] {
     if {[$term isOutputSignal] && [$term getNet] ne "NULL"} {
       dict set tree_nets [$term getNet] $term
-    }
-  }
-}
-
-proc place_in_fence {inst x y} {
-  set master [$inst getMaster]
-  $inst setLocation [expr {$x - [$master getWidth] / 2}] $y
-  $inst setPlacementStatus PLACED
-  foreach region [[ord::get_db_block] getRegions] {
-    foreach boundary [$region getBoundaries] {
-      if {[$boundary xMin] <= $x && $x <= [$boundary xMax] && [$boundary yMin] <= $y && $y <= [$boundary yMax]} {
-        [lindex [$region getGroups] 0] addInst $inst
-      }
     }
   }
 }

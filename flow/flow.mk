@@ -57,7 +57,8 @@ $(eval $(call bank_stage,8_cts,flow/cts.tcl,$(B)/6_place.odb))
 $(eval $(call bank_stage,9_groute,flow/route_global.tcl,$(B)/8_cts.odb))
 $(eval $(call bank_stage,10_route,flow/route_detail.tcl,$(B)/9_groute.odb))
 $(eval $(call bank_stage,10_eco,flow/eco_clock.tcl,$(B)/10_route.odb))
-$(eval $(call bank_stage,11_final,flow/finish.tcl,$(B)/10_eco.odb))
+$(eval $(call bank_stage,10_hold,flow/eco_hold.tcl,$(B)/10_eco.odb))
+$(eval $(call bank_stage,11_final,flow/finish.tcl,$(B)/10_hold.odb))
 
 # HAND-OFF VIEWS
 ACL_BANK_FINAL = $(B)/final
@@ -136,8 +137,9 @@ bank-cts: $(B)/8_cts.odb
 bank-route: $(B)/10_route.odb
 	@grep -E "^Global route" $(B)/9_groute.log
 
-bank-eco: $(B)/10_eco.odb
+bank-eco: $(B)/10_hold.odb
 	@grep -E "^Clock ECO|^Before|^After" $(B)/10_eco.log
+	@grep -E "^Hold ECO" $(B)/10_hold.log
 
 bank-final: $(B)/11_final.odb
 	@grep -E "^Extracted" $(B)/11_final.log

@@ -96,6 +96,11 @@ set macro_tap_buffer BUFx12f_ASAP7_75t_L   ;# at the column's foot, on the regis
 set macro_tap_depth 1.0                 ;# below the SRAM row
 set macro_tap_reach 100.0               ;# tree nets driven this near the column are tried
 set macro_clock_lead 20                 ;# SRAM clock ahead of the registers' mean
+# The registers more than 30 um up a column get a leaf buffer for each band of 6 um, in the column,
+# ahead of the tree: from the column's foot they were up to 80 um away (59.85 ps of slew on b47).
+set column_clock_band_from 30.0
+set column_clock_band_um 6.0
+set column_clock_buffer BUFx16f_ASAP7_75t_L
 
 # TIMING REPAIR
 # The stages print the SRAM path classes at each corner.
@@ -111,10 +116,16 @@ set setup_repair_failing_only 1
 # Clock pins over this slew at typical, on the routed layout's own extraction, get a larger leaf
 # buffer or a twin. A twin hangs on its leaf's input net at the far sinks' centre, which made those
 # sinks up to 45 ps late on the 1.2 GHz bank with its spread clock buffers, and the bank's span
-# after its clock pin 60 ps, so the target keeps 5 ps under the 60 ps limit and no twin is made.
+# after its clock pin 60 ps, so the target keeps 5 ps under the 60 ps limit. The column bands
+# above leave no pin over it.
 set clock_slew_target 55
 set clock_eco_rounds 3
-set routed_stage 10_eco
+set routed_stage 10_hold
+
+# HOLD ECO
+# The clock ECO resizes and adds leaves after the hold repair, so hold at FF is repaired once more
+# on the routed layout's own extraction, to this margin.
+set hold_eco_margin 15
 
 # FILL
 # Each threshold voltage's rows need its own fillers, so that the implant layers stay unbroken.
