@@ -54,6 +54,8 @@ define flat_session
 endef
 
 # The sessions run on every call, so that the table never stands on an older layout.
+# FLAT_CLASS_PATHS=N also writes the worst path to N endpoints of each session as JSON.
+$(CHECK_BUILD)/flat/%.txt: FLAT_ENV = FLAT_CLASS_PATHS=$(FLAT_CLASS_PATHS)
 $(CHECK_BUILD)/flat/%.txt: FORCE
 	$(call flat_session,scripts/flat_timing.tcl)
 
@@ -86,6 +88,9 @@ CLOCK_SESSIONS := $(foreach mode,func shift,$(foreach corner,slow fast,$(CHECK_B
 # (83.3 ps at 941 ps, 73.7 ps at the 1.2 GHz grade).
 CLOCK_BALANCE_PS ?= 10
 CLOCK_SKEW_PS ?= $(if $(GRADE),73.7,83.3)
+# Each bank's SRAM clock pins are aimed ahead of its registers' mean by the bank's setting, and are
+# read against that aim, within 10 ps, apart from the skew bar over the registers.
+CLOCK_SRAM_LEAD_PS := $(shell sed -n 's/^set macro_clock_lead  *\([0-9.]*\).*/\1/p' flow/acl_bank/settings.tcl)
 # The top's registers clocked apart on purpose, as the sign-off configuration lists them under
 # [[timing.offset]], are counted apart from the top's mean.
 CLOCK_APART := $(shell python3 scripts/mode_inputs.py $(TOP_SIGNOFF_CONFIG) --offsets)
@@ -95,9 +100,11 @@ $(CHECK_BUILD)/clock/%.txt: FORCE
 	$(call flat_session,scripts/clock_latency.tcl)
 
 clock-latency: $(CLOCK_SESSIONS) scripts/clock_table.py
+	@test -n "$(CLOCK_SRAM_LEAD_PS)" || { echo "no SRAM clock lead in flow/acl_bank/settings.tcl"; exit 1; }
 	@test -n "$(CLOCK_APART)" || { echo "no registers clocked apart in $(TOP_SIGNOFF_CONFIG)"; exit 1; }
 	python3 scripts/clock_table.py --sessions $(CLOCK_SESSIONS) --banks $(CHECK_BANKS) --apart '$(CLOCK_APART)' \
-	  --balance-ps $(CLOCK_BALANCE_PS) --skew-ps $(CLOCK_SKEW_PS) --table $(CHECK_BUILD)/clock/latency_table.txt
+	  --balance-ps $(CLOCK_BALANCE_PS) --skew-ps $(CLOCK_SKEW_PS) --sram-lead-ps $(CLOCK_SRAM_LEAD_PS) \
+	  --table $(CHECK_BUILD)/clock/latency_table.txt
 
 # SHIFT CLOCKS
 # Clock pins that see no rising edge of their clock in shift, at each level and corner. Each

@@ -103,7 +103,9 @@ foreach clock [all_clocks] {
     error "$name: [llength $falling] registers clocked on the falling edge, which the groups below do not measure"
   }
 
-  set groups [dict create top {} all {} top_apart {} top_rest {}]
+  set groups [dict create top {} all {} registers {} top_apart {} top_rest {}]
+  set sram_pins [dict create]
+  set sram_e4 [dict create]
   set unreached [dict create]
   foreach pin [all_registers -clock $clock -clock_pins] {
     set pin_name [get_full_name $pin]
@@ -122,7 +124,17 @@ foreach clock [all_clocks] {
       continue
     }
     dict lappend groups $group $value
+    # Each SRAM against the E4 registers that capture its read: SRAM 2p feeds pair p's A word,
+    # SRAM 2p+1 its B word.
+    if {[regexp {^(.*)/g_sram\[(\d+)\]\.u_sram\.u_mem/} $pin_name -> bank_name sram]} {
+      dict set sram_pins $bank_name $sram $value
+    } elseif {[regexp {^(.*)/g_pair\[(\d+)\]\.u_pair/data_([ab])_e4} $pin_name -> bank_name pair side]} {
+      dict lappend sram_e4 $bank_name [expr {2 * $pair + ($side eq "b")}] $value
+    }
     dict lappend groups all $value
+    if {![string match *.srams $group]} {
+      dict lappend groups registers $value
+    }
     if {$group eq "top"} {
       set kind top_rest
       foreach pattern $apart {
@@ -139,6 +151,7 @@ foreach clock [all_clocks] {
     puts $report "unreached $name $group [llength $pins] [lindex $pins 0]"
   }
   group_line $clock all [dict get $groups all]
+  group_line $clock registers [dict get $groups registers]
   group_line $clock top [dict get $groups top]
   # The top's registers that the sign-off configuration lists as clocked apart on purpose, and the
   # others. A pattern that matches no register of any clock fails below.
@@ -157,6 +170,13 @@ foreach clock [all_clocks] {
     puts $report [format "pin %s %s %.1f" $name $bank [tcl::mathfunc::max {*}$arrivals]]
     foreach kind {registers srams} {
       group_line $clock $bank.$kind [expr {[dict exists $groups $bank.$kind] ? [dict get $groups $bank.$kind] : {}}]
+    }
+    if {[dict exists $sram_pins $bank]} {
+      foreach sram [lsort -integer [dict keys [dict get $sram_pins $bank]]] {
+        set e4 [dict get $sram_e4 $bank $sram]
+        puts $report [format "sram %s %s %d %.1f %.1f %d" $name $bank $sram [dict get $sram_pins $bank $sram] \
+                        [expr {[tcl::mathop::+ {*}$e4] / [llength $e4]}] [llength $e4]]
+      }
     }
   }
 }

@@ -7,7 +7,7 @@ CORNERS = {"slow": "SS", "fast": "FF"}
 
 
 def read_session(path):
-    session = {"groups": {}, "pins": {}, "clocks": [], "hold_buffers": {}, "unreached": {}}
+    session = {"groups": {}, "pins": {}, "clocks": [], "hold_buffers": {}, "unreached": {}, "srams": {}}
     for line in pathlib.Path(path).read_text().splitlines():
         words = line.split()
         if not words:
@@ -28,6 +28,8 @@ def read_session(path):
                 session["groups"][(words[1], words[2])] = (count, low, high, mean)
             elif words[0] == "unreached" and len(words) == 5:
                 session["unreached"][(words[1], words[2])] = (int(words[3]), words[4])
+            elif words[0] == "sram" and len(words) == 7:
+                session["srams"][(words[1], words[2], int(words[3]))] = (float(words[4]), float(words[5]), int(words[6]))
             elif words[0] == "pin" and len(words) == 4:
                 session["pins"][(words[1], words[2])] = float(words[3])
             else:
@@ -71,7 +73,10 @@ def main():
     parser.add_argument("--table", required=True)
     parser.add_argument("--apart", default="", help="patterns of the top registers clocked apart on purpose")
     parser.add_argument("--balance-ps", type=float, help="largest top-less-banks difference of means, at the slow corner")
-    parser.add_argument("--skew-ps", type=float, help="largest skew over every pin of the clock, at the slow corner")
+    parser.add_argument("--skew-ps", type=float, help="largest skew over every register clock pin of the clock, at the slow corner")
+    parser.add_argument("--sram-lead-ps", type=float,
+                        help="aim of each bank's SRAM clock pins ahead of its registers' mean, at the slow corner")
+    parser.add_argument("--sram-lead-tolerance-ps", type=float, default=10.0)
     parser.add_argument("--limited-clock", default="clk", help="the clock that the two limits hold")
     arguments = parser.parse_args()
     apart = arguments.apart
@@ -104,16 +109,18 @@ def main():
                 rows.append([name, count, f"{low:.1f}", f"{high:.1f}", f"{mean:.1f}", f"{high - low:.1f}",
                              "" if pin is None else f"{mean - pin:.1f}"])
 
-            for key, name in (("all", "all registers and SRAMs"), ("top", "top registers")):
+            for key, name in (("all", "all registers and SRAMs"), ("registers", "all registers"), ("top", "top registers")):
                 if (clock, key) in groups and groups[(clock, key)][0] > 0:
                     row(name, groups[(clock, key)])
                 else:
                     problems.append(f"{label}: no {name}")
             limited = clock == arguments.limited_clock and corner == "slow"
-            if limited and arguments.skew_ps is not None and (clock, "all") in groups:
-                skew = groups[(clock, "all")][2] - groups[(clock, "all")][1]
+            # The skew bar holds over the registers' clock pins; the SRAM pins are clocked ahead of
+            # the registers on purpose and are held to their own aim below.
+            if limited and arguments.skew_ps is not None and (clock, "registers") in groups:
+                skew = groups[(clock, "registers")][2] - groups[(clock, "registers")][1]
                 if skew > arguments.skew_ps:
-                    problems.append(f"{label}: skew over every pin {skew:.1f} ps, over {arguments.skew_ps:.1f} ps")
+                    problems.append(f"{label}: skew over every register clock pin {skew:.1f} ps, over {arguments.skew_ps:.1f} ps")
             # Registers clocked apart on purpose are left out of the top's mean that is set against
             # the banks'.
             if (clock, "top_apart") in groups:
@@ -141,6 +148,27 @@ def main():
                 rows.append([f"{name}, no rising edge", count, "", "", "", "", ""])
                 problems.append(f"{label}: {count} clock pins of the {name} see no rising edge, such as {example}")
             lines += [label] + format_rows(header, rows)
+            # Each bank's SRAM clock pins against their aim ahead of the bank's registers' mean.
+            if banks and arguments.sram_lead_ps is not None:
+                leads = []
+                for bank in banks:
+                    registers = groups.get((clock, f"{bank}.registers"))
+                    srams = groups.get((clock, f"{bank}.srams"))
+                    if not registers or not srams:
+                        continue
+                    leads += [registers[3] - srams[2], registers[3] - srams[1]]
+                own = [e4 - pin for (sram_clock, _, _), (pin, e4, _) in session["srams"].items() if sram_clock == clock]
+                if own:
+                    lines.append(f"  SRAM clock pins ahead of the E4 registers of their own read: {min(own):.1f} to {max(own):.1f} ps "
+                                 f"over {len(own)} SRAMs")
+                if leads:
+                    low, high = min(leads), max(leads)
+                    aim, tolerance = arguments.sram_lead_ps, arguments.sram_lead_tolerance_ps
+                    lines.append(f"  SRAM clock pins ahead of their bank's registers' mean: {low:.1f} to {high:.1f} ps "
+                                 f"(aim {aim:.1f} +/- {tolerance:.1f} ps)")
+                    if limited and (low < aim - tolerance or high > aim + tolerance):
+                        problems.append(f"{label}: SRAM clock pins {low:.1f} to {high:.1f} ps ahead of their registers, "
+                                        f"beyond {aim:.1f} +/- {tolerance:.1f} ps")
             bank_groups = [groups[(clock, f"{bank}.registers")] for bank in banks if (clock, f"{bank}.registers") in groups]
             top_key = "top_rest" if (clock, "top_rest") in groups else "top"
             if bank_groups and (clock, top_key) in groups:

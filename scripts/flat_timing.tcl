@@ -98,6 +98,13 @@ foreach kind {max min} {
   close $path_report
   report_checks -path_delay $kind -group_path_count 3 -fields {slew cap input_pins} -digits 1 >> $output.$kind.rpt
 }
+# With FLAT_CLASS_PATHS, the worst path to each of that many endpoints, for scripts/path_classes.py.
+if {[info exists ::env(FLAT_CLASS_PATHS)] && $::env(FLAT_CLASS_PATHS) ne ""} {
+  foreach kind {max min} {
+    report_checks -path_delay $kind -group_path_count $::env(FLAT_CLASS_PATHS) -endpoint_path_count 1 -format json \
+      > $output.$kind.json
+  }
+}
 puts $report "unannotated [llength $unannotated]"
 close $report
 file rename -force $output.new $output
