@@ -69,8 +69,19 @@ if {[info exists column_clock_band_um]} {
       if {$height < $column_clock_band_from} continue
       dict lappend members [expr {int(($height - $column_clock_band_from) / $column_clock_band_um)}] $term
     }
+    # A band of more registers than column_clock_band_size is split by x, since the tree builder
+    # would give a larger one a subtree of its own, with leaves back at the column's foot.
+    set groups_of_band {}
     foreach band [lsort -integer [dict keys $members]] {
-      set terms [dict get $members $band]
+      set terms [lsort -command {apply {{a b} {expr {[[[$a getInst] getBBox] xCenter] - [[[$b getInst] getBBox] xCenter]}}}} \
+                   [dict get $members $band]]
+      set parts [expr {int(ceil([llength $terms] / double($column_clock_band_size)))}]
+      set size [expr {int(ceil([llength $terms] / double($parts)))}]
+      for {set part 0} {$part < $parts} {incr part} {
+        lappend groups_of_band "${band}_$part" [lrange $terms [expr {$part * $size}] [expr {($part + 1) * $size - 1}]]
+      }
+    }
+    foreach {band terms} $groups_of_band {
       set x 0
       set y 0
       foreach term $terms {
@@ -105,6 +116,25 @@ if {![info exists clock_tree_options]} {
 
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -max_slew $clock_max_slew -max_skew $clock_max_skew {*}$clock_tree_options
+
+# Registers in a fence whose leaf stands outside it, which the column bands should leave at none
+# above column_clock_band_from.
+if {[info exists column_clock_band_um]} {
+  set outside 0
+  foreach group [$block getGroups] {
+    set fence [lindex [[$group getRegion] getBoundaries] 0]
+    foreach inst [$group getInsts] {
+      set clock [$inst findITerm CLK]
+      if {$clock eq "NULL" || [$clock getNet] eq "NULL"} continue
+      set height [expr {([[$inst getBBox] yCenter] - [$fence yMin]) / double($micron)}]
+      set driver [[[$clock getNet] getFirstOutput] getInst]
+      if {$height >= $column_clock_band_from && [$driver getGroup] ne $group} {
+        incr outside
+      }
+    }
+  }
+  puts "Registers up a column clocked from outside its fence: $outside"
+}
 
 # MACRO CLOCK BRANCHES
 # The SRAM clock pins of a pair stand together at the far end of its column, far from every leaf.
@@ -146,8 +176,14 @@ proc cluster_arrival {cluster} {
 }
 
 if {[llength $clusters]} {
-  set target [expr {$mean - $macro_clock_lead}]
   set head_master [[ord::get_db] findMaster $macro_head_buffer]
+  # Pairs of tap and head buffers that each branch may take.
+  set macro_branch_choices {}
+  foreach tap_name [expr {[info exists macro_tap_choices] ? $macro_tap_choices : [list $macro_tap_buffer]}] {
+    foreach head_name [expr {[info exists macro_head_choices] ? $macro_head_choices : [list $macro_head_buffer]}] {
+      lappend macro_branch_choices $tap_name $head_name
+    }
+  }
   set tap_master [[ord::get_db] findMaster $macro_tap_buffer]
   set index 0
   set branches {}
@@ -180,43 +216,60 @@ if {[llength $clusters]} {
       $term connect $output
     }
 
-    lappend branches [list $cluster $tap $x]
+    lappend branches [list $cluster $tap $x $head]
     incr index
   }
 
-  # The taps load the tree, so the registers' mean moves: the choice is made twice, the second
-  # time against the mean with every branch in place.
+  # Each branch's choice moves the registers' mean, and so the other branches' leads: the choice
+  # is made twice, the second time with every branch in place.
   foreach pass {1 2} {
-    if {$pass == 2} {
-      estimate_parasitics -placement
-      set arrivals [lmap pin $register_pins { get_property $pin arrival_max_rise }]
-      set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-      set target [expr {$mean - $macro_clock_lead}]
-    }
     set index 0
     foreach branch $branches {
-      lassign $branch cluster tap x
+      lassign $branch cluster tap x head
       set input [$tap findITerm A]
       if {[$input getNet] ne "NULL"} {
         $input disconnect
       }
+      # The tap net sets the lead in steps of a tree level; the sizes of the tap and head buffers,
+      # where the settings give several, set it finer.
       set best ""
       foreach {net driver} $tree_nets {
         set box [[$driver getInst] getBBox]
         if {abs([$box xCenter] - $x) > $macro_tap_reach * $micron} continue
         $input connect $net
-        set arrival [cluster_arrival $cluster]
-        $input disconnect
-        if {$best eq "" || abs($arrival - $target) < abs($best_arrival - $target)} {
-          set best $net
-          set best_arrival $arrival
+        foreach {tap_name head_name} $macro_branch_choices {
+          $tap swapMaster [[ord::get_db] findMaster $tap_name]
+          $head swapMaster [[ord::get_db] findMaster $head_name]
+          set arrival [cluster_arrival $cluster]
+          # Each choice is judged against the registers' mean with that choice in place, since a
+          # tap near the root delays the registers too.
+          set now [expr {[tcl::mathop::+ {*}[lmap pin $register_pins { get_property $pin arrival_max_rise }]] / [llength $register_pins]}]
+          set error [expr {abs($now - $arrival - $macro_clock_lead)}]
+          if {$best eq "" || $error < $best_error} {
+            set best $net
+            set best_tap $tap_name
+            set best_head $head_name
+            set best_arrival $arrival
+            set best_error $error
+            set best_mean $now
+          }
         }
+        $input disconnect
       }
       $input connect $best
-      puts [format "Macro branch %d, pass %d, on %s: arrival %.1f ps, %.1f ps ahead of the registers' mean" $index \
-              $pass [$best getName] $best_arrival [expr {$mean - $best_arrival}]]
+      $tap swapMaster [[ord::get_db] findMaster $best_tap]
+      $head swapMaster [[ord::get_db] findMaster $best_head]
+      puts [format "Macro branch %d, pass %d, on %s with %s and %s: arrival %.1f ps, %.1f ps ahead of the registers' mean" \
+              $index $pass [$best getName] $best_tap $best_head $best_arrival [expr {$best_mean - $best_arrival}]]
       incr index
     }
+  }
+  estimate_parasitics -placement
+  set arrivals [lmap pin $register_pins { get_property $pin arrival_max_rise }]
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  foreach branch $branches {
+    set arrival [cluster_arrival [lindex $branch 0]]
+    puts [format "Macro branch lead after the last pass: %.1f ps ahead of the registers' mean %.1f ps" [expr {$mean - $arrival}] $mean]
   }
 }
 # CLOCK BALANCE

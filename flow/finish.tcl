@@ -28,6 +28,9 @@ write_sdc $final/$design.sdc
 # TIMING ON EXTRACTED WIRES
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $final/$design.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $final/$design.spef
+}
 set report $final/$design.timing.rpt
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $report
 report_checks -path_delay min -group_path_count 5 -digits 1 >> $report

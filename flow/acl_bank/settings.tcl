@@ -92,6 +92,8 @@ set clock_tree_options {-sink_clustering_size 32 -sink_clustering_max_diameter 4
 set hung_clock_pins {fakeram_256x128 clk}
 set hung_cluster_span 20.0              ;# the two clock pins of a pair share a buffer
 set macro_head_buffer BUFx12f_ASAP7_75t_L  ;# beside the two SRAM clock pins
+set macro_head_choices {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set macro_tap_choices {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set macro_tap_buffer BUFx12f_ASAP7_75t_L   ;# at the column's foot, on the register tree
 set macro_tap_depth 1.0                 ;# below the SRAM row
 set macro_tap_reach 100.0               ;# tree nets driven this near the column are tried
@@ -100,6 +102,7 @@ set macro_clock_lead 20                 ;# SRAM clock ahead of the registers' me
 # ahead of the tree: from the column's foot they were up to 80 um away (59.85 ps of slew on b47).
 set column_clock_band_from 30.0
 set column_clock_band_um 6.0
+set column_clock_band_size 24           ;# registers a band buffer drives at most
 set column_clock_buffer BUFx16f_ASAP7_75t_L
 
 # TIMING REPAIR
