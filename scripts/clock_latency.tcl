@@ -129,7 +129,7 @@ foreach clock [all_clocks] {
     if {[regexp {^(.*)/g_sram\[(\d+)\]\.u_sram\.u_mem/} $pin_name -> bank_name sram]} {
       dict set sram_pins $bank_name $sram $value
     } elseif {[regexp {^(.*)/g_pair\[(\d+)\]\.u_pair/data_([ab])_e4} $pin_name -> bank_name pair side]} {
-      dict lappend sram_e4 $bank_name [expr {2 * $pair + ($side eq "b")}] $value
+      dict lappend sram_e4 "$bank_name [expr {2 * $pair + ($side eq "b")}]" $value
     }
     dict lappend groups all $value
     if {![string match *.srams $group]} {
@@ -173,7 +173,7 @@ foreach clock [all_clocks] {
     }
     if {[dict exists $sram_pins $bank]} {
       foreach sram [lsort -integer [dict keys [dict get $sram_pins $bank]]] {
-        set e4 [dict get $sram_e4 $bank $sram]
+        set e4 [dict get $sram_e4 "$bank $sram"]
         puts $report [format "sram %s %s %d %.1f %.1f %d" $name $bank $sram [dict get $sram_pins $bank $sram] \
                         [expr {[tcl::mathop::+ {*}$e4] / [llength $e4]}] [llength $e4]]
       }
