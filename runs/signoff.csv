@@ -21,18 +21,18 @@ acl_bank_1200,bench_result_latency_cycles,10
 acl_bank_1200,bench_workload_cycles,12830
 acl_bank_1200,bench_workload_end_ns,33696
 acl_bank_1200,bench_workload_start_ns,23009
-acl_bank_1200,cell_area_um2,1583.91
+acl_bank_1200,cell_area_um2,1627.57
 acl_bank_1200,core_area_um2,17716.5
 acl_bank_1200,die_area_um2,17814.7
 acl_bank_1200,excepted_endpoints,4
 acl_bank_1200,exceptions,5
-acl_bank_1200,hold_slack_ns,0.015422
+acl_bank_1200,hold_slack_ns,0.016121
 acl_bank_1200,period_ns,0.833
-acl_bank_1200,power_mw,82.672
-acl_bank_1200,setup_slack_ns,0.029821
-acl_bank_1200,synth_cells,8628
+acl_bank_1200,power_mw,81.5052
+acl_bank_1200,setup_slack_ns,0.018753
+acl_bank_1200,synth_cells,9111
 acl_bank_1200,timed_endpoints,8286
-acl_bank_1200,wire_length_um,185589
+acl_bank_1200,wire_length_um,180503
 acl_bank_eco,bench_lookups_per_cycle,1
 acl_bank_eco,bench_result_latency_cycles,10
 acl_bank_eco,bench_workload_cycles,12809

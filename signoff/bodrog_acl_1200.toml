@@ -20,9 +20,9 @@ report = "build/signoff/acl_bank_1200/report.json"
 
 # BANK POWER
 # Each bank counts with the power of the bank's own sign-off run of the same grade, 1.2 GHz on the same
-# workload, rounded up to 0.01 mW (82.672 mW on b47, over the sustained lookups).
+# workload, rounded up to 0.01 mW (81.505 mW on b68, over the sustained lookups).
 [power]
-macro_mw.acl_bank = 82.68
+macro_mw.acl_bank = 81.51
 
 # HAND-OFF VIEWS
 # The committed abstract, pin table and constraints of each mode equal those of a fresh make
