@@ -4,18 +4,18 @@ acl_bank,bench_result_latency_cycles,10
 acl_bank,bench_workload_cycles,12809
 acl_bank,bench_workload_end_ns,35103
 acl_bank,bench_workload_start_ns,23049
-acl_bank,cell_area_um2,1583.91
+acl_bank,cell_area_um2,1627.57
 acl_bank,core_area_um2,17716.5
 acl_bank,die_area_um2,17814.7
 acl_bank,excepted_endpoints,4
 acl_bank,exceptions,5
-acl_bank,hold_slack_ns,0.015422
+acl_bank,hold_slack_ns,0.016121
 acl_bank,period_ns,0.941
-acl_bank,power_mw,73.3315
-acl_bank,setup_slack_ns,0.089165
-acl_bank,synth_cells,8628
+acl_bank,power_mw,72.2985
+acl_bank,setup_slack_ns,0.056553
+acl_bank,synth_cells,9111
 acl_bank,timed_endpoints,8286
-acl_bank,wire_length_um,185589
+acl_bank,wire_length_um,180503
 acl_bank_1200,bench_lookups_per_cycle,1
 acl_bank_1200,bench_result_latency_cycles,10
 acl_bank_1200,bench_workload_cycles,12830

@@ -20,9 +20,9 @@ report = "build/signoff/acl_bank/report.json"
 
 # BANK POWER
 # Each bank counts with the power of the bank's own sign-off run of the same clock, 1.0625 GHz on the same
-# workload, rounded up to 0.01 mW (73.332 mW on b47, over the sustained lookups).
+# workload, rounded up to 0.01 mW (72.298 mW on b68, over the sustained lookups).
 [power]
-macro_mw.acl_bank = 73.34
+macro_mw.acl_bank = 72.30
 
 # HAND-OFF VIEWS
 # The committed abstract, pin table and constraints of each mode equal those of a fresh make
