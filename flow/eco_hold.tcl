@@ -29,29 +29,51 @@ proc read_extraction {} {
 }
 
 read_extraction
+
+# SETUP
+# Where the settings ask it, the cells of paths that fail setup at SS on the routed layout's own
+# extraction are repaired first, resized or buffered, before hold is padded.
+set existing {}
+set masters {}
+foreach inst [$block getInsts] {
+  dict set existing [$inst getName] 1
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+set changed 0
+global_route -start_incremental
+if {[info exists setup_eco_margin]} {
+  # The port budgets count from the registers' mean clock arrival, which the constraints take when
+  # they are read; read again on the extraction, they count from the same register as the
+  # sign-off's, where the stage's first reading, on estimated wires, put the west inputs 28 ps
+  # later.
+  read_constraints $flow_sdc
+  puts [format "Setup ECO: worst setup slack %.1f ps at SS before, TNS %.1f ps" [worst_slack -max -corner slow] \
+          [total_negative_slack -max -corner slow]]
+  repair_timing -setup -setup_margin $setup_eco_margin {*}$setup_failing_only_option
+  set changed 1
+}
+
 set before [worst_slack -min -corner fast]
 puts [format "Hold ECO: worst hold slack %.1f ps at FF before, target %.1f ps" $before $hold_eco_margin]
-
 if {$before < $hold_eco_margin} {
-  set existing {}
-  foreach inst [$block getInsts] {
-    dict set existing [$inst getName] 1
-  }
-  global_route -start_incremental
   repair_timing -hold -hold_margin $hold_eco_margin {*}$hold_missed_only_option
+  set changed 1
+}
 
-  # Only the new buffers move in legalization, and their nets are routed again.
+if {$changed} {
+  # Only the new and resized cells move in legalization, and their nets are routed again.
   join_module_groups
   set locked {}
-  set added {}
+  set moving {}
   foreach inst [$block getInsts] {
-    if {[dict exists $existing [$inst getName]]} {
-      if {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-      }
-    } else {
-      lappend added $inst
+    set name [$inst getName]
+    set resized [expr {[info exists setup_eco_margin] && [dict exists $masters $name]
+                       && [dict get $masters $name] ne [[$inst getMaster] getName]}]
+    if {![dict exists $existing $name] || $resized} {
+      lappend moving $inst
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
     }
   }
   detailed_placement
@@ -60,7 +82,11 @@ if {$before < $hold_eco_margin} {
   }
   check_placement -verbose
   set touched {}
-  foreach inst $added {
+  set added 0
+  foreach inst $moving {
+    if {![dict exists $existing [$inst getName]]} {
+      incr added
+    }
     foreach term [$inst getITerms] {
       if {[$term getNet] ne "NULL" && [[$term getMTerm] getSigType] eq "SIGNAL"} {
         lappend touched [$term getNet]
@@ -76,7 +102,13 @@ if {$before < $hold_eco_margin} {
   detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
     -output_drc $build/10_hold_drc.rpt -verbose 1
   read_extraction
-  puts [format "Hold ECO: %d buffers added, worst hold slack %.1f ps at FF after" [llength $added] [worst_slack -min -corner fast]]
+  puts [format "Hold ECO: %d cells added, %d resized, worst hold slack %.1f ps at FF after" $added \
+          [expr {[llength $moving] - $added}] [worst_slack -min -corner fast]]
+  if {[info exists setup_eco_margin]} {
+    puts [format "Setup ECO: worst setup slack %.1f ps at SS after" [worst_slack -max -corner slow]]
+  }
+} else {
+  global_route -end_incremental
 }
 
 save_stage 10_hold

@@ -31,6 +31,9 @@ write_spef $final/$design.spef
 foreach corner {slow fast} {
   read_spef -corner $corner $final/$design.spef
 }
+# The port budgets count from the registers' mean clock arrival, taken when the constraints are
+# read, so they are read again on the extraction, as the sign-off reads them.
+read_constraints $flow_sdc
 set report $final/$design.timing.rpt
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $report
 report_checks -path_delay min -group_path_count 5 -digits 1 >> $report

@@ -99,6 +99,9 @@ set routed_stage 10_hold
 # Hold at FF on the routed layout's own extraction is repaired to this margin, which covers the
 # few picoseconds between that extraction and sign-off's.
 set hold_eco_margin 15
+# Setup at SS is repaired first on the same extraction, to this margin, with the port budgets read
+# again on it.
+set setup_eco_margin 5
 
 # SCAN
 # The banks' chains take ports 0 to 31. The top has eleven clk chains and one pclk chain.
@@ -155,19 +158,18 @@ set clock_tree_options {-sink_clustering_size 32 -sink_clustering_max_diameter 4
 # CLOCK BALANCE
 # Set after the tree, against the mean of the other clk registers at the slow corner, on estimated
 # wires and without derates (runs/clock_balance.rst).
-# - The west input registers are aimed 10 ps ahead of that mean, and the tree came out 11 ps
-#   behind it on the grade's top. With 30 ps (20.9 ps reached), the registers that take the live
-#   map's read missed setup from west_profile by 5.5 ps at 833 ps; they share the west branches
-#   with the key registers, so the lead cannot be kept for the keys alone. The cost is hold
-#   padding on the west inputs, whose earliest arrival is 0: 2,721 hold buffers at the top
-#   against 1,475.
+# - The west input registers are aimed at that mean (no lead). With the grade's bank of release
+#   1.6 and a 10 ps aim they came out 16 ps ahead of the others flat, and the live map's read from
+#   west_profile into the lane selects and enables missed setup by 1.3 ps (5 ps aim: 3.0 ps); at
+#   0 ps the flow's setup on its extraction is +34.9 ps. The cost is hold padding on the west
+#   inputs, whose earliest arrival is 0.
 # - Each bank's clock pin aims at the mean less the bank's own latency from its pin to its
 #   registers' mean, 182.0 ps: the mean over the eight banks of b47, the 1.2 GHz grade's bank,
 #   that make clock-latency read flat with a first top (t35, 179.9 to 186.7 ps at SS; b41 gave
 #   177.4 ps). The bank's view gives the tree builder the latency of its latest register instead,
 #   which clocked the banks' mean ahead of the top's on t26.
 set balance_clock clk
-set clock_leads {u_ingress.* 10}
+set clock_leads {u_ingress.* 0}
 set clock_lead_rounds 6                 ;# delay buffers taken out at most
 set clock_lead_reach 60                 ;# um from a leaf to the driver of the net it may hang on
 set macro_clock_insertion {acl_bank 182.0}
