@@ -97,8 +97,9 @@ set routed_stage 10_hold
 
 # HOLD ECO
 # Hold at FF on the routed layout's own extraction is repaired to this margin, which covers the
-# few picoseconds between that extraction and sign-off's.
-set hold_eco_margin 15
+# few picoseconds between that extraction and sign-off's; 15 ps put 361 buffers on the west inputs
+# of t43, where the grid is weakest.
+set hold_eco_margin 10
 # Setup at SS is repaired first on the same extraction, to this margin, with the port budgets read
 # again on it.
 set setup_eco_margin 5
@@ -151,6 +152,10 @@ set place_repair_setup 1                ;# the crossings to far banks need repai
 set clock_wire_layer M6
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
+# With the west registers at the mean, the hold padding of the west inputs and the clock buffers
+# beside it drew 2.77% of VDD drop at one clock leaf of the west corner (t43); free sites beside
+# every clock buffer and a 10 ps hold target at the ECO took it to 2.32% (t46).
+set clock_buffer_padding {BUFx4_ASAP7_75t_L 4 BUFx8_ASAP7_75t_L 4 BUFx12f_ASAP7_75t_L 4 BUFx16f_ASAP7_75t_L 4}
 set clock_max_slew 60
 set clock_max_skew 25
 set clock_tree_options {-sink_clustering_size 32 -sink_clustering_max_diameter 40}
