@@ -5,6 +5,7 @@
 #   make fold-equivalence    all four proofs
 #   make release-1.3         release 1.3 built from its own commit, checked against its sums
 #   make release-1.4         release 1.4 built from its own commit, checked against its sums
+#   make release-1.5         release 1.5 built from its own commit, checked against its sums
 #   make grade-equivalence   release 1.5's final netlists against release 1.4's
 
 REFERENCE := reference/release_1_3
@@ -14,7 +15,7 @@ RELEASE13 := build/release_1_3
 REFERENCE_BANK_RTL = $(addprefix $(REFERENCE)/,$(ACL_BANK_RTL))
 REFERENCE_TOP_RTL = $(addprefix $(REFERENCE)/,$(TOP_RTL))
 
-.PHONY: release-1.3 release-1.4 grade-equivalence grade-final-bank grade-final-top fold-equivalence fold-synth-bank fold-synth-top fold-final-bank fold-final-top
+.PHONY: release-1.3 release-1.4 release-1.5 grade-equivalence grade-final-bank grade-final-top fold-equivalence fold-synth-bank fold-synth-top fold-final-bank fold-final-top
 
 # RELEASE 1.3
 # A clone of this repository at the release commit, built in a folder of its own with the make
@@ -54,6 +55,26 @@ $(RELEASE14)/built: $(RELEASE14_SUMS)
 	touch $@
 
 release-1.4: $(RELEASE14)/built
+
+# RELEASE 1.5
+# Release 1.5 (commit 632fe85), the 1.2 GHz grade on the typical SRAM view, is built from its own
+# commit in the same way, and its final layouts and netlists are checked against the sums of its
+# clean build.
+RELEASE15_COMMIT := 632fe85
+RELEASE15 := build/release_1_5
+RELEASE15_SUMS := reference/release_1_5/shipped.sha256
+
+$(RELEASE15)/built: $(RELEASE15_SUMS)
+	rm -rf $(RELEASE15) && mkdir -p $(RELEASE15)
+	git clone -q --no-checkout . $(RELEASE15)/src
+	git -C $(RELEASE15)/src checkout -q $(RELEASE15_COMMIT)
+	mkdir -p $(RELEASE15)/src/build
+	env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL $(MAKE) -C $(RELEASE15)/src bank-views top-gds > $(RELEASE15)/build.log 2>&1 \
+	  || (tail -20 $(RELEASE15)/build.log; exit 1)
+	cd $(RELEASE15)/src && sha256sum --strict --check $(abspath $(RELEASE15_SUMS))
+	touch $@
+
+release-1.5: $(RELEASE15)/built
 
 # EQUIVALENCE
 # Run in the job's own folder, with the inputs one folder below it.
