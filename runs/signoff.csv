@@ -55,39 +55,39 @@ bodrog_acl,bench_result_latency_cycles,10
 bodrog_acl,bench_workload_cycles,12809
 bodrog_acl,bench_workload_end_ns,35103
 bodrog_acl,bench_workload_start_ns,23049
-bodrog_acl,cell_area_um2,4846.92
+bodrog_acl,cell_area_um2,4684.71
 bodrog_acl,core_area_um2,211044
 bodrog_acl,die_area_um2,211044
 bodrog_acl,excepted_endpoints,2710
 bodrog_acl,exceptions,17
-bodrog_acl,hold_slack_ns,0.010531
+bodrog_acl,hold_slack_ns,0.006797
 bodrog_acl,max_delays_ns,10.941
 bodrog_acl,multicycles,3
 bodrog_acl,period_ns,0.941
-bodrog_acl,power_mw,608.95
-bodrog_acl,setup_slack_ns,0.114775
-bodrog_acl,synth_cells,16423
+bodrog_acl,power_mw,599.838
+bodrog_acl,setup_slack_ns,0.135285
+bodrog_acl,synth_cells,16435
 bodrog_acl,timed_endpoints,28449
-bodrog_acl,wire_length_um,1.01942e+06
+bodrog_acl,wire_length_um,1.03112e+06
 bodrog_acl_1200,bench_lookups_per_cycle,1
 bodrog_acl_1200,bench_result_latency_cycles,10
 bodrog_acl_1200,bench_workload_cycles,12830
 bodrog_acl_1200,bench_workload_end_ns,33696
 bodrog_acl_1200,bench_workload_start_ns,23009
-bodrog_acl_1200,cell_area_um2,4846.92
+bodrog_acl_1200,cell_area_um2,4684.71
 bodrog_acl_1200,core_area_um2,211044
 bodrog_acl_1200,die_area_um2,211044
 bodrog_acl_1200,excepted_endpoints,2710
 bodrog_acl_1200,exceptions,17
-bodrog_acl_1200,hold_slack_ns,0.010531
+bodrog_acl_1200,hold_slack_ns,0.006797
 bodrog_acl_1200,max_delays_ns,10.833
 bodrog_acl_1200,multicycles,3
 bodrog_acl_1200,period_ns,0.833
-bodrog_acl_1200,power_mw,686.455
-bodrog_acl_1200,setup_slack_ns,0.006775
-bodrog_acl_1200,synth_cells,16423
+bodrog_acl_1200,power_mw,676.199
+bodrog_acl_1200,setup_slack_ns,0.027285
+bodrog_acl_1200,synth_cells,16435
 bodrog_acl_1200,timed_endpoints,28449
-bodrog_acl_1200,wire_length_um,1.01942e+06
+bodrog_acl_1200,wire_length_um,1.03112e+06
 bodrog_acl_eco,bench_lookups_per_cycle,1
 bodrog_acl_eco,bench_result_latency_cycles,10
 bodrog_acl_eco,bench_workload_cycles,12809
