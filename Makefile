@@ -34,8 +34,8 @@ reference-check:
 	cd $(REFERENCE) && sha256sum --strict --check SHA256SUMS
 
 # SIGN-OFF
-# Release 1.5: one layout a level, closed at the 1.2 GHz grade, judged whole by each grade's
-# configuration, bank before top. Release 1.4 is built from its own commit. Each partial run gets
+# One layout a level, closed at the 1.2 GHz grade, judged whole by each grade's configuration,
+# bank before top. Releases 1.4 and 1.5 are built from their own commits. Each partial run gets
 # its own folder, since a run empties the folder it writes.
 SIGNOFF_OUT := build/signoff
 SIGNOFF_GRADES := acl_bank acl_bank_1200 bodrog_acl bodrog_acl_1200

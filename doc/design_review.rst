@@ -484,3 +484,95 @@ The plan's findings, and what settles each:
    * - X5
      - The strap drop between the top's M6 crossings is counted in the IR sum; the bank's clock buffers are spread where the lookups drew 0.55%. The bank's straps and the top's M6 and M7 grid were not changed, and the bumps were not
      - Sign-off IR at both levels and grades, and ``make ir-check`` at both grades
+
+Review of release 1.6
+---------------------
+
+Release 1.6 times the SRAM with one derate pair taken from the kit's
+cells, in every session that times the bank, and closes the grade on it.
+The plan's reading found three serious faults (Z1 to Z3), each fixed before
+the first landing. Two readings of the changes were made from a fresh
+context before the whole runs: the first of the constraints and of a clock
+ECO that moved leaves up the columns (V1 to V5), the second of the column
+band buffers that replaced it (U1 to U6). Both ran timing sessions of their
+own on the sign-off's exports and no layout or sign-off run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 10 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Settled by
+   * - Z1
+     - Derates set by corner put an early derate above 1 or a late one below 1 on the SRAM, which the sign-off's ``sdc`` items fail on a typical-only instance
+     - serious
+     - One pair that only adds pessimism: delay arcs late 1.5587 and early 0.6705, setup checks 1.5587, hold checks 1.10, in ``constraints/acl_bank_sram.sdc``
+     - ``sdc`` items of b47 at both grades (``--only timing``) and of the whole runs of b68 at both grades
+   * - Z2
+     - The flow's repair sessions load both corners under one set of constraints, so a pair chosen by corner gives the repair false slack at the other
+     - serious
+     - The single pair of Z1, with no corner variable, read by the flow's constraints
+     - The global-route stage's SRAM read at SS (+20.4 ps on b50, +21.8 ps on b67) against the sign-off's (+12.3, +23.8 ps); the class sessions equal the sign-off on b47 (-70.2 ps)
+   * - Z3
+     - Flat timing and the hand-off sessions set their own 0.90 and 1.10 after the top's constraints, which would pass the read that the bank's sign-off fails
+     - serious
+     - Both source the bank's derate file; the written bank constraints carry its four lines
+     - Flat timing of b47 in t38: SRAM read -70.2 ps, as the bank's sign-off; ``make handoff-check`` at both grades
+   * - V1
+     - Leaves moved after the tree (b60) made 170 registers 22.7 ps late; flat with t38 the registers' skew was 84.4 ps against 73.7 ps
+     - serious
+     - The leaf move was dropped; the column's registers get band buffers ahead of the tree (b65 to b68)
+     - ``make clock-latency`` at both grades on b68 and the new top
+   * - V2
+     - Each moved leaf's input sat behind a long wire at 190 ps of slew, which neither the clock ECO nor the sign-off reads
+     - serious
+     - As V1; the tree pins of b68 were read at three corners (worst 60.7 ps at TT at a band buffer's input)
+     - The per-pin slew session on b68, listed in the README
+   * - V3
+     - The SRAM lead, set at the tree stage, left its window after later stages moved the registers' mean (20.6 to 33.1 ps flat)
+     - serious
+     - Taps and tap and head sizes chosen against the mean with each choice in place, twice
+     - ``make clock-latency`` at both grades: the SRAM line
+   * - V4
+     - The lead is read against all the bank's registers, not the E4 registers of each SRAM's read
+     - moderate
+     - The table prints each SRAM against its own E4 registers as well; the aim stays on the registers' mean, where the flow sets it
+     - ``make clock-latency``
+   * - V5
+     - The committed hand-off constraints and the integration notes kept release 1.5's derates
+     - minor
+     - Hand-off committed from the new layouts at both grades; integration notes, Release 1.6
+     - The ``rebuilt`` items of the whole runs
+   * - U1
+     - On b65 two SRAMs led the registers' mean by 1.7 ps, flat
+     - serious
+     - As V3
+     - As V3
+   * - U2
+     - Band buffers of up to 81 registers got subtrees with leaves back at the column's foot (58.1 ps at SS on a register), and the band buffers' inputs are fed from the foot (64.5 ps at TT)
+     - serious
+     - Bands split so that none drives more than 24 registers; the tree stage counts registers up a column clocked from outside its fence (none on b68). The band buffers' inputs stay fed from the foot
+     - b68: register clock slew 38.6 ps at TT; tree pins listed in the README
+   * - U3
+     - The bank's hold buffers rose from 52 to 227 with no cause given
+     - moderate
+     - Counted by the endpoint they pad; on b68 206 of 298 pad the E2 registers' inputs, a cause not traced further and listed
+     - runs/release_1_6.rst, Bank clock
+   * - U4
+     - Each SRAM's own-read lead was taken from one register
+     - minor
+     - Every E4 register of the read is counted
+     - ``make clock-latency``
+   * - U5
+     - The final stage printed -11.8 ps of hold at FF where the hold ECO and the sign-off read +16.5 ps
+     - minor
+     - The final stage reads its extraction into both corners
+     - b68: +16.3 ps against the sign-off's +16.1 ps
+   * - U6
+     - The commit cited a record of the failed trials that did not exist
+     - minor
+     - runs/release_1_6.rst
+     - The record

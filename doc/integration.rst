@@ -6,6 +6,35 @@ for each forwarding pipeline, so the chip carries four. The block contains
 eight copies of the hardened bank partition ``acl_bank``, whose views are
 handed off too. The ports and their behaviour are in the interface document.
 
+Release 1.6
+-----------
+
+Release 1.6 closes the 1.2 GHz grade with the SRAM timed at its slow and
+fast corners, as estimated from the kit's standard cells, and signs both
+grades off that way. The RTL is revision 1.4, so function, ports,
+addresses, cycle counts and the interface budgets are those of release 1.5.
+For the chip:
+
+- The outline, the pins, the supply grid and the bump plan are unchanged.
+  The pin tables of both levels and the top's abstract equal release 1.5's;
+  the bank's abstract keeps its pins and outline, with new obstructions
+  from its new routing.
+- The bank's netlist, parasitics and timing views are new, and so are the
+  top's, since the top is laid out again on the new bank's views with its
+  tree aimed as before (the bank's latency from its clock pin to its
+  registers' mean is 182.1 ps at SS, against 181.0 ps on release 1.5).
+- The bank's constraints give the SRAM one derate pair at every corner:
+  its delay arcs late 1.5587 (1.10 x 1.417, the kit's largest slow-to-typical
+  cell ratio) and early 0.6705 (0.90 x 0.745, the smallest fast-to-typical
+  ratio), its setup checks 1.5587 and its hold checks 1.10. The written
+  bank constraints in ``handoff/`` and ``handoff/1200/`` carry these four
+  lines; a chip that times the bank flat must apply them too. The views
+  already include them. The pair stands for the SRAM at the kit's corners
+  and is an estimate, since the ratios are the cells' and not the SRAM's.
+- Every register but the reset synchronizers' six flops is on a scan chain,
+  and every chain's order in the bank and the top is new, so test patterns
+  must be written again.
+
 Release 1.5
 -----------
 

@@ -26,7 +26,9 @@ WNS and TNS columns, and the top's hold buffers in the Area column.
 Rows b42 to b48 and t34 to t39 are release 1.5's, closed at 833 ps
 (runs/release_1_5.rst): their slack is at 833 ps, the bank rows give the
 IR drop on VDD in the lookups window in the Overflow column, and the
-``signoff`` rows of the top are its own timing by the bank's views.
+``signoff`` rows of the top are its own timing by the bank's views. Rows
+b50 to b68 and t43 to t47 are release 1.6's, timed with the SRAM's derate
+pair at 833 ps (runs/release_1_6.rst).
 
 ===== ============ ========== ============ ========= ========= ======= ========= ===== ============ ======================
 Run   Level        Stage      Commit       WNS (ps)  TNS (ps)  Hold    Overflow  DRC   Area (um2)   Record
@@ -147,4 +149,12 @@ t36   bodrog_acl   signoff    aim 182.0    -5.5      -32.5     +3.3    n/a      
 t37   bodrog_acl   signoff    lanes apart  -5.5      -32.5     +3.3    n/a       n/a   n/a          release_1_5.rst
 t39   bodrog_acl   groute     tool option  -55.4     -3,592.1  +14.7   n/a       n/a   n/a          release_1_5.rst
 t38   bodrog_acl   signoff    lead 10      +6.8      0.0       +10.5   n/a       n/a   2,721 hold   release_1_5.rst
+b50   acl_bank     signoff    SRAM pair    +12.3     0.0       +15.5   n/a       n/a   58.96 slew   release_1_6.rst
+b51   acl_bank     groute     lead 60      +22.8     0.0       +19.6   n/a       n/a   n/a          release_1_6.rst
+b60   acl_bank     signoff    leaf moves   +15.9     0.0       +13.6   n/a       n/a   51.22 slew   release_1_6.rst
+b65   acl_bank     signoff    bands 6 um   +33.3     0.0       +16.5   n/a       n/a   50.0 slew    release_1_6.rst
+b68   acl_bank     signoff    bands of 24  +18.8     0.0       +16.1   0.295%    0     38.6 slew    release_1_6.rst
+t43   bodrog_acl   signoff    west aim 0   +36.0     0.0       +12.8   n/a       n/a   2,742 hold   release_1_6.rst
+t46   bodrog_acl   signoff    free sites   +27.3     0.0       +6.8    n/a       n/a   2,415 hold   release_1_6.rst
+t47   bodrog_acl   ir         hold ECO 10  n/a       n/a       n/a     n/a       n/a   2.71% VDD    release_1_6.rst
 ===== ============ ========== ============ ========= ========= ======= ========= ===== ============ ======================

@@ -10,80 +10,79 @@ closed at 1.2 GHz (833 ps) and signed off at that speed grade and at the
 mission's 1.0625 GHz (941 ps), and handed to chip integration as a hard
 block.
 
-![Routed top with its eight banks, t38 of release 1.5 (make top-picture)](runs/bodrog_acl_routed.png)
+![Routed top with its eight banks, t46 of release 1.6 (make top-picture)](runs/bodrog_acl_routed.png)
 
-**Status: release 1.5, SIGNOFF OPEN at both levels and both speed grades,
-on the bank's die-area goal alone.** Release 1.5 is the block's 1.2 GHz
-speed grade: the same function, ports, cycle counts, footprint, pins and
-bumps as release 1.4, with one layout a level closed at 833 ps and signed
-off on the same layouts at 833 ps (configurations `acl_bank_1200` and
-`bodrog_acl_1200`) and at 941 ps (`acl_bank` and `bodrog_acl`); see Release
-1.5 below. The bank's whole runs, b47, are open only on its die-area goal
-(17,815 um2 against 14,900), and the top's, t38, pass every check but
-`levels`, which stays open while the bank's run is open. Each
-configuration's rows are in `signoff/pending`. The design is not signed
-off: only SIGNOFF PASS counts. The figures below are from the whole runs of
-b47 and t38 at each grade, recorded in `runs/signoff.csv` at commit
-e3321e7 (bank) and 58102d1 (top), and from `make project-checks` at each grade on the same layouts;
-the layout record is runs/release_1_5.rst. Release 1.4 (commit 7dd6857)
-stays the release built for 1.0625 GHz alone, and is built from its own
-commit (`make release-1.4`), as release 1.3 is (`make release-1.3`).
+**Status: release 1.6 in progress; release 1.5 (commit 632fe85) stays the
+released block.** Release 1.6 times the kit's typical-only SRAM at its slow
+and fast corners in the sign-off itself, with one derate pair taken from
+the kit's standard cells, and closes the 1.2 GHz grade on it with the same
+function, ports, cycle counts, footprint, pins and bumps; see Release 1.6
+below. Its layouts, bank b68 and top t46, are signed off at 833 ps
+(`acl_bank_1200`, `bodrog_acl_1200`) and at 941 ps (`acl_bank`,
+`bodrog_acl`): the bank's whole runs are open only on its die-area goal
+(17,815 um2 against 14,900), and the top's on `levels`, which stays open
+while the bank's run is. The clean build of release 1.6 from a fresh clone
+and its release runs are not yet made. Each configuration's rows are in
+`signoff/pending`. The design is not signed off: only SIGNOFF PASS counts.
+The figures below are from the whole runs of b68 and t46 recorded in
+`runs/signoff.csv` (bank at c265fb8 and 55a355f; the tops' runs in runs/release_1_6.rst) and from the project's checks on the same
+layouts in the working tree; the layout record is runs/release_1_6.rst.
+Figures that rest on the SRAM's timing are estimates, since the derate
+pair is the cells' ratio and not the SRAM's. Release 1.4 (7dd6857) and
+release 1.5 (632fe85) are built from their own commits (`make release-1.4`,
+`make release-1.5`), as release 1.3 is (`make release-1.3`).
 
 ## Targets and results
 
-Each figure is from the run named beside it, on the same layouts b47 and t38
-at each grade; release 1.4's (b41 and t33, at 941 ps) stand beside them.
+Each figure is from the run named beside it, on the layouts b68 and t46 at
+each grade, with the SRAM derate pair; release 1.5's (b47 and t38, on the
+typical SRAM view) stand beside them.
 
-| Target | Limit | 1.2 GHz, 833 ps | 1.0625 GHz, 941 ps | Release 1.4 | Run |
+| Target | Limit | 1.2 GHz, 833 ps | 1.0625 GHz, 941 ps | Release 1.5 (833 / 941 ps) | Run |
 |---|---|---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C, 5% OCV | >= 0 | bank +29.8 ps, top +6.8 ps (func), +6.31 ns (shift) | bank +89.2 ps, top +114.8 ps (func), +6.31 ns (shift) | bank +91.4, top +72.1 ps | whole runs of b47 and t38 at each grade |
-| Hold at FF | >= 0 | bank +15.4 ps, top +10.5 ps | bank +15.4 ps, top +10.5 ps | bank +15.0, top +13.3 ps | the same |
-| Flat timing, both levels, both modes and corners | >= 0, every placement | +9.9 ps setup, +10.8 ps hold; every placement positive | +117.9 ps setup, +10.8 ps hold; every placement positive | +78.2, +13.3 ps | `make flat-timing` at each grade |
+| Core clock, setup at SS 0.63 V 100 C, 5% OCV | >= 0 | bank +18.8 ps, top +27.3 ps (func), +6.28 ns (shift) | bank +56.6 ps, top +135.3 ps (func), +6.28 ns (shift) | bank +29.8 / +89.2, top +6.8 / +114.8 ps | whole runs of b68 and t46 |
+| SRAM read into E4, slow corner with the pair | >= 0 | +30.0 ps (bank class session and flat timing) | +138.0 ps (bank class session) | -70.2 / +37.8 ps | `make bank-classes`, `make flat-timing` |
+| Hold at FF | >= 0 | bank +16.1 ps, top +6.8 ps | bank +16.1 ps, top +6.8 ps | +15.4, +10.5 ps | whole runs |
+| Flat timing, both levels, both modes and corners | >= 0, every placement | +30.0 ps setup, +6.8 ps hold; every placement positive | +138.0 ps setup, +6.8 ps hold; every placement positive | +9.9 / +117.9, +10.8 ps | `make flat-timing` at each grade |
 | Result latency | <= 11 cycles | 10 | 10 | 10 | bench at each period |
 | Lookups per cycle, sustained | >= 1.0 | 1.0000 over 12,830 cycles | 1.0000 over 12,809 cycles | 1.0000 | bench `workload` |
-| Bank die area (goal) | <= 14,900 um2 | 17,815 um2, open | 17,815 um2, open | 17,815 um2 | b47 |
-| Bank starting utilization | 53% | 24.7%, listed miss | the same | 24.8% | floorplan check |
+| Bank die area (goal) | <= 14,900 um2 | 17,815 um2, open | 17,815 um2, open | 17,815 um2 | b68 |
+| Bank starting utilization | 53% | 24.7%, listed miss | the same | 24.7% | floorplan check |
 | Die aspect ratio, channels | about 1.6:1, <= 12 um | 1.600:1, 11.964 um | the same | the same | `make target-check` |
-| SLVT share | <= 35% of cells | bank 5.7%, top 13.0% | the same | bank 17.3%, top 6.0% | `make target-check` |
-| Static IR drop, bank | <= 0.5% | 0.443% | 0.392% | 0.417% | b47, lookups window |
-| Static IR drop, top | <= 2.5% | 2.20% VDD, each bank at 82.68 mW | 1.95% VDD, each bank at 73.34 mW | 2.05% | t38, lookups window |
-| IR drop, bank, strap and top over it | <= 3% a rail | 2.84% VDD, 2.80% VSS | 2.51% VDD, 2.48% VSS | 1.14% (strap not counted) | `make ir-check` at each grade |
-| Clock-pin slew at TT | <= 60 ps | bank 59.85 ps, top 48.8 ps | the same | 52.1, 44.4 ps | whole runs |
+| SLVT share | <= 35% of cells | bank 10.8%, top 9.3% | the same | bank 5.7%, top 13.0% | `make target-check` |
+| Static IR drop, bank | <= 0.5% | 0.295% | 0.268% | 0.443% / 0.392% | b68, lookups window |
+| Static IR drop, top | <= 2.5% | 2.32% VDD, each bank at 81.51 mW | 2.06% VDD, each bank at 72.30 mW | 2.20% / 1.95% | t46, lookups window |
+| IR drop, bank, strap and top over it | <= 3% a rail | 2.66% VDD, 2.74% VSS | 2.36% VDD, 2.43% VSS | 2.84% / 2.51% VDD | `make ir-check` at each grade |
+| Clock-pin slew at TT | <= 60 ps | bank 38.6 ps, top 51.0 ps | the same | 59.85, 48.8 ps | whole runs |
 | DRC | no class beyond a stock block's | none, on the windows that the sign-off draws | the same | none | whole runs |
-| Power over the sustained lookups | (reported) | bank 82.67 mW, top 686.5 mW | bank 73.33 mW, top 608.9 mW | 72.92, 604.2 mW | whole runs |
-| Clock balance, flat, SS | top's registers less banks' within +/-10 ps | +4.0 ps (+0.9 ps at FF) | the same | +1.1 ps | `make clock-latency` |
-| Skew over every `clk` pin, flat, SS | <= 8.85% of the period | 60.1 ps of 73.7 ps | 60.1 ps of 83.3 ps | 81.4 ps | `make clock-latency` |
-| Hold buffers | (reported) | 52 a bank, 2,721 at the top, 3,137 over the design | the same | 129, 1,468 | `make clock-latency` |
+| Power over the sustained lookups | (reported) | bank 81.51 mW, top 676.2 mW | bank 72.30 mW, top 599.8 mW | 82.67 / 73.33, 686.5 / 608.9 mW | whole runs |
+| Clock balance, flat, SS | top's registers less banks' within +/-10 ps | -5.4 ps | the same | +4.0 ps | `make clock-latency` |
+| Skew over every register `clk` pin, flat, SS | <= 8.85% of the period | **79.0 ps of 73.7 ps, failed** | 79.0 ps of 83.3 ps | 56.5 ps | `make clock-latency` |
+| SRAM clock pins ahead of their bank's registers, flat, SS | 20 +/- 10 ps | 19.3 to 24.5 ps | the same | 16.3 to 24.8 ps | `make clock-latency` |
+| Bank registers after the bank's clock pin, flat, SS | about 182.0 ps (the top's aim) | 180.2 to 180.9 ps (means of the eight banks) | the same | 180.7 to 188.2 ps | `make clock-latency` |
 | Scan | every register on a chain | bank 1,437 of 1,437; top 6,223 of 6,229, the six reset-synchronizer flops left out | the same | the same | stitch logs, `make scan-shift` |
-| Spare cells | about 1.5% of placed cells, reach 25 um (bank) and 40 um (top) | bank 16 groups, 1.88%, reach 20.6 um; top 60 groups, 2.28%, reach 36.4 um; none used | the same | 1.93%, 2.35% | `make spare-check` |
-| Hand-off views against flat timing | within 2 ps | every arc of both levels, largest difference 1.54 ps | the same, 1.54 ps | failed (five arcs) | `make handoff-check` at each grade |
+| Spare cells | about 1.5% of placed cells, reach 25 um (bank) and 40 um (top) | bank 16 groups, 1.77%, reach 21.0 um; top 60 groups, 2.32%, reach 36.4 um; none used | the same | 1.88%, 2.28% | `make spare-check` |
+| Hold buffers | (reported) | 298 a bank (206 on the E2 inputs), 2,415 at the top, 4,799 over the design | the same | 52, 2,721, 3,137 | `make clock-latency` |
+| Hand-off views against flat timing | within 2 ps | every arc of both levels, largest difference 1.65 ps | the same, 1.65 ps | 1.54 ps | `make handoff-check` at each grade |
 
 The bank and top are the same layouts at both grades, so area, DRC, clock
 slew, skew, scan and spare figures do not change with the period; timing,
-power and IR do. Against release 1.4 at 941 ps, the bank's setup is 2.2 ps
-lower and the top's 42.7 ps higher; hold is 2.8 ps lower at the top, whose
-hold buffers rose with the west lead given up, and the power in the
-lookups window is 0.4 mW higher a bank and 4.7 mW higher at the top
-(runs/release_1_5.rst).
+power and IR do.
 
 ## What is closed and what is open
 
 Closed: the specification (`doc/interface.rst`, revision 1.4), the plan
-(`doc/plan.rst`, with the speed grades), the design review
-(`doc/design_review.rst`, with the reading of release 1.5 and the plan's
-findings W1 to W5 and X1 to X5), the full RTL of revision 1.4 at eight
-banks, the testbench with its twelve runs and the bank partition's own
-testbench with six, at both periods, eight planted faults that the
-sign-off's fault check catches, both levels routed to GDS with no router
-violation at 833 ps, every register but the reset synchronizers' on a scan
-chain, spare cells at both levels (`make spare-check`), the metal-only ECO
-stage, the balance of the top's clock tree against the banks' (`make
-clock-latency` at both grades), the hand-off views of both levels at both
-grades with their check (`make handoff`, `make handoff-check`), the pin
-tables, the flat timing reports and the integration notes
-(`doc/integration.rst`). Every sign-off check of both levels at both grades
-passes but the bank's die-area goal and the top's `levels` check that
-follows it.
+(`doc/plan.rst`, with the speed grades and the SRAM's derate pair), the
+design review (`doc/design_review.rst`, with the reading of release 1.6:
+Z1 to Z3, V1 to V5, U1 to U6), the full RTL of revision 1.4 at eight banks,
+the testbench with its twelve runs and the bank partition's own testbench
+with six, at both periods, eight planted faults that the sign-off's fault
+check catches, both levels routed to GDS with no router violation at
+833 ps, every register but the reset synchronizers' on a scan chain, spare
+cells at both levels, the metal-only ECO stage, the hand-off views of both
+levels at both grades with their check, the pin tables and the integration
+notes (`doc/integration.rst`). The SRAM read into E4 holds at 833 ps with
+the SRAM at the kit's cell ratios (+30.0 ps), which release 1.5 did not.
 
 Open, each listed in `signoff/pending` with its figure, for each
 configuration:
@@ -98,38 +97,37 @@ configuration:
 - The bank's starting utilization, 24.7% against 53%, for the same reason.
 - The top's `levels` check, which stays open while the bank's own run is.
 
-Open outside the sign-off:
-- The grade's SRAM paths rest on the kit's typical SRAM view. With the
-  SRAM's arcs scaled by the kit's slow-to-typical ratio of its standard
-  cells (1.417), the read into the bank's E4 registers misses by 70.2 ps at
-  833 ps (it holds at 941 ps, +37.8 ps). Holding it would take the
-  correction into E5, with the E4 registers retimed, which was not made
-  (runs/release_1_5.rst).
-- The top's VDD drop is higher over the whole workload than over the
-  sustained lookups, which the sign-off judges: 2.05% against 1.92% on
-  release 1.4, and 2.42% against 2.20% on t38 at the grade (658.1 mW over
-  the whole run, each bank at its whole-run 79.23 mW; a partial run of the
-  power and IR checks with the window keys left out). A part of the
-  workload outside the lookups loads the west corner more. Both are within
-  2.5%, the whole run's by 0.08%.
+Open outside the sign-off, for release 1.6:
+- `make clock-latency GRADE=1200` fails on t46: the skew over every
+  register clock pin is 79.0 ps against 73.7 ps at 833 ps (83.3 ps at
+  941 ps holds). The free sites beside the top's clock buffers, which took
+  the west corner's drop from 2.77% to 2.32%, spread the top's tree; t43,
+  without them, had 56.2 ps and failed IR. A top that meets both is the next
+  work (runs/release_1_6.rst, Top).
+- The grade top's whole run on t46 passed every check but `faults`, which
+  stopped when the disk filled while it copied the project, and `levels`;
+  it is to be run again.
+- The clean build of release 1.6, its release runs and `make release-1.5`
+  are not yet made.
 
 Known weaknesses, not failures:
-- The bank's clock slew is 59.85 ps against 60 ps (a leaf buffer at a
-  column's foot that drives three registers 75 um up the column). The
-  clock ECO's target of 55 ps keeps it from hanging twin buffers at far
-  sinks, and leaves less margin than the 6.1 ps by which the flow's
-  extraction and the sign-off's once differed; the layout is rebuilt byte
-  for byte, so the figure stands, but a changed bank could exceed it.
-- The top's setup at 833 ps has +6.8 ps on its own timing, at the west
-  input into the lane selects, and the IR sum 2.84% of 3% with the strap
-  drop counted by a chain model that ignores current leaving a strap
-  sideways (an upper figure, not checked against a full grid solve).
+- The SRAM's corners are estimated from the kit's standard cells (the
+  derate pair); the SRAM has no view of its own at SS or FF.
+- The bank's 298 hold buffers (52 on release 1.5): 206 pad the E2 registers'
+  inputs from the bank's ports, whose cause was not traced further.
+- The bank's band buffers are fed from leaves at the column's foot; their
+  inputs reach 60.7 ps at TT (an SRAM clock pin 70.0 ps at SS). The
+  sign-off reads register clock pins at TT, where the bank has 38.6 ps.
+- The top's hold at FF is +6.8 ps (release 1.5: +10.5 ps), after its hold
+  ECO target went from 15 to 10 ps.
+- The west input class varies by several ps from one top layout to the
+  next (runs/release_1_6.rst, Top); the IR sum 2.74% of 3% rests on a chain
+  model of the strap drop (an upper figure).
 - The bank bench sweeps every even syndrome and every bit position in each
   of its eight SRAMs, and its reset at its ports. A fault planted in one
   bank instance, the form of the top's mutant draw, is still seen only by
   the top bench, which keeps its quarter sweep in banks 1 to 7
   (runs/bench_1_4.rst).
-- The top bench's twelve runs take about 30 s of their 40 s budget.
 - The IR estimate before routing (`make bank-ir`, `make top-ir`) does not
   rank placements as sign-off does, so no remedy was chosen from it.
 - Review findings R2 and R4 of revision 1.3 are answered in the
@@ -152,6 +150,59 @@ one load of a register and a flop that drives nothing, written by query from
 the final DEF files (`eco/write_trial_patches.py`). Both pass the stage's
 three checks and `make eco-timing` (worst +585.6 ps of setup at SS and
 +36.5 ps of hold at FF; runs/eco_trial_1_4.rst).
+
+## Release 1.6 (layouts signed off; clean build not yet made)
+
+Release 1.6 closes the 1.2 GHz grade with the SRAM timed at its slow and
+fast corners in the sign-off itself, at both grades, with the function,
+cycles, ports, pins, footprint, grid and bumps of release 1.5
+(runs/release_1_6.rst):
+
+- SRAM derate pair: the kit's SRAM has a typical view alone. Its arcs get
+  one pair taken from the kit's standard cells, measured over 25 cells a Vt
+  (`scripts/cell_ratios.py`): delay arcs late 1.10 x 1.417 (the largest
+  slow-to-typical ratio) and early 0.90 x 0.745 (the smallest
+  fast-to-typical ratio), setup checks 1.10 x 1.417, hold checks 1.10. It is
+  written once (`constraints/acl_bank_sram.sdc`) and read by every session
+  that times the bank: the flow, each mode and grade of the bank's
+  sign-off, the views, flat timing and the hand-off. `make derate-check`
+  holds it to the measurement. Every figure that rests on it is an
+  estimate, since the ratios are the cells' and not the SRAM's.
+- Baseline: release 1.5's bank with the pair missed the SRAM read into E4 by
+  70.2 ps at 833 ps (956 ends) and held it by +37.8 ps at 941 ps; the bank's
+  sign-off, its class sessions and flat timing agree to 0.1 ps.
+- Remedy: the flow's own repair, now that its constraints carry the pair,
+  closes the read (+12.3 ps on b50). A larger SRAM clock lead was measured
+  (up to 68 ps, but it moved the registers' mean by 12.8 ps) and not
+  needed, and the correction was not retimed: the RTL is revision 1.4,
+  unchanged.
+- Bank clock (b68): the tree builder keeps its cells out of the column
+  fences, so the registers up a column were clocked from leaves at its
+  foot over wires of up to 80 um (59.85 ps of slew on b47). They now get a
+  leaf buffer for each band of 6 um ahead of the tree, at most 24 registers
+  each, which the tree balances: 38.6 ps of slew, the bank's latency
+  182.1 ps at SS (181.0 on b47). The SRAM branches' taps and buffer sizes
+  are chosen against the registers' mean with each choice in place; the
+  SRAM pins lead the bank's registers by 19.3 to 24.5 ps, flat (aim 20 ps).
+  The bank repairs hold once more after its clock ECO.
+- Top (t46): laid out again on the new bank's views with the same aim for
+  the banks' clock pins. The west registers are aimed at the other
+  registers' mean (a 10 ps lead left the live map's read 1.3 ps short), and
+  the routed stages read the port budgets again on their extraction, which
+  brought the flow's reading of the west inputs within 1 ps of the
+  sign-off's. Four free sites beside each clock buffer and a 10 ps hold
+  target at the ECO keep the west corner's drop under 2.5%.
+- Reviews: the plan's Z1 to Z3 and two readings of the changes from a fresh
+  context (V1 to V5, U1 to U6), each answered in doc/design_review.rst.
+- Hand-off: the bank's written constraints carry the pair; the views,
+  netlists and scan orders of both levels are new, and the pins, the top's
+  abstract, the footprint and the supply are not (doc/integration.rst,
+  Release 1.6).
+
+Not done yet: the clean build from a fresh clone (`make signoff`, `make
+handoff`, the release runs of both levels at both grades) and `make
+release-1.5` (release 1.5 from its own commit); release 1.6 is not yet named
+by a commit, and release 1.5 stays the released block.
 
 ## Release 1.5
 
@@ -498,7 +549,10 @@ the project's sign-off, and only SIGNOFF PASS counts as signed off.
 | `make reference-check` | the revision 1.3 reference against its sums |
 | `make release-1.3` | release 1.3 built from its own commit (587dc0e), checked against its sums |
 | `make release-1.4` | release 1.4 built from its own commit (7dd6857), checked against its sums |
-| `make grade-equivalence` | release 1.5's final netlists against release 1.4's, scan held off |
+| `make release-1.5` | release 1.5 built from its own commit (632fe85), checked against its sums |
+| `make grade-equivalence` | the final netlists against release 1.4's, scan held off |
+| `make derate-check` | the SRAM's derate pair against the kit's cell ratios it is taken from |
+| `make bank-classes` | the bank's sign-off layout timed by path class, with the SRAM classes (`GRADE=1200` for the grade's) |
 | `make fold-equivalence` | revision 1.4's netlists against the revision 1.3 reference and release 1.3's shipped netlists |
 | `make signoff` | both levels' layouts and views, their whole sign-off runs at both grades, bank before top, then the project's own checks at both grades |
 | `make project-checks`, `make project-checks GRADE=1200` | the project's own checks on the mission clock's or the grade's runs and views |
