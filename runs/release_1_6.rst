@@ -272,7 +272,7 @@ Run                   Outcome                                             Figure
                                                                           IR 0.295%; 81.51 mW
 ``acl_bank``          SIGNOFF OPEN, 29 passed, open: goals                setup +56.6, hold +16.1 ps;
                                                                           IR 0.268%; 72.30 mW
-``bodrog_acl_1200``   GRADE_TOP_OUTCOME                                   setup +27.3, hold +6.8 ps;
+``bodrog_acl_1200``   SIGNOFF OPEN, 30 passed, open: levels               setup +27.3, hold +6.8 ps;
                                                                           IR 2.32%; 676.2 mW
 ``bodrog_acl``        SIGNOFF OPEN, 30 passed, open: levels               setup +135.3, hold +6.8 ps;
                                                                           IR 2.06%; 599.8 mW
@@ -284,7 +284,8 @@ signoff-bank-1200`` does ahead of its run; run again after ``make
 handoff-bank GRADE=1200``, it ended as above. The first ``bodrog_acl_1200``
 run on t46 passed every item but ``faults``, which stopped when the disk
 filled while the check copied the project (``No space left on device``),
-and ``levels``; old trial folders were removed and the run repeated.
+and ``levels``; old trial folders were removed and the run repeated,
+with the figures of the first (``runs/signoff.csv`` unchanged).
 
 Project checks
 ~~~~~~~~~~~~~~

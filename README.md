@@ -25,7 +25,7 @@ while the bank's run is. The clean build of release 1.6 from a fresh clone
 and its release runs are not yet made. Each configuration's rows are in
 `signoff/pending`. The design is not signed off: only SIGNOFF PASS counts.
 The figures below are from the whole runs of b68 and t46 recorded in
-`runs/signoff.csv` (bank at c265fb8 and 55a355f; the tops' runs in runs/release_1_6.rst) and from the project's checks on the same
+`runs/signoff.csv` (bank at c265fb8 and 55a355f, top at b065b0f) and from the project's checks on the same
 layouts in the working tree; the layout record is runs/release_1_6.rst.
 Figures that rest on the SRAM's timing are estimates, since the derate
 pair is the cells' ratio and not the SRAM's. Release 1.4 (7dd6857) and
@@ -104,9 +104,6 @@ Open outside the sign-off, for release 1.6:
   the west corner's drop from 2.77% to 2.32%, spread the top's tree; t43,
   without them, had 56.2 ps and failed IR. A top that meets both is the next
   work (runs/release_1_6.rst, Top).
-- The grade top's whole run on t46 passed every check but `faults`, which
-  stopped when the disk filled while it copied the project, and `levels`;
-  it is to be run again.
 - The clean build of release 1.6, its release runs and `make release-1.5`
   are not yet made.
 
