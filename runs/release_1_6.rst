@@ -313,3 +313,9 @@ t46, both pass. Flat timing at 941 ps: +138.0 ps setup, +6.8 ps hold;
 Not done in this record: the clean build from a fresh clone of the release
 commit, ``make handoff`` there, the release runs of both levels at both
 grades, and ``make release-1.5``.
+
+CI
+~~
+
+.ci/run on a clean clone of 13ea696 with an empty home folder: 11 of 11
+checks passed in 584 s, the new derate-check among them.
