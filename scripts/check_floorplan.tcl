@@ -63,13 +63,23 @@ result utilization [expr {abs($utilization - $target_utilization) <= 0.01}] \
      [expr {100 * $utilization}] $cell_area $row_area [expr {100 * $target_utilization}]]
 
 # SRAM ROW
-# Pairs face each other across their column: the west partner's pins east (MY or R180), the east
-# partner's pins west (R0 or MX), as the settings place them.
+# The SRAM's signal pins lie on its west edge in R0. MY and R180 turn that edge to the east, R0 and
+# MX keep it west; every check below takes the pin side from here.
+proc pins_east {orientation} {
+  switch -- $orientation {
+    MY - R180 { return 1 }
+    R0 - MX { return 0 }
+    default { error "SRAM orientation $orientation: pin side not defined" }
+  }
+}
+
+# Pairs face each other across their column: the west partner's pins east, the east partner's pins
+# west, as the settings place them.
 set srams [lsort -integer -index 1 [lmap inst [macro_instances] { list $inst [[$inst getBBox] xMin] }]]
 set orientations [lmap entry $srams { [lindex $entry 0] getOrient }]
 set facing 1
 foreach {west east} $orientations {
-  if {$west ni {MY R180} || $east ni {R0 MX}} {
+  if {![pins_east $west] || [pins_east $east]} {
     set facing 0
   }
 }
@@ -91,7 +101,7 @@ result columns $column_ok [format "widths %s um, setting %.2f" [lmap width $colu
 set intruders 0
 foreach entry $srams {
   set box [[lindex $entry 0] getBBox]
-  set pin_east [expr {[[lindex $entry 0] getOrient] eq "MY"}]
+  set pin_east [pins_east [[lindex $entry 0] getOrient]]
   set x0 [expr {[$box xMin] - ($pin_east ? 0 : int($halo_pin_edge * $micron))}]
   set x1 [expr {[$box xMax] + ($pin_east ? int($halo_pin_edge * $micron) : 0)}]
   set y0 [expr {[$box yMin] - int($halo_south * $micron)}]
