@@ -79,9 +79,16 @@ Port                     Dir   Description
 ======================== ===== ==============================================
 
 The slave follows the APB protocol with wait states (AMBA APB, version 2.0
-onwards). Every access crosses into ``clk`` and back, so ``apb_pready`` is
-low for several ``pclk`` cycles. ``apb_pstrb`` and ``apb_pprot`` are not
-present: every write writes the whole register.
+onwards). Every access crosses into ``clk`` and back. Let P be the ``pclk``
+edge at which the slave takes the access (see `Error result flag`_). For an
+access that does not wait for the one before it, P ends the setup phase.
+At the rated clocks the slave raises ``apb_pready`` at edge P+3 or P+4, so
+the access completes at edge P+4 or P+5, after three or four wait states.
+A ``CNT_b`` read that is not refused waits three ``clk`` cycles more for
+the bank's counts and completes at edge P+5. With a faster ``clk`` or a
+slower ``pclk`` every access still completes at edge P+4 or P+5.
+``apb_pstrb`` and ``apb_pprot`` are not present: every write writes the
+whole register.
 
 Test
 ~~~~
@@ -266,11 +273,23 @@ Code  Operation      Effect
 ===== ============== =========================================================
 
 A bank executes a table operation only in a cycle in which it gets no
-lookup. The engine issues the operation to bank b in the first cycle after
-the command is accepted in which the beat captured at the west port does
-not enable bank b, or no beat is captured. ``STATUS.busy`` clears once a
-write is issued, or once the read data is in ``MNT_RDATA``; ``STATUS.rdb_valid``
-is then set for a read. A new command clears ``STATUS.rdb_valid``.
+lookup. Let A be the ``clk`` edge that accepts the command and sets
+``STATUS.busy``. The engine issues the operation to bank b at edge I, the
+first edge after A such that the beat captured at the west port at edge I-1
+does not enable bank b, or no beat was captured at I-1; with no such beats,
+I is A+1.
+
+* A write clears ``STATUS.busy`` at edge I. The bank writes the word at edge
+  I+2. A beat captured at edge I or later sees the new word, and a beat
+  captured at edge I-2 or earlier sees the old one (the beat captured at
+  I-1 does not read bank b).
+* A read puts its data in ``MNT_RDATA``, sets ``STATUS.rdb_valid`` and clears
+  ``STATUS.busy`` at edge I+6.
+
+A new command clears ``STATUS.rdb_valid``. ``STATUS.rdb_sec``,
+``STATUS.rdb_ded`` and ``MNT_RDATA`` keep the last read's values until the
+next read's data arrive. They are meaningful only while
+``STATUS.rdb_valid`` is 1.
 
 The parser must leave idle cycles for table updates. Under a profile that
 enables every bank on every cycle, a table operation waits and ``busy`` stays
@@ -308,6 +327,23 @@ A lookup or row read counted in the same cycle as the clear is returned by
 this read, not the next, so no count is lost or counted twice. Counter reads
 need no idle cycle.
 
+A lookup whose beat is captured at edge E0 is counted at edge E5, and a row
+read issued at edge I (see `Maintenance`_) at edge I+4. For a count made at
+``clk`` edge K and a ``CNT_b`` read of that bank taken at ``pclk`` edge P (see
+`Error result flag`_):
+
+=============================================== =============================
+P                                               The count is returned by
+=============================================== =============================
+at or after ``clk`` edge K-6                    this read, unless an earlier
+                                                read returned it
+at or after ``clk`` edge K-7, before K-6        this read or the next
+before ``clk`` edge K-7                         a later read
+=============================================== =============================
+
+As for ``STATUS``, the window is one ``clk`` cycle wide because the request
+enters ``clk`` through a two-flop synchronizer.
+
 Registers
 ---------
 
@@ -331,10 +367,13 @@ Address         Register                Access  Reset         Notes
 0x204 + 16p     ``LIVE_CTRL_p``         RO      0x00770000    live
 =============== ======================= ======= ============= ===============
 
+Access: RW read and write, RO read-only, WO write-only, RC read-only, and
+a read returns the counts and clears them.
+
 Every other address is unmapped. An access to an unmapped address is
 refused with ``apb_pslverr`` and has no effect (a read returns 0). Writes to
-read-only registers are ignored and complete without error. Reads of
-write-only registers return 0.
+read-only registers (RO and RC) are ignored and complete without error.
+Reads of write-only registers return 0.
 
 Fields
 ~~~~~~
@@ -367,7 +406,8 @@ Register            Bits      Field
 =================== ========= ================================================
 
 Unlisted bits read 0 and are ignored on write. Fields of banks at or above
-``NUM_BANKS`` read 0. ``LIVE_LANE_p`` and ``LIVE_CTRL_p`` have the layout of
+``NUM_BANKS`` read 0. ``MNT_ADDR`` keeps a bank value at or above
+``NUM_BANKS`` as written, and a command with it is refused. ``LIVE_LANE_p`` and ``LIVE_CTRL_p`` have the layout of
 the staged registers.
 
 A write to ``MNT_CMD`` while ``STATUS.busy`` is 1 is refused with
@@ -452,8 +492,8 @@ Core reset
 ~~~~~~~~~~
 
 The core enters reset at the fifth rising ``clk`` edge after ``rst_n``
-falls. Until that edge the classifier works on, and results of beats in
-flight may still leave. From that edge on, while the core is in reset, no
+falls. Until that edge the classifier works on, and every result due
+before it leaves. From that edge on, while the core is in reset, no
 beat is accepted, no result is sent (``east_valid`` is 0), and beats still in
 flight are dropped without a result.
 Let R be the first rising ``clk`` edge at which ``rst_n`` is sampled high
@@ -463,6 +503,13 @@ edge R+6. Beats presented before R+6 are ignored. After the reset every
 carry entry is closed and every map enables no bank, so a beat in the first
 accepted cycle is a protocol error unless software has written and
 committed a map.
+
+A table operation that the engine has not issued (see `Maintenance`_) by
+the second edge before the core enters reset is dropped, and
+``STATUS.busy`` reads 0 after the reset. A write issued by then is done,
+whole. A read's data and status, like the counters, are cleared by the
+reset. Software repeats an operation whose end it did not see before the
+reset.
 
 APB accesses executed while the core is in reset (from the same fifth
 edge) are refused: they complete with
@@ -481,7 +528,10 @@ flight may still complete, with ``apb_pready`` high for one cycle. Lookups,
 maps, counters, ``STATUS.err_seen`` and a pending table operation are not
 disturbed, but a table operation issued by an access that was cut by
 the reset takes effect at most once, and a ``CNT_b`` read that the reset
-cuts may clear the bank's counts with its response lost. The slave leaves
+cuts may clear the bank's counts with its response lost. Any other access
+that the reset cuts (a ``COMMIT`` or a register write) takes effect at most
+once, and no later than the ``clk`` edge at which the endpoint enters
+reset. The slave leaves
 reset through the same stages: with R the first rising ``pclk`` edge at
 which ``presetn`` is sampled high, it takes no access before edge R+4. While the slave is in reset
 ``apb_pready`` and ``apb_pslverr`` are 0 and ``apb_prdata`` is 0. An access
@@ -504,8 +554,10 @@ Beats on one context at consecutive Each beat sees the entry as written by the
 edges                               one before it
 A lookup and a table write on the   A lookup whose west capture is before the
 same row                            ``MNT_CMD`` access starts sees the old
-                                    word, one captured after ``busy`` clears
-                                    sees the new word. One captured in between
+                                    word, one captured at or after the edge
+                                    at which ``busy`` clears (see
+                                    `Maintenance`_) sees the new word. One
+                                    captured in between
                                     sees either, never a mix of the two in one
                                     word
 Commit and a beat on that profile   See `Commit`_: wholly old or wholly new map
@@ -593,7 +645,9 @@ Revision    Changes
 1.4         No change of port, address or function. The bank partition's
             reset and a write's empty return are stated (`Bank partition
             ports`_). The scan chains are rebuilt with the layout and hold
-            every register, so test patterns written for 1.3 do not apply.
+            every register but the six flops of the reset synchronizers,
+            which test mode bypasses, so test patterns written for 1.3 do
+            not apply.
 =========== ==================================================================
 
 Revision 1.3 changes no port and no address, and ``ID`` reads the same as
