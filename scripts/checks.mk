@@ -91,20 +91,18 @@ CLOCK_SKEW_PS ?= $(if $(GRADE),73.7,83.3)
 # Each bank's SRAM clock pins are aimed ahead of its registers' mean by the bank's setting, and are
 # read against that aim, within 10 ps, apart from the skew bar over the registers.
 CLOCK_SRAM_LEAD_PS := $(shell sed -n 's/^set macro_clock_lead  *\([0-9.]*\).*/\1/p' flow/acl_bank/settings.tcl)
-# The top's registers clocked apart on purpose, as the sign-off configuration lists them under
-# [[timing.offset]], are counted apart from the top's mean.
-CLOCK_APART := $(shell python3 scripts/mode_inputs.py $(TOP_SIGNOFF_CONFIG) --offsets)
+# The west input registers and the east output registers are balanced among themselves: each side,
+# and both together, within 30 ps of their mean, in the functional mode at both corners.
+CLOCK_PORT_SPREAD_PS ?= 30
 
-$(CHECK_BUILD)/clock/%.txt: FLAT_ENV = FLAT_APART='$(CLOCK_APART)'
 $(CHECK_BUILD)/clock/%.txt: FORCE
 	$(call flat_session,scripts/clock_latency.tcl)
 
 clock-latency: $(CLOCK_SESSIONS) scripts/clock_table.py
 	@test -n "$(CLOCK_SRAM_LEAD_PS)" || { echo "no SRAM clock lead in flow/acl_bank/settings.tcl"; exit 1; }
-	@test -n "$(CLOCK_APART)" || { echo "no registers clocked apart in $(TOP_SIGNOFF_CONFIG)"; exit 1; }
-	python3 scripts/clock_table.py --sessions $(CLOCK_SESSIONS) --banks $(CHECK_BANKS) --apart '$(CLOCK_APART)' \
+	python3 scripts/clock_table.py --sessions $(CLOCK_SESSIONS) --banks $(CHECK_BANKS) --port-spread-ps $(CLOCK_PORT_SPREAD_PS) \
 	  --balance-ps $(CLOCK_BALANCE_PS) --skew-ps $(CLOCK_SKEW_PS) --sram-lead-ps $(CLOCK_SRAM_LEAD_PS) \
-	  --table $(CHECK_BUILD)/clock/latency_table.txt
+	  --design bodrog_acl$(GRADE_SUFFIX) --table $(CHECK_BUILD)/clock/latency_table.txt
 
 # SHIFT CLOCKS
 # Clock pins that see no rising edge of their clock in shift, at each level and corner. Each

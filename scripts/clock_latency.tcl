@@ -92,9 +92,24 @@ foreach bank $banks {
 }
 
 array set clocked {}
-# Patterns of the top's registers that are clocked apart on purpose (FLAT_APART).
-set apart [expr {[info exists ::env(FLAT_APART)] ? $::env(FLAT_APART) : {}}]
-set apart_found 0
+# PORT REGISTERS
+# The registers that capture the west inputs and those that launch the east outputs, found by
+# tracing the timing graph from and to the ports. The port budgets count from their mean arrival.
+array set port_group {}
+foreach {group found} [list \
+    west [get_fanout -from [get_ports west_*] -endpoints_only -flat] \
+    east [get_fanin -to [get_ports east_*] -startpoints_only -flat]] {
+  set cells [lsort -unique [lmap pin $found {
+    if {[get_property $pin is_port]} continue
+    get_full_name [get_cells -of_objects $pin]
+  }]]
+  if {![llength $cells]} {
+    error "no register found on the $group port paths"
+  }
+  foreach cell $cells {
+    set port_group($cell) $group
+  }
+}
 foreach clock [all_clocks] {
   set name [get_name $clock]
   puts $report "clock $name [get_full_name [get_property $clock sources]]"
@@ -103,7 +118,7 @@ foreach clock [all_clocks] {
     error "$name: [llength $falling] registers clocked on the falling edge, which the groups below do not measure"
   }
 
-  set groups [dict create top {} all {} registers {} top_apart {} top_rest {}]
+  set groups [dict create top {} all {} registers {} port_west {} port_east {}]
   set sram_pins [dict create]
   set sram_e4 [dict create]
   set unreached [dict create]
@@ -135,14 +150,9 @@ foreach clock [all_clocks] {
     if {![string match *.srams $group]} {
       dict lappend groups registers $value
     }
-    if {$group eq "top"} {
-      set kind top_rest
-      foreach pattern $apart {
-        if {[string match $pattern $pin_name]} {
-          set kind top_apart
-        }
-      }
-      dict lappend groups $kind $value
+    set cell_name [get_full_name [get_cells -of_objects $pin]]
+    if {[info exists port_group($cell_name)]} {
+      dict lappend groups port_$port_group($cell_name) $value
     }
   }
 
@@ -153,12 +163,12 @@ foreach clock [all_clocks] {
   group_line $clock all [dict get $groups all]
   group_line $clock registers [dict get $groups registers]
   group_line $clock top [dict get $groups top]
-  # The top's registers that the sign-off configuration lists as clocked apart on purpose, and the
-  # others. A pattern that matches no register of any clock fails below.
-  if {[llength $apart] && [llength [dict get $groups top_apart]]} {
-    group_line $clock top_apart [dict get $groups top_apart]
-    group_line $clock top_rest [dict get $groups top_rest]
-    incr apart_found
+  # The port registers of each side under this clock.
+  foreach side {west east} {
+    if {[llength [dict get $groups port_$side]]} {
+      group_line $clock port_$side [dict get $groups port_$side]
+      puts $report "port_pins [get_name $clock] $side [join [lsort -real [dict get $groups port_$side]] ,]"
+    }
   }
   foreach bank $banks {
     lassign [dict get $bank_clocks $bank] bank_clock loads
@@ -179,10 +189,6 @@ foreach clock [all_clocks] {
       }
     }
   }
-}
-
-if {[llength $apart] && !$apart_found} {
-  error "no register of any clock matches the registers clocked apart ($apart)"
 }
 
 # Every register must be reached by a clock of the mode, or its latency would go uncounted.

@@ -1,13 +1,14 @@
 #!/usr/bin/env python3
 import argparse
 import pathlib
+import re
 import sys
 
 CORNERS = {"slow": "SS", "fast": "FF"}
 
 
 def read_session(path):
-    session = {"groups": {}, "pins": {}, "clocks": [], "hold_buffers": {}, "unreached": {}, "srams": {}}
+    session = {"groups": {}, "pins": {}, "clocks": [], "hold_buffers": {}, "unreached": {}, "srams": {}, "port_pins": {}}
     for line in pathlib.Path(path).read_text().splitlines():
         words = line.split()
         if not words:
@@ -30,6 +31,8 @@ def read_session(path):
                 session["unreached"][(words[1], words[2])] = (int(words[3]), words[4])
             elif words[0] == "sram" and len(words) == 7:
                 session["srams"][(words[1], words[2], int(words[3]))] = (float(words[4]), float(words[5]), int(words[6]))
+            elif words[0] == "port_pins" and len(words) == 4:
+                session["port_pins"][(words[1], words[2])] = [float(value) for value in words[3].split(",")]
             elif words[0] == "pin" and len(words) == 4:
                 session["pins"][(words[1], words[2])] = float(words[3])
             else:
@@ -71,18 +74,23 @@ def main():
     parser.add_argument("--sessions", nargs="+", required=True)
     parser.add_argument("--banks", type=int, default=8)
     parser.add_argument("--table", required=True)
-    parser.add_argument("--apart", default="", help="patterns of the top registers clocked apart on purpose")
+    parser.add_argument("--port-spread-ps", type=float,
+                        help="largest distance of a west input or east output register from the mean, in the first mode")
     parser.add_argument("--balance-ps", type=float, help="largest top-less-banks difference of means, at the slow corner")
     parser.add_argument("--skew-ps", type=float, help="largest skew over every register clock pin of the clock, at the slow corner")
     parser.add_argument("--sram-lead-ps", type=float,
                         help="aim of each bank's SRAM clock pins ahead of its registers' mean, at the slow corner")
     parser.add_argument("--sram-lead-tolerance-ps", type=float, default=10.0)
-    parser.add_argument("--limited-clock", default="clk", help="the clock that the two limits hold")
+    parser.add_argument("--limited-clock", default="clk", help="the clock that the limits hold")
+    parser.add_argument("--port-mode", default="func", help="the mode in which the port registers' spread is held")
+    parser.add_argument("--design", default="bodrog_acl", help="the configuration whose rows of the pending list apply")
+    parser.add_argument("--pending", default="signoff/pending")
     arguments = parser.parse_args()
-    apart = arguments.apart
 
     sessions = []
     problems = []
+    # Misses of a limit, by the key under which the pending list may carry them.
+    keyed = {}
     for path in arguments.sessions:
         try:
             sessions.append(read_session(path))
@@ -103,6 +111,7 @@ def main():
             if banks and len(banks) != arguments.banks:
                 problems.append(f"{label}: {len(banks)} bank clock pins reached, expected {arguments.banks}")
             rows = []
+            port_offsets = []
 
             def row(name, group, pin=None):
                 count, low, high, mean = group
@@ -120,12 +129,35 @@ def main():
             if limited and arguments.skew_ps is not None and (clock, "registers") in groups:
                 skew = groups[(clock, "registers")][2] - groups[(clock, "registers")][1]
                 if skew > arguments.skew_ps:
-                    problems.append(f"{label}: skew over every register clock pin {skew:.1f} ps, over {arguments.skew_ps:.1f} ps")
-            # Registers clocked apart on purpose are left out of the top's mean that is set against
-            # the banks'.
-            if (clock, "top_apart") in groups:
-                row("top registers clocked apart", groups[(clock, "top_apart")])
-                row("top registers, the others", groups[(clock, "top_rest")])
+                    keyed.setdefault("skew", []).append(
+                        f"{label}: skew over every register clock pin {skew:.1f} ps, over {arguments.skew_ps:.1f} ps")
+            # The port registers: those capturing the west inputs and those launching the east
+            # outputs, each side and both together, held within the spread of their own mean (in the
+            # functional mode, at both corners).
+            sides = [side for side in ("west", "east") if (clock, side) in session["port_pins"]]
+            if sides:
+                names = {"west": "west input registers", "east": "east output registers"}
+                for side in sides:
+                    row(names[side], groups[(clock, f"port_{side}")])
+                every = [value for side in sides for value in session["port_pins"][(clock, side)]]
+                together = (len(every), min(every), max(every), sum(every) / len(every))
+                row("port registers", together)
+                if (clock, "top") in groups:
+                    offset = together[3] - groups[(clock, "top")][3]
+                    port_offsets.append(f"  mean of the port registers less that of the top registers: {offset:+.1f}")
+                if clock == arguments.limited_clock and mode == arguments.port_mode and arguments.port_spread_ps is not None:
+                    if len(sides) != 2:
+                        problems.append(f"{label}: port registers found on {sides} only")
+                    checked = [(names[side], session["port_pins"][(clock, side)]) for side in sides]
+                    checked.append(("port registers", every))
+                    for name, values in checked:
+                        mean = sum(values) / len(values)
+                        spread = max(mean - min(values), max(values) - mean)
+                        if spread > arguments.port_spread_ps:
+                            problems.append(f"{label}: {name} up to {spread:.1f} ps from their mean, "
+                                            f"beyond {arguments.port_spread_ps:.1f} ps")
+            elif clock == arguments.limited_clock and mode == arguments.port_mode and arguments.port_spread_ps is not None:
+                problems.append(f"{label}: no port registers")
             if banks:
                 for kind, name in (("registers", "bank registers"), ("srams", "SRAM clock pins")):
                     found = [groups[(clock, f"{bank}.{kind}")] for bank in banks if (clock, f"{bank}.{kind}") in groups]
@@ -147,7 +179,7 @@ def main():
                 name = "top registers" if group == "top" else group.replace(".srams", " SRAMs").replace(".", " ")
                 rows.append([f"{name}, no rising edge", count, "", "", "", "", ""])
                 problems.append(f"{label}: {count} clock pins of the {name} see no rising edge, such as {example}")
-            lines += [label] + format_rows(header, rows)
+            lines += [label] + format_rows(header, rows) + port_offsets
             # Each bank's SRAM clock pins against their aim ahead of the bank's registers' mean.
             if banks and arguments.sram_lead_ps is not None:
                 leads = []
@@ -170,20 +202,13 @@ def main():
                         problems.append(f"{label}: SRAM clock pins {low:.1f} to {high:.1f} ps ahead of their registers, "
                                         f"beyond {aim:.1f} +/- {tolerance:.1f} ps")
             bank_groups = [groups[(clock, f"{bank}.registers")] for bank in banks if (clock, f"{bank}.registers") in groups]
-            top_key = "top_rest" if (clock, "top_rest") in groups else "top"
-            if bank_groups and (clock, top_key) in groups:
-                top_mean = groups[(clock, top_key)][3]
+            if bank_groups and (clock, "top") in groups:
+                top_mean = groups[(clock, "top")][3]
                 bank_mean = merge(bank_groups)[3]
-                others = ", the others" if top_key == "top_rest" else ""
-                lines.append(f"  mean of the top registers{others} less that of the bank registers: {top_mean - bank_mean:+.1f}")
+                lines.append(f"  mean of the top registers less that of the bank registers: {top_mean - bank_mean:+.1f}")
                 if limited and arguments.balance_ps is not None and abs(top_mean - bank_mean) > arguments.balance_ps:
                     problems.append(f"{label}: top less banks {top_mean - bank_mean:+.1f} ps, beyond +/-{arguments.balance_ps:.1f} ps")
             lines.append("")
-
-    # Each session must find the registers clocked apart under one of its clocks.
-    for session in sessions:
-        if apart and not any(key[1] == "top_apart" for key in session["groups"]):
-            problems.append(f"{'/'.join(session['name'])}: no group of the top registers clocked apart ({apart})")
 
     # HOLD BUFFERS
     # Counted once for each level, since every bank copy holds the same netlist.
@@ -231,12 +256,31 @@ def main():
     table.write_text("\n".join(lines) + "\n")
     print("\n".join(lines))
     print()
+    # A miss listed in the pending list as DESIGN-clock-KEY is reported open; a listed limit that
+    # is met fails, so that the row gets removed.
+    listed = set()
+    pending = pathlib.Path(arguments.pending)
+    if pending.exists():
+        for line in pending.read_text().splitlines():
+            match = re.match(rf"^{re.escape(arguments.design)}-clock-(\S+)\s", line)
+            if match:
+                listed.add(match.group(1))
+    opened = []
+    for key, texts in sorted(keyed.items()):
+        if key in listed:
+            opened += texts
+        else:
+            problems += texts
+    for key in sorted(listed - set(keyed)):
+        problems.append(f"{arguments.design}-clock-{key}: met, but listed as a miss in {arguments.pending}")
+    for text in opened:
+        print(f"open {text} (listed in {arguments.pending})")
     for problem in problems:
         print(f"FAIL {problem}")
     if problems:
         print(f"clock latency: {len(problems)} failures")
         return 1
-    print(f"clock latency: measured in {len(sessions)} sessions")
+    print(f"clock latency: measured in {len(sessions)} sessions, {len(opened)} listed misses open")
     return 0
 
 

@@ -7,7 +7,6 @@ parser = argparse.ArgumentParser()
 parser.add_argument("config")
 parser.add_argument("--sdc", metavar="MODE")
 parser.add_argument("--libs", metavar="ROLE")
-parser.add_argument("--offsets", action="store_true", help="registers listed as clocked apart")
 arguments = parser.parse_args()
 
 
@@ -62,8 +61,4 @@ if arguments.libs:
         libs.append(expand(views[arguments.libs]))
     print(" ".join(libs))
 
-if arguments.offsets:
-    names = [name for entry in config.get("timing", {}).get("offset", []) for name in entry["name"]]
-    if not names:
-        sys.exit(f"{arguments.config}: no [[timing.offset]] entries")
-    print(" ".join(names))
+
