@@ -407,45 +407,52 @@ at each corner; the constraints name the register nearest that mean as the
 reference pin. The chip must clock the parser's output registers and the
 action stage's input registers at about this latency after ``clk`` reaches
 the block's pin, and the APB master likewise for ``pclk``. The sign-off of
-t33 gives 405.1 ps for ``clk`` at SS. Without derates, ``make
-clock-latency`` reads on b41 and t33:
+t46 gives 438.2 ps for ``clk`` at SS and 110.6 ps for ``pclk``. Without
+derates, ``make clock-latency`` reads on b68 and t46 (the same at both
+grades):
 
 =========================================== ============= =============
 Flat, mean (earliest to latest), ps         SS            FF
 =========================================== ============= =============
-``clk``, the top's registers                414.8         263.6
-                                            (362.9-444.3) (232.3-287.0)
-``clk``, the west input registers           384.5         243.9
-                                            (362.9-394.8) (232.3-251.3)
-``clk``, the top's other registers          418.1         265.7
-``clk``, the banks' registers               417.0         273.1
-                                            (399.9-431.1) (261.5-286.8)
-``clk``, skew over every pin of both levels 81.4          54.7
-``pclk``, the top's registers               134.0         85.7
+``clk``, the top's registers                447.5         284.9
+                                            (412.4-490.4) (257.9-306.5)
+``clk``, the west input registers           422.5         265.9
+                                            (414.3-430.3) (259.9-270.4)
+``clk``, the east output registers          423.2         272.7
+                                            (422.3-423.5) (271.9-273.0)
+``clk``, the banks' registers               455.7         301.3
+                                            (416.3-491.4) (267.3-330.5)
+``clk``, skew over every register pin       79.0          72.6
+``pclk``, the top's registers               113.9         72.5
 =========================================== ============= =============
 
-The west input registers (``u_ingress``) are clocked ahead of the others
-on purpose, by 33.6 ps at SS in t33 (30 ps set at the tree stage), and the
-sign-off's configuration lists them as clocked apart, so its limit on port
-registers (5% of the period) holds the other port registers alone; their
-port skew is 22.9 ps.
+The west input registers (``u_ingress``) and the east output registers are
+balanced among themselves, within 8.2 ps of their mean at SS. The top's
+flow aims the west input registers at the other registers' mean, but on
+the extraction their branch is faster than its estimate, so the port
+registers' mean lies 25.0 ps ahead of the top's at SS. The sign-off holds
+every register on a port path within 5% of the period of the reference
+mean, and reads the earliest, a west input register, 30.6 ps from it
+(41.65 ps allowed at 833 ps, 47.05 ps at 941 ps).
 
-For the chip the lead changes no budget. The west budget counts from the
-mean, not from the earlier clock of the west input registers. The parser
-keeps its 380 ps, and the block absorbs the early capture in its paths
-(the worst setup path of the top in t33, a west input, has +72.1 ps).
-Hold at the west pins gains the same; the top's worst hold path at FF in
-t33 is a scan hop (+13.3 ps in ``func``, +10.2 ps in ``shift``). Every port
-path meets hold at both corners. The chip should balance the parser's
-registers to the mean, not to the west input registers. The timing views
-carry the early clock in the setup and hold arcs of the west pins.
+For the chip the early port registers change no budget. The budgets count
+from the reference mean, not from the port registers' own clock. The parser
+keeps its 380 ps, and the block absorbs the early capture in its paths,
+which sign-off and flat timing time with the real clock of each register.
+Hold at the west pins gains the same. Every port path meets setup and hold
+at both corners. The chip should balance the parser's registers to the
+reference mean. The timing views carry the early clock in the setup and
+hold arcs of the west pins.
 
-Inside each bank copy the registers lie about 177 ps (SS) and 110 ps (FF)
-after the bank's clock pin (b41). The top sets each bank's clock pin so
-that the bank's registers' mean meets the top's other registers' mean: in
-t33 they lie 1.1 ps apart at SS and 7.4 ps at FF (t29: 7.1 and 1.4 ps),
-where release 1.1 (t26) had the top's registers 56.7 ps later at SS
+Inside each bank copy the registers lie 180.2 to 180.9 ps (SS) after the
+bank's clock pin (b68). The top sets each bank's clock pin so that the
+bank's registers' mean meets the top's registers' mean: in t46 the top's
+lie 8.2 ps ahead at SS and 16.4 ps at FF, within the plan's 10 ps at SS
 (runs/clock_balance.rst).
+
+The skew over every register pin, 79.0 ps at SS, holds the 83.3 ps bar of
+941 ps but not the 73.7 ps bar of 833 ps. The miss is listed as pending,
+with its figure and cause.
 
 Resets
 ------

@@ -226,10 +226,13 @@ means of the two levels are held within 10 ps of each other, and the skew
 over every ``clk`` pin of both levels to 83.3 ps at SS at 941 ps and 73.7 ps at
 833 ps; ``make
 clock-latency`` fails outside either (runs/clock_balance.rst).
-Port budgets count from the mean clock arrival at the port registers, so the
-west input registers and the east output registers are balanced among
-themselves (within 30 ps of their mean) and their mean latency is given to
-chip integration.
+Port budgets count from the mean clock arrival at the top's registers, which
+the constraints name by the register nearest it. The west input registers
+and the east output registers are balanced among themselves (within 30 ps of
+their own mean), and sign-off holds each register on a port path within 5%
+of the period of the budgets' mean. ``make clock-latency`` checks the first
+rule and prints how far the port registers' mean lies from the top's. Their
+mean latency is given to chip integration.
 
 Clock latency budget
 ~~~~~~~~~~~~~~~~~~~~
@@ -242,14 +245,15 @@ budget 300 ps at SS from the port to the farthest bank pin. The bank's own
 tree, about 180 um across, takes about 200 ps at SS from its clock pin to its
 registers (the bank's slow view gives 200 to 237 ps, by input slew). Every
 register of the design, the top's balanced against the banks', is therefore
-budgeted at about 500 ps at SS; t29 has them at about 430 ps. The west
-input registers are clocked 30 ps ahead of the other registers' mean,
-because their input budget counts from the mean arrival and every
-picosecond that their clock comes later costs hold padding on the 608 west
-inputs. The lead is taken out of the tree's own delay buffers on their
-branch once the tree is built: asked of the tree builder as a latency, it
-delayed every other register by 30 ps instead and left the banks behind
-(t26).
+budgeted at about 500 ps at SS; t46 has them at 412 to 491 ps flat. The
+west input registers are aimed at the other registers' mean once the tree
+is built, on estimated wires, because a lead costs the live map's read from
+``west_profile`` its setup margin. Their branch is faster on the extraction
+than on that estimate, with the same clock cells: on t46 they lead the
+others by 2.1 ps on estimated wires and by 30.9 ps extracted. The port
+registers' mean therefore lies 25.0 ps ahead of the top's at SS flat, and
+sign-off reads the earliest west register 30.6 ps from the budgets' mean,
+against 41.65 ps at 833 ps and 47.05 ps at 941 ps.
 
 The latency and skew of both levels together are measured on the final
 layouts by ``make clock-latency`` (runs/clock_latency.rst).

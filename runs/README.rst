@@ -28,7 +28,9 @@ Rows b42 to b48 and t34 to t39 are release 1.5's, closed at 833 ps
 IR drop on VDD in the lookups window in the Overflow column, and the
 ``signoff`` rows of the top are its own timing by the bank's views. Rows
 b50 to b68 and t43 to t47 are release 1.6's, timed with the SRAM's derate
-pair at 833 ps (runs/release_1_6.rst).
+pair at 833 ps (runs/release_1_6.rst); the second t46 row is its sign-off
+again with no register listed as clocked apart, and gives the port skew of
+``clk`` at SS in the Area column.
 
 ===== ============ ========== ============ ========= ========= ======= ========= ===== ============ ======================
 Run   Level        Stage      Commit       WNS (ps)  TNS (ps)  Hold    Overflow  DRC   Area (um2)   Record
@@ -157,4 +159,5 @@ b68   acl_bank     signoff    bands of 24  +18.8     0.0       +16.1   0.295%   
 t43   bodrog_acl   signoff    west aim 0   +36.0     0.0       +12.8   n/a       n/a   2,742 hold   release_1_6.rst
 t46   bodrog_acl   signoff    free sites   +27.3     0.0       +6.8    n/a       n/a   2,415 hold   release_1_6.rst
 t47   bodrog_acl   ir         hold ECO 10  n/a       n/a       n/a     n/a       n/a   2.71% VDD    release_1_6.rst
+t46   bodrog_acl   signoff    dee76a6      +27.3     0.0       +6.8    n/a       n/a   30.6 port    release_1_6.rst
 ===== ============ ========== ============ ========= ========= ======= ========= ===== ============ ======================

@@ -319,3 +319,132 @@ CI
 
 .ci/run on a clean clone of 13ea696 with an empty home folder: 11 of 11
 checks passed in 584 s, the new derate-check among them.
+
+Checks restored on t46
+----------------------
+
+Three checks held less than they said: the west input registers were
+outside sign-off's port-register clock limit, the floorplan check read the
+wrong edge of the four R180 SRAMs, and the 833 ps skew miss had no pending
+row. The layouts stay b68 and t46.
+
+West input registers
+~~~~~~~~~~~~~~~~~~~~
+
+The ``[[timing.offset]]`` entry for ``u_ingress.*`` dated from release 1.1's
+30 ps lead. The top's flow has since aimed those registers at the other
+registers' mean, so the entry was removed. A ``--only timing`` run of t46 at
+833 ps with its own folder, then both whole runs, pass ``clocks`` with every
+port register inside the limit::
+
+  port_skew/func/SS/clk 0.030647 ns (at most 0.04165), u_ingress.beat_lane_select_e0[58]$_DFF_P_/CLK at 0.4076, mean 0.4382; 0 of 622 port registers over
+  port_skew/func/FF/clk 0.023666 ns (at most 0.04165), ...
+
+At 941 ps the same 30.6 ps stands against 47.05 ps. Setup, hold and every
+other timing figure are unchanged (+27.3 and +135.3 ps setup, +6.8 ps hold).
+
+The aim of the west registers is not held after routing. The flow's own
+clock report, and the same reading on each stage with the clock cells
+unchanged from the global route to the hold ECO:
+
+=========================== ====================== ===========================
+Stage of t46                Parasitics             West registers' lead over
+                                                   the other top registers
+=========================== ====================== ===========================
+8_cts                       estimated, placement   2.3 ps
+9_groute                    estimated, placement   2.1 ps
+10_hold, 10_eco             extraction             30.9 ps, 30.8 ps
+11_final                    extraction             31.0 ps
+=========================== ====================== ===========================
+
+The west branch is therefore about 29 ps faster extracted than estimated.
+The port registers (608 west inputs, 14 east outputs, found from the timing
+graph) lie within 8.2 ps of their own mean at SS and 7.0 ps at FF, which
+meets the plan's 30 ps, and their mean lies 25.0 ps ahead of the top's at
+SS. ``make clock-latency`` now checks the plan's rule and prints that
+offset; with the bar set to 5 ps it fails at both corners. The top's mean
+against the banks' is taken over every top register: -8.2 ps at SS (the
+table above read -5.4 ps without the west registers).
+
+The other exceptions of both levels were read against the RTL and the
+layouts and kept: the bank's unread ``test_mode``, the top's unread
+``apb_paddr[1:0]`` and ``apb_penable``, the scan ports' false paths in
+``func``, the bounds of the resets and of the ``clk``/``pclk`` crossings,
+the ICG test enables held at 0 in ``shift``, and the table operation
+multicycle, which the assertion ``issue_fields_settled`` in ``acl_regs``
+checks in every bench run.
+
+SRAM pin-edge keep-outs
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/check_floorplan.tcl`` took only MY as pins east, so for the R180
+SRAMs 0, 2, 4 and 6 it searched their west edge. One procedure now gives
+the pin side for the orientation and the keep-out items. On a copy of b68's
+placed database with an 8-site row 0.054 um east of SRAM 0 (R180), inside
+its 1 um halo::
+
+  old script  keep-outs      pass 0 rows inside a halo of 1.0 um (pin edge) and 2.0 um (south)
+  new script  keep-outs      FAIL 1 rows inside a halo of 1.0 um (pin edge) and 2.0 um (south)
+
+On b68 itself both pass. The floorplan check reads the utilization as
+25.5% on b68 (24.7% was b47's), and the pending rows now give it.
+
+Runs on dee76a6
+~~~~~~~~~~~~~~~
+
+The build folder was empty at the start of this work. The committed flow
+rebuilt b68 and t46 byte for byte (final DEF files 52d9c23a... and
+497f7bc4...), and the hand-off views equal the committed ones at both
+grades. Whole runs, each at its own period:
+
+===================== =================================== ===============================
+Run                   Outcome                             Figures
+===================== =================================== ===============================
+``acl_bank_1200``     SIGNOFF OPEN, 30 passed, goals      as b68's above
+``acl_bank``          SIGNOFF OPEN, 30 passed, goals      as b68's above
+``bodrog_acl``        SIGNOFF OPEN, 30 passed, levels     setup +135.3, hold +6.8 ps;
+                      (``--record``)                      port skew 30.6 of 47.05 ps
+``bodrog_acl_1200``   SIGNOFF OPEN, 30 passed, levels     setup +27.3, hold +6.8 ps;
+                      (``--record``)                      port skew 30.6 of 41.65 ps
+===================== =================================== ===============================
+
+The recorded figures equal those of the earlier runs, so ``runs/signoff.csv``
+did not change. ``make project-checks`` passed 18 of 18 (flat timing
++138.0 ps setup, +6.8 ps hold; clock latency with no listed miss at
+941 ps) and ``make project-checks GRADE=1200`` 8 of 8 (flat timing
++30.0 and +6.8 ps; the skew miss reported open under its row; hand-off
+check largest difference 1.65 ps as before).
+
+Skew row
+~~~~~~~~
+
+``bodrog_acl_1200-clock-skew`` carries the 79.0 ps miss. ``make
+clock-latency`` reports a listed miss open and fails a row whose limit is
+met, which it did on a copy of the list with a row for the 941 ps bar; with
+no list it fails on the miss.
+
+Interface figures
+~~~~~~~~~~~~~~~~~
+
+The specification's new edges (table operations, APB completion, counter
+windows, the core and APB resets) were derived from the RTL and compared
+with a probe simulation of the RTL outside the project: clk at 941 and
+833 ps against pclk at 5 ns over every 1 ps of phase, with resets swept
+across table operations and accesses. Every figure agreed. The probe's
+synchronizers settle at once, so the outcomes one edge later (an access
+completing at P+5, a count in the window's uncertain cycle) rest on the
+RTL alone.
+
+Mutants
+~~~~~~~
+
+The top's whole run at 941 ps passes ``mutants`` with one survivor::
+
+  survivor 18 (all): rtl/acl_ecc_dec.sv:35: u_bank3.g_pair[0].u_pair.u_dec_b.syndrome[4] stuck at 0 in '|syndrome'
+
+``ded`` is the OR of the syndrome gated by the word's even parity. With bit 4
+left out of the OR, only syndrome 0x10 reads differently, and its odd
+weight gives the word odd parity, so ``ded`` is 0 either way. No test can
+catch it. The sign-off's proof did not decide it within its minute in that
+run. In the 833 ps run the same mutant was drawn and proved equivalent
+(``mutants.csv``: ``18,all,equivalent``), and no survivor was left.

@@ -25,8 +25,10 @@ while the bank's run is. The clean build of release 1.6 from a fresh clone
 and its release runs are not yet made. Each configuration's rows are in
 `signoff/pending`. The design is not signed off: only SIGNOFF PASS counts.
 The figures below are from the whole runs of b68 and t46 recorded in
-`runs/signoff.csv` (bank at c265fb8 and 55a355f, top at b065b0f) and from the project's checks on the same
-layouts in the working tree; the layout record is runs/release_1_6.rst.
+`runs/signoff.csv` (bank at c265fb8 and 55a355f; top at dee76a6, run
+again with no register listed as clocked apart and the same figures) and
+from the project's checks on the same layouts at dee76a6 (18 of 18 at
+941 ps); the layout record is runs/release_1_6.rst.
 Figures that rest on the SRAM's timing are estimates, since the derate
 pair is the cells' ratio and not the SRAM's. Release 1.4 (7dd6857) and
 release 1.5 (632fe85) are built from their own commits (`make release-1.4`,
@@ -47,7 +49,7 @@ typical SRAM view) stand beside them.
 | Result latency | <= 11 cycles | 10 | 10 | 10 | bench at each period |
 | Lookups per cycle, sustained | >= 1.0 | 1.0000 over 12,830 cycles | 1.0000 over 12,809 cycles | 1.0000 | bench `workload` |
 | Bank die area (goal) | <= 14,900 um2 | 17,815 um2, open | 17,815 um2, open | 17,815 um2 | b68 |
-| Bank starting utilization | 53% | 24.7%, listed miss | the same | 24.7% | floorplan check |
+| Bank starting utilization | 53% | 25.5%, listed miss | the same | 24.7% | floorplan check |
 | Die aspect ratio, channels | about 1.6:1, <= 12 um | 1.600:1, 11.964 um | the same | the same | `make target-check` |
 | SLVT share | <= 35% of cells | bank 10.8%, top 9.3% | the same | bank 5.7%, top 13.0% | `make target-check` |
 | Static IR drop, bank | <= 0.5% | 0.295% | 0.268% | 0.443% / 0.392% | b68, lookups window |
@@ -56,8 +58,10 @@ typical SRAM view) stand beside them.
 | Clock-pin slew at TT | <= 60 ps | bank 38.6 ps, top 51.0 ps | the same | 59.85, 48.8 ps | whole runs |
 | DRC | no class beyond a stock block's | none, on the windows that the sign-off draws | the same | none | whole runs |
 | Power over the sustained lookups | (reported) | bank 81.51 mW, top 676.2 mW | bank 72.30 mW, top 599.8 mW | 82.67 / 73.33, 686.5 / 608.9 mW | whole runs |
-| Clock balance, flat, SS | top's registers less banks' within +/-10 ps | -5.4 ps | the same | +4.0 ps | `make clock-latency` |
-| Skew over every register `clk` pin, flat, SS | <= 8.85% of the period | **79.0 ps of 73.7 ps, failed** | 79.0 ps of 83.3 ps | 56.5 ps | `make clock-latency` |
+| Clock balance, flat, SS | top's registers less banks' within +/-10 ps | -8.2 ps (every top register) | the same | +4.0 ps (west registers apart) | `make clock-latency` |
+| Skew over every register `clk` pin, flat, SS | <= 8.85% of the period | **79.0 ps of 73.7 ps, listed miss** | 79.0 ps of 83.3 ps | 56.5 ps | `make clock-latency` |
+| Port registers (608 west inputs, 14 east outputs) from their own mean, flat | <= 30 ps at SS and FF | 8.2 ps (SS), 7.0 ps (FF); their mean 25.0 ps ahead of the top's at SS | the same | not checked | `make clock-latency` |
+| Port registers from the budgets' mean, every register on a port path | <= 5% of the period | 30.6 ps of 41.65 ps (SS) | 30.6 ps of 47.05 ps | west registers listed apart | whole runs (`clocks`) |
 | SRAM clock pins ahead of their bank's registers, flat, SS | 20 +/- 10 ps | 19.3 to 24.5 ps | the same | 16.3 to 24.8 ps | `make clock-latency` |
 | Bank registers after the bank's clock pin, flat, SS | about 182.0 ps (the top's aim) | 180.2 to 180.9 ps (means of the eight banks) | the same | 180.7 to 188.2 ps | `make clock-latency` |
 | Scan | every register on a chain | bank 1,437 of 1,437; top 6,223 of 6,229, the six reset-synchronizer flops left out | the same | the same | stitch logs, `make scan-shift` |
@@ -94,20 +98,33 @@ configuration:
   stopped at its trial: no turned SRAM pin can be reached within the kit's
   rules (runs/sram_trial.rst). The goal would need a memory view whose pins
   are not all on one edge and are reached in M4's own direction.
-- The bank's starting utilization, 24.7% against 53%, for the same reason.
+- The bank's starting utilization, 25.5% against 53%, for the same reason.
 - The top's `levels` check, which stays open while the bank's own run is.
+- At 833 ps, the skew over every register clock pin: 79.0 ps against
+  73.7 ps (83.3 ps at 941 ps holds). The free sites beside the top's clock
+  buffers, which took the west corner's drop from 2.77% to 2.32%, spread
+  the top's tree; t43, without them, had 56.2 ps and failed IR
+  (runs/release_1_6.rst, Top). `make clock-latency GRADE=1200` reports it
+  open under its row.
 
 Open outside the sign-off, for release 1.6:
-- `make clock-latency GRADE=1200` fails on t46: the skew over every
-  register clock pin is 79.0 ps against 73.7 ps at 833 ps (83.3 ps at
-  941 ps holds). The free sites beside the top's clock buffers, which took
-  the west corner's drop from 2.77% to 2.32%, spread the top's tree; t43,
-  without them, had 56.2 ps and failed IR. A top that meets both is the next
-  work (runs/release_1_6.rst, Top).
 - The clean build of release 1.6, its release runs and `make release-1.5`
   are not yet made.
 
 Known weaknesses, not failures:
+- The top's flow aims the west input registers at the other registers'
+  mean on estimated wires, but their branch is faster extracted, with the
+  same clock cells: on t46 they lead the others by 2.1 ps estimated and by
+  30.9 ps extracted, so the port registers' mean lies 25.0 ps ahead of the
+  top's at SS. Sign-off's limit holds them (30.6 ps of 41.65 ps at 833 ps),
+  and the plan's 30 ps among themselves holds (8.2 ps); no check holds the
+  flow's aim itself.
+- The top's mutant draw leaves survivor 18: syndrome bit 4 stuck at 0 in
+  the OR that flags a double error in one decoder of bank 3. It changes
+  only syndrome 0x10, whose odd weight makes the word's parity 1 and the
+  double-error flag 0 either way, so no test can catch it. The sign-off's
+  proof found it equivalent in the 833 ps run and did not decide it within
+  its minute in the 941 ps run, which therefore counts it a survivor.
 - The SRAM's corners are estimated from the kit's standard cells (the
   derate pair); the SRAM has no view of its own at SS or FF.
 - The bank's 298 hold buffers (52 on release 1.5): 206 pad the E2 registers'
@@ -184,11 +201,13 @@ cycles, ports, pins, footprint, grid and bumps of release 1.5
   The bank repairs hold once more after its clock ECO.
 - Top (t46): laid out again on the new bank's views with the same aim for
   the banks' clock pins. The west registers are aimed at the other
-  registers' mean (a 10 ps lead left the live map's read 1.3 ps short), and
-  the routed stages read the port budgets again on their extraction, which
-  brought the flow's reading of the west inputs within 1 ps of the
-  sign-off's. Four free sites beside each clock buffer and a 10 ps hold
-  target at the ECO keep the west corner's drop under 2.5%.
+  registers' mean on estimated wires (a 10 ps lead left the live map's read
+  1.3 ps short), and the routed stages read the port budgets again on their
+  extraction, which brought the flow's reading of the west inputs within
+  1 ps of the sign-off's. Four free sites beside each clock buffer and a
+  10 ps hold target at the ECO keep the west corner's drop under 2.5%. The
+  sign-off configuration lists no register as clocked apart, so its port
+  register limit holds the west registers too.
 - Reviews: the plan's Z1 to Z3 and two readings of the changes from a fresh
   context (V1 to V5, U1 to U6), each answered in doc/design_review.rst.
 - Hand-off: the bank's written constraints carry the pair; the views,
