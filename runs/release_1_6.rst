@@ -320,6 +320,10 @@ CI
 .ci/run on a clean clone of 13ea696 with an empty home folder: 11 of 11
 checks passed in 584 s, the new derate-check among them.
 
+After the checks were restored, .ci/run on a clean clone of 086e2d6 with an
+empty home folder: 11 of 11 passed in 702 s, the floorplan check (in
+``bank-check``) with the pin side taken from the orientation among them.
+
 Checks restored on t46
 ----------------------
 
