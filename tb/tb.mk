@@ -50,6 +50,18 @@ tb-four-state-%: $(TB_SOURCES)
 
 tb-four-state: $(addprefix tb-four-state-,$(TB_FOUR_STATE_RUNS))
 
+# The top's scan outputs in the RTL, in four states: 0 at every edge, in both modes. Its last line
+# must be BENCH PASS; a failed run prints its first failure.
+SCAN_OUT_TB_SOURCES := $(patsubst rtl/%,$(TB_RTL_DIR)/%,$(TOP_RTL)) $(SIM_MODELS) tests/scan/scan_out_rtl_tb.sv
+
+.PHONY: scan-out-rtl
+scan-out-rtl: $(SCAN_OUT_TB_SOURCES)
+	@mkdir -p $(TB_DIR)
+	@test -n "$(call FOUR_STATE_RUN,x,y,z)" || { echo "FOUR_STATE_RUN is not defined in tools/tools.mk"; exit 1; }
+	$(call FOUR_STATE_RUN,scan_out_rtl_tb,$(SCAN_OUT_TB_SOURCES),) > $(TB_DIR)/scan_out_rtl.log 2>&1; \
+	status=$$?; grep -m1 '^FAIL ' $(TB_DIR)/scan_out_rtl.log; tail -n 1 $(TB_DIR)/scan_out_rtl.log; \
+	test $$status -eq 0 && test "$$(tail -n 1 $(TB_DIR)/scan_out_rtl.log)" = "BENCH PASS"
+
 # BANK TESTBENCH
 # The bank partition alone, on the RTL folder of the top bench unless BANK_TB_RTL_DIR names another.
 BANK_TB_TOP := acl_bank_tb
