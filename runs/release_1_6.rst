@@ -452,3 +452,47 @@ weight gives the word odd parity, so ``ded`` is 0 either way. No test can
 catch it. The sign-off's proof did not decide it within its minute in that
 run. In the 833 ps run the same mutant was drawn and proved equivalent
 (``mutants.csv``: ``18,all,equivalent``), and no survivor was left.
+
+Scan outputs in the RTL
+-----------------------
+
+The specification (Test ports) gives ``scan_out`` as 0 in the RTL, where
+the chains are not stitched. With the bank's ``assign scan_out = '0;``
+removed, the top's 32 bank chain outputs are undriven. No bench reads
+``scan_out``, and the two-state simulator that runs the benches, the
+sign-off's bench and gate runs and every CI check reads an undriven output
+as 0, so CI passed on that RTL. The testbench is a locked file, so the
+test stands on its own.
+
+``make scan-out-rtl`` simulates the top's RTL in four states
+(``tests/scan/scan_out_rtl_tb.sv``): idle functional inputs, both resets
+held for 40 ``clk`` cycles and released, 200 cycles in ``func``, 200 in
+shift (``scan_en`` and ``test_mode`` high), capture and back to ``func``,
+with ``scan_in`` changing every cycle. ``scan_out`` must read 0, compared
+in four states, at every ``clk`` and ``pclk`` edge (664 edges). It takes
+under a second, and CI runs it.
+
+On ``rtl/`` it passes (``scan_out read 0 at all 664 edges``). On the RTL
+with the line removed (``tests/faults/bank_scan_out_undriven.patch``)::
+
+  FAIL scan_out reads 000000000000xxxxxxxxxxxxxxxxxxxxxxxxxxxxxxxx at 0.942 ns (scan_en 0, test_mode 0), where it is 0 in the RTL
+  BENCH FAIL: 664 of 664 edges with scan_out not 0
+
+A copy of the testbench outside the project, with a four-state comparison
+of ``scan_out`` against 0 added, failed its three four-state runs on that
+RTL and passed its two-state ``smoke`` and ``resets`` runs, where the
+undriven outputs read 0. The patch stands as a
+``[[fault]]`` of the top's configuration at both grades;
+``signoff run ... --only faults`` on c1d47bb, each in its own folder:
+
+================= ============================================ ======
+Configuration     faults                                       Time
+================= ============================================ ======
+bodrog_acl        PASS, 4 of 4 (the new item: exited with 2    145 s
+                  and printed 'where it is 0 in the RTL')
+bodrog_acl_1200   PASS, 4 of 4, the same                       132 s
+================= ============================================ ======
+
+The whole runs recorded above were made before the item was added and
+were not run again: the RTL, the layouts and the sign-off's bench runs are
+unchanged, and so are the top's mutant draw and coverage.

@@ -80,7 +80,7 @@ Closed: the specification (`doc/interface.rst`, revision 1.4), the plan
 design review (`doc/design_review.rst`, with the reading of release 1.6:
 Z1 to Z3, V1 to V5, U1 to U6), the full RTL of revision 1.4 at eight banks,
 the testbench with its twelve runs and the bank partition's own testbench
-with six, at both periods, eight planted faults that the sign-off's fault
+with six, at both periods, nine planted faults that the sign-off's fault
 check catches, both levels routed to GDS with no router violation at
 833 ps, every register but the reset synchronizers' on a scan chain, spare
 cells at both levels, the metal-only ECO stage, the hand-off views of both
@@ -112,6 +112,12 @@ Open outside the sign-off, for release 1.6:
   are not yet made.
 
 Known weaknesses, not failures:
+- The top's `scan_out` is held at its specified 0 in the RTL by
+  `make scan-out-rtl` alone: a four-state simulation of the RTL with idle
+  functional inputs, through both resets and in both modes. The testbench
+  and the bank partition's testbench do not read `scan_out`, and the
+  two-state simulator that runs them and the sign-off's bench, gate and
+  mutant runs reads an undriven output as 0.
 - The top's flow aims the west input registers at the other registers'
   mean on estimated wires, but their branch is faster extracted, with the
   same clock cells: on t46 they lead the others by 2.1 ps estimated and by
@@ -549,6 +555,7 @@ the project's sign-off, and only SIGNOFF PASS counts as signed off.
 |---|---|
 | `make ci` | the checks that CI runs (the test command) |
 | `make tb` | every testbench run in the simulator |
+| `make scan-out-rtl` | the top's `scan_out` in the RTL, in four states: 0 at every edge, in both modes |
 | `make bank-views` | the bank from RTL to GDS and its timing views and abstract |
 | `make top-gds` | the top from RTL to GDS, with the banks merged |
 | `make handoff` | every hand-off view of both levels at both grades, in `build/handoff/` (941 ps) and `build/handoff_1200/` (833 ps) |
