@@ -89,8 +89,9 @@ signoff: reference-check signoff-bank signoff-bank-1200 signoff-top signoff-top-
 	$(MAKE) --no-print-directory project-checks-grades
 
 # CONTINUOUS INTEGRATION
-# Two groups side by side: the function checks of both levels, and the layout checks.
-CI_CHECKS := reference-check signoff-function-bank signoff-function-top -- signoff-bench-1200 scan-out-rtl -- bank-report bank-check bank-early bank-equivalence top-early bump-sources-check derate-check
+# Groups side by side: the function checks of each level, the grade's bench with the RTL's scan_out
+# test, and the layout checks.
+CI_CHECKS := reference-check signoff-function-bank -- signoff-function-top -- signoff-bench-1200 scan-out-rtl -- bank-report bank-check bank-early bank-equivalence top-early bump-sources-check derate-check
 
 ci:
 	scripts/run_checks.sh $(CI_CHECKS)
