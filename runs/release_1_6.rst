@@ -324,6 +324,13 @@ After the checks were restored, .ci/run on a clean clone of 086e2d6 with an
 empty home folder: 11 of 11 passed in 702 s, the floorplan check (in
 ``bank-check``) with the pin side taken from the orientation among them.
 
+With ``make scan-out-rtl`` added, .ci/run on a clean clone of 731d94d
+passed 12 of 12 in 1314 s, with the two levels' function checks one after
+the other (637 and 671 s on this machine, whose bench runs took 112 and
+89 s in all by the sign-off's figure). With the top's function checks in
+a group of their own, on a clean clone of 036bee6 with an empty home
+folder: 12 of 12 passed in 806 s.
+
 Checks restored on t46
 ----------------------
 
